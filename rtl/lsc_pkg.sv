@@ -61,5 +61,14 @@ package lsc_pkg;
   parameter int MACROS = 22;
   parameter int REQ_MACROS = 2;
   parameter int DAT_MACROS = 10;
+  parameter int SNOOP_MACROS = 10;
+
+  // BIST broadcast command: {clear, valid, write, data, address}
+  parameter int BIST_ADDR_W = 7;
+  parameter int BIST_CMD_W = 4 + BIST_ADDR_W;
+  parameter int BIST_CMD_CLEAR = 10;
+  parameter int BIST_CMD_VALID = 9;
+  parameter int BIST_CMD_WRITE = 8;
+  parameter int BIST_CMD_DATA = 7;
 
 endpackage
