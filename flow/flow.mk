@@ -1,0 +1,138 @@
+# Place and route flow, included from the top Makefile
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include tools/tools.mk
+
+FLOW_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LIB := $(FLOW_DIR)/lib
+FLOW_VT ?= L
+KLAYOUT ?= klayout
+OPENROAD_GUI ?= openroad
+SIGNOFF ?= signoff
+
+FLOW_STAGES := 1_floorplan 2_pdn 3_place 4_repair 5_cts 6_grt 7_route 8_final
+
+# Stage scripts, with the library steps that each sources
+FLOW_SCRIPTS_1_floorplan := floorplan io_pins scan_swap
+FLOW_SCRIPTS_2_pdn := pdn tapcell
+FLOW_SCRIPTS_3_place := place scan_stitch
+FLOW_SCRIPTS_4_repair := repair_design
+FLOW_SCRIPTS_5_cts := cts repair_timing
+FLOW_SCRIPTS_6_grt := global_route antenna repair_timing
+FLOW_SCRIPTS_7_route := detail_route fill
+FLOW_SCRIPTS_8_final := finish
+
+# Design hooks that each stage sources
+FLOW_HOOKS_1_floorplan := floorplan
+FLOW_HOOKS_2_pdn := pdn
+FLOW_HOOKS_3_place := place
+FLOW_HOOKS_4_repair :=
+FLOW_HOOKS_5_cts := clock clock_after
+FLOW_HOOKS_6_grt := global_route
+FLOW_HOOKS_7_route :=
+FLOW_HOOKS_8_final := eco
+
+# Slow-corner libraries for synthesis
+FLOW_SLOW_LIBS = $(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  INVBUF_$(FLOW_VT)VT_SS_nldm_220122.lib.gz SIMPLE_$(FLOW_VT)VT_SS_nldm_211120.lib.gz \
+  AO_$(FLOW_VT)VT_SS_nldm_211120.lib.gz OA_$(FLOW_VT)VT_SS_nldm_211120.lib.gz \
+  SEQ_$(FLOW_VT)VT_SS_nldm_220123.lib)
+FLOW_LEFS = $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(FLOW_VT)_1x_220121a.lef
+FLOW_GDS = $(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(FLOW_VT)_220121a.gds
+FLOW_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+FORCE:
+.PHONY: FORCE
+
+# One design: $(call flow_design,SHORT,NAME)
+# The design's setup.mk sets NAME_TOP, NAME_RTL, NAME_SDC and NAME_BUILD before the call.
+define flow_design
+$(1)_DIR := $(FLOW_DIR)/$(2)
+$(1)_B := $$($(1)_BUILD)
+$(1)_ENV = FLOW_DESIGN_DIR=$$($(1)_DIR) FLOW_BUILD_DIR=$$($(1)_B) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$$($(1)_B)/synth/$$($(1)_TOP).v
+$(1)_COMMON = $(FLOW_LIB)/setup.tcl $$($(1)_DIR)/setup.tcl $$($(1)_SDC) tools/tools.mk
+
+# Synthesis
+$$($(1)_B)/keys/synth.key: FORCE
+	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_DIR)/setup.mk
+
+$$($(1)_B)/synth/$$($(1)_TOP).v: $$($(1)_B)/keys/synth.key
+	@mkdir -p $$($(1)_B)/synth $$($(1)_B)/logs
+	@echo "synthesis: $$($(1)_TOP)"
+	FLOW_TOP=$$($(1)_TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_SDC="$$($(1)_SDC)" FLOW_NETLIST=$$@ \
+	  FLOW_STAGES_DIR=$$($(1)_B)/synth/stages FLOW_LIBS="$(FLOW_SLOW_LIBS) $$($(1)_SYNTH_LIBS)" \
+	  FLOW_DONT_USE="$(FLOW_SYNTH_DONT_USE)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" FLOW_THREADS=$(FLOW_THREADS) \
+	  $$(call SYNTH,$$($(1)_B)/logs/0_synth.log)
+
+$(1)-synth: $$($(1)_B)/synth/$$($(1)_TOP).v
+
+# Stages
+$$(foreach stage,$(FLOW_STAGES),$$(eval $$(call flow_stage,$(1),$$(stage))))
+
+# Layout, views and picture
+$$($(1)_B)/keys/gds.key: $$($(1)_B)/8_final.odb FORCE
+	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_B)/final.def $(FLOW_LIB)/gds_merge.py $$($(1)_GDS)
+
+$$($(1)_B)/final.gds: $$($(1)_B)/keys/gds.key
+	$(KLAYOUT) -zz -rd def=$$($(1)_B)/final.def -rd out=$$@ \
+	  -rd lyt=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS) $$($(1)_LEFS)" \
+	  -rd gds="$(FLOW_GDS) $$($(1)_GDS)" -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" \
+	  -r $(FLOW_LIB)/gds_merge.py > $$($(1)_B)/logs/9_gds.log 2>&1
+
+$(1)-gds: $$($(1)_B)/final.gds
+
+$$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tcl
+	@mkdir -p $$($(1)_B)/views
+	FLOW_VIEW_CORNER=$$* $$($(1)_ENV) $$(call PNR,$(FLOW_LIB)/views.tcl,$$($(1)_B)/logs/10_views_$$*.log)
+
+$(1)-views: $$($(1)_B)/views/$$($(1)_TOP)_slow.lib $$($(1)_B)/views/$$($(1)_TOP)_fast.lib
+
+$$($(1)_B)/$$($(1)_TOP).png: $$($(1)_B)/8_final.odb $(FLOW_LIB)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$$(word 1,$(FLOW_LEFS)) \
+	  IMAGE_LEFS="$$(wordlist 2,99,$(FLOW_LEFS)) $$($(1)_LEFS)" IMAGE_DEF=$$($(1)_B)/final.def \
+	  IMAGE_PNG=$$@ IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) \
+	  $(OPENROAD_GUI) -no_init -gui -exit $(FLOW_LIB)/image.tcl > $$($(1)_B)/logs/11_image.log 2>&1
+
+$(1)-image: $$($(1)_B)/$$($(1)_TOP).png
+
+# Sign-off of the finished layout, each run in its own folder: make $(1)-signoff RUN=3
+$(1)-signoff: $$($(1)_B)/final.gds
+	$(SIGNOFF) run signoff/$(2).toml --out build/signoff/$(2)-$$(RUN)
+
+$(1)-early: $$($(1)_B)/3_place.odb
+	$(SIGNOFF) run signoff/$(2).toml --early $$($(1)_B)/3_place.def
+
+$(1)-clean:
+	rm -rf $$($(1)_B)
+
+.PHONY: $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
+endef
+
+# One stage of one design: $(call flow_stage,SHORT,STAGE)
+define flow_stage
+$$($(1)_B)/keys/$(2).key: $$($(1)_B)/$$(call flow_previous,$(1),$(2)) FORCE
+	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_B)/$$(call flow_previous,$(1),$(2)) $$($(1)_COMMON) \
+	  $$(addprefix $(FLOW_LIB)/,$$(addsuffix .tcl,$$(FLOW_SCRIPTS_$(2)))) \
+	  $$(wildcard $$(addprefix $$($(1)_DIR)/,$$(addsuffix .tcl,$$(FLOW_HOOKS_$(2)))))
+
+$$($(1)_B)/$(2).odb: $$($(1)_B)/keys/$(2).key
+	@mkdir -p $$($(1)_B)/logs
+	@echo "flow: $(1) $(2)"
+	$$($(1)_ENV) $$(call PNR,$(FLOW_LIB)/$$(word 1,$$(FLOW_SCRIPTS_$(2))).tcl,$$($(1)_B)/logs/$(2).log)
+
+$(1)-$$(word 2,$$(subst _, ,$(2))): $$($(1)_B)/$(2).odb
+.PHONY: $(1)-$$(word 2,$$(subst _, ,$(2)))
+endef
+
+# The input of each stage
+FLOW_INPUT_2_pdn := 1_floorplan.odb
+FLOW_INPUT_3_place := 2_pdn.odb
+FLOW_INPUT_4_repair := 3_place.odb
+FLOW_INPUT_5_cts := 4_repair.odb
+FLOW_INPUT_6_grt := 5_cts.odb
+FLOW_INPUT_7_route := 6_grt.odb
+FLOW_INPUT_8_final := 7_route.odb
+flow_previous = $(if $(filter 1_floorplan,$(2)),synth/$($(1)_TOP).v,$(FLOW_INPUT_$(2)))
+include $(wildcard $(FLOW_DIR)/*/setup.mk)

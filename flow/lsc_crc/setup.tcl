@@ -1,0 +1,32 @@
+# CRC-32 partition settings
+
+set flow(top) lsc_crc
+set flow(sdc) [list [file normalize constraints/lsc_crc_func.sdc]]
+
+# Floorplan, 52 rows of 1,200 sites at about 50% utilization
+set flow(core_area) {1.08 1.08 65.88 15.12}
+set flow(die_area) {0 0 66.96 16.2}
+
+# Routing: signals on M2 to M5, supplies out on M6
+set flow(signal_layers) M2-M5
+set flow(clock_layers) M2-M5
+set flow(pin_layers_horizontal) M4
+set flow(pin_layers_vertical) M5
+set flow(pin_min_distance) 0.096
+
+# Power grid
+set flow(pdn_pin_layers) M6
+set flow(pdn_m5_width) 0.12
+set flow(pdn_m5_spacing) 0.072
+set flow(pdn_m5_pitch) 5.4
+set flow(pdn_m5_offset) 0.3
+set flow(pdn_m6_width) 0.288
+set flow(pdn_m6_spacing) 0.096
+set flow(pdn_m6_pitch) 5.4
+set flow(pdn_m6_offset) 0.513
+
+# Placement
+set flow(place_density) 0.55
+
+# Scan: the 32 result flops form one chain of their own
+set flow(scan_chains) {{name chain instances * in scan_in out scan_out enable scan_en}}
