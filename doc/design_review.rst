@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and
+pins against the floorplan, budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards) and reported only faults they
+could show. A second set of cases came from a later reading of the plan. Every
+case below held for the plan, and each fix is now in :doc:`specification`.
+
+The last column names the testbench run (``+test=NAME``), the Murphi models
+(``make model``) or the sign-off check that covers the case. This table
+records no result of those runs.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 120 cycles of skew the receiver withholds credits for a few cycles.
+       The trailing copy stalls, the FIFO head waits past the limit, and the
+       watchdog and snoop timers raise a false fault.
+     - serious
+     - Timers count progress ticks of the missing copy, not cycles, and
+       ``SKEW_LIMIT`` defaults to 128.
+     - backpressure
+   * - 2
+     - ``rst_n`` alone restarts the credit counters while the receiver and the
+       copies still hold credits, so the pair deadlocks with ``fault`` low. A
+       credit in the first cycle after release is lost.
+     - serious
+     - CHI link activation on all three links. ``rst_n`` resets the link layer
+       with its peers, and links come up only after the internal reset.
+     - resets, make model
+   * - 3
+     - ``rst_n`` alone returns the core's control values to defaults while AHB
+       still reads the programmed ones.
+     - serious
+     - The core reloads the control word after ``rst_n`` and acknowledges no
+       link before it arrives.
+     - resets
+   * - 4
+     - An AHB write in the first cycle after ``hresetn`` is lost in a reset
+       synchronizer, and ``hresetn`` alone wipes pending fault status.
+     - serious
+     - ``hresetn`` is a direct synchronous reset with ``ahb_hreadyout`` high,
+       and status lives in the core with a continuous mirror.
+     - resets
+   * - 5
+     - Two first arrivals in one cycle, or RSP and snoop DAT from one copy,
+       both need the single write port of the payload macro.
+     - serious
+     - Admission stage with one first and one later arrival per cycle, and
+       queues for the rest.
+     - snoop_cases, make model
+   * - 6
+     - At zero skew both copies' responses for one TxnID find the entry empty,
+       both become first arrivals, and every snoop times out.
+     - serious
+     - TxnIDs of the two port registers are compared, and a same-cycle pair
+       is made at once with a bypass for the line.
+     - snoop_cases, workload, make model
+   * - 7
+     - A snoop pair leaving one cycle late meets ordered write data in the
+       DAT output register, and under sustained writes it never wins.
+     - serious
+     - Each trailing flit owns its output slot. Only ready entries compete,
+       and no new trailing credit is passed while one waits.
+     - snoop_cases
+   * - 8
+     - At 120 cycles of skew an entry is held about 126 cycles, so 64 entries
+       carry half a response per cycle.
+     - serious
+     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6). The size is set at
+       first synthesis, and a rate below one at 120 cycles is listed as a
+       miss.
+     - workload, skew120
+   * - 9
+     - One outbound credit can be forwarded to the trailing copy twice, and
+       the second flit leaves without a credit.
+     - serious
+     - Each outbound credit is forwarded once and spent when its flit leaves,
+       with an asserted invariant on the pool.
+     - credits
+   * - 10
+     - With an empty FIFO the leading copy is granted a 16th credit.
+     - serious
+     - At most 15 outstanding credits per channel, in addition to the FIFO
+       rule.
+     - credits
+   * - 11
+     - The 22 macros draw about 4 W/mm2 over their columns, and sparse feed
+       points give several times the 2.5% drop share (estimate).
+     - serious
+     - Feed points about 30 um apart over the macro columns, with the pitch
+       derived in the specification.
+     - ``signoff run`` ir
+   * - 12
+     - The table index is fixed at six bits. At 32 entries legal TxnIDs
+       collide, and at 128 half the rows go unused. The CRC cell estimate was
+       low.
+     - serious
+     - Index by TxnID[log2(``SNOOP_ENTRIES``)-1:0], with the interconnect rule
+       to match. Estimates raised to 5,000 cells per CRC and 33,000 at the
+       top.
+     - collision, first synthesis cell count
+   * - 13
+     - Horizontal M6 straps never cross the macros' horizontal M4 supply pins.
+     - minor
+     - Vertical M5 straps, at least two VDD and two VSS over every macro.
+     - ``signoff run`` grid, macros
+   * - 14
+     - A 64-deep collar sees each row twice in the 128-address broadcast, and
+       March C- fails every good 64-deep macro.
+     - minor
+     - Each collar ignores addresses at or beyond its own depth.
+     - bist, gate-level BIST run
+   * - 15
+     - The credit loops have little margin: about 12 outbound credits for one
+       flit per cycle, and 7 leading slots at 120 cycles of skew.
+     - minor
+     - Both needs are stated in the integration notes.
+     - workload, skew120
+   * - 16
+     - The ordered path had no stage to hold the trailing flit for the cycle
+       in which the mismatch flags form.
+     - minor
+     - ``T5`` added.
+     - latency, first synthesis flop count
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The leading DAT FIFO is full, and the trailing copy spends every
+       outbound credit on snoop data that waits for the leading copy. Writes
+       cannot drain, the leading copy gets no credit, both timers are frozen,
+       and the block hangs with no fault.
+     - serious
+     - A trailing first arrival returns its credit to the pool once it is in
+       the table, and one credit per snoop channel stays in the block for
+       ready entries.
+     - credits, snoop_cases, make model
+   * - 2
+     - RSP and snoop DAT arriving together as later arrivals overflow the
+       one-flit holding registers within three cycles.
+     - serious
+     - Leading snoop DAT is always admitted. The other three streams have
+       16-entry queues, and the trailing DAT queue keeps only header and CRC.
+     - snoop_cases, make model
+   * - 3
+     - A trailing snoop flit delayed one cycle by admission reaches the DAT
+       output register in the slot of the next trailing write, and one of the
+       two is lost.
+     - serious
+     - A trailing flit that waited gives up its slot, its entry becomes
+       ready, and it leaves in a free slot.
+     - snoop_cases, make model
+   * - 4
+     - At link deactivation the copies' credit return flits enter the FIFO
+       and are compared, and the returned outbound credits are lost, so the
+       trailing copy stalls after wake-up or after a fault.
+     - serious
+     - Credit return flits are consumed at the port registers. Every trailing
+       flit that does not leave in its own slot returns its outbound credit
+       to the pool.
+     - credits, faults, make model
+   * - 5
+     - ``rst_n`` clears the fill-bus stages, and the accelerator takes zeros
+       from the running system cache for the length of the reset.
+     - serious
+     - The fill-bus flops have no reset.
+     - fill
+   * - 6
+     - Steady back-pressure keeps forwarded credits outstanding a few cycles
+       each, so a timer that counts credit-holding cycles passes 256 on
+       correct traffic.
+     - serious
+     - Timers advance per flit received, and per cycle only after a credit
+       has been held longer than the credit turnaround.
+     - backpressure
