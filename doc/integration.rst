@@ -67,7 +67,7 @@ follows:
 
 #. Assert ``rst_n`` and raise ``bist_mode``.
 #. Release ``rst_n``.
-#. Raise ``bist_start``. ``bist_done`` rises within 1,400 ``clk`` cycles.
+#. Raise ``bist_start`` and wait for ``bist_done``.
 #. Read ``bist_fail``, or ``BIST_STATUS`` and ``BIST_FAIL`` over AHB.
 #. Assert ``rst_n``, lower ``bist_mode`` and release ``rst_n``. The
    macros' contents are undefined after a run.

@@ -222,13 +222,13 @@ Other ports
      - 12
      - ``hclk``
      - 1.0 ns
-     - Byte address; bits [1:0] are ignored
+     - Byte address, with bits [1:0] ignored
    * - ``ahb_htrans``
      - in
      - 2
      - ``hclk``
      - 1.0 ns
-     - Transfer type; NONSEQ and SEQ are transfers
+     - Transfer type (NONSEQ and SEQ start a transfer)
    * - ``ahb_hwrite``
      - in
      - 1
@@ -240,7 +240,7 @@ Other ports
      - 3
      - ``hclk``
      - 1.0 ns
-     - Transfer size; every size is treated as 32 bits
+     - Transfer size, every size taken as 32 bits
    * - ``ahb_hwdata``
      - in
      - 32
@@ -301,13 +301,13 @@ Other ports
      - 32
      - shift
      - 40% (4 ns)
-     - Scan chain outputs; zero in RTL, driven after scan insertion
+     - Scan chain outputs, zero in RTL and driven after scan insertion
    * - ``bist_mode``
      - in
      - 1
      - static
      - 40%
-     - BIST mode; change it only while ``rst_n`` is asserted
+     - BIST mode, changed only while ``rst_n`` is asserted
    * - ``bist_start``
      - in
      - 1
@@ -409,7 +409,7 @@ rest of the header.
    * - DAT
      - 0x1
      - SnpRespData
-     - Snoop path; byte enables must be all ones, else protocol error
+     - Snoop path. Byte enables other than all ones are a protocol error
    * - DAT
      - 0x2
      - CopyBackWrData
@@ -470,7 +470,7 @@ follows a write to the same register returns the written value.
      - ``FAULT_STATUS``
      - RO, W1C
      - 0x00000000
-     - [10:0] sticky causes (write one to clear); [31] the ``fault``
+     - [10:0] sticky causes (write one to clear), [31] the ``fault``
        output (read only)
    * - 0x014
      - ``FAULT_COUNT``
@@ -543,11 +543,11 @@ both domains are out of reset.
      - 64 cycles after the write's data phase
    * - Status registers read the core's values after ``hresetn`` is
        released
-     - 32 cycles after release; earlier reads return the reset value or the
+     - 32 cycles after release. Earlier reads return the reset value or the
        core's value
    * - Status registers read the core's cleared values after ``rst_n`` is
        released
-     - 32 cycles after release; during ``rst_n`` they read either the last
+     - 32 cycles after release. During ``rst_n`` they read either the last
        mirrored value or the cleared values
 
 Macro numbering
@@ -572,7 +572,7 @@ and size).
    * - 2 to 11
      - DAT FIFO 0 to 9
      - 128x64
-     - DAT flit [64k+63:64k] for macro k; macro 9 holds [623:576] in its low
+     - DAT flit [64k+63:64k] for macro k. Macro 9 holds [623:576] in its low
        48 bits
    * - 12
      - Snoop payload

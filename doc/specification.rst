@@ -165,7 +165,7 @@ Clocks, resets and modes
    * - shift
      - ``clk``, ``hclk``
      - 10 ns (100 MHz)
-     - Scan shift; the tester drives both clock ports
+     - Scan shift, with both clock ports driven by the tester
 
 Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Derates are
 5% early and late on cells and nets, and 10% on the SRAMs, because the SRAMs
@@ -458,13 +458,13 @@ matching pair is forwarded, and the flit that leaves is the trailing copy's.
      - ``T2``, read address of the head entry
    * - 3
      -
-     - Macro read, data at the macro pins; ``T3``
+     - Macro read, data at the macro pins, ``T3``
    * - 4
      -
-     - ``R4`` first flop at the macro pins; ``T4`` in the macro channel
+     - ``R4`` first flop at the macro pins, ``T4`` in the macro channel
    * - 5
      -
-     - ``M5`` per-macro mismatch flags (64-bit compare, local to each macro);
+     - ``M5`` per-macro mismatch flags (64-bit compare, local to each macro),
        ``T5``
    * - 6
      -
