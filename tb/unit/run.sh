@@ -27,7 +27,7 @@ run_test() {
   local expect=$2
   shift 2
   local log="$build/$name.$(echo "$*" | tr -c 'a-z0-9=' '_').log"
-  "$build/$name/V$name" "$@" +verilator+rand+reset+2 +verilator+seed+11 > "$log" 2>&1
+  "$build/$name/V$name" +verilator+rand+reset+2 "$@" > "$log" 2>&1
   local result
   result=$(grep -o 'BENCH [A-Z]*' "$log" | tail -1)
   if [ "$result" = "BENCH $expect" ]; then
@@ -48,6 +48,16 @@ if build_bench bist_tb bist_tb $rtl rtl/lsc_bist_ctrl.sv $macros tb/unit/bist_tb
   done
   # A stuck bit that the bench does not expect must fail it
   run_test bist_tb FAIL +test=inject
+fi
+
+if build_bench ahb_tb ahb_tb $rtl rtl/lsc_cdc_handshake.sv rtl/lsc_ahb_regs.sv rtl/lsc_fault.sv sim/ICGx2_ASAP7_75t_L.v tb/unit/ahb_tb.sv; then
+  for test in registers faults core_reset fabric_reset; do
+    for seed in 1 2 3; do
+      run_test ahb_tb PASS +test=$test +verilator+seed+$seed +phase=$((seed * 31))
+    done
+  done
+  # A clear request that never reaches the core must fail it
+  run_test ahb_tb FAIL +test=inject
 fi
 
 echo "$passed passed, $failed failed"
