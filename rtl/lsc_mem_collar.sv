@@ -20,6 +20,7 @@ module lsc_mem_collar
 
   localparam int RAM_AW = (DEPTH > 64) ? 7 : 6;
 
+  logic                  mode;
   logic [BIST_CMD_W-1:0] command;
   logic                  command_in_range;
   logic                  bist_write;
@@ -36,8 +37,10 @@ module lsc_mem_collar
   logic                  ram_rd_en;
   logic [RAM_AW-1:0]     ram_rd_addr;
 
-  // Register the broadcast command
+  // Register the broadcast and a local copy of bist_mode, because the pin
+  // reaches every collar across the die and would else set the macro timing.
   always_ff @(posedge clk) begin
+    mode <= bist_mode;
     command <= bist_cmd;
   end
 
@@ -48,12 +51,12 @@ module lsc_mem_collar
   assign bist_addr = command[RAM_AW-1:0];
 
   // Select the macro inputs
-  assign ram_wr_en = bist_mode ? bist_write : wr_en;
-  assign ram_wr_addr = bist_mode ? bist_addr : RAM_AW'(wr_addr);
-  assign ram_wr_data = bist_mode ? {64{command[BIST_CMD_DATA]}} : wr_data;
-  assign ram_wr_mask = bist_mode ? {64{1'b1}} : wr_mask;
-  assign ram_rd_en = bist_mode ? bist_read : rd_en;
-  assign ram_rd_addr = bist_mode ? bist_addr : RAM_AW'(rd_addr);
+  assign ram_wr_en = mode ? bist_write : wr_en;
+  assign ram_wr_addr = mode ? bist_addr : RAM_AW'(wr_addr);
+  assign ram_wr_data = mode ? {64{command[BIST_CMD_DATA]}} : wr_data;
+  assign ram_wr_mask = mode ? {64{1'b1}} : wr_mask;
+  assign ram_rd_en = mode ? bist_read : rd_en;
+  assign ram_rd_addr = mode ? bist_addr : RAM_AW'(rd_addr);
 
   // Macro
   if (DEPTH > 64) begin : g_ram128
@@ -82,7 +85,7 @@ module lsc_mem_collar
 
   // Compare one cycle after the read
   always_ff @(posedge clk) begin
-    check <= bist_mode & bist_read;
+    check <= mode & bist_read;
     expected <= command[BIST_CMD_DATA];
   end
 
