@@ -25,7 +25,7 @@ set_keep_registers
 
 # Rebuild XOR networks and long chains as trees. Without it the CRC loop of the RTL is mapped as a chain
 # some 150 gates deep.
-set_design_rules -same_polarity -rebuild {parities chains}
+set_design_rules -same_polarity -rebuild [setting FLOW_SYNTH_REBUILD {parities chains}]
 
 # Read the design
 foreach file [setting FLOW_RTL] {
@@ -34,6 +34,15 @@ foreach file [setting FLOW_RTL] {
 foreach macro [setting FLOW_BLACKBOXES] {
   read_rtl -blackbox $macro
 }
+# Pins and die of the floorplan, where one is given, so that wire loads follow them
+set floorplan [setting FLOW_FLOORPLAN_DEF]
+if {$floorplan ne ""} {
+  foreach lef [setting FLOW_LEFS] {
+    read_lef $lef
+  }
+  read_def $floorplan
+}
+
 link_design $top
 foreach sdc [setting FLOW_SDC] {
   read_sdc -read_dir /opt/signoff $sdc
