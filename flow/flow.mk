@@ -83,7 +83,7 @@ $$($(1)_B)/final.gds: $$($(1)_B)/keys/gds.key
 
 $(1)-gds: $$($(1)_B)/final.gds
 
-$$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tcl
+$$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tcl $$($(1)_SDC)
 	@mkdir -p $$($(1)_B)/views
 	FLOW_VIEW_CORNER=$$* $$($(1)_ENV) $$(call PNR,$(FLOW_LIB)/views.tcl,$$($(1)_B)/logs/10_views_$$*.log)
 

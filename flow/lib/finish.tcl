@@ -13,7 +13,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $flow(platform_dir)/rcx_patterns.rules
+flow_extract $flow(build_dir)/final.spef
 flow_report_timing 8_final
 
 # Write the results

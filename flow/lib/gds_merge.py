@@ -31,12 +31,14 @@ for path in gds_files:
     library.read(path)
 print(f"gds: {len(gds_files)} libraries, {library.cells()} cells")
 
-# Replace each cell's LEF view by its layout
+# Replace each cell's LEF view by its layout; vias keep the shapes that the DEF gives them
 missing = []
 for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
     source = library.cell(cell.name)
+    if source is None and cell.name.startswith("VIA_"):
+        continue
     if source is None:
         if any(pattern.fullmatch(cell.name) for pattern in allow_empty):
             print(f"gds: {cell.name} has no layout, left empty")

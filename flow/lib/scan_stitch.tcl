@@ -23,6 +23,29 @@ proc scan_connect {block iterm net_name} {
   return $net
 }
 
+# Remove the tie cell and port buffers that hold a net constant
+proc scan_drop_constant {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "TIE*" $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match "BUF*" $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$input getITerms]] == 1} {
+        scan_drop_constant $input
+      }
+      if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      }
+    } else {
+      error "scan: [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+}
+
 foreach chain $flow(scan_chains) {
   set name [dict get $chain name]
   set flops [scan_chain_flops [dict get $chain instances]]
@@ -61,15 +84,10 @@ foreach chain $flow(scan_chains) {
     [[lindex $order $i] findITerm SI] connect $net
   }
 
-  # Drive the scan output from the last flop through a buffer, dropping the tie cell of the RTL
+  # Drive the scan output from the last flop through a buffer, dropping the RTL's tie and its buffer
   set out_term [$block findBTerm [dict get $chain out]]
   set out_net [$out_term getNet]
-  foreach iterm [$out_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match "TIE*" [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  scan_drop_constant $out_net
   set last [lindex $order end]
   set last_net [[$last findITerm QN] getNet]
   if {$last_net eq "NULL" || $last_net eq ""} {

@@ -83,6 +83,7 @@ proc flow_read_libraries {{corners ""}} {
   if {$corners eq ""} {
     set corners $::flow(corners)
   }
+  set ::flow(loaded_corners) $corners
   foreach lef [flow_lefs] {
     read_lef $lef
   }
@@ -129,6 +130,19 @@ proc flow_save {stage} {
   puts "flow: saving $stage"
   write_db $::flow(build_dir)/$stage.odb
   write_def $::flow(build_dir)/$stage.def
+}
+
+# Extract the routed wires and time them at every corner loaded
+proc flow_extract {spef} {
+  extract_parasitics -ext_model_file $::flow(platform_dir)/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::flow(loaded_corners)] > 1} {
+    foreach corner $::flow(loaded_corners) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
 # Run a design's own script for this step, if it has one

@@ -6,16 +6,11 @@ set ::clock_tree_built 1
 set ::views_without_drivers 1
 
 # One corner alone, so that its clock-to-output is its own
-foreach lef [flow_lefs] {
-  read_lef $lef
-}
-foreach lib [flow_corner_libs $corner] {
-  read_liberty $lib
-}
+flow_read_libraries $corner
 read_db $flow(build_dir)/8_final.odb
 flow_read_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $flow(platform_dir)/rcx_patterns.rules
+flow_extract $flow(build_dir)/views/$flow(top)_$corner.spef
 
 file mkdir $flow(build_dir)/views
 write_timing_model -library_name $flow(top)_$corner $flow(build_dir)/views/$flow(top)_$corner.lib

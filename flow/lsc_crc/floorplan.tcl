@@ -13,4 +13,4 @@ set south_pins {clk scan_en scan_in scan_out}
 for {set i 0} {$i < 32} {incr i} {
   lappend south_pins "crc\[$i\]"
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:24-43
+set_io_pin_constraint -pin_names $south_pins -region bottom:17-37

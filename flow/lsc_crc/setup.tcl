@@ -3,9 +3,10 @@
 set flow(top) lsc_crc
 set flow(sdc) [list [file normalize constraints/lsc_crc_func.sdc]]
 
-# Floorplan, 52 rows of 1,200 sites at about 50% utilization
-set flow(core_area) {1.08 1.08 65.88 15.12}
-set flow(die_area) {0 0 66.96 16.2}
+# Floorplan, 88 rows of 960 sites at about 38% utilization. The CRC's wires run mostly east to west,
+# and at 52 rows of 1,200 sites (51%) M2 and M4 overflowed by half in global routing.
+set flow(core_area) {1.08 1.08 52.92 24.84}
+set flow(die_area) {0 0 54.0 25.92}
 
 # Routing: signals on M2 to M5, supplies out on M6
 set flow(signal_layers) M2-M5
