@@ -7,11 +7,16 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# Build one bench: name, top, files
+# Build one bench: name, top, files. With SIM_CMD set, the simulator
+# named there runs the file list instead of a Verilator build.
 build_bench() {
   local name=$1
   local top=$2
   shift 2
+  printf '%s\n' "$@" > "$build/$name.f"
+  if [ -n "${SIM_CMD:-}" ]; then
+    return 0
+  fi
   echo "building $name"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
       --top-module "$top" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
@@ -27,7 +32,11 @@ run_test() {
   local expect=$2
   shift 2
   local log="$build/$name.$(echo "$*" | tr -c 'a-z0-9=' '_').log"
-  "$build/$name/V$name" +verilator+rand+reset+2 "$@" > "$log" 2>&1
+  if [ -n "${SIM_CMD:-}" ]; then
+    $SIM_CMD --top "$name" -f "$build/$name.f" "$@" > "$log" 2>&1
+  else
+    "$build/$name/V$name" +verilator+rand+reset+2 "$@" > "$log" 2>&1
+  fi
   local result
   result=$(grep -o 'BENCH [A-Z]*' "$log" | tail -1)
   if [ "$result" = "BENCH $expect" ]; then
