@@ -1,0 +1,200 @@
+# Hacksaw-LSC macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set row_height 0.27
+set site_width 0.054
+
+# Find the macros by master and instance name
+# The ordered path holds the REQ FIFO and then the DAT FIFO in bit order; the snoop table
+# holds the payload and CRC macros and the eight line-buffer macros.
+set req_macros {}
+set dat_macros {}
+set table_macros {}
+set line_macros {}
+set crc_blocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match lsc_crc $master]} {
+        dict set crc_blocks $name $inst
+    } elseif {[string match fakeregfile_* $master]} {
+        if {[string match *snoop* $name]} {
+            if {[string match *line* $name]} { lappend line_macros $inst } else { lappend table_macros $inst }
+        } elseif {[string match *req* $name]} {
+            lappend req_macros $inst
+        } else {
+            lappend dat_macros $inst
+        }
+    }
+}
+proc by_name {insts} {
+    lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts
+}
+set ordered_macros [concat [by_name $req_macros] [by_name $dat_macros]]
+set line_macros [by_name $line_macros]
+set table_macros [by_name $table_macros]
+puts "macros: [llength $ordered_macros] ordered, [llength $line_macros] line buffer,\
+      [llength $table_macros] table, [dict size $crc_blocks] CRC blocks"
+if {[llength $ordered_macros] != 12 || [llength $line_macros] != 8 || [llength $table_macros] != 2} {
+    error "macros.tcl: expected 12 ordered, 8 line-buffer and 2 table macros"
+}
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Place one column of mirrored pairs
+# The kit's macros have every signal pin on their west edge (M4). The west macro of each
+# pair is mirrored, so that both pin edges face the channel between them.
+set channel 8.1
+set column_gap 5.13
+set stack_gap 2.16
+proc place_column {macros x y} {
+    global channel stack_gap core_x core_y row_height site_width
+    lassign [macro_size [lindex $macros 0]] width height
+    set pairs [expr {[llength $macros] / 2}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        # the first pair of the list stands at the north end of the column
+        set top [expr {$y + ($pairs - 1 - $pair) * ($height + $stack_gap)}]
+        set top [expr {$core_y + [snap [expr {$top - $core_y}] $row_height]}]
+        set west [lindex $macros [expr {2 * $pair}]]
+        set east [lindex $macros [expr {2 * $pair + 1}]]
+        set east_x [expr {$core_x + [snap [expr {$x + $width + $channel - $core_x}] $site_width]}]
+        place_macro -macro_name [$west getName] -location [list $x $top] -orientation MY
+        place_macro -macro_name [$east getName] -location [list $east_x $top] -orientation R0
+    }
+    expr {$x + 2 * $width + $channel}
+}
+
+# Place the ordered pairs west and centre
+# Three columns of two pairs stand between the leading registers at the north edge and
+# the trailing registers at the south edge, centred in the core's height.
+lassign [macro_size [lindex $ordered_macros 0]] ordered_width ordered_height
+set west_strip 14.04
+set ordered_span [expr {2 * $ordered_height + $stack_gap}]
+set ordered_y [expr {$core_y + [snap [expr {[[$block getCoreArea] dy] / $dbu / 2.0 - $ordered_span / 2}] $row_height]}]
+set x [expr {$core_x + $west_strip}]
+set ordered_west $x
+for {set column 0} {$column < 3} {incr column} {
+    set x [place_column [lrange $ordered_macros [expr {4 * $column}] [expr {4 * $column + 3}]] $x $ordered_y]
+    set ordered_east $x
+    set x [expr {$x + $column_gap}]
+}
+set ordered_north [expr {$ordered_y + $ordered_span}]
+
+# Place the snoop pairs east of them
+# The line buffer stands in two columns level with the ordered macros' south end, so that
+# u_crc_buf fits north of it. The payload and CRC pair stands in its own column further east.
+set x [expr {$ordered_east + 6.48}]
+set line_west $x
+lassign [macro_size [lindex $line_macros 0]] line_width line_height
+set x [place_column [lrange $line_macros 0 3] $x $ordered_y]
+set x [expr {$x + $column_gap}]
+set line_east [place_column [lrange $line_macros 4 7] $x $ordered_y]
+set line_north [expr {$ordered_y + 2 * $line_height + $stack_gap}]
+set table_x [expr {$line_east + $column_gap}]
+set table_y [expr {$core_y + [snap [expr {$ordered_y - $core_y + $line_height / 2}] $row_height]}]
+set table_east [place_column $table_macros $table_x $table_y]
+
+# Place the CRC blocks
+# u_crc_lead stands under the leading registers and u_crc_trail above the trailing ones,
+# both over the ordered columns; u_crc_buf stands north of the line buffer. Each block's
+# data pins line one long edge, which faces its data source.
+set crc_gap 2.16
+proc place_crc {name x_centre y orientation} {
+    global crc_blocks core_x site_width
+    if {![dict exists $crc_blocks $name]} { error "macros.tcl: no instance $name" }
+    set inst [dict get $crc_blocks $name]
+    lassign [macro_size $inst] width height
+    set x [expr {$core_x + [snap [expr {$x_centre - $width / 2 - $core_x}] $site_width]}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    return $height
+}
+set crc_height [lindex [macro_size [dict get $crc_blocks u_crc_lead]] 1]
+set ordered_centre [expr {($ordered_west + $ordered_east) / 2}]
+place_crc u_crc_lead $ordered_centre [expr {$ordered_north + $crc_gap}] R0
+place_crc u_crc_trail $ordered_centre [expr {$ordered_y - $crc_gap - $crc_height}] MX
+place_crc u_crc_buf [expr {($line_west + $line_east) / 2}] [expr {$line_north + $crc_gap}] MX
+
+# Fix the macros
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Limit the density in the pin channels
+# Each channel holds the read-data registers, collars and compare of its pair; a cap on
+# the density keeps tracks free for the pins.
+set channel_density 70
+set halo_x [lindex $flow(tap_halo) 0]
+foreach inst [concat $ordered_macros $line_macros $table_macros] {
+    if {[$inst getOrient] ne "MY"} continue
+    set box [$inst getBBox]
+    set x1 [expr {double([$box xMax]) / $dbu + $halo_x}]
+    set x2 [expr {$x1 + $channel - 2 * $halo_x}]
+    create_blockage -region [list $x1 [expr {double([$box yMin]) / $dbu}] $x2 [expr {double([$box yMax]) / $dbu}]] \
+        -max_density $channel_density
+}
+
+# Keep the fill bus stages at the north and south edges
+# The first stage samples fill_in at the north edge and the second drives fill_out at the
+# south edge, each in a fence along the east 40% of its edge. The cells found are the
+# registers next to the ports and any inverter between a register and fill_out.
+proc fence {name x1 y1 x2 y2 insts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts "macros: fence $name holds [llength $insts] cells"
+}
+proc is_sequential {inst} {
+    string match {*DF*} [[$inst getMaster] getName]
+}
+proc port_registers {pattern direction} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set cells {}
+        if {$direction eq "input"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [is_sequential [$iterm getInst]]} { lappend cells [$iterm getInst] }
+            }
+        } else {
+            # walk back from the port through at most one inverter or buffer
+            foreach step {1 2} {
+                set driver ""
+                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+                if {$driver eq ""} break
+                lappend cells $driver
+                if {[is_sequential $driver]} break
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+                }
+            }
+        }
+        foreach cell $cells { dict set found [$cell getName] $cell }
+    }
+    dict values $found
+}
+set die [$block getDieArea]
+set fill_west [expr {0.6 * [$die dx] / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+set fill_depth 2.16
+fence fill_north $fill_west [expr {$core_top - $fill_depth}] $core_east $core_top \
+    [port_registers fill_in* input]
+fence fill_south $fill_west $core_y $core_east [expr {$core_y + $fill_depth}] \
+    [port_registers fill_out* output]

@@ -1,0 +1,16 @@
+# Hacksaw-LSC top
+
+top_TOP := hacksaw_lsc
+top_RTL := rtl/lsc_pkg.sv $(filter-out rtl/lsc_pkg.sv rtl/lsc_crc.sv,$(sort $(wildcard rtl/*.sv))) rtl/lsc_crc.sv
+top_SDC := constraints/hacksaw_lsc_func.sdc
+top_BUILD := build/top
+top_BLACKBOXES := lsc_crc
+top_SYNTH_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+top_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/crc/views/lsc_crc.lef
+top_GDS := build/crc/final.gds
+top_GDS_ALLOW_EMPTY := fakeregfile.*
+top_IMAGE_RESOLUTION := 0.1
+
+$(eval $(call flow_design,top,hacksaw_lsc))
