@@ -322,6 +322,22 @@ module ahb_tb;
         expect_read(FAULT_STATUS, 32'h8000_00C1, "new cause after a clear");
       end
 
+      "count": begin
+        $display("every cause on for 6,000 cycles saturates the count");
+        @(posedge clk);
+        #0.1;
+        cause = '1;
+        wait_clk(6000);
+        #0.1;
+        cause = '0;
+        wait_clk(40);
+        expect_read(FAULT_COUNT, 32'hFFFF, "count saturates");
+        pulse_cause(1);
+        wait_clk(40);
+        expect_read(FAULT_COUNT, 32'hFFFF, "count holds at its limit");
+        expect_read(FAULT_STATUS, 32'h8000_07FF, "all causes sticky");
+      end
+
       "core_reset": begin
         $display("program, then rst_n alone in the middle of a fault");
         ahb_write(CTRL, 32'h0000_0100);

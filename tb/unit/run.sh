@@ -65,6 +65,7 @@ if build_bench ahb_tb ahb_tb $rtl rtl/lsc_cdc_handshake.sv rtl/lsc_ahb_regs.sv r
       run_test ahb_tb PASS +test=$test +verilator+seed+$seed +phase=$((seed * 31))
     done
   done
+  run_test ahb_tb PASS +test=count
   # A clear request that never reaches the core must fail it
   run_test ahb_tb FAIL +test=inject
 fi
