@@ -1,0 +1,479 @@
+// Snoop admission stage
+module lsc_snoop_admit
+  import lsc_pkg::*;
+#(
+  parameter int INDEX_W = SNOOP_INDEX_W,
+  parameter int UPPER_W = TXNID_W - SNOOP_INDEX_W,
+  parameter int STAMP_W = 13,
+  parameter int QUEUE_DEPTH = 16,
+  parameter int FREES = 3
+) (
+  input  logic                            clk,
+  input  logic                            rst_sync_n,
+  input  logic                            quiet,
+
+  // Port registers: 0 leading DAT, 1 trailing DAT, 2 trailing RSP, 3 leading RSP
+  input  logic [3:0]                      p1_valid,
+  input  logic [3:0][63:0]                p1_word,
+  input  logic [31:0]                     lead_crc,
+  input  logic [31:0]                     trail_crc,
+  input  logic [3:0][STAMP_W-1:0]         ticks,
+  input  logic                            dat_ordered_p1,
+
+  // Entry lookups
+  output logic [3:0][INDEX_W-1:0]         look_index,
+  input  logic [3:0][1:0]                 look_state,
+  input  logic [3:0][UPPER_W-1:0]         look_upper,
+  input  logic [3:0]                      look_channel,
+
+  // Entry writes
+  output logic                            alloc_en,
+  output logic [INDEX_W-1:0]              alloc_index,
+  output logic [1:0]                      alloc_state,
+  output logic [UPPER_W-1:0]              alloc_upper,
+  output logic                            alloc_channel,
+  output logic [STAMP_W-1:0]              alloc_stamp,
+  output logic                            pair_en,
+  output logic [INDEX_W-1:0]              pair_index,
+  output logic [1:0]                      pair_state,
+  input  logic [FREES-1:0]                free_en,
+  input  logic [FREES-1:0][INDEX_W-1:0]   free_index,
+
+  // Payload and CRC macros
+  output logic                            payload_write,
+  output logic [63:0]                     payload_data,
+  output logic                            crc_write,
+  output logic [63:0]                     crc_data,
+  output logic [63:0]                     crc_mask,
+  output logic                            read_request,
+  output logic                            line_read,
+
+  // Readout state
+  input  logic                            ready_empty,
+  input  logic                            pool_ok_rsp,
+  input  logic                            pool_ok_dat,
+
+  // Own-slot later arrivals and same-cycle pairs, per channel (0 RSP, 1 DAT)
+  output logic [1:0]                      slot_valid,
+  output logic [1:0]                      slot_pair,
+  output logic [1:0][63:0]                slot_later,
+  output logic [1:0][63:0]                slot_lead,
+  output logic [31:0]                     slot_later_crc,
+  output logic [31:0]                     slot_lead_crc,
+
+  // Other later arrivals
+  output logic                            later_valid,
+  output logic                            later_present,
+  output logic                            later_channel,
+  output logic                            later_first,
+  output logic                            later_bad,
+  output logic [63:0]                     later_word,
+  output logic [31:0]                     later_crc,
+
+  // Credits and faults
+  output logic                            return_rsp,
+  output logic                            return_dat,
+  output logic                            cause_collision,
+  output logic [4:0]                      lead_rsp_queue_free
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] LEAD_FIRST = 2'd1;
+  localparam logic [1:0] TRAIL_FIRST = 2'd2;
+  localparam logic [1:0] READY = 2'd3;
+
+  localparam int LD = 0;
+  localparam int TD = 1;
+  localparam int TR = 2;
+  localparam int LR = 3;
+  localparam logic [3:0] IS_TRAIL = 4'b0110;
+  localparam logic [3:0] IS_DAT = 4'b0011;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH) + 1;
+
+  // Candidate registers
+  logic [3:0]                c_valid;
+  logic [3:0]                c_fresh;
+  logic [3:0][63:0]          c_word;
+  logic [3:0][1:0]           c_state;
+  logic [3:0][UPPER_W-1:0]   c_upper;
+  logic [3:0]                c_channel;
+  logic [31:0]               c_td_crc;
+  logic                      c_td_crc_now;
+  logic [31:0]               td_crc;
+
+  // Queues
+  logic [3:1]                q_push;
+  logic [3:1]                q_pop;
+  logic [3:1]                q_empty;
+  logic [3:1][63:0]          q_head;
+  logic [3:1][COUNT_W-1:0]   q_count;
+  logic                      crc_q_push;
+  logic                      crc_q_pop;
+  logic                      crc_q_empty;
+  logic [31:0]               crc_q_head;
+  logic [COUNT_W-1:0]        crc_q_count;
+  logic                      td_pushed;
+  logic [31:0]               td_pop_crc;
+
+  // Next candidates
+  logic [3:0]                next_valid;
+  logic [3:0]                next_from_queue;
+  logic [3:0][63:0]          next_word;
+
+  // Decision
+  logic [3:0][INDEX_W-1:0]   c_index;
+  logic [3:0]                is_first;
+  logic [3:0]                is_later;
+  logic [3:0]                is_bad;
+  logic [3:0][3:0]           same;
+  logic                      pair_dat;
+  logic                      pair_rsp;
+  logic [3:0]                in_pair;
+  logic [3:0]                blocked;
+  logic [3:0]                active;
+  logic [3:0]                request_first;
+  logic [3:0]                request_later;
+  logic [3:0]                collide;
+  logic [3:0]                grant_first;
+  logic [3:0]                grant_later;
+  logic [3:0]                consumed;
+  logic [3:0]                load;
+  logic [1:0]                first_pointer;
+  logic [1:0]                later_pointer;
+  logic                      own_slot;
+  logic                      bypass;
+  logic [INDEX_W-1:0]        read_index;
+
+  // Snapshot updates
+  logic [3:0][1:0]           next_state;
+  logic [3:0][UPPER_W-1:0]   next_upper;
+  logic [3:0]                next_channel;
+
+  // Queue the trailing DAT, trailing RSP and leading RSP streams
+  for (genvar k = 1; k < 4; k++) begin : g_queue
+    lsc_snoop_queue #(
+      .WIDTH (64),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk        (clk),
+      .rst_sync_n (rst_sync_n),
+      .push       (q_push[k]),
+      .push_data  (p1_word[k]),
+      .pop        (q_pop[k]),
+      .head_data  (q_head[k]),
+      .empty      (q_empty[k]),
+      .count      (q_count[k])
+    );
+  end
+
+  // The trailing input CRC arrives one cycle after its flit, so it follows the header queue one push behind.
+  lsc_snoop_queue #(
+    .WIDTH (32),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_crc_queue (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .push       (crc_q_push),
+    .push_data  (trail_crc),
+    .pop        (crc_q_pop),
+    .head_data  (crc_q_head),
+    .empty      (crc_q_empty),
+    .count      (crc_q_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      td_pushed <= 1'b0;
+    end else begin
+      td_pushed <= q_push[TD];
+    end
+  end
+
+  assign crc_q_push = td_pushed && !(q_pop[TD] && crc_q_empty);
+  assign crc_q_pop = q_pop[TD] && !crc_q_empty;
+  assign td_pop_crc = crc_q_empty ? trail_crc : crc_q_head;
+  assign td_crc = c_td_crc_now ? trail_crc : c_td_crc;
+
+  // Pick the next candidate of each stream, queue first
+  always_comb begin
+    next_valid[LD] = p1_valid[LD];
+    next_from_queue[LD] = 1'b0;
+    next_word[LD] = p1_word[LD];
+    for (int k = 1; k < 4; k++) begin
+      next_from_queue[k] = !q_empty[k];
+      next_valid[k] = !q_empty[k] || p1_valid[k];
+      next_word[k] = q_empty[k] ? p1_word[k] : q_head[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      look_index[k] = next_word[k][INDEX_W-1:0];
+    end
+  end
+
+  // Classify each candidate against its entry
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      c_index[k] = c_word[k][INDEX_W-1:0];
+      is_first[k] = (c_state[k] == EMPTY);
+      is_later[k] = (c_state[k] == (IS_TRAIL[k] ? LEAD_FIRST : TRAIL_FIRST))
+                    && (c_upper[k] == c_word[k][TXNID_W-1:INDEX_W]);
+      is_bad[k] = (c_channel[k] != IS_DAT[k]);
+      for (int j = 0; j < 4; j++) begin
+        same[j][k] = (c_index[j] == c_index[k]);
+      end
+    end
+  end
+
+  // Make same-cycle pairs and block the lower candidate of two on one entry
+  assign pair_dat = c_valid[LD] && c_valid[TD] && c_fresh[TD] && is_first[TD]
+                    && (c_word[LD][TXNID_W-1:0] == c_word[TD][TXNID_W-1:0]);
+  assign blocked[LD] = 1'b0;
+  assign blocked[TD] = c_valid[LD] && same[LD][TD] && !pair_dat;
+  assign blocked[TR] = (c_valid[LD] && same[LD][TR]) || (c_valid[TD] && same[TD][TR]);
+  assign pair_rsp = c_valid[TR] && c_valid[LR] && c_fresh[TR] && is_first[TR] && !blocked[TR]
+                    && (c_word[TR][TXNID_W-1:0] == c_word[LR][TXNID_W-1:0]);
+  assign blocked[LR] = (c_valid[LD] && same[LD][LR]) || (c_valid[TD] && same[TD][LR])
+                       || (c_valid[TR] && same[TR][LR] && !pair_rsp);
+  assign in_pair = {pair_rsp, pair_rsp, pair_dat, pair_dat};
+
+  // Request the write port for first arrivals and the read port for later ones
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      active[k] = c_valid[k] && !quiet && !blocked[k] && !in_pair[k];
+      request_first[k] = active[k] && is_first[k];
+      request_later[k] = active[k] && is_later[k];
+      collide[k] = active[k] && !is_first[k] && !is_later[k];
+    end
+  end
+
+  assign read_request = |request_later;
+
+  // Grant one among three in turn, starting at the pointer
+  function automatic logic [2:0] rotate(input logic [2:0] request, input logic [1:0] pointer);
+    logic [2:0] grant;
+    logic [1:0] position;
+    grant = '0;
+    position = pointer;
+    for (int n = 0; n < 3; n++) begin
+      if (grant == '0 && request[position]) begin
+        grant[position] = 1'b1;
+      end
+      position = (position == 2'd2) ? 2'd0 : position + 2'd1;
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] advance(input logic [2:0] grant, input logic [1:0] pointer);
+    logic [1:0] result;
+    result = pointer;
+    if (grant[0]) begin
+      result = 2'd1;
+    end else if (grant[1]) begin
+      result = 2'd2;
+    end else if (grant[2]) begin
+      result = 2'd0;
+    end
+    return result;
+  endfunction
+
+  // Leading DAT always wins, since its line is never queued
+  always_comb begin
+    grant_first[LD] = request_first[LD];
+    grant_later[LD] = request_later[LD];
+    grant_first[3:1] = request_first[LD] ? 3'b000 : rotate(request_first[3:1], first_pointer);
+    grant_later[3:1] = request_later[LD] ? 3'b000 : rotate(request_later[3:1], later_pointer);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      first_pointer <= 2'd0;
+      later_pointer <= 2'd0;
+    end else begin
+      first_pointer <= advance(grant_first[3:1], first_pointer);
+      later_pointer <= advance(grant_later[3:1], later_pointer);
+    end
+  end
+
+  // Consume the candidates that were decided
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      consumed[k] = c_valid[k] && (quiet || in_pair[k] || collide[k] || grant_first[k] || grant_later[k]);
+      load[k] = !c_valid[k] || consumed[k];
+    end
+  end
+
+  // Write the first arrival
+  always_comb begin
+    alloc_en = |grant_first;
+    alloc_index = '0;
+    alloc_state = EMPTY;
+    alloc_upper = '0;
+    alloc_channel = 1'b0;
+    alloc_stamp = '0;
+    payload_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (grant_first[k]) begin
+        alloc_index = c_index[k];
+        alloc_state = IS_TRAIL[k] ? TRAIL_FIRST : LEAD_FIRST;
+        alloc_upper = c_word[k][TXNID_W-1:INDEX_W];
+        alloc_channel = IS_DAT[k];
+        payload_data = c_word[k];
+      end
+    end
+    // Stamp with the missing copy's ticks on the same channel
+    alloc_stamp = grant_first[LD] ? ticks[3] :
+                  grant_first[TD] ? ticks[1] :
+                  grant_first[TR] ? ticks[0] : ticks[2];
+    payload_write = alloc_en;
+    crc_write = grant_first[LD] || grant_first[TD];
+    crc_data = grant_first[LD] ? {lead_crc, lead_crc} : {td_crc, td_crc};
+    crc_mask = grant_first[LD] ? {32'h0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'h0};
+  end
+
+  // Read the first arrival back for a later one
+  always_comb begin
+    read_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (grant_later[k]) begin
+        read_index = c_index[k];
+      end
+    end
+    own_slot = (grant_later[TD] && c_fresh[TD] && !is_bad[TD]) || (grant_later[TR] && c_fresh[TR] && !is_bad[TR]);
+    bypass = (grant_later[LD] && !is_bad[LD] && ready_empty && !p1_valid[TD] && !dat_ordered_p1 && pool_ok_dat)
+             || (grant_later[LR] && !is_bad[LR] && ready_empty && !p1_valid[TR] && pool_ok_rsp);
+    pair_en = |grant_later;
+    pair_index = read_index;
+    pair_state = (own_slot || bypass) ? EMPTY : READY;
+    line_read = grant_later[LD] && bypass;
+  end
+
+  // Hand own-slot flits and same-cycle pairs to the readout
+  assign slot_valid[1] = (grant_later[TD] && own_slot) || (pair_dat && !quiet);
+  assign slot_pair[1] = pair_dat;
+  assign slot_later[1] = c_word[TD];
+  assign slot_lead[1] = c_word[LD];
+  assign slot_valid[0] = (grant_later[TR] && own_slot) || (pair_rsp && !quiet);
+  assign slot_pair[0] = pair_rsp;
+  assign slot_later[0] = c_word[TR];
+  assign slot_lead[0] = c_word[LR];
+  assign slot_later_crc = td_crc;
+  assign slot_lead_crc = lead_crc;
+
+  // Hand the other later arrivals to the readout
+  always_comb begin
+    later_valid = pair_en && !own_slot;
+    later_present = bypass;
+    later_channel = grant_later[LD] || grant_later[TD];
+    later_first = grant_later[LD] || grant_later[LR];
+    later_bad = |(grant_later & is_bad);
+    later_word = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (grant_later[k]) begin
+        later_word = c_word[k];
+      end
+    end
+    later_crc = grant_later[LD] ? lead_crc : td_crc;
+  end
+
+  // Return the credit of every trailing flit that does not keep its slot
+  assign return_dat = consumed[TD] && !(pair_dat && !quiet) && !(grant_later[TD] && own_slot);
+  assign return_rsp = consumed[TR] && !(pair_rsp && !quiet) && !(grant_later[TR] && own_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      cause_collision <= 1'b0;
+    end else begin
+      cause_collision <= |collide;
+    end
+  end
+
+  // Count the leading RSP queue's room, less the flit in the port register
+  assign lead_rsp_queue_free = 5'(QUEUE_DEPTH) - 5'(q_count[LR]) - 5'(p1_valid[LR]);
+
+  // Fill the candidate registers from the queue, or straight from the port register
+  always_comb begin
+    for (int k = 1; k < 4; k++) begin
+      q_pop[k] = load[k] && !q_empty[k];
+      q_push[k] = p1_valid[k] && !(load[k] && q_empty[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      c_valid <= '0;
+      c_fresh <= '0;
+      c_td_crc_now <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (load[k]) begin
+          c_valid[k] <= next_valid[k];
+          c_fresh[k] <= next_valid[k] && !next_from_queue[k];
+        end else begin
+          c_fresh[k] <= 1'b0;
+        end
+      end
+      if (load[TD]) begin
+        c_td_crc_now <= p1_valid[TD] && q_empty[TD];
+      end else begin
+        c_td_crc_now <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (load[k]) begin
+        c_word[k] <= next_word[k];
+      end
+    end
+    if (load[TD]) begin
+      c_td_crc <= td_pop_crc;
+    end else if (c_td_crc_now) begin
+      c_td_crc <= trail_crc;
+    end
+  end
+
+  // Keep each candidate's view of its entry current with this cycle's writes
+  always_comb begin
+    logic [INDEX_W-1:0] target;
+    logic               alloc_hit;
+    logic               pair_hit;
+    logic               free_hit;
+    for (int k = 0; k < 4; k++) begin
+      target = load[k] ? look_index[k] : c_index[k];
+      next_state[k] = load[k] ? look_state[k] : c_state[k];
+      next_upper[k] = load[k] ? look_upper[k] : c_upper[k];
+      next_channel[k] = load[k] ? look_channel[k] : c_channel[k];
+      alloc_hit = alloc_en && (alloc_index == target);
+      pair_hit = pair_en && (pair_index == target);
+      free_hit = 1'b0;
+      for (int f = 0; f < FREES; f++) begin
+        if (free_en[f] && free_index[f] == target) begin
+          free_hit = 1'b1;
+        end
+      end
+      if (alloc_hit) begin
+        next_state[k] = alloc_state;
+        next_upper[k] = alloc_upper;
+        next_channel[k] = alloc_channel;
+      end else if (pair_hit) begin
+        next_state[k] = pair_state;
+      end else if (free_hit) begin
+        next_state[k] = EMPTY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_state <= next_state;
+    c_upper <= next_upper;
+    c_channel <= next_channel;
+  end
+
+  // The CRC queue runs at most one push behind its header queue
+  assert property (@(posedge clk) disable iff (!rst_sync_n) crc_q_count <= q_count[TD] && q_count[TD] <= crc_q_count + 1'b1);
+
+  // Leading DAT is decided in the cycle after its port register
+  assert property (@(posedge clk) disable iff (!rst_sync_n) c_valid[LD] |-> consumed[LD]);
+  assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot0(grant_first) && $onehot0(grant_later));
+
+endmodule

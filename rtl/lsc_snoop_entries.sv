@@ -1,0 +1,107 @@
+// Snoop table entry flops
+module lsc_snoop_entries
+  import lsc_pkg::*;
+#(
+  parameter int ENTRIES = SNOOP_ENTRIES,
+  parameter int INDEX_W = SNOOP_INDEX_W,
+  parameter int UPPER_W = TXNID_W - SNOOP_INDEX_W,
+  parameter int STAMP_W = 13,
+  parameter int LOOKUPS = 4,
+  parameter int FREES = 3
+) (
+  input  logic                             clk,
+  input  logic                             rst_sync_n,
+
+  // Lookups for the next candidates
+  input  logic [LOOKUPS-1:0][INDEX_W-1:0]  look_index,
+  output logic [LOOKUPS-1:0][1:0]          look_state,
+  output logic [LOOKUPS-1:0][UPPER_W-1:0]  look_upper,
+  output logic [LOOKUPS-1:0]               look_channel,
+
+  // First arrival
+  input  logic                             alloc_en,
+  input  logic [INDEX_W-1:0]               alloc_index,
+  input  logic [1:0]                       alloc_state,
+  input  logic [UPPER_W-1:0]               alloc_upper,
+  input  logic                             alloc_channel,
+  input  logic [STAMP_W-1:0]               alloc_stamp,
+
+  // Later arrival
+  input  logic                             pair_en,
+  input  logic [INDEX_W-1:0]               pair_index,
+  input  logic [1:0]                       pair_state,
+
+  // Frees
+  input  logic [FREES-1:0]                 free_en,
+  input  logic [FREES-1:0][INDEX_W-1:0]    free_index,
+
+  // Timeout scan
+  input  logic [INDEX_W-1:0]               scan_index,
+  output logic [1:0]                       scan_state,
+  output logic                             scan_channel,
+  output logic [STAMP_W-1:0]               scan_stamp
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+
+  logic [1:0]         state [ENTRIES];
+  logic [UPPER_W-1:0] upper [ENTRIES];
+  logic               channel [ENTRIES];
+  logic [STAMP_W-1:0] stamp [ENTRIES];
+  logic [ENTRIES-1:0] freed;
+
+  // Decode the frees
+  always_comb begin
+    freed = '0;
+    for (int f = 0; f < FREES; f++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (free_en[f] && free_index[f] == INDEX_W'(i)) begin
+          freed[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Update the state, arrivals before frees
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!rst_sync_n) begin
+        state[i] <= EMPTY;
+      end else if (alloc_en && alloc_index == INDEX_W'(i)) begin
+        state[i] <= alloc_state;
+      end else if (pair_en && pair_index == INDEX_W'(i)) begin
+        state[i] <= pair_state;
+      end else if (freed[i]) begin
+        state[i] <= EMPTY;
+      end
+    end
+  end
+
+  // Record the first arrival
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_en && alloc_index == INDEX_W'(i)) begin
+        upper[i] <= alloc_upper;
+        channel[i] <= alloc_channel;
+        stamp[i] <= alloc_stamp;
+      end
+    end
+  end
+
+  // Read the entries
+  always_comb begin
+    for (int k = 0; k < LOOKUPS; k++) begin
+      look_state[k] = state[look_index[k]];
+      look_upper[k] = upper[look_index[k]];
+      look_channel[k] = channel[look_index[k]];
+    end
+  end
+
+  assign scan_state = state[scan_index];
+  assign scan_channel = channel[scan_index];
+  assign scan_stamp = stamp[scan_index];
+
+  // An allocation and a pairing never meet on one entry
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(alloc_en && pair_en && alloc_index == pair_index));
+
+endmodule
