@@ -100,11 +100,11 @@ module lsc_ahb_regs
 
   assign test_en = test_mode | scan_en;
 
-  // No wait states and no errors
+  // Tie off ready and response
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
-  // Address phase
+  // Capture the address phase
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign read_transfer = transfer & ~ahb_hwrite;
 
@@ -120,7 +120,7 @@ module lsc_ahb_regs
     write_word <= ahb_haddr[11:2];
   end
 
-  // Data phase writes
+  // Apply data phase writes
   assign write_ctrl = write_phase & (write_word == ADDR_CTRL);
   assign write_skew_limit = write_phase & (write_word == ADDR_SKEW_LIMIT);
   assign write_snoop_timeout = write_phase & (write_word == ADDR_SNOOP_TIMEOUT);
@@ -143,7 +143,7 @@ module lsc_ahb_regs
     end
   end
 
-  // Read data, with the data phase write already applied
+  // Select read data, with the data phase write applied
   always_comb begin
     read_value = '0;
     if (ahb_haddr[1:0] == 2'b00) begin
@@ -173,7 +173,7 @@ module lsc_ahb_regs
     end
   end
 
-  // Control word to the core
+  // Send the control word to the core
   lsc_sync u_loaded_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -218,7 +218,7 @@ module lsc_ahb_regs
     end
   end
 
-  // Clear requests to the core
+  // Send clear requests to the core
   assign clear_launch = clear_ready & (|clear_pending);
 
   always_ff @(posedge hclk) begin
@@ -254,7 +254,7 @@ module lsc_ahb_regs
     end
   end
 
-  // Status mirror, sent again as soon as each transfer is taken
+  // Mirror the status, sent again as soon as each transfer is taken
   assign status_word = {bist_fail_vec, bist_any_fail, bist_done, max_skew, fault_count, fault, sticky};
 
   // verilator lint_off PINCONNECTEMPTY

@@ -13,8 +13,9 @@ module lsc_bist_ctrl
   output logic                  cause_bist
 );
 
-  // The last read reaches the collar fail flops four cycles after it leaves
-  // here. Four more cycles cover a register stage on either broadcast wire.
+  // The last read sets the collar fail flops three cycles after it leaves
+  // here. The other five cycles leave room for a register stage on each
+  // broadcast wire.
   localparam int DRAIN_CYCLES = 8;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
@@ -89,7 +90,7 @@ module lsc_bist_ctrl
     end
   end
 
-  // Broadcast command, clear held in reset
+  // Drive the broadcast, with clear held in reset
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bist_cmd <= '0;
@@ -107,7 +108,7 @@ module lsc_bist_ctrl
     end
   end
 
-  // Results
+  // Report done and fail
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bist_done <= 1'b0;

@@ -70,7 +70,7 @@ module lsc_cdc_handshake
     end
   end
 
-  // Destination side
+  // Detect a new request at the destination
   lsc_sync u_request_sync (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),

@@ -17,7 +17,7 @@ module lsc_fault
   logic [3:0]              pulses_next;
   logic [16:0]             count_sum;
 
-  // Sticky causes and the fault output
+  // Set sticky causes and the fault output
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       sticky <= '0;

@@ -58,7 +58,7 @@ module lsc_mem_collar
   assign ram_rd_en = mode ? bist_read : rd_en;
   assign ram_rd_addr = mode ? bist_addr : RAM_AW'(rd_addr);
 
-  // Macro
+  // Place the wrapper for this depth
   if (DEPTH > 64) begin : g_ram128
     lsc_ram_128x64 u_ram (
       .clk     (clk),
