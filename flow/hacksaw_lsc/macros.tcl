@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
     }
 }
 proc by_name {insts} {
-    lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts
+    set named {}
+    foreach inst $insts {
+        lappend named [list [string map {\\ ""} [$inst getName]] $inst]
+    }
+    lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }
 }
 set ordered_macros [concat [by_name $req_macros] [by_name $dat_macros]]
 set line_macros [by_name $line_macros]

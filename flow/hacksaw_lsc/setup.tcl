@@ -56,5 +56,6 @@ set scan(enable) scan_en
 set scan(excluded) {u_reset_sync.*}
 set scan(lockup) DLLx1_ASAP7_75t_L
 set scan(buffer) BUFx4_ASAP7_75t_L
-# Hardened blocks and the flops of their own chain
+
+# Each hardened block brings one chain of its own, of this many flops.
 set scan(block_chains) {lsc_crc 32}
