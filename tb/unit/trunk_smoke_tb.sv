@@ -71,14 +71,14 @@ module trunk_smoke_tb;
 
   // Bench state, updated once per cycle at the falling edge
   int unsigned      edges;
+  int               errors;
   int               receiver_credits;
   int               receiver_delay;
-  int unsigned      refill_edge [$];
-  int               refill_channel [$];
-  int               errors;
   int               lead_credits [3];
   int               trail_credits [3];
   int               receiver_held [3];
+  int unsigned      refill_edge [$];
+  int               refill_channel [$];
   logic [REQ_W-1:0] lead_req_queue [$];
   logic [REQ_W-1:0] trail_req_queue [$];
   logic [DAT_W-1:0] lead_dat_queue [$];
@@ -92,6 +92,8 @@ module trunk_smoke_tb;
   int unsigned      skew;
   bit               lockstep;
   bit               expect_out;
+  bit               returning;
+  bit               inject;
   int               req_out_count;
   int               dat_out_count;
   int unsigned      first_out_edge;
@@ -100,6 +102,11 @@ module trunk_smoke_tb;
   always @(posedge clk) begin
     edges <= edges + 1;
   end
+
+  task automatic fail(input string message);
+    $display("smoke: ERROR at edge %0d: %s", edges, message);
+    errors++;
+  endtask
 
   function automatic logic [REQ_W-1:0] random_req();
     logic [REQ_W-1:0] flit;
@@ -117,21 +124,39 @@ module trunk_smoke_tb;
     return flit;
   endfunction
 
+  // Queue the same flits for both copies
+  task automatic queue_traffic(input int flits);
+    logic [REQ_W-1:0] req_flit;
+    logic [DAT_W-1:0] dat_flit;
+    for (int i = 0; i < flits; i++) begin
+      req_flit = random_req();
+      dat_flit = random_dat();
+      lead_req_queue.push_back(req_flit);
+      trail_req_queue.push_back(req_flit);
+      lead_dat_queue.push_back(dat_flit);
+      trail_dat_queue.push_back(dat_flit);
+    end
+  endtask
+
   // Sample the outputs of the last rising edge
   task automatic sample();
     logic [2:0] out_valid;
-    if (lead_req_lcrdv) lead_credits[0]++;
-    if (lead_rsp_lcrdv) lead_credits[1]++;
-    if (lead_dat_lcrdv) lead_credits[2]++;
-    if (trail_req_lcrdv) trail_credits[0]++;
-    if (trail_rsp_lcrdv) trail_credits[1]++;
-    if (trail_dat_lcrdv) trail_credits[2]++;
+    logic [2:0] lead_lcrdv;
+    logic [2:0] trail_lcrdv;
+    lead_lcrdv = {lead_dat_lcrdv, lead_rsp_lcrdv, lead_req_lcrdv};
+    trail_lcrdv = {trail_dat_lcrdv, trail_rsp_lcrdv, trail_req_lcrdv};
     for (int c = 0; c < 3; c++) begin
+      if (lead_lcrdv[c]) lead_credits[c]++;
+      if (trail_lcrdv[c]) trail_credits[c]++;
       if (lead_credits[c] > CREDIT_MAX || trail_credits[c] > CREDIT_MAX) begin
-        $error("copy holds more than %0d credits on channel %0d", CREDIT_MAX, c);
-        errors++;
+        fail($sformatf("a copy holds more than %0d credits on channel %0d", CREDIT_MAX, c));
       end
     end
+    if (returning && (lead_lcrdv != 3'b000 || trail_lcrdv != 3'b000)) begin
+      fail("credit granted while the link is deactivating");
+    end
+
+    // Outbound receiver reuses each credit after its delay
     out_valid = {out_dat_flitv, out_rsp_flitv, out_req_flitv};
     for (int c = 0; c < 3; c++) begin
       if (out_valid[c]) begin
@@ -148,20 +173,19 @@ module trunk_smoke_tb;
       if (first_out_edge == 0) first_out_edge = edges;
       last_out_edge = edges;
     end
+
+    // Compare with the expected flits and their edges
     if (out_rsp_flitv) begin
-      $error("unexpected RSP flit on the outbound port");
-      errors++;
+      fail("unexpected RSP flit");
     end
     if (out_req_flitv) begin
       req_out_count++;
       if (!expect_out || expect_req.size() == 0) begin
-        $error("unexpected REQ flit at edge %0d", edges);
-        errors++;
+        fail("unexpected REQ flit");
       end else begin
         if (out_req_flit !== expect_req[0] || edges != expect_req_edge[0]) begin
-          $error("REQ flit at edge %0d, expected at edge %0d, data %0s", edges, expect_req_edge[0],
-                 (out_req_flit === expect_req[0]) ? "equal" : "different");
-          errors++;
+          fail($sformatf("REQ flit expected at edge %0d, data %0s", expect_req_edge[0],
+                         (out_req_flit === expect_req[0]) ? "equal" : "different"));
         end
         void'(expect_req.pop_front());
         void'(expect_req_edge.pop_front());
@@ -170,33 +194,29 @@ module trunk_smoke_tb;
     if (out_dat_flitv) begin
       dat_out_count++;
       if (!expect_out || expect_dat.size() == 0) begin
-        $error("unexpected DAT flit at edge %0d", edges);
-        errors++;
+        fail("unexpected DAT flit");
       end else begin
         if (out_dat_flit !== expect_dat[0] || edges != expect_dat_edge[0]) begin
-          $error("DAT flit at edge %0d, expected at edge %0d, data %0s", edges, expect_dat_edge[0],
-                 (out_dat_flit === expect_dat[0]) ? "equal" : "different");
-          errors++;
+          fail($sformatf("DAT flit expected at edge %0d, data %0s", expect_dat_edge[0],
+                         (out_dat_flit === expect_dat[0]) ? "equal" : "different"));
         end
         void'(expect_dat.pop_front());
         void'(expect_dat_edge.pop_front());
       end
     end
     if (expect_out && expect_req.size() != 0 && edges > expect_req_edge[0]) begin
-      $error("REQ flit due at edge %0d did not leave", expect_req_edge[0]);
-      errors++;
+      fail($sformatf("REQ flit due at edge %0d did not leave", expect_req_edge[0]));
       void'(expect_req.pop_front());
       void'(expect_req_edge.pop_front());
     end
     if (expect_out && expect_dat.size() != 0 && edges > expect_dat_edge[0]) begin
-      $error("DAT flit due at edge %0d did not leave", expect_dat_edge[0]);
-      errors++;
+      fail($sformatf("DAT flit due at edge %0d did not leave", expect_dat_edge[0]));
       void'(expect_dat.pop_front());
       void'(expect_dat_edge.pop_front());
     end
   endtask
 
-  // Drive the outbound receiver: grant credits up to its limit, reusing each after a delay
+  // Drive the outbound receiver: grant credits up to its limit
   task automatic drive_receiver();
     logic [2:0] grant;
     out_linkactiveack = out_linkactivereq;
@@ -209,13 +229,35 @@ module trunk_smoke_tb;
     out_dat_lcrdv = grant[2];
   endtask
 
+  // Return every held credit as credit return flits
+  task automatic drive_returns();
+    lead_req_flitv = lead_credits[0] > 0;
+    lead_rsp_flitv = lead_credits[1] > 0;
+    lead_dat_flitv = lead_credits[2] > 0;
+    trail_req_flitv = trail_credits[0] > 0;
+    trail_rsp_flitv = trail_credits[1] > 0;
+    trail_dat_flitv = trail_credits[2] > 0;
+    lead_req_flit = '0;
+    lead_rsp_flit = '0;
+    lead_dat_flit = '0;
+    trail_req_flit = '0;
+    trail_rsp_flit = '0;
+    trail_dat_flit = '0;
+    for (int c = 0; c < 3; c++) begin
+      if (lead_credits[c] > 0) lead_credits[c]--;
+      if (trail_credits[c] > 0) trail_credits[c]--;
+    end
+  endtask
+
   // Drive both copies from their queues
   task automatic drive_copies();
     bit send_lead;
     bit send_trail;
     lead_req_flitv = 1'b0;
+    lead_rsp_flitv = 1'b0;
     lead_dat_flitv = 1'b0;
     trail_req_flitv = 1'b0;
+    trail_rsp_flitv = 1'b0;
     trail_dat_flitv = 1'b0;
 
     // REQ
@@ -240,6 +282,10 @@ module trunk_smoke_tb;
       void'(lead_req_sent_edge.pop_front());
       expect_req.push_back(trail_req_flit);
       expect_req_edge.push_back(edges + LATENCY);
+      // A deliberately wrong expectation, which the bench must report
+      if (inject && expect_req.size() == 3) begin
+        expect_req[2][5] = ~expect_req[2][5];
+      end
     end
 
     // DAT
@@ -271,10 +317,14 @@ module trunk_smoke_tb;
     @(negedge clk);
     sample();
     drive_receiver();
-    drive_copies();
+    if (returning) begin
+      drive_returns();
+    end else begin
+      drive_copies();
+    end
   endtask
 
-  task automatic run_until_drained(int limit);
+  task automatic run_until_drained(input int limit);
     int waited;
     waited = 0;
     while ((lead_req_queue.size() != 0 || trail_req_queue.size() != 0 || lead_dat_queue.size() != 0
@@ -283,74 +333,61 @@ module trunk_smoke_tb;
       waited++;
     end
     if (waited >= limit) begin
-      $error("traffic did not drain in %0d cycles", limit);
-      errors++;
+      fail($sformatf("traffic did not drain in %0d cycles", limit));
     end
     repeat (LATENCY + 2) step();
   endtask
 
-  initial begin
-    logic [REQ_W-1:0] req_flit;
-    logic [DAT_W-1:0] dat_flit;
-    int               flits;
-    int               fault_edge;
-
-    errors = 0;
-    if (!$value$plusargs("receiver_credits=%d", receiver_credits)) begin
-      receiver_credits = CREDIT_MAX;
-    end
-    if (!$value$plusargs("receiver_delay=%d", receiver_delay)) begin
-      receiver_delay = 0;
-    end
-    lockstep = 1'b1;
-    expect_out = 1'b1;
+  // Clear the bench's view of every link, as rst_n does to the copies and the receiver
+  task automatic reset_links();
     for (int c = 0; c < 3; c++) begin
       lead_credits[c] = 0;
       trail_credits[c] = 0;
       receiver_held[c] = 0;
     end
+    refill_edge.delete();
+    refill_channel.delete();
+    expect_req.delete();
+    expect_req_edge.delete();
+    expect_dat.delete();
+    expect_dat_edge.delete();
+    lead_req_queue.delete();
+    trail_req_queue.delete();
+    lead_dat_queue.delete();
+    trail_dat_queue.delete();
+    lead_req_sent_edge.delete();
+    lead_dat_sent_edge.delete();
+  endtask
 
-    // Reset
-    $display("smoke: reset, receiver grants %0d credits per channel, each reused after %0d cycles", receiver_credits,
-             receiver_delay);
-    repeat (5) @(negedge clk);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-
-    // Bring the links up
-    $display("smoke: link activation");
+  task automatic activate_links();
     lead_linkactivereq = 1'b1;
     trail_linkactivereq = 1'b1;
-    for (int i = 0; i < 40 && !(lead_linkactiveack && trail_linkactiveack && out_linkactivereq); i++) begin
+    for (int i = 0; i < 60 && !(lead_linkactiveack && trail_linkactiveack && out_linkactivereq); i++) begin
       step();
     end
     if (!(lead_linkactiveack && trail_linkactiveack && out_linkactivereq)) begin
-      $error("links did not come up");
-      errors++;
+      fail("links did not come up");
     end
     repeat (30) step();
+    while (refill_edge.size() != 0) begin
+      step();
+    end
+    repeat (10) step();
     $display("smoke: credits lead %0d/%0d/%0d trail %0d/%0d/%0d", lead_credits[0], lead_credits[1], lead_credits[2],
              trail_credits[0], trail_credits[1], trail_credits[2]);
     if (lead_credits[0] != CREDIT_MAX || lead_credits[2] != CREDIT_MAX) begin
-      $error("leading copy did not reach %0d REQ and DAT credits", CREDIT_MAX);
-      errors++;
+      fail($sformatf("leading copy did not reach %0d REQ and DAT credits", CREDIT_MAX));
     end
     if (trail_credits[0] != receiver_credits || trail_credits[2] != receiver_credits - 1) begin
-      $error("trailing credits differ from the pool less its reserve");
-      errors++;
+      fail("trailing credits differ from the pool less its reserve");
     end
+  endtask
 
-    // Zero skew REQ and write data
-    $display("smoke: zero skew, 200 REQ and 200 DAT flits");
-    flits = 200;
-    for (int i = 0; i < flits; i++) begin
-      req_flit = random_req();
-      dat_flit = random_dat();
-      lead_req_queue.push_back(req_flit);
-      trail_req_queue.push_back(req_flit);
-      lead_dat_queue.push_back(dat_flit);
-      trail_dat_queue.push_back(dat_flit);
-    end
+  task automatic zero_skew(input int flits);
+    $display("smoke: zero skew, %0d REQ and %0d DAT flits", flits, flits);
+    lockstep = 1'b1;
+    expect_out = 1'b1;
+    queue_traffic(flits);
     first_out_edge = 0;
     req_out_count = 0;
     dat_out_count = 0;
@@ -358,39 +395,45 @@ module trunk_smoke_tb;
     $display("smoke: %0d REQ and %0d DAT flits out over %0d cycles", req_out_count, dat_out_count,
              last_out_edge - first_out_edge + 1);
     if (req_out_count != flits || dat_out_count != flits) begin
-      $error("flits lost at zero skew");
-      errors++;
+      fail("flits lost at zero skew");
     end
     // The credit loop through the trailing copy needs 12 outbound credits for one flit per cycle.
     if (receiver_credits >= 12 && receiver_delay == 0 && last_out_edge - first_out_edge + 1 > flits + 2) begin
-      $error("zero skew traffic below one flit per cycle");
-      errors++;
+      fail("zero skew traffic below one flit per cycle");
     end
+  endtask
 
-    // Leading copy ahead
-    if (!$value$plusargs("skew=%d", skew)) begin
-      skew = 40;
-    end
-    $display("smoke: %0d cycles of skew, 150 REQ and 150 DAT flits", skew);
+  task automatic skewed(input int flits);
+    $display("smoke: %0d cycles of skew, %0d REQ and %0d DAT flits", skew, flits, flits);
     lockstep = 1'b0;
-    for (int i = 0; i < 150; i++) begin
-      req_flit = random_req();
-      dat_flit = random_dat();
-      lead_req_queue.push_back(req_flit);
-      trail_req_queue.push_back(req_flit);
-      lead_dat_queue.push_back(dat_flit);
-      trail_dat_queue.push_back(dat_flit);
-    end
+    expect_out = 1'b1;
+    queue_traffic(flits);
     run_until_drained(20000);
     if (fault) begin
-      $error("fault raised by clean traffic");
-      errors++;
+      fail("fault raised by clean traffic");
     end
+  endtask
 
-    // One flipped bit in a trailing REQ flit
+  task automatic deactivate_links();
+    $display("smoke: link deactivation and credit return");
+    returning = 1'b1;
+    lead_linkactivereq = 1'b0;
+    trail_linkactivereq = 1'b0;
+    for (int i = 0; i < 60 && (lead_linkactiveack || trail_linkactiveack); i++) begin
+      step();
+    end
+    if (lead_linkactiveack || trail_linkactiveack) begin
+      fail("a copy link stayed acknowledged after its credits returned");
+    end
+    returning = 1'b0;
+    repeat (5) step();
+  endtask
+
+  task automatic mismatch();
+    logic [REQ_W-1:0] req_flit;
+    int               fault_edge;
     $display("smoke: mismatch");
     lockstep = 1'b1;
-    skew = 0;
     expect_out = 1'b0;
     req_flit = random_req();
     lead_req_queue.push_back(req_flit);
@@ -405,23 +448,15 @@ module trunk_smoke_tb;
       if (fault && fault_edge < 0) fault_edge = int'(edges);
     end
     if (!fault) begin
-      $error("mismatch did not raise fault");
-      errors++;
+      fail("mismatch did not raise fault");
     end
     $display("smoke: fault at edge %0d", fault_edge);
+  endtask
 
-    // Quiet port keeps credits flowing
-    $display("smoke: traffic after the fault");
-    expect_req.delete();
-    expect_req_edge.delete();
-    for (int i = 0; i < 60; i++) begin
-      req_flit = random_req();
-      dat_flit = random_dat();
-      lead_req_queue.push_back(req_flit);
-      trail_req_queue.push_back(req_flit);
-      lead_dat_queue.push_back(dat_flit);
-      trail_dat_queue.push_back(dat_flit);
-    end
+  task automatic quiet_traffic(input int flits);
+    $display("smoke: %0d flits per channel after the fault", flits);
+    expect_out = 1'b0;
+    queue_traffic(flits);
     for (int i = 0; i < 20000 && (lead_req_queue.size() != 0 || lead_dat_queue.size() != 0); i++) begin
       step();
       expect_req.delete();
@@ -430,22 +465,75 @@ module trunk_smoke_tb;
       expect_dat_edge.delete();
     end
     if (lead_req_queue.size() != 0 || lead_dat_queue.size() != 0) begin
-      $error("copies stalled after the fault");
-      errors++;
+      fail("copies stalled after the fault");
     end
+    repeat (LATENCY + 2) step();
+  endtask
+
+  task automatic core_reset();
+    $display("smoke: rst_n in mid-traffic");
+    lockstep = 1'b1;
+    queue_traffic(40);
+    repeat (20) step();
+    rst_n = 1'b0;
+    lead_linkactivereq = 1'b0;
+    trail_linkactivereq = 1'b0;
+    reset_links();
+    repeat (4) step();
+    if (fault || lead_linkactiveack || trail_linkactiveack || out_linkactivereq) begin
+      fail("fault or a link still up during rst_n");
+    end
+    rst_n = 1'b1;
+    activate_links();
+  endtask
+
+  initial begin
+    errors = 0;
+    returning = 1'b0;
+    inject = $test$plusargs("inject");
+    if (!$value$plusargs("receiver_credits=%d", receiver_credits)) begin
+      receiver_credits = CREDIT_MAX;
+    end
+    if (!$value$plusargs("receiver_delay=%d", receiver_delay)) begin
+      receiver_delay = 0;
+    end
+    if (!$value$plusargs("skew=%d", skew)) begin
+      skew = 40;
+    end
+    reset_links();
+
+    $display("smoke: reset, receiver grants %0d credits per channel, each reused after %0d cycles", receiver_credits,
+             receiver_delay);
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+
+    $display("smoke: link activation");
+    activate_links();
+    zero_skew(200);
+    skewed(150);
+    deactivate_links();
+    activate_links();
+    zero_skew(20);
+    mismatch();
+    quiet_traffic(60);
+    core_reset();
+    zero_skew(50);
 
     if (errors == 0) begin
-      $display("SMOKE PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("SMOKE FAIL: %0d errors", errors);
+      $display("smoke: %0d errors", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
 
   // Watchdog
   initial begin
-    #100000;
-    $error("watchdog expired");
+    #200000;
+    $display("smoke: watchdog expired");
+    $display("BENCH FAIL");
     $finish;
   end
 
