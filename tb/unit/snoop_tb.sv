@@ -1,0 +1,631 @@
+// Snoop alignment table unit bench
+`timescale 1ns / 1ps
+module snoop_tb;
+  import lsc_pkg::*;
+
+  localparam int MAX_CYCLES = 6000;
+  localparam int POOL_INIT = 12;
+  localparam int RETURN_DELAY = 4;
+  localparam int LD = 0;
+  localparam int TD = 1;
+  localparam int TR = 2;
+  localparam int LR = 3;
+  localparam int RSP = 0;
+  localparam int DAT = 1;
+
+  logic                    clk = 1'b0;
+  logic                    rst_sync_n = 1'b0;
+  logic [11:0]             snoop_timeout = 12'd256;
+  logic                    quiet = 1'b0;
+
+  logic                    lead_rsp_valid = 1'b0;
+  logic [RSP_W-1:0]        lead_rsp_flit = '0;
+  logic                    lead_dat_valid = 1'b0;
+  logic [DAT_W-1:0]        lead_dat_flit = '0;
+  logic [31:0]             lead_dat_crc;
+  logic                    trail_rsp_valid = 1'b0;
+  logic [RSP_W-1:0]        trail_rsp_flit = '0;
+  logic                    trail_dat_valid = 1'b0;
+  logic [DAT_W-1:0]        trail_dat_flit = '0;
+  logic [31:0]             trail_dat_crc;
+  logic                    lead_tick_rsp = 1'b0;
+  logic                    lead_tick_dat = 1'b0;
+  logic                    trail_tick_rsp = 1'b0;
+  logic                    trail_tick_dat = 1'b0;
+  logic [LINE_W-1:0]       buf_line;
+  logic [31:0]             buf_crc_clean;
+  logic [31:0]             buf_crc;
+  logic [31:0]             buf_crc_flip = '0;
+  logic                    dat_ordered_p1 = 1'b0;
+  logic [3:0]              pool_rsp = 4'(POOL_INIT);
+  logic [3:0]              pool_dat = 4'(POOL_INIT);
+  logic                    snp_rsp_valid;
+  logic [RSP_W-1:0]        snp_rsp_flit;
+  logic                    snp_rsp_pool;
+  logic                    snp_dat_valid;
+  logic [DAT_W-1:0]        snp_dat_flit;
+  logic                    snp_dat_pool;
+  logic                    snp_return_rsp;
+  logic                    snp_return_dat;
+  logic                    snp_ready_waiting;
+  logic [4:0]              lead_rsp_queue_free;
+  logic                    cause_header;
+  logic                    cause_crc_copies;
+  logic                    cause_crc_readout;
+  logic                    cause_timeout;
+  logic                    cause_collision;
+  logic [SNOOP_MACROS-1:0] bist_fail_vec;
+  logic                    unused_scan [3];
+
+  // Stimulus schedule, one slot per stream and cycle
+  bit                      sched_valid [4][MAX_CYCLES];
+  logic [DAT_W-1:0]        sched_flit [4][MAX_CYCLES];
+  bit                      sched_ordered [MAX_CYCLES];
+  bit                      sent_trail [2][MAX_CYCLES];
+  bit                      sent_ordered [MAX_CYCLES];
+
+  // Expected outbound flits
+  typedef struct {
+    int               channel;
+    logic [11:0]      txnid;
+    logic [DAT_W-1:0] flit;
+    int               deadline;
+  } expect_t;
+  expect_t                 expected [$];
+
+  string                   test;
+  int                      cycle = 0;
+  int                      errors = 0;
+  int                      pool [2];
+  int                      receiver_return [2][MAX_CYCLES + 16];
+  int                      cause_count [5];
+  bit                      cause_allowed [5];
+  bit                      quiet_on_fault = 1'b0;
+  bit                      ordered_auto = 1'b0;
+  bit                      tick_trail_rsp = 1'b0;
+  int                      waiting_run = 0;
+  int                      presented [2];
+  int                      last_scheduled = 0;
+  int                      waiting_cycles = 0;
+  int                      ordered_sent = 0;
+  int                      trail_sent [2];
+
+  always #0.4715 clk = ~clk;
+
+  // Device under test and its CRC engines
+  lsc_snoop dut (
+    .clk                 (clk),
+    .rst_sync_n          (rst_sync_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .snoop_timeout       (snoop_timeout),
+    .quiet               (quiet),
+    .lead_rsp_valid      (lead_rsp_valid),
+    .lead_rsp_flit       (lead_rsp_flit),
+    .lead_dat_valid      (lead_dat_valid),
+    .lead_dat_flit       (lead_dat_flit),
+    .lead_dat_crc        (lead_dat_crc),
+    .trail_rsp_valid     (trail_rsp_valid),
+    .trail_rsp_flit      (trail_rsp_flit),
+    .trail_dat_valid     (trail_dat_valid),
+    .trail_dat_flit      (trail_dat_flit),
+    .trail_dat_crc       (trail_dat_crc),
+    .lead_tick_rsp       (lead_tick_rsp),
+    .lead_tick_dat       (lead_tick_dat),
+    .trail_tick_rsp      (trail_tick_rsp),
+    .trail_tick_dat      (trail_tick_dat),
+    .buf_line            (buf_line),
+    .buf_crc             (buf_crc),
+    .dat_ordered_p1      (dat_ordered_p1),
+    .pool_rsp            (pool_rsp),
+    .pool_dat            (pool_dat),
+    .snp_rsp_valid       (snp_rsp_valid),
+    .snp_rsp_flit        (snp_rsp_flit),
+    .snp_rsp_pool        (snp_rsp_pool),
+    .snp_dat_valid       (snp_dat_valid),
+    .snp_dat_flit        (snp_dat_flit),
+    .snp_dat_pool        (snp_dat_pool),
+    .snp_return_rsp      (snp_return_rsp),
+    .snp_return_dat      (snp_return_dat),
+    .snp_ready_waiting   (snp_ready_waiting),
+    .lead_rsp_queue_free (lead_rsp_queue_free),
+    .cause_header        (cause_header),
+    .cause_crc_copies    (cause_crc_copies),
+    .cause_crc_readout   (cause_crc_readout),
+    .cause_timeout       (cause_timeout),
+    .cause_collision     (cause_collision),
+    .bist_mode           (1'b0),
+    .bist_cmd            ('0),
+    .bist_fail_vec       (bist_fail_vec)
+  );
+
+  lsc_crc u_crc_lead (
+    .clk      (clk),
+    .data     (lead_dat_flit[LINE_W-1:0]),
+    .crc      (lead_dat_crc),
+    .scan_en  (1'b0),
+    .scan_in  (1'b0),
+    .scan_out (unused_scan[0])
+  );
+
+  lsc_crc u_crc_trail (
+    .clk      (clk),
+    .data     (trail_dat_flit[LINE_W-1:0]),
+    .crc      (trail_dat_crc),
+    .scan_en  (1'b0),
+    .scan_in  (1'b0),
+    .scan_out (unused_scan[1])
+  );
+
+  lsc_crc u_crc_buf (
+    .clk      (clk),
+    .data     (buf_line),
+    .crc      (buf_crc_clean),
+    .scan_en  (1'b0),
+    .scan_in  (1'b0),
+    .scan_out (unused_scan[2])
+  );
+
+  assign buf_crc = buf_crc_clean ^ buf_crc_flip;
+
+  // Flit contents follow from the TxnID and a salt, so both copies build the same flit
+  function automatic logic [63:0] mix(input logic [63:0] value);
+    logic [63:0] x;
+    x = value;
+    x = x ^ (x >> 33);
+    x = x * 64'hff51afd7ed558ccd;
+    x = x ^ (x >> 33);
+    x = x * 64'hc4ceb9fe1a85ec53;
+    x = x ^ (x >> 33);
+    return x;
+  endfunction
+
+  function automatic logic [RSP_W-1:0] rsp_flit(input logic [11:0] txnid, input int salt);
+    logic [63:0] bits;
+    bits = mix({16'h5250, 16'(salt), 20'h0, txnid});
+    return {bits[63:17], RSP_SNP_RESP, txnid};
+  endfunction
+
+  function automatic logic [DAT_W-1:0] dat_flit(input logic [11:0] txnid, input int salt);
+    logic [DAT_W-1:0] flit;
+    logic [63:0]      bits;
+    for (int w = 0; w < 8; w++) begin
+      flit[64 * w +: 64] = mix({16'h4441, 16'(salt), 4'(w), 16'h0, txnid});
+    end
+    flit[DAT_BE_LSB +: BE_W] = '1;
+    bits = mix({16'h4844, 16'(salt), 20'h0, txnid});
+    flit[DAT_HDR_LSB +: HDR_W] = {bits[31:0], DAT_SNP_RESP_DATA, txnid};
+    return flit;
+  endfunction
+
+  // Schedule one flit of one stream at a cycle
+  task automatic put(input int stream, input int at, input logic [DAT_W-1:0] flit);
+    if (at >= MAX_CYCLES || sched_valid[stream][at] || ((stream == TD) && sched_ordered[at])) begin
+      $display("ERROR bench schedule clash: stream %0d cycle %0d", stream, at);
+      errors++;
+    end
+    sched_valid[stream][at] = 1'b1;
+    sched_flit[stream][at] = flit;
+    if (at > last_scheduled) begin
+      last_scheduled = at;
+    end
+  endtask
+
+  task automatic expect_flit(input int channel, input logic [11:0] txnid, input logic [DAT_W-1:0] flit,
+                             input int deadline);
+    expect_t e;
+    e.channel = channel;
+    e.txnid = txnid;
+    e.flit = flit;
+    e.deadline = deadline;
+    expected.push_back(e);
+  endtask
+
+  // A snoop pair: leading copy at lead_at, trailing at trail_at, deadline from the later copy
+  task automatic snoop(input int channel, input logic [11:0] txnid, input int salt, input int lead_at,
+                       input int trail_at, input bit bounded);
+    logic [DAT_W-1:0] lead;
+    logic [DAT_W-1:0] trail;
+    int               deadline;
+    if (channel == RSP) begin
+      lead = DAT_W'(rsp_flit(txnid, salt));
+    end else begin
+      lead = dat_flit(txnid, salt);
+    end
+    trail = lead;
+    if (lead_at >= 0) begin
+      put(channel == RSP ? LR : LD, lead_at, lead);
+    end
+    if (trail_at >= 0) begin
+      put(channel == RSP ? TR : TD, trail_at, trail);
+    end
+    deadline = -1;
+    if (bounded) begin
+      deadline = (trail_at >= lead_at) ? trail_at + 4 : lead_at + 5;
+    end
+    if (lead_at >= 0 && trail_at >= 0) begin
+      expect_flit(channel, txnid, lead, deadline);
+    end
+  endtask
+
+  // Drive the port registers for the cycle that begins at this edge
+  always @(posedge clk) begin
+    int next;
+    next = cycle + 1;
+    cycle <= next;
+    if (next < MAX_CYCLES) begin
+      lead_dat_valid <= sched_valid[LD][next];
+      lead_dat_flit <= sched_valid[LD][next] ? sched_flit[LD][next] : '0;
+      trail_dat_valid <= sched_valid[TD][next];
+      trail_dat_flit <= sched_valid[TD][next] ? sched_flit[TD][next] : '0;
+      trail_rsp_valid <= sched_valid[TR][next];
+      trail_rsp_flit <= sched_valid[TR][next] ? RSP_W'(sched_flit[TR][next]) : '0;
+      lead_rsp_valid <= sched_valid[LR][next];
+      lead_rsp_flit <= sched_valid[LR][next] ? RSP_W'(sched_flit[LR][next]) : '0;
+      sent_trail[DAT][next] = sched_valid[TD][next];
+      sent_trail[RSP][next] = sched_valid[TR][next];
+      if (ordered_auto) begin
+        sent_ordered[next] = !sched_valid[TD][next] && (waiting_run < 11);
+      end else begin
+        sent_ordered[next] = sched_ordered[next];
+      end
+      dat_ordered_p1 <= sent_ordered[next];
+      // The trailing copy spends a forwarded credit on every flit
+      pool[RSP] = pool[RSP] - int'(sched_valid[TR][next]);
+      pool[DAT] = pool[DAT] - int'(sched_valid[TD][next]) - int'(sent_ordered[next]);
+      if (sent_ordered[next]) begin
+        receiver_return[DAT][next + 5 + RETURN_DELAY]++;
+      end
+      trail_sent[RSP] += int'(sched_valid[TR][next]);
+      trail_sent[DAT] += int'(sched_valid[TD][next]);
+      ordered_sent += int'(sent_ordered[next]);
+    end
+    pool_rsp <= 4'((pool[RSP] < 0) ? 0 : (pool[RSP] > 15 ? 15 : pool[RSP]));
+    pool_dat <= 4'((pool[DAT] < 0) ? 0 : (pool[DAT] > 15 ? 15 : pool[DAT]));
+    trail_tick_rsp <= tick_trail_rsp;
+    waiting_run <= snp_ready_waiting ? waiting_run + 1 : 0;
+    waiting_cycles <= waiting_cycles + int'(snp_ready_waiting);
+  end
+
+  // Check what leaves, the credits and the faults
+  task automatic check_out(input int channel, input logic [DAT_W-1:0] flit, input bit from_pool);
+    logic [11:0] txnid;
+    int          found;
+    txnid = (channel == RSP) ? flit[11:0] : flit[DAT_TXNID_LSB +: 12];
+    found = -1;
+    foreach (expected[i]) begin
+      if (found < 0 && expected[i].channel == channel && expected[i].txnid == txnid) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      $display("ERROR cycle %0d: unexpected %s flit, TxnID 0x%03h", cycle, channel == RSP ? "RSP" : "DAT", txnid);
+      errors++;
+      return;
+    end
+    if ((channel == RSP && flit[RSP_W-1:0] != expected[found].flit[RSP_W-1:0])
+        || (channel == DAT && flit != expected[found].flit)) begin
+      $display("ERROR cycle %0d: wrong %s flit for TxnID 0x%03h", cycle, channel == RSP ? "RSP" : "DAT", txnid);
+      errors++;
+    end
+    if (expected[found].deadline >= 0 && cycle > expected[found].deadline) begin
+      $display("ERROR cycle %0d: TxnID 0x%03h presented %0d cycles late", cycle, txnid,
+               cycle - expected[found].deadline);
+      errors++;
+    end
+    expected.delete(found);
+    // Own-slot flits need a trailing flit four cycles earlier; pool flits need a free slot and a credit
+    if (from_pool) begin
+      if (sent_trail[channel][cycle - 4] || (channel == DAT && sent_ordered[cycle - 4])) begin
+        $display("ERROR cycle %0d: pool flit in a slot owned by a trailing flit", cycle);
+        errors++;
+      end
+      pool[channel]--;
+      if (pool[channel] < 0) begin
+        $display("ERROR cycle %0d: pool flit without an outbound credit", cycle);
+        errors++;
+      end
+    end else if (!sent_trail[channel][cycle - 4]) begin
+      $display("ERROR cycle %0d: own-slot flit without its trailing flit", cycle);
+      errors++;
+    end
+    receiver_return[channel][cycle + RETURN_DELAY]++;
+    presented[channel]++;
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_sync_n) begin
+      if (snp_rsp_valid) begin
+        check_out(RSP, DAT_W'(snp_rsp_flit), snp_rsp_pool);
+      end
+      if (snp_dat_valid) begin
+        check_out(DAT, snp_dat_flit, snp_dat_pool);
+      end
+      if (quiet && (snp_rsp_valid || snp_dat_valid)) begin
+        $display("ERROR cycle %0d: flit presented while quiet", cycle);
+        errors++;
+      end
+      pool[RSP] += int'(snp_return_rsp) + receiver_return[RSP][cycle];
+      pool[DAT] += int'(snp_return_dat) + receiver_return[DAT][cycle];
+      cause_count[0] += int'(cause_header);
+      cause_count[1] += int'(cause_crc_copies);
+      cause_count[2] += int'(cause_crc_readout);
+      cause_count[3] += int'(cause_timeout);
+      cause_count[4] += int'(cause_collision);
+      if (quiet_on_fault && (cause_header || cause_crc_copies || cause_crc_readout || cause_timeout
+                             || cause_collision)) begin
+        quiet <= 1'b1;
+      end
+      if (lead_rsp_queue_free > 5'd16) begin
+        $display("ERROR cycle %0d: leading RSP queue room %0d", cycle, lead_rsp_queue_free);
+        errors++;
+      end
+    end
+  end
+
+  // Wait until every expected flit has left, then let the pipeline drain
+  task automatic finish(input int limit);
+    int start;
+    start = cycle;
+    while ((expected.size() != 0 || cycle <= last_scheduled) && cycle < start + limit && cycle < MAX_CYCLES - 40) begin
+      @(posedge clk);
+    end
+    ordered_auto = 1'b0;
+    repeat (40) @(posedge clk);
+    foreach (expected[i]) begin
+      $display("ERROR %s TxnID 0x%03h never left", expected[i].channel == RSP ? "RSP" : "DAT", expected[i].txnid);
+      errors++;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (pool[c] != POOL_INIT) begin
+        $display("ERROR %s pool ends at %0d, not %0d: a trailing credit was lost or returned twice",
+                 c == RSP ? "RSP" : "DAT", pool[c], POOL_INIT);
+        errors++;
+      end
+    end
+    if (snp_ready_waiting) begin
+      $display("ERROR ready entries still wait at the end");
+      errors++;
+    end
+    if (lead_rsp_queue_free != 5'd16) begin
+      $display("ERROR leading RSP queue holds %0d flits at the end", 16 - int'(lead_rsp_queue_free));
+      errors++;
+    end
+    for (int k = 0; k < 5; k++) begin
+      if (cause_allowed[k] && cause_count[k] == 0) begin
+        $display("ERROR expected fault cause %0d was not raised", k);
+        errors++;
+      end
+      if (!cause_allowed[k] && cause_count[k] != 0) begin
+        $display("ERROR fault cause %0d raised %0d times", k, cause_count[k]);
+        errors++;
+      end
+    end
+    $display("snoop_tb %s: %0d RSP and %0d DAT presented, %0d and %0d trailing flits sent, %0d write data, %0d cycles with ready entries waiting, %0d cycles",
+             test, presented[RSP], presented[DAT], trail_sent[RSP], trail_sent[DAT], ordered_sent, waiting_cycles, cycle);
+  endtask
+
+  // Tests
+  task automatic run_orders(input int base);
+    // Leading first, then trailing
+    snoop(RSP, 12'h011, 1, base, base + 20, 1'b1);
+    snoop(DAT, 12'h012, 1, base + 1, base + 21, 1'b1);
+    // Trailing first, then leading
+    snoop(RSP, 12'h021, 2, base + 40, base + 30, 1'b1);
+    snoop(DAT, 12'h022, 2, base + 41, base + 31, 1'b1);
+  endtask
+
+  task automatic run_same_cycle(input int base);
+    snoop(RSP, 12'h031, 3, base, base, 1'b1);
+    snoop(DAT, 12'h032, 3, base + 3, base + 3, 1'b1);
+    // Both channels in one cycle
+    snoop(RSP, 12'h033, 3, base + 6, base + 6, 1'b1);
+    snoop(DAT, 12'h034, 3, base + 6, base + 6, 1'b1);
+    // Back to back
+    for (int i = 0; i < 6; i++) begin
+      snoop(DAT, 12'h040 + 12'(i), 4, base + 10 + i, base + 10 + i, 1'b1);
+    end
+  endtask
+
+  task automatic run_consecutive(input int base);
+    snoop(RSP, 12'h051, 5, base, base + 1, 1'b1);
+    snoop(DAT, 12'h052, 5, base + 4, base + 5, 1'b1);
+    snoop(RSP, 12'h053, 5, base + 11, base + 10, 1'b1);
+    snoop(DAT, 12'h054, 5, base + 21, base + 20, 1'b1);
+  endtask
+
+  task automatic run_first_both(input int base);
+    // Leading DAT 7 and trailing DAT 9 are both first arrivals in one cycle
+    snoop(DAT, 12'h007, 6, base, base + 8, 1'b0);
+    snoop(DAT, 12'h009, 6, base + 9, base, 1'b0);
+    snoop(RSP, 12'h017, 6, base + 20, base + 28, 1'b0);
+    snoop(RSP, 12'h019, 6, base + 29, base + 20, 1'b0);
+  endtask
+
+  task automatic run_rsp_dat(input int base);
+    // One copy sends RSP and DAT in one cycle, as first and as later arrivals
+    snoop(RSP, 12'h061, 7, base, base + 12, 1'b0);
+    snoop(DAT, 12'h062, 7, base, base + 12, 1'b0);
+    snoop(RSP, 12'h063, 7, base + 30, base + 20, 1'b0);
+    snoop(DAT, 12'h064, 7, base + 30, base + 20, 1'b0);
+  endtask
+
+  task automatic run_ordered(input int base);
+    // Leading-later snoop data becomes a ready entry while write data holds every slot
+    ordered_auto = 1'b1;
+    snoop(DAT, 12'h071, 8, base + 20, base + 10, 1'b0);
+    snoop(DAT, 12'h072, 8, base + 21, base + 11, 1'b0);
+    snoop(RSP, 12'h073, 8, base + 22, base + 12, 1'b0);
+  endtask
+
+  task automatic run_header(input int base);
+    logic [DAT_W-1:0] flit;
+    quiet_on_fault = 1'b0;
+    cause_allowed[0] = 1'b1;
+    // A good pair first, then a trailing header that differs in one bit
+    snoop(DAT, 12'h081, 9, base, base + 10, 1'b1);
+    flit = dat_flit(12'h082, 9);
+    put(LD, base + 1, flit);
+    flit[DAT_HDR_LSB + 40] = ~flit[DAT_HDR_LSB + 40];
+    put(TD, base + 11, flit);
+    put(LR, base + 2, DAT_W'(rsp_flit(12'h083, 9)));
+    put(TR, base + 12, DAT_W'(rsp_flit(12'h083, 10)));
+  endtask
+
+  task automatic run_crc(input int base);
+    logic [DAT_W-1:0] flit;
+    cause_allowed[1] = 1'b1;
+    cause_allowed[2] = 1'b1;
+    // Lines that differ between the copies
+    flit = dat_flit(12'h091, 11);
+    put(LD, base, flit);
+    flit[100] = ~flit[100];
+    put(TD, base + 10, flit);
+    // A buffered line whose readout CRC is wrong
+    flit = dat_flit(12'h092, 11);
+    put(LD, base + 20, flit);
+    put(TD, base + 30, flit);
+  endtask
+
+  task automatic run_collision(input int base);
+    cause_allowed[4] = 1'b1;
+    quiet_on_fault = 1'b1;
+    // Two leading responses outstanding on one entry
+    put(LR, base, DAT_W'(rsp_flit(12'h0a5, 12)));
+    put(LR, base + 3, DAT_W'(rsp_flit(12'h0a5 + 12'(SNOOP_ENTRIES), 12)));
+    put(TR, base + 10, DAT_W'(rsp_flit(12'h0a5, 12)));
+    put(TR, base + 11, DAT_W'(rsp_flit(12'h0a5 + 12'(SNOOP_ENTRIES), 12)));
+  endtask
+
+  task automatic run_timeout(input int base);
+    cause_allowed[3] = 1'b1;
+    snoop_timeout = 12'd40;
+    tick_trail_rsp = 1'b1;
+    // The trailing response never comes
+    put(LR, base, DAT_W'(rsp_flit(12'h0b1, 13)));
+    // A pair that completes well within the limit
+    snoop(DAT, 12'h0b2, 13, base + 2, base + 20, 1'b1);
+  endtask
+
+  task automatic run_overflow(input int base);
+    // Three RSP and three DAT wait for the trailing copy, which sends one of each in three cycles
+    for (int i = 0; i < 3; i++) begin
+      snoop(RSP, 12'h0c0 + 12'(i), 14, base + i, base + 20 + i, 1'b0);
+      snoop(DAT, 12'h0d0 + 12'(i), 14, base + 4 + i, base + 20 + i, 1'b0);
+    end
+    // The same with first arrivals from both copies
+    for (int i = 0; i < 3; i++) begin
+      snoop(RSP, 12'h0e0 + 12'(i), 15, base + 40 + i, base + 60 + i, 1'b0);
+      snoop(DAT, 12'h0e8 + 12'(i), 15, base + 60 + i, base + 40 + i, 1'b0);
+    end
+  endtask
+
+  task automatic run_write_data(input int base);
+    // A and B wait in the table, the trailing copy sends them together and then write data
+    snoop(RSP, 12'h0f1, 16, base, base + 10, 1'b0);
+    snoop(DAT, 12'h0f2, 16, base + 1, base + 10, 1'b0);
+    sched_ordered[base + 11] = 1'b1;
+    sched_ordered[base + 12] = 1'b1;
+  endtask
+
+  task automatic run_quiet(input int base);
+    cause_allowed[0] = 1'b1;
+    quiet_on_fault = 1'b1;
+    // A header mismatch makes the port quiet; later traffic is taken and dropped
+    put(LR, base, DAT_W'(rsp_flit(12'h101, 17)));
+    put(TR, base + 5, DAT_W'(rsp_flit(12'h101, 18)));
+    for (int i = 0; i < 20; i++) begin
+      put(LR, base + 20 + i, DAT_W'(rsp_flit(12'h110 + 12'(i), 19)));
+      put(LD, base + 20 + i, dat_flit(12'h130 + 12'(i), 19));
+      put(TR, base + 30 + i, DAT_W'(rsp_flit(12'h110 + 12'(i), 19)));
+      put(TD, base + 30 + i, dat_flit(12'h130 + 12'(i), 19));
+    end
+  endtask
+
+  task automatic run_stream(input int base, input int skew, input int count, input int seed);
+    int lead_at;
+    logic [11:0] txnid;
+    // One response per cycle from each copy, RSP or DAT, TxnIDs that stay distinct in the index bits
+    lead_at = base;
+    for (int i = 0; i < count; i++) begin
+      txnid = 12'(i % SNOOP_ENTRIES) | 12'((i / SNOOP_ENTRIES) % 2 << SNOOP_INDEX_W);
+      if (mix(64'(seed * 1000 + i))[0]) begin
+        snoop(RSP, txnid, seed, lead_at, lead_at + skew, 1'b0);
+      end else begin
+        snoop(DAT, txnid, seed, lead_at, lead_at + skew, 1'b0);
+      end
+      lead_at++;
+      // Leave room so that an entry is free again before its index comes back
+      if ((i % (SNOOP_ENTRIES / 2)) == (SNOOP_ENTRIES / 2) - 1) begin
+        lead_at += skew + 12;
+      end
+    end
+  endtask
+
+  task automatic run_inject(input int base);
+    // Expect the trailing-later flit one cycle before its slot, which the bench must reject
+    snoop(RSP, 12'h1f1, 24, base, base + 10, 1'b0);
+    expected[expected.size() - 1].deadline = base + 10 + 3;
+  endtask
+
+  initial begin
+    int base;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "orders";
+    end
+    pool[RSP] = POOL_INIT;
+    pool[DAT] = POOL_INIT;
+    repeat (4) @(posedge clk);
+    rst_sync_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    base = cycle + 4;
+    $display("snoop_tb: test %s, %0d entries", test, SNOOP_ENTRIES);
+    case (test)
+      "orders": run_orders(base);
+      "same_cycle": run_same_cycle(base);
+      "consecutive": run_consecutive(base);
+      "first_both": run_first_both(base);
+      "rsp_dat": run_rsp_dat(base);
+      "ordered": run_ordered(base);
+      "header": run_header(base);
+      "crc": run_crc(base);
+      "collision": run_collision(base);
+      "timeout": run_timeout(base);
+      "overflow": run_overflow(base);
+      "write_data": run_write_data(base);
+      "quiet": run_quiet(base);
+      "stream": run_stream(base, 20, 600, 21);
+      "stream_zero": run_stream(base, 0, 600, 22);
+      "stream_near": run_stream(base, 2, 600, 23);
+      "inject": run_inject(base);
+      default: begin
+        $display("ERROR unknown test %s", test);
+        errors++;
+      end
+    endcase
+    // The readout CRC case needs one corrupted result while its line is read out
+    if (test == "crc") begin
+      wait (cycle == base + 30 + 3);
+      @(negedge clk);
+      buf_crc_flip <= 32'h0000_0100;
+      @(negedge clk);
+      buf_crc_flip <= '0;
+    end
+    finish(3000);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #((MAX_CYCLES - 100) * 0.943);
+    $display("ERROR watchdog");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
