@@ -58,8 +58,8 @@ proc macro_size {inst} {
 # Place one column of mirrored pairs
 # The kit's macros have every signal pin on their west edge (M4). The west macro of each
 # pair is mirrored, so that both pin edges face the channel between them.
-set channel 8.1
-set column_gap 5.13
+set channel 9.18
+set column_gap 5.94
 set stack_gap 2.16
 proc place_column {macros x y} {
     global channel stack_gap core_x core_y row_height site_width

@@ -45,8 +45,9 @@ proc spread {names edge from to layers} {
 }
 
 # Find the ordered macro columns
-# The copy's REQ and DAT bits are spread over the columns that hold them, the controls
-# west of them and the RSP bits east of them, towards the snoop table.
+# The copy's REQ and DAT bits are spread over the columns that hold them. The RSP bits and
+# the controls follow east of them, towards the snoop table and the credit logic of the
+# outbound port.
 set ordered_west $die_width
 set ordered_east 0
 foreach inst [$block getInsts] {
@@ -62,10 +63,10 @@ set horizontal {M4 M6}
 
 # Place the leading copy on the north edge and the trailing copy on the south edge
 foreach {copy edge} {lead north trail south} {
-    spread [ports ${copy}_linkactivereq ${copy}_linkactiveack ${copy}_*_flitv ${copy}_*_lcrdv] \
-        $edge 2.0 [expr {$ordered_west - 1.0}] $vertical
     spread [ports "${copy}_req_flit\\\[*" "${copy}_dat_flit\\\[*"] $edge $ordered_west $ordered_east $vertical
-    spread [ports "${copy}_rsp_flit\\\[*"] $edge [expr {$ordered_east + 1.0}] [expr {$copy_east - 1.0}] $vertical
+    spread [ports "${copy}_rsp_flit\\\[*" ${copy}_*_flitv ${copy}_linkactivereq ${copy}_linkactiveack \
+                ${copy}_*_lcrdv] \
+        $edge [expr {$ordered_east + 1.0}] [expr {$copy_east - 1.0}] $vertical
 }
 
 # Place the fill bus in the east 40%
@@ -73,9 +74,11 @@ foreach {copy edge} {lead north trail south} {
 spread [ports fill_in*] north [expr {$copy_east + 1.0}] [expr {$die_width - 2.0}] $vertical
 spread [ports fill_out*] south [expr {$copy_east + 1.0}] [expr {$die_width - 2.0}] $vertical
 
-# Place the outbound port on the east edge, controls at the north end
-spread [ports out_linkactivereq out_linkactiveack out_*_flitv out_*_lcrdv out_req_flit* \
-            out_rsp_flit* out_dat_flit*] \
+# Place the outbound port on the east edge, controls at the south end
+# The outbound credits feed the pool that the trailing copy's credits come from, so their
+# pins stand nearest the trailing copy's controls.
+spread [ports "out_req_flit\\\[*" "out_rsp_flit\\\[*" "out_dat_flit\\\[*" out_*_flitv out_linkactivereq out_linkactiveack \
+            out_*_lcrdv] \
     east [expr {$die_height - 2.0}] 2.0 $horizontal
 
 # Place AHB, clocks, resets, test, BIST and fault on the west edge

@@ -17,10 +17,11 @@ set flow(macro_libs) [list \
     fast [list $crc_views/lsc_crc_fast.lib]]
 
 # Outline
-# The core is 1.8:1 with the long edges north and south, 456 rows of 4,120 sites, sized for
-# 50% utilization of cells and macros. The margin holds the pins outside the rows.
-set flow(core_area) {1.08 1.08 223.56 124.2}
-set flow(die_area) {0 0 224.64 125.28}
+# The core is 1.8:1 with the long edges north and south, 545 rows of 4,900 sites, sized for
+# 50% utilization of the cells after scan and the macros of the first synthesis. The margin
+# holds the pins outside the rows.
+set flow(core_area) {1.08 1.08 265.68 148.23}
+set flow(die_area) {0 0 266.76 149.31}
 
 # Routing
 # Signals stay on M1 to M7, and M8 and M9 carry only the power mesh.

@@ -118,9 +118,12 @@ puts "scan: $clk_flops flops on clk, $hclk_flops on hclk, [dict size $first_stag
 if {$hclk_flops > $scan(max_length)} {
     error "scan: $hclk_flops hclk flops do not fit one chain of $scan(max_length)"
 }
+# More clk flops than the chains can hold at their limit are still stitched, in longer
+# chains, so that the layout goes on; the floorplan check then fails on their length.
 set clk_chains [expr {$scan(chains) - 1}]
 if {$clk_flops > $clk_chains * $scan(max_length)} {
-    error "scan: $clk_flops clk flops do not fit $clk_chains chains of $scan(max_length)"
+    puts "scan: warning: $clk_flops clk flops exceed $clk_chains chains of $scan(max_length),\
+          chains will hold up to [expr {($clk_flops + $clk_chains - 1) / $clk_chains}]"
 }
 
 # Cut the clk elements into bands from north to south, of equal flop counts
@@ -268,9 +271,6 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     $buffer setPlacementStatus PLACED
 
     set length [flop_count $order]
-    if {$length > $scan(max_length)} {
-        error "scan: chain $chain holds $length flops"
-    }
     set clock [lindex $order 0 3]
     puts "scan: chain $chain on $clock, $length flops, $lockups lockup latches"
     lappend description "{\"name\": \"chain_$chain\", \"clock\": \"$clock\",\
