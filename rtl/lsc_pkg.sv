@@ -2,7 +2,7 @@
 package lsc_pkg;
 
   // Sizes
-  parameter int SNOOP_ENTRIES = 64;
+  parameter int SNOOP_ENTRIES = 32;
   parameter int SNOOP_INDEX_W = $clog2(SNOOP_ENTRIES);
   parameter int FIFO_DEPTH = 128;
   parameter int FIFO_PTR_W = $clog2(FIFO_DEPTH);
