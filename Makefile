@@ -1,0 +1,25 @@
+# Hacksaw-LSC
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+-include scripts/checks.mk
+
+SIGNOFF_LEVELS := lsc_crc hacksaw_lsc
+
+help:
+	@echo "make ci           the landing checks (what .ci/run calls)"
+	@echo "make bench        every testbench run in the RTL simulator"
+	@echo "make model        the protocol models (outside CI)"
+	@echo "make crc-gds      the CRC partition to GDS; top-gds for the top"
+	@echo "make signoff      every level from a clean build to GDS, then sign-off and the own checks"
+	@echo "make handoff      the hand-off views in build/handoff"
+.PHONY: help
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
+.PHONY: ci

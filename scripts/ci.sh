@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=0
+
+# Report one step: its own check key, the command, and whether it passed
+step() {
+  local key=$1
+  shift
+  local log="$out/$key.log"
+  local start=$(date +%s)
+  echo "ci: $key: $*"
+  if "$@" > "$log" 2>&1; then
+    echo "ci: $key: PASS ($(( $(date +%s) - start )) s)"
+    passed=$((passed + 1))
+  elif grep -q "^$key " signoff/pending 2>/dev/null; then
+    echo "ci: $key: FAIL, listed in signoff/pending ($(( $(date +%s) - start )) s)"
+    tail -n 15 "$log" | sed 's/^/    /'
+    missed=$((missed + 1))
+  else
+    echo "ci: $key: FAIL ($(( $(date +%s) - start )) s)"
+    tail -n 40 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Compare the locked limits
+step lock signoff lock
+
+# Check the sources and run the testbench at each level, with mutants at the top
+step signoff-crc-function signoff run signoff/lsc_crc.toml --only lock,design,bench --out "$out/signoff-lsc_crc"
+step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,design,bench,mutants --out "$out/signoff-hacksaw_lsc"
+
+# Run the flow through global placement: the partition first, whose views the top reads
+step flow-crc make crc-views
+step flow-top make top-place
+
+# Prove the placed top's netlist equal to the RTL
+step equiv-top make top-equiv
+
+# Hold each level's constraints to the limits before routing
+step early-crc signoff run signoff/lsc_crc.toml --early build/crc/3_place.def --out "$out/early-lsc_crc"
+step early-top signoff run signoff/hacksaw_lsc.toml --early build/top/3_place.def --out "$out/early-hacksaw_lsc"
+
+# Hold the placed top to the floorplan and scan targets
+step floorplan-top make top-check-floorplan
+
+echo "ci: $missed failed checks are listed misses in signoff/pending"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
