@@ -1,0 +1,3 @@
+# Protocol models, standalone
+
+include model.mk
