@@ -135,9 +135,10 @@ foreach inst [$block getInsts] {
 
 # Limit the density in the pin channels
 # Each channel holds the read-data registers, collars and compare of its pair; a cap on
-# the density keeps tracks free for the pins.
+# the density keeps tracks free for the pins. The cap stops short of the row ends, where
+# the end caps stand.
 set channel_density 70
-set halo_x [lindex $flow(tap_halo) 0]
+set halo_x [expr {[lindex $flow(tap_halo) 0] + 0.54}]
 foreach inst [concat $ordered_macros $line_macros $table_macros] {
     if {[$inst getOrient] ne "MY"} continue
     set box [$inst getBBox]

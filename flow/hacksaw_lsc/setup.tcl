@@ -17,11 +17,11 @@ set flow(macro_libs) [list \
     fast [list $crc_views/lsc_crc_fast.lib]]
 
 # Outline
-# The core is 1.8:1 with the long edges north and south, 545 rows of 4,900 sites, sized for
+# The core is 1.8:1 with the long edges north and south, 534 rows of 4,806 sites, sized for
 # 50% utilization of the cells after scan and the macros of the first synthesis. The margin
 # holds the pins outside the rows.
-set flow(core_area) {1.08 1.08 265.68 148.23}
-set flow(die_area) {0 0 266.76 149.31}
+set flow(core_area) {1.08 1.08 260.604 145.26}
+set flow(die_area) {0 0 261.684 146.34}
 
 # Routing
 # Signals stay on M1 to M7, and M8 and M9 carry only the power mesh.

@@ -1,0 +1,54 @@
+# Hacksaw-LSC SRAM clocks on the register tree
+
+# Find the tree's leaf buffers, those that drive register clock pins
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+puts "clock: [llength $leaves] leaf buffers"
+
+# Give each SRAM a buffer beside the nearest leaf buffer, on the same parent net
+# Both clock pins of the macro hang on it, so the macro is clocked at the depth of the
+# registers around it.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set done {}
+foreach entry $sram_clock_pins {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+    if {[dict exists $done [$inst getName]]} {
+        $iterm connect [dict get $done [$inst getName]]
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set parent [[$nearest findITerm A] getNet]
+    set name "sram_clock_buffer_[llength [dict keys $done]]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set done [$inst getName] $net
+}
+puts "clock: [dict size $done] SRAMs on buffers beside their nearest leaves"
