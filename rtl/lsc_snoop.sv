@@ -78,12 +78,14 @@ module lsc_snoop
   logic [3:0]                    look_channel;
   logic                          alloc_en;
   logic [INDEX_W-1:0]            alloc_index;
+  logic [SNOOP_ENTRIES-1:0]      alloc_select;
   logic [1:0]                    alloc_state;
   logic [UPPER_W-1:0]            alloc_upper;
   logic                          alloc_channel;
   logic [STAMP_W-1:0]            alloc_stamp;
   logic                          pair_en;
   logic [INDEX_W-1:0]            pair_index;
+  logic [SNOOP_ENTRIES-1:0]      pair_select;
   logic [1:0]                    pair_state;
   logic [FREES-1:0]              free_en;
   logic [FREES-1:0][INDEX_W-1:0] free_index;
@@ -160,14 +162,12 @@ module lsc_snoop
     .look_state    (look_state),
     .look_upper    (look_upper),
     .look_channel  (look_channel),
-    .alloc_en      (alloc_en),
-    .alloc_index   (alloc_index),
+    .alloc_select  (alloc_select),
     .alloc_state   (alloc_state),
     .alloc_upper   (alloc_upper),
     .alloc_channel (alloc_channel),
     .alloc_stamp   (alloc_stamp),
-    .pair_en       (pair_en),
-    .pair_index    (pair_index),
+    .pair_select   (pair_select),
     .pair_state    (pair_state),
     .free_en       (free_en),
     .free_index    (free_index),
@@ -179,6 +179,7 @@ module lsc_snoop
 
   // Admission
   lsc_snoop_admit #(
+    .ENTRIES     (SNOOP_ENTRIES),
     .INDEX_W     (INDEX_W),
     .UPPER_W     (UPPER_W),
     .STAMP_W     (STAMP_W),
@@ -200,12 +201,14 @@ module lsc_snoop
     .look_channel        (look_channel),
     .alloc_en            (alloc_en),
     .alloc_index         (alloc_index),
+    .alloc_select        (alloc_select),
     .alloc_state         (alloc_state),
     .alloc_upper         (alloc_upper),
     .alloc_channel       (alloc_channel),
     .alloc_stamp         (alloc_stamp),
     .pair_en             (pair_en),
     .pair_index          (pair_index),
+    .pair_select         (pair_select),
     .pair_state          (pair_state),
     .free_en             (free_en),
     .free_index          (free_index),

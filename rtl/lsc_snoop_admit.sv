@@ -2,6 +2,7 @@
 module lsc_snoop_admit
   import lsc_pkg::*;
 #(
+  parameter int ENTRIES = SNOOP_ENTRIES,
   parameter int INDEX_W = SNOOP_INDEX_W,
   parameter int UPPER_W = TXNID_W - SNOOP_INDEX_W,
   parameter int STAMP_W = 13,
@@ -29,12 +30,14 @@ module lsc_snoop_admit
   // Entry writes
   output logic                            alloc_en,
   output logic [INDEX_W-1:0]              alloc_index,
+  output logic [ENTRIES-1:0]              alloc_select,
   output logic [1:0]                      alloc_state,
   output logic [UPPER_W-1:0]              alloc_upper,
   output logic                            alloc_channel,
   output logic [STAMP_W-1:0]              alloc_stamp,
   output logic                            pair_en,
   output logic [INDEX_W-1:0]              pair_index,
+  output logic [ENTRIES-1:0]              pair_select,
   output logic [1:0]                      pair_state,
   input  logic [FREES-1:0]                free_en,
   input  logic [FREES-1:0][INDEX_W-1:0]   free_index,
@@ -301,6 +304,20 @@ module lsc_snoop_admit
     end
   end
 
+  // Decode the candidates' entries ahead of the grants
+  always_comb begin
+    alloc_select = '0;
+    pair_select = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (c_index[k] == INDEX_W'(i)) begin
+          alloc_select[i] = alloc_select[i] || grant_first[k];
+          pair_select[i] = pair_select[i] || grant_later[k];
+        end
+      end
+    end
+  end
+
   // Write the first arrival
   always_comb begin
     alloc_en = |grant_first;
@@ -432,34 +449,61 @@ module lsc_snoop_admit
     end
   end
 
-  // Keep each candidate's view of its entry current with this cycle's writes
+  // Keep each candidate's view of its entry current with this cycle's writes. The index compares use the
+  // candidate registers, so only the grants arrive late.
   always_comb begin
-    logic [INDEX_W-1:0] target;
-    logic               alloc_hit;
-    logic               pair_hit;
-    logic               free_hit;
+    logic [3:0] held_alloc;
+    logic [3:0] held_pair;
+    logic [3:0] new_alloc;
+    logic [3:0] new_pair;
+    logic       held_free;
+    logic       new_free;
+    logic [1:0]         held_state;
+    logic [1:0]         new_state;
+    logic [UPPER_W-1:0] held_upper;
+    logic [UPPER_W-1:0] new_upper;
+    logic               held_channel;
+    logic               new_channel;
     for (int k = 0; k < 4; k++) begin
-      target = load[k] ? look_index[k] : c_index[k];
-      next_state[k] = load[k] ? look_state[k] : c_state[k];
-      next_upper[k] = load[k] ? look_upper[k] : c_upper[k];
-      next_channel[k] = load[k] ? look_channel[k] : c_channel[k];
-      alloc_hit = alloc_en && (alloc_index == target);
-      pair_hit = pair_en && (pair_index == target);
-      free_hit = 1'b0;
+      held_free = 1'b0;
+      new_free = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        held_alloc[j] = grant_first[j] && same[j][k];
+        held_pair[j] = grant_later[j] && same[j][k];
+        new_alloc[j] = grant_first[j] && (c_index[j] == look_index[k]);
+        new_pair[j] = grant_later[j] && (c_index[j] == look_index[k]);
+      end
       for (int f = 0; f < FREES; f++) begin
-        if (free_en[f] && free_index[f] == target) begin
-          free_hit = 1'b1;
-        end
+        held_free = held_free || (free_en[f] && free_index[f] == c_index[k]);
+        new_free = new_free || (free_en[f] && free_index[f] == look_index[k]);
       end
-      if (alloc_hit) begin
-        next_state[k] = alloc_state;
-        next_upper[k] = alloc_upper;
-        next_channel[k] = alloc_channel;
-      end else if (pair_hit) begin
-        next_state[k] = pair_state;
-      end else if (free_hit) begin
-        next_state[k] = EMPTY;
+      held_state = c_state[k];
+      held_upper = c_upper[k];
+      held_channel = c_channel[k];
+      if (|held_alloc) begin
+        held_state = alloc_state;
+        held_upper = alloc_upper;
+        held_channel = alloc_channel;
+      end else if (|held_pair) begin
+        held_state = pair_state;
+      end else if (held_free) begin
+        held_state = EMPTY;
       end
+      new_state = look_state[k];
+      new_upper = look_upper[k];
+      new_channel = look_channel[k];
+      if (|new_alloc) begin
+        new_state = alloc_state;
+        new_upper = alloc_upper;
+        new_channel = alloc_channel;
+      end else if (|new_pair) begin
+        new_state = pair_state;
+      end else if (new_free) begin
+        new_state = EMPTY;
+      end
+      next_state[k] = load[k] ? new_state : held_state;
+      next_upper[k] = load[k] ? new_upper : held_upper;
+      next_channel[k] = load[k] ? new_channel : held_channel;
     end
   end
 

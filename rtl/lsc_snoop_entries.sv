@@ -19,16 +19,14 @@ module lsc_snoop_entries
   output logic [LOOKUPS-1:0]               look_channel,
 
   // First arrival
-  input  logic                             alloc_en,
-  input  logic [INDEX_W-1:0]               alloc_index,
+  input  logic [ENTRIES-1:0]               alloc_select,
   input  logic [1:0]                       alloc_state,
   input  logic [UPPER_W-1:0]               alloc_upper,
   input  logic                             alloc_channel,
   input  logic [STAMP_W-1:0]               alloc_stamp,
 
   // Later arrival
-  input  logic                             pair_en,
-  input  logic [INDEX_W-1:0]               pair_index,
+  input  logic [ENTRIES-1:0]               pair_select,
   input  logic [1:0]                       pair_state,
 
   // Frees
@@ -67,9 +65,9 @@ module lsc_snoop_entries
     for (int i = 0; i < ENTRIES; i++) begin
       if (!rst_sync_n) begin
         state[i] <= EMPTY;
-      end else if (alloc_en && alloc_index == INDEX_W'(i)) begin
+      end else if (alloc_select[i]) begin
         state[i] <= alloc_state;
-      end else if (pair_en && pair_index == INDEX_W'(i)) begin
+      end else if (pair_select[i]) begin
         state[i] <= pair_state;
       end else if (freed[i]) begin
         state[i] <= EMPTY;
@@ -80,7 +78,7 @@ module lsc_snoop_entries
   // Record the first arrival
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_en && alloc_index == INDEX_W'(i)) begin
+      if (alloc_select[i]) begin
         upper[i] <= alloc_upper;
         channel[i] <= alloc_channel;
         stamp[i] <= alloc_stamp;
@@ -102,6 +100,6 @@ module lsc_snoop_entries
   assign scan_stamp = stamp[scan_index];
 
   // An allocation and a pairing never meet on one entry
-  assert property (@(posedge clk) disable iff (!rst_sync_n) !(alloc_en && pair_en && alloc_index == pair_index));
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(|(alloc_select & pair_select)));
 
 endmodule
