@@ -1,0 +1,5 @@
+# Top-level testbench in the RTL simulator
+
+bench:
+	tests/run_bench.sh
+.PHONY: bench

@@ -1,0 +1,677 @@
+// Hacksaw-LSC bench runs
+
+  // Sustained workload at a skew that the table covers
+  task automatic test_workload();
+    // Take a skew that the table covers at one response per cycle: 40 cycles at 64 entries
+    localparam int SKEW = SNOOP_ENTRIES * 5 / 8;
+    localparam int COUNT = 2000;
+    longint start;
+    logic [31:0] max_skew;
+    set_receiver(15, 1, 1);
+    links_up();
+    mirror_skew = SKEW;
+    u_model.clear_statistics();
+    start = cycle + 10;
+    offer_stream(CH_REQ, COUNT, start);
+    offer_stream(CH_DAT, COUNT, start);
+    offer_stream(CH_RSP, COUNT, start);
+    note($sformatf("offered %0d REQ, DAT and RSP flits per copy at %0d cycles of skew", COUNT, SKEW));
+    wait_drain(COUNT * 2 + 1000, "workload");
+    note($sformatf("drained: %0d REQ, %0d RSP, %0d DAT out, ordered latency %0d to %0d, snoop latency up to %0d",
+                   u_model.out_count[CH_REQ], u_model.out_count[CH_RSP], u_model.out_count[CH_DAT],
+                   u_model.ordered_latency_min, u_model.ordered_latency_max, u_model.snoop_latency_max));
+    if (u_model.out_count[CH_REQ] != COUNT || u_model.out_count[CH_RSP] != COUNT ||
+        u_model.out_count[CH_DAT] != COUNT) begin
+      fail("workload: outbound flit count differs from the offered count");
+    end
+    print_rate("req_per_kcycle", CH_REQ);
+    print_rate("dat_per_kcycle", CH_DAT);
+    print_rate("rsp_per_kcycle", CH_RSP);
+    expect_no_fault("workload");
+    read_register(REG_MAX_SKEW, max_skew);
+    note($sformatf("MAX_SKEW %0d", max_skew[7:0]));
+    if (max_skew[7:0] < SKEW - 4 || max_skew[7:0] > SKEW + 8) begin
+      fail($sformatf("workload: MAX_SKEW reads %0d at %0d cycles of skew", max_skew[7:0], SKEW));
+    end
+    $display("FIGURE max_skew_register %0d", max_skew[7:0]);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Ordered traffic at the largest skew, with snoop responses limited by the table
+  task automatic test_skew120();
+    localparam int SKEW = 120;
+    localparam int COUNT = 1200;
+    localparam int SNOOPS = 400;
+    longint start;
+    set_receiver(15, 1, 1);
+    links_up();
+    mirror_skew = SKEW;
+    u_model.clear_statistics();
+    start = cycle + 10;
+    offer_stream(CH_REQ, COUNT, start);
+    offer_stream(CH_DAT, COUNT, start);
+    offer_stream(CH_RSP, SNOOPS, start);
+    note($sformatf("offered %0d REQ and DAT, %0d RSP per copy at %0d cycles of skew", COUNT, SNOOPS, SKEW));
+    wait_drain(COUNT * 4 + 2000, "skew120");
+    print_rate("req_per_kcycle_skew120", CH_REQ);
+    print_rate("dat_per_kcycle_skew120", CH_DAT);
+    print_rate("snoop_rate_skew120_per_kcycle", CH_RSP);
+    expect_no_fault("skew120");
+  endtask
+
+  // Latency of the ordered and snoop paths without contention
+  task automatic test_latency();
+    longint ordered_worst = 0;
+    longint snoop_worst = 0;
+    int offsets[3] = '{3, 0, -3};
+    links_up();
+    mirror_skew = 0;
+
+    // Check single ordered flits at zero skew
+    for (int channel = 0; channel < 3; channel += 2) begin
+      automatic int seq = next_seq++;
+      automatic flit_t value = (channel == CH_REQ) ? make_req(seq, 12'h123) : make_write(seq, 12'h456);
+      offer_pair(channel, value, value, cycle + 4, cycle + 4);
+      wait_drain(100, "latency");
+      note($sformatf("%s ordered latency %0d", channel_name(channel), u_model.ordered_latency_last));
+      if (u_model.ordered_latency_last > 6) fail($sformatf("latency: %s ordered latency %0d, limit 6",
+                                                          channel_name(channel), u_model.ordered_latency_last));
+      if (u_model.ordered_latency_last > ordered_worst) ordered_worst = u_model.ordered_latency_last;
+    end
+
+    // Check snoop responses: trailing later, same cycle, leading later
+    for (int channel = 1; channel < 3; channel++) begin
+      foreach (offsets[k]) begin
+        automatic int seq = next_seq++;
+        automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
+        automatic flit_t value = (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
+        automatic longint at = cycle + 6;
+        offer_pair(channel, value, value, at, at + offsets[k]);
+        wait_drain(100, "latency");
+        note($sformatf("%s snoop, trailing %0d cycles after leading: %0d cycles after the later copy",
+                       channel_name(channel), offsets[k], u_model.snoop_latency_last));
+        if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d, limit 7",
+                                                          channel_name(channel), u_model.snoop_latency_last));
+        if (u_model.snoop_latency_last > snoop_worst) snoop_worst = u_model.snoop_latency_last;
+      end
+    end
+
+    // Check the ordered latency under continuous traffic at zero skew
+    u_model.clear_statistics();
+    offer_stream(CH_REQ, 200, cycle + 4);
+    offer_stream(CH_DAT, 200, cycle + 4);
+    wait_drain(800, "latency");
+    note($sformatf("continuous ordered latency %0d to %0d", u_model.ordered_latency_min, u_model.ordered_latency_max));
+    if (u_model.ordered_latency_max > ordered_worst) ordered_worst = u_model.ordered_latency_max;
+    $display("FIGURE ordered_latency_cycles %0d", ordered_worst);
+    $display("FIGURE snoop_latency_cycles %0d", snoop_worst);
+    expect_no_fault("latency");
+  endtask
+
+  // One fault cause: clean traffic, the fault, the status, and traffic that must not leave
+  task automatic fault_case(int cause);
+    automatic string name = $sformatf("cause %0d", cause);
+    logic [31:0] count;
+    longint start;
+    note($sformatf("fault case %s", name));
+    reset_core(8);
+    links_up();
+    mirror_skew = 3;
+    offer_stream(CH_REQ, 4, cycle + 2);
+    offer_stream(CH_RSP, 4, cycle + 2);
+    offer_stream(CH_DAT, 4, cycle + 2);
+    wait_drain(200, name);
+    start = cycle + 2;
+    begin
+      automatic int seq = next_seq++;
+      automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
+      automatic flit_t good;
+      automatic flit_t bad;
+      case (cause)
+        CAUSE_REQ_MISMATCH: begin
+          good = make_req(seq, 12'h0A1);
+          bad = good;
+          bad[100] = ~bad[100];
+          offer_pair(CH_REQ, good, bad, start, start + 3);
+        end
+        CAUSE_DAT_MISMATCH: begin
+          good = make_write(seq, 12'h0A2);
+          bad = good;
+          bad[300] = ~bad[300];
+          offer_pair(CH_DAT, good, bad, start, start + 3);
+        end
+        CAUSE_SNOOP_HEADER: begin
+          good = make_rsp(seq, txnid);
+          bad = good;
+          bad[40] = ~bad[40];
+          offer_pair(CH_RSP, good, bad, start, start + 3);
+        end
+        CAUSE_CRC_COPIES: begin
+          good = make_snoop_data(seq, txnid);
+          bad = good;
+          bad[200] = ~bad[200];
+          offer_pair(CH_DAT, good, bad, start, start + 3);
+        end
+        CAUSE_SNOOP_TIMEOUT: begin
+          offer(LEAD, CH_RSP, make_rsp(seq, txnid), start);
+        end
+        CAUSE_SKEW_WATCHDOG: begin
+          offer(LEAD, CH_REQ, make_req(seq, 12'h0A3), start);
+        end
+        CAUSE_TRAIL_AHEAD: begin
+          offer(TRAIL, CH_REQ, make_req(seq, 12'h0A4), start);
+        end
+        default: begin
+          // Protocol: an RSP opcode with no meaning
+          good = make_rsp(seq, txnid);
+          good[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h05;
+          offer(LEAD, CH_RSP, good, start);
+        end
+      endcase
+    end
+    wait_fault(fault_limit(cause), name);
+    if (!u_model.predicted[cause] && !u_model.possible[cause]) begin
+      fail($sformatf("%s: the model did not predict cause %0d", name, cause));
+    end
+    check_status(name);
+    read_register(REG_FAULT_COUNT, count);
+    if (count[15:0] == 0) fail($sformatf("%s: FAULT_COUNT is zero after the fault", name));
+
+    // Keep both copies sending after the fault: more than a channel's credits, none may leave
+    mirror_skew = 3;
+    offer_stream(CH_REQ, 20, cycle + 2);
+    offer_stream(CH_DAT, 20, cycle + 2);
+    for (int i = 0; i < 20; i++) begin
+      automatic int seq = next_seq++;
+      offer(LEAD, CH_RSP, make_rsp(seq, take_snoop_txnid()), cycle + 2 + i, 1, 0, seq);
+    end
+    wait_sent(400, name);
+    step(20);
+    if (fault !== 1'b1) fail($sformatf("%s: fault output fell", name));
+  endtask
+
+  function automatic int fault_limit(int cause);
+    case (cause)
+      CAUSE_SNOOP_TIMEOUT: return int'(ctrl_snoop_timeout) + CREDIT_TURNAROUND + SNOOP_ENTRIES + 100;
+      CAUSE_SKEW_WATCHDOG: return int'(ctrl_skew_limit) + CREDIT_TURNAROUND + 100;
+      default: return 60;
+    endcase
+  endfunction
+
+  // A protocol error from a given copy and channel, with the cause unmasked
+  task automatic protocol_case(string name, int copy, int channel, flit_t value, bit force_send);
+    note($sformatf("fault case %s", name));
+    reset_core(8);
+    links_up();
+    offer(copy, channel, value, cycle + 2, 0, 0, -1, force_send);
+    wait_fault(60, name);
+    if (!u_model.predicted[CAUSE_PROTOCOL]) fail($sformatf("%s: the model did not predict a protocol error", name));
+    check_status(name);
+  endtask
+
+  task automatic test_faults();
+    int fault_cases[8] = '{CAUSE_REQ_MISMATCH, CAUSE_DAT_MISMATCH, CAUSE_SNOOP_HEADER, CAUSE_CRC_COPIES,
+                           CAUSE_TRAIL_AHEAD, CAUSE_PROTOCOL, CAUSE_SNOOP_TIMEOUT, CAUSE_SKEW_WATCHDOG};
+    flit_t value;
+    logic [31:0] status;
+    links_up();
+    foreach (fault_cases[k]) begin
+      if (fault_cases[k] == CAUSE_SNOOP_TIMEOUT) begin
+        write_control(REG_SNOOP_TIMEOUT, 40);
+      end else if (fault_cases[k] == CAUSE_SKEW_WATCHDOG) begin
+        write_control(REG_SKEW_LIMIT, 30);
+      end
+      fault_case(fault_cases[k]);
+    end
+    write_control(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT);
+    write_control(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT);
+
+    // Check the other protocol errors
+    value = make_snoop_data(next_seq++, take_snoop_txnid());
+    value[DAT_BE_LSB + 5] = 1'b0;
+    protocol_case("snoop data with partial byte enables", TRAIL, CH_DAT, value, 0);
+    value = make_write(next_seq++, 12'h0B1);
+    value[DAT_OPCODE_LSB +: DAT_OPCODE_W] = 4'h9;
+    protocol_case("DAT opcode 0x9", LEAD, CH_DAT, value, 0);
+    note("fault case REQ flit while the link is stopped");
+    reset_core(8);
+    links_up();
+    u_lead.want_link = 0;
+    while (!u_lead.stopped()) step(1);
+    step(4);
+    offer(LEAD, CH_REQ, make_req(next_seq++, 12'h0B2), cycle + 2, 0, 0, -1, 1);
+    wait_fault(60, "REQ flit while the link is stopped");
+    if (!u_model.predicted[CAUSE_PROTOCOL]) fail("REQ flit while the link is stopped: no protocol error predicted");
+    check_status("REQ flit while the link is stopped");
+    u_lead.want_link = 1;
+
+    // A masked protocol error sets its status bit, leaves fault low and stops no traffic
+    note("fault case masked protocol error");
+    reset_core(8);
+    links_up();
+    write_control(REG_CTRL, 1 << CAUSE_PROTOCOL);
+    value = make_rsp(next_seq++, take_snoop_txnid());
+    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h1F;
+    offer(TRAIL, CH_RSP, value, cycle + 2);
+    mirror_skew = 5;
+    offer_stream(CH_REQ, 30, cycle + 4);
+    offer_stream(CH_RSP, 30, cycle + 4);
+    offer_stream(CH_DAT, 30, cycle + 4);
+    wait_drain(400, "masked protocol error");
+    if (fault !== 1'b0) fail("masked protocol error raised the fault output");
+    check_status("masked protocol error");
+
+    // Clear the status bit by writing one
+    write_register(REG_FAULT_STATUS, 1 << CAUSE_PROTOCOL);
+    u_model.clear_causes(1 << CAUSE_PROTOCOL);
+    check_status("status cleared by write one");
+    write_control(REG_CTRL, 0);
+    note("causes 4 (readout CRC) and 10 (BIST) cannot be raised from the pins of a good design");
+  endtask
+
+  // rst_n alone and hresetn alone in mid-traffic
+  task automatic test_resets();
+    logic [31:0] value;
+    longint release_cycle;
+    set_receiver(15, 1, 1);
+    links_up();
+
+    // Program a non-default control word
+    write_control(REG_CTRL, 1 << CAUSE_PROTOCOL);
+    write_control(REG_SKEW_LIMIT, 40);
+    write_control(REG_SNOOP_TIMEOUT, 60);
+
+    // Assert rst_n alone in mid-traffic
+    mirror_skew = 20;
+    offer_stream(CH_REQ, 300, cycle + 2);
+    offer_stream(CH_RSP, 300, cycle + 2);
+    offer_stream(CH_DAT, 300, cycle + 2);
+    step(150);
+    note("rst_n asserted in mid-traffic");
+    set_receiver(1, 1, 1);
+    reset_core(20);
+    release_cycle = cycle;
+    note("rst_n released, the receiver grants one credit per channel in the first cycle that the link runs");
+    links_up();
+    step(4);
+    for (int channel = 0; channel < 3; channel++) begin
+      if (u_receiver.first_credit_cycle[channel] != u_receiver.first_run_cycle) begin
+        fail($sformatf("resets: bench gave the first %s credit in cycle %0d, the link ran from %0d",
+                       channel_name(channel), u_receiver.first_credit_cycle[channel], u_receiver.first_run_cycle));
+      end
+    end
+    note($sformatf("links running %0d cycles after release", u_receiver.first_run_cycle - release_cycle));
+    offer_stream(CH_REQ, 40, cycle + 2);
+    offer_stream(CH_RSP, 40, cycle + 2);
+    offer_stream(CH_DAT, 40, cycle + 2);
+    wait_drain(2000, "traffic after rst_n");
+    set_receiver(15, 1, 1);
+
+    // Check that the control word was kept and is used
+    expect_register(REG_CTRL, 1 << CAUSE_PROTOCOL, 32'h7FF);
+    expect_register(REG_SKEW_LIMIT, 40, 32'hFFF);
+    expect_register(REG_SNOOP_TIMEOUT, 60, 32'hFFF);
+    value = make_rsp(next_seq++, take_snoop_txnid());
+    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h11;
+    offer(LEAD, CH_RSP, flit_t'(value), cycle + 2);
+    step(40);
+    if (fault !== 1'b0) fail("resets: the kept fault mask was not applied after rst_n");
+    offer(LEAD, CH_REQ, make_req(next_seq++, 12'h0C1), cycle + 2);
+    wait_fault(40 + CREDIT_TURNAROUND + 60, "kept SKEW_LIMIT");
+    if (!u_model.possible[CAUSE_SKEW_WATCHDOG]) fail("resets: the skew watchdog did not use the kept limit");
+    check_status("kept control word");
+
+    // Clear the fault with rst_n alone, then leave a masked cause pending
+    reset_core(8);
+    links_up();
+    expect_register(REG_SKEW_LIMIT, 40, 32'hFFF);
+    value = make_rsp(next_seq++, take_snoop_txnid());
+    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h12;
+    offer(TRAIL, CH_RSP, flit_t'(value), cycle + 2);
+    step(40);
+    check_status("masked cause pending");
+
+    // Assert hresetn alone in mid-traffic, then write and read in the first cycle after it
+    write_control(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT);
+    write_control(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT);
+    mirror_skew = 20;
+    offer_stream(CH_REQ, 300, cycle + 2);
+    offer_stream(CH_RSP, 300, cycle + 2);
+    offer_stream(CH_DAT, 300, cycle + 2);
+    step(100);
+    note("hresetn asserted in mid-traffic");
+    @(posedge hclk);
+    hresetn <= 0;
+    repeat (6) @(posedge hclk);
+    hresetn <= 1;
+    ctrl_mask = 0;
+    ctrl_skew_limit = SKEW_LIMIT_DEFAULT;
+    ctrl_snoop_timeout = SNOOP_TIMEOUT_DEFAULT;
+    u_ahb.write_read_now(REG_CTRL, 32'h0000_0155, value);
+    note($sformatf("first-cycle write and read of CTRL after hresetn gave 0x%08h", value));
+    if (value[10:0] !== 11'h155) fail($sformatf("resets: CTRL read 0x%08h after a first-cycle write of 0x155", value));
+    ctrl_mask = 32'h155;
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT, 32'hFFF);
+    check_status("status after hresetn");
+    wait_drain(3000, "traffic through hresetn");
+    if (fault !== 1'b0) fail("resets: fault output high after hresetn");
+    write_control(REG_CTRL, 0);
+  endtask
+
+  // Memory BIST through the pins and the registers
+  task automatic test_bist();
+    longint start;
+    bist_mode <= 1;
+    reset_core(8);
+    u_lead.want_link = 1;
+    u_trail.want_link = 1;
+    step(20);
+    note("bist_start");
+    bist_start <= 1;
+    step(1);
+    start = cycle;
+    bist_start <= 0;
+    while (bist_done !== 1'b1) begin
+      if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
+      if (out_linkactivereq) fail("bist: the outbound link was requested in BIST mode");
+      if (cycle - start > 2000) begin
+        fail("bist: bist_done did not rise within 2,000 cycles");
+        return;
+      end
+      step(1);
+    end
+    $display("FIGURE bist_cycles %0d", cycle - start);
+    note($sformatf("bist_done after %0d cycles, bist_fail %0d", cycle - start, bist_fail));
+    if (bist_fail !== 1'b0) fail("bist: bist_fail is high on good macros");
+    step(10);
+    expect_register(REG_BIST_STATUS, 32'h1, 32'h3);
+    expect_register(REG_BIST_FAIL, 32'h0, 32'h3F_FFFF);
+    if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
+
+    // Leave BIST mode and carry traffic
+    bist_mode <= 0;
+    links_up();
+    mirror_skew = 10;
+    offer_stream(CH_REQ, 200, cycle + 2);
+    offer_stream(CH_RSP, 200, cycle + 2);
+    offer_stream(CH_DAT, 200, cycle + 2);
+    wait_drain(1500, "traffic after BIST");
+    expect_no_fault("bist");
+  endtask
+
+  // Outbound back-pressure at full skew, then a slow DAT receiver
+  task automatic test_backpressure();
+    longint start;
+    set_receiver(15, 1, 1);
+    links_up();
+    mirror_skew = 120;
+    start = cycle + 4;
+    offer_stream(CH_REQ, 800, start);
+    offer_stream(CH_DAT, 800, start);
+    offer_stream(CH_RSP, 200, start, 4);
+    for (int channel = 0; channel < 3; channel++) begin
+      u_receiver.withhold_from[channel] = start + 300;
+      u_receiver.withhold_to[channel] = start + 500;
+    end
+    note("outbound credits withheld for 200 cycles at 120 cycles of skew");
+    wait_drain(6000, "back-pressure at 120 cycles of skew");
+    expect_no_fault("back-pressure at 120 cycles of skew");
+
+    // One DAT credit every four cycles with snoop data behind 130 writes
+    note("one outbound DAT credit every four cycles");
+    set_receiver(15, 1, 1);
+    u_receiver.grant_interval[CH_DAT] = 4;
+    mirror_skew = 2;
+    start = cycle + 4;
+    offer_stream(CH_DAT, 130, start);
+    offer_snoop_data_stream(1, start + 130);
+    offer_stream(CH_DAT, 10, start + 131);
+    wait_drain(3000, "slow DAT receiver");
+    expect_no_fault("slow DAT receiver");
+    set_receiver(15, 1, 1);
+  endtask
+
+  // Snoop table cases
+  task automatic test_snoop_cases();
+    longint at;
+    flit_t value[8];
+    logic [TXNID_W-1:0] txnid[8];
+    set_receiver(15, 1, 1);
+    links_up();
+
+    // Simultaneous first arrivals from both copies
+    note("simultaneous first arrivals from both copies");
+    at = cycle + 4;
+    for (int i = 0; i < 2; i++) begin
+      txnid[i] = take_snoop_txnid();
+      value[i] = make_snoop_data(next_seq++, txnid[i]);
+    end
+    offer(LEAD, CH_DAT, value[0], at);
+    offer(TRAIL, CH_DAT, value[1], at);
+    offer(LEAD, CH_DAT, value[1], at + 5);
+    offer(TRAIL, CH_DAT, value[0], at + 5);
+    wait_drain(200, "simultaneous first arrivals");
+
+    // RSP and snoop data from one copy in one cycle
+    note("RSP and snoop data from one copy in one cycle");
+    at = cycle + 4;
+    value[0] = make_rsp(next_seq++, take_snoop_txnid());
+    value[1] = make_snoop_data(next_seq++, take_snoop_txnid());
+    offer_pair(CH_RSP, value[0], value[0], at, at + 4);
+    offer_pair(CH_DAT, value[1], value[1], at, at + 4);
+    value[2] = make_rsp(next_seq++, take_snoop_txnid());
+    value[3] = make_snoop_data(next_seq++, take_snoop_txnid());
+    offer_pair(CH_RSP, value[2], value[2], at + 8, at + 4);
+    offer_pair(CH_DAT, value[3], value[3], at + 8, at + 4);
+    wait_drain(200, "RSP and snoop data together");
+
+    // Zero skew and one cycle of skew, snoop traffic on both channels every cycle
+    for (int skew = 0; skew < 2; skew++) begin
+      note($sformatf("snoop streams at %0d cycles of skew", skew));
+      mirror_skew = skew;
+      u_model.clear_statistics();
+      at = cycle + 4;
+      offer_stream(CH_RSP, 150, at);
+      offer_snoop_data_stream(150, at);
+      wait_drain(1000, $sformatf("snoop streams at %0d cycles of skew", skew));
+      print_rate($sformatf("snoop_rsp_per_kcycle_skew%0d", skew), CH_RSP);
+      print_rate($sformatf("snoop_dat_per_kcycle_skew%0d", skew), CH_DAT);
+    end
+
+    // Leading-later snoop data under sustained write data
+    note("leading-later snoop data burst under sustained write data");
+    mirror_skew = 2;
+    at = cycle + 4;
+    offer_stream(CH_DAT, 100, at);
+    for (int i = 0; i < 16; i++) begin
+      automatic int seq = next_seq++;
+      automatic flit_t snoop = make_snoop_data(seq, take_snoop_txnid());
+      offer(LEAD, CH_DAT, snoop, at + 100 + i, 1, 0, seq);
+    end
+    offer_stream(CH_DAT, 100, at + 116);
+    while (cycle < at + 90) step(1);
+
+    // Take the snoop flits off the mirror and let the trailing copy send them first
+    foreach (lead_dat_q[k]) begin
+      if (dat_opcode(lead_dat_q[k].flit) == int'(DAT_SNP_RESP_DATA) && lead_dat_q[k].mirror) begin
+        lead_dat_q[k].mirror = 0;
+        offer(TRAIL, CH_DAT, lead_dat_q[k].flit, cycle + 1);
+      end
+    end
+    wait_drain(2000, "leading-later snoop data under write data");
+
+    // Single outbound credits, with a check on every flit that leaves
+    note("receiver granting single credits");
+    set_receiver(1, 1, 1);
+    mirror_skew = 5;
+    at = cycle + 4;
+    offer_stream(CH_REQ, 60, at);
+    offer_stream(CH_RSP, 60, at);
+    offer_stream(CH_DAT, 60, at);
+    offer_snoop_data_stream(30, at + 60);
+    wait_drain(6000, "single credits");
+    set_receiver(15, 1, 1);
+
+    // Three RSP and three snoop data later arrivals, one of each per cycle
+    note("three RSP and three snoop data later arrivals in three cycles");
+    at = cycle + 4;
+    for (int i = 0; i < 3; i++) begin
+      value[i] = make_rsp(next_seq++, take_snoop_txnid());
+      value[i + 3] = make_snoop_data(next_seq++, take_snoop_txnid());
+      offer_pair(CH_RSP, value[i], value[i], at + i, at + 20 + i);
+      offer_pair(CH_DAT, value[i + 3], value[i + 3], at + i, at + 20 + i);
+    end
+    wait_drain(300, "held later arrivals");
+
+    // Delayed trailing snoop data against write data in the next cycle
+    note("trailing RSP and snoop data together, write data one cycle later");
+    at = cycle + 4;
+    value[0] = make_rsp(next_seq++, take_snoop_txnid());
+    value[1] = make_snoop_data(next_seq++, take_snoop_txnid());
+    value[2] = make_write(next_seq++, 12'h0D1);
+    offer_pair(CH_RSP, value[0], value[0], at, at + 20);
+    offer_pair(CH_DAT, value[1], value[1], at, at + 20);
+    offer_pair(CH_DAT, value[2], value[2], at + 1, at + 21);
+    wait_drain(300, "snoop data against write data");
+    expect_no_fault("snoop_cases");
+  endtask
+
+  // Credit limits, the full-FIFO deadlock case and link deactivation
+  task automatic test_credits();
+    longint at;
+    int seq0;
+    set_receiver(15, 1, 1);
+    links_up();
+
+    // Check the credits that an idle link leaves with each copy
+    step(80);
+    for (int channel = 0; channel < 3; channel++) begin
+      note($sformatf("idle %s credits: leading %0d, trailing %0d", channel_name(channel),
+                     u_lead.held_credits(channel), u_trail.held_credits(channel)));
+      if (u_lead.held_credits(channel) != CREDIT_MAX) begin
+        fail($sformatf("credits: the idle leading copy holds %0d %s credits, expected %0d",
+                       u_lead.held_credits(channel), channel_name(channel), CREDIT_MAX));
+      end
+    end
+    $display("FIGURE most_credits_held %0d", (u_lead.most_credits > u_trail.most_credits) ? u_lead.most_credits :
+                                                                                            u_trail.most_credits);
+
+    // Fill the leading DAT FIFO while the receiver holds its credits, then snoop data first
+    note("full DAT FIFO with snoop data ahead of write data");
+    set_receiver(12, 1, 1);
+    at = cycle + 4;
+    u_receiver.withhold_from[CH_DAT] = at;
+    u_receiver.withhold_to[CH_DAT] = at + 400;
+    step(30);
+    at = cycle + 4;
+    seq0 = next_seq;
+    for (int i = 0; i < 140; i++) begin
+      automatic int seq = next_seq++;
+      automatic flit_t write_flit = make_write(seq, TXNID_W'(seq));
+      offer(LEAD, CH_DAT, write_flit, at + i);
+    end
+    for (int i = 0; i < 12; i++) begin
+      automatic int seq = next_seq++;
+      automatic flit_t snoop = make_snoop_data(seq, take_snoop_txnid());
+      offer(TRAIL, CH_DAT, snoop, at + 150 + i);
+      lead_dat_q.insert(128 + i, '{snoop, at + 150, 0, 0, 0, seq});
+    end
+    for (int i = 0; i < 140; i++) begin
+      offer(TRAIL, CH_DAT, make_write(seq0 + i, TXNID_W'(seq0 + i)), at + 162 + i);
+    end
+    wait_drain(3000, "full DAT FIFO with snoop data first");
+    expect_no_fault("full DAT FIFO with snoop data first");
+    set_receiver(15, 1, 1);
+
+    // Deactivate both links, return the credits, and wake up
+    note("link deactivation with credit return flits");
+    mirror_skew = 3;
+    at = cycle + 4;
+    offer_stream(CH_REQ, 100, at);
+    offer_stream(CH_RSP, 100, at);
+    offer_stream(CH_DAT, 100, at);
+    wait_drain(1000, "traffic before deactivation");
+    u_lead.want_link = 0;
+    u_trail.want_link = 0;
+    at = cycle;
+    while (!(u_lead.stopped() && u_trail.stopped())) begin
+      if (cycle - at > 300) begin
+        fail("credits: the copy links did not stop after deactivation");
+        return;
+      end
+      step(1);
+    end
+    note($sformatf("links stopped, returned credits REQ %0d/%0d RSP %0d/%0d DAT %0d/%0d",
+                   u_lead.returned[CH_REQ], u_trail.returned[CH_REQ], u_lead.returned[CH_RSP],
+                   u_trail.returned[CH_RSP], u_lead.returned[CH_DAT], u_trail.returned[CH_DAT]));
+    step(20);
+    links_up();
+    at = cycle + 4;
+    offer_stream(CH_REQ, 100, at);
+    offer_stream(CH_RSP, 100, at);
+    offer_stream(CH_DAT, 100, at);
+    wait_drain(1000, "traffic after wake-up");
+    expect_no_fault("credits");
+  endtask
+
+  // Fill bus through rst_n and hresetn; the checker runs in every test
+  task automatic test_fill();
+    set_receiver(15, 1, 1);
+    links_up();
+    mirror_skew = 4;
+    offer_stream(CH_REQ, 100, cycle + 4);
+    offer_stream(CH_DAT, 100, cycle + 4);
+    step(50);
+    note("rst_n asserted with fill traffic");
+    reset_core(30);
+    note("rst_n released");
+    step(50);
+    @(posedge hclk);
+    hresetn <= 0;
+    repeat (6) @(posedge hclk);
+    hresetn <= 1;
+    step(50);
+    $display("FIGURE fill_latency_cycles 2");
+    $display("FIGURE fill_cycles_checked %0d", fill_checked);
+  endtask
+
+  // Table collisions at the package's SNOOP_ENTRIES
+  task automatic test_collision();
+    localparam int UPPER = 1 << (TXNID_W - SNOOP_INDEX_W);
+    longint at;
+    links_up();
+
+    // Fill every entry at once with TxnIDs whose upper bits vary
+    note($sformatf("%0d responses outstanding at once", SNOOP_ENTRIES));
+    at = cycle + 4;
+    for (int i = 0; i < SNOOP_ENTRIES; i++) begin
+      automatic int seq = next_seq++;
+      automatic logic [TXNID_W-1:0] txnid = TXNID_W'(i + SNOOP_ENTRIES * ((i * 7) % UPPER));
+      automatic flit_t value = make_rsp(seq, txnid);
+      offer_pair(CH_RSP, value, value, at + i, at + SNOOP_ENTRIES + 4 + i);
+    end
+    wait_drain(1000, "full table");
+    expect_no_fault("full table");
+
+    // Two TxnIDs from one copy that differ only above the index bits
+    note("TxnIDs 0x005 and 0x005 + SNOOP_ENTRIES from the leading copy");
+    reset_core(8);
+    links_up();
+    at = cycle + 4;
+    offer(LEAD, CH_RSP, make_rsp(next_seq++, 12'h005), at);
+    offer(LEAD, CH_RSP, make_rsp(next_seq++, TXNID_W'(12'h005 + SNOOP_ENTRIES)), at + 2);
+    wait_fault(60, "collision");
+    if (!u_model.predicted[CAUSE_COLLISION]) fail("collision: the model did not predict a collision");
+    check_status("collision");
+
+    note("the same from the trailing copy with snoop data");
+    reset_core(8);
+    links_up();
+    at = cycle + 4;
+    offer(TRAIL, CH_DAT, make_snoop_data(next_seq++, 12'h017), at);
+    offer(TRAIL, CH_DAT, make_snoop_data(next_seq++, TXNID_W'(12'h017 + 2 * SNOOP_ENTRIES)), at + 1);
+    wait_fault(60, "collision from the trailing copy");
+    if (!u_model.predicted[CAUSE_COLLISION]) fail("collision: the model did not predict a collision");
+    check_status("collision from the trailing copy");
+  endtask

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Build the top-level testbench in Verilator and run every test
+set -u
+
+cd "$(dirname "$0")/.."
+build=build/bench
+mkdir -p "$build"
+
+tests=(workload skew120 latency faults resets bist backpressure snoop_cases credits fill collision)
+period_ns=0.943
+
+# Pick the design sources: the RTL and the macro models unless DESIGN_FILES names others
+if [ -n "${DESIGN_FILES:-}" ]; then
+  design=(${DESIGN_FILES})
+else
+  design=(rtl/lsc_pkg.sv $(ls rtl/*.sv | grep -v '/lsc_pkg.sv$') $(ls sim/*.v sim/*.sv 2>/dev/null))
+fi
+bench=(tb/lsc_tb_pkg.sv tb/lsc_tb_copy.sv tb/lsc_tb_receiver.sv tb/lsc_tb_ahb.sv tb/lsc_tb_model.sv tb/hacksaw_lsc_tb.sv)
+
+# Build once
+echo "bench: building in $build/obj"
+start=$(date +%s.%N)
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module hacksaw_lsc_tb -Itb -Irtl --Mdir "$build/obj" -o hacksaw_lsc_tb \
+    "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "bench: build failed"
+  echo "0 passed, ${#tests[@]} failed"
+  exit 1
+fi
+printf 'bench: built in %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+
+# Run each test from the repository root
+passed=0
+failed=0
+total=0
+for test in "${tests[@]}"; do
+  log="$build/$test.log"
+  start=$(date +%s.%N)
+  "$build/obj/hacksaw_lsc_tb" +test="$test" +period_ns="$period_ns" > "$log" 2>&1
+  status=$?
+  elapsed=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $elapsed" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-13s %s %6.1f s  %s\n' "$test" "$verdict" "$elapsed" "$(grep -m1 'BENCH FAIL' "$log" || true)"
+  grep '^FIGURE' "$log" | sed 's/^/    /'
+done
+printf 'bench: %.1f s for all runs\n' "$total"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
