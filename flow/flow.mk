@@ -7,7 +7,6 @@ FLOW_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(FLOW_DIR)/lib
 FLOW_VT ?= L
 KLAYOUT ?= klayout
-OPENROAD_GUI ?= openroad
 SIGNOFF ?= signoff
 
 FLOW_STAGES := 1_floorplan 2_pdn 3_place 4_repair 5_cts 6_grt 7_route 8_final
@@ -20,7 +19,7 @@ FLOW_SCRIPTS_4_repair := repair_design
 FLOW_SCRIPTS_5_cts := cts repair_timing
 FLOW_SCRIPTS_6_grt := global_route antenna repair_timing
 FLOW_SCRIPTS_7_route := detail_route fill
-FLOW_SCRIPTS_8_final := finish
+FLOW_SCRIPTS_8_final := finish eco_repair fill
 
 # Design hooks that each stage sources
 FLOW_HOOKS_1_floorplan := floorplan
@@ -89,13 +88,17 @@ $$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tc
 
 $(1)-views: $$($(1)_B)/views/$$($(1)_TOP)_slow.lib $$($(1)_B)/views/$$($(1)_TOP)_fast.lib
 
-$$($(1)_B)/$$($(1)_TOP).png: $$($(1)_B)/8_final.odb $(FLOW_LIB)/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_TECH_LEF=$$(word 1,$(FLOW_LEFS)) \
-	  IMAGE_LEFS="$$(wordlist 2,99,$(FLOW_LEFS)) $$($(1)_LEFS)" IMAGE_DEF=$$($(1)_B)/final.def \
-	  IMAGE_PNG=$$@ IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) \
-	  $(OPENROAD_GUI) -no_init -gui -exit $(FLOW_LIB)/image.tcl > $$($(1)_B)/logs/11_image.log 2>&1
+$$($(1)_B)/$$($(1)_TOP).png: $$($(1)_B)/final.gds $(FLOW_LIB)/image.py
+	$(KLAYOUT) -zz -rd gds=$$< -rd png=$$@ -rd width=$$($(1)_IMAGE_WIDTH) \
+	  -r $(FLOW_LIB)/image.py > $$($(1)_B)/logs/11_image.log 2>&1
 
 $(1)-image: $$($(1)_B)/$$($(1)_TOP).png
+
+# Equivalence of the final netlist with the RTL, scan held off
+$(1)-equiv: $$($(1)_B)/8_final.odb
+	FLOW_TOP=$$($(1)_TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $$($(1)_SYNTH_LIBS)" \
+	  FLOW_CANDIDATE=$$($(1)_B)/final.v FLOW_CLOCKS="$$($(1)_CLOCKS)" FLOW_SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" \
+	  FLOW_CONSTANTS="$$($(1)_SCAN_CONSTANTS)" $$(call EQUIV,$$($(1)_B)/equiv,$$($(1)_B)/logs/12_equiv.log)
 
 # Sign-off of the finished layout, each run in its own folder: make $(1)-signoff RUN=3
 $(1)-signoff: $$($(1)_B)/final.gds
@@ -107,7 +110,7 @@ $(1)-early: $$($(1)_B)/3_place.odb
 $(1)-clean:
 	rm -rf $$($(1)_B)
 
-.PHONY: $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
+.PHONY: $(1)-equiv $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
 endef
 
 # One stage of one design: $(call flow_stage,SHORT,STAGE)

@@ -15,5 +15,6 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # Antennas after routing
 check_antennas -report_file $flow(build_dir)/reports/7_antenna.rpt
 
-flow_metrics 7_route
+flow_extract $flow(build_dir)/7_route.spef
+flow_report_timing 7_route
 flow_save 7_route

@@ -29,5 +29,9 @@ set flow(pdn_m6_offset) 0.513
 # Placement
 set flow(place_density) 0.55
 
+# Repair hold to 15 ps, because flat timing at the top reads hold inside a block some 5 ps worse than
+# the block's own run.
+set flow(hold_margin) 15
+
 # Scan: the 32 result flops form one chain of their own
 set flow(scan_chains) {{name chain instances * in scan_in out scan_out enable scan_en}}
