@@ -25,13 +25,16 @@ gatesyn ref --top "$FLOW_TOP" $libs $remove --findings "$folder/in/findings.txt"
 echo "equiv: candidate $FLOW_CANDIDATE"
 cp "$FLOW_CANDIDATE" "$folder/in/net.v"
 for port in $FLOW_SCAN_OUTPUTS; do
-  sed -i -e "s/^\(\s*\)output $port;/\1wire $port;/" \
-    -e "/^module $FLOW_TOP(/s/, *$port\b//" "$folder/in/net.v"
+  perl -0pi -e "s/^(\\s*)output $port;/\$1wire $port;/m;
+    s/(module\\s+$FLOW_TOP\\s*\\([^;]*?)\\b$port\\s*,\\s*/\$1/s or
+    s/(module\\s+$FLOW_TOP\\s*\\([^;]*?),\\s*$port\\b/\$1/s" "$folder/in/net.v"
 done
 
 # Write the job
 {
-  echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$FLOW_TOP'"
   echo "verilog_design2_top: '$FLOW_TOP'"
   echo "liberty_files: [$(echo $FLOW_LIBS | sed 's/ /, /g')]"
