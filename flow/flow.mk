@@ -39,6 +39,9 @@ FLOW_SLOW_LIBS = $(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
 FLOW_LEFS = $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(FLOW_VT)_1x_220121a.lef
 FLOW_GDS = $(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(FLOW_VT)_220121a.gds
+FLOW_CELL_MODELS = $(addprefix $(FLOW_PLATFORM_DIR)/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 FLOW_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 FORCE:
@@ -100,6 +103,15 @@ $(1)-equiv: $$($(1)_B)/8_final.odb
 	  FLOW_CANDIDATE=$$($(1)_B)/final.v FLOW_CLOCKS="$$($(1)_CLOCKS)" FLOW_SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" \
 	  FLOW_CONSTANTS="$$($(1)_SCAN_CONSTANTS)" $$(call EQUIV,$$($(1)_B)/equiv,$$($(1)_B)/logs/12_equiv.log)
 
+# Scan shift through the final netlist's chains, with the kit's cell models: make $(1)-scan [SCAN_ARGS=+length=31]
+$(1)-scan: $$($(1)_B)/8_final.odb $$($(1)_SCAN_BENCH)
+	@mkdir -p $$($(1)_B)/scan
+	sed 's/_ASAP7_75t_$(FLOW_VT)\b/_ASAP7_75t_R/g' $$($(1)_B)/final.v > $$($(1)_B)/scan/final.v
+	printf '%s\n' $$(FLOW_CELL_MODELS) $$($(1)_B)/scan/final.v $$($(1)_SCAN_BENCH) > $$($(1)_B)/scan/files.f
+	$(SIM) -f $$($(1)_B)/scan/files.f --top $$($(1)_SCAN_TOP) -nospecify $$(SCAN_ARGS) > $$($(1)_B)/logs/13_scan.log 2>&1 || \
+	  { tail -5 $$($(1)_B)/logs/13_scan.log; exit 1; }
+	@tail -2 $$($(1)_B)/logs/13_scan.log
+
 # Sign-off of the finished layout, each run in its own folder: make $(1)-signoff RUN=3
 $(1)-signoff: $$($(1)_B)/final.gds
 	$(SIGNOFF) run signoff/$(2).toml --out build/signoff/$(2)-$$(RUN)
@@ -110,7 +122,7 @@ $(1)-early: $$($(1)_B)/3_place.odb
 $(1)-clean:
 	rm -rf $$($(1)_B)
 
-.PHONY: $(1)-equiv $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
+.PHONY: $(1)-scan $(1)-equiv $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
 endef
 
 # One stage of one design: $(call flow_stage,SHORT,STAGE)
