@@ -5,13 +5,17 @@ cd "$(dirname "$0")/../.."
 build=build/trunk/unit
 mkdir -p "$build"
 
-# Build the whole top with the bench
-files="rtl/lsc_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/lsc_pkg.sv') $(ls sim/*.v) tb/unit/trunk_smoke_tb.sv"
-echo "building trunk_smoke_tb"
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module trunk_smoke_tb \
-    -Mdir "$build/obj" -o trunk_smoke_tb $files > "$build/build.log" 2>&1; then
-  echo "FAIL build, see $build/build.log"
-  exit 1
+# Build the whole top with the bench. With SIM_CMD set, the simulator named
+# there runs the file list instead of a Verilator build.
+printf '%s\n' rtl/lsc_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/lsc_pkg.sv') sim/*.v tb/unit/trunk_smoke_tb.sv \
+  > "$build/files.f"
+if [ -z "${SIM_CMD:-}" ]; then
+  echo "building trunk_smoke_tb"
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module trunk_smoke_tb \
+      -Mdir "$build/obj" -o trunk_smoke_tb -f "$build/files.f" > "$build/build.log" 2>&1; then
+    echo "FAIL build, see $build/build.log"
+    exit 1
+  fi
 fi
 
 passed=0
@@ -22,7 +26,11 @@ run() {
   local expect=$1
   shift
   local log="$build/run.$(echo "${*:-default}" | tr -c 'a-z0-9=' '_').log"
-  "$build/obj/trunk_smoke_tb" "$@" > "$log" 2>&1
+  if [ -n "${SIM_CMD:-}" ]; then
+    $SIM_CMD -f "$build/files.f" --top trunk_smoke_tb "$@" > "$log" 2>&1
+  else
+    "$build/obj/trunk_smoke_tb" "$@" > "$log" 2>&1
+  fi
   local result
   result=$(grep -o 'BENCH [A-Z]*' "$log" | tail -1)
   if [ "$result" = "BENCH $expect" ] && ! grep -q 'Assertion failed' "$log"; then

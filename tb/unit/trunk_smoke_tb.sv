@@ -143,6 +143,12 @@ module trunk_smoke_tb;
     logic [2:0] out_valid;
     logic [2:0] lead_lcrdv;
     logic [2:0] trail_lcrdv;
+    if ($isunknown({lead_req_lcrdv, lead_rsp_lcrdv, lead_dat_lcrdv, lead_linkactiveack, trail_req_lcrdv,
+                    trail_rsp_lcrdv, trail_dat_lcrdv, trail_linkactiveack, out_req_flitv, out_rsp_flitv,
+                    out_dat_flitv, out_linkactivereq, fault, bist_done, bist_fail, ahb_hreadyout, ahb_hresp,
+                    scan_out})) begin
+      fail("a control output is unknown");
+    end
     lead_lcrdv = {lead_dat_lcrdv, lead_rsp_lcrdv, lead_req_lcrdv};
     trail_lcrdv = {trail_dat_lcrdv, trail_rsp_lcrdv, trail_req_lcrdv};
     for (int c = 0; c < 3; c++) begin
@@ -505,6 +511,9 @@ module trunk_smoke_tb;
     $display("smoke: reset, receiver grants %0d credits per channel, each reused after %0d cycles", receiver_credits,
              receiver_delay);
     repeat (5) @(negedge clk);
+    if ($isunknown({lead_linkactiveack, trail_linkactiveack, out_linkactivereq, out_req_flitv, out_dat_flitv, fault})) begin
+      fail("a control output is unknown in reset");
+    end
     rst_n = 1'b1;
     hresetn = 1'b1;
 
