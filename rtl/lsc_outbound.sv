@@ -66,6 +66,9 @@ module lsc_outbound
   logic       rsp_take;
   logic       dat_take;
   logic       dat_snoop_return;
+  logic [3:0] req_pool_kept;
+  logic [3:0] rsp_pool_kept;
+  logic [3:0] dat_pool_kept;
   logic       req_clk;
   logic       rsp_clk;
   logic       dat_clk;
@@ -148,18 +151,22 @@ module lsc_outbound
   assign dat_take = dat_snoop_send & snp_dat_pool;
 
   // Pools of outbound credits held by the block
+  assign req_pool_kept = pool_req + 4'(received[0]) + 4'(req_return);
+  assign rsp_pool_kept = pool_rsp + 4'(received[1]) + 4'(rsp_return) + 4'(snp_return_rsp) + 4'(trail_rsp_return)
+                       - 4'(rsp_take);
+  assign dat_pool_kept = pool_dat + 4'(received[2]) + 4'(dat_return) + 4'(snp_return_dat) + 4'(dat_snoop_return)
+                       - 4'(dat_take);
+
+  // The grant carries the trailing copy's link request from its pin, so it only selects the result.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pool_req <= 4'd0;
       pool_rsp <= 4'd0;
       pool_dat <= 4'd0;
     end else begin
-      pool_req <= pool_req + 4'(received[0]) + 4'(req_return) - 4'(trail_grant[0]);
-      pool_rsp <= pool_rsp + 4'(received[1]) + 4'(rsp_return) + 4'(snp_return_rsp) + 4'(trail_rsp_return)
-                - 4'(trail_grant[1]) - 4'(rsp_take);
-      pool_dat <= pool_dat + 4'(received[2]) + 4'(dat_return) + 4'(snp_return_dat)
-                + 4'(dat_snoop_return)
-                - 4'(trail_grant[2]) - 4'(dat_take);
+      pool_req <= trail_grant[0] ? req_pool_kept - 4'd1 : req_pool_kept;
+      pool_rsp <= trail_grant[1] ? rsp_pool_kept - 4'd1 : rsp_pool_kept;
+      pool_dat <= trail_grant[2] ? dat_pool_kept - 4'd1 : dat_pool_kept;
     end
   end
 
