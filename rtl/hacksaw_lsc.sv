@@ -181,21 +181,21 @@ module hacksaw_lsc
   logic                     unused_scan_in;
   logic                     unused_port;
 
-  // Reset synchronizer
+  // Synchronize the core reset
   lsc_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_sync_n  (rst_sync_n)
   );
 
-  // Clock gates pass in test and shift
+  // Open every clock gate in test and shift
   assign test_en = test_mode | scan_en;
 
-  // Links wait for the control word and stay down in BIST
+  // Hold the links until the control word arrives, and in BIST
   assign link_enable = ctrl_loaded & !bist_mode;
   assign quiet = fault;
 
-  // Copy ports
+  // Register both copies' ports
   assign lead_allow[1] = {1'b0, lead_rsp_outstanding} < lead_rsp_queue_free;
 
   lsc_copy_port u_lead_port (
@@ -270,7 +270,7 @@ module hacksaw_lsc
     .stall_tick      (trail_stall_tick)
   );
 
-  // Ordered REQ path
+  // Compare REQ flits in order
   lsc_ordered #(
     .WIDTH       (REQ_W),
     .MACRO_COUNT (REQ_MACROS)
@@ -301,7 +301,7 @@ module hacksaw_lsc
     .bist_fail_vec     (bist_fail_vec[REQ_MACROS-1:0])
   );
 
-  // Ordered DAT path
+  // Compare write data in order
   lsc_ordered #(
     .WIDTH       (DAT_W),
     .MACRO_COUNT (DAT_MACROS)
@@ -332,7 +332,7 @@ module hacksaw_lsc
     .bist_fail_vec     (bist_fail_vec[REQ_MACROS +: DAT_MACROS])
   );
 
-  // Largest skew seen on either channel
+  // Track the largest skew on either channel
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       max_skew <= '0;
@@ -343,7 +343,7 @@ module hacksaw_lsc
     end
   end
 
-  // Input CRCs of snoop data
+  // Take the input CRCs of snoop data
   lsc_crc u_crc_lead (
     .clk      (clk),
     .data     (lead_dat_data[LINE_W-1:0]),
@@ -362,7 +362,7 @@ module hacksaw_lsc
     .scan_out (unused_crc_scan[1])
   );
 
-  // Snoop alignment table
+  // Pair the snoop responses
   lsc_snoop u_snoop (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
@@ -409,7 +409,7 @@ module hacksaw_lsc
     .bist_fail_vec       (bist_fail_vec[REQ_MACROS + DAT_MACROS +: SNOOP_MACROS])
   );
 
-  // Readout CRC of the buffered line
+  // Check the buffered line on readout
   lsc_crc u_crc_buf (
     .clk      (clk),
     .data     (buf_line),
@@ -419,7 +419,7 @@ module hacksaw_lsc
     .scan_out (unused_crc_scan[2])
   );
 
-  // Outbound port
+  // Drive the outbound port
   lsc_outbound u_outbound (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
@@ -462,14 +462,14 @@ module hacksaw_lsc
     .pool_dat          (pool_dat)
   );
 
-  // Fill bus
+  // Register the fill bus
   lsc_fill u_fill (
     .clk      (clk),
     .fill_in  (fill_in),
     .fill_out (fill_out)
   );
 
-  // Fault causes
+  // Collect the fault causes
   always_comb begin
     cause = '0;
     cause[CAUSE_REQ_MISMATCH] = req_cause_mismatch;
@@ -496,7 +496,7 @@ module hacksaw_lsc
     .fault_count (fault_count)
   );
 
-  // AHB-Lite registers and crossings
+  // Keep the registers and their crossings
   lsc_ahb_regs u_ahb_regs (
     .hclk          (hclk),
     .hresetn       (hresetn),
@@ -528,7 +528,7 @@ module hacksaw_lsc
     .bist_fail_vec (bist_fail_vec)
   );
 
-  // BIST controller
+  // Run memory BIST
   lsc_bist_ctrl u_bist_ctrl (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
@@ -541,12 +541,12 @@ module hacksaw_lsc
     .cause_bist    (cause_bist)
   );
 
-  // Port outputs that one copy leaves open
+  // Fold the port outputs that one copy leaves open
   assign unused_port = ^{lead_grant, lead_req_valid, lead_rsp_valid, lead_dat_valid, lead_tick[0], lead_stall_tick,
                          trail_req_outstanding, trail_rsp_outstanding, trail_dat_outstanding, trail_tick[0],
                          trail_stall_tick[1]};
 
-  // Scan chains are stitched after synthesis.
+  // Tie off the scan outputs, because the chains are stitched after synthesis.
   assign scan_out = '0;
   assign unused_scan_in = ^scan_in;
 

@@ -61,7 +61,7 @@ module lsc_copy_port
   logic                    rsp_clk;
   logic                    dat_clk;
 
-  // Link handshake
+  // Run the link handshake
   assign credits_clear = (req_outstanding == 4'd0) & (rsp_outstanding == 4'd0) & (dat_outstanding == 4'd0);
 
   lsc_link_rx u_link (
@@ -74,7 +74,7 @@ module lsc_copy_port
     .run           (run)
   );
 
-  // Credits per channel
+  // Count credits per channel
   assign flitv = {dat_flitv, rsp_flitv, req_flitv};
 
   lsc_credit_rx u_req_credit (

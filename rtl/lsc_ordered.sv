@@ -6,40 +6,40 @@ module lsc_ordered
   parameter int MACRO_COUNT = REQ_MACROS
 )
 (
-  input  logic                  clk,
-  input  logic                  rst_sync_n,
-  input  logic                  test_en,
-  input  logic                  quiet,
-  input  logic [11:0]           skew_limit,
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+  input  logic                   test_en,
+  input  logic                   quiet,
+  input  logic [11:0]            skew_limit,
 
   // Leading port register
-  input  logic                  lead_ordered,
-  input  logic [WIDTH-1:0]      lead_data,
-  input  logic [3:0]            lead_outstanding,
-  output logic                  lead_allow,
+  input  logic                   lead_ordered,
+  input  logic [WIDTH-1:0]       lead_data,
+  input  logic [3:0]             lead_outstanding,
+  output logic                   lead_allow,
 
   // Trailing port register
-  input  logic                  trail_token,
-  input  logic                  trail_ordered,
-  input  logic [WIDTH-1:0]      trail_data,
-  input  logic                  trail_stall_tick,
+  input  logic                   trail_token,
+  input  logic                   trail_ordered,
+  input  logic [WIDTH-1:0]       trail_data,
+  input  logic                   trail_stall_tick,
 
   // Result for the outbound register
-  output logic                  result_token,
-  output logic                  result_ordered,
-  output logic                  result_pass,
-  output logic [WIDTH-1:0]      result_data,
+  output logic                   result_token,
+  output logic                   result_ordered,
+  output logic                   result_pass,
+  output logic [WIDTH-1:0]       result_data,
 
   // Faults and status
-  output logic                  cause_mismatch,
-  output logic                  cause_watchdog,
-  output logic                  cause_trail_ahead,
-  output logic [7:0]            max_occupancy,
+  output logic                   cause_mismatch,
+  output logic                   cause_watchdog,
+  output logic                   cause_trail_ahead,
+  output logic [7:0]             max_occupancy,
 
   // BIST
-  input  logic                  bist_mode,
-  input  logic [BIST_CMD_W-1:0] bist_cmd,
-  output logic [MACRO_COUNT-1:0]     bist_fail_vec
+  input  logic                   bist_mode,
+  input  logic [BIST_CMD_W-1:0]  bist_cmd,
+  output logic [MACRO_COUNT-1:0] bist_fail_vec
 );
 
   localparam int LANE_W = 64;
@@ -65,7 +65,7 @@ module lsc_ordered
   logic [WIDTH-1:0]      t3_data;
   logic [WIDTH-1:0]      t4_data;
   logic [WIDTH-1:0]      t5_data;
-  logic [MACRO_COUNT-1:0]     mismatch;
+  logic [MACRO_COUNT-1:0] mismatch;
   logic [11:0]           wait_ticks;
   logic                  expired;
   logic                  watchdog_clear;
@@ -79,7 +79,7 @@ module lsc_ordered
   assign pop = trail_ordered & !quiet & available;
   assign cause_trail_ahead = trail_ordered & !quiet & !available;
 
-  // Pointers and occupancy; a fault empties the FIFO
+  // Move the pointers, and empty the FIFO on a fault
   always_ff @(posedge clk) begin
     if (!rst_sync_n || quiet) begin
       tail <= '0;
@@ -110,7 +110,7 @@ module lsc_ordered
   assign committed = ROOM_W'(occupancy) + ROOM_W'(lead_outstanding) + ROOM_W'(lead_ordered);
   assign lead_allow = committed < ROOM_W'(FIFO_DEPTH);
 
-  // Trailing pipeline T2 to T5
+  // Carry the trailing flit from T2 to T5
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_token <= '0;
@@ -165,7 +165,7 @@ module lsc_ordered
     t5_data <= t4_data;
   end
 
-  // Macros with read flops and mismatch flags
+  // Read and compare each macro's slice
   for (genvar m = 0; m < MACRO_COUNT; m++) begin : g_lane
     localparam int USED_W = (m == MACRO_COUNT - 1) ? LAST_W : LANE_W;
 
@@ -188,14 +188,14 @@ module lsc_ordered
     );
   end
 
-  // Result at T5
+  // Present the result at T5
   assign result_token = stage_token[5];
   assign result_ordered = stage_ordered[5];
   assign result_pass = !(|mismatch);
   assign result_data = t5_data;
   assign cause_mismatch = stage_ordered[5] & (|mismatch) & !quiet;
 
-  // Skew watchdog on the trailing copy's stall ticks
+  // Count the trailing copy's stall ticks while the head waits
   assign watchdog_clear = quiet | pop | (occupancy == '0);
 
   always_ff @(posedge clk) begin
@@ -215,7 +215,7 @@ module lsc_ordered
     end
   end
 
-  // Largest occupancy seen
+  // Track the largest occupancy
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       max_occupancy <= '0;

@@ -47,7 +47,7 @@ module lsc_ordered_lane
     .rd_data   (macro_data)
   );
 
-  // Read flops sit at the macro pins with no logic in front
+  // Capture read data at the macro pins, with no logic in front
   lsc_icg u_read_icg (
     .clk     (clk),
     .en      (capture),

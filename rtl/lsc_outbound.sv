@@ -75,7 +75,7 @@ module lsc_outbound
   logic [4:0] credits [3];
   logic [4:0] trail_held [3];
 
-  // Outbound link
+  // Request the outbound link
   lsc_link_tx u_link (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
@@ -87,14 +87,14 @@ module lsc_outbound
 
   assign received = {out_dat_lcrdv, out_rsp_lcrdv, out_req_lcrdv} & {3{run}};
 
-  // Slot decisions; the ordered DAT flit owns its slot
+  // Decide each slot, where an ordered DAT flit owns its own
   assign req_send = req_ordered & req_pass & !quiet;
   assign rsp_send = snp_rsp_valid & !quiet;
   assign dat_ordered_send = dat_ordered & dat_pass & !quiet;
   assign dat_snoop_send = snp_dat_valid & !dat_ordered & !quiet;
   assign dat_send = dat_ordered_send | dat_snoop_send;
 
-  // Outbound registers
+  // Load the outbound registers
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       out_req_flitv <= 1'b0;
@@ -146,11 +146,11 @@ module lsc_outbound
   assign dat_return = dat_token & !dat_ordered_send;
   assign dat_snoop_return = snp_dat_valid & !snp_dat_pool & !dat_snoop_send;
 
-  // Ready entries take a pool credit
+  // Take a pool credit for a ready entry
   assign rsp_take = rsp_send & snp_rsp_pool;
   assign dat_take = dat_snoop_send & snp_dat_pool;
 
-  // Pools of outbound credits held by the block
+  // Add up the pool changes other than forwarding
   assign req_pool_kept = pool_req + 4'(received[0]) + 4'(req_return);
   assign rsp_pool_kept = pool_rsp + 4'(received[1]) + 4'(rsp_return) + 4'(snp_return_rsp) + 4'(trail_rsp_return)
                        - 4'(rsp_take);
