@@ -67,6 +67,8 @@ module lsc_snoop
   localparam int MACRO_DEPTH = (SNOOP_ENTRIES > 64) ? 128 : 64;
   localparam int MACRO_AW = $clog2(MACRO_DEPTH);
 
+  logic                          test_en;
+
   // Streams: 0 leading DAT, 1 trailing DAT, 2 trailing RSP, 3 leading RSP
   logic [3:0]                    p1_valid;
   logic [3:0][63:0]              p1_word;
@@ -141,6 +143,8 @@ module lsc_snoop
     return {fold, header_be[BE_W +: HDR_W]};
   endfunction
 
+  assign test_en = test_mode | scan_en;
+
   assign p1_valid = {lead_rsp_valid, trail_rsp_valid, trail_dat_valid, lead_dat_valid};
   assign p1_word[0] = dat_word(lead_dat_flit[DAT_W-1:DAT_BE_LSB]);
   assign p1_word[1] = dat_word(trail_dat_flit[DAT_W-1:DAT_BE_LSB]);
@@ -158,6 +162,7 @@ module lsc_snoop
   ) u_entries (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
+    .test_en       (test_en),
     .look_index    (look_index),
     .look_state    (look_state),
     .look_upper    (look_upper),
@@ -188,6 +193,7 @@ module lsc_snoop
   ) u_admit (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
+    .test_en             (test_en),
     .quiet               (quiet),
     .p1_valid            (p1_valid),
     .p1_word             (p1_word),

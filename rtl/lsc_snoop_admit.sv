@@ -11,6 +11,7 @@ module lsc_snoop_admit
 ) (
   input  logic                            clk,
   input  logic                            rst_sync_n,
+  input  logic                            test_en,
   input  logic                            quiet,
 
   // Port registers: 0 leading DAT, 1 trailing DAT, 2 trailing RSP, 3 leading RSP
@@ -160,6 +161,7 @@ module lsc_snoop_admit
     ) u_queue (
       .clk        (clk),
       .rst_sync_n (rst_sync_n),
+      .test_en    (test_en),
       .push       (q_push[k]),
       .push_data  (p1_word[k]),
       .pop        (q_pop[k]),
@@ -176,6 +178,7 @@ module lsc_snoop_admit
   ) u_crc_queue (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .test_en    (test_en),
     .push       (crc_q_push),
     .push_data  (trail_crc),
     .pop        (crc_q_pop),
@@ -216,6 +219,8 @@ module lsc_snoop_admit
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       c_index[k] = c_word[k][INDEX_W-1:0];
+    end
+    for (int k = 0; k < 4; k++) begin
       is_first[k] = (c_state[k] == EMPTY);
       is_later[k] = (c_state[k] == (IS_TRAIL[k] ? LEAD_FIRST : TRAIL_FIRST))
                     && (c_upper[k] == c_word[k][TXNID_W-1:INDEX_W]);
@@ -253,15 +258,11 @@ module lsc_snoop_admit
   // Grant one among three in turn, starting at the pointer
   function automatic logic [2:0] rotate(input logic [2:0] request, input logic [1:0] pointer);
     logic [2:0] grant;
-    logic [1:0] position;
-    grant = '0;
-    position = pointer;
-    for (int n = 0; n < 3; n++) begin
-      if (grant == '0 && request[position]) begin
-        grant[position] = 1'b1;
-      end
-      position = (position == 2'd2) ? 2'd0 : position + 2'd1;
-    end
+    case (pointer)
+      2'd1: grant = request[1] ? 3'b010 : (request[2] ? 3'b100 : (request[0] ? 3'b001 : 3'b000));
+      2'd2: grant = request[2] ? 3'b100 : (request[0] ? 3'b001 : (request[1] ? 3'b010 : 3'b000));
+      default: grant = request[0] ? 3'b001 : (request[1] ? 3'b010 : (request[2] ? 3'b100 : 3'b000));
+    endcase
     return grant;
   endfunction
 

@@ -11,6 +11,7 @@ module lsc_snoop_entries
 ) (
   input  logic                             clk,
   input  logic                             rst_sync_n,
+  input  logic                             test_en,
 
   // Lookups for the next candidates
   input  logic [LOOKUPS-1:0][INDEX_W-1:0]  look_index,
@@ -43,9 +44,9 @@ module lsc_snoop_entries
   localparam logic [1:0] EMPTY = 2'd0;
 
   logic [1:0]         state [ENTRIES];
-  logic [UPPER_W-1:0] upper [ENTRIES];
-  logic               channel [ENTRIES];
-  logic [STAMP_W-1:0] stamp [ENTRIES];
+  logic [ENTRIES-1:0][UPPER_W-1:0] upper;
+  logic [ENTRIES-1:0]               channel;
+  logic [ENTRIES-1:0][STAMP_W-1:0]  stamp;
   logic [ENTRIES-1:0] freed;
 
   // Decode the frees
@@ -75,15 +76,29 @@ module lsc_snoop_entries
     end
   end
 
-  // Record the first arrival
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_select[i]) begin
-        upper[i] <= alloc_upper;
-        channel[i] <= alloc_channel;
-        stamp[i] <= alloc_stamp;
-      end
+  // Record the first arrival through one clock gate an entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic               entry_clk;
+    logic [UPPER_W-1:0] entry_upper;
+    logic               entry_channel;
+    logic [STAMP_W-1:0] entry_stamp;
+
+    lsc_icg u_icg (
+      .clk     (clk),
+      .en      (alloc_select[i]),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_upper <= alloc_upper;
+      entry_channel <= alloc_channel;
+      entry_stamp <= alloc_stamp;
     end
+
+    assign upper[i] = entry_upper;
+    assign channel[i] = entry_channel;
+    assign stamp[i] = entry_stamp;
   end
 
   // Read the entries

@@ -8,6 +8,7 @@ module lsc_snoop_queue
 ) (
   input  logic               clk,
   input  logic               rst_sync_n,
+  input  logic               test_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -18,7 +19,7 @@ module lsc_snoop_queue
 
   localparam int PTR_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] slots [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [PTR_W-1:0] head_ptr;
   logic [PTR_W-1:0] tail_ptr;
 
@@ -43,11 +44,23 @@ module lsc_snoop_queue
     end
   end
 
-  // Store the flit
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slots[tail_ptr] <= push_data;
+  // Store the flit, one clock gate a slot in place of a load enable on every bit
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot_data;
+
+    lsc_icg u_icg (
+      .clk     (clk),
+      .en      (push && tail_ptr == PTR_W'(i)),
+      .test_en (test_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= push_data;
     end
+
+    assign slots[i] = slot_data;
   end
 
   assign head_data = slots[head_ptr];

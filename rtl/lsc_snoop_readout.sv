@@ -181,6 +181,7 @@ module lsc_snoop_readout
   logic [1:0][4:0]       pending;
   logic [1:0][5:0]       pending_total;
   logic [1:0]            return_event_admit;
+  logic [1:0]            return_event_own;
 
   logic [47:0]           dat_header;
 
@@ -193,6 +194,7 @@ module lsc_snoop_readout
   ) u_ready (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .test_en    (test_en),
     .push       (ready_push),
     .push_data  ({k2_first, k2_channel, k2_index}),
     .pop        (ready_pop),
@@ -492,12 +494,20 @@ module lsc_snoop_readout
     end
   end
 
-  // Return trailing credits one per cycle and channel
-  assign return_event_admit = {admit_return_dat, admit_return_rsp};
+  // Return trailing credits one per cycle and channel, counting the events a cycle after they happen
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      return_event_admit <= '0;
+      return_event_own <= '0;
+    end else begin
+      return_event_admit <= {admit_return_dat, admit_return_rsp};
+      return_event_own <= own_lost;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      pending_total[c] = 6'(pending[c]) + 6'(return_event_admit[c]) + 6'(own_lost[c]);
+      pending_total[c] = 6'(pending[c]) + 6'(return_event_admit[c]) + 6'(return_event_own[c]);
     end
   end
 
