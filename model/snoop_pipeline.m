@@ -6,6 +6,7 @@ const
   QUEUE_DEPTH: 2;
   OUT_CREDITS: 3;
   COPY_CREDITS: 2;
+  TRAIL_CREDITS: 3;
   RESERVE: 1;
   PAYLOAD_PORT_CHECK: true;
   SEEDED_BUG: 0;
@@ -21,7 +22,7 @@ type
   FlitKind: enum { NoFlit, SnoopFlit, WriteFlit };
   Slot: enum { Free, Owned, Carrying };
   CreditCount: 0..OUT_CREDITS;
-  CopyCount: 0..COPY_CREDITS;
+  CopyCount: 0..TRAIL_CREDITS;
   QueueCount: 0..QUEUE_DEPTH;
   ReadyCount: 0..ENTRIES;
 
@@ -531,7 +532,7 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
                        + (port[LeadRsp].kind = SnoopFlit ? 1 : 0) < QUEUE_DEPTH) then
         outstanding[Lead][gc] := outstanding[Lead][gc] + 1;
       end;
-      if outstanding[Trail][gc] < COPY_CREDITS & pool[gc] > reserve() & ready_count = 0 then
+      if outstanding[Trail][gc] < TRAIL_CREDITS & pool[gc] > reserve() & ready_count = 0 then
         outstanding[Trail][gc] := outstanding[Trail][gc] + 1;
         pool[gc] := pool[gc] - 1;
       end;

@@ -1,0 +1,283 @@
+Snoop alignment models
+======================
+
+The snoop alignment table pairs the two copies' snoop responses by TxnID, and
+its credit rules decide whether either copy can stall the other. Two Murphi
+models check these rules at the smallest size at which requests collide, so
+that the table's RTL is written against checked rules. They follow the
+specification's Credits, Timers, Outbound port and Snoop path sections.
+
+You run them with ``make model`` from the top of the checkout (or ``make -C
+model model``). It needs ``rumur`` (the Debian package) and a C compiler.
+Each model is translated by rumur, compiled with ``cc -O2 -mcx16`` and run
+with four threads. A run fails on any error, on a missed drain, and on a run
+longer than five minutes. Outputs and logs go to ``build/model/``.
+``make model-seeded`` runs each model with a known bug and fails unless the
+bug is caught.
+
+Message model
+-------------
+
+``model/snoop_messages.m`` treats every flit as one atomic message. It
+contains the following:
+
+- Both copies' snoop responses (SnpResp or SnpRespData) for every TxnID, in
+  either order, and the leading copy's write data through the DAT skew FIFO.
+- The leading credits (FIFO occupancy plus outstanding within the depth),
+  the outbound pool, the forwarding of trailing credits with the reserve, and
+  the return of trailing credits by credit return flits, trailing-first
+  arrivals, delayed later arrivals and flits dropped after a fault.
+- The copy links (stop, activate, run, deactivate) with credit return flits.
+- The progress ticks of the Timers section and the snoop timeout.
+- Collision faults, the outbound quiet state after a fault, and an outbound
+  receiver that returns its credits at any time.
+
+A message that a state does not expect (a flit without a credit, a flit on a
+link that is not acknowledged, a collision on legal traffic, a skew FIFO
+overflow) is an error. A trailing later arrival either keeps its own slot or
+is taken to have waited, in which case it gives up its slot and its entry
+becomes ready.
+
+Pipeline model
+--------------
+
+``model/snoop_pipeline.m`` advances the table one clock cycle per rule. It
+contains the following:
+
+- The port registers of the four snoop streams and the trailing write data.
+- The queues of the leading RSP, trailing RSP and trailing DAT streams.
+  Leading DAT is never queued.
+- The entry flops, the payload macro with its registered write, the write
+  bypass, and the line buffer.
+- The admission stage: leading DAT first, then at most one first arrival and
+  one later arrival per cycle, with same-cycle pairs made at once.
+- Slot ownership at the outbound registers, ready entries read out oldest
+  first into a free slot with a pool credit, and the credit rules.
+
+Every fixed latency is shortened to one cycle. The model keeps the relation
+that matters: a ready entry read out in a cycle competes for the slot of the
+trailing flit that is admitted in the same cycle. A trailing flit owns the
+outbound register of its channel in the cycle after its admission. Macro rows
+of a free entry are undefined, so a read of an unwritten row is an error.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Design
+     - Message model
+     - Pipeline model
+   * - Table entries
+     - 64
+     - 2
+     - 2
+   * - TxnIDs (0 and 2 share entry 0)
+     - 4,096
+     - 3
+     - 3
+   * - Outbound credits per channel
+     - 12 or more
+     - 2
+     - 3
+   * - Copy credits per channel
+     - 15
+     - 2
+     - 2 leading, 3 trailing
+   * - Reserve (RSP, DAT)
+     - 1, 1
+     - 1, 1
+     - 1, 1
+   * - DAT skew FIFO depth
+     - 128
+     - 1
+     - not modelled
+   * - Snoop queue depth
+     - 16
+     - not modelled
+     - 2
+   * - ``SNOOP_TIMEOUT`` (ticks)
+     - 256
+     - 2
+     - not modelled
+
+Checks
+------
+
+Both models check these properties:
+
+- Ownership: an entry holds only a TxnID of its own index, in the state that
+  matches which copies have sent, and every response is held in exactly one
+  place (port register, queue or entry).
+- Data: a later arrival and a ready readout read the payload and line of
+  their own TxnID. A stale or unwritten row is an error.
+- Order: at most one flit enters an outbound register per cycle, and a
+  trailing write-data flit always keeps its own slot.
+- Credits: no flit leaves without an outbound credit, the trailing copy's
+  credits plus the pool plus the credits carried by flits equal the outbound
+  credits received and not used, and no copy holds more than its maximum.
+- Deadlock: rumur's deadlock detection (a state with no enabled rule), and a
+  liveness property (from every state, once the interconnect stops offering
+  new snoops and write data, a state is reachable in which every response
+  has left). An idle rule is enabled only in a drained state, so a stuck
+  state that has not drained is reported.
+
+The liveness property is rumur's "always eventually reachable" form, not a
+fairness-based "always eventually". It finds a state from which no path
+drains, but not a starvation that a fair scheduler would avoid.
+
+The message model runs twice. The plain run allows timeouts and the idle
+credit ticks, and checks the states after a fault. The fault-free run
+discards every state with a fault and generates no idle credit ticks, so its
+liveness property shows that every response leaves without relying on a
+timeout.
+
+Results
+-------
+
+The figures below come from ``make model`` and ``make model-seeded`` on this
+machine with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``snoop_messages``
+     - 1,659,904
+     - 53 s
+     - no error
+   * - ``snoop_messages_fault_free``
+     - 857,024
+     - 29 s
+     - no error
+   * - ``snoop_pipeline``
+     - 233,342
+     - 107 s
+     - no error
+
+``make model`` took 3 min 35 s in all. Most of each run's time is the
+liveness proof, which follows the full state exploration.
+
+Seeded bugs
+-----------
+
+Each seeded run changes one constant and must fail with the named error.
+The reserve is only needed where the trailing copy may hold every outbound
+credit, so the pipeline model lets the trailing copy hold 3 credits, as many
+as the receiver grants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeded bug
+     - Caught as
+     - States, time
+   * - ``messages_no_reserve``
+     - no reserve credit
+     - deadlock: the trailing copy holds the only RSP credits with nothing to
+       send, a ready entry waits, and the trailing write data gets no DAT
+       credit
+     - 5,234, 0 s
+   * - ``messages_double_forward``
+     - a forwarded credit stays in the pool
+     - trailing credits exceed the outbound credits
+     - 584, 0 s
+   * - ``messages_lost_return``
+     - a trailing credit return flit keeps its outbound credit
+     - deadlock after link deactivation
+     - 134,033, 2 s
+   * - ``messages_first_keeps_credit``
+     - a trailing first arrival keeps its outbound credit
+     - deadlock
+     - 122,830, 2 s
+   * - ``pipeline_no_bypass``
+     - no write bypass
+     - read of an unwritten payload row
+     - 1,345, 0 s
+   * - ``pipeline_waited_keeps_slot``
+     - a trailing later arrival that waited keeps its own slot
+     - two flits for one outbound register
+     - 12,485, 1 s
+   * - ``pipeline_no_reserve``
+     - no reserve credit
+     - liveness property violated
+     - 313,694, 188 s
+   * - ``pipeline_no_payload_port_check``
+     - ready readout ignores the payload read port
+     - two reads of the payload macro in one cycle
+     - 4,604, 0 s
+
+The search is multithreaded and stops at the first error, so the state
+counts of the seeded runs vary from run to run. ``make model-seeded`` took
+4 min 26 s in all.
+
+Findings
+--------
+
+The models found three faults in the rules as the models first stated them
+from the specification's Timers and Snoop path sections. The models now follow the corrected rules below, and the
+specification's Snoop path section must state them. The testbench cases that
+cover them are not yet written.
+
+- A partner's arrival advances the missing copy's progress tick. The entry
+  that it completes could therefore time out in the cycle in which it pairs.
+  Pairing now wins over the timeout in that cycle.
+- A ready entry reads its payload row for the readout. The rule named
+  only the line buffer read port and the slot as conditions, so a ready
+  readout and an admitted later arrival could read the payload macro in the
+  same cycle. The readout now also needs the payload read port, and the
+  later arrival has priority.
+- A ready entry read out in the cycle in which it became ready would read a
+  payload row that is not yet written. A ready entry is now read out at the
+  earliest in the next cycle, through the write bypass.
+
+Decisions
+---------
+
+These choices were made in writing the models. Where one is a rule of the
+design, it belongs in the specification.
+
+- Both copies send the same sequence on each channel, so the responses
+  pending from one copy are answered before new ones. The trailing copy
+  sends write data only after the leading copy has sent it, and the leading
+  copy sends no write data while a trailing-first snoop data response is
+  pending. Response order between entries is otherwise free.
+- The interconnect reuses a table index only after the response holding it
+  has left. Collisions are therefore errors on legal traffic. The constant
+  ``ILLEGAL_REUSE`` lets you check the collision fault instead.
+- Credit return flits do not advance the progress tick.
+- A tick of the idle-credit kind is a free choice whenever the copy holds a
+  credit, and stands for a credit held past ``CREDIT_TURNAROUND``.
+- At a fault the table and the skew FIFO are flushed, and every later
+  trailing flit returns its credit. A ready entry that can never leave would
+  otherwise keep trailing credits stopped.
+- The outbound link stays up, because only ``rst_n`` takes it down, and
+  ``rst_n`` is not modelled.
+- A same-cycle pair uses both admission places of its cycle. If its trailing
+  flit had waited, the pair becomes a ready entry.
+- The admission priority is fixed: leading DAT, trailing DAT, trailing RSP,
+  leading RSP.
+- The leading RSP credit is granted only while the leading RSP queue has room
+  for every outstanding credit.
+
+What the models leave out
+-------------------------
+
+- The REQ channel, which carries no snoop traffic, and the compare of
+  ordered flits.
+- Header, byte-enable and CRC mismatches. Both copies are correct in every
+  run, and a mismatch only raises a fault.
+- ``rst_n``, ``hresetn``, BIST mode and the AHB registers.
+- Exact latencies. The pipeline model shortens them to one cycle, and the
+  message model has no cycles.
+- The timers in the pipeline model and the skew watchdog in both.
+- The count of ticks against cycles, for example a steady trickle of
+  outbound credits at 120 cycles of skew. The message model checks only
+  which events tick.
+- Sizes above those in the table. Larger sizes were not run.
