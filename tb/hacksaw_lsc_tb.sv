@@ -23,6 +23,8 @@ module hacksaw_lsc_tb;
   real hclk_period_ns = 2.5;
   logic clk = 0;
   logic hclk = 0;
+  logic tb_clk = 0;
+  logic tb_hclk = 0;
   logic rst_n = 0;
   logic hresetn = 0;
 
@@ -127,7 +129,7 @@ module hacksaw_lsc_tb;
   );
 
   lsc_tb_copy #(.COPY(LEAD)) u_lead (
-    .clk           (clk),
+    .clk           (tb_clk),
     .rst_n         (rst_n),
     .req_flitv     (lead_req_flitv),
     .req_flit      (lead_req_flit),
@@ -143,7 +145,7 @@ module hacksaw_lsc_tb;
   );
 
   lsc_tb_copy #(.COPY(TRAIL)) u_trail (
-    .clk           (clk),
+    .clk           (tb_clk),
     .rst_n         (rst_n),
     .req_flitv     (trail_req_flitv),
     .req_flit      (trail_req_flit),
@@ -159,7 +161,7 @@ module hacksaw_lsc_tb;
   );
 
   lsc_tb_receiver u_receiver (
-    .clk           (clk),
+    .clk           (tb_clk),
     .rst_n         (rst_n),
     .req_flitv     (out_req_flitv),
     .rsp_flitv     (out_rsp_flitv),
@@ -172,7 +174,7 @@ module hacksaw_lsc_tb;
   );
 
   lsc_tb_ahb u_ahb (
-    .hclk      (hclk),
+    .hclk      (tb_hclk),
     .hresetn   (hresetn),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -186,7 +188,7 @@ module hacksaw_lsc_tb;
   );
 
   lsc_tb_model u_model (
-    .clk                 (clk),
+    .clk                 (tb_clk),
     .rst_n               (rst_n),
     .fault               (fault),
     .lead_req_flitv      (lead_req_flitv),
@@ -217,28 +219,39 @@ module hacksaw_lsc_tb;
     .out_dat_flit        (out_dat_flit)
   );
 
-  // Clocks
+  // Clocks. The bench acts a fifth of a period after each rising edge (tb_clk, tb_hclk), so that
+  // gated clocks inside the design never see an input change at their own edge.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 5.0) tb_clk = 1;
+      #(period_ns / 2.0 - period_ns / 5.0) clk = 0;
+      tb_clk = 0;
+    end
   end
 
   initial begin
     #(0.37);
-    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1;
+      #(hclk_period_ns / 5.0) tb_hclk = 1;
+      #(hclk_period_ns / 2.0 - hclk_period_ns / 5.0) hclk = 0;
+      tb_hclk = 0;
+    end
   end
 
-  // Bench time
-  always @(posedge clk) cycle <= cycle + 1;
+  // Count rising clk edges: at each tb_clk edge, cycle is the number of the edge just taken
+  always @(posedge clk) cycle = cycle + 1;
 
   // Fill bus: new data every cycle, checked two cycles later whatever the resets do
   logic [FILL_W-1:0] fill_history[4];
   longint fill_checked = 0;
 
-  always @(posedge clk) begin
+  always @(posedge tb_clk) begin
     automatic logic [FILL_W-1:0] next_fill;
-    fill_history[cycle % 4] = fill_in;
+    fill_history[(cycle - 1) % 4] = fill_in;
     if (cycle >= 4) begin
       if (fill_out !== fill_history[(cycle - 2) % 4]) begin
         fail($sformatf("fill_out differs from fill_in two cycles earlier (rst_n %0d)", rst_n));
@@ -251,7 +264,7 @@ module hacksaw_lsc_tb;
   end
 
   // Stop at the first error
-  always @(posedge clk) begin
+  always @(posedge tb_clk) begin
     if (error_count != 0 && !finished) begin
       finished = 1;
       $display("BENCH FAIL %s", first_error);
@@ -276,7 +289,7 @@ module hacksaw_lsc_tb;
   string test_name = "workload";
 
   task automatic step(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge tb_clk);
   endtask
 
   task automatic note(string message);
@@ -293,7 +306,7 @@ module hacksaw_lsc_tb;
   // Reset both domains together
   task automatic reset_both();
     checks_on = 0;
-    @(posedge clk);
+    @(posedge tb_clk);
     rst_n <= 0;
     hresetn <= 0;
     clear_stimulus();
@@ -303,16 +316,16 @@ module hacksaw_lsc_tb;
     step(4);
     checks_on = 1;
     step(12);
-    @(posedge hclk);
+    @(posedge tb_hclk);
     hresetn <= 1;
-    @(posedge clk);
+    @(posedge tb_clk);
     rst_n <= 1;
     step(2);
   endtask
 
   // Pulse rst_n alone; the AHB registers keep their values
   task automatic reset_core(int length);
-    @(posedge clk);
+    @(posedge tb_clk);
     rst_n <= 0;
     clear_stimulus();
     step(length);
@@ -360,8 +373,13 @@ module hacksaw_lsc_tb;
     end
   endtask
 
+  // A longer wait (+fault_wait) helps to find how late a missed fault comes
+  int fault_wait = 0;
+  initial void'($value$plusargs("fault_wait=%d", fault_wait));
+
   task automatic wait_fault(int limit, string what);
     longint start = cycle;
+    if (fault_wait > limit) limit = fault_wait;
     while (!u_model.fault_seen) begin
       if (cycle - start > limit) begin
         fail($sformatf("%s: no fault within %0d cycles", what, limit));

@@ -40,64 +40,65 @@ module lsc_tb_ahb
     end
   end
 
-  // Start an address phase in the current cycle; call just after a rising hclk edge
+  // The bus is driven just after a rising hclk edge, and what the slave drives now is what it
+  // presents at the next edge: HREADY, HRESP and HRDATA are read before waiting for that edge.
   task automatic address_phase(logic [11:0] address, bit write);
-    hsel <= 1;
-    haddr <= address;
-    htrans <= NONSEQ;
-    hwrite <= write;
-    hsize <= 3'd2;
+    hsel = 1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize = 3'd2;
   endtask
 
-  task automatic finish_phase(string what);
-    do @(posedge hclk); while (!hreadyout);
-    if (hresp) fail($sformatf("AHB %s answered ERROR", what));
-    transfers++;
+  task automatic bus_idle();
+    hsel = 0;
+    htrans = IDLE;
+    hwrite = 0;
+  endtask
+
+  // Wait for the edge that ends the current phase; give back what the slave presented there
+  task automatic end_phase(string what, output logic [31:0] data);
+    bit ready;
+    do begin
+      ready = hreadyout;
+      data = hrdata;
+      if (ready && hresp) fail($sformatf("AHB %s answered ERROR", what));
+      @(posedge hclk);
+    end while (!ready);
   endtask
 
   task automatic write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
     @(posedge hclk);
     address_phase(address, 1);
-    do @(posedge hclk); while (!hreadyout);
-    hsel <= 0;
-    htrans <= IDLE;
-    hwrite <= 0;
-    hwdata <= data;
-    finish_phase($sformatf("write 0x%03h", address));
+    end_phase("address", unused);
+    bus_idle();
+    hwdata = data;
+    end_phase($sformatf("write 0x%03h", address), unused);
+    transfers++;
   endtask
 
   task automatic read(logic [11:0] address, output logic [31:0] data);
+    logic [31:0] unused;
     @(posedge hclk);
     address_phase(address, 0);
-    do @(posedge hclk); while (!hreadyout);
-    hsel <= 0;
-    htrans <= IDLE;
-    finish_phase($sformatf("read 0x%03h", address));
-    data = hrdata;
+    end_phase("address", unused);
+    bus_idle();
+    end_phase($sformatf("read 0x%03h", address), data);
+    transfers++;
   endtask
 
-  // Write and then read in back-to-back transfers, the first address phase in the current cycle
+  // Write and then read back to back, the first address phase in the current cycle
   task automatic write_read_now(logic [11:0] address, logic [31:0] data, output logic [31:0] readback);
+    logic [31:0] unused;
     address_phase(address, 1);
-    do @(posedge hclk); while (!hreadyout);
+    end_phase("address", unused);
     address_phase(address, 0);
-    hwdata <= data;
-    do @(posedge hclk); while (!hreadyout);
-    if (hresp) fail($sformatf("AHB write 0x%03h answered ERROR", address));
-    hsel <= 0;
-    htrans <= IDLE;
-    hwrite <= 0;
-    finish_phase($sformatf("read 0x%03h", address));
-    readback = hrdata;
-    transfers += 1;
-  endtask
-
-  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] care = '1);
-    logic [31:0] data;
-    read(address, data);
-    if ((data & care) !== (expected & care)) begin
-      fail($sformatf("AHB read 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, care));
-    end
+    hwdata = data;
+    end_phase($sformatf("write 0x%03h", address), unused);
+    bus_idle();
+    end_phase($sformatf("read 0x%03h", address), readback);
+    transfers += 2;
   endtask
 
 endmodule

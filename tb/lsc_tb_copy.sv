@@ -32,7 +32,6 @@ module lsc_tb_copy
   longint credit_ready[3][32];
   int credit_head[3] = '{0, 0, 0};
   int credit_count[3] = '{0, 0, 0};
-  bit request_last = 0;
   int reset_age = 0;
   int sent[3] = '{0, 0, 0};
   int returned[3] = '{0, 0, 0};
@@ -120,7 +119,6 @@ module lsc_tb_copy
         drive(channel, 0, '0);
       end
       linkactivereq <= 0;
-      request_last = 0;
       reset_age++;
       if (checks_on && reset_age > 3) begin
         if (linkactiveack) fail($sformatf("%s link acknowledged during rst_n", copy_name(COPY)));
@@ -132,9 +130,10 @@ module lsc_tb_copy
       reset_age = 0;
 
       // Collect credits
+      /*verilator unroll_disable*/
       for (int channel = 0; channel < 3; channel++) begin
         if (credit_in[channel]) begin
-          if (checks_on && !(linkactiveack && request_last)) begin
+          if (checks_on && !(linkactiveack && linkactivereq)) begin
             fail($sformatf("%s %s credit outside RUN", copy_name(COPY), channel_name(channel)));
           end
           add_credit(channel, now + 1 + credit_delay);
@@ -147,7 +146,6 @@ module lsc_tb_copy
       end
 
       // Step the link
-      request_last = linkactivereq;
       case (state)
         STOP: begin
           if (want_link && !linkactiveack) begin
@@ -179,6 +177,7 @@ module lsc_tb_copy
       endcase
 
       // Offer one flit per channel for the next cycle
+      /*verilator unroll_disable*/
       for (int channel = 0; channel < 3; channel++) begin
         automatic bit sent_one = 0;
         if (state == DEACTIVATE) begin

@@ -38,7 +38,8 @@ module lsc_tb_model
   // timeout may be found late because entries are scanned one per cycle.
   localparam int TIMER_SLACK = 6;
   localparam int FAULT_DEADLINE = 16;
-  localparam int TIMEOUT_DEADLINE = SNOOP_ENTRIES + 16;
+  int timeout_deadline = SNOOP_ENTRIES + 16;
+  bit trace = 0;
 
   typedef struct {
     flit_t  flit;
@@ -82,6 +83,9 @@ module lsc_tb_model
   bit report_backlog = 0;
   bit fault_seen = 0;
   longint fault_cycle = -1;
+
+  // Input flits seen at a bench edge were on the pins in the cycle before it
+  longint arrival = 0;
   int reset_age = 0;
 
   // Progress ticks per copy and channel
@@ -287,7 +291,7 @@ module lsc_tb_model
       predict(CAUSE_TRAIL_AHEAD, FAULT_DEADLINE, $sformatf("trailing %s flit ahead", channel_name(channel)));
       return;
     end
-    push_unpaired(copy, channel, '{value, cycle});
+    push_unpaired(copy, channel, '{value, arrival});
     pair_ordered(channel);
   endfunction
 
@@ -298,7 +302,7 @@ module lsc_tb_model
     txnid = txnid_of(channel, value);
     index = snoop_index(txnid);
     if (!table_entry[index].valid) begin
-      table_entry[index] = '{1, copy, channel, txnid, value, cycle, ticks[1-copy][channel]};
+      table_entry[index] = '{1, copy, channel, txnid, value, arrival, ticks[1-copy][channel]};
     end else if (table_entry[index].copy == copy) begin
       predict(CAUSE_COLLISION, FAULT_DEADLINE, $sformatf("%s TxnID 0x%03h meets 0x%03h in entry %0d",
                                                          copy_name(copy), txnid, table_entry[index].txnid, index));
@@ -309,8 +313,8 @@ module lsc_tb_model
       automatic entry_t first = table_entry[index];
       automatic flit_t lead_flit = (copy == LEAD) ? value : first.flit;
       automatic flit_t trail_flit = (copy == LEAD) ? first.flit : value;
-      automatic longint lead_cycle = (copy == LEAD) ? cycle : first.cycle;
-      automatic longint trail_cycle = (copy == LEAD) ? first.cycle : cycle;
+      automatic longint lead_cycle = (copy == LEAD) ? arrival : first.cycle;
+      automatic longint trail_cycle = (copy == LEAD) ? first.cycle : arrival;
       table_entry[index].valid = 0;
       if (first.channel != channel) begin
         predict(CAUSE_SNOOP_HEADER, FAULT_DEADLINE, $sformatf("TxnID 0x%03h on RSP and DAT", txnid));
@@ -444,11 +448,64 @@ module lsc_tb_model
         automatic longint elapsed = ticks[1-entry.copy][entry.channel] - entry.stamp;
         if (elapsed > longint'(ctrl_snoop_timeout) - TIMER_SLACK) possible[CAUSE_SNOOP_TIMEOUT] = 1;
         if (elapsed > longint'(ctrl_snoop_timeout) + TIMER_SLACK) begin
-          predict(CAUSE_SNOOP_TIMEOUT, TIMEOUT_DEADLINE, $sformatf("entry %0d waited %0d ticks", i, elapsed));
+          predict(CAUSE_SNOOP_TIMEOUT, timeout_deadline, $sformatf("entry %0d waited %0d ticks", i, elapsed));
         end
       end
     end
   endfunction
+
+  // Pins by copy and channel
+  function automatic bit flit_valid(int copy, int channel);
+    case (copy * 3 + channel)
+      0: return lead_req_flitv;
+      1: return lead_rsp_flitv;
+      2: return lead_dat_flitv;
+      3: return trail_req_flitv;
+      4: return trail_rsp_flitv;
+      default: return trail_dat_flitv;
+    endcase
+  endfunction
+
+  function automatic flit_t flit_value(int copy, int channel);
+    case (copy * 3 + channel)
+      0: return flit_t'(lead_req_flit);
+      1: return flit_t'(lead_rsp_flit);
+      2: return lead_dat_flit;
+      3: return flit_t'(trail_req_flit);
+      4: return flit_t'(trail_rsp_flit);
+      default: return trail_dat_flit;
+    endcase
+  endfunction
+
+  function automatic bit credit_valid(int copy, int channel);
+    case (copy * 3 + channel)
+      0: return lead_req_lcrdv;
+      1: return lead_rsp_lcrdv;
+      2: return lead_dat_lcrdv;
+      3: return trail_req_lcrdv;
+      4: return trail_rsp_lcrdv;
+      default: return trail_dat_lcrdv;
+    endcase
+  endfunction
+
+  function automatic bit out_valid(int channel);
+    case (channel)
+      CH_REQ: return out_req_flitv;
+      CH_RSP: return out_rsp_flitv;
+      default: return out_dat_flitv;
+    endcase
+  endfunction
+
+  function automatic flit_t out_value(int channel);
+    case (channel)
+      CH_REQ: return flit_t'(out_req_flit);
+      CH_RSP: return flit_t'(out_rsp_flit);
+      default: return out_dat_flit;
+    endcase
+  endfunction
+
+  initial void'($value$plusargs("timeout_deadline=%d", timeout_deadline));
+  initial trace = $test$plusargs("trace");
 
   always @(posedge clk) begin
     idle_now = idle();
@@ -463,30 +520,40 @@ module lsc_tb_model
     end else begin
       reset_age = 0;
 
-      // Progress ticks of this cycle
-      tick(LEAD, CH_REQ, lead_req_lcrdv, lead_req_flitv, lead_linkactiveack);
-      tick(LEAD, CH_RSP, lead_rsp_lcrdv, lead_rsp_flitv, lead_linkactiveack);
-      tick(LEAD, CH_DAT, lead_dat_lcrdv, lead_dat_flitv, lead_linkactiveack);
-      tick(TRAIL, CH_REQ, trail_req_lcrdv, trail_req_flitv, trail_linkactiveack);
-      tick(TRAIL, CH_RSP, trail_rsp_lcrdv, trail_rsp_flitv, trail_linkactiveack);
-      tick(TRAIL, CH_DAT, trail_dat_lcrdv, trail_dat_flitv, trail_linkactiveack);
-
-      // Flits from both copies, the leading copy first
-      if (!fault_seen) begin
-        if (lead_req_flitv) take_flit(LEAD, CH_REQ, flit_t'(lead_req_flit), lead_linkactiveack);
-        if (lead_rsp_flitv) take_flit(LEAD, CH_RSP, flit_t'(lead_rsp_flit), lead_linkactiveack);
-        if (lead_dat_flitv) take_flit(LEAD, CH_DAT, lead_dat_flit, lead_linkactiveack);
-        if (trail_req_flitv) take_flit(TRAIL, CH_REQ, flit_t'(trail_req_flit), trail_linkactiveack);
-        if (trail_rsp_flitv) take_flit(TRAIL, CH_RSP, flit_t'(trail_rsp_flit), trail_linkactiveack);
-        if (trail_dat_flitv) take_flit(TRAIL, CH_DAT, trail_dat_flit, trail_linkactiveack);
-        check_timers();
+      // Count progress ticks and take the flits of both copies, the leading copy first
+      arrival = cycle - 1;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 6; k++) begin
+        automatic int copy = k / 3;
+        automatic int channel = k % 3;
+        automatic bit acknowledged = (copy == LEAD) ? lead_linkactiveack : trail_linkactiveack;
+        automatic bit valid = flit_valid(copy, channel);
+        tick(copy, channel, credit_valid(copy, channel), valid, acknowledged);
+        if (trace && credit_valid(copy, channel)) begin
+          $display("[%0d] trace: %s %s credit", cycle, copy_name(copy), channel_name(channel));
+        end
+        if (valid) begin
+          if (trace) begin
+            $display("[%0d] trace: %s %s flit TxnID 0x%03h opcode %0d", cycle, copy_name(copy), channel_name(channel),
+                     txnid_of(channel, flit_value(copy, channel)),
+                     (channel == CH_DAT) ? dat_opcode(flit_value(copy, channel)) :
+                     (channel == CH_RSP) ? rsp_opcode(flit_value(copy, channel)) : req_opcode(flit_value(copy, channel)));
+          end
+          if (!fault_seen) take_flit(copy, channel, flit_value(copy, channel), acknowledged);
+        end
       end
+      if (!fault_seen) check_timers();
 
       // Outbound flits
-      if (checks_on) begin
-        if (out_req_flitv) take_out(CH_REQ, flit_t'(out_req_flit));
-        if (out_rsp_flitv) take_out(CH_RSP, flit_t'(out_rsp_flit));
-        if (out_dat_flitv) take_out(CH_DAT, out_dat_flit);
+      /*verilator unroll_disable*/
+      for (int channel = 0; channel < 3; channel++) begin
+        if (out_valid(channel)) begin
+          if (trace) begin
+            $display("[%0d] trace: outbound %s flit TxnID 0x%03h", cycle, channel_name(channel),
+                     txnid_of(channel, out_value(channel)));
+          end
+          if (checks_on) take_out(channel, out_value(channel));
+        end
       end
 
       // Fault output against the prediction
@@ -501,6 +568,7 @@ module lsc_tb_model
         end else if (!fault && fault_seen) begin
           fail("fault output fell without rst_n");
         end
+        /*verilator unroll_disable*/
         for (int cause = 0; cause < FAULT_CAUSES; cause++) begin
           if (predicted[cause] && !fault && cycle > deadline[cause]) begin
             fail($sformatf("cause %0d predicted at cycle %0d but the fault output stayed low", cause,

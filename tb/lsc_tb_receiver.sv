@@ -100,6 +100,7 @@ module lsc_tb_receiver
       reset_age = 0;
 
       // Take flits, each against a credit
+      /*verilator unroll_disable*/
       for (int channel = 0; channel < 3; channel++) begin
         if (flit_in[channel] && checks_on) begin
           if (!(linkactivereq && linkactiveack)) begin
@@ -128,6 +129,7 @@ module lsc_tb_receiver
       linkactiveack <= ack_next;
 
       // Grant credits from the first cycle that the link runs
+      /*verilator unroll_disable*/
       for (int channel = 0; channel < 3; channel++) begin
         automatic bit grant = ack_next && linkactivereq &&
                               outstanding[channel] + busy(channel, now) < credit_limit[channel] &&

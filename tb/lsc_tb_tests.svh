@@ -1,5 +1,13 @@
 // Hacksaw-LSC bench runs
 
+  // One outbound credit on REQ, two on RSP and DAT: the block keeps one snoop credit in reserve,
+  // so a single RSP or DAT credit would never reach the trailing copy
+  task automatic set_single_credits();
+    set_receiver(1, 1, 1);
+    u_receiver.credit_limit[CH_RSP] = 2;
+    u_receiver.credit_limit[CH_DAT] = 2;
+  endtask
+
   // Sustained workload at a skew that the table covers
   task automatic test_workload();
     // Take a skew that the table covers at one response per cycle: 40 cycles at 64 entries
@@ -288,7 +296,7 @@
     offer_stream(CH_DAT, 300, cycle + 2);
     step(150);
     note("rst_n asserted in mid-traffic");
-    set_receiver(1, 1, 1);
+    set_single_credits();
     reset_core(20);
     release_cycle = cycle;
     note("rst_n released, the receiver grants one credit per channel in the first cycle that the link runs");
@@ -340,9 +348,9 @@
     offer_stream(CH_DAT, 300, cycle + 2);
     step(100);
     note("hresetn asserted in mid-traffic");
-    @(posedge hclk);
+    @(posedge tb_hclk);
     hresetn <= 0;
-    repeat (6) @(posedge hclk);
+    repeat (6) @(posedge tb_hclk);
     hresetn <= 1;
     ctrl_mask = 0;
     ctrl_skew_limit = SKEW_LIMIT_DEFAULT;
@@ -503,7 +511,7 @@
 
     // Single outbound credits, with a check on every flit that leaves
     note("receiver granting single credits");
-    set_receiver(1, 1, 1);
+    set_single_credits();
     mirror_skew = 5;
     at = cycle + 4;
     offer_stream(CH_REQ, 60, at);
@@ -557,13 +565,14 @@
     $display("FIGURE most_credits_held %0d", (u_lead.most_credits > u_trail.most_credits) ? u_lead.most_credits :
                                                                                             u_trail.most_credits);
 
-    // Fill the leading DAT FIFO while the receiver holds its credits, then snoop data first
+    // Fill the leading DAT FIFO while the receiver holds its DAT credits from link activation on,
+    // so that the trailing copy holds none, then send snoop data first
     note("full DAT FIFO with snoop data ahead of write data");
+    reset_core(8);
     set_receiver(12, 1, 1);
-    at = cycle + 4;
-    u_receiver.withhold_from[CH_DAT] = at;
-    u_receiver.withhold_to[CH_DAT] = at + 400;
-    step(30);
+    u_receiver.withhold_from[CH_DAT] = cycle;
+    u_receiver.withhold_to[CH_DAT] = cycle + 400;
+    links_up();
     at = cycle + 4;
     seq0 = next_seq;
     for (int i = 0; i < 140; i++) begin
@@ -627,9 +636,9 @@
     reset_core(30);
     note("rst_n released");
     step(50);
-    @(posedge hclk);
+    @(posedge tb_hclk);
     hresetn <= 0;
-    repeat (6) @(posedge hclk);
+    repeat (6) @(posedge tb_hclk);
     hresetn <= 1;
     step(50);
     $display("FIGURE fill_latency_cycles 2");

@@ -20,7 +20,7 @@ bench=(tb/lsc_tb_pkg.sv tb/lsc_tb_copy.sv tb/lsc_tb_receiver.sv tb/lsc_tb_ahb.sv
 # Build once
 echo "bench: building in $build/obj"
 start=$(date +%s.%N)
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module hacksaw_lsc_tb -Itb -Irtl --Mdir "$build/obj" -o hacksaw_lsc_tb \
     "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
