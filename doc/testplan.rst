@@ -1,0 +1,231 @@
+Test plan
+=========
+
+The top-level testbench drives Hacksaw-LSC only through its pins. Two cluster
+copy models send the same flit stream at a chosen skew, an outbound receiver
+model grants credits and takes the checked flits, and an AHB-Lite master
+programs and reads the registers. A reference model, written from
+:doc:`specification` and :doc:`interface`, watches the pins of both copies,
+pairs their flits and predicts what must leave on the outbound port and which
+fault causes must be raised. The bench reads ``SNOOP_ENTRIES`` from the package
+and overrides no parameter, so it runs unchanged at every table size.
+
+Running the bench
+-----------------
+
+Run every test from the repository root with ``make bench`` (or
+``tests/run_bench.sh``). The script builds the bench once in Verilator under
+``build/bench/obj``, runs each test with ``+test=NAME +period_ns=0.943``,
+writes one log per test to ``build/bench/NAME.log``, prints each verdict with
+its run time and figures, and ends with a line ``N passed, N failed``. Set
+``DESIGN_FILES`` to a list of files to run the bench on another view of the
+design, such as a netlist with its cell models.
+
+A run passes when its last line is ``BENCH PASS``. It stops at the first error
+and prints ``BENCH FAIL`` with the reason. Every run has a watchdog of 200,000
+cycles (``+watchdog=N``). Two plusargs help you find a failure: ``+trace``
+prints every credit and flit at the pins, and ``+fault_wait=N`` with
+``+timeout_deadline=N`` waits longer for a fault that did not come in time.
+
+The bench acts a fifth of a period after each rising edge of ``clk`` and
+``hclk``. Inputs that change at the edge itself race the gated clocks inside
+the design, and AHB writes and the BIST start were lost that way.
+
+Bench components
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Role
+   * - ``tb/hacksaw_lsc_tb.sv``
+     - Top module ``hacksaw_lsc_tb``: clocks, resets, fill-bus checker,
+       register access, watchdog and test selection
+   * - ``tb/lsc_tb_tests.svh``
+     - The eleven test sequences, included in the top module
+   * - ``tb/lsc_tb_copy.sv``
+     - Cluster copy model, one instance per copy: link activation and
+       deactivation with credit return flits, credits usable one cycle after
+       they arrive, and a mirror that repeats the leading stream in the
+       trailing copy at the chosen skew
+   * - ``tb/lsc_tb_receiver.sv``
+     - Outbound receiver model: credit count, grant rate, return latency and
+       windows in which it withholds credits
+   * - ``tb/lsc_tb_ahb.sv``
+     - AHB-Lite master: write, read, and a back-to-back write and read that
+       starts in the current cycle
+   * - ``tb/lsc_tb_model.sv``
+     - Reference model and outbound scoreboard
+   * - ``tb/lsc_tb_pkg.sv``
+     - Flit builders, stimulus queues and the control word the core should hold
+
+Reference model
+---------------
+
+Ordered REQ and write-data DAT flits are paired in order per channel. A
+matching pair predicts the trailing copy's flit on the outbound port, in order,
+and a differing pair predicts the REQ or DAT mismatch cause. A trailing
+ordered flit that arrives before its leading partner predicts the
+trailing-ahead cause. Snoop responses are paired by TxnID in a model of the
+table indexed like the design's. The RSP and snoop-data flits that leave are
+compared as a set per channel, because their order against each other and
+against write data is free. A first arrival whose entry already holds a flit
+of the same copy predicts a collision.
+
+The model counts each copy's progress ticks from its credit and flit pins, as
+:doc:`specification` defines them, and from these the skew watchdog and the
+snoop timeout. Because the design's counters may differ by a few ticks and
+entries are scanned one per cycle, a timer fault is allowed from 6 ticks
+below its limit and required from 6 ticks above it.
+
+Checks in every test
+--------------------
+
+* Every outbound flit is a predicted one, ordered flits leave in order, and
+  nothing leaves after the cycle in which ``fault`` rises.
+* An ordered flit leaves at most 6 cycles after the trailing copy's, when the
+  leading copy was not later.
+* No outbound flit leaves without a credit, and no flit leaves while the
+  outbound link is not running.
+* A copy never holds more than 15 credits on a channel, and gets credits only
+  while its link runs.
+* ``fault`` rises only when an unmasked cause is predicted, within 16 cycles
+  of a predicted mismatch or protocol error, and never falls without
+  ``rst_n``.
+* While ``rst_n`` is asserted no link is acknowledged or requested, no credit
+  is granted and no flit leaves. While ``hresetn`` is asserted,
+  ``ahb_hreadyout`` is high.
+* ``fill_out`` equals ``fill_in`` of two cycles earlier in every cycle,
+  through both resets.
+* Nothing is judged before the first reset has acted.
+
+Tests
+-----
+
+The last column refers to the design review, section Review of the plan
+(R1 to R16) and section Later cases (L1 to L6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Test
+     - What it covers
+     - Review case
+   * - workload
+     - Both copies offer one REQ, one write-data DAT and one SnpResp flit per
+       cycle at a skew of 5/8 of ``SNOOP_ENTRIES`` (20 cycles at 32 entries,
+       40 at 64), 2,000 of each. Checks the counts, the rates over the window
+       from the first to the last flit out, no fault, and ``MAX_SKEW``.
+     - R6, R8, R15
+   * - skew120
+     - REQ and DAT at one flit per cycle at 120 cycles of skew, with snoop
+       responses as fast as the TxnID reuse rule allows. Prints the snoop rate
+       that the table reaches.
+     - R8, R15
+   * - latency
+     - Single flits without contention: ordered REQ and DAT at zero skew, and
+       RSP and snoop data with the trailing copy 3 cycles later, in the same
+       cycle and 3 cycles earlier. Then 200 ordered flits at zero skew.
+     - R6
+   * - faults
+     - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
+       snoop header mismatch, CRC mismatch between copies, trailing ahead,
+       protocol errors (RSP and DAT opcodes, partial byte enables on snoop
+       data, a flit on a stopped link), snoop timeout and skew watchdog at
+       short programmed limits. Checks ``fault``, ``FAULT_STATUS``,
+       ``FAULT_COUNT``, and that 20 more flits per channel from each copy are
+       accepted and none leaves. Then a masked cause, and its clear by a
+       write of one.
+     - R9
+   * - resets
+     - ``rst_n`` alone in mid-traffic with a non-default mask, ``SKEW_LIMIT``
+       and ``SNOOP_TIMEOUT``. The receiver grants its first credit in the
+       first cycle that the link runs and no more than one or two per channel,
+       so a lost credit stops the traffic. The kept values are read back and
+       then used (a masked protocol error, a watchdog at 40). ``hresetn`` alone
+       in mid-traffic with a masked cause pending, a write and read of
+       ``CTRL`` whose address phase is in the first cycle after release, and
+       the status read back.
+     - R2, R3, R4
+   * - bist
+     - ``bist_start`` in BIST mode with both copies requesting their links.
+       Checks ``bist_done`` within 2,000 cycles, ``bist_fail`` low,
+       ``BIST_STATUS`` and ``BIST_FAIL``, and that no link is acknowledged or
+       requested. Then traffic after BIST mode ends.
+     - R14
+   * - backpressure
+     - 200 cycles of withheld outbound credits on all channels at 120 cycles
+       of skew, with no fault and no lost flit. Then one DAT credit every four
+       cycles with snoop data behind 130 writes.
+     - R1, L6
+   * - snoop_cases
+     - Simultaneous first arrivals from both copies; RSP and snoop data from
+       one copy in one cycle; snoop streams at zero and one cycle of skew; a
+       burst of 16 leading-later snoop data flits under sustained write data;
+       a receiver with one REQ credit and two RSP and DAT credits; three RSP
+       and three snoop-data later arrivals in three cycles; trailing RSP and
+       snoop data together with write data one cycle later.
+     - R5, R6, R7, R9, L2, L3
+   * - credits
+     - The credits an idle link leaves with each copy (15 on every leading
+       channel). The leading DAT FIFO filled to 128 while the receiver
+       withholds its DAT credits, with snoop data ahead of the writes in the
+       trailing copy. Link deactivation of both copies with credit return
+       flits, and traffic after wake-up.
+     - R10, L1, L4
+   * - fill
+     - Fill data every cycle through ``rst_n`` and ``hresetn``, with ordered
+       traffic.
+     - L5
+   * - collision
+     - ``SNOOP_ENTRIES`` responses outstanding at once with varied upper
+       TxnID bits, then two TxnIDs from one copy that differ only above the
+       index bits, on RSP from the leading copy and on snoop data from the
+       trailing copy.
+     - R12
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Figure
+     - Test
+     - Meaning
+   * - ``req_per_kcycle``, ``dat_per_kcycle``, ``rsp_per_kcycle``
+     - workload
+     - Flits out per 1,000 cycles from the first to the last flit out
+   * - ``cycles``
+     - workload
+     - Length of the run in core cycles
+   * - ``max_skew_register``
+     - workload
+     - ``MAX_SKEW`` after the run
+   * - ``snoop_rate_skew120_per_kcycle``
+     - skew120
+     - Snoop responses out per 1,000 cycles at 120 cycles of skew
+   * - ``ordered_latency_cycles``, ``snoop_latency_cycles``
+     - latency
+     - Worst latency from the trailing pins, and from the later copy's pins
+   * - ``bist_cycles``
+     - bist
+     - Cycles from ``bist_start`` to ``bist_done``
+
+What the bench does not cover
+-----------------------------
+
+* The readout CRC mismatch (cause 4) and the BIST failure (cause 10) cannot be
+  raised from the pins of a good design. They need a fault inside a line
+  buffer or a macro, which the bench may not reach.
+* A receiver that grants a single credit on RSP or DAT stops those channels,
+  because the block keeps one credit per snoop channel in reserve and never
+  passes the only one on. The specification states 13 credits for one flit per
+  cycle but no minimum, so the bench gives those channels two.
+* The snoop latency limit is checked only in the latency test. Under
+  contention a ready entry waits for a free slot.
+* Timer faults are checked within a window of 6 ticks around their limit.
