@@ -6,7 +6,7 @@ build=build/snoop
 mkdir -p "$build"
 passed=0
 failed=0
-tests="orders same_cycle consecutive first_both rsp_dat ordered header crc collision timeout overflow write_data quiet stream stream_zero stream_near"
+tests="orders same_cycle consecutive first_both rsp_dat ordered header crc collision timeout overflow write_data quiet stream stream_zero stream_near random:1 random:2 random:3 random:4"
 rtl="rtl/lsc_icg.sv sim/ICGx2_ASAP7_75t_L.v rtl/lsc_mem_collar.sv rtl/lsc_ram_64x64.sv rtl/lsc_ram_128x64.sv
      sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v rtl/lsc_crc.sv rtl/lsc_snoop_queue.sv rtl/lsc_snoop_entries.sv
      rtl/lsc_snoop_timeout.sv rtl/lsc_snoop_admit.sv rtl/lsc_snoop_readout.sv rtl/lsc_snoop.sv tb/unit/snoop_tb.sv"
@@ -23,15 +23,19 @@ for entries in ${SNOOP_SIZES:-64 32 128}; do
     failed=$((failed + 1))
     continue
   fi
-  for test in ${SNOOP_TESTS:-$tests}; do
-    log=$dir/$test.log
-    timeout 120 "$dir/obj/Vsnoop_tb" +test=$test > "$log" 2>&1
+  for run in ${SNOOP_TESTS:-$tests}; do
+    # A test name, with a seed after a colon
+    test=${run%%:*}
+    seed=1
+    [ "$run" != "$test" ] && seed=${run#*:}
+    log=$dir/$test.$seed.log
+    timeout 120 "$dir/obj/Vsnoop_tb" +test=$test +seed=$seed > "$log" 2>&1
     result=$(grep -o 'BENCH [A-Z]*' "$log" | tail -n 1)
     if [ "$result" = "BENCH PASS" ] && ! grep -q -e "ERROR" -e "Assertion failed" "$log"; then
-      echo "ok   $entries $test"
+      echo "ok   $entries $run"
       passed=$((passed + 1))
     else
-      echo "FAIL $entries $test, see $log"
+      echo "FAIL $entries $run, see $log"
       failed=$((failed + 1))
     fi
   done

@@ -3,7 +3,7 @@
 module snoop_tb;
   import lsc_pkg::*;
 
-  localparam int MAX_CYCLES = 6000;
+  localparam int MAX_CYCLES = 12000;
   localparam int POOL_INIT = 12;
   localparam int RETURN_DELAY = 4;
   localparam int LD = 0;
@@ -86,6 +86,21 @@ module snoop_tb;
   int                      waiting_run = 0;
   int                      presented [2];
   int                      last_scheduled = 0;
+
+  // Random traffic from two copies that run the same program at a varying skew
+  typedef struct {
+    int          kind;
+    logic [11:0] txnid;
+    int          ready_at;
+  } item_t;
+  item_t                   items [$];
+  bit                      random_mode = 1'b0;
+  int                      random_items = 0;
+  int                      random_skew = 0;
+  int                      lead_next = 0;
+  int                      trail_next = 0;
+  int                      held [2];
+  bit                      index_busy [SNOOP_ENTRIES];
   int                      waiting_cycles = 0;
   int                      ordered_sent = 0;
   int                      trail_sent [2];
@@ -248,11 +263,94 @@ module snoop_tb;
     end
   endtask
 
+  // Fill the schedule of the next cycle from the random program
+  task automatic random_step(input int at);
+    int          used;
+    int          channel;
+    int          index;
+    int          tries;
+    logic [DAT_W-1:0] flit;
+    // Forward outbound credits to the trailing copy, keeping one for ready entries
+    for (int c = 0; c < 2; c++) begin
+      if (pool[c] > 1 && !snp_ready_waiting && held[c] < 15) begin
+        pool[c]--;
+        held[c]++;
+      end
+    end
+    if (at % 64 == 0) begin
+      random_skew = $urandom_range(40, 0);
+    end
+    // Grow the program while there is a free entry index
+    while (items.size() < random_items && items.size() < lead_next + 4) begin
+      item_t item;
+      item.kind = $urandom_range(99, 0) < 40 ? RSP : ($urandom_range(99, 0) < 60 ? DAT : 2);
+      item.ready_at = -1;
+      if (item.kind != 2) begin
+        index = -1;
+        tries = 0;
+        while (index < 0 && tries < 8) begin
+          index = $urandom_range(SNOOP_ENTRIES - 1, 0);
+          if (index_busy[index]) begin
+            index = -1;
+          end
+          tries++;
+        end
+        if (index < 0) begin
+          break;
+        end
+        index_busy[index] = 1'b1;
+        item.txnid = 12'(index) | (12'($urandom_range(4095, 0)) & ~12'(SNOOP_ENTRIES - 1));
+      end
+      items.push_back(item);
+    end
+    // Leading copy: up to one flit a channel, in program order
+    used = 0;
+    while (lead_next < items.size()) begin
+      if (items[lead_next].ready_at < 0) begin
+        items[lead_next].ready_at = at;
+      end
+      if (items[lead_next].kind == 2) begin
+        lead_next++;
+        continue;
+      end
+      channel = items[lead_next].kind;
+      if (used[channel] || $urandom_range(99, 0) >= 70 || (channel == RSP && lead_rsp_queue_free < 5'd4)) begin
+        break;
+      end
+      used[channel] = 1'b1;
+      flit = (channel == RSP) ? DAT_W'(rsp_flit(items[lead_next].txnid, 30)) : dat_flit(items[lead_next].txnid, 30);
+      put(channel == RSP ? LR : LD, at, flit);
+      expect_flit(channel, items[lead_next].txnid, flit, -1);
+      lead_next++;
+    end
+    // Trailing copy: the same program, a skew later, on forwarded credits
+    used = 0;
+    while (trail_next < lead_next) begin
+      channel = (items[trail_next].kind == RSP) ? RSP : DAT;
+      if (at < items[trail_next].ready_at + random_skew || used[channel] || held[channel] == 0
+          || $urandom_range(99, 0) >= 80) begin
+        break;
+      end
+      used[channel] = 1'b1;
+      held[channel]--;
+      if (items[trail_next].kind == 2) begin
+        sched_ordered[at] = 1'b1;
+      end else begin
+        flit = (channel == RSP) ? DAT_W'(rsp_flit(items[trail_next].txnid, 30)) : dat_flit(items[trail_next].txnid, 30);
+        put(channel == RSP ? TR : TD, at, flit);
+      end
+      trail_next++;
+    end
+  endtask
+
   // Drive the port registers for the cycle that begins at this edge
   always @(posedge clk) begin
     int next;
     next = cycle + 1;
     cycle <= next;
+    if (random_mode && next < MAX_CYCLES) begin
+      random_step(next);
+    end
     if (next < MAX_CYCLES) begin
       lead_dat_valid <= sched_valid[LD][next];
       lead_dat_flit <= sched_valid[LD][next] ? sched_flit[LD][next] : '0;
@@ -271,8 +369,10 @@ module snoop_tb;
       end
       dat_ordered_p1 <= sent_ordered[next];
       // The trailing copy spends a forwarded credit on every flit
-      pool[RSP] = pool[RSP] - int'(sched_valid[TR][next]);
-      pool[DAT] = pool[DAT] - int'(sched_valid[TD][next]) - int'(sent_ordered[next]);
+      if (!random_mode) begin
+        pool[RSP] = pool[RSP] - int'(sched_valid[TR][next]);
+        pool[DAT] = pool[DAT] - int'(sched_valid[TD][next]) - int'(sent_ordered[next]);
+      end
       if (sent_ordered[next]) begin
         receiver_return[DAT][next + 5 + RETURN_DELAY]++;
       end
@@ -314,6 +414,7 @@ module snoop_tb;
       errors++;
     end
     expected.delete(found);
+    index_busy[int'(txnid[SNOOP_INDEX_W-1:0])] = 1'b0;
     // Own-slot flits need a trailing flit four cycles earlier; pool flits need a free slot and a credit
     if (from_pool) begin
       if (sent_trail[channel][cycle - 4] || (channel == DAT && sent_ordered[cycle - 4])) begin
@@ -367,7 +468,8 @@ module snoop_tb;
   task automatic finish(input int limit);
     int start;
     start = cycle;
-    while ((expected.size() != 0 || cycle <= last_scheduled) && cycle < start + limit && cycle < MAX_CYCLES - 40) begin
+    while ((expected.size() != 0 || cycle <= last_scheduled || (random_mode && trail_next < random_items))
+           && cycle < start + limit && cycle < MAX_CYCLES - 40) begin
       @(posedge clk);
     end
     ordered_auto = 1'b0;
@@ -377,9 +479,9 @@ module snoop_tb;
       errors++;
     end
     for (int c = 0; c < 2; c++) begin
-      if (pool[c] != POOL_INIT) begin
+      if (pool[c] + held[c] != POOL_INIT) begin
         $display("ERROR %s pool ends at %0d, not %0d: a trailing credit was lost or returned twice",
-                 c == RSP ? "RSP" : "DAT", pool[c], POOL_INIT);
+                 c == RSP ? "RSP" : "DAT", pool[c] + held[c], POOL_INIT);
         errors++;
       end
     end
@@ -562,6 +664,16 @@ module snoop_tb;
     end
   endtask
 
+  task automatic run_random(input int count);
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    random_items = count;
+    random_mode = 1'b1;
+  endtask
+
   task automatic run_inject(input int base);
     // Expect the trailing-later flit one cycle before its slot, which the bench must reject
     snoop(RSP, 12'h1f1, 24, base, base + 10, 1'b0);
@@ -575,6 +687,8 @@ module snoop_tb;
     end
     pool[RSP] = POOL_INIT;
     pool[DAT] = POOL_INIT;
+    held[RSP] = 0;
+    held[DAT] = 0;
     repeat (4) @(posedge clk);
     rst_sync_n <= 1'b1;
     repeat (2) @(posedge clk);
@@ -598,6 +712,7 @@ module snoop_tb;
       "stream_zero": run_stream(base, 0, 600, 22);
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
+      "random": run_random(2500);
       default: begin
         $display("ERROR unknown test %s", test);
         errors++;
@@ -611,7 +726,7 @@ module snoop_tb;
       @(negedge clk);
       buf_crc_flip <= '0;
     end
-    finish(3000);
+    finish(5000);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
