@@ -19,8 +19,8 @@ and the floorplan check (``flow/check_floorplan.tcl``) failed on it::
 
 The RTL has 17,767 registers to scan, of which 10,159 are in the snoop path, against the 12,000 that
 the plan counted. At 500 flops a chain they need 36 chains. With 32 snoop entries (run top-04) the
-count falls to 16,803, still 538 a chain. This stays a listed miss until the register count falls below
-15,776 on clk or the scan ports grow.
+count falls to 16,803, and the clk chains hold 538 each. This stays a listed miss until the clk
+registers, with the CRC blocks' 96, fit 31 chains of 500 (15,500), or the scan ports grow.
 
 The check was also seen to fail on a bad input. ``tests/cases/floorplan_bad.tcl`` moves
 ``lead_req_flit[0]`` to the east edge and joins chain 1 behind chain 0 in the placed database of the

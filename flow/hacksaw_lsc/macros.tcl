@@ -198,7 +198,7 @@ proc port_registers {pattern direction} {
 set die [$block getDieArea]
 set fill_west [expr {0.6 * [$die dx] / $dbu}]
 set core_east [expr {double([$core xMax]) / $dbu}]
-set fill_depth 2.16
+set fill_depth 3.24
 fence fill_north $fill_west [expr {$core_top - $fill_depth}] $core_east $core_top \
     [port_registers fill_in* input]
 fence fill_south $fill_west $core_y $core_east [expr {$core_y + $fill_depth}] \

@@ -45,7 +45,7 @@ set flow(pdn_m6_pitch) 4.32
 set flow(pdn_m6_offset) 1.08
 
 # Placement
-set flow(place_density) 0.62
+set flow(place_density) 0.58
 
 # Scan
 # The top swaps and stitches its own flops in floorplan.tcl and place.tcl, so the library's
