@@ -4,7 +4,7 @@ module snoop_tb;
   import lsc_pkg::*;
 
   localparam int MAX_CYCLES = 12000;
-  localparam int POOL_INIT = 12;
+  int                      pool_init = 12;
   localparam int RETURN_DELAY = 4;
   localparam int LD = 0;
   localparam int TD = 1;
@@ -37,8 +37,8 @@ module snoop_tb;
   logic [31:0]             buf_crc;
   logic [31:0]             buf_crc_flip = '0;
   logic                    dat_ordered_p1 = 1'b0;
-  logic [3:0]              pool_rsp = 4'(POOL_INIT);
-  logic [3:0]              pool_dat = 4'(POOL_INIT);
+  logic [3:0]              pool_rsp = 4'd0;
+  logic [3:0]              pool_dat = 4'd0;
   logic                    snp_rsp_valid;
   logic [RSP_W-1:0]        snp_rsp_flit;
   logic                    snp_rsp_pool;
@@ -479,9 +479,9 @@ module snoop_tb;
       errors++;
     end
     for (int c = 0; c < 2; c++) begin
-      if (pool[c] + held[c] != POOL_INIT) begin
+      if (pool[c] + held[c] != pool_init) begin
         $display("ERROR %s pool ends at %0d, not %0d: a trailing credit was lost or returned twice",
-                 c == RSP ? "RSP" : "DAT", pool[c] + held[c], POOL_INIT);
+                 c == RSP ? "RSP" : "DAT", pool[c] + held[c], pool_init);
         errors++;
       end
     end
@@ -685,8 +685,11 @@ module snoop_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "orders";
     end
-    pool[RSP] = POOL_INIT;
-    pool[DAT] = POOL_INIT;
+    if ($value$plusargs("pool=%d", pool_init)) begin
+      $display("snoop_tb: %0d outbound credits a channel", pool_init);
+    end
+    pool[RSP] = pool_init;
+    pool[DAT] = pool_init;
     held[RSP] = 0;
     held[DAT] = 0;
     repeat (4) @(posedge clk);
@@ -713,6 +716,13 @@ module snoop_tb;
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
       "random": run_random(2500);
+      "random_low": begin
+        // Three outbound credits a channel, so one circulates and ready entries wait on the pool
+        pool_init = 3;
+        pool[RSP] = 3;
+        pool[DAT] = 3;
+        run_random(400);
+      end
       default: begin
         $display("ERROR unknown test %s", test);
         errors++;
