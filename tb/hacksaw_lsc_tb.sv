@@ -406,10 +406,11 @@ module hacksaw_lsc_tb;
   endtask
 
   // Offer one pair of flits at chosen cycles
-  task automatic offer_pair(int channel, flit_t lead_value, flit_t trail_value, longint lead_at, longint trail_at);
+  task automatic offer_pair(int channel, flit_t lead_value, flit_t trail_value, longint lead_at, longint trail_at,
+                            bit gated = 0);
     automatic int seq = next_seq++;
-    offer(LEAD, channel, lead_value, lead_at, 0, 0, seq);
-    offer(TRAIL, channel, trail_value, trail_at, 0, 0, seq);
+    offer(LEAD, channel, lead_value, lead_at, 0, gated, seq);
+    offer(TRAIL, channel, trail_value, trail_at, 0, gated, seq);
   endtask
 
   task automatic set_receiver(int credits, int interval, int latency);

@@ -185,7 +185,8 @@
     read_register(REG_FAULT_COUNT, count);
     if (count[15:0] == 0) fail($sformatf("%s: FAULT_COUNT is zero after the fault", name));
 
-    // Keep both copies sending after the fault: more than a channel's credits, none may leave
+    // Keep both copies sending after the fault, more than a channel's credits, and the leading copy
+    // alone past the FIFO depth; none may leave and neither copy may stall
     mirror_skew = 3;
     offer_stream(CH_REQ, 20, cycle + 2);
     offer_stream(CH_DAT, 20, cycle + 2);
@@ -193,7 +194,11 @@
       automatic int seq = next_seq++;
       offer(LEAD, CH_RSP, make_rsp(seq, take_snoop_txnid()), cycle + 2 + i, 1, 0, seq);
     end
-    wait_sent(400, name);
+    for (int i = 0; i < FIFO_DEPTH + 20; i++) begin
+      offer(LEAD, CH_REQ, make_req(next_seq++, 12'h0E0), cycle + 30 + i);
+      offer(LEAD, CH_DAT, make_write(next_seq++, 12'h0E1), cycle + 30 + i);
+    end
+    wait_sent(1000, name);
     step(20);
     if (fault !== 1'b1) fail($sformatf("%s: fault output fell", name));
   endtask
@@ -279,10 +284,33 @@
 
   // rst_n alone and hresetn alone in mid-traffic
   task automatic test_resets();
+    logic [31:0] patterns[2] = '{32'h5555_5555, 32'hAAAA_AAAA};
     logic [31:0] value;
+    flit_t bad;
     longint release_cycle;
     set_receiver(15, 1, 1);
     links_up();
+
+    // Check the register map with alternating bit patterns
+    expect_register(REG_ID, ID_VALUE);
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 0);
+    expect_register(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT, 32'hFFF);
+    expect_register(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT, 32'hFFF);
+    expect_register(12'h024, 0);
+    expect_register(12'hFFC, 0);
+    foreach (patterns[k]) begin
+      write_register(REG_CTRL, patterns[k]);
+      write_register(REG_SKEW_LIMIT, patterns[k]);
+      write_register(REG_SNOOP_TIMEOUT, patterns[k]);
+      expect_register(REG_CTRL, patterns[k], 32'h7FF);
+      expect_register(REG_SKEW_LIMIT, patterns[k], 32'hFFF);
+      expect_register(REG_SNOOP_TIMEOUT, patterns[k], 32'hFFF);
+    end
+    write_control(REG_CTRL, 0);
+    write_control(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT);
+    write_control(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT);
 
     // Program a non-default control word
     write_control(REG_CTRL, 1 << CAUSE_PROTOCOL);
@@ -319,9 +347,9 @@
     expect_register(REG_CTRL, 1 << CAUSE_PROTOCOL, 32'h7FF);
     expect_register(REG_SKEW_LIMIT, 40, 32'hFFF);
     expect_register(REG_SNOOP_TIMEOUT, 60, 32'hFFF);
-    value = make_rsp(next_seq++, take_snoop_txnid());
-    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h11;
-    offer(LEAD, CH_RSP, flit_t'(value), cycle + 2);
+    bad = make_rsp(next_seq++, take_snoop_txnid());
+    bad[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h11;
+    offer(LEAD, CH_RSP, bad, cycle + 2);
     step(40);
     if (fault !== 1'b0) fail("resets: the kept fault mask was not applied after rst_n");
     offer(LEAD, CH_REQ, make_req(next_seq++, 12'h0C1), cycle + 2);
@@ -333,9 +361,9 @@
     reset_core(8);
     links_up();
     expect_register(REG_SKEW_LIMIT, 40, 32'hFFF);
-    value = make_rsp(next_seq++, take_snoop_txnid());
-    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h12;
-    offer(TRAIL, CH_RSP, flit_t'(value), cycle + 2);
+    bad = make_rsp(next_seq++, take_snoop_txnid());
+    bad[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h12;
+    offer(TRAIL, CH_RSP, bad, cycle + 2);
     step(40);
     check_status("masked cause pending");
 
@@ -364,7 +392,20 @@
     check_status("status after hresetn");
     wait_drain(3000, "traffic through hresetn");
     if (fault !== 1'b0) fail("resets: fault output high after hresetn");
+
+    // Assert hresetn alone with the fault output high, then read the status back
     write_control(REG_CTRL, 0);
+    bad = make_rsp(next_seq++, take_snoop_txnid());
+    bad[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h13;
+    offer(LEAD, CH_RSP, bad, cycle + 2);
+    wait_fault(60, "fault before hresetn");
+    note("hresetn asserted with the fault output high");
+    @(posedge tb_hclk);
+    hresetn <= 0;
+    repeat (6) @(posedge tb_hclk);
+    hresetn <= 1;
+    check_status("fault status after hresetn");
+    if (fault !== 1'b1) fail("resets: hresetn cleared the fault output");
   endtask
 
   // Memory BIST through the pins and the registers
@@ -375,11 +416,11 @@
     u_lead.want_link = 1;
     u_trail.want_link = 1;
     step(20);
+    // Hold bist_start high for the whole run: only its rising edge may start the controller
     note("bist_start");
     bist_start <= 1;
     step(1);
     start = cycle;
-    bist_start <= 0;
     while (bist_done !== 1'b1) begin
       if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
       if (out_linkactivereq) fail("bist: the outbound link was requested in BIST mode");
@@ -389,6 +430,7 @@
       end
       step(1);
     end
+    bist_start <= 0;
     $display("FIGURE bist_cycles %0d", cycle - start);
     note($sformatf("bist_done after %0d cycles, bist_fail %0d", cycle - start, bist_fail));
     if (bist_fail !== 1'b0) fail("bist: bist_fail is high on good macros");
@@ -438,6 +480,20 @@
     wait_drain(3000, "slow DAT receiver");
     expect_no_fault("slow DAT receiver");
     set_receiver(15, 1, 1);
+
+    // The trailing copy stalls for 60 cycles after every 40 flits while holding credits; each stall
+    // is below SKEW_LIMIT, and the watchdog must restart with every flit that leaves the FIFO
+    note("repeated trailing stalls below the skew limit");
+    start = cycle + 4;
+    for (int i = 0; i < 200; i++) begin
+      automatic flit_t request = make_req(next_seq++, TXNID_W'(i));
+      automatic flit_t write_data = make_write(next_seq++, TXNID_W'(i));
+      automatic longint trail_at = start + 20 + i + 60 * (i / 40);
+      offer_pair(CH_REQ, request, request, start + i, trail_at);
+      offer_pair(CH_DAT, write_data, write_data, start + i, trail_at);
+    end
+    wait_drain(2000, "repeated trailing stalls");
+    expect_no_fault("repeated trailing stalls");
   endtask
 
   // Snoop table cases
@@ -508,6 +564,31 @@
       end
     end
     wait_drain(2000, "leading-later snoop data under write data");
+
+    // Fill the admission queues: RSP and snoop data first arrivals from the leading copy in the same
+    // cycles, then both later arrivals from the trailing copy in the same cycles, twice over
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("admission queue burst %0d", round));
+      at = cycle + 4;
+      for (int i = 0; i < SNOOP_ENTRIES / 2 - 1; i++) begin
+        automatic flit_t response = make_rsp(next_seq++, take_snoop_txnid());
+        automatic flit_t snoop = make_snoop_data(next_seq++, take_snoop_txnid());
+        offer_pair(CH_RSP, response, response, at + i, at + 40 + i);
+        offer_pair(CH_DAT, snoop, snoop, at + i, at + 40 + i);
+      end
+      wait_drain(500, "admission queue burst");
+    end
+
+    // Leading-later responses on both channels, enough to pass every slot of the ready queue
+    note("leading-later snoop streams");
+    at = cycle + 4;
+    for (int i = 0; i < 2 * SNOOP_ENTRIES; i++) begin
+      automatic flit_t response = make_rsp(next_seq++, take_snoop_txnid());
+      automatic flit_t snoop = make_snoop_data(next_seq++, take_snoop_txnid());
+      offer_pair(CH_RSP, response, response, at + 3 + 2 * i, at + 2 * i, 1);
+      offer_pair(CH_DAT, snoop, snoop, at + 3 + 2 * i, at + 2 * i, 1);
+    end
+    wait_drain(1000, "leading-later snoop streams");
 
     // Single outbound credits, with a check on every flit that leaves
     note("receiver granting single credits");
