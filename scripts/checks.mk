@@ -1,0 +1,71 @@
+# Own checks of the layout and netlists
+
+CHECKS_DIR := build/checks
+CHECKS_SCRIPTS := scripts/checks
+CHECKS_THREADS ?= 4
+
+# Databases, as a path without its extension (.def, .odb, .spef)
+# The final ones by default. To check an earlier stage, name its files, for example
+# make checks-scan CHECKS_TOP=build/checks/inputs/top_5_cts CHECKS_TOP_CHAINS=...
+CHECKS_TOP ?= build/top/final
+CHECKS_CRC ?= build/crc/final
+CHECKS_TOP_CHAINS ?= build/top/scan/chains.json
+CHECKS_TOP_SYNTH ?= build/top/synth/hacksaw_lsc.v
+CHECKS_CRC_SYNTH ?= build/crc/synth/lsc_crc.v
+
+OPENROAD ?= openroad
+CHECKS_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
+CHECKS_MACRO_LEFS = $(FLOW_PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(FLOW_PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/crc/views/lsc_crc.lef
+
+# Cell models: the kit's combinational cells, and own sequential cells with a clock-to-output delay
+CHECKS_CELL_MODELS = $(filter-out %_SEQ_RVT_TT_220101.v,$(FLOW_CELL_MODELS)) tests/gate/asap7_seq_cells.v
+CHECKS_SRAM_MODELS = sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+CHECKS_RVT_NAMES = sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g'
+
+# The final views come with the final database
+build/top/final.def build/top/final.odb build/top/final.spef: build/top/8_final.odb ;
+build/crc/final.def build/crc/final.odb build/crc/final.spef: build/crc/8_final.odb ;
+
+# Netlists of the checked databases, without fill, taps and decaps
+$(CHECKS_DIR)/netlist/top.v: $(CHECKS_TOP).def $(CHECKS_SCRIPTS)/write_netlist.tcl
+	@mkdir -p $(@D) $(CHECKS_DIR)/logs
+	@echo "checks: netlist of $<"
+	CHECKS_DEF=$< CHECKS_NETLIST=$@ CHECKS_MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/write_netlist.tcl > $(CHECKS_DIR)/logs/netlist_top.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/logs/netlist_top.log; exit 1; }
+
+$(CHECKS_DIR)/netlist/crc.v: $(CHECKS_CRC).def $(CHECKS_SCRIPTS)/write_netlist.tcl
+	@mkdir -p $(@D) $(CHECKS_DIR)/logs
+	@echo "checks: netlist of $<"
+	CHECKS_DEF=$< CHECKS_NETLIST=$@ CHECKS_MACRO_LEFS="" \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/write_netlist.tcl > $(CHECKS_DIR)/logs/netlist_crc.log 2>&1 || \
+	  { tail -5 $(CHECKS_DIR)/logs/netlist_crc.log; exit 1; }
+
+# Scan shift through all 32 chains of the top, lsc_crc's three chains inside them
+# The chain table comes from tracing the database, and is held to the stitched lengths.
+# tests/cases/scan_description_bad.json inverts chains 0 and 10 the wrong way and must fail:
+# make checks-scan CHECKS_SCAN_DESCRIPTION=tests/cases/scan_description_bad.json
+CHECKS_SCAN_DESCRIPTION ?= $(CHECKS_DIR)/scan/description.json
+
+$(CHECKS_DIR)/scan/description.json: $(CHECKS_TOP).odb flow/scan/describe.tcl flow/scan/trace.tcl
+	@mkdir -p $(@D) $(CHECKS_DIR)/logs
+	@echo "checks: tracing the chains of $<"
+	SCAN_DB=$< SCAN_DESCRIPTION=$@ $(call PNR,flow/scan/describe.tcl,$(CHECKS_DIR)/logs/scan_describe.log) || \
+	  { rm -f $@; tail -5 $(CHECKS_DIR)/logs/scan_describe.log; exit 1; }
+
+$(CHECKS_DIR)/scan/chains.svh: $(CHECKS_SCAN_DESCRIPTION) $(CHECKS_TOP_CHAINS) FORCE $(CHECKS_SCRIPTS)/scan_chains.tcl
+	tclsh $(CHECKS_SCRIPTS)/scan_chains.tcl $< $(CHECKS_TOP_CHAINS) $@ || { rm -f $@; exit 1; }
+
+checks-scan: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_DIR)/scan/chains.svh tests/hacksaw_lsc_scan_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan
+	$(CHECKS_RVT_NAMES) $(CHECKS_DIR)/netlist/top.v > $(CHECKS_DIR)/scan/top.v
+	$(CHECKS_RVT_NAMES) $(CHECKS_DIR)/netlist/crc.v > $(CHECKS_DIR)/scan/crc.v
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/scan/top.v $(CHECKS_DIR)/scan/crc.v \
+	  tests/hacksaw_lsc_scan_tb.sv > $(CHECKS_DIR)/scan/files.f
+	@echo "checks-scan: shifting through the chains of $(CHECKS_TOP)"
+	$(SIM) -f $(CHECKS_DIR)/scan/files.f +incdir+$(CHECKS_DIR)/scan --top hacksaw_lsc_scan_tb -nospecify \
+	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/logs/scan.log 2>&1; \
+	  $(CHECKS_SCRIPTS)/verdict.sh checks-scan $$? $(CHECKS_DIR)/logs/scan.log
+
+.PHONY: checks-scan

@@ -1,0 +1,139 @@
+// Scan shift through the top's chains
+`timescale 1ns / 1ps
+
+module hacksaw_lsc_scan_tb;
+
+  `include "chains.svh"
+
+  localparam int BITS = 96;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic bist_mode = 1'b0;
+  logic bist_start = 1'b0;
+
+  // Functional inputs held at zero
+  logic lead_req_flitv = 1'b0;
+  logic [127:0] lead_req_flit = '0;
+  logic lead_rsp_flitv = 1'b0;
+  logic [63:0] lead_rsp_flit = '0;
+  logic lead_dat_flitv = 1'b0;
+  logic [623:0] lead_dat_flit = '0;
+  logic lead_linkactivereq = 1'b0;
+  logic lead_req_lcrdv;
+  logic lead_rsp_lcrdv;
+  logic lead_dat_lcrdv;
+  logic lead_linkactiveack;
+  logic trail_req_flitv = 1'b0;
+  logic [127:0] trail_req_flit = '0;
+  logic trail_rsp_flitv = 1'b0;
+  logic [63:0] trail_rsp_flit = '0;
+  logic trail_dat_flitv = 1'b0;
+  logic [623:0] trail_dat_flit = '0;
+  logic trail_linkactivereq = 1'b0;
+  logic trail_req_lcrdv;
+  logic trail_rsp_lcrdv;
+  logic trail_dat_lcrdv;
+  logic trail_linkactiveack;
+  logic out_req_flitv;
+  logic [127:0] out_req_flit;
+  logic out_rsp_flitv;
+  logic [63:0] out_rsp_flit;
+  logic out_dat_flitv;
+  logic [623:0] out_dat_flit;
+  logic out_linkactivereq;
+  logic out_req_lcrdv = 1'b0;
+  logic out_rsp_lcrdv = 1'b0;
+  logic out_dat_lcrdv = 1'b0;
+  logic out_linkactiveack = 1'b0;
+  logic [287:0] fill_in = '0;
+  logic [287:0] fill_out;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready = 1'b1;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic fault;
+  logic bist_done;
+  logic bist_fail;
+
+  hacksaw_lsc dut (.*);
+
+  // Tester clocks, 10 ns on both ports, in phase
+  always #5 clk = ~clk;
+  always #5 hclk = ~hclk;
+
+  // One pattern per chain from a 32-bit LFSR, so that no two chains carry the same bits
+  logic [BITS-1:0] sent [32];
+  int errors [32];
+
+  function automatic logic [BITS-1:0] pattern(int chain);
+    logic [31:0] state = 32'hACE1_0000 ^ (32'h9E37_79B9 * (chain + 1));
+    logic [BITS-1:0] bits;
+    for (int i = 0; i < BITS; i++) begin
+      bits[i] = state[0];
+      state = {1'b0, state[31:1]} ^ (state[0] ? 32'hA300_0001 : 32'h0);
+    end
+    return bits;
+  endfunction
+
+  int longest = 0;
+  int total_errors = 0;
+  int chain_errors = 0;
+
+  initial begin
+    for (int chain = 0; chain < 32; chain++) begin
+      sent[chain] = pattern(chain);
+      errors[chain] = 0;
+      if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
+    end
+    $display("scan: test_mode 1, scan_en 1, %0d bits into each of 32 chains, longest %0d flops", BITS, longest);
+
+    // Apply each bit half a period ahead of the edge that takes it, and read scan_out just
+    // before the next edge. Bit k leaves the chain after CHAIN_LENGTH edges.
+    for (int cycle = 0; cycle < BITS + longest; cycle++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < 32; chain++) begin
+        int index = cycle - CHAIN_LENGTH[chain];
+        if (index >= 0 && index < BITS) begin
+          logic expected = sent[chain][index] ^ CHAIN_INVERTED[chain];
+          if (scan_out[chain] !== expected) begin
+            errors[chain]++;
+            if (errors[chain] <= 3) begin
+              $display("scan: chain %0d bit %0d came out %b, expected %b", chain, index, scan_out[chain], expected);
+            end
+          end
+        end
+        scan_in[chain] = (cycle < BITS) ? sent[chain][cycle] : 1'b0;
+      end
+      if (cycle % 100 == 0) $display("scan: cycle %0d", cycle);
+    end
+
+    // Report each chain
+    for (int chain = 0; chain < 32; chain++) begin
+      $display("scan: chain %0d, %0d flops, %0d of %0d bits wrong", chain, CHAIN_LENGTH[chain], errors[chain], BITS);
+      total_errors += errors[chain];
+      if (errors[chain] != 0) chain_errors++;
+    end
+    if (total_errors == 0) begin
+      $display("scan: every chain shifted %0d bits in order", BITS);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d chains, %0d bits wrong", chain_errors, total_errors);
+      $error("scan chains");
+    end
+    $finish;
+  end
+
+endmodule
