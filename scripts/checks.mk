@@ -27,15 +27,24 @@ CHECKS_RVT_NAMES = sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g'
 build/top/final.def build/top/final.odb build/top/final.spef: build/top/8_final.odb ;
 build/crc/final.def build/crc/final.odb build/crc/final.spef: build/crc/8_final.odb ;
 
+# Note which databases are checked, so that naming another one redoes its netlist
+$(CHECKS_DIR)/netlist/top.source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(CHECKS_TOP)) | cmp -s - $@ || echo $(abspath $(CHECKS_TOP)) > $@
+
+$(CHECKS_DIR)/netlist/crc.source: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(CHECKS_CRC)) | cmp -s - $@ || echo $(abspath $(CHECKS_CRC)) > $@
+
 # Netlists of the checked databases, without fill, taps and decaps
-$(CHECKS_DIR)/netlist/top.v: $(CHECKS_TOP).def $(CHECKS_SCRIPTS)/write_netlist.tcl
+$(CHECKS_DIR)/netlist/top.v: $(CHECKS_TOP).def $(CHECKS_DIR)/netlist/top.source $(CHECKS_SCRIPTS)/write_netlist.tcl
 	@mkdir -p $(@D) $(CHECKS_DIR)/logs
 	@echo "checks: netlist of $<"
 	CHECKS_DEF=$< CHECKS_NETLIST=$@ CHECKS_MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/write_netlist.tcl > $(CHECKS_DIR)/logs/netlist_top.log 2>&1 || \
 	  { tail -5 $(CHECKS_DIR)/logs/netlist_top.log; exit 1; }
 
-$(CHECKS_DIR)/netlist/crc.v: $(CHECKS_CRC).def $(CHECKS_SCRIPTS)/write_netlist.tcl
+$(CHECKS_DIR)/netlist/crc.v: $(CHECKS_CRC).def $(CHECKS_DIR)/netlist/crc.source $(CHECKS_SCRIPTS)/write_netlist.tcl
 	@mkdir -p $(@D) $(CHECKS_DIR)/logs
 	@echo "checks: netlist of $<"
 	CHECKS_DEF=$< CHECKS_NETLIST=$@ CHECKS_MACRO_LEFS="" \
@@ -48,7 +57,7 @@ $(CHECKS_DIR)/netlist/crc.v: $(CHECKS_CRC).def $(CHECKS_SCRIPTS)/write_netlist.t
 # make checks-scan CHECKS_SCAN_DESCRIPTION=tests/cases/scan_description_bad.json
 CHECKS_SCAN_DESCRIPTION ?= $(CHECKS_DIR)/scan/description.json
 
-$(CHECKS_DIR)/scan/description.json: $(CHECKS_TOP).odb flow/scan/describe.tcl flow/scan/trace.tcl
+$(CHECKS_DIR)/scan/description.json: $(CHECKS_TOP).odb $(CHECKS_DIR)/netlist/top.source flow/scan/describe.tcl flow/scan/trace.tcl
 	@mkdir -p $(@D) $(CHECKS_DIR)/logs
 	@echo "checks: tracing the chains of $<"
 	SCAN_DB=$< SCAN_DESCRIPTION=$@ $(call PNR,flow/scan/describe.tcl,$(CHECKS_DIR)/logs/scan_describe.log) || \
@@ -69,3 +78,15 @@ checks-scan: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_DI
 	  $(CHECKS_SCRIPTS)/verdict.sh checks-scan $$? $(CHECKS_DIR)/logs/scan.log
 
 .PHONY: checks-scan
+
+# Threshold flavours: SLVT at most 28% of the cells of all levels, each CRC copy counted
+# tests/cases/vt_mix_bad.v has two SLVT cells in three and must fail:
+# make checks-vt CHECKS_VT_LEVELS="bad 1 tests/cases/vt_mix_bad.v"
+CHECKS_SLVT_PCT := 28
+CHECKS_VT_LEVELS ?= hacksaw_lsc 1 $(CHECKS_DIR)/netlist/top.v lsc_crc 3 $(CHECKS_DIR)/netlist/crc.v
+
+checks-vt: $(filter %.v,$(CHECKS_VT_LEVELS)) $(CHECKS_SCRIPTS)/vt_mix.tcl
+	@echo "checks-vt: cells by threshold flavour in $(filter %.v,$(CHECKS_VT_LEVELS))"
+	@tclsh $(CHECKS_SCRIPTS)/vt_mix.tcl $(CHECKS_SLVT_PCT) $(CHECKS_VT_LEVELS)
+
+.PHONY: checks-vt
