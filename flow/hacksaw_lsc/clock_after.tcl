@@ -17,9 +17,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $leaves] leaf buffers"
 
-# Give each SRAM a buffer beside the nearest leaf buffer, on the same parent net
-# Both clock pins of the macro hang on it, so the macro is clocked at the depth of the
-# registers around it.
+# Give each SRAM a buffer of its own, two levels above the nearest leaf's depth
+# Every SRAM input needs 50 ps of hold (55 with the typical-view derate), which at the
+# registers' depth took over 12,000 hold buffers. Clocked two levels early the macro keeps
+# that margin itself, and its read data, which go straight to a register, gain as much.
+# Its inputs come from nearby registers through one collar mux and have time to spare.
+set sram_clock_levels 2
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set done {}
 foreach entry $sram_clock_pins {
@@ -40,6 +43,14 @@ foreach entry $sram_clock_pins {
         }
     }
     set parent [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set driver ""
+        foreach candidate [$parent getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set name "sram_clock_buffer_[llength [dict keys $done]]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_y]
@@ -51,4 +62,7 @@ foreach entry $sram_clock_pins {
     $buffer setPlacementStatus PLACED
     dict set done [$inst getName] $net
 }
-puts "clock: [dict size $done] SRAMs on buffers beside their nearest leaves"
+puts "clock: [dict size $done] SRAMs on buffers $sram_clock_levels levels above their nearest leaves"
+
+# Connect the supplies of the new cells
+global_connect

@@ -147,13 +147,20 @@ lappend bands [dict get $domains hclk]
 
 # Order each band as a loop from the west edge and back
 # The northern half of the band runs west to east and the southern half east to west, so
-# that both ends of every chain stand by their pins.
+# that both ends of every chain stand by their pins. The loop is then taken once for each
+# clock branch (the clock net itself or a clock gate's output), in the order in which the
+# branches first appear on it: registers of one branch stand on nearby leaves of the tree,
+# while two branches can be tens of ps apart, which would cost a hold buffer at every step.
 proc loop_order {band} {
     set by_y [lsort -real -decreasing -index 5 $band]
     set half [expr {[llength $by_y] / 2}]
     set north [lsort -real -increasing -index 4 [lrange $by_y 0 [expr {$half - 1}]]]
     set south [lsort -real -decreasing -index 4 [lrange $by_y $half end]]
-    concat $north $south
+    set branches {}
+    foreach element [concat $north $south] {
+        dict lappend branches [[element_clock $element] getName] $element
+    }
+    concat {*}[dict values $branches]
 }
 
 # Move a synchronizer first stage off the end of a chain
@@ -194,8 +201,9 @@ proc output_net {iterm name} {
 }
 
 # Put a lockup latch between elements on different clock branches
-# The latch is clocked by the launching element's clock and opens while it is low, so the
-# next element cannot capture the new value in the same edge.
+# Blocks have their own tree, and clock gates start branches of their own. The latch is
+# clocked by the launching element's clock and opens while it is low, so the next element
+# cannot capture the new value in the same edge.
 proc lockup {net clock_net x y name} {
     global scan db
     set block [ord::get_db_block]
@@ -247,7 +255,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set lockups 0
     foreach element $order {
         lassign $element inst kind length clock x y
-        if {$previous ne "" && ($kind eq "block" || [lindex $previous 1] eq "block")} {
+        if {$previous ne "" && ($kind eq "block" || [lindex $previous 1] eq "block" ||
+                                 [element_clock $element] ne [element_clock $previous])} {
             set latch "scan_lockup_${chain}_[incr lockups]"
             set net [lockup $net [element_clock $previous] $x $y $latch]
             lappend cells "{\"instance\": [quoted $latch], \"kind\": \"lockup\", \"length\": 0, \"inverts\": false}"
@@ -330,3 +339,6 @@ set file [open $flow(build_dir)/scan/chains.json w]
 puts $file "\[\n[join $description ",\n"]\n\]"
 close $file
 puts "scan: wrote $flow(build_dir)/scan/chains.json"
+
+# Connect the supplies of the new cells
+global_connect
