@@ -73,7 +73,7 @@ checks-scan: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_DI
 	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/scan/top.v $(CHECKS_DIR)/scan/crc.v \
 	  tests/hacksaw_lsc_scan_tb.sv > $(CHECKS_DIR)/scan/files.f
 	@echo "checks-scan: shifting through the chains of $(CHECKS_TOP)"
-	$(SIM) -f $(CHECKS_DIR)/scan/files.f +incdir+$(CHECKS_DIR)/scan --top hacksaw_lsc_scan_tb -nospecify \
+	$(SIM) -f $(CHECKS_DIR)/scan/files.f +incdir+$(CHECKS_DIR)/scan +incdir+tests/gate --top hacksaw_lsc_scan_tb -nospecify \
 	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/logs/scan.log 2>&1; \
 	  $(CHECKS_SCRIPTS)/verdict.sh checks-scan $$? $(CHECKS_DIR)/logs/scan.log
 
@@ -90,3 +90,36 @@ checks-vt: $(filter %.v,$(CHECKS_VT_LEVELS)) $(CHECKS_SCRIPTS)/vt_mix.tcl
 	@tclsh $(CHECKS_SCRIPTS)/vt_mix.tcl $(CHECKS_SLVT_PCT) $(CHECKS_VT_LEVELS)
 
 .PHONY: checks-vt
+
+# Gate-level BIST: a clean run that must pass all 22 macros, and a run with one cell of macro
+# CHECKS_BIST_FAULT_MACRO stuck, which must fail that macro alone.
+# tests/cases/fakeregfile_64x64_stuck.v is an SRAM model with a stuck bit; the clean run must
+# then fail: make checks-bist-synth CHECKS_SRAM_MODELS="sim/fakeregfile_128x64.v tests/cases/fakeregfile_64x64_stuck.v"
+CHECKS_BIST_FAULT_MACRO ?= 13
+
+# One BIST run: $(call checks_bist_run,NAME,TOP NETLIST,CRC NETLIST,PLUSARGS)
+define checks_bist_run
+	@mkdir -p $(CHECKS_DIR)/bist $(CHECKS_DIR)/logs
+	$(CHECKS_RVT_NAMES) $(2) > $(CHECKS_DIR)/bist/$(1)_top.v
+	$(CHECKS_RVT_NAMES) $(3) > $(CHECKS_DIR)/bist/$(1)_crc.v
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/bist/$(1)_top.v \
+	  $(CHECKS_DIR)/bist/$(1)_crc.v tests/gate/hacksaw_lsc_bist_tb.sv > $(CHECKS_DIR)/bist/$(1).f
+	@echo "checks-bist: $(1) run on $(2) $(4)"
+	$(SIM) -f $(CHECKS_DIR)/bist/$(1).f +incdir+tests/gate --top hacksaw_lsc_bist_tb -nospecify \
+	  --threads $(CHECKS_THREADS) $(4) > $(CHECKS_DIR)/logs/bist_$(1).log 2>&1; \
+	  $(CHECKS_SCRIPTS)/verdict.sh "checks-bist $(1)" $$? $(CHECKS_DIR)/logs/bist_$(1).log
+endef
+
+CHECKS_BIST_FILES = tests/gate/hacksaw_lsc_bist_tb.sv tests/gate/hacksaw_lsc_ports.svh tests/gate/asap7_seq_cells.v
+
+checks-bist-synth: $(CHECKS_TOP_SYNTH) $(CHECKS_CRC_SYNTH) $(CHECKS_BIST_FILES)
+	$(call checks_bist_run,synth,$(CHECKS_TOP_SYNTH),$(CHECKS_CRC_SYNTH),)
+	$(call checks_bist_run,synth_fault,$(CHECKS_TOP_SYNTH),$(CHECKS_CRC_SYNTH),+fault_macro=$(CHECKS_BIST_FAULT_MACRO))
+
+checks-bist-final: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_BIST_FILES)
+	$(call checks_bist_run,final,$(CHECKS_DIR)/netlist/top.v,$(CHECKS_DIR)/netlist/crc.v,)
+	$(call checks_bist_run,final_fault,$(CHECKS_DIR)/netlist/top.v,$(CHECKS_DIR)/netlist/crc.v,+fault_macro=$(CHECKS_BIST_FAULT_MACRO))
+
+checks-bist: checks-bist-synth checks-bist-final
+
+.PHONY: checks-bist checks-bist-synth checks-bist-final
