@@ -123,3 +123,36 @@ checks-bist-final: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHE
 checks-bist: checks-bist-synth checks-bist-final
 
 .PHONY: checks-bist checks-bist-synth checks-bist-final
+
+# Four-state run from reset: no control output unknown once rst_n and hresetn have acted
+# On the RTL, and on the synthesized netlist with scan held off.
+# tests/cases/lsc_fault_unreset.sv leaves the fault flop without reset and must fail:
+# make checks-xcheck-rtl CHECKS_XCHECK_REMOVE=rtl/lsc_fault.sv CHECKS_XCHECK_CASE=tests/cases/lsc_fault_unreset.sv
+CHECKS_RTL = $(top_RTL) sim/ICGx2_ASAP7_75t_L.v $(CHECKS_SRAM_MODELS)
+CHECKS_XCHECK_REMOVE ?=
+CHECKS_XCHECK_CASE ?=
+CHECKS_XCHECK_FILES = tests/hacksaw_lsc_xcheck_tb.sv tests/gate/hacksaw_lsc_ports.svh
+
+checks-xcheck-rtl: $(CHECKS_RTL) $(CHECKS_XCHECK_FILES) $(CHECKS_XCHECK_CASE)
+	@mkdir -p $(CHECKS_DIR)/xcheck $(CHECKS_DIR)/logs
+	printf '%s\n' $(filter-out $(CHECKS_XCHECK_REMOVE),$(CHECKS_RTL)) $(CHECKS_XCHECK_CASE) \
+	  tests/hacksaw_lsc_xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
+	@echo "checks-xcheck: RTL from reset $(CHECKS_XCHECK_CASE)"
+	$(SIM) -f $(CHECKS_DIR)/xcheck/rtl.f +incdir+tests/gate --top hacksaw_lsc_xcheck_tb --threads $(CHECKS_THREADS) \
+	  > $(CHECKS_DIR)/logs/xcheck_rtl.log 2>&1; \
+	  $(CHECKS_SCRIPTS)/verdict.sh "checks-xcheck rtl" $$? $(CHECKS_DIR)/logs/xcheck_rtl.log
+
+checks-xcheck-synth: $(CHECKS_TOP_SYNTH) $(CHECKS_CRC_SYNTH) $(CHECKS_XCHECK_FILES) tests/gate/asap7_seq_cells.v
+	@mkdir -p $(CHECKS_DIR)/xcheck $(CHECKS_DIR)/logs
+	$(CHECKS_RVT_NAMES) $(CHECKS_TOP_SYNTH) > $(CHECKS_DIR)/xcheck/synth_top.v
+	$(CHECKS_RVT_NAMES) $(CHECKS_CRC_SYNTH) > $(CHECKS_DIR)/xcheck/synth_crc.v
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/xcheck/synth_top.v \
+	  $(CHECKS_DIR)/xcheck/synth_crc.v tests/hacksaw_lsc_xcheck_tb.sv > $(CHECKS_DIR)/xcheck/synth.f
+	@echo "checks-xcheck: synthesized netlist $(CHECKS_TOP_SYNTH) from reset"
+	$(SIM) -f $(CHECKS_DIR)/xcheck/synth.f +incdir+tests/gate --top hacksaw_lsc_xcheck_tb -nospecify \
+	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/logs/xcheck_synth.log 2>&1; \
+	  $(CHECKS_SCRIPTS)/verdict.sh "checks-xcheck synth" $$? $(CHECKS_DIR)/logs/xcheck_synth.log
+
+checks-xcheck: checks-xcheck-rtl checks-xcheck-synth
+
+.PHONY: checks-xcheck checks-xcheck-rtl checks-xcheck-synth
