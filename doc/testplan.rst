@@ -135,23 +135,28 @@ The last column refers to the design review, section Review of the plan
        snoop header mismatch, CRC mismatch between copies, trailing ahead,
        protocol errors (RSP and DAT opcodes, partial byte enables on snoop
        data, a flit on a stopped link), snoop timeout and skew watchdog at
-       short programmed limits. Checks ``fault``, ``FAULT_STATUS``,
-       ``FAULT_COUNT``, and that 20 more flits per channel from each copy are
-       accepted and none leaves. Then a masked cause, and its clear by a
-       write of one.
+       short programmed limits. Checks ``fault``, ``FAULT_STATUS`` and
+       ``FAULT_COUNT``. After each fault both copies send 20 more flits per
+       channel and the leading copy alone sends 148 REQ and DAT flits, past
+       the FIFO depth: all are accepted and none leaves. Then a masked cause,
+       and its clear by a write of one.
      - R9
    * - resets
-     - ``rst_n`` alone in mid-traffic with a non-default mask, ``SKEW_LIMIT``
+     - The register map with alternating bit patterns, a write to ``ID`` and
+       reads of unused offsets. ``rst_n`` alone in mid-traffic with a
+       non-default mask, ``SKEW_LIMIT``
        and ``SNOOP_TIMEOUT``. The receiver grants its first credit in the
        first cycle that the link runs and no more than one or two per channel,
        so a lost credit stops the traffic. The kept values are read back and
        then used (a masked protocol error, a watchdog at 40). ``hresetn`` alone
        in mid-traffic with a masked cause pending, a write and read of
        ``CTRL`` whose address phase is in the first cycle after release, and
-       the status read back.
+       the status read back. ``hresetn`` alone again with ``fault`` high.
      - R2, R3, R4
    * - bist
-     - ``bist_start`` in BIST mode with both copies requesting their links.
+     - ``bist_start`` in BIST mode, held high for the whole run so that only
+       its rising edge may start the controller, with both copies requesting
+       their links.
        Checks ``bist_done`` within 2,000 cycles, ``bist_fail`` low,
        ``BIST_STATUS`` and ``BIST_FAIL``, and that no link is acknowledged or
        requested. Then traffic after BIST mode ends.
@@ -159,12 +164,20 @@ The last column refers to the design review, section Review of the plan
    * - backpressure
      - 200 cycles of withheld outbound credits on all channels at 120 cycles
        of skew, with no fault and no lost flit. Then one DAT credit every four
-       cycles with snoop data behind 130 writes.
+       cycles with snoop data behind 130 writes. Then a trailing copy that
+       stalls for 60 cycles after every 40 flits while it holds credits, five
+       times, which no watchdog may add up.
      - R1, L6
    * - snoop_cases
      - Simultaneous first arrivals from both copies; RSP and snoop data from
        one copy in one cycle; snoop streams at zero and one cycle of skew; a
        burst of 16 leading-later snoop data flits under sustained write data;
+       two bursts that fill the admission queues (RSP and snoop-data first
+       arrivals in the same cycles, then both later arrivals in the same
+       cycles); two bursts of crossed snoop data, where each copy sends its
+       own first arrivals in the same cycles and then both partners arrive
+       together; leading-later streams of twice ``SNOOP_ENTRIES`` responses
+       on both channels;
        a receiver with one REQ credit and two RSP and DAT credits; three RSP
        and three snoop-data later arrivals in three cycles; trailing RSP and
        snoop data together with write data one cycle later.

@@ -498,6 +498,7 @@
 
   // Snoop table cases
   task automatic test_snoop_cases();
+    flit_t crossed[2][SNOOP_ENTRIES / 2];
     longint at;
     flit_t value[8];
     logic [TXNID_W-1:0] txnid[8];
@@ -577,6 +578,24 @@
         offer_pair(CH_DAT, snoop, snoop, at + i, at + 40 + i);
       end
       wait_drain(500, "admission queue burst");
+    end
+
+    // Cross the copies on DAT: each sends its own first arrivals in the same cycles, then both send
+    // the partners in the same cycles, so that trailing later arrivals wait behind leading ones
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("crossed snoop data %0d", round));
+      at = cycle + 4;
+      for (int i = 0; i < SNOOP_ENTRIES / 2 - 1; i++) begin
+        crossed[0][i] = make_snoop_data(next_seq++, take_snoop_txnid());
+        crossed[1][i] = make_snoop_data(next_seq++, take_snoop_txnid());
+        offer(LEAD, CH_DAT, crossed[0][i], at + i);
+        offer(TRAIL, CH_DAT, crossed[1][i], at + i);
+      end
+      for (int i = 0; i < SNOOP_ENTRIES / 2 - 1; i++) begin
+        offer(LEAD, CH_DAT, crossed[1][i], at + 40 + i);
+        offer(TRAIL, CH_DAT, crossed[0][i], at + 40 + i);
+      end
+      wait_drain(500, "crossed snoop data");
     end
 
     // Leading-later responses on both channels, enough to pass every slot of the ready queue
