@@ -6,7 +6,7 @@ FLOW_THREADS ?= 4
 # Synthesis, a Tcl script that takes its settings from FLOW_* variables: $(call SYNTH,LOG)
 SYNTH = gatesyn $(TOOLS_DIR)/synth.tcl > $(1) 2>&1
 
-# Place and route, OpenROAD scripts, one session a stage: $(call PNR,SCRIPT,LOG)
+# Place and route, OpenROAD scripts, one tool run a stage: $(call PNR,SCRIPT,LOG)
 PNR = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # Simulation of file lists, exit 1 on a failed check
