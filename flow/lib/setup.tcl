@@ -1,4 +1,4 @@
-# Flow session setup
+# Flow setup of each stage
 
 set flow_lib [file dirname [file normalize [info script]]]
 
