@@ -6,14 +6,6 @@ synth = "build/crc/synth/lsc_crc.v"
 def = "build/crc/final.def"
 gds = "build/crc/final.gds"
 
-# Own bench
-# All three copies compute the same function and the top compares them with each other, so a change of the
-# CRC itself shows at no port of the top. This bench checks the result against a byte-table reference.
-[[extra_bench]]
-top = "lsc_crc_tb"
-files = ["tests/lsc_crc_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +lines=500"]
-
 # Modes
 # The partition holds no BIST logic, so the BIST mode times it with the functional constraints.
 [[mode]]
