@@ -130,6 +130,11 @@ module lsc_snoop_admit
   logic [3:0]                is_later;
   logic [3:0]                is_bad;
   logic [3:0][3:0]           same;
+  logic [3:0][3:0]           same_next;
+  logic                      match_dat;
+  logic                      match_rsp;
+  logic                      match_dat_next;
+  logic                      match_rsp_next;
   logic                      pair_dat;
   logic                      pair_rsp;
   logic [3:0]                in_pair;
@@ -225,20 +230,52 @@ module lsc_snoop_admit
       is_later[k] = (c_state[k] == (IS_TRAIL[k] ? LEAD_FIRST : TRAIL_FIRST))
                     && (c_upper[k] == c_word[k][TXNID_W-1:INDEX_W]);
       is_bad[k] = (c_channel[k] != IS_DAT[k]);
-      for (int j = 0; j < 4; j++) begin
-        same[j][k] = (c_index[j] == c_index[k]);
-      end
     end
   end
 
+  // Compare the keys of two candidates for the next cycle, each loading or holding
+  function automatic logic key_match(input logic load_a, input logic [TXNID_W-1:0] held_a,
+                                     input logic [TXNID_W-1:0] next_a, input logic load_b,
+                                     input logic [TXNID_W-1:0] held_b, input logic [TXNID_W-1:0] next_b,
+                                     input logic held_match, input int width);
+    logic [TXNID_W-1:0] mask;
+    logic               result;
+    mask = TXNID_W'((1 << width) - 1);
+    case ({load_a, load_b})
+      2'b01: result = ((held_a & mask) == (next_b & mask));
+      2'b10: result = ((next_a & mask) == (held_b & mask));
+      2'b11: result = ((next_a & mask) == (next_b & mask));
+      default: result = held_match;
+    endcase
+    return result;
+  endfunction
+
+  // Compare the candidates' indexes and TxnIDs a cycle ahead, so the decision starts from flops
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        same_next[j][k] = key_match(load[j], c_word[j][TXNID_W-1:0], next_word[j][TXNID_W-1:0], load[k],
+                                    c_word[k][TXNID_W-1:0], next_word[k][TXNID_W-1:0], same[j][k], INDEX_W);
+      end
+    end
+    match_dat_next = key_match(load[LD], c_word[LD][TXNID_W-1:0], next_word[LD][TXNID_W-1:0], load[TD],
+                               c_word[TD][TXNID_W-1:0], next_word[TD][TXNID_W-1:0], match_dat, TXNID_W);
+    match_rsp_next = key_match(load[TR], c_word[TR][TXNID_W-1:0], next_word[TR][TXNID_W-1:0], load[LR],
+                               c_word[LR][TXNID_W-1:0], next_word[LR][TXNID_W-1:0], match_rsp, TXNID_W);
+  end
+
+  always_ff @(posedge clk) begin
+    same <= same_next;
+    match_dat <= match_dat_next;
+    match_rsp <= match_rsp_next;
+  end
+
   // Make same-cycle pairs and block the lower candidate of two on one entry
-  assign pair_dat = c_valid[LD] && c_valid[TD] && c_fresh[TD] && is_first[TD]
-                    && (c_word[LD][TXNID_W-1:0] == c_word[TD][TXNID_W-1:0]);
+  assign pair_dat = c_valid[LD] && c_valid[TD] && c_fresh[TD] && is_first[TD] && match_dat;
   assign blocked[LD] = 1'b0;
   assign blocked[TD] = c_valid[LD] && same[LD][TD] && !pair_dat;
   assign blocked[TR] = (c_valid[LD] && same[LD][TR]) || (c_valid[TD] && same[TD][TR]);
-  assign pair_rsp = c_valid[TR] && c_valid[LR] && c_fresh[TR] && is_first[TR] && !blocked[TR]
-                    && (c_word[TR][TXNID_W-1:0] == c_word[LR][TXNID_W-1:0]);
+  assign pair_rsp = c_valid[TR] && c_valid[LR] && c_fresh[TR] && is_first[TR] && !blocked[TR] && match_rsp;
   assign blocked[LR] = (c_valid[LD] && same[LD][LR]) || (c_valid[TD] && same[TD][LR])
                        || (c_valid[TR] && same[TR][LR] && !pair_rsp);
   assign in_pair = {pair_rsp, pair_rsp, pair_dat, pair_dat};
@@ -343,7 +380,8 @@ module lsc_snoop_admit
                   grant_first[TR] ? ticks[0] : ticks[2];
     payload_write = alloc_en;
     crc_write = grant_first[LD] || grant_first[TD];
-    crc_data = grant_first[LD] ? {lead_crc, lead_crc} : {td_crc, td_crc};
+    // Place both copies' CRCs in their halves and let the mask pick one, so the grant drives no data mux
+    crc_data = {td_crc, lead_crc};
     crc_mask = grant_first[LD] ? {32'h0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'h0};
   end
 
@@ -520,5 +558,15 @@ module lsc_snoop_admit
   // Leading DAT is decided in the cycle after its port register
   assert property (@(posedge clk) disable iff (!rst_sync_n) c_valid[LD] |-> consumed[LD]);
   assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot0(grant_first) && $onehot0(grant_later));
+
+  // The early compares agree with the candidates
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   match_dat == (c_word[LD][TXNID_W-1:0] == c_word[TD][TXNID_W-1:0])
+                   && match_rsp == (c_word[TR][TXNID_W-1:0] == c_word[LR][TXNID_W-1:0]));
+  for (genvar j = 0; j < 4; j++) begin : g_same_check
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_sync_n) same[j][k] == (c_index[j] == c_index[k]));
+    end
+  end
 
 endmodule

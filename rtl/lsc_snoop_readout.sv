@@ -141,6 +141,11 @@ module lsc_snoop_readout
   logic [INDEX_W-1:0]    k2_index;
   logic [63:0]           k2_later;
   logic [31:0]           k2_later_crc;
+  logic                  k3_valid;
+  logic                  k3_ok;
+  logic                  k3_first;
+  logic                  k3_channel;
+  logic [INDEX_W-1:0]    k3_index;
 
   // Macro read registers
   logic [63:0]           payload_now;
@@ -196,7 +201,7 @@ module lsc_snoop_readout
     .rst_sync_n (rst_sync_n),
     .test_en    (test_en),
     .push       (ready_push),
-    .push_data  ({k2_first, k2_channel, k2_index}),
+    .push_data  ({k3_first, k3_channel, k3_index}),
     .pop        (ready_pop),
     .head_data  (ready_head),
     .empty      (ready_empty),
@@ -233,9 +238,9 @@ module lsc_snoop_readout
   // Free the entries that leave the table
   assign free_en[0] = ready_pop;
   assign free_index[0] = fetch_index;
-  assign free_en[1] = k2_valid && !(k_ok && !quiet);
-  assign free_index[1] = k2_index;
-  assign ready_push = k2_valid && k_ok && !quiet;
+  assign free_en[1] = k3_valid && !(k3_ok && !quiet);
+  assign free_index[1] = k3_index;
+  assign ready_push = k3_valid && k3_ok && !quiet;
 
   // Stage 3
   always_ff @(posedge clk) begin
@@ -319,9 +324,11 @@ module lsc_snoop_readout
     if (!rst_sync_n) begin
       k1_valid <= 1'b0;
       k2_valid <= 1'b0;
+      k3_valid <= 1'b0;
     end else begin
       k1_valid <= later_valid && !later_present;
       k2_valid <= k1_valid;
+      k3_valid <= k2_valid;
     end
   end
 
@@ -444,6 +451,14 @@ module lsc_snoop_readout
     k_ok = k_header_ok && k_copies_ok;
   end
 
+  // Register the check before the entry is freed or queued, which keeps the compare out of the entry update
+  always_ff @(posedge clk) begin
+    k3_ok <= k_ok;
+    k3_first <= k2_first;
+    k3_channel <= k2_channel;
+    k3_index <= k2_index;
+  end
+
   // Present from flops in the cycle before the outbound register
   lsc_icg u_icg_out (
     .clk     (clk),
@@ -526,7 +541,7 @@ module lsc_snoop_readout
   end
 
   // Hold trailing credits while a ready entry waits or a pool readout is under way
-  assign snp_ready_waiting = !ready_empty || (in_flight[RSP] != '0) || (in_flight[DAT] != '0) || k1_valid || k2_valid;
+  assign snp_ready_waiting = !ready_empty || (in_flight[RSP] != '0) || (in_flight[DAT] != '0) || k1_valid || k2_valid || k3_valid;
 
   // Slot ownership keeps every stage to one flit per channel
   assert property (@(posedge clk) disable iff (!rst_sync_n) !(|(slot_valid & s3_valid)));

@@ -2,7 +2,7 @@
 # Snoop table unit bench at 64, 32 and 128 entries
 set -u
 cd "$(dirname "$0")/../.."
-build=build/snoop
+build=${SNOOP_BUILD:-build/snoop}
 mkdir -p "$build"
 passed=0
 failed=0
