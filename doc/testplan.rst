@@ -135,7 +135,8 @@ The last column refers to the design review, section Review of the plan
        snoop header mismatch, CRC mismatch between copies, trailing ahead,
        protocol errors (RSP and DAT opcodes, partial byte enables on snoop
        data, a flit on a stopped link), snoop timeout and skew watchdog at
-       short programmed limits. Checks ``fault``, ``FAULT_STATUS`` and
+       short programmed limits. Checked flits flow on the other two channels
+       when the fault comes. Checks ``fault``, ``FAULT_STATUS`` and
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
        the FIFO depth: all are accepted and none leaves. Then a masked cause,

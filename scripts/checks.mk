@@ -156,3 +156,29 @@ checks-xcheck-synth: $(CHECKS_TOP_SYNTH) $(CHECKS_CRC_SYNTH) $(CHECKS_XCHECK_FIL
 checks-xcheck: checks-xcheck-rtl checks-xcheck-synth
 
 .PHONY: checks-xcheck checks-xcheck-rtl checks-xcheck-synth
+
+# Flat timing across the hierarchy: the top's netlist and parasitics with each lsc_crc copy's,
+# in every mode at both corners. CHECKS_TOP_SPEF=none times a database that has no extraction
+# yet on pin loads alone, which the log notes.
+# tests/cases/timing_crashed.log is the log of a session that stopped before its result, and
+# must fail: make checks-timing CHECKS_TIMING_LOGS=tests/cases/timing_crashed.log
+CHECKS_MODES := func shift bist
+CHECKS_CORNERS := slow fast
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP).spef
+CHECKS_CRC_SPEF ?= $(CHECKS_CRC).spef
+CHECKS_TIMING_LOGS ?= $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/timing/$(mode)_$(corner).log))
+STA ?= sta
+
+$(CHECKS_DIR)/timing/%.log: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_SCRIPTS)/flat_timing.tcl \
+    $(filter-out none,$(CHECKS_TOP_SPEF)) $(CHECKS_CRC_SPEF) constraints/hacksaw_lsc.sdc FORCE
+	@mkdir -p $(@D)
+	@echo "checks-timing: $(subst _, mode at the ,$*) corner"
+	CHECKS_MODE=$(word 1,$(subst _, ,$*)) CHECKS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CHECKS_TOP_NETLIST=$(CHECKS_DIR)/netlist/top.v CHECKS_CRC_NETLIST=$(CHECKS_DIR)/netlist/crc.v \
+	  CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECKS_CRC_SPEF=$(CHECKS_CRC_SPEF) \
+	  $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_SCRIPTS)/flat_timing.tcl > $@ 2>&1 || true
+
+checks-timing: $(CHECKS_TIMING_LOGS)
+	@tclsh $(CHECKS_SCRIPTS)/timing_summary.tcl $(CHECKS_TIMING_LOGS)
+
+.PHONY: checks-timing

@@ -129,7 +129,12 @@
     offer_stream(CH_RSP, 4, cycle + 2);
     offer_stream(CH_DAT, 4, cycle + 2);
     wait_drain(200, name);
-    start = cycle + 2;
+    start = cycle + 12;
+
+    // Keep checked flits in flight on the other channels when the fault comes; none may leave after it
+    for (int channel = 0; channel < 3; channel++) begin
+      if (channel != fault_channel(cause)) offer_stream(channel, 30, start - 10);
+    end
     begin
       automatic int seq = next_seq++;
       automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
@@ -202,6 +207,14 @@
     step(20);
     if (fault !== 1'b1) fail($sformatf("%s: fault output fell", name));
   endtask
+
+  function automatic int fault_channel(int cause);
+    case (cause)
+      CAUSE_DAT_MISMATCH, CAUSE_CRC_COPIES: return CH_DAT;
+      CAUSE_SNOOP_HEADER, CAUSE_SNOOP_TIMEOUT, CAUSE_PROTOCOL: return CH_RSP;
+      default: return CH_REQ;
+    endcase
+  endfunction
 
   function automatic int fault_limit(int cause);
     case (cause)
