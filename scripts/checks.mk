@@ -160,13 +160,14 @@ checks-xcheck: checks-xcheck-rtl checks-xcheck-synth
 # Flat timing across the hierarchy: the top's netlist and parasitics with each lsc_crc copy's,
 # in every mode at both corners. CHECKS_TOP_SPEF=none times a database that has no extraction
 # yet on pin loads alone, which the log notes.
-# tests/cases/timing_crashed.log is the log of a session that stopped before its result, and
-# must fail: make checks-timing CHECKS_TIMING_LOGS=tests/cases/timing_crashed.log
+# tests/cases/hacksaw_lsc_overclocked.sdc runs clk at 2 GHz and must fail on setup:
+# make checks-timing CHECKS_MODES=func CHECKS_CORNERS=slow CHECKS_TIMING_SDC=tests/cases/hacksaw_lsc_overclocked.sdc
 CHECKS_MODES := func shift bist
 CHECKS_CORNERS := slow fast
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP).spef
 CHECKS_CRC_SPEF ?= $(CHECKS_CRC).spef
 CHECKS_TIMING_LOGS ?= $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/timing/$(mode)_$(corner).log))
+CHECKS_TIMING_SDC ?=
 STA ?= sta
 
 $(CHECKS_DIR)/timing/%.log: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_SCRIPTS)/flat_timing.tcl \
@@ -176,6 +177,7 @@ $(CHECKS_DIR)/timing/%.log: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/cr
 	CHECKS_MODE=$(word 1,$(subst _, ,$*)) CHECKS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CHECKS_TOP_NETLIST=$(CHECKS_DIR)/netlist/top.v CHECKS_CRC_NETLIST=$(CHECKS_DIR)/netlist/crc.v \
 	  CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECKS_CRC_SPEF=$(CHECKS_CRC_SPEF) \
+	  CHECKS_SDC=$(or $(CHECKS_TIMING_SDC),constraints/hacksaw_lsc_$(word 1,$(subst _, ,$*)).sdc) \
 	  $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_SCRIPTS)/flat_timing.tcl > $@ 2>&1 || true
 
 checks-timing: $(CHECKS_TIMING_LOGS)

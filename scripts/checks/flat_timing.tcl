@@ -49,7 +49,8 @@ foreach instance {u_crc_lead u_crc_trail u_crc_buf} {
 
 # Apply the mode's constraints on the built clock trees
 set ::clock_tree_built 1
-read_sdc constraints/hacksaw_lsc_$mode.sdc
+puts "timing: constraints $::env(CHECKS_SDC)"
+read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
 
 # Report the worst paths and the totals
