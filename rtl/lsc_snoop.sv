@@ -96,6 +96,8 @@ module lsc_snoop
   logic                          scan_channel;
   logic [STAMP_W-1:0]            scan_stamp;
   logic [3:0][STAMP_W-1:0]       ticks;
+  logic [INDEX_W-1:0]            probe_index;
+  logic [3:0]                    probe_hit;
 
   // Macro ports
   logic                          payload_write;
@@ -201,6 +203,8 @@ module lsc_snoop
     .trail_crc           (trail_dat_crc),
     .ticks               (ticks),
     .dat_ordered_p1      (dat_ordered_p1),
+    .probe_index         (probe_index),
+    .probe_hit           (probe_hit),
     .look_index          (look_index),
     .look_state          (look_state),
     .look_upper          (look_upper),
@@ -328,6 +332,8 @@ module lsc_snoop
     .scan_state     (scan_state),
     .scan_channel   (scan_channel),
     .scan_stamp     (scan_stamp),
+    .probe_index    (probe_index),
+    .probe_hit      (probe_hit),
     .update_en      ({alloc_en, pair_en, free_en[1:0]}),
     .update_index   ({alloc_index, pair_index, free_index[1], free_index[0]}),
     .free_en        (free_en[2]),

@@ -22,6 +22,10 @@ module lsc_snoop_admit
   input  logic [3:0][STAMP_W-1:0]         ticks,
   input  logic                            dat_ordered_p1,
 
+  // Flits of each stream for one entry that wait at admission
+  input  logic [INDEX_W-1:0]              probe_index,
+  output logic [3:0]                      probe_hit,
+
   // Entry lookups
   output logic [3:0][INDEX_W-1:0]         look_index,
   input  logic [3:0][1:0]                 look_state,
@@ -118,6 +122,8 @@ module lsc_snoop_admit
   logic [COUNT_W-1:0]        crc_q_count;
   logic                      td_pushed;
   logic [31:0]               td_pop_crc;
+  logic [3:1]                q_probe_hit;
+  logic                      crc_probe_unused;
 
   // Next candidates
   logic [3:0]                next_valid;
@@ -162,7 +168,8 @@ module lsc_snoop_admit
   for (genvar k = 1; k < 4; k++) begin : g_queue
     lsc_snoop_queue #(
       .WIDTH (64),
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH (QUEUE_DEPTH),
+      .KEY_W (INDEX_W)
     ) u_queue (
       .clk        (clk),
       .rst_sync_n (rst_sync_n),
@@ -172,7 +179,9 @@ module lsc_snoop_admit
       .pop        (q_pop[k]),
       .head_data  (q_head[k]),
       .empty      (q_empty[k]),
-      .count      (q_count[k])
+      .count      (q_count[k]),
+      .probe_key  (probe_index),
+      .probe_hit  (q_probe_hit[k])
     );
   end
 
@@ -189,7 +198,9 @@ module lsc_snoop_admit
     .pop        (crc_q_pop),
     .head_data  (crc_q_head),
     .empty      (crc_q_empty),
-    .count      (crc_q_count)
+    .count      (crc_q_count),
+    .probe_key  (1'b0),
+    .probe_hit  (crc_probe_unused)
   );
 
   always_ff @(posedge clk) begin
@@ -204,6 +215,15 @@ module lsc_snoop_admit
   assign crc_q_pop = q_pop[TD] && !crc_q_empty;
   assign td_pop_crc = crc_q_empty ? trail_crc : crc_q_head;
   assign td_crc = c_td_crc_now ? trail_crc : c_td_crc;
+
+  // Find the probed entry's flits in the port registers, the candidates and the queues
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      probe_hit[k] = (p1_valid[k] && p1_word[k][INDEX_W-1:0] == probe_index)
+                     || (c_valid[k] && c_word[k][INDEX_W-1:0] == probe_index);
+    end
+    probe_hit[3:1] = probe_hit[3:1] | q_probe_hit;
+  end
 
   // Pick the next candidate of each stream, queue first
   always_comb begin

@@ -4,7 +4,8 @@ module lsc_snoop_queue
 #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 16,
-  parameter int COUNT_W = $clog2(DEPTH) + 1
+  parameter int COUNT_W = $clog2(DEPTH) + 1,
+  parameter int KEY_W = 1
 ) (
   input  logic               clk,
   input  logic               rst_sync_n,
@@ -14,7 +15,9 @@ module lsc_snoop_queue
   input  logic               pop,
   output logic [WIDTH-1:0]   head_data,
   output logic               empty,
-  output logic [COUNT_W-1:0] count
+  output logic [COUNT_W-1:0] count,
+  input  logic [KEY_W-1:0]   probe_key,
+  output logic               probe_hit
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -22,6 +25,7 @@ module lsc_snoop_queue
   logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [PTR_W-1:0] head_ptr;
   logic [PTR_W-1:0] tail_ptr;
+  logic [DEPTH-1:0] full;
 
   // Advance the pointers
   always_ff @(posedge clk) begin
@@ -65,6 +69,29 @@ module lsc_snoop_queue
 
   assign head_data = slots[head_ptr];
   assign empty = (count == '0);
+
+  // Mark the held slots
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      full <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && tail_ptr == PTR_W'(i)) begin
+          full[i] <= 1'b1;
+        end else if (pop && head_ptr == PTR_W'(i)) begin
+          full[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Look for a held flit by the low bits of its data
+  always_comb begin
+    probe_hit = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      probe_hit = probe_hit || (full[i] && slots[i][KEY_W-1:0] == probe_key);
+    end
+  end
 
   // Credits bound every queue, so a push into a full one is a design error
   assert property (@(posedge clk) disable iff (!rst_sync_n) !(push && !pop && count == COUNT_W'(DEPTH)));

@@ -91,6 +91,7 @@ module lsc_snoop_readout
   logic                  head_first;
   logic                  head_channel;
   logic                  drain;
+  logic                  ready_probe_unused;
 
   // Stage 3: pool readouts, four cycles before presentation
   logic [1:0]            s3_valid;
@@ -205,7 +206,9 @@ module lsc_snoop_readout
     .pop        (ready_pop),
     .head_data  (ready_head),
     .empty      (ready_empty),
-    .count      (ready_count)
+    .count      (ready_count),
+    .probe_key  (1'b0),
+    .probe_hit  (ready_probe_unused)
   );
 
   assign head_first = ready_head[INDEX_W+1];

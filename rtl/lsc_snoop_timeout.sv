@@ -28,6 +28,10 @@ module lsc_snoop_timeout
   input  logic [UPDATES-1:0]            update_en,
   input  logic [UPDATES-1:0][INDEX_W-1:0] update_index,
 
+  // Partner flits at admission: 0 leading DAT, 1 trailing DAT, 2 trailing RSP, 3 leading RSP
+  output logic [INDEX_W-1:0]            probe_index,
+  input  logic [3:0]                    probe_hit,
+
   // Free and fault
   output logic                          free_en,
   output logic [INDEX_W-1:0]            free_index,
@@ -47,6 +51,8 @@ module lsc_snoop_timeout
 
   logic                 age_valid;
   logic                 age_waiting;
+  logic                 age_partner;
+  logic                 partner_waits;
   logic [STAMP_W-1:0]   age;
   logic [INDEX_W-1:0]   age_index;
 
@@ -122,14 +128,27 @@ module lsc_snoop_timeout
     end
   end
 
+  // Look for the missing copy's flit at admission, whose tick may already be in the count
+  assign probe_index = read_index;
+
+  always_comb begin
+    if (read_lead_first) begin
+      partner_waits = read_channel ? probe_hit[1] : probe_hit[2];
+    end else begin
+      partner_waits = read_channel ? probe_hit[0] : probe_hit[3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     age_waiting <= read_waiting;
+    age_partner <= partner_waits;
     age <= missing_ticks - read_stamp;
     age_index <= read_index;
   end
 
-  // Stage 3: free on expiry, or every entry while quiet
-  assign expired = age_waiting && (age > STAMP_W'(snoop_timeout));
+  // Stage 3: free on expiry, or every entry while quiet. Pairing wins over the timeout, so an entry whose
+  // partner waits at admission is left to the next scan.
+  assign expired = age_waiting && !age_partner && (age > STAMP_W'(snoop_timeout));
   assign free_en = age_valid && (quiet || expired);
   assign free_index = age_index;
 

@@ -61,6 +61,8 @@ module snoop_tb;
   bit                      sched_valid [4][MAX_CYCLES];
   logic [DAT_W-1:0]        sched_flit [4][MAX_CYCLES];
   bit                      sched_ordered [MAX_CYCLES];
+  bit                      sched_tick [4][MAX_CYCLES];
+  bit                      tick_with_flits = 1'b0;
   bit                      sent_trail [2][MAX_CYCLES];
   bit                      sent_ordered [MAX_CYCLES];
 
@@ -382,7 +384,13 @@ module snoop_tb;
     end
     pool_rsp <= 4'((pool[RSP] < 0) ? 0 : (pool[RSP] > 15 ? 15 : pool[RSP]));
     pool_dat <= 4'((pool[DAT] < 0) ? 0 : (pool[DAT] > 15 ? 15 : pool[DAT]));
-    trail_tick_rsp <= tick_trail_rsp;
+    // Tick each copy's channel for its own flits when asked, and for the scheduled ticks
+    if (next < MAX_CYCLES) begin
+      lead_tick_dat <= sched_tick[LD][next] || (tick_with_flits && sched_valid[LD][next]);
+      trail_tick_dat <= sched_tick[TD][next] || (tick_with_flits && sched_valid[TD][next]);
+      trail_tick_rsp <= tick_trail_rsp || sched_tick[TR][next] || (tick_with_flits && sched_valid[TR][next]);
+      lead_tick_rsp <= sched_tick[LR][next] || (tick_with_flits && sched_valid[LR][next]);
+    end
     waiting_run <= snp_ready_waiting ? waiting_run + 1 : 0;
     waiting_cycles <= waiting_cycles + int'(snp_ready_waiting);
   end
@@ -674,6 +682,63 @@ module snoop_tb;
     random_mode = 1'b1;
   endtask
 
+  // Scan index of the timeout in a cycle, from one sample of the running scan
+  function automatic int scan_index_at(input int at, input int sample_cycle, input int sample_index);
+    return (sample_index + at - sample_cycle) % SNOOP_ENTRIES;
+  endfunction
+
+  task automatic run_timeout_edge(input int base);
+    int          later_at;
+    int          sample_cycle;
+    int          sample_index;
+    int          index;
+    int          offsets [3] = '{2, 1, 3};
+    bit          used [SNOOP_ENTRIES];
+    logic [11:0] txnid;
+    snoop_timeout = 12'd8;
+    tick_with_flits = 1'b1;
+    // Leading partner after exactly SNOOP_TIMEOUT write-data ticks
+    snoop(DAT, 12'h0c3, 25, base + 12, base, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      sched_tick[LD][base + 2 + i] = 1'b1;
+    end
+    // Six leading-later DAT arrivals hold the read port while the trailing RSP partner of A waits
+    later_at = base + 40;
+    used[12'h0c3 % SNOOP_ENTRIES] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      snoop(DAT, 12'h0d0 + 12'(i), 25, later_at + i, base + 20 + i, 1'b0);
+      used[(12'h0d0 + i) % SNOOP_ENTRIES] = 1'b1;
+    end
+    // Pick A's index so that the scan reads A while its partner waits
+    @(negedge clk);
+    sample_cycle = cycle;
+    sample_index = int'(dut.u_timeout.scan_index);
+    index = -1;
+    foreach (offsets[i]) begin
+      if (index < 0 && !used[scan_index_at(later_at + offsets[i], sample_cycle, sample_index)]) begin
+        index = scan_index_at(later_at + offsets[i], sample_cycle, sample_index);
+      end
+    end
+    txnid = 12'(index) | 12'h400;
+    $display("snoop_tb: A is TxnID 0x%03h, read by the scan while its partner waits", txnid);
+    snoop(RSP, txnid, 25, base + 30, later_at, 1'b0);
+    for (int i = 0; i < 8; i++) begin
+      sched_tick[TR][base + 32 + i] = 1'b1;
+    end
+  endtask
+
+  task automatic run_timeout_edge_over(input int base);
+    cause_allowed[3] = 1'b1;
+    snoop_timeout = 12'd8;
+    tick_with_flits = 1'b1;
+    // One tick more than SNOOP_TIMEOUT before the partner, which comes after the scan has passed
+    put(TD, base, dat_flit(12'h0c3, 26));
+    for (int i = 0; i < 9; i++) begin
+      sched_tick[LD][base + 2 + i] = 1'b1;
+    end
+    put(LD, base + 16 + SNOOP_ENTRIES, dat_flit(12'h0c3, 26));
+  endtask
+
   task automatic run_inject(input int base);
     // Expect the trailing-later flit one cycle before its slot, which the bench must reject
     snoop(RSP, 12'h1f1, 24, base, base + 10, 1'b0);
@@ -715,6 +780,8 @@ module snoop_tb;
       "stream_zero": run_stream(base, 0, 600, 22);
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
+      "timeout_edge": run_timeout_edge(base);
+      "timeout_edge_over": run_timeout_edge_over(base);
       "random": run_random(2500);
       "random_low": begin
         // Three outbound credits a channel, so one circulates and ready entries wait on the pool
