@@ -134,8 +134,9 @@ The last column refers to the design review, section Review of the plan
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
        snoop header mismatch, CRC mismatch between copies, trailing ahead,
        protocol errors (RSP and DAT opcodes, partial byte enables on snoop
-       data, a flit on a stopped link), snoop timeout and skew watchdog at
-       short programmed limits. Checked flits flow on the other two channels
+       data, a flit on a stopped link), snoop timeout (a lone first arrival
+       of either copy on either channel) and skew watchdog at short
+       programmed limits. Checked flits flow on the other two channels
        when the fault comes. Checks ``fault``, ``FAULT_STATUS`` and
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
@@ -230,6 +231,33 @@ Figures
      - bist
      - Cycles from ``bist_start`` to ``bist_done``
 
+Results
+-------
+
+On the RTL with ``SNOOP_ENTRIES`` = 32, every test passes in Verilator 5.046,
+all eleven together in about one second after a build of about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - REQ, DAT and RSP flits per 1,000 cycles at 20 cycles of skew
+     - 1000, 1000, 1000
+   * - REQ and DAT flits per 1,000 cycles at 120 cycles of skew
+     - 1000, 1000
+   * - Snoop responses per 1,000 cycles at 120 cycles of skew
+     - 261
+   * - Ordered latency, snoop latency (cycles)
+     - 6, 7
+   * - ``bist_start`` to ``bist_done`` (cycles)
+     - 1288
+
+The snoop rate at 120 cycles of skew follows ``SNOOP_ENTRIES``/(skew + 6) and
+the TxnID reuse rule, and stays below one response per cycle at this table
+size.
+
 What the bench does not cover
 -----------------------------
 
@@ -243,3 +271,6 @@ What the bench does not cover
 * The snoop latency limit is checked only in the latency test. Under
   contention a ready entry waits for a free slot.
 * Timer faults are checked within a window of 6 ticks around their limit.
+* The bench has not yet been run on a netlist. It judges no output before the
+  first reset has acted, and keeps its own state in initialized variables so
+  that a random start state of the design does not reach its checks.

@@ -249,6 +249,23 @@
       end
       fault_case(fault_cases[k]);
     end
+
+    // Time out a lone first arrival of either copy on either channel, with the partner's copy
+    // holding credits on that channel
+    for (int k = 1; k < 4; k++) begin
+      automatic int copy = (k % 2 == 1) ? TRAIL : LEAD;
+      automatic int channel = (k < 2) ? CH_RSP : CH_DAT;
+      automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
+      automatic int seq = next_seq++;
+      note($sformatf("fault case snoop timeout, %s %s first", copy_name(copy), channel_name(channel)));
+      reset_core(8);
+      links_up();
+      step(20);
+      offer(copy, channel, (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid), cycle + 2);
+      wait_fault(fault_limit(CAUSE_SNOOP_TIMEOUT), "snoop timeout");
+      if (!u_model.possible[CAUSE_SNOOP_TIMEOUT]) fail("snoop timeout: the model did not expect it");
+      check_status("snoop timeout");
+    end
     write_control(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT);
     write_control(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT);
 
