@@ -184,3 +184,29 @@ checks-timing: $(CHECKS_TIMING_LOGS)
 	@tclsh $(CHECKS_SCRIPTS)/timing_summary.tcl $(CHECKS_TIMING_LOGS)
 
 .PHONY: checks-timing
+
+# Utilization of cells and macros over the core, and insertion delay and spread of clk and
+# hclk at the registers, SRAM clock pins and lsc_crc clock pins, one session for each corner.
+# CHECKS_TOP_SPEF=none estimates the wires of a database without extraction from its placement.
+# tests/cases/clock_no_hclk.txt holds a run's figures without those of hclk and must fail:
+# make checks-clock CHECKS_CLOCK_LOGS=tests/cases/clock_no_hclk.txt
+CHECKS_CLOCK_LOGS ?= $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/$(corner).log)
+
+$(CHECKS_DIR)/clock/%.log: $(CHECKS_TOP).def $(filter-out none,$(CHECKS_TOP_SPEF)) $(CHECKS_SCRIPTS)/clock_tree.tcl \
+    build/crc/views/lsc_crc_%.lib FORCE
+	@mkdir -p $(@D)
+	@echo "checks-clock: $(CHECKS_TOP) at the $* corner"
+	CHECKS_CORNER=$* CHECKS_DEF=$(CHECKS_TOP).def CHECKS_SPEF=$(CHECKS_TOP_SPEF) CHECKS_CRC_VIEWS=build/crc/views \
+	  CHECKS_MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/clock_tree.tcl > $@ 2>&1 || true
+
+checks-clock: $(CHECKS_CLOCK_LOGS)
+	@tclsh $(CHECKS_SCRIPTS)/clock_summary.tcl $(CHECKS_CLOCK_LOGS)
+
+.PHONY: checks-clock
+
+# Every own check, on the final databases unless others are named
+checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist
+signoff: checks
+
+.PHONY: checks
