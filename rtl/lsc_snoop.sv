@@ -355,6 +355,9 @@ module lsc_snoop
     end
   end
 
+  // A ready readout yields the payload read port to a later arrival
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(pair_en && fetch));
+
   // Payload macro: RSP flit, or DAT header with the folded byte enables
   lsc_mem_collar #(
     .DEPTH (MACRO_DEPTH),

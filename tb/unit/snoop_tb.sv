@@ -88,6 +88,10 @@ module snoop_tb;
   int                      waiting_run = 0;
   int                      presented [2];
   int                      last_scheduled = 0;
+  int                      yield_cycles = 0;
+  bit                      need_yield = 1'b0;
+  logic [11:0]             need_pool_txnid = '1;
+  bit                      pool_txnid_seen = 1'b0;
 
   // Random traffic from two copies that run the same program at a varying skew
   typedef struct {
@@ -438,6 +442,9 @@ module snoop_tb;
       $display("ERROR cycle %0d: own-slot flit without its trailing flit", cycle);
       errors++;
     end
+    if (from_pool && txnid == need_pool_txnid) begin
+      pool_txnid_seen = 1'b1;
+    end
     receiver_return[channel][cycle + RETURN_DELAY]++;
     presented[channel]++;
   endtask
@@ -464,6 +471,11 @@ module snoop_tb;
       if (quiet_on_fault && (cause_header || cause_crc_copies || cause_crc_readout || cause_timeout
                              || cause_collision)) begin
         quiet <= 1'b1;
+      end
+      // Count the cycles in which a ready RSP entry could leave but a later arrival holds the payload port
+      if (!dut.u_readout.ready_empty && !dut.u_readout.head_channel && dut.read_request && !trail_rsp_valid
+          && dut.pool_ok_rsp) begin
+        yield_cycles++;
       end
       if (lead_rsp_queue_free > 5'd16) begin
         $display("ERROR cycle %0d: leading RSP queue room %0d", cycle, lead_rsp_queue_free);
@@ -499,6 +511,14 @@ module snoop_tb;
     end
     if (lead_rsp_queue_free != 5'd16) begin
       $display("ERROR leading RSP queue holds %0d flits at the end", 16 - int'(lead_rsp_queue_free));
+      errors++;
+    end
+    if (need_yield && yield_cycles == 0) begin
+      $display("ERROR no ready entry met a later arrival at the payload read port");
+      errors++;
+    end
+    if (need_pool_txnid != '1 && !pool_txnid_seen) begin
+      $display("ERROR TxnID 0x%03h did not leave as a ready entry", need_pool_txnid);
       errors++;
     end
     for (int k = 0; k < 5; k++) begin
@@ -739,6 +759,28 @@ module snoop_tb;
     put(LD, base + 16 + SNOOP_ENTRIES, dat_flit(12'h0c3, 26));
   endtask
 
+  task automatic run_ready_vs_later(input int base);
+    // A is leading-later and waits as a ready entry while trailing RSP flits own every slot
+    need_yield = 1'b1;
+    need_pool_txnid = 12'h0f5;
+    snoop(RSP, 12'h0f5, 28, base + 10, base + 1, 1'b0);
+    for (int i = 0; i < 6; i++) begin
+      snoop(RSP, 12'h0e0 + 12'(i), 28, base + 25 + i, base + 11 + i, 1'b0);
+    end
+    // B's later arrival takes the payload read port in the first cycle without a trailing RSP
+    snoop(RSP, 12'h0f6, 28, base, base + 17, 1'b1);
+  endtask
+
+  task automatic run_ready_next_cycle(input int base);
+    // Leading DAT F takes the write port, so the trailing RSP of A waits a cycle beside the later DAT of E
+    need_pool_txnid = 12'h0cb;
+    snoop(DAT, 12'h0c9, 29, base, base + 10, 1'b1);
+    snoop(DAT, 12'h0ca, 29, base + 10, base + 25, 1'b1);
+    // A's leading RSP reaches the candidates as A's first arrival is written; a trailing RSP stops the bypass
+    snoop(RSP, 12'h0cb, 29, base + 11, base + 10, 1'b0);
+    snoop(RSP, 12'h0cc, 29, base + 20, base + 13, 1'b0);
+  endtask
+
   task automatic run_inject(input int base);
     // Expect the trailing-later flit one cycle before its slot, which the bench must reject
     snoop(RSP, 12'h1f1, 24, base, base + 10, 1'b0);
@@ -780,6 +822,8 @@ module snoop_tb;
       "stream_zero": run_stream(base, 0, 600, 22);
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
+      "ready_vs_later": run_ready_vs_later(base);
+      "ready_next_cycle": run_ready_next_cycle(base);
       "timeout_edge": run_timeout_edge(base);
       "timeout_edge_over": run_timeout_edge_over(base);
       "random": run_random(2500);
