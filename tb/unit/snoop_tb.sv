@@ -56,6 +56,7 @@ module snoop_tb;
   logic                    cause_collision;
   logic [SNOOP_MACROS-1:0] bist_fail_vec;
   logic                    unused_scan [3];
+  logic                    forced_bit;
 
   // Stimulus schedule, one slot per stream and cycle
   bit                      sched_valid [4][MAX_CYCLES];
@@ -781,6 +782,14 @@ module snoop_tb;
     snoop(RSP, 12'h0cc, 29, base + 20, base + 13, 1'b0);
   endtask
 
+  task automatic run_crc_pair(input int base);
+    cause_allowed[2] = 1'b1;
+    // A same-cycle pair whose leading line is corrupted in the bypass after both input CRCs, then a good pair
+    put(LD, base, dat_flit(12'h0e5, 27));
+    put(TD, base, dat_flit(12'h0e5, 27));
+    snoop(DAT, 12'h0e6, 27, base + 10, base + 10, 1'b1);
+  endtask
+
   task automatic run_inject(input int base);
     // Expect the trailing-later flit one cycle before its slot, which the bench must reject
     snoop(RSP, 12'h1f1, 24, base, base + 10, 1'b0);
@@ -822,6 +831,7 @@ module snoop_tb;
       "stream_zero": run_stream(base, 0, 600, 22);
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
+      "crc_pair": run_crc_pair(base);
       "ready_vs_later": run_ready_vs_later(base);
       "ready_next_cycle": run_ready_next_cycle(base);
       "timeout_edge": run_timeout_edge(base);
@@ -846,6 +856,15 @@ module snoop_tb;
       buf_crc_flip <= 32'h0000_0100;
       @(negedge clk);
       buf_crc_flip <= '0;
+    end
+    // Flip one bit of the pair's line in bypass register B3
+    if (test == "crc_pair") begin
+      wait (cycle == base + 2);
+      @(negedge clk);
+      forced_bit = ~dut.u_readout.bypass_b3[9];
+      force dut.u_readout.bypass_b3[9] = forced_bit;
+      @(negedge clk);
+      release dut.u_readout.bypass_b3[9];
     end
     finish(5000);
     if (errors == 0) begin
