@@ -7,6 +7,7 @@ module lsc_credit_rx
   input  logic       run,
   input  logic       allow,
   input  logic       flitv,
+  input  logic       credit_return,
   input  logic       linkactiveack,
   output logic       accepted,
   output logic       unexpected,
@@ -45,6 +46,7 @@ module lsc_credit_rx
   end
 
   // Count cycles a credit is held without a flit
+  // A credit return flit ticks no timer, so that a copy's sleep and wake cycles never age a snoop entry.
   assign holding = (outstanding != 4'd0) & !accepted;
 
   always_ff @(posedge clk) begin
@@ -59,7 +61,7 @@ module lsc_credit_rx
         idle_cycles <= idle_cycles + 4'd1;
       end
       stall_tick <= holding & (idle_cycles == TURNAROUND);
-      tick <= accepted | (holding & (idle_cycles == TURNAROUND));
+      tick <= (accepted & !credit_return) | (holding & (idle_cycles == TURNAROUND));
     end
   end
 

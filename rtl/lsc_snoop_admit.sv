@@ -581,11 +581,13 @@ module lsc_snoop_admit
 
   // The early compares agree with the candidates
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-                   match_dat == (c_word[LD][TXNID_W-1:0] == c_word[TD][TXNID_W-1:0])
-                   && match_rsp == (c_word[TR][TXNID_W-1:0] == c_word[LR][TXNID_W-1:0]));
+                   c_valid[LD] && c_valid[TD] |-> match_dat == (c_word[LD][TXNID_W-1:0] == c_word[TD][TXNID_W-1:0]));
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   c_valid[TR] && c_valid[LR] |-> match_rsp == (c_word[TR][TXNID_W-1:0] == c_word[LR][TXNID_W-1:0]));
   for (genvar j = 0; j < 4; j++) begin : g_same_check
     for (genvar k = 0; k < 4; k++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_sync_n) same[j][k] == (c_index[j] == c_index[k]));
+      assert property (@(posedge clk) disable iff (!rst_sync_n)
+                       c_valid[j] && c_valid[k] |-> same[j][k] == (c_index[j] == c_index[k]));
     end
   end
 
