@@ -42,21 +42,21 @@ The units are listed below.
    * - Unit
      - Function
    * - Copy ports
-     - Port registers, opcode decode, link activation and credit return for
-       each copy.
+     - Port registers, opcode decode, link activation, credit counts and
+       progress ticks for each copy (``lsc_copy_port``).
    * - Ordered path
      - Skew FIFOs for REQ and write data, the trailing pipeline, the full
-       compare and the skew watchdog.
+       compare and the skew watchdog (``lsc_ordered``).
    * - Snoop path
      - Admission stage, snoop queues, the alignment table with its timeouts,
-       the line buffer and the readout.
+       the line buffer and the readout (``lsc_snoop``).
    * - CRC engines
      - Three instances of ``lsc_crc``: one per input line (``u_crc_lead``,
-       ``u_crc_trail``) and one on the buffered leading line as it is read out
+       ``u_crc_trail``) and one on the leading line as it is read out
        (``u_crc_buf``).
    * - Outbound port
      - Output registers, slot ownership, the outbound credit pools and the
-       forwarding of credits to the trailing copy.
+       forwarding of credits to the trailing copy (``lsc_outbound``).
    * - Fill bus
      - Two register stages for the system cache's 288-bit fill bus.
    * - Faults and registers
@@ -68,42 +68,53 @@ The units are listed below.
 Levels and size
 ---------------
 
+The CRC trees are the only wire-bound logic in the block. Each is closed once
+as ``lsc_crc`` with its 512 inputs along one long edge, and placed three times
+beside its data source. Everything else is flat at the top, so the compare
+paths keep their full-cycle budgets.
+
+The plan estimated 33,000 cells at the top and 5,000 per CRC. The first
+synthesis (slow corner, LVT, registers kept) counted the cells below. The CRC
+generator matrix over 512 bits has 7,989 ones, and shared XOR trees map it to
+2,522 cells.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 20 15
+   :widths: 26 22 18 17 17
 
-   * - Level
-     - Contents
-     - Own cells (estimate)
-     - Instances
-   * - ``hacksaw_lsc`` (top)
-     - All units except the CRC trees, and the 22 SRAM macros
-     - 33,000
-     - 1
-   * - ``lsc_crc`` (hardened)
-     - One CRC-32 tree over 512 bits with a registered result
-     - 5,000
-     - 3
-
-The three CRC trees are the only wire-bound logic in the block. Each is
-closed once as ``lsc_crc`` with its 512 inputs along one long edge, and placed
-three times beside its data source. Everything else is flat at the top, so the
-compare paths keep their full-cycle budgets. The CRC-32 generator matrix over
-512 bits has 7,989 ones, which is about 8,000 two-input XORs before sharing.
-The 5,000-cell estimate is corrected by the first synthesis of ``lsc_crc``.
-
-The planned total is 33,000 + 3 x 5,000 = 48,000 cells. No synthesis has been
-run for this document, so every cell and area figure here is an estimate.
+   * - ``SNOOP_ENTRIES``
+     - ``hacksaw_lsc`` (top)
+     - ``lsc_crc``
+     - All levels
+     - Table macros
+   * - 32
+     - 46,882
+     - 3 x 2,522
+     - 54,448
+     - 64x64
+   * - 64
+     - 52,527
+     - 3 x 2,522
+     - 60,093
+     - 64x64
+   * - 128
+     - 61,857
+     - 3 x 2,522
+     - 69,423
+     - 128x64
 
 Snoop table size
 ~~~~~~~~~~~~~~~~
 
-The sizing parameter is ``SNOOP_ENTRIES``. The requirements accept 32 to 128
-entries, and the table index is TxnID[log2(``SNOOP_ENTRIES``)-1:0], so you can
-use 32, 64 or 128. Its value is set at first synthesis: synthesis counts the
-cells at every level, and the value that comes nearest 48,000 cells over all
-levels is chosen. The table macros follow it in depth, and it sets the snoop
-rate (see `Snoop rate`_).
+The sizing parameter is ``SNOOP_ENTRIES`` in ``lsc_pkg``. The requirements
+accept 32 to 128 entries, and the table index is
+TxnID[log2(``SNOOP_ENTRIES``)-1:0], so the design takes 32, 64 or 128. It
+was set at first synthesis to the value whose total comes nearest 48,000
+cells over all levels. That value is 32, with 54,448 cells. The table macros
+follow it in depth, and it sets the snoop rate (see `Snoop rate`_).
+
+After scan insertion the top has 16,899 scan flops, against the 12,000 that
+the plan counted. `Scan and clock gating`_ gives the effect on the chains.
 
 Memories
 ~~~~~~~~
@@ -113,7 +124,7 @@ or ``lsc_ram_64x64`` and the collar ``lsc_mem_collar``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 25 35
+   :widths: 22 8 18 52
 
    * - Use
      - Count
@@ -129,19 +140,21 @@ or ``lsc_ram_64x64`` and the collar ``lsc_mem_collar``.
      - DAT flit, 64 bits per macro (624 of 640 bits used)
    * - Snoop payload
      - 1
-     - table depth x 64
-     - First arrival's RSP flit or DAT header
+     - 64x64
+     - First arrival's RSP flit, or its DAT header in [47:0] with the XOR fold
+       of the byte enables in [63:48]
    * - Snoop CRC
      - 1
-     - table depth x 64
-     - Leading and trailing input CRCs, one per half, by write mask
+     - 64x64
+     - First arrival's input CRC, leading in [31:0] or trailing in [63:32]
    * - Line buffer
      - 8
-     - table depth x 64
+     - 64x64
      - Leading copy's 512-bit line
 
-With 32 or 64 entries the table macros are 64x64 parts (at 32 entries the top
-address bit is held at zero). With 128 entries they are 128x64 parts.
+At 32 entries the table macros are 64x64 parts with the top address bit held
+at zero. BIST still tests all 64 rows. A table of 128 entries would use 128x64
+parts.
 
 Clocks, resets and modes
 ------------------------
@@ -297,9 +310,11 @@ On a copy link the copy drives ``<copy>_linkactivereq`` and the block drives
        block drops the acknowledge when the copy's outstanding credits on all
        three channels have reached zero.
 
-Flits are accepted while the acknowledge is high. A flit that arrives while
-the acknowledge is low is a protocol error and is dropped. A fault does not
-change the link state.
+Flits are accepted while the acknowledge is high and the copy holds a credit
+on the channel. A flit that arrives while the acknowledge is low, or without a
+credit, is a protocol error and is dropped. A copy that raises its request
+again before the block has dropped the acknowledge returns to RUN. A fault
+does not change the link state.
 
 On the outbound link the block drives ``out_linkactivereq`` and the receiver
 drives ``out_linkactiveack``. The block raises the request once its reset has
@@ -311,8 +326,11 @@ Credits
 -------
 
 The block counts, per copy and per channel, the credits it has granted that
-no flit has returned yet (outstanding credits). CHI allows at most 15
-outstanding credits per channel, and no rule below ever grants a 16th.
+no flit has returned yet (outstanding credits). A credit is returned by any
+flit that the block accepts from the copy, credit return flits and flits with
+a protocol error included. CHI allows at most 15 outstanding credits per
+channel, and no rule below ever grants a 16th. A grant is on the copy's
+``lcrdv`` pin one cycle after the block decides it.
 
 Leading copy
 ~~~~~~~~~~~~
@@ -330,12 +348,14 @@ entry (``T2`` in the ordered path's table). The entry is physically read one
 edge later, but a credit granted at that edge cannot produce a write earlier
 than three edges after it, so the early release is safe.
 
-A leading DAT credit can also carry snoop data. Snoop data goes to the table,
-never to the FIFO, and frees its credit when it is admitted.
+A leading DAT credit can also carry snoop data. Snoop data never enters the
+FIFO. Like every leading flit, it returns its credit when it is taken into
+the port register, and the admission stage takes it in the next cycle.
 
 An RSP credit is granted to the leading copy while the link is in RUN, fewer
-than 15 credits are outstanding, and the leading RSP queue has a free entry
-for every outstanding credit and for the new one.
+than 15 credits are outstanding, and the outstanding credits are fewer than
+the free entries of the leading RSP queue. The free entries are 16 less the
+flits in the queue and less a flit in the leading RSP port register.
 
 Depth and credits at 120 cycles of skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,31 +387,52 @@ hold:
 * the trailing link is in RUN,
 * fewer than 15 credits are outstanding to the trailing copy on the channel,
 * ``pool[c]`` is greater than ``reserve[c]``,
-* on RSP and DAT, no ready snoop entry waits for a slot.
+* on RSP and DAT, the snoop path holds no flit that waits for a free slot
+  (see `Ready entries`_).
 
 ``reserve[c]`` is 0 for REQ and 1 for RSP and DAT. One credit on each snoop
 channel therefore always stays in the block for ready entries, so a trailing
 copy that has spent every credit on snoop first arrivals can never starve the
-entries that would drain them.
+entries that would drain them. Because the reserve is never forwarded, the
+receiver must grant at least two credits on RSP and on DAT. A receiver that
+grants a single credit on either channel stops that channel for the trailing
+copy, with no fault raised. This is a limitation of the design, and
+:doc:`integration` states it.
 
 Each outbound credit is forwarded at most once. A trailing flit carries the
 credit that was forwarded for it and spends it when it leaves on the outbound
 port in its own slot (see `Outbound port`_). Every trailing flit that does not
-leave in its own slot returns its credit to ``pool[c]``. These are:
+leave in its own slot returns its credit to ``pool[c]``, as the table shows.
 
-* credit return flits, at the port register,
-* flits with a protocol error, at the port register,
-* flits dropped as trailing-ahead, after a mismatch, or after a fault,
-* snoop first arrivals, when they enter the table,
-* snoop later arrivals that waited in a queue, when they enter the table.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-A ready snoop entry takes one credit from ``pool[c]`` when it leaves.
+   * - Trailing flit
+     - Credit returned to the pool
+   * - RSP credit return flit, or RSP flit with a protocol error
+     - In the cycle after its port register
+   * - REQ or DAT credit return flit, flit with a protocol error, trailing
+       ahead, ordered mismatch, or ordered flit while the port is quiet
+     - When it reaches ``T5``, in the cycle before its unused slot
+   * - Snoop first arrival, snoop later arrival that waited, colliding snoop
+       flit, or snoop flit while the port is quiet
+     - When the admission stage decides it
+   * - Own-slot snoop later arrival that fails a check
+     - When the check is made
+   * - Snoop flit that leaves in its own slot
+     - Spent on the outbound port
 
-The block asserts the following invariant on every channel: no flit leaves
-without an outbound credit, and the trailing copy's outstanding credits plus
-the trailing flits in flight that hold a credit plus ``pool[c]`` never exceed
-the outbound credits received and not yet used. Because of it, the trailing
-pipeline never stalls once it has accepted a flit.
+The snoop path counts its returns one cycle after the event and hands them to
+the pool at one per cycle and channel. A ready snoop entry takes one credit
+from ``pool[c]`` when it leaves.
+
+Two assertions in ``lsc_outbound`` hold on every channel: no flit leaves
+without an outbound credit, and the trailing copy never holds more than 15
+credits. The full count (the trailing copy's credits, plus the credits that
+trailing flits carry, plus ``pool[c]``, equal to the outbound credits received
+and not yet used) is checked by the snoop models, not asserted in the RTL.
+Because of it, the trailing pipeline never stalls once it has accepted a flit.
 
 Outbound credit loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +449,7 @@ is on its pins.
    * - Cycle
      - Event
    * - 0
-     - Credit on ``out_<ch>_lcrdv``, taken into the block at the end of the
+     - Credit on ``out_<ch>_lcrdv``, taken into the pool at the end of the
        cycle
    * - 1
      - Credit in ``pool[c]``, forwarded
@@ -431,8 +472,9 @@ Credits after a fault
 
 After a fault the outbound port is quiet, and every accepted flit is dropped.
 Credits keep flowing: leading credits are granted again as the dropped flits
-free them, and trailing flits return their outbound credits to the pool, so
-neither copy deadlocks.
+return them, and trailing flits return their outbound credits to the pool, so
+neither copy deadlocks. See `Faults`_ for how the FIFOs and the table are
+emptied.
 
 Ordered path
 ------------
@@ -473,7 +515,10 @@ matching pair is forwarded, and the flit that leaves is the trailing copy's.
 
 A trailing flit on the pins in cycle 0 is on the outbound pins in cycle 6,
 which meets the six-cycle limit at zero skew with no bypass. ``T5`` holds the
-trailing flit for the cycle in which ``M5`` is formed.
+trailing flit for the cycle in which ``M5`` is formed. Trailing flits that do
+not take the ordered path (credit returns and protocol errors on REQ and DAT)
+still pass through ``T2`` to ``T5`` as a token without data, so that their
+credit returns to the pool in the cycle of their unused slot.
 
 Pairing rule
 ~~~~~~~~~~~~
@@ -483,7 +528,7 @@ leading flit on the same channel that was taken into ``L1`` at edge t or
 earlier and has not been paired yet. At zero skew the two arrive in the same
 cycle and pair normally. If there is no such leading flit, the trailing copy
 is ahead, which it never is on the ordered channels. The trailing flit is then
-dropped and the trailing-ahead cause is raised.
+dropped and the trailing-ahead cause is raised while it is in ``T1``.
 
 A pair that differs raises the REQ or DAT mismatch cause. Both flits are
 consumed, and neither is sent.
@@ -496,59 +541,99 @@ table. The table has ``SNOOP_ENTRIES`` entries and is indexed by
 TxnID[log2(``SNOOP_ENTRIES``)-1:0]. Each entry keeps in flops its state
 (empty, leading first, trailing first, ready), its channel, the upper TxnID
 bits and the missing copy's tick count at the first arrival (see `Timers`_).
-Its payload is in two macros of the table's depth: the first arrival's RSP flit
-or DAT header in one, and both input CRCs in the other. Snoop data byte
-enables are checked to be all ones at the port register, so they are not
-stored. The leading copy's line is buffered in eight more macros.
+Its payload is in two macros of the table's depth, written only by first
+arrivals:
+
+* the payload macro holds the first arrival's RSP flit whole, or its DAT header
+  in [47:0] with the XOR of the four 16-bit words of its byte enables in
+  [63:48],
+* the CRC macro holds the first arrival's input CRC, the leading copy's in
+  [31:0] and the trailing copy's in [63:32], chosen by the write mask.
+
+Snoop data must carry all byte enables (anything else is a protocol error at
+the port register), so the fold is zero for both copies and is compared as part
+of the header. The leading copy's line is written into eight more macros (the
+line buffer) at its index by every leading snoop DAT flit, from its port
+register. The trailing line is never stored. It is checked through its input
+CRC only.
 
 Checks
 ~~~~~~
 
 A pair is checked three ways:
 
-* the RSP flits, or the DAT headers, are equal,
-* the leading input CRC equals the trailing input CRC,
-* the readout CRC of the buffered leading line equals the leading input CRC.
+* the RSP flits, or the DAT payload words (header and byte-enable fold), are
+  equal,
+* on DAT, the leading input CRC equals the trailing input CRC,
+* on DAT, the readout CRC of the leading line, computed by ``u_crc_buf`` as
+  the line leaves, equals the first arrival's stored input CRC. For a
+  same-cycle pair, which stores nothing, it is compared with the leading
+  input CRC.
 
 Each check that fails raises its own cause (snoop header, CRC between copies,
-readout CRC), and the response is not sent. The flit that leaves on RSP is the
-RSP flit that both copies sent. On DAT it is the leading copy's buffered line
-with the header that both copies sent and all byte enables set.
+readout CRC), and the response is not sent. Note that when the leading copy is
+later and the two lines differ, the stored CRC is the trailing one, so both
+the CRC-between-copies cause and the readout CRC cause are raised. Every snoop
+DAT line is checked by ``u_crc_buf``, same-cycle pairs included.
 
-An arrival whose entry is not empty pairs with it only if the entry holds the
-other copy's first arrival on the same channel with the same upper TxnID bits.
-A different channel counts as a header mismatch. Any other arrival at a
-non-empty entry (other upper bits, or the entry already holds this copy's
-flit) is a table collision. The colliding flit is dropped and the entry keeps
-its first arrival.
+The flit that leaves on RSP is the RSP flit that both copies sent. On DAT it
+is the leading copy's line with the header that both copies sent and all
+byte enables set.
+
+An arrival pairs with its entry only if the entry holds the other copy's first
+arrival with the same upper TxnID bits. If that first arrival came on the
+other channel, the pair counts as a snoop header mismatch, and the entry is
+freed. Any other arrival
+at an entry that is not empty is a table collision: the entry holds this
+copy's flit, another TxnID of the other copy, or a pair that is ready and
+waits for its slot. The colliding flit is dropped and the entry keeps what it
+holds. Note that a colliding leading snoop DAT flit has already written its
+line into the line buffer, so if the collision cause is masked, the entry's
+own response later fails its readout CRC check.
 
 Admission stage and queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are four snoop streams: leading RSP, leading snoop DAT, trailing RSP and
-trailing snoop DAT. Between the port registers and the table, an admission
-stage lets at most one first arrival and one later arrival into the table
-pipeline in each cycle, so every table macro sees at most one write and one
-read per cycle.
+There are four snoop streams: leading DAT, trailing DAT, trailing RSP and
+leading RSP. Each stream has a candidate register between its port register
+and the table. The admission stage decides the candidates of one cycle
+together. It admits at most one first arrival, which writes the payload and
+CRC macros, and one later arrival, which reads them, so every table macro sees
+at most one write and one read per cycle.
 
-* Leading snoop DAT is admitted in the cycle after its port register, every
-  time. It carries the 512-bit line, which goes into the line buffer or the
-  bypass register and is never queued.
+* Leading snoop DAT is taken into its candidate register in the cycle after
+  its port register and always wins the place it needs, first or later. Its
+  line goes into the line buffer and is never queued.
 * The other three streams each have a 16-entry queue, one more than the
-  credits that can be outstanding on them. The trailing snoop DAT queue keeps
-  only the header and the input CRC, because the trailing line is checked
-  only through its CRC.
-* When both copies' flits for one TxnID are among the candidates of a cycle,
-  they form a same-cycle pair at once. The pair takes the later-arrival place.
-* The order in which waiting flits are admitted is free, and a wait in a queue
-  is contention.
+  credits that can be outstanding on them. A candidate is taken from the
+  queue head, or straight from the port register when the queue is empty. The
+  trailing DAT queue keeps only the payload word and the input CRC.
+* The three queued streams take turns (round robin), separately for the first
+  and the later place.
+* When two candidates of one cycle map to one entry and are not a same-cycle
+  pair, the lower of leading DAT, trailing DAT, trailing RSP and leading RSP
+  waits one cycle and is then decided against the updated entry.
 
-A trailing later arrival that is admitted in the cycle after its port register
-keeps its outbound slot. One that waited gives up its slot. Its entry becomes
-ready, its credit returns to the pool, and it leaves in a free slot.
+Both copies' flits for one TxnID form a *same-cycle pair* when they are
+candidates in the same cycle, the trailing one came straight from its port
+register and the entry is empty. The pair takes neither admission place,
+because it reads and writes no table macro. The entry is never written, and
+the leading line goes through bypass registers ``B2`` and ``B3`` to the
+readout CRC and the output.
+
+A trailing later arrival that is decided in the cycle after its port register
+keeps its outbound slot. One that waited in its queue gives up its slot. Its
+credit returns to the pool, it is checked on a check-only path, and its entry
+becomes ready and leaves in a free slot. A trailing flit that waited is never
+part of a same-cycle pair, so it is always admitted as a first or a later
+arrival.
 
 Edge table
 ~~~~~~~~~~
+
+The table follows the three common cases from the later copy's port register
+(edge 1). "Leading copy later" is the case in which the entry is read out at
+once (see `Ready entries`_).
 
 .. list-table::
    :header-rows: 1
@@ -559,60 +644,97 @@ Edge table
      - Both copies in one cycle
      - Leading copy later
    * - 1
-     - ``P1`` port register, pairing decision from the entry's flops
-     - ``P1`` of both, TxnIDs compared, pair made at once
-     - ``P1``, pairing decision
+     - ``P1`` port register
+     - ``P1`` of both
+     - ``P1``
    * - 2
-     - Admitted. Trailing input CRC registered in ``u_crc_trail``. Payload
-       and line buffer read
-     - Admitted. Both input CRCs registered
-     - Admitted. Leading input CRC registered. Line written into the buffer,
-       entry made ready
+     - Candidate register. Input CRC registered in ``u_crc_trail``. Line
+       buffer read at the trailing flit's index
+     - Candidate registers, both input CRCs registered. Leading line in
+       ``B2``. The pair is made in this cycle
+     - Candidate register. Input CRC registered in ``u_crc_lead``. Line
+       written into the buffer. The later arrival is decided in this cycle
    * - 3
-     - ``R3`` payload and line at the macro pins
-     - Leading line in bypass register ``B3``
-     - Line buffer read
+     - Payload and CRC macros read. Line read register loaded, readout CRC
+       input
+     - Leading line in ``B3``, readout CRC input
+     - Payload, CRC and line buffer read
    * - 4
-     - Readout CRC registered in ``u_crc_buf``. Header and input CRCs
-       compared
-     - Readout CRC registered. Header and input CRCs compared
-     - ``R4`` line at the macro pins
+     - Payload and CRC read registers. Readout CRC registered in
+       ``u_crc_buf``. Header, input CRCs and readout CRC compared
+     - Readout CRC registered. Header, input CRCs and readout CRC compared
+     - Read registers at the macro pins, readout CRC input
    * - 5
-     - Readout CRC compared with the leading input CRC
-     - Readout CRC compared
-     - Readout CRC registered
+     - Checked flit presented to the outbound register
+     - Checked flit presented
+     - Readout CRC registered, all checks compared
    * - 6
      - ``O6`` outbound register
      - ``O6`` outbound register
-     - Readout CRC compared
+     - Checked flit presented
    * - 7
      -
      -
      - ``O7`` outbound register
 
-Each ``lsc_crc`` takes its 512 inputs straight from top-level flops and
-registers only its result, so a CRC costs one cycle. When both copies'
-responses for one TxnID arrive in consecutive cycles, the second reads the
-payload and the CRC from a bypass of the write pipeline instead of the macro.
+Each ``lsc_crc`` takes its 512 inputs straight from flops and registers only
+its result, so a CRC costs one cycle. The input of ``u_crc_buf`` is a 2:1 mux
+between the line read register and ``B3``. The mux select is a flop, set in
+the cycle after a same-cycle DAT pair is made, and the mux is the one gate
+between those flops and the partition's inputs.
+
+The payload macro needs no write bypass. A first arrival decided in one cycle
+writes its row at the next edge, and a later arrival decided one cycle later
+reads it one edge after that.
 
 A checked response leaves at most 7 cycles after the later copy's flit is on
-its pins, and 6 cycles when the trailing copy is later and admitted at once,
-provided there is no contention.
+its pins, and 6 cycles when the trailing copy is later or both arrive in one
+cycle and the flit is admitted at once, provided there is no contention.
 
 Ready entries
 ~~~~~~~~~~~~~
 
-A ready entry (leading copy later, or a trailing flit that waited) is read out
-oldest first. It is read when the line buffer's read port is free and a slot
-is free at its output edge, and retries otherwise. While a ready entry waits,
-no new RSP or DAT credit is forwarded to the trailing copy, so a free slot
-reaches the outbound register within one credit loop.
+A later arrival from the leading copy is read out at once, in the cycle it is
+decided, when all of these hold:
+
+* no ready entry waits,
+* the trailing port register of its channel holds no flit that owns the same
+  slot (on DAT, neither snoop data nor write data),
+* ``pool[c]`` holds more credits than the readouts already in flight will
+  take.
+
+Otherwise, and for every trailing later arrival that waited, the header and
+the input CRCs are compared on a check-only path of four cycles. A pair that
+passes becomes a *ready entry*. A pair that fails raises its cause and frees
+its entry.
+
+Ready entries of both channels wait in one list, oldest first, so a DAT entry
+at its head also holds back the RSP entries behind it. The oldest entry is
+read out in a cycle in which all of these hold:
+
+* the port is not quiet,
+* no later arrival reads the payload macro in that cycle (the later arrival
+  has priority, and the ready entry retries in the next cycle),
+* the trailing port register of its channel is empty (on DAT, of snoop data
+  and of write data), so that the slot is free,
+* ``pool[c]`` holds more credits than the readouts already in flight will
+  take.
+
+The readout checks the readout CRC, and the flit is presented 4 cycles after
+the readout starts, with a pool credit. Because an entry reaches the list at
+least three cycles after its later arrival was decided, its payload row is
+always written before it is read.
+
+While a ready entry waits, a pool readout is under way or a later arrival is
+on the check-only path, no new RSP or DAT credit is forwarded to the trailing
+copy. The trailing flits already in flight drain within one credit loop, so a
+free slot comes within that time.
 
 Snoop rate
 ~~~~~~~~~~
 
 An entry is in use from the first arrival until its response leaves, which is
-the skew plus about six cycles. The table therefore sustains one snoop
+the skew plus about six cycles. The table therefore carries one snoop
 response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
 ``SNOOP_ENTRIES``/(skew + 6) responses per cycle above that.
 
@@ -623,9 +745,9 @@ response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
    * - ``SNOOP_ENTRIES``
      - One response per cycle up to a skew of
      - Rate at 120 cycles of skew
-   * - 32
+   * - 32 (chosen)
      - 26 cycles
-     - 0.25 per cycle
+     - 32/126, about 0.25 per cycle
    * - 64
      - 58 cycles
      - 0.51 per cycle
@@ -633,9 +755,13 @@ response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
      - 122 cycles
      - 1 per cycle
 
-The requirements give no skew for the snoop rate. The value chosen at first
-synthesis decides how far one response per cycle holds, and the README lists
-the rate at 120 cycles of skew as a miss if it is below one per cycle.
+The requirements ask for one snoop response per cycle and give no skew for
+it. With 32 entries the rate holds to 26 cycles of skew. At 120 cycles of skew
+the testbench's skew120 run measured 261 responses per 1,000 cycles, slightly
+above the estimate, because an entry whose response leaves without waiting is
+freed when its later arrival is decided, a few cycles before the response
+leaves. This misses the one-per-cycle rate, and the README
+lists it as a miss.
 
 Outbound port
 -------------
@@ -648,10 +774,11 @@ DAT carries ordered write data and snoop data.
 A trailing flit that is taken into its port register at edge t owns the
 output register of its channel at edge t+5, so it is on the pins six cycles
 after it was on the trailing pins. This holds for ordered flits and for snoop
-later arrivals that are admitted without waiting. A ready snoop entry can take
-only a slot that no trailing flit owns, and it uses a credit from the pool.
-Ordered write data and snoop data therefore never compete for one slot, and no
-flit leaves without an outbound credit.
+later arrivals that are admitted without waiting. A leading-later response
+that is read out at once, and a ready entry, take only a slot that no
+trailing flit owns, and they use a credit from the pool. Ordered write data
+and snoop data therefore never compete for one slot (an assertion in
+``lsc_outbound`` holds this), and no flit leaves without an outbound credit.
 
 Fill bus
 --------
@@ -682,20 +809,34 @@ fault status register in :doc:`interface`.
 * Trailing ahead of leading.
 * Protocol error: an opcode that is not listed for its channel, SnpRespData
   byte enables that are not all ones, or a flit while the link acknowledge is
-  low.
+  low or without a credit.
 * BIST failure.
 
 Each cause sets its sticky bit in the core whether it is masked or not. The
-``fault`` output is a flop, set by any unmasked cause and cleared only by
-``rst_n``. A write of one to a status bit over AHB clears the core's sticky
-bit through the handshake, and if a cause and a clear reach one bit in the same
-cycle, the cause wins. The fault count counts the cycles in which at least one
-unmasked cause fires, and saturates.
+``fault`` output is a flop, set in the cycle after any unmasked cause and
+cleared only by ``rst_n``. A write of one to a status bit over AHB clears the
+core's sticky bit through the handshake. If a cause and the clear reach one
+bit in the same cycle, the cause wins. ``FAULT_COUNT`` adds up the unmasked
+causes that fire, one for each cause bit in each cycle, and saturates at
+0xFFFF. It follows the causes by three cycles.
 
-After ``fault`` rises, the outbound port goes quiet. The FIFOs and the table
-are emptied, and every later flit from either copy is accepted and dropped,
-with its credit freed, so neither cluster deadlocks. A masked cause does not
-quiet the port, but the flit that raised it is still not sent.
+After ``fault`` rises, the outbound port is quiet:
+
+* No flit is sent after the first cycle in which ``fault`` is high.
+* Both FIFOs are emptied, and leading flits are no longer written.
+* The admission stage drops every snoop candidate and returns its trailing
+  credit, so the queues drain at one flit per stream and cycle.
+* The timeout scan frees every entry that it visits, so the table is empty
+  within ``SNOOP_ENTRIES`` + 3 cycles, and the ready list drains one entry per
+  cycle without sending it.
+* Every later flit from either copy is accepted and dropped, with its credit
+  returned, so neither cluster deadlocks.
+
+Snoop responses that were admitted before ``fault`` rose can still raise the
+snoop header, CRC between copies and readout CRC causes during the first four
+cycles after it. After that only protocol error and BIST failure can be
+raised. A masked cause does not quiet the port, but the flit that raised it
+is still not sent.
 
 Timers
 ------
@@ -706,32 +847,46 @@ for skew or for a lost response.
 
 For each copy and channel the tick advances:
 
-* once for every flit received from that copy on that channel, and
+* once for every flit accepted from that copy on that channel, except a
+  credit return flit, and
 * once in every cycle in which that copy has held a credit on that channel
   for more than ``CREDIT_TURNAROUND`` (8) cycles without sending a flit on it.
 
 The second kind is a stall tick. Stall ticks come from a counter of
 consecutive cycles in which the copy has at least one outstanding credit on the
-channel and sends no flit on it. Any flit on the channel clears the counter.
+channel and sends no flit on it. Any accepted flit on the channel, a credit
+return included, clears the counter. Credit return flits advance no timer, so
+that repeated sleep and wake cycles of a copy never age a pending entry.
 
 Skew watchdog
 ~~~~~~~~~~~~~
 
 Each ordered channel has a watchdog. It counts the trailing copy's stall ticks
-on that channel while the FIFO head waits, and clears when the head is read or
-the FIFO is empty. The skew watchdog cause is raised when the count exceeds
-``SKEW_LIMIT``. The default of 128 stays above the largest legal count: a
-trailing copy that is idle on the channel for the whole 120 cycles of skew
-gives 120 - 8 = 112 stall ticks.
+on that channel while the FIFO holds a flit, and clears whenever an entry is
+read, the FIFO is empty or the port is quiet. The skew watchdog cause is raised
+by the first stall tick that finds the count at ``SKEW_LIMIT``, once per wait.
+The default of 128 stays above the largest legal count: a trailing copy that
+is idle on the channel for the whole 120 cycles of skew gives 120 - 8 = 112
+stall ticks.
 
 Snoop timeout
 ~~~~~~~~~~~~~
 
-Each entry stores the missing copy's tick count on the entry's channel at the
-first arrival. The entry times out when that count has advanced by more than
-``SNOOP_TIMEOUT``. Entries are scanned one per cycle, so the timeout cause is
-raised within ``SNOOP_ENTRIES`` cycles of the count passing the limit. A
-timed-out entry is freed and its response is not sent.
+Each entry stores the missing copy's tick count on the entry's channel when
+its first arrival is admitted. The entry times out when that count has
+advanced by more than ``SNOOP_TIMEOUT``. Entries are scanned one per cycle in a
+three-stage pipeline, so the timeout cause is raised within
+``SNOOP_ENTRIES`` + 3 cycles of the count passing the limit. A scan is dropped
+when its entry is written while it is in flight. A timed-out entry is freed
+and its response is not sent.
+
+Pairing wins over the timeout. An entry does not time out while a flit of the
+missing copy with the entry's index, on the entry's channel, is in its port
+register, its candidate register or its stream's queue when the scan examines
+the entry. The scan then leaves the entry to its next visit. A partner that
+reaches its port register after that examination finds the entry freed and
+becomes a new first arrival. A waiting flit with the entry's index but another
+TxnID also holds the timeout off, and raises a collision when it is admitted.
 
 The default of 256 is twice the FIFO depth. Between the two copies' responses
 for one TxnID, the missing copy sends at most the flits that the other copy
@@ -747,17 +902,18 @@ r0 w1, down r1 w0, up r0. That is 10 operations per address (10N), one
 operation per cycle, over 128 addresses.
 
 The controller broadcasts the operation, the address and the data background
-to every collar. Each collar registers the broadcast once, drives its macro
-through its own mux, compares the read data one cycle after the read, and
-keeps one sticky fail bit. A collar ignores broadcast addresses at or beyond
-its own depth, so a 64-deep macro sits idle during the upper half of every
-element instead of seeing each row twice. Collars clear their fail bits at the
-start of a run.
+to every collar. Each collar registers the broadcast and a local copy of
+``bist_mode`` once, drives its macro through its own mux, compares the read
+data one cycle after the read, and keeps one sticky fail bit. A collar ignores
+broadcast addresses at or beyond its own depth, so a 64-deep macro sits idle
+during the upper half of every element instead of seeing each row twice.
+Collars clear their fail bits at the start of a run and while ``rst_n`` is
+asserted.
 
-A run takes 10 x 128 = 1,280 operation cycles. The start edge detection, the
-collar register, the read compare and the result registers add a few cycles,
-and ``bist_done`` rises within 1,400 cycles of the rising edge of
-``bist_start``. This is well inside the requirement of 2,000 cycles.
+A run takes 10 x 128 = 1,280 operation cycles, and the controller waits 8 more
+cycles for the last compare before it raises ``bist_done``. The bist run of
+the testbench measured 1,288 cycles from the rising edge of ``bist_start``
+to ``bist_done``, well inside the requirement of 2,000 cycles.
 
 Change ``bist_mode`` only while ``rst_n`` is asserted. While it is high, no
 copy link is acknowledged and no outbound link is requested, so BIST never
@@ -765,10 +921,11 @@ meets functional traffic on a macro. To return to functional operation, assert
 ``rst_n``, lower ``bist_mode`` and release ``rst_n``.
 
 A run starts on a rising edge of ``bist_start`` while ``bist_mode`` is high.
-A rising edge during a run is ignored. ``bist_done`` and ``bist_fail`` are
-flops, and they hold their values until the next run or ``rst_n``. A BIST
-failure also raises the BIST failure cause. A run leaves the macros' contents
-undefined.
+A rising edge during a run starts the run again from the beginning. Lowering
+``bist_mode`` stops a run. ``bist_done`` and ``bist_fail`` are flops, and they
+hold their values until the next run starts or ``rst_n``. A run that finds a
+failing macro also raises the BIST failure cause when it is done. A run leaves
+the macros' contents undefined.
 
 The collar adds one 2:1 mux on address, write data, mask and enables of its
 macro. Read data goes straight from the macro pins to the first functional
@@ -777,18 +934,26 @@ flop with no added gate.
 Scan and clock gating
 ---------------------
 
-Every flop is scanned except the two reset synchronizer flops. There are 32
-chains of at most 500 flops, each within one clock domain. About 12,000 scan
-flops give an average of 375 per chain, which leaves room for the growth that
-the first synthesis shows. ``lsc_crc`` has its own chain, which the top
-stitches into one of its ``clk`` chains. ``scan_out`` is tied to zero in the
-RTL and driven after scan insertion.
+Every flop is scanned except the two reset synchronizer flops. The top has
+32 scan inputs and outputs, so it has 32 chains, each within one clock domain.
+Chain 31 holds the 224 ``hclk`` flops, and chains 0 to 30 share the ``clk``
+flops in bands from north to south. Each ``lsc_crc`` has its own chain of 32
+flops, which the top stitches into one of its ``clk`` chains between lockup
+latches. ``scan_out`` is tied to zero in the RTL and driven after scan
+insertion.
+
+The requirements limit a chain to 500 flops. The 16,899 scan flops would need
+34 chains of 500, and the port list fixes 32, so the 31 ``clk`` chains hold
+537 to 539 flops each (scan-shift check on the clock-tree database, in the
+record Own checks: first runs). This is a known limitation, listed as a miss until the ``clk`` flops
+fit 31 chains of 500 (15,500) or the scan ports grow.
 
 Clock gates are integrated clock-gating cells behind the wrapper
 ``lsc_icg``. Their test enable is ``test_mode`` or ``scan_en``, so every gate
 is open during shift. Gates are used on the wide data registers that hold
-still most cycles (port register data, the trailing pipeline, the readout
-registers), with the stage's valid bit as the enable.
+still most cycles (port register data, the trailing pipeline, the snoop
+readout and line registers, the outbound registers), with the stage's valid
+bit as the enable.
 
 Floorplan
 ---------
@@ -796,39 +961,32 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 1.8:1 with the long edges north and
-south. It is sized from the first synthesis before RTL freeze, and set at
-freeze from 50% utilization of cells and macros. The table gives the estimate
-from the planned size for both table depths.
+The outline is a rectangle of 1.8:1 with the long edges north and south. It
+was sized from the first synthesis at 32 entries for 50% utilization of the
+cells after scan and the macros, and the core is 259.5 x 144.2 um (37,418 um2).
+The first placements measured 50.1% after scan (run top-03).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - Item
-     - 64-deep table macros
-     - 128-deep table macros
+     - Area
    * - 12 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 3,371 um2
-     - 3,371 um2
-   * - 10 table macros
-     - 2,341 um2 (64x64, 8.36 x 28.0 um)
-     - 2,809 um2 (128x64)
-   * - Standard cells, about 48,000 after scan
-     - 8,000 um2
-     - 8,000 um2
+   * - 10 x ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 2,341 um2
+   * - 3 x ``lsc_crc`` (54.0 x 25.9 um)
+     - 4,199 um2
+   * - Top standard cells after scan, 46,882 cells before scan (50.1% of the
+       core less the macros)
+     - about 8,840 um2
    * - Total
-     - 13,712 um2
-     - 14,180 um2
-   * - Core at 50%
-     - 27,424 um2
-     - 28,360 um2
-   * - Core at 1.8:1
-     - 222 x 123 um
-     - 226 x 126 um
+     - about 18,750 um2
 
-The standard cell figure assumes that the 12,000 scan flops take 4,400 um2
-and the rest about 3,600 um2.
+The plan's estimate of 8,000 um2 of standard cells (48,000 cells with 12,000
+scan flops at 4,400 um2) gave a core of about 222 x 123 um. The first
+synthesis and the 16,899 scan flops grew it to the outline above.
 
 Pin edges
 ~~~~~~~~~
@@ -857,12 +1015,11 @@ Pin edges
      - 161
 
 The copies enter on opposite edges because the two clusters sit on opposite
-sides of the block for common-cause separation. On the 222 um outline, a copy
-port puts 824 pins on 133 um of edge, one pin every 0.16 um. The north and
-south edges take pins on the vertical layers, and three M5 tracks (0.048 um
-pitch) are 0.144 um, so the ports fit on M5 alone and M7 is left for spreading.
-The east edge puts 824 pins on 123 um, one every 0.149 um, which is just above
-three M4 tracks. Spread these pins over M4 and M6.
+sides of the block for common-cause separation. On the 259.5 um edge, a copy
+port puts 824 pins on 156 um, one pin every 0.19 um, which is nearly four M5
+tracks (0.048 um pitch). The north and south pins are therefore placed on M5.
+The east edge puts 824 pins on 144 um, one every 0.175 um or more than three
+M4 tracks, and its pins are placed on M4.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -872,16 +1029,18 @@ columns of mirrored pairs whose pin edges face a shared channel. The read-data
 flops, the collars and the local compare stand in these channels, next to the
 pins they serve.
 
-* The ordered-path pairs fill the west and the centre, between the leading
-  port registers (north strip) and the trailing port registers (south
-  strip).
-* The snoop table and line buffer pairs stand east of them, with
-  ``u_crc_buf`` beside them. ``u_crc_lead`` is placed under the north strip
-  and ``u_crc_trail`` above the south strip.
+* The ordered-path macros stand in three columns of two pairs in the centre,
+  between the leading port registers (north strip) and the trailing port
+  registers (south strip).
+* A strip at the west holds ``u_crc_lead`` (facing north), ``u_crc_trail``
+  (facing south) and, between them, the AHB block, the BIST controller and
+  the fault collector. No macro column shares an x with these two blocks,
+  because together they would close every layer but M6 to east-west routing.
+* The line buffer stands in two columns east of the ordered path, centred in
+  the core's height, with ``u_crc_buf`` south of it. The payload and CRC
+  macros form a pair in their own column further east.
 * The outbound registers and the output arbitration fill the east strip,
   which the fill bus crosses.
-* The BIST controller, the AHB block and the fault collector stand at the
-  west edge.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -907,24 +1066,47 @@ the current per point, which grows with the square of the pitch. At a pitch of
 from each feed point to the farthest macro supply pin it serves must stay
 below about 2.8 ohm for a lumped load. Doubling the pitch to 60 um would
 cut that to about 0.7 ohm, because it quadruples the current per point. The
-feed points are therefore placed about 30 um apart over the macro
-columns, and the sign-off IR check at the top level confirms the pitch. It
-has not been run for this document.
+feed points are therefore placed about 30 um apart over the macro columns.
+Inside ``lsc_crc`` the sign-off IR check measured 0.26% (run crc-03). The
+top-level IR check has not been run yet, because the top has not been routed.
 
 Verification
 ------------
 
 The reference model and the self-checking testbench at the top are written
-from this specification. The testbench runs one bench with runs selected by
-name (workload, skew120, latency, faults, resets, bist, backpressure,
-snoop_cases, credits, fill, collision). The workload run offers one REQ, one
-write-data DAT and one RSP flit per cycle from both copies at a skew that the
-table covers, and measures the throughput and the activity for power. The
-skew120 run holds REQ and DAT at one flit per cycle at 120 cycles of skew and
-measures the snoop rate there.
+from this specification, and drive the block only through its pins. The snoop
+table also has a unit testbench, and the snoop protocol is model-checked with
+two Murphi models (``make model``, see :doc:`models`). :doc:`testplan` lists
+the runs and what each covers.
 
-The snoop table protocol is model-checked with two small Murphi models (make
-model): one of the messages (both copies' responses, credits, link activation
-and timeouts) and one of the table pipeline, cycle by cycle. Their scope and
-findings are recorded with the models. No run of the bench, the models or
-the sign-off has been recorded for this document.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run
+     - Result
+   * - REQ, DAT and RSP flits per 1,000 cycles at 20 cycles of skew
+     - workload
+     - 1,000, 1,000, 1,000
+   * - REQ and DAT flits per 1,000 cycles at 120 cycles of skew
+     - skew120
+     - 1,000, 1,000
+   * - Snoop responses per 1,000 cycles at 120 cycles of skew
+     - skew120
+     - 261 (a miss of one per cycle)
+   * - Worst ordered and snoop latency
+     - latency
+     - 6 and 7 cycles
+   * - ``bist_start`` to ``bist_done``
+     - bist
+     - 1,288 cycles
+
+All eleven runs of the top testbench pass on the RTL with 32 entries in
+Verilator 5.046. The rates are counted over the window from the first to the
+last flit out. The snoop unit testbench passes its 27 runs at 32 entries,
+and its self-test run (inject) rejects a wrong expectation as it must. The
+readout CRC mismatch and BIST failure causes cannot be raised from the pins of
+a good design. The unit run crc_pair covers the first, by corrupting ``B3``,
+and the gate-level BIST run on the synthesized netlist covers the second, with
+one stuck macro.
