@@ -222,7 +222,8 @@ Other ports
      - 12
      - ``hclk``
      - 1.0 ns
-     - Byte address, with bits [1:0] ignored
+     - Byte address. Writes ignore bits [1:0], and a read with bits [1:0]
+       not zero returns zero
    * - ``ahb_htrans``
      - in
      - 2
@@ -240,7 +241,7 @@ Other ports
      - 3
      - ``hclk``
      - 1.0 ns
-     - Transfer size, every size taken as 32 bits
+     - Transfer size, not decoded. Every transfer is taken as 32 bits
    * - ``ahb_hwdata``
      - in
      - 32
@@ -336,7 +337,12 @@ Signalling
 A credit is one cycle of ``lcrdv`` high, and a flit is one cycle of
 ``flitv`` high with its flit. Every channel carries at most one flit and one
 credit per cycle. A copy may send a flit only with a credit it holds, and the
-block sends an outbound flit only with an outbound credit it holds. Link
+block sends an outbound flit only with an outbound credit it holds. A copy's
+flit sent without a credit, or while its link acknowledge is low, is a
+protocol error and is dropped. The outbound receiver must grant at least two
+credits on RSP and on DAT, because the block keeps one on each as a reserve.
+With a single credit on either channel, that channel stops for the trailing
+copy. Link
 states, credit rules and latencies are in :doc:`specification` (sections Link
 activation, Credits, Ordered path and Snoop path).
 
@@ -424,9 +430,12 @@ rest of the header.
      - Protocol error, dropped
 
 A credit return flit frees one of the copy's outstanding credits on its
-channel and never enters a FIFO or the table. A flit with a protocol error
-raises the cause and is dropped at the port register, and its credit is freed
-in the same way.
+channel and never enters a FIFO or the table. It advances no timer. A flit
+with a protocol error raises the cause and is dropped at the port register,
+and its credit is freed in the same way.
+
+The outbound snoop DAT flit carries the leading copy's line, the header that
+both copies sent and all byte enables set.
 
 Registers
 ---------
@@ -476,7 +485,8 @@ follows a write to the same register returns the written value.
      - ``FAULT_COUNT``
      - RO
      - 0x00000000
-     - [15:0] cycles with at least one unmasked cause, saturating at 0xFFFF
+     - [15:0] unmasked causes raised, one for each cause bit in each cycle,
+       saturating at 0xFFFF
    * - 0x018
      - ``MAX_SKEW``
      - RO
@@ -494,8 +504,12 @@ follows a write to the same register returns the written value.
      - [21:0] fail bit per macro
 
 Unlisted bits of every register read zero, and writes to them are ignored.
-``MAX_SKEW`` uses the FIFO occupancy of :doc:`specification` (section
-Credits).
+Writes to read-only registers are ignored. ``MAX_SKEW`` counts a leading flit
+from the edge after its port register, when it is written into the FIFO,
+until the edge at which its trailing twin issues the read. At a steady skew
+of S cycles it therefore reads S (20 in the workload run at 20 cycles of
+skew). It leaves out the flit in the port register, which the credit rule of
+:doc:`specification` counts as occupancy.
 
 Fault causes
 ~~~~~~~~~~~~
@@ -522,9 +536,13 @@ Bit  Cause
 Crossing latency
 ~~~~~~~~~~~~~~~~
 
-The registers and the core exchange values through handshakes, so you see
-them with a delay. The bounds below are in ``hclk`` cycles and hold whenever
-both domains are out of reset.
+The registers and the core exchange values through three request and
+acknowledge handshakes, so you see them with a delay. One handshake takes
+about 4 ``clk`` plus 4 ``hclk`` cycles from launch to acknowledge. The control
+word and the clear requests are sent when needed, and the status word is sent
+again as soon as each transfer is acknowledged. The bounds below are derived
+from the handshakes with some margin. They are in ``hclk`` cycles and hold
+whenever both domains are out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -534,20 +552,23 @@ both domains are out of reset.
      - Bound
    * - A write to ``CTRL``, ``SKEW_LIMIT`` or ``SNOOP_TIMEOUT`` is in use in
        the core
-     - 32 cycles after the write's data phase
+     - 8 cycles after the write's data phase
    * - A change in the core (sticky bit, ``fault``, count, largest skew,
        BIST result) reads back over AHB
-     - 32 cycles after the change
-   * - A write of one to a ``FAULT_STATUS`` bit reads back as zero, unless
-       the cause has fired again
-     - 64 cycles after the write's data phase
+     - 16 cycles after the change
+   * - A write of one to a ``FAULT_STATUS`` bit reads back as zero
+     - From the next transfer on, including a read in the write's data
+       phase
+   * - A cause that fires again after a write of one to its
+       ``FAULT_STATUS`` bit reads back as one
+     - 32 cycles after the write or the cause, whichever is later
    * - Status registers read the core's values after ``hresetn`` is
        released
-     - 32 cycles after release. Earlier reads return the reset value or the
-       core's value
+     - 16 cycles after release. Earlier reads return the reset value or an
+       earlier value of the core
    * - Status registers read the core's cleared values after ``rst_n`` is
        released
-     - 32 cycles after release. During ``rst_n`` they read either the last
+     - 16 cycles after release. During ``rst_n`` they read either the last
        mirrored value or the cleared values
 
 Macro numbering
@@ -601,18 +622,22 @@ checks must accept every order listed.
    * - Case
      - Outcome
    * - Both copies' snoop responses for one TxnID in the same cycle
-     - They pair at once. The response leaves 6 cycles after they were on
-       the pins, when the admission stage is free.
+     - They pair at once when both reach their candidate registers in the
+       same cycle, the trailing flit straight from its port register, and the
+       entry is empty. The response then leaves 6 cycles after they were on
+       the pins, and the pair uses no admission place. Otherwise they pair as
+       a first and a later arrival.
    * - Both copies' snoop responses for one TxnID in consecutive cycles
-     - The second pairs with the first through the write bypass. The
+     - The second reads the first's payload row, written one edge earlier. The
        response leaves 6 cycles after the trailing flit when the trailing copy
        is later, and 7 cycles after the leading flit when the leading copy is
        later.
    * - Two first arrivals in one cycle (different TxnIDs)
      - One is admitted. Leading snoop DAT is always the one admitted.
-       Otherwise the order is free. The other waits in its queue, and no flit
-       is lost. If both map to one entry, the one admitted first owns it and
-       the other is a table collision.
+       Otherwise the three queued streams take turns, so your checks must
+       accept either order. The other waits, and no flit is lost. If both map
+       to one entry, the lower of leading DAT, trailing DAT, trailing RSP and
+       leading RSP waits a cycle and then meets the entry as a collision.
    * - RSP and snoop DAT from the leading copy in one cycle
      - Leading DAT is admitted. The RSP is admitted in the same cycle if one
        of the two is a first arrival and the other a later arrival, and waits
@@ -621,34 +646,48 @@ checks must accept every order listed.
      - If one is a first and the other a later arrival, both are admitted.
        If both are later arrivals, one is admitted and leaves in its own
        slot, and the other waits, gives up its slot and leaves later in a free
-       slot. Which one waits is free. If both are first arrivals, one waits.
+       slot. The turn decides which one waits, so your checks must accept
+       either. If both are first arrivals, one waits.
    * - A ready snoop entry and a slot owned by a trailing flit
      - The trailing flit takes the slot. The ready entry waits, no new RSP or
        DAT credit goes to the trailing copy meanwhile, and the entry leaves
-       in a later slot that no trailing flit owns. Ready entries leave oldest
-       first.
+       in a later slot that no trailing flit owns. Ready entries of both
+       channels leave oldest first, from one list.
+   * - A ready readout and a later arrival in one cycle
+     - Both need the payload macro's read port. The later arrival reads it,
+       and the ready entry retries in the next cycle.
+   * - A snoop response whose entry is ready and waits for its slot
+     - Table collision. The flit is dropped and the ready entry still
+       leaves.
    * - Ordered write data and snoop data on the DAT output
      - They never meet. Each trailing flit owns its own slot, and ready
        entries take only free slots.
    * - Leading and trailing flit of one ordered pair in the same cycle
      - They pair (zero skew). A trailing flit one cycle ahead of its leading
        twin raises trailing-ahead and is dropped.
-   * - A snoop partner in the cycle in which its entry times out
-     - The order is free. Either the pair is checked and sent, or the timeout
-       is raised and the late flit is taken as a new first arrival.
+   * - A snoop partner and the timeout of its entry
+     - Pairing wins while the partner is in its port register, candidate
+       register or queue when the scan examines the entry. The pair is
+       checked and sent, and no timeout is raised. A partner that reaches its
+       port register later finds the entry timed out and freed, and becomes
+       a new first arrival.
    * - A fault and flits in flight
      - A flit can be on the outbound pins in the first cycle in which
-       ``fault`` is high, and none after. Causes raised by flits already in
-       the pipelines can still be recorded during the 8 cycles after
-       ``fault`` rises. After that only protocol error and BIST failure can
-       be raised.
+       ``fault`` is high, and none after. Snoop responses admitted before
+       ``fault`` rose can still raise the snoop header, CRC between copies and
+       readout CRC causes during the first 4 cycles after it. After that only
+       protocol error and BIST failure can be raised.
    * - A write of one to a ``FAULT_STATUS`` bit and a new cause for that bit
        in the same ``clk`` cycle in the core
-     - The cause wins, and the bit stays set.
+     - The cause wins, and the bit stays set. A cause that fires after the
+       write but before the clear reaches the core is cleared with it.
    * - A write of one to a ``FAULT_STATUS`` bit and ``rst_n``, which clears
        it in the core
-     - The bit is zero. The clear request has no further effect, and it
-       never clears a cause raised after ``rst_n``.
+     - The bit is zero. A clear that is still crossing when ``rst_n`` is
+       asserted reaches the core about 4 cycles after its reset ends, and
+       clears those bits again. Only a cause raised in those cycles can be
+       lost this way, which before any link is acknowledged means a protocol
+       error from a flit on a stopped link.
    * - Writes of one to ``FAULT_STATUS`` while an earlier clear is still
        crossing
      - The clears are merged, and every written bit is cleared.
@@ -665,8 +704,11 @@ checks must accept every order listed.
      - They never meet. ``bist_mode`` changes only while ``rst_n`` is
        asserted, and while it is high no link is acknowledged or requested,
        so no credit is granted and no flit is accepted or sent.
-   * - ``bist_start`` while ``bist_mode`` is low, or during a run
+   * - ``bist_start`` while ``bist_mode`` is low
      - Ignored.
+   * - A rising edge of ``bist_start`` during a run
+     - The run starts again from the beginning, with the fail bits and
+       ``bist_done`` cleared.
    * - Fill data and ``rst_n``
      - Fill data passes unchanged, two cycles late, during and after
        ``rst_n``.
