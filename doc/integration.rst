@@ -67,7 +67,8 @@ follows:
 
 #. Assert ``rst_n`` and raise ``bist_mode``.
 #. Release ``rst_n``.
-#. Raise ``bist_start`` and wait for ``bist_done``.
+#. Raise ``bist_start`` and wait for ``bist_done``, which comes 1,288
+   cycles later. A second rising edge during the run starts it again.
 #. Read ``bist_fail``, or ``BIST_STATUS`` and ``BIST_FAIL`` over AHB.
 #. Assert ``rst_n``, lower ``bist_mode`` and release ``rst_n``. The
    macros' contents are undefined after a run.
@@ -102,6 +103,12 @@ the credit reaches its pins, and that the receiver returns a credit two cycles
 after the flit reaches its pins. Add one credit for every cycle that either
 takes beyond that. The derivation is in the specification, section Credits.
 
+Note that a receiver must grant at least two credits on RSP and on DAT, even
+at a low rate. The block never forwards the reserve credit, so with a single
+credit on either channel the trailing cluster gets no credit on it and that
+channel stops, with no fault raised. This is a limitation of the design. REQ
+has no reserve and works with one credit.
+
 The leading cluster's credit loop must close within 7 cycles at 120 cycles of
 skew. At that skew 121 of the 128 FIFO slots hold flits, so 7 remain for the
 loop from a freed slot to the flit that refills it. The block takes 2 of those
@@ -116,11 +123,15 @@ programmed limits.
 Snoop transaction IDs
 ---------------------
 
-The snoop table is indexed by the low bits of the TxnID. The interconnect
-must keep the snoop TxnIDs that are outstanding to one cluster distinct in
-TxnID[log2(``SNOOP_ENTRIES``)-1:0]. Two outstanding snoops that share those
-bits raise a table collision fault. ``SNOOP_ENTRIES`` is set at first
-synthesis, and the hand-off states its value.
+The snoop table is indexed by the low bits of the TxnID. ``SNOOP_ENTRIES`` is
+32, so the interconnect must keep the snoop TxnIDs that are outstanding to one
+cluster distinct in TxnID[4:0]. Two outstanding snoops that share those bits
+raise a table collision fault.
+
+With 32 entries the block carries one snoop response per cycle up to 26
+cycles of skew between the clusters. At 120 cycles of skew it carries about a
+quarter of a response per cycle (261 per 1,000 cycles in the testbench's
+skew120 run), so plan the snoop traffic of a pair for that rate.
 
 Fill bus
 --------
@@ -183,6 +194,9 @@ Hand-off views
    * - BIST and scan description
      - The 32 chains, the shift and capture pin settings, the BIST pins and
        sequence, and the macro numbering of ``BIST_FAIL``
+
+The 31 ``clk`` chains hold 537 to 539 flops each, above the 500 of the
+specification. Plan the tester's shift time for 539 flops.
 
 Each view is built from this repository. The run records in ``runs/`` state
 which views have been built and which checks they passed.
