@@ -5,19 +5,23 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it (area and
 pins against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards) and reported only faults they
-could show. A second set of cases came from a later reading of the plan. Every
-case below held for the plan, and each fix is now in :doc:`specification`.
+could show. A second set of cases came from a later reading of the plan, and
+the snoop models and the testbench found five more. Every case below held for
+the plan or for the first RTL, and each fix is now in :doc:`specification`.
 
-The last column names the testbench run (``+test=NAME``), the Murphi models
-(``make model``) or the sign-off check that covers the case. This table
-records no result of those runs.
+The last column names what covers the case now: a run of the top testbench
+(``+test=NAME``), a run of the snoop unit testbench (unit NAME), the Murphi
+models (``make model``, with the seeded run that shows the case), or a check
+of synthesis, layout or sign-off. Every top testbench run and every unit run
+named here passes on the RTL with 32 entries, and ``make model`` passes (see
+:doc:`models`). Checks that have not been run yet say so.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 10 32 20
+   :widths: 4 34 10 30 22
 
    * - #
      - Failing case
@@ -39,7 +43,7 @@ Review of the plan
      - serious
      - CHI link activation on all three links. ``rst_n`` resets the link layer
        with its peers, and links come up only after the internal reset.
-     - resets, make model
+     - resets
    * - 3
      - ``rst_n`` alone returns the core's control values to defaults while AHB
        still reads the programmed ones.
@@ -60,69 +64,73 @@ Review of the plan
      - serious
      - Admission stage with one first and one later arrival per cycle, and
        queues for the rest.
-     - snoop_cases, make model
+     - snoop_cases, unit first_both and rsp_dat, ``make model``
    * - 6
      - At zero skew both copies' responses for one TxnID find the entry empty,
        both become first arrivals, and every snoop times out.
      - serious
-     - TxnIDs of the two port registers are compared, and a same-cycle pair
-       is made at once with a bypass for the line.
-     - snoop_cases, workload, make model
+     - The candidates' TxnIDs are compared, and a same-cycle pair is made at
+       once, with bypass registers for the line.
+     - snoop_cases (zero skew), latency, unit same_cycle and stream_zero,
+       ``make model``
    * - 7
      - A snoop pair leaving one cycle late meets ordered write data in the
        DAT output register, and under sustained writes it never wins.
      - serious
      - Each trailing flit owns its output slot. Only ready entries compete,
        and no new trailing credit is passed while one waits.
-     - snoop_cases
+     - snoop_cases, unit write_data, assertion in ``lsc_outbound``
    * - 8
      - At 120 cycles of skew an entry is held about 126 cycles, so 64 entries
        carry half a response per cycle.
      - serious
-     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6). The size is set at
-       first synthesis, and a rate below one at 120 cycles is listed as a
+     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6). The first synthesis
+       chose 32 entries, and the rate below one at 120 cycles is listed as a
        miss.
-     - workload, skew120
+     - workload, skew120 (261 per 1,000 cycles, a miss)
    * - 9
      - One outbound credit can be forwarded to the trailing copy twice, and
        the second flit leaves without a credit.
      - serious
-     - Each outbound credit is forwarded once and spent when its flit leaves,
-       with an asserted invariant on the pool.
-     - credits
+     - Each outbound credit is forwarded once and spent when its flit leaves.
+     - credits, assertion in ``lsc_outbound`` in every run,
+       ``make model`` (messages_double_forward)
    * - 10
      - With an empty FIFO the leading copy is granted a 16th credit.
      - serious
      - At most 15 outstanding credits per channel, in addition to the FIFO
        rule.
-     - credits
+     - credits (most credits held 15), bench check in every run
    * - 11
      - The 22 macros draw about 4 W/mm2 over their columns, and sparse feed
        points give several times the 2.5% drop share (estimate).
      - serious
      - Feed points about 30 um apart over the macro columns, with the pitch
        derived in the specification.
-     - ``signoff run`` ir
+     - Sign-off IR check at the top, not yet run (the top is not routed).
+       ``lsc_crc`` measured 0.26% against its 0.5% share
    * - 12
      - The table index is fixed at six bits. At 32 entries legal TxnIDs
        collide, and at 128 half the rows go unused. The CRC cell estimate was
        low.
      - serious
      - Index by TxnID[log2(``SNOOP_ENTRIES``)-1:0], with the interconnect rule
-       to match. Estimates raised to 5,000 cells per CRC and 33,000 at the
-       top.
-     - collision, first synthesis cell count
+       to match. The first synthesis counted 2,522 cells per CRC and 46,882
+       at the top.
+     - collision, unit collision at 32, 64 and 128 entries, first synthesis
    * - 13
      - Horizontal M6 straps never cross the macros' horizontal M4 supply pins.
      - minor
      - Vertical M5 straps, at least two VDD and two VSS over every macro.
-     - ``signoff run`` grid, macros
+     - Sign-off grid and macro checks at the top, not yet run
    * - 14
      - A 64-deep collar sees each row twice in the 128-address broadcast, and
        March C- fails every good 64-deep macro.
      - minor
      - Each collar ignores addresses at or beyond its own depth.
-     - bist, gate-level BIST run
+     - bist, gate-level BIST run on the synthesized netlist (all 22 pass, a
+       stuck macro 13 is flagged alone). The run on the layout does not pass
+       yet
    * - 15
      - The credit loops have little margin: about 12 outbound credits for one
        flit per cycle, and 7 leading slots at 120 cycles of skew.
@@ -134,14 +142,14 @@ Review of the plan
        in which the mismatch flags form.
      - minor
      - ``T5`` added.
-     - latency, first synthesis flop count
+     - latency (6 cycles), first synthesis
 
 Later cases
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 10 32 20
+   :widths: 4 34 10 30 22
 
    * - #
      - Failing case
@@ -157,14 +165,16 @@ Later cases
      - A trailing first arrival returns its credit to the pool once it is in
        the table, and one credit per snoop channel stays in the block for
        ready entries.
-     - credits, snoop_cases, make model
+     - credits, ``make model`` (messages_no_reserve,
+       messages_first_keeps_credit, pipeline_no_reserve)
    * - 2
      - RSP and snoop DAT arriving together as later arrivals overflow the
        one-flit holding registers within three cycles.
      - serious
-     - Leading snoop DAT is always admitted. The other three streams have
-       16-entry queues, and the trailing DAT queue keeps only header and CRC.
-     - snoop_cases, make model
+     - Leading snoop DAT always wins admission. The other three streams have
+       16-entry queues and take turns, and the trailing DAT queue keeps only
+       the payload word and the CRC.
+     - snoop_cases, unit overflow and rsp_dat, ``make model``
    * - 3
      - A trailing snoop flit delayed one cycle by admission reaches the DAT
        output register in the slot of the next trailing write, and one of the
@@ -172,16 +182,17 @@ Later cases
      - serious
      - A trailing flit that waited gives up its slot, its entry becomes
        ready, and it leaves in a free slot.
-     - snoop_cases, make model
+     - snoop_cases, unit write_data, ``make model``
+       (pipeline_waited_keeps_slot)
    * - 4
      - At link deactivation the copies' credit return flits enter the FIFO
        and are compared, and the returned outbound credits are lost, so the
        trailing copy stalls after wake-up or after a fault.
      - serious
-     - Credit return flits are consumed at the port registers. Every trailing
-       flit that does not leave in its own slot returns its outbound credit
-       to the pool.
-     - credits, faults, make model
+     - Credit return flits are consumed at the port registers and tick no
+       timer. Every trailing flit that does not leave in its own slot returns
+       its outbound credit to the pool.
+     - credits, faults, ``make model`` (messages_lost_return)
    * - 5
      - ``rst_n`` clears the fill-bus stages, and the accelerator takes zeros
        from the running system cache for the length of the reset.
@@ -196,3 +207,69 @@ Later cases
      - Timers advance per flit received, and per cycle only after a credit
        has been held longer than the credit turnaround.
      - backpressure
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The partner's own flit advances the missing copy's tick count, so a
+       correct pair can time out in the cycle in which the partner arrives.
+     - serious
+     - Pairing wins. An entry does not time out while the missing copy's flit
+       for it is in its port register, candidate register or queue.
+     - unit timeout_edge and timeout_edge_over, ``make model``
+   * - 2
+     - A ready readout and an admitted later arrival both read the payload
+       macro in one cycle, which has one read port.
+     - serious
+     - A ready readout issues only in a cycle without a later-arrival read.
+       The later arrival has priority, and an assertion in ``lsc_snoop``
+       holds the rule.
+     - unit ready_vs_later, ``make model``
+       (pipeline_no_payload_port_check)
+   * - 3
+     - A ready entry read out in the cycle in which it becomes ready reads a
+       payload row that is not yet written.
+     - serious
+     - An entry reaches the ready list at least three cycles after its later
+       arrival is decided, after its row is written, so the RTL needs no
+       write bypass.
+     - unit ready_next_cycle, ``make model`` (pipeline_no_bypass)
+
+Limitations found
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A receiver that grants a single credit on RSP or DAT stops that
+       channel. The reserve credit is never forwarded, so the trailing copy
+       gets none, and no fault is raised.
+     - serious
+     - None in the RTL. The specification and the integration notes require
+       at least two credits on RSP and DAT.
+     - resets and snoop_cases, which give RSP and DAT two credits and REQ
+       one
+   * - 2
+     - The 16,899 scan flops need 34 chains of 500, and the port list fixes
+       32, so the 31 ``clk`` chains hold 537 to 539 flops against the limit of
+       500.
+     - serious (target)
+     - None yet. Listed as a miss until the flops fit or the scan ports grow.
+     - Scan-shift check and floorplan check (chain length fails)
