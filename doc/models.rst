@@ -71,7 +71,7 @@ Sizes
      - Message model
      - Pipeline model
    * - Table entries
-     - 64
+     - 32
      - 2
      - 2
    * - TxnIDs (0 and 2 share entry 0)
@@ -221,9 +221,10 @@ Findings
 --------
 
 The models found three faults in the rules as the models first stated them
-from the specification's Timers and Snoop path sections. The models now follow the corrected rules below, and the
-specification's Snoop path section must state them. The testbench cases that
-cover them are not yet written.
+from the specification's Timers and Snoop path sections. The models now follow
+the corrected rules below, and the specification's Timers and Snoop path
+sections state them. The snoop unit testbench covers them with the runs
+timeout_edge, ready_vs_later and ready_next_cycle.
 
 - A partner's arrival advances the missing copy's progress tick. The entry
   that it completes could therefore time out in the cycle in which it pairs.
@@ -235,7 +236,9 @@ cover them are not yet written.
   later arrival has priority.
 - A ready entry read out in the cycle in which it became ready would read a
   payload row that is not yet written. A ready entry is now read out at the
-  earliest in the next cycle, through the write bypass.
+  earliest in the next cycle, through the write bypass. The RTL needs no
+  bypass, because its entries reach the ready list several cycles after the
+  row is written, while the model shortens every latency to one cycle.
 
 Decisions
 ---------
@@ -260,9 +263,12 @@ design, it belongs in the specification.
 - The outbound link stays up, because only ``rst_n`` takes it down, and
   ``rst_n`` is not modelled.
 - A same-cycle pair uses both admission places of its cycle. If its trailing
-  flit had waited, the pair becomes a ready entry.
+  flit had waited, the pair becomes a ready entry. In the RTL a same-cycle
+  pair uses neither place, because it reads and writes no table macro, and a
+  trailing flit that waited is never part of one.
 - The admission priority is fixed: leading DAT, trailing DAT, trailing RSP,
-  leading RSP.
+  leading RSP. The RTL keeps leading DAT first but lets the other three
+  streams take turns, which the model's fixed order covers only in part.
 - The leading RSP credit is granted only while the leading RSP queue has room
   for every outstanding credit.
 

@@ -266,8 +266,8 @@ What the bench does not cover
   buffer or a macro, which the bench may not reach.
 * A receiver that grants a single credit on RSP or DAT stops those channels,
   because the block keeps one credit per snoop channel in reserve and never
-  passes the only one on. The specification states 13 credits for one flit per
-  cycle but no minimum, so the bench gives those channels two.
+  passes the only one on. The specification states this as a limitation and
+  asks for at least two, so the bench gives those channels two.
 * The snoop latency limit is checked only in the latency test. Under
   contention a ready entry waits for a free slot.
 * Timer faults are checked within a window of 6 ticks around their limit.
