@@ -9,7 +9,9 @@ copy to the interconnect and reports every disagreement as a fault.
 Start with the specification for the design, its floorplan and clocking. The
 interface document gives the ports, flits and registers in the detail that
 verification needs. The integration notes are for the SoC team, and the
-design review records the cases that the plan was checked against.
+design review records the cases that the plan and the first RTL were checked
+against, with the run that covers each. The test plan and the model guide
+describe the testbench and the Murphi models of the snoop table.
 
 .. toctree::
    :maxdepth: 2
