@@ -23,3 +23,10 @@ help:
 ci:
 	scripts/ci.sh
 .PHONY: ci
+
+# Floorplan and scan targets of the placed top
+top-check-floorplan: build/top/3_place.odb
+	FLOORPLAN_DB=build/top/3_place.odb $(call PNR,flow/check_floorplan.tcl,build/top/logs/check_floorplan.log) || \
+	  { tail -n 30 build/top/logs/check_floorplan.log; exit 1; }
+	@grep -E "^check:|passed, .* failed" build/top/logs/check_floorplan.log
+.PHONY: top-check-floorplan

@@ -101,7 +101,18 @@ $(1)-image: $$($(1)_B)/$$($(1)_TOP).png
 $(1)-equiv: $$($(1)_B)/8_final.odb
 	FLOW_TOP=$$($(1)_TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $$($(1)_SYNTH_LIBS)" \
 	  FLOW_CANDIDATE=$$($(1)_B)/final.v FLOW_CLOCKS="$$($(1)_CLOCKS)" FLOW_SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" \
-	  FLOW_CONSTANTS="$$($(1)_SCAN_CONSTANTS)" $$(call EQUIV,$$($(1)_B)/equiv,$$($(1)_B)/logs/12_equiv.log)
+	  FLOW_CONSTANTS="$$($(1)_SCAN_CONSTANTS)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" FLOW_SCAN_BOX_INPUTS="$$($(1)_SCAN_BOX_INPUTS)" \
+	  FLOW_RESETS="$$($(1)_RESETS)" FLOW_HINTS=$$($(1)_B)/synth/stages $$(call EQUIV,$$($(1)_B)/equiv,$$($(1)_B)/logs/12_equiv.log)
+
+# Equivalence of the placed netlist with the RTL, scan held off, as CI runs it
+$$($(1)_B)/3_place.v: $$($(1)_B)/3_place.odb $(FLOW_LIB)/write_netlist.tcl
+	FLOW_STAGE_DB=$$< FLOW_STAGE_NETLIST=$$@ $$(call PNR,$(FLOW_LIB)/write_netlist.tcl,$$($(1)_B)/logs/12_place_netlist.log)
+
+$(1)-equiv-place: $$($(1)_B)/3_place.v
+	FLOW_TOP=$$($(1)_TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $$($(1)_SYNTH_LIBS)" \
+	  FLOW_CANDIDATE=$$< FLOW_CLOCKS="$$($(1)_CLOCKS)" FLOW_SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" \
+	  FLOW_CONSTANTS="$$($(1)_SCAN_CONSTANTS)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" FLOW_SCAN_BOX_INPUTS="$$($(1)_SCAN_BOX_INPUTS)" \
+	  FLOW_RESETS="$$($(1)_RESETS)" FLOW_HINTS=$$($(1)_B)/synth/stages $$(call EQUIV,$$($(1)_B)/equiv_place,$$($(1)_B)/logs/12_equiv_place.log)
 
 # Scan shift through the final netlist's chains, with the kit's cell models: make $(1)-scan [SCAN_ARGS=+length=31]
 $(1)-scan: $$($(1)_B)/8_final.odb $$($(1)_SCAN_BENCH)
@@ -122,7 +133,7 @@ $(1)-early: $$($(1)_B)/3_place.odb
 $(1)-clean:
 	rm -rf $$($(1)_B)
 
-.PHONY: $(1)-scan $(1)-equiv $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
+.PHONY: $(1)-scan $(1)-equiv $(1)-equiv-place $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
 endef
 
 # One stage of one design: $(call flow_stage,SHORT,STAGE)

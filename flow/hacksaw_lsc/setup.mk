@@ -13,4 +13,11 @@ top_GDS := build/crc/final.gds
 top_GDS_ALLOW_EMPTY := fakeregfile.*
 top_IMAGE_RESOLUTION := 0.1
 
+# Equivalence of the placed and final netlists with the RTL
+top_CLOCKS := clk hclk
+top_RESETS := rst_n=0 hresetn=0
+top_SCAN_OUTPUTS := scan_out
+top_SCAN_CONSTANTS := scan_en=0 test_mode=0
+top_SCAN_BOX_INPUTS := scan_in
+
 $(eval $(call flow_design,top,hacksaw_lsc))
