@@ -30,3 +30,32 @@ top-check-floorplan: build/top/3_place.odb
 	  { tail -n 30 build/top/logs/check_floorplan.log; exit 1; }
 	@grep -E "^check:|passed, .* failed" build/top/logs/check_floorplan.log
 .PHONY: top-check-floorplan
+
+# Every level from a clean build to GDS, then sign-off and the own checks.
+# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_OUT ?= build/signoff
+signoff:
+	@status=0; \
+	$(MAKE) crc-gds crc-views || status=1; \
+	signoff run signoff/lsc_crc.toml --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
+	$(MAKE) top-gds top-views top-image || status=1; \
+	signoff run signoff/hacksaw_lsc.toml --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+.PHONY: signoff
+
+# Hand-off views of the top for chip integration
+HANDOFF := build/handoff
+handoff: build/top/final.gds build/top/views/hacksaw_lsc_slow.lib build/top/views/hacksaw_lsc_fast.lib
+	@mkdir -p $(HANDOFF)
+	cp build/top/final.gds $(HANDOFF)/hacksaw_lsc.gds
+	cp build/top/views/hacksaw_lsc.lef build/top/views/hacksaw_lsc_slow.lib build/top/views/hacksaw_lsc_fast.lib $(HANDOFF)/
+	cp build/top/final.v $(HANDOFF)/hacksaw_lsc.v
+	cp build/top/final.spef $(HANDOFF)/hacksaw_lsc.spef
+	cp constraints/hacksaw_lsc*.sdc $(HANDOFF)/
+	SCAN_DB=build/top/8_final.odb SCAN_DESCRIPTION=$(HANDOFF)/hacksaw_lsc_scan.json \
+	  $(call PNR,flow/scan/describe.tcl,build/top/logs/14_scan_description.log)
+	cp doc/test.rst $(HANDOFF)/hacksaw_lsc_test.rst
+	@ls -l $(HANDOFF)
+.PHONY: handoff

@@ -207,6 +207,5 @@ checks-clock: $(CHECKS_CLOCK_LOGS)
 
 # Every own check, on the final databases unless others are named
 checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist
-signoff: checks
 
 .PHONY: checks
