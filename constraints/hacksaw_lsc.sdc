@@ -129,11 +129,12 @@ for {set chain 0} {$chain < 31} {incr chain} {
 port_budget $on_clk $clk_test $clk_test $clk_scan_in $clk_scan_out
 port_budget $on_hclk $hclk_test $hclk_test [get_ports {scan_in[31]}] [get_ports {scan_out[31]}]
 
-# Scan enable into the hclk registers
-# Only the flow frees scan_en, to get hold repair on the shift paths; every mode of sign-off
-# holds it constant. Its clk-timed arrival at the hclk chain's enables is then no path.
+# Scan enable in the flow
+# Only the flow frees scan_en, to keep the scan inputs' timing checks, which get hold repair
+# that way; every mode of sign-off holds it constant. As a static pin it starts no path of
+# its own, and its buffer tree to some 17,000 enables is no timing path to repair.
 if {!$scan_enable_held} {
-    set_false_path -from [get_ports scan_en] -to [get_clocks hclk] ;# static in every mode, freed for repair only
+    set_false_path -from [get_ports scan_en] ;# static in every mode, freed in the flow only
 }
 
 # Asynchronous reset

@@ -61,72 +61,84 @@ proc macro_size {inst} {
 set channel 9.18
 set column_gap 5.94
 set stack_gap 2.16
-proc place_column {macros x y} {
+proc place_column {macros x y {gap ""}} {
     global channel stack_gap core_x core_y row_height site_width
+    if {$gap eq ""} { set gap $stack_gap }
     lassign [macro_size [lindex $macros 0]] width height
     set pairs [expr {[llength $macros] / 2}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
         # the first pair of the list stands at the north end of the column
-        set top [expr {$y + ($pairs - 1 - $pair) * ($height + $stack_gap)}]
-        set top [expr {$core_y + [snap [expr {$top - $core_y}] $row_height]}]
+        set pair_y [expr {$y + ($pairs - 1 - $pair) * ($height + $gap)}]
+        set pair_y [expr {$core_y + [snap [expr {$pair_y - $core_y}] $row_height]}]
         set west [lindex $macros [expr {2 * $pair}]]
         set east [lindex $macros [expr {2 * $pair + 1}]]
         set east_x [expr {$core_x + [snap [expr {$x + $width + $channel - $core_x}] $site_width]}]
-        place_macro -macro_name [$west getName] -location [list $x $top] -orientation MY
-        place_macro -macro_name [$east getName] -location [list $east_x $top] -orientation R0
+        place_macro -macro_name [$west getName] -location [list $x $pair_y] -orientation MY
+        place_macro -macro_name [$east getName] -location [list $east_x $pair_y] -orientation R0
     }
     expr {$x + 2 * $width + $channel}
 }
 
-# Place the ordered pairs west and centre
+# Place the ordered pairs in the centre
 # Three columns of two pairs stand between the leading registers at the north edge and
-# the trailing registers at the south edge, centred in the core's height.
+# the trailing registers at the south edge, centred in the core's height. West of them a
+# strip as wide as a CRC block holds u_crc_lead, u_crc_trail and, between them, the AHB,
+# BIST and fault logic. The CRC blocks close M1 to M5 over their whole area, while over
+# the SRAMs only M1 to M4 are closed; where a block and an SRAM column shared an x, only
+# M6 was left to run east to west and global routing failed, so no column shares an x
+# with u_crc_lead or u_crc_trail.
 lassign [macro_size [lindex $ordered_macros 0]] ordered_width ordered_height
-set west_strip 14.04
+lassign [macro_size [dict get $crc_blocks u_crc_lead]] crc_width crc_height
+set crc_gap 2.16
+set west_strip [snap [expr {$crc_width + 2 * $crc_gap}] $site_width]
 set ordered_span [expr {2 * $ordered_height + $stack_gap}]
 set ordered_y [expr {$core_y + [snap [expr {[[$block getCoreArea] dy] / $dbu / 2.0 - $ordered_span / 2}] $row_height]}]
 set x [expr {$core_x + $west_strip}]
-set ordered_west $x
 for {set column 0} {$column < 3} {incr column} {
     set x [place_column [lrange $ordered_macros [expr {4 * $column}] [expr {4 * $column + 3}]] $x $ordered_y]
     set ordered_east $x
     set x [expr {$x + $column_gap}]
 }
-set ordered_north [expr {$ordered_y + $ordered_span}]
 
 # Place the snoop pairs east of them
-# The line buffer stands in two columns level with the ordered macros' south end, so that
-# u_crc_buf fits north of it. The payload and CRC pair stands in its own column further east.
+# The line buffer stands in two columns centred in the core's height, and the payload and
+# CRC pair in its own column further east. u_crc_buf stands north of them by the east
+# edge of the core, with a lane for the outbound pins beside it: over the first
+# line-buffer column it left too little room for the traffic from the west half to the
+# outbound port.
+lassign [macro_size [lindex $line_macros 0]] line_width line_height
+set line_span [expr {2 * $line_height + $stack_gap}]
+set line_y [expr {$core_y + [snap [expr {[[$block getCoreArea] dy] / $dbu / 2.0 - $line_span / 2}] $row_height]}]
 set x [expr {$ordered_east + 6.48}]
 set line_west $x
-lassign [macro_size [lindex $line_macros 0]] line_width line_height
-set x [place_column [lrange $line_macros 0 3] $x $ordered_y]
+set x [place_column [lrange $line_macros 0 3] $x $line_y]
 set x [expr {$x + $column_gap}]
-set line_east [place_column [lrange $line_macros 4 7] $x $ordered_y]
-set line_north [expr {$ordered_y + 2 * $line_height + $stack_gap}]
+set line_east [place_column [lrange $line_macros 4 7] $x $line_y]
+set line_north [expr {$line_y + $line_span}]
 set table_x [expr {$line_east + $column_gap}]
-set table_y [expr {$core_y + [snap [expr {$ordered_y - $core_y + $line_height / 2}] $row_height]}]
-set table_east [place_column $table_macros $table_x $table_y]
+set table_y [expr {$core_y + [snap [expr {$line_y - $core_y + $line_height / 2}] $row_height]}]
+place_column $table_macros $table_x $table_y
 
 # Place the CRC blocks
-# u_crc_lead stands under the leading registers and u_crc_trail above the trailing ones,
-# both over the ordered columns; u_crc_buf stands north of the line buffer. Each block's
-# data pins line one long edge, which faces its data source.
-set crc_gap 2.16
-proc place_crc {name x_centre y orientation} {
-    global crc_blocks core_x site_width
+# Each block's data pins line one long edge, which faces open ground on the side of its
+# data source: u_crc_lead faces north, towards the leading registers, u_crc_trail south,
+# towards the trailing registers, and u_crc_buf north, over the band that the line
+# buffer's read registers reach it by. The west blocks stand 20 um in from the core's
+# edges, so that their 512 data wires come in over a band of that height.
+proc place_crc {name x y orientation} {
+    global crc_blocks core_x core_y site_width row_height
     if {![dict exists $crc_blocks $name]} { error "macros.tcl: no instance $name" }
-    set inst [dict get $crc_blocks $name]
-    lassign [macro_size $inst] width height
-    set x [expr {$core_x + [snap [expr {$x_centre - $width / 2 - $core_x}] $site_width]}]
+    set x [expr {$core_x + [snap [expr {$x - $core_x}] $site_width]}]
+    set y [expr {$core_y + [snap [expr {$y - $core_y}] $row_height]}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    return $height
 }
-set crc_height [lindex [macro_size [dict get $crc_blocks u_crc_lead]] 1]
-set ordered_centre [expr {($ordered_west + $ordered_east) / 2}]
-place_crc u_crc_lead $ordered_centre [expr {$ordered_north + $crc_gap}] R0
-place_crc u_crc_trail $ordered_centre [expr {$ordered_y - $crc_gap - $crc_height}] MX
-place_crc u_crc_buf [expr {($line_west + $line_east) / 2}] [expr {$line_north + $crc_gap}] MX
+set crc_x [expr {$core_x + $crc_gap}]
+set crc_band 20.0
+place_crc u_crc_lead $crc_x [expr {$core_top - $crc_band - $crc_height}] R0
+place_crc u_crc_trail $crc_x [expr {$core_y + $crc_band}] MX
+set core_east [expr {double([$core xMax]) / $dbu}]
+set pin_lane 5.4
+place_crc u_crc_buf [expr {$core_east - $pin_lane - $crc_width}] [expr {$line_north + $crc_gap}] R0
 
 # Fix the macros
 foreach inst [$block getInsts] {
@@ -197,7 +209,6 @@ proc port_registers {pattern direction} {
 }
 set die [$block getDieArea]
 set fill_west [expr {0.6 * [$die dx] / $dbu}]
-set core_east [expr {double([$core xMax]) / $dbu}]
 set fill_depth 3.24
 fence fill_north $fill_west [expr {$core_top - $fill_depth}] $core_east $core_top \
     [port_registers fill_in* input]

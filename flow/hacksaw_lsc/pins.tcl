@@ -82,12 +82,12 @@ spread [ports "out_req_flit\\\[*" "out_rsp_flit\\\[*" "out_dat_flit\\\[*" out_*_
     east [expr {$die_height - 2.0}] 2.0 $horizontal
 
 # Place AHB, clocks, resets, test, BIST and fault on the west edge
-# The clocks stand at the middle of the edge, the AHB block north of them and the BIST
-# controller and fault collector south of them.
-spread [ports ahb_h* hclk hresetn] west [expr {0.98 * $die_height}] [expr {0.62 * $die_height}] {M4}
-spread [ports clk rst_n] west [expr {0.52 * $die_height}] [expr {0.48 * $die_height}] {M4}
+# They stand in the band between the two CRC blocks, where the AHB, BIST and fault logic
+# is: the AHB pins north, then the clocks and resets, then test, BIST and fault.
+spread [ports ahb_h* hclk hresetn] west [expr {0.66 * $die_height}] [expr {0.42 * $die_height}] {M4}
+spread [ports clk rst_n] west [expr {0.41 * $die_height}] [expr {0.38 * $die_height}] {M4}
 spread [ports test_mode scan_en bist_mode bist_start bist_done bist_fail fault] \
-    west [expr {0.40 * $die_height}] [expr {0.25 * $die_height}] {M4}
+    west [expr {0.37 * $die_height}] [expr {0.33 * $die_height}] {M4}
 
 # Place the scan ports along the whole west edge on M6
 # Chain 31 (hclk) starts by the AHB block; chains 0 to 30 follow north to south, in the
