@@ -47,10 +47,10 @@ signoff:
 
 # Hand-off views of the top for chip integration
 HANDOFF := build/handoff
-handoff: build/top/final.gds build/top/views/hacksaw_lsc_slow.lib build/top/views/hacksaw_lsc_fast.lib
+handoff: build/top/final.gds top-views
 	@mkdir -p $(HANDOFF)
 	cp build/top/final.gds $(HANDOFF)/hacksaw_lsc.gds
-	cp build/top/views/hacksaw_lsc.lef build/top/views/hacksaw_lsc_slow.lib build/top/views/hacksaw_lsc_fast.lib $(HANDOFF)/
+	cp build/top/views/hacksaw_lsc.lef build/top/views/hacksaw_lsc_*.lib $(HANDOFF)/
 	cp build/top/final.v $(HANDOFF)/hacksaw_lsc.v
 	cp build/top/final.spef $(HANDOFF)/hacksaw_lsc.spef
 	cp constraints/hacksaw_lsc*.sdc $(HANDOFF)/

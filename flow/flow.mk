@@ -89,7 +89,7 @@ $$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tc
 	@mkdir -p $$($(1)_B)/views
 	FLOW_VIEW_CORNER=$$* $$($(1)_ENV) $$(call PNR,$(FLOW_LIB)/views.tcl,$$($(1)_B)/logs/10_views_$$*.log)
 
-$(1)-views: $$($(1)_B)/views/$$($(1)_TOP)_slow.lib $$($(1)_B)/views/$$($(1)_TOP)_fast.lib
+$(1)-views: $$($(1)_B)/views/$$($(1)_TOP)_slow.lib $$($(1)_B)/views/$$($(1)_TOP)_typical.lib $$($(1)_B)/views/$$($(1)_TOP)_fast.lib
 
 $$($(1)_B)/$$($(1)_TOP).png: $$($(1)_B)/final.gds $(FLOW_LIB)/image.py
 	$(KLAYOUT) -zz -rd gds=$$< -rd png=$$@ -rd width=$$($(1)_IMAGE_WIDTH) \

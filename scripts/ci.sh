@@ -42,7 +42,7 @@ step flow-crc make crc-views
 step flow-top make top-place
 
 # Prove the placed top's netlist equal to the RTL
-step equiv-top make top-equiv
+step equiv-top make top-equiv-place
 
 # Hold each level's constraints to the limits before routing
 step early-crc signoff run signoff/lsc_crc.toml --early build/crc/3_place.def --out "$out/early-lsc_crc"
