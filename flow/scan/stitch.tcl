@@ -146,11 +146,16 @@ lappend bands $band
 lappend bands [dict get $domains hclk]
 
 # Order each band as a loop from the west edge and back
-# The northern half of the band runs west to east and the southern half east to west, so
-# that both ends of every chain stand by their pins. The loop is then taken once for each
-# clock branch (the clock net itself or a clock gate's output), in the order in which the
-# branches first appear on it: registers of one branch stand on nearby leaves of the tree,
-# while two branches can be tens of ps apart, which would cost a hold buffer at every step.
+# The northern half of the band runs west to east and the southern half east to west. The
+# loop is then taken once for each clock branch (the clock net itself or a clock gate's
+# output): registers of one branch stand on nearby leaves of the tree, while two branches
+# can be tens of ps apart, which would cost a hold buffer at every step. The branches go
+# by how far west they reach. The furthest goes last, turned to end there, and the next
+# first, turned to start there, so that both ends of the chain stand by their pins on the
+# west edge.
+proc west_end {branch} {
+    expr {min([lindex $branch 0 4], [lindex $branch end 4])}
+}
 proc loop_order {band} {
     set by_y [lsort -real -decreasing -index 5 $band]
     set half [expr {[llength $by_y] / 2}]
@@ -160,7 +165,17 @@ proc loop_order {band} {
     foreach element [concat $north $south] {
         dict lappend branches [[element_clock $element] getName] $element
     }
-    concat {*}[dict values $branches]
+    set branches [lsort -command {apply {{a b} {expr {[west_end $a] < [west_end $b] ? -1 : 1}}}} \
+                      [dict values $branches]]
+    set last [lindex $branches 0]
+    if {[lindex $last end 4] > [lindex $last 0 4]} { set last [lreverse $last] }
+    set rest [lrange $branches 1 end]
+    if {[llength $rest]} {
+        set first [lindex $rest 0]
+        if {[lindex $first 0 4] > [lindex $first end 4]} { set first [lreverse $first] }
+        set rest [lreplace $rest 0 0 $first]
+    }
+    concat {*}$rest $last
 }
 
 # Move a synchronizer first stage off the end of a chain
