@@ -3,4 +3,20 @@ crc-01,lsc_crc,synthesis,-5701,-181507,,,,840.7,XOR network mapped as a 150-gate
 crc-02,lsc_crc,synthesis,129,0,,,,389.8,XOR networks rebuilt as trees (synthesis estimate)
 crc-03,lsc_crc,global route,30,0,5,"1238 edges short, 156% peak",,441.6,67.0 x 16.2 um outline at 51%
 crc-04,lsc_crc,signoff,65,0,6,none (113% peak),0,441.6,54.0 x 25.9 um outline at 36%; sign-off slack of lsc_crc-3
+top-01,hacksaw_lsc,placement,-146.6,-583.5,-9.9,,,9960.5,"64 snoop entries, copy controls at the west end of their edges"
+top-02,hacksaw_lsc,placement,18.1,0,-9.9,,,9999.3,"copy controls beside the credit logic, clk chains of 569 flops"
+top-03,hacksaw_lsc,repair,-44.5,-85.1,-0.4,,,10273.2,snoop readout s1_first to pending through 21 gates
+top-04,hacksaw_lsc,clock tree,-61.0,-10357.9,-48.2,,,10412.8,"32 snoop entries, scan_en timed into the hclk chain"
+top-05,hacksaw_lsc,clock tree,14.5,0,-37.6,,,10894.0,"scan_en no path to hclk in the flow, density 0.58, hold buffers at their limit"
+top-06,hacksaw_lsc,clock tree,8.0,0,-40.2,,,10950.0,SRAMs clocked two levels early
+top-07,hacksaw_lsc,clock tree,0.1,0,5.9,,,10579.1,scan bands taken once per clock branch with lockup latches
 crc-05,lsc_crc,signoff,71,0,15,none (113% peak),0,441.8,hold margin 15 ps; lsc_crc-6 fails only gatesim (top RTL)
+top-08,hacksaw_lsc,global route,4.4,0,5.4,"93,578 tracks, 21.2% of the die over 100%",,10340.9,CRC blocks north and south of the line buffer (clock tree figures)
+top-09,hacksaw_lsc,global route,11.2,0,-30.6,"23,474 tracks, 14.0%",,10549.7,leading CRC block between the ordered rows (clock tree figures)
+top-10,hacksaw_lsc,global route,-106.8,-24385.1,0.4,none (6.4% over 100%),,10592.3,CRC blocks at the west end of the rows
+top-11,hacksaw_lsc,global route,12.8,0,5.0,"1,811 nets on 1,472 tracks at x 55 um",,10319.6,u_crc_buf north of the line buffer (clock tree figures)
+top-12,hacksaw_lsc,global route,-71.4,-71.4,-16.0,"1,936 nets on 1,466 tracks at x 33 um",,10149.6,CRC blocks at the core's west edge (clock tree figures)
+top-13,hacksaw_lsc,global route,1.8,0,5.4,"24,427 tracks, 20.4%",,10244.8,west strip for the CRC blocks (clock tree figures)
+top-14,hacksaw_lsc,global route,16.1,0,5.4,145 outbound pins beside u_crc_buf,,10365.0,u_crc_buf by the east edge (clock tree figures)
+top-15,hacksaw_lsc,global route,-122.6,-2592.4,4.7,none (5.2% over 100%),,10580.0,pin lane beside u_crc_buf
+top-16,hacksaw_lsc,global route,-64.0,-191.3,-13.5,none (4.2% over 100%),,10586.9,scan chains end at the west edge
