@@ -414,12 +414,20 @@ module lsc_tb_model
     out_count[channel]++;
   endfunction
 
-  // Count progress ticks from the pins
-  function automatic void tick(int copy, int channel, bit credit, bit flit, bit acknowledged);
+  // Count progress ticks from the pins; a credit return flit clears the stall count but ticks no timer
+  function automatic bit credit_return(int channel, flit_t value);
+    case (channel)
+      CH_REQ: return req_opcode(value) == int'(REQ_LCRD_RETURN);
+      CH_RSP: return rsp_opcode(value) == int'(RSP_LCRD_RETURN);
+      default: return dat_opcode(value) == int'(DAT_LCRD_RETURN);
+    endcase
+  endfunction
+
+  function automatic void tick(int copy, int channel, bit credit, bit flit, bit acknowledged, bit returned);
     outstanding[copy][channel] += credit;
     if (flit && acknowledged && outstanding[copy][channel] > 0) outstanding[copy][channel]--;
     if (flit) begin
-      ticks[copy][channel]++;
+      if (!returned) ticks[copy][channel]++;
       hold[copy][channel] = 0;
     end else if (outstanding[copy][channel] > 0) begin
       hold[copy][channel]++;
@@ -528,7 +536,8 @@ module lsc_tb_model
         automatic int channel = k % 3;
         automatic bit acknowledged = (copy == LEAD) ? lead_linkactiveack : trail_linkactiveack;
         automatic bit valid = flit_valid(copy, channel);
-        tick(copy, channel, credit_valid(copy, channel), valid, acknowledged);
+        tick(copy, channel, credit_valid(copy, channel), valid, acknowledged,
+             valid && credit_return(channel, flit_value(copy, channel)));
         if (trace && credit_valid(copy, channel)) begin
           $display("[%0d] trace: %s %s credit", cycle, copy_name(copy), channel_name(channel));
         end

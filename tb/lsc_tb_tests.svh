@@ -100,6 +100,10 @@
                        channel_name(channel), offsets[k], u_model.snoop_latency_last));
         if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d, limit 7",
                                                           channel_name(channel), u_model.snoop_latency_last));
+        if (offsets[k] >= 0 && u_model.snoop_latency_last > 6) begin
+          fail($sformatf("latency: %s snoop latency %0d with the trailing copy %0d cycles later, limit 6",
+                         channel_name(channel), u_model.snoop_latency_last, offsets[k]));
+        end
         if (u_model.snoop_latency_last > snoop_worst) snoop_worst = u_model.snoop_latency_last;
       end
     end
@@ -235,6 +239,16 @@
     check_status(name);
   endtask
 
+  // Mirrored snoop responses whose TxnIDs leave one table index free
+  task automatic offer_rsp_stream_avoiding(int index, int count, longint start);
+    for (int i = 0; i < count; i++) begin
+      automatic int seq = next_seq++;
+      automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
+      if (snoop_index(txnid) == index) txnid = take_snoop_txnid();
+      offer(LEAD, CH_RSP, make_rsp(seq, txnid), start + i, 1, 1, seq);
+    end
+  endtask
+
   task automatic test_faults();
     int fault_cases[8] = '{CAUSE_REQ_MISMATCH, CAUSE_DAT_MISMATCH, CAUSE_SNOOP_HEADER, CAUSE_CRC_COPIES,
                            CAUSE_TRAIL_AHEAD, CAUSE_PROTOCOL, CAUSE_SNOOP_TIMEOUT, CAUSE_SKEW_WATCHDOG};
@@ -265,6 +279,31 @@
       wait_fault(fault_limit(CAUSE_SNOOP_TIMEOUT), "snoop timeout");
       if (!u_model.possible[CAUSE_SNOOP_TIMEOUT]) fail("snoop timeout: the model did not expect it");
       check_status("snoop timeout");
+    end
+    // Time out a lone first arrival by the missing copy's other flits on that channel. That copy sends
+    // one every cycle, so it gives no stall ticks and only its flits can age the entry.
+    for (int k = 0; k < 4; k++) begin
+      automatic int copy = (k % 2 == 0) ? TRAIL : LEAD;
+      automatic int channel = (k < 2) ? CH_RSP : CH_DAT;
+      automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
+      automatic int seq = next_seq++;
+      automatic flit_t lone = (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
+      automatic longint at;
+      note($sformatf("fault case snoop timeout by %s %s flits", copy_name(1 - copy), channel_name(channel)));
+      reset_core(8);
+      links_up();
+      mirror_skew = 3;
+      at = cycle + 4;
+      if (channel == CH_RSP) offer_rsp_stream_avoiding(snoop_index(txnid), 160, at);
+      else offer_stream(CH_DAT, 160, at);
+
+      // The lone flit goes in among the leading copy's stream, or ahead of the trailing copy's
+      if (copy == TRAIL) offer(TRAIL, channel, lone, at + 12);
+      else if (channel == CH_RSP) lead_rsp_q.insert(12, '{lone, at + 12, 0, 0, 0, seq});
+      else lead_dat_q.insert(12, '{lone, at + 12, 0, 0, 0, seq});
+      wait_fault(fault_limit(CAUSE_SNOOP_TIMEOUT), "snoop timeout by flits");
+      if (!u_model.possible[CAUSE_SNOOP_TIMEOUT]) fail("snoop timeout by flits: the model did not expect it");
+      check_status("snoop timeout by flits");
     end
     write_control(REG_SNOOP_TIMEOUT, SNOOP_TIMEOUT_DEFAULT);
     write_control(REG_SKEW_LIMIT, SKEW_LIMIT_DEFAULT);
@@ -440,6 +479,8 @@
 
   // Memory BIST through the pins and the registers
   task automatic test_bist();
+    // March C- over 128 addresses, then 8 cycles for the last compare
+    localparam int BIST_CYCLES = 10 * 128 + 8;
     longint start;
     bist_mode <= 1;
     reset_core(8);
@@ -463,6 +504,9 @@
     bist_start <= 0;
     $display("FIGURE bist_cycles %0d", cycle - start);
     note($sformatf("bist_done after %0d cycles, bist_fail %0d", cycle - start, bist_fail));
+    if (cycle - start != BIST_CYCLES) begin
+      fail($sformatf("bist: bist_done after %0d cycles, the run takes %0d", cycle - start, BIST_CYCLES));
+    end
     if (bist_fail !== 1'b0) fail("bist: bist_fail is high on good macros");
     step(10);
     expect_register(REG_BIST_STATUS, 32'h1, 32'h3);
@@ -548,6 +592,22 @@
     offer(TRAIL, CH_DAT, value[0], at + 5);
     wait_drain(200, "simultaneous first arrivals");
 
+    // The same on RSP, after a same-cycle pair, so that the two different TxnIDs must not pair
+    note("simultaneous RSP first arrivals from both copies");
+    for (int round = 0; round < 2; round++) begin
+      at = cycle + 4;
+      for (int i = 0; i < 3; i++) begin
+        txnid[i] = take_snoop_txnid();
+        value[i] = make_rsp(next_seq++, txnid[i]);
+      end
+      offer_pair(CH_RSP, value[2], value[2], at, at);
+      offer(LEAD, CH_RSP, value[0], at + 1 + round);
+      offer(TRAIL, CH_RSP, value[1], at + 1 + round);
+      offer(LEAD, CH_RSP, value[1], at + 6 + round);
+      offer(TRAIL, CH_RSP, value[0], at + 6 + round);
+      wait_drain(200, "simultaneous RSP first arrivals");
+    end
+
     // RSP and snoop data from one copy in one cycle
     note("RSP and snoop data from one copy in one cycle");
     at = cycle + 4;
@@ -609,6 +669,28 @@
       end
       wait_drain(500, "admission queue burst");
     end
+
+    // The burst again with the snoop header cause masked and some trailing later arrivals changed: their
+    // checks fail and free entries while other later arrivals wait for their turn
+    note("admission queue burst with masked header mismatches");
+    write_control(REG_CTRL, 1 << CAUSE_SNOOP_HEADER);
+    at = cycle + 4;
+    for (int i = 0; i < SNOOP_ENTRIES / 2 - 1; i++) begin
+      automatic flit_t response = make_rsp(next_seq++, take_snoop_txnid());
+      automatic flit_t snoop = make_snoop_data(next_seq++, take_snoop_txnid());
+      automatic flit_t response_late = response;
+      automatic flit_t snoop_late = snoop;
+      if (i % 2 == 1) response_late[40] = ~response_late[40];
+      if (i % 3 == 2) snoop_late[DAT_W - 24] = ~snoop_late[DAT_W - 24];
+      offer_pair(CH_RSP, response, response_late, at + i, at + 40 + i);
+      offer_pair(CH_DAT, snoop, snoop_late, at + i, at + 40 + i);
+    end
+    wait_drain(500, "admission queue burst with masked header mismatches");
+    if (fault !== 1'b0) fail("snoop_cases: a masked header mismatch raised the fault output");
+    check_status("masked header mismatches");
+    write_register(REG_FAULT_STATUS, 1 << CAUSE_SNOOP_HEADER);
+    u_model.clear_causes(1 << CAUSE_SNOOP_HEADER);
+    write_control(REG_CTRL, 0);
 
     // Cross the copies on DAT: each sends its own first arrivals in the same cycles, then both send
     // the partners in the same cycles, so that trailing later arrivals wait behind leading ones
