@@ -76,7 +76,8 @@ of the same copy predicts a collision.
 
 The model counts each copy's progress ticks from its credit and flit pins, as
 :doc:`specification` defines them, and from these the skew watchdog and the
-snoop timeout. Because the design's counters may differ by a few ticks and
+snoop timeout. A credit return flit clears the copy's stall count on its
+channel but ticks no timer. Because the design's counters may differ by a few ticks and
 entries are scanned one per cycle, a timer fault is allowed from 6 ticks
 below its limit and required from 6 ticks above it.
 
@@ -128,15 +129,19 @@ The last column refers to the design review, section Review of the plan
    * - latency
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
-       cycle and 3 cycles earlier. Then 200 ordered flits at zero skew.
+       cycle and 3 cycles earlier. A response leaves within 6 cycles when the
+       trailing copy is later or both copies send in one cycle, and within 7
+       otherwise. Then 200 ordered flits at zero skew.
      - R6
    * - faults
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
        snoop header mismatch, CRC mismatch between copies, trailing ahead,
        protocol errors (RSP and DAT opcodes, partial byte enables on snoop
        data, a flit on a stopped link), snoop timeout (a lone first arrival
-       of either copy on either channel) and skew watchdog at short
-       programmed limits. Checked flits flow on the other two channels
+       of either copy on either channel, aged once by the missing copy's
+       stall ticks and once by its other flits on that channel, sent every
+       cycle so that it never stalls) and skew watchdog at short programmed
+       limits. Checked flits flow on the other two channels
        when the fault comes. Checks ``fault``, ``FAULT_STATUS`` and
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
@@ -159,7 +164,8 @@ The last column refers to the design review, section Review of the plan
      - ``bist_start`` in BIST mode, held high for the whole run so that only
        its rising edge may start the controller, with both copies requesting
        their links.
-       Checks ``bist_done`` within 2,000 cycles, ``bist_fail`` low,
+       Checks ``bist_done`` after exactly 1,288 cycles (10N over 128
+       addresses and 8 cycles for the last compare), ``bist_fail`` low,
        ``BIST_STATUS`` and ``BIST_FAIL``, and that no link is acknowledged or
        requested. Then traffic after BIST mode ends.
      - R14
@@ -171,12 +177,15 @@ The last column refers to the design review, section Review of the plan
        times, which no watchdog may add up.
      - R1, L6
    * - snoop_cases
-     - Simultaneous first arrivals from both copies; RSP and snoop data from
+     - Simultaneous first arrivals from both copies with different TxnIDs, on
+       DAT and, right after a same-cycle pair, on RSP; RSP and snoop data from
        one copy in one cycle; snoop streams at zero and one cycle of skew; a
        burst of 16 leading-later snoop data flits under sustained write data;
        two bursts that fill the admission queues (RSP and snoop-data first
        arrivals in the same cycles, then both later arrivals in the same
-       cycles); two bursts of crossed snoop data, where each copy sends its
+       cycles), and the same burst with the snoop header cause masked and
+       some trailing later arrivals changed, so that failed checks free
+       entries while other later arrivals wait; two bursts of crossed snoop data, where each copy sends its
        own first arrivals in the same cycles and then both partners arrive
        together; leading-later streams of twice ``SNOOP_ENTRIES`` responses
        on both channels;
@@ -274,3 +283,33 @@ What the bench does not cover
 * The bench has not yet been run on a netlist. It judges no output before the
   first reset has acted, and keeps its own state in initialized variables so
   that a random start state of the design does not reach its checks.
+
+Mutants that no test can catch
+------------------------------
+
+The sign-off's mutant check leaves some mutants that change no pin of a good
+design in any test that the specification allows. They stay listed here, and
+each gets a test when one becomes possible.
+
+* The control word handshake loading its held value in every clock that
+  reaches it (``lsc_cdc_handshake``, ``launch`` stuck at 1 on the hold
+  register). The hold register's clock gate passes a clock only on a launch,
+  so the two differ only while ``test_mode`` holds the gate open, and
+  functional operation keeps ``test_mode`` low.
+* The timeout scan starting at entry 16 after ``rst_n`` instead of entry 0.
+  The specification promises a timeout within ``SNOOP_ENTRIES`` + 3 cycles of
+  the count passing the limit, and not the order in which the scan visits the
+  entries, so every start meets it.
+* The snoop CRC macro reading in every cycle (``rd_en`` stuck at 1). Its read
+  data is taken only one and two cycles after a real read, so the extra reads
+  reach no output.
+* Bit 2 of the broadcast address stuck at 0 in the range compare of a
+  64-deep collar. Only bit 6 decides whether an address is below 64, so the
+  compare does not change.
+* A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
+  then neither writes nor compares that macro, which shows only as a missing
+  fail bit for a faulty macro. The bench cannot make a macro fail.
+* The DAT FIFO writing leading flits while the port is quiet (``!quiet``
+  stuck at 1 on the write). The quiet port holds the FIFO pointers at zero
+  and reads nothing, and after ``rst_n`` every row is written again before it
+  is read, so the extra writes reach no output.
