@@ -692,6 +692,35 @@
     u_model.clear_causes(1 << CAUSE_SNOOP_HEADER);
     write_control(REG_CTRL, 0);
 
+    // A leading snoop DAT flit collides on an entry in the cycle in which the trailing partner of that entry
+    // arrives, so the partner waits a cycle behind it, while ready RSP entries drain. The colliding flit
+    // carries the entry's line, so the line buffer keeps it.
+    write_control(REG_CTRL, 1 << CAUSE_COLLISION);
+    for (int offset = 0; offset < 8; offset++) begin
+      note($sformatf("colliding snoop data over draining ready entries, offset %0d", offset));
+      at = cycle + 4;
+      for (int i = 0; i < 8; i++) begin
+        txnid[i] = take_snoop_txnid();
+        value[i] = make_rsp(next_seq++, txnid[i]);
+        offer_pair(CH_RSP, value[i], value[i], at + 12 + i, at + i);
+      end
+      begin
+        automatic logic [TXNID_W-1:0] first_txnid = take_snoop_txnid();
+        automatic flit_t first = make_snoop_data(next_seq++, first_txnid);
+        automatic flit_t other = first;
+        other[DAT_TXNID_LSB +: TXNID_W] = first_txnid + TXNID_W'(SNOOP_ENTRIES);
+        offer(LEAD, CH_DAT, first, at + 14 + offset);
+        offer(LEAD, CH_DAT, other, at + 22 + offset);
+        offer(TRAIL, CH_DAT, first, at + 22 + offset);
+      end
+      wait_drain(300, "colliding snoop data over draining ready entries");
+      if (fault !== 1'b0) fail("snoop_cases: a masked collision raised the fault output");
+    end
+    check_status("masked collisions");
+    write_register(REG_FAULT_STATUS, 1 << CAUSE_COLLISION);
+    u_model.clear_causes(1 << CAUSE_COLLISION);
+    write_control(REG_CTRL, 0);
+
     // Cross the copies on DAT: each sends its own first arrivals in the same cycles, then both send
     // the partners in the same cycles, so that trailing later arrivals wait behind leading ones
     for (int round = 0; round < 2; round++) begin
