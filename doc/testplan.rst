@@ -185,9 +185,12 @@ The last column refers to the design review, section Review of the plan
        arrivals in the same cycles, then both later arrivals in the same
        cycles), and the same burst with the snoop header cause masked and
        some trailing later arrivals changed, so that failed checks free
-       entries while other later arrivals wait; two bursts of crossed snoop data, where each copy sends its
-       own first arrivals in the same cycles and then both partners arrive
-       together; leading-later streams of twice ``SNOOP_ENTRIES`` responses
+       entries while other later arrivals wait; with the collision cause
+       masked, a leading snoop-data flit that collides on an entry in the
+       cycle of its trailing partner, so that the partner waits a cycle
+       behind it, at eight offsets against draining ready RSP entries; two
+       bursts of crossed snoop data, where each copy sends its own first
+       arrivals in the same cycles and then both partners arrive together; leading-later streams of twice ``SNOOP_ENTRIES`` responses
        on both channels;
        a receiver with one REQ credit and two RSP and DAT credits; three RSP
        and three snoop-data later arrivals in three cycles; trailing RSP and
