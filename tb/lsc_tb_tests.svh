@@ -280,6 +280,7 @@
       if (!u_model.possible[CAUSE_SNOOP_TIMEOUT]) fail("snoop timeout: the model did not expect it");
       check_status("snoop timeout");
     end
+
     // Time out a lone first arrival by the missing copy's other flits on that channel. That copy sends
     // one every cycle, so it gives no stall ticks and only its flits can age the entry.
     for (int k = 0; k < 4; k++) begin
