@@ -49,6 +49,15 @@ if {[llength $ordered_macros] != 12 || [llength $line_macros] != 8 || [llength $
 }
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+# Put a block's pins on the M5 tracks
+# lsc_crc's pins are 24 nm wide on M5 and stand on the tracks (12 nm + k x 48 nm) when the
+# block's x is a multiple of 48 nm.
+set track_pitch 0.048
+proc on_track {x} {
+    global track_pitch
+    expr {round($x / $track_pitch) * $track_pitch}
+}
 proc macro_size {inst} {
     set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -90,7 +99,7 @@ proc place_column {macros x y {gap ""}} {
 lassign [macro_size [lindex $ordered_macros 0]] ordered_width ordered_height
 lassign [macro_size [dict get $crc_blocks u_crc_lead]] crc_width crc_height
 set crc_gap 2.16
-set west_strip [snap [expr {$crc_width + 2 * $crc_gap}] $site_width]
+set west_strip [expr {$crc_width + 2 * $crc_gap}]
 set ordered_span [expr {2 * $ordered_height + $stack_gap}]
 set ordered_y [expr {$core_y + [snap [expr {[[$block getCoreArea] dy] / $dbu / 2.0 - $ordered_span / 2}] $row_height]}]
 set x [expr {$core_x + $west_strip}]
@@ -126,11 +135,11 @@ place_column $table_macros $table_x $table_y
 # buffer's read registers reach it by. The west blocks stand 20 um in from the core's
 # edges, so that their 512 data wires come in over a band of that height.
 proc place_crc {name x y orientation} {
-    global crc_blocks core_x core_y site_width row_height
+    global crc_blocks core_y row_height
     if {![dict exists $crc_blocks $name]} { error "macros.tcl: no instance $name" }
-    set x [expr {$core_x + [snap [expr {$x - $core_x}] $site_width]}]
+    set x [on_track $x]
     set y [expr {$core_y + [snap [expr {$y - $core_y}] $row_height]}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 set crc_x [expr {$core_x + $crc_gap}]
 set crc_band 20.0

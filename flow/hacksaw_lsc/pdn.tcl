@@ -15,13 +15,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the SRAMs' supply pins
-# M5 is the only layer that crosses their horizontal M4 pins, at a pitch that puts three
-# straps of each net over every macro.
-define_pdn_grid -macro -name sram -cells {fakeregfile_128x64 fakeregfile_64x64} \
-    -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# M5 is the only layer that crosses their horizontal M4 pins. Each orientation gets its own
+# grid, so that the straps keep clear of the pin edge (the west edge, or the east one when
+# mirrored): a strap over the pin edge put its M4 via ends between the pins and shorted
+# them in detailed routing. Seven straps, four of one net and three of the other, stand
+# over every macro.
+foreach {orientation offset} {R0 1.0 MY 0.2} {
+    define_pdn_grid -macro -name sram_$orientation -cells {fakeregfile_128x64 fakeregfile_64x64} \
+        -orient $orientation -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_stripe -grid sram_$orientation -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 \
+        -offset $offset -number_of_straps 7
+    add_pdn_connect -grid sram_$orientation -layers {M4 M5}
+    add_pdn_connect -grid sram_$orientation -layers {M5 M6}
+}
 
 # Join lsc_crc's M6 supply straps from M7
 define_pdn_grid -macro -name crc -cells lsc_crc -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
