@@ -8,6 +8,7 @@ mkdir -p "$out"
 passed=0
 failed=0
 missed=0
+misses=""
 
 # Report one step: its own check key, the command, and whether it passed
 step() {
@@ -23,6 +24,7 @@ step() {
     echo "ci: $key: FAIL, listed in signoff/pending ($(( $(date +%s) - start )) s)"
     tail -n 15 "$log" | sed 's/^/    /'
     missed=$((missed + 1))
+    misses="$misses $key"
   else
     echo "ci: $key: FAIL ($(( $(date +%s) - start )) s)"
     tail -n 40 "$log" | sed 's/^/    /'
@@ -51,6 +53,6 @@ step early-top signoff run signoff/hacksaw_lsc.toml --early build/top/3_place.de
 # Hold the placed top to the floorplan and scan targets
 step floorplan-top make top-check-floorplan
 
-echo "ci: $missed failed checks are listed misses in signoff/pending"
+echo "ci: $missed checks failed as listed misses in signoff/pending:${misses:- none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
