@@ -7,8 +7,8 @@ top_BUILD := build/top
 top_BLACKBOXES := lsc_crc
 top_SYNTH_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-top_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/crc/views/lsc_crc.lef
+top_SRAM_LEFS := build/top/lef/fakeregfile_128x64.lef build/top/lef/fakeregfile_64x64.lef
+top_LEFS := $(top_SRAM_LEFS) build/crc/views/lsc_crc.lef
 top_GDS := build/crc/final.gds
 top_GDS_ALLOW_EMPTY := fakeregfile.*
 top_IMAGE_RESOLUTION := 0.1
@@ -21,3 +21,9 @@ top_SCAN_CONSTANTS := scan_en=0 test_mode=0
 top_SCAN_BOX_INPUTS := scan_in
 
 $(eval $(call flow_design,top,hacksaw_lsc))
+
+# SRAM abstracts with their supply stripes clear of the pins
+build/top/lef/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef flow/hacksaw_lsc/sram_lef.tcl
+	tclsh flow/hacksaw_lsc/sram_lef.tcl $< $@
+
+$(top_B)/keys/1_floorplan.key: $(top_SRAM_LEFS)

@@ -4,12 +4,14 @@ set flow(top) hacksaw_lsc
 set flow(sdc) [list [file normalize constraints/hacksaw_lsc_func.sdc]]
 
 # Macros
-# The SRAMs have a typical view only, which stands for both corners. The CRC partition's
-# views come from its own build.
+# The SRAMs have a typical view only, which stands for both corners, and the layout reads
+# the copies of their LEFs that sram_lef.tcl writes. The CRC partition's views come from
+# its own build.
 set kit_lef $flow(platform_dir)/lef
 set kit_lib $flow(platform_dir)/lib/NLDM
+set sram_lefs [file normalize build/top/lef]
 set crc_views [file normalize build/crc/views]
-set flow(macro_lefs) [list $kit_lef/fakeregfile_128x64.lef $kit_lef/fakeregfile_64x64.lef \
+set flow(macro_lefs) [list $sram_lefs/fakeregfile_128x64.lef $sram_lefs/fakeregfile_64x64.lef \
     $crc_views/lsc_crc.lef]
 set flow(macro_libs) [list \
     * [list $kit_lib/fakeregfile_128x64.lib $kit_lib/fakeregfile_64x64.lib] \
