@@ -19,4 +19,7 @@ top-12,hacksaw_lsc,global route,-71.4,-71.4,-16.0,"1,936 nets on 1,466 tracks at
 top-13,hacksaw_lsc,global route,1.8,0,5.4,"24,427 tracks, 20.4%",,10244.8,west strip for the CRC blocks (clock tree figures)
 top-14,hacksaw_lsc,global route,16.1,0,5.4,145 outbound pins beside u_crc_buf,,10365.0,u_crc_buf by the east edge (clock tree figures)
 top-15,hacksaw_lsc,global route,-122.6,-2592.4,4.7,none (5.2% over 100%),,10580.0,pin lane beside u_crc_buf
-top-16,hacksaw_lsc,global route,-64.0,-191.3,-13.5,none (4.2% over 100%),,10586.9,scan chains end at the west edge
+top-16,hacksaw_lsc,detailed route,-64.0,-191.3,-13.5,none (4.2% over 100%),2694,10586.9,"scan chains end at the west edge, WNS at global route"
+top-17,hacksaw_lsc,detailed route,-22.0,-142.5,-0.3,none (4.7% over 100%),5980,10790.6,"SRAM pins on the M5 tracks, WNS at global route"
+top-18,hacksaw_lsc,detailed route,-154.6,-7401.1,1.8,none,2957,10490.0,"SRAM grid straps clear of the pin edges, WNS at global route"
+top-19,hacksaw_lsc,detailed route,1.2,0,-0.3,none (5.1% over 100%),0,10958.9,SRAM abstracts with supply stripes clear of the pins

@@ -20,8 +20,8 @@ proc scan_clock_port {iterm} {
 }
 
 # Find the next scan element that a net reaches
-# Buffers and inverters that repair put on the chain are passed through; a branch that
-# reaches no scan input is dropped. Returns {kind instance next_net inversions} or {}.
+# Buffers and inverters that repair put on the chain, clock inverters among them, are passed
+# through; a branch that reaches no scan input is dropped. Returns {kind instance next_net inversions} or {}.
 proc scan_next {net chain_out block_chains depth} {
     if {$net eq "NULL" || $depth > 12} { return {} }
     foreach bterm [$net getBTerms] {
@@ -46,12 +46,12 @@ proc scan_next {net chain_out block_chains depth} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || $output eq ""} continue
         set found [scan_next [$output getNet] $chain_out $block_chains [expr {$depth + 1}]]
         if {[llength $found]} {
-            if {[string match INV* $master]} {
+            if {[regexp {^(INV|CKINV)} $master]} {
                 lset found 3 [expr {[lindex $found 3] + 1}]
             }
             return $found
