@@ -1,6 +1,23 @@
 # Hacksaw-LSC SRAM clocks on the register tree
 
-# Find the tree's leaf buffers, those that drive register clock pins
+# Tell whether a buffer's input comes from the clk port through buffers alone
+# An SRAM must never hang behind a clock gate: the gate closes whenever its own registers hold, and in
+# BIST mode every gate is closed.
+proc clock_ungated {inst} {
+    while {1} {
+        set driver ""
+        foreach candidate [[[$inst findITerm A] getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return [expr {[[[$inst findITerm A] getNet] getName] eq "clk"}] }
+        if {![string match BUF* [[$driver getMaster] getName]] && ![string match INV* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
+
+# Find the tree's ungated leaf buffers, those that drive register clock pins
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -8,6 +25,7 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {![clock_ungated $inst]} continue
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
             lappend leaves $inst
@@ -15,7 +33,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "clock: [llength $leaves] leaf buffers"
+puts "clock: [llength $leaves] ungated leaf buffers"
 
 # Give each SRAM a buffer of its own, two levels above the nearest leaf's depth
 # Every SRAM input needs 50 ps of hold (55 with the typical-view derate), which at the
