@@ -112,6 +112,7 @@ module lsc_snoop_readout
   logic [1:0][63:0]      s2_lead;
   logic [31:0]           s2_later_crc;
   logic [31:0]           s2_lead_crc;
+  logic                  s2_readout;
 
   logic [1:0]            s1_valid;
   logic [1:0]            s1_pool;
@@ -124,6 +125,7 @@ module lsc_snoop_readout
   logic [1:0][63:0]      s1_lead;
   logic [31:0]           s1_later_crc;
   logic [31:0]           s1_lead_crc;
+  logic                  s1_readout;
 
   // Check-only path for later arrivals that wait as ready entries
   logic                  k1_valid;
@@ -156,8 +158,6 @@ module lsc_snoop_readout
   logic                  line_read_done;
   logic                  bypass_load;
   logic                  bypass_loaded;
-  logic                  bypass_select;
-  logic [LINE_W-1:0]     line_read;
   logic [LINE_W-1:0]     bypass_b2;
   logic [LINE_W-1:0]     bypass_b3;
   logic [LINE_W-1:0]     line_s1;
@@ -296,6 +296,7 @@ module lsc_snoop_readout
     end
     s2_later_crc <= slot_valid[DAT] ? slot_later_crc : s3_later_crc;
     s2_lead_crc <= slot_lead_crc;
+    s2_readout <= !(slot_valid[DAT] && slot_pair[DAT]);
   end
 
   // Stage 1: compare, two cycles after the read
@@ -318,6 +319,7 @@ module lsc_snoop_readout
     s1_lead <= s2_lead;
     s1_later_crc <= s2_later_crc;
     s1_lead_crc <= s2_lead_crc;
+    s1_readout <= s2_readout;
   end
 
   // Check-only path
@@ -375,7 +377,7 @@ module lsc_snoop_readout
   );
 
   always_ff @(posedge gclk_read) begin
-    line_read <= line_rd_data;
+    buf_line <= line_rd_data;
   end
 
   // Same-cycle pair bypass, B2 and B3
@@ -403,17 +405,7 @@ module lsc_snoop_readout
     bypass_b3 <= bypass_b2;
   end
 
-  // Select the line after the first flops, so that the readout CRC checks same-cycle pairs as well
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      bypass_select <= 1'b0;
-    end else begin
-      bypass_select <= slot_valid[DAT] && slot_pair[DAT];
-    end
-  end
-
-  assign buf_line = bypass_select ? bypass_b3 : line_read;
-
+  // Select the line after the first flops
   lsc_icg u_icg_s1 (
     .clk     (clk),
     .en      (s2_valid[DAT]),
@@ -422,7 +414,7 @@ module lsc_snoop_readout
   );
 
   always_ff @(posedge gclk_s1) begin
-    line_s1 <= buf_line;
+    line_s1 <= s2_pair[DAT] ? bypass_b3 : buf_line;
   end
 
   // Compare the copies and the buffered line
@@ -448,7 +440,7 @@ module lsc_snoop_readout
     copies_ok = (stored_crc == s1_later_crc);
     readout_ok = (buf_crc == stored_crc);
     flit_ok[RSP] = !s1_check[RSP] || header_ok[RSP];
-    flit_ok[DAT] = (!s1_check[DAT] || (header_ok[DAT] && copies_ok)) && readout_ok;
+    flit_ok[DAT] = (!s1_check[DAT] || (header_ok[DAT] && copies_ok)) && (!s1_readout || readout_ok);
     for (int c = 0; c < 2; c++) begin
       own_lost[c] = s1_valid[c] && s1_own[c] && !(flit_ok[c] && !quiet);
     end
@@ -516,7 +508,7 @@ module lsc_snoop_readout
                       || (k2_valid && !k_header_ok);
       cause_crc_copies <= (s1_valid[DAT] && s1_check[DAT] && !copies_ok)
                           || (k2_valid && k2_channel && !k_copies_ok);
-      cause_crc_readout <= s1_valid[DAT] && !readout_ok;
+      cause_crc_readout <= s1_valid[DAT] && s1_readout && !readout_ok;
     end
   end
 
