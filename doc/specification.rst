@@ -565,16 +565,17 @@ A pair is checked three ways:
 * the RSP flits, or the DAT payload words (header and byte-enable fold), are
   equal,
 * on DAT, the leading input CRC equals the trailing input CRC,
-* on DAT, the readout CRC of the leading line, computed by ``u_crc_buf`` as
-  the line leaves, equals the first arrival's stored input CRC. For a
-  same-cycle pair, which stores nothing, it is compared with the leading
-  input CRC.
+* on DAT, the readout CRC of the buffered leading line, computed by
+  ``u_crc_buf`` as the line leaves, equals the first arrival's stored input
+  CRC. A same-cycle pair stores nothing and its line is never buffered, so it
+  has no readout CRC check.
 
 Each check that fails raises its own cause (snoop header, CRC between copies,
 readout CRC), and the response is not sent. Note that when the leading copy is
 later and the two lines differ, the stored CRC is the trailing one, so both
 the CRC-between-copies cause and the readout CRC cause are raised. Every snoop
-DAT line is checked by ``u_crc_buf``, same-cycle pairs included.
+DAT line that passes through the line buffer is checked by ``u_crc_buf``.
+Same-cycle pairs are not: see `Known limitations`_.
 
 The flit that leaves on RSP is the RSP flit that both copies sent. On DAT it
 is the leading copy's line with the header that both copies sent and all
@@ -619,7 +620,7 @@ candidates in the same cycle, the trailing one came straight from its port
 register and the entry is empty. The pair takes neither admission place,
 because it reads and writes no table macro. The entry is never written, and
 the leading line goes through bypass registers ``B2`` and ``B3`` to the
-readout CRC and the output.
+output, without a readout CRC.
 
 A trailing later arrival that is decided in the cycle after its port register
 keeps its outbound slot. One that waited in its queue gives up its slot. Its
@@ -657,12 +658,12 @@ once (see `Ready entries`_).
    * - 3
      - Payload and CRC macros read. Line read register loaded, readout CRC
        input
-     - Leading line in ``B3``, readout CRC input
+     - Leading line in ``B3``
      - Payload, CRC and line buffer read
    * - 4
      - Payload and CRC read registers. Readout CRC registered in
        ``u_crc_buf``. Header, input CRCs and readout CRC compared
-     - Readout CRC registered. Header, input CRCs and readout CRC compared
+     - Header and input CRCs compared
      - Read registers at the macro pins, readout CRC input
    * - 5
      - Checked flit presented to the outbound register
@@ -678,10 +679,12 @@ once (see `Ready entries`_).
      - ``O7`` outbound register
 
 Each ``lsc_crc`` takes its 512 inputs straight from flops and registers only
-its result, so a CRC costs one cycle. The input of ``u_crc_buf`` is a 2:1 mux
-between the line read register and ``B3``. The mux select is a flop, set in
-the cycle after a same-cycle DAT pair is made, and the mux is the one gate
-between those flops and the partition's inputs.
+its result, so a CRC costs one cycle. ``u_crc_buf`` reads the line read
+register, the first flop after the line buffer macros. A 2:1 mux between that
+register and ``B3`` would give same-cycle pairs their readout CRC, but its
+1,024 register outputs crowded the corner of ``u_crc_buf`` so far that the
+top did not route (global routing overflow of 35,000 to 41,000 tracks), and it
+was taken out.
 
 The payload macro needs no write bypass. A first arrival decided in one cycle
 writes its row at the next edge, and a later arrival decided one cycle later
@@ -1104,9 +1107,29 @@ the runs and what each covers.
 
 All eleven runs of the top testbench pass on the RTL with 32 entries in
 Verilator 5.046. The rates are counted over the window from the first to the
-last flit out. The snoop unit testbench passes its 27 runs at 32 entries,
-and its self-test run (inject) rejects a wrong expectation as it must. The
+last flit out. The snoop unit testbench passes 26 of its 27 runs at 32
+entries (crc_pair fails, as said below), and its self-test run (inject)
+rejects a wrong expectation as it must. The
 readout CRC mismatch and BIST failure causes cannot be raised from the pins of
-a good design. The unit run crc_pair covers the first, by corrupting ``B3``,
-and the gate-level BIST run on the synthesized netlist covers the second, with
-one stuck macro.
+a good design. The unit run crc_pair corrupts ``B3`` of a same-cycle pair and
+expects the readout CRC cause, and it fails, because same-cycle pairs have no
+readout CRC check. The gate-level BIST run on the synthesized netlist covers
+the BIST failure cause, with one stuck macro.
+
+Known limitations
+-----------------
+
+These points miss the requirements or the plan, and each stands as a listed
+miss until it is mended:
+
+* Same-cycle snoop DAT pairs leave without the readout CRC check. Their input
+  CRCs are still compared with each other.
+* The 31 ``clk`` scan chains hold about 540 flops against the limit of 500.
+* The table carries 261 snoop responses per 1,000 cycles at 120 cycles of
+  skew, against one per cycle.
+* A receiver that grants a single RSP or DAT credit stops that channel.
+* The kit's abstract of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
+  starts its M4 supply stripes 24 nm from the signal pins, which no route to
+  those pins can pass. The layout reads a copy whose stripes end 148 nm from
+  the macro's edges (``flow/hacksaw_lsc/sram_lef.tcl``). A real macro's
+  abstract must leave such access to its pins.
