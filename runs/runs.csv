@@ -23,3 +23,5 @@ top-16,hacksaw_lsc,detailed route,-64.0,-191.3,-13.5,none (4.2% over 100%),2694,
 top-17,hacksaw_lsc,detailed route,-22.0,-142.5,-0.3,none (4.7% over 100%),5980,10790.6,"SRAM pins on the M5 tracks, WNS at global route"
 top-18,hacksaw_lsc,detailed route,-154.6,-7401.1,1.8,none,2957,10490.0,"SRAM grid straps clear of the pin edges, WNS at global route"
 top-19,hacksaw_lsc,detailed route,1.2,0,-0.3,none (5.1% over 100%),0,10958.9,SRAM abstracts with supply stripes clear of the pins
+top-20,hacksaw_lsc,signoff (slack and electrical),-3.6,-3.6,2.7,none,0,11094.8,"routed repair with repair_design, sign-off figures, 10 slew pins over"
+top-21,hacksaw_lsc,signoff (slack and electrical),-2.6,-2.6,2.9,none,0,11118.1,"as top-20 with a 20% slew margin, 45 slew pins over"
