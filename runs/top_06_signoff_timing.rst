@@ -34,3 +34,8 @@ The one setup miss is an input port through the byte-enable check, ``lead_dat_fl
 all on the leading line's wires to ``u_snoop.u_readout.bypass_b2``, which the leading port registers
 drive together with the ordered SRAMs, ``u_crc_lead`` and the line buffer. Paths into and out of the
 SRAMs rest on their typical view, and lsc_crc is timed by its views, not flat.
+
+The layouts of these three runs were made before the clock hook was changed to hang the SRAMs'
+clock buffers on ungated leaves only, and some SRAMs there are clocked behind a clock gate. Their
+SRAM paths are therefore not those of the current scripts, and they were not used for the gate-level
+BIST run.
