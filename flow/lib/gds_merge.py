@@ -25,6 +25,36 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"gds: {def_file}: top {top.name}, {layout.cells()} cells")
 
+# Put turned and mirrored blocks where the DEF places them
+# The DEF reader places a block that has a FOREIGN view at its DEF location without the offset that the
+# turn or mirror of its SIZE needs, so a block in FN or FS lands one width or height beside its place.
+sizes = {}
+for path in lefs:
+    macro = None
+    classes = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif len(words) >= 2 and words[0] == "CLASS" and macro:
+            classes[macro] = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+    for name, kind in classes.items():
+        if not kind.startswith("BLOCK"):
+            sizes.pop(name, None)
+moved = 0
+for inst in list(top.each_inst()):
+    size = sizes.get(inst.cell.name)
+    turn = inst.trans
+    if size is None or (turn.rot == 0 and not turn.is_mirror()):
+        continue
+    outline = pya.Box(0, 0, round(size[0] / layout.dbu), round(size[1] / layout.dbu))
+    outline = outline.transformed(pya.Trans(turn.rot, turn.is_mirror(), 0, 0))
+    inst.trans = pya.Trans(turn.rot, turn.is_mirror(), turn.disp.x - outline.left, turn.disp.y - outline.bottom)
+    moved += 1
+print(f"gds: {moved} turned or mirrored blocks put at their DEF places")
+
 # Read the cells' layouts
 library = pya.Layout()
 for path in gds_files:
