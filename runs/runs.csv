@@ -25,3 +25,6 @@ top-18,hacksaw_lsc,detailed route,-154.6,-7401.1,1.8,none,2957,10490.0,"SRAM gri
 top-19,hacksaw_lsc,detailed route,1.2,0,-0.3,none (5.1% over 100%),0,10958.9,SRAM abstracts with supply stripes clear of the pins
 top-20,hacksaw_lsc,signoff (slack and electrical),-3.6,-3.6,2.7,none,0,11094.8,"routed repair with repair_design, sign-off figures, 10 slew pins over"
 top-21,hacksaw_lsc,signoff (slack and electrical),-2.6,-2.6,2.9,none,0,11118.1,"as top-20 with a 20% slew margin, 45 slew pins over"
+top-22,hacksaw_lsc,global route,,,,"GRT-0116, 16.4% over 100%",,,"frozen RTL with the same-cycle readout CRC mux, eight threads"
+top-23,hacksaw_lsc,global route,,,,GRT-0116,,,"as top-22 on four threads, u_crc_buf turned south and raised 8.64 um"
+top-24,hacksaw_lsc,detailed route,26.2,0,9.6,none (5.7% over 100%),0,,"frozen RTL without the mux, SRAMs on ungated leaves (flow's final figures)"
