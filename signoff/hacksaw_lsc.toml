@@ -153,3 +153,44 @@ sources.VSS = [
 ]
 
 # Routing layers are the locked limits' (signals up to M7, supplies up to M9).
+
+# AHB-Lite pins that the register block does not need
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block inserts no wait state and never answers with an error, so hreadyout is always high and hresp always OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register is a 32-bit word whose bits above 11 are read-only, so the transfer size and the upper write data are not read; htrans[1] alone tells an active transfer from an idle or busy one"
+
+# Clock-domain crossings between clk and hclk, all inside the AHB register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl_loaded", "u_ahb_regs.u_clear_handshake.request", "u_ahb_regs.u_clear_handshake.seen", "u_ahb_regs.u_ctrl_handshake.request", "u_ahb_regs.u_ctrl_handshake.seen", "u_ahb_regs.u_status_handshake.request", "u_ahb_regs.u_status_handshake.seen"]
+reason = "the request and acknowledge toggles of the three handshakes and the control-loaded flag, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.rst_sync_n", "u_reset_sync.stage1"]
+modes = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_ctrl_handshake.hold"]
+to = ["u_ahb_regs.fault_mask", "u_ahb_regs.skew_limit", "u_ahb_regs.snoop_timeout"]
+reason = "the control word is held stable while its request is pending and loaded only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_clear_handshake.hold"]
+to = ["u_ahb_regs.clear_pulse"]
+reason = "the clear bits are held stable while their request is pending and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status_handshake.hold"]
+reason = "the status word is held stable while its request is pending and loaded into the hclk mirror only on the synchronized request"

@@ -3,48 +3,74 @@
 Hacksaw-LSC is the lockstep comparator of a CPU cluster pair in an automotive ADAS SoC. It holds the
 leading copy's CHI traffic (REQ, RSP and DAT channels with credits) until the trailing copy produces the
 same flits up to 120 cycles later, compares every pair, sends one checked copy to the interconnect and
-reports every disagreement, timeout and protocol error to the safety manager. The snoop responses are
+reports every disagreement, timeout and protocol error to the safety manager. Snoop responses are
 paired in a table indexed by transaction ID, and their 512-bit lines are compared by CRC-32. The block
 owns memory BIST and scan for its 22 SRAM macros, and carries the system cache's fill bus across its
 east half. It is built in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level with one hardened
 partition, the CRC-32 tree `lsc_crc`, placed three times.
 
-![Top level after placement](runs/top_04_place.png)
+![Routed top level](runs/hacksaw_lsc.png)
 
-The picture shows the top after placement (run top-04 in `runs/`): the leading copy enters on the
-north edge, the trailing copy on the south, the outbound port leaves on the east, and the ordered-path
-SRAM pairs stand west of the snoop table's pairs.
+The routed top (run top-24, 261.7 x 146.3 um die): the three CRC blocks stand at the west and north-east
+corners, the SRAM columns lie under the M8 and M9 supply mesh, the leading copy enters on the north edge,
+the trailing copy on the south and the outbound port leaves on the east.
+
+**The design is not signed off.** `lsc_crc` gives SIGNOFF PASS. The top reaches a routed GDS with
+setup and hold met in every mode at both corners, and its remaining misses are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
-record per run that decided something); sign-off runs are named by their output folder.
+record for each run that decided something). Sign-off runs are named by their output folder.
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 1c37591, lsc_crc-lead1 | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | not run yet | | open |
-| core clock, setup at SS, every mode | 0.943 ns | `lsc_crc` +70.8 ps; top +12.2 ps after the tree, -64.0 ps at global route | 1c37591, lsc_crc-lead1; 076ac85, top-16 | open at the top |
-| hold at FF, uncertainty 8 ps | no negative slack | `lsc_crc` +14.6 ps; top -13.5 ps at global route | as above | open at the top |
-| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | aeefb29, CI bench run | met |
-| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | aeefb29, bench `latency` | met |
-| snoop latency after the later copy | at most 7 cycles | 7 | aeefb29, bench `latency` | met |
-| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | aeefb29, bench `skew120` | missed |
-| cells over all levels | about 48,000 | 54,448 (top 46,882 + 3 x 2,522) | 924cf55, first synthesis | nearest of 32, 64, 128 entries |
-| SLVT share of cells | at most 28% | 0% | runs/checks.rst, `checks-vt` | met |
-| scan chains | at most 500 flops | 539 to 541 flops in 31 clk chains | aeefb29, floorplan check | missed |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all pass, one forced fault flagged | runs/checks.rst, `checks-bist-synth` | met on the synthesized netlist |
-| static IR drop | 3% per rail (2.5% top, 0.5% `lsc_crc`) | `lsc_crc` 0.26%; top not run | 1c37591, lsc_crc-lead1 | open at the top |
-| placed netlist equal to the RTL | proof | equivalent, scan held off | aeefb29, CI `equiv-top` | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 7b62f29, lsc_crc-lead2 | met |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | see below | 7b62f29, hacksaw_lsc-2 | open |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top: slack check passes, 63 items; `lsc_crc`: +70.8 ps | 7b62f29, hacksaw_lsc-2; lsc_crc-lead2 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | top: slack check passes; `lsc_crc`: +14.6 ps | as above | met |
+| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, worst 0.444 ns against 0.32 ns | 7b62f29, hacksaw_lsc-2 | missed |
+| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | 7b62f29, hacksaw_lsc-2 bench | met |
+| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 7b62f29, bench `latency` | met |
+| snoop latency after the later copy | at most 7 cycles | 7 | 7b62f29, bench `latency` | met |
+| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 7b62f29, bench `skew120` | missed |
+| cells over all levels | about 48,000 | 54,448 at first synthesis (top 46,882 + 3 x 2,522) | 924cf55, first synthesis | nearest of 32, 64 and 128 entries |
+| SLVT share of cells | at most 28% | 0% of 79,469 | 7b62f29, `make checks-vt` on top-24 | met |
+| scan chains | at most 500 flops | 31 clk chains of 539 to 541 flops | 7b62f29, floorplan check | missed |
+| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | 7b62f29, `make checks-scan` on top-24 | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the routed netlist, a stuck cell in macro 13 flags only it | 7b62f29, `make checks-bist-final` on top-24 | met |
+| readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
+| static IR drop | 2.5% at the top, 0.5% in `lsc_crc` | `lsc_crc` 0.26% | lsc_crc-lead2 | met at `lsc_crc` |
+| placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
 
-What is open is listed with its figure and cause in `signoff/pending`.
+Clock insertion at the top (`make checks-clock` on top-24): `clk` 291 to 390 ps at SS (mean 348 ps),
+`hclk` 131 to 135 ps. Core utilization after routing is 55.7% (cells 10,946 um2, macros 9,911 um2).
+
+## RTL freeze
+
+The RTL is frozen at commit ea117e1. At 32 snoop entries the top has 46,882 cells before scan and
+about 16,900 scan flops after it, and with the 22 SRAMs (5,712 um2) and three CRC blocks (4,199 um2)
+the cells and macros take about 18,750 um2. At 50% utilization and 1.8:1 with the long edges north and
+south that gives a core of 259.5 x 144.2 um (37,418 um2) and a die of 261.7 x 146.3 um (38,295 um2).
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+
+## Known limitations
+
+* Same-cycle snoop DAT pairs leave without the readout CRC check, because the mux that fed them to
+  `u_crc_buf` made the top unroutable (run record top_07).
+* A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
+  ready snoop entries. The integration notes ask for at least two, and 13 for full rate.
+* The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
+  edges, because the kit's stripes, 24 nm from the signal pins, leave no access to them.
+* Two mutants of the control logic and four of the first draw survive, each explained in the test plan.
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off of every level), the design tools
 listed in `tools/README.rst` (synthesis, place and route, simulation and equivalence; every call to
-them is in `tools/`), Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`.
+them is in `tools/`), Verilator, OpenROAD, KLayout, Debian's `rumur` for the models and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
@@ -52,6 +78,7 @@ under `$FLOW_HOME`.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
+| `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST |
 | `make signoff` | both levels from a clean build to GDS, sign-off of each, the own checks and the hand-off |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the BIST and scan description |
 
