@@ -45,10 +45,10 @@ lib = { slow = "build/crc/views/lsc_crc_slow.lib", typical = "build/crc/views/ls
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_crc_lead/scan_in" = 0, "u_crc_trail/scan_in" = 0, "u_crc_buf/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the scan_en buffer tree are put in by the flow after the floorplan"
+reason = "scan flops, chains and the scan_en buffer tree are put in by the flow after the floorplan; the CRC blocks' scan inputs, tied low in the RTL, are joined to a top chain and act only while scan_en is high"
 
 [[allow]]
 what = "latch"
