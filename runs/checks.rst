@@ -196,3 +196,37 @@ What was not run
   because the clean run already fails on both layouts.
 * Scan shift with test patterns through capture, and the shift of lsc_crc's chain alone, which its
   own target ``crc-scan`` covers, are not part of these checks.
+
+Final databases of run top-24
+-----------------------------
+
+The checks were run again on the routed top of run top-24 (``build/top/final``, frozen RTL, commit
+7b62f29) and lsc_crc's final database, with ``make checks-scan checks-vt checks-clock checks-timing
+checks-bist-final``. The reset X check was not run on the layout's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 18
+
+   * - Check
+     - Figure
+     - Result
+   * - Scan shift
+     - 32 chains, 96 bits through each, none wrong; the 31 clk chains hold 539 to 541 flops
+     - PASS
+   * - Vt mix
+     - 0 SLVT in 79,469 cells over all levels
+     - PASS
+   * - Utilization and clocks
+     - 55.7% of the core; clk insertion 291 to 390 ps at SS (mean 348), 177 to 242 ps at FF; hclk
+       131 to 135 ps at SS
+     - PASS (figures only)
+   * - Flat timing
+     - func: setup +26.4 ps at SS, hold +9.7 ps at FF; shift and bist met as well
+     - PASS
+   * - BIST, routed netlist
+     - all 22 macros pass; with a stuck cell in macro 13 only macro 13 fails
+     - PASS
+
+The earlier BIST failure on the routed netlist (unknown fail bits from 17 macros) came from SRAM clock
+buffers hung behind clock gates; run record top_07 gives the cause and the fix.
