@@ -27,7 +27,7 @@ record for each run that decided something). Sign-off runs are named by their ou
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
 | sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 7b62f29, lsc_crc-lead2 | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | see below | 7b62f29, hacksaw_lsc-2 | open |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | not passed: electrical fails (slew); the rest as below | 7b62f29, hacksaw_lsc-2, -2x, -2e | open |
 | setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top: slack check passes, 63 items; `lsc_crc`: +70.8 ps | 7b62f29, hacksaw_lsc-2; lsc_crc-lead2 | met |
 | hold at FF, uncertainty 8 ps | no negative slack | top: slack check passes; `lsc_crc`: +14.6 ps | as above | met |
 | slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, worst 0.444 ns against 0.32 ns | 7b62f29, hacksaw_lsc-2 | missed |
@@ -41,7 +41,10 @@ record for each run that decided something). Sign-off runs are named by their ou
 | scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | 7b62f29, `make checks-scan` on top-24 | met |
 | BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the routed netlist, a stuck cell in macro 13 flags only it | 7b62f29, `make checks-bist-final` on top-24 | met |
 | readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
-| static IR drop | 2.5% at the top, 0.5% in `lsc_crc` | `lsc_crc` 0.26% | lsc_crc-lead2 | met at `lsc_crc` |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.26% | 7b62f29, hacksaw_lsc-2; lsc_crc-lead2 | met (estimate: SRAMs have a typical view only) |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | 7b62f29, hacksaw_lsc-2 | met |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | 7b62f29, hacksaw_lsc-2e | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | 7b62f29, hacksaw_lsc-2 | met |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
 
 Clock insertion at the top (`make checks-clock` on top-24): `clk` 291 to 390 ps at SS (mean 348 ps),
