@@ -107,8 +107,9 @@ Review of the plan
      - serious
      - Feed points about 30 um apart over the macro columns, with the pitch
        derived in the specification.
-     - Sign-off IR check at the top, not yet run (the top is not routed).
-       ``lsc_crc`` measured 0.26% against its 0.5% share
+     - Sign-off IR check at the top (run hacksaw_lsc-2): 2.10% on VDD and
+       1.77% on VSS against the 2.5% share. ``lsc_crc`` measured 0.26%
+       against its 0.5% share
    * - 12
      - The table index is fixed at six bits. At 32 entries legal TxnIDs
        collide, and at 128 half the rows go unused. The CRC cell estimate was
@@ -122,15 +123,16 @@ Review of the plan
      - Horizontal M6 straps never cross the macros' horizontal M4 supply pins.
      - minor
      - Vertical M5 straps, at least two VDD and two VSS over every macro.
-     - Sign-off grid and macro checks at the top, not yet run
+     - Sign-off grid and macro checks at the top, both passing (run
+       hacksaw_lsc-2)
    * - 14
      - A 64-deep collar sees each row twice in the 128-address broadcast, and
        March C- fails every good 64-deep macro.
      - minor
      - Each collar ignores addresses at or beyond its own depth.
      - bist, gate-level BIST run on the synthesized netlist (all 22 pass, a
-       stuck macro 13 is flagged alone). The run on the layout does not pass
-       yet
+       stuck macro 13 is flagged alone), and again on the routed netlist of
+       run top-24 with the same result
    * - 15
      - The credit loops have little margin: about 12 outbound credits for one
        flit per cycle, and 7 leading slots at 120 cycles of skew.
