@@ -4,7 +4,9 @@ hacksaw_lsc: first whole sign-off run
 Run ``build/signoff/hacksaw_lsc-2`` is the first whole sign-off run of the top, on the routed layout of
 run top-24 (frozen RTL, commit 7b62f29, GDS with the mirrored blocks at their places) and lsc_crc's run
 lsc_crc-lead2, which gives SIGNOFF PASS on the same partition GDS. It ran every check in all three
-modes at the SS, TT and FF corners, with ``patience = 3``, in about 40 minutes.
+modes at the SS, TT and FF corners, with ``patience = 3``. After 55 minutes the checks below had
+reported, and clocks, sdc, constrained, exceptions, levels, goals and record were still running; their
+verdicts are not recorded here.
 
 What passed
 -----------

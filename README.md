@@ -17,7 +17,9 @@ the trailing copy on the south and the outbound port leaves on the east.
 
 **The design is not signed off.** `lsc_crc` gives SIGNOFF PASS. The top reaches a routed GDS with
 setup and hold met in every mode at both corners, and its remaining misses are listed below and in
-`signoff/pending`.
+`signoff/pending`. The clocks, sdc, constrained, exceptions, levels, goals and record checks of the
+top's whole run hacksaw_lsc-2 had not reported when this state was committed; the early sign-off of
+the placed top (CI step `early-top`) passes sdc, constrained and exceptions.
 
 ## Targets and results
 
