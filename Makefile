@@ -33,13 +33,15 @@ top-check-floorplan: build/top/3_place.odb
 
 # Every level from a clean build to GDS, then sign-off and the own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) crc-gds crc-views || status=1; \
-	signoff run signoff/lsc_crc.toml --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
+	signoff run signoff/lsc_crc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
 	$(MAKE) top-gds top-views top-image || status=1; \
-	signoff run signoff/hacksaw_lsc.toml --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
+	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
