@@ -28,3 +28,6 @@ top-21,hacksaw_lsc,signoff (slack and electrical),-2.6,-2.6,2.9,none,0,11118.1,"
 top-22,hacksaw_lsc,global route,,,,"GRT-0116, 16.4% over 100%",,,"frozen RTL with the same-cycle readout CRC mux, eight threads"
 top-23,hacksaw_lsc,global route,,,,GRT-0116,,,"as top-22 on four threads, u_crc_buf turned south and raised 8.64 um"
 top-24,hacksaw_lsc,detailed route,26.2,0,9.6,none (5.7% over 100%),0,,"frozen RTL without the mux, SRAMs on ungated leaves (flow's final figures)"
+top-25,hacksaw_lsc,signoff (electrical),26.2,0,9.7,none (5.7% over 100%),0,10945.5,"top-24 made again in an empty build: same figures, same 19 slew pins at SS (run top-el1)"
+top-26,hacksaw_lsc,detailed route,-51.7,-51.7,9.1,none (5.7% over 100%),,10947.9,"routed repair in four rounds on extracted wires with cut resistances: 5 slew pins left, setup lost; not taken"
+top-27,hacksaw_lsc,signoff (slack and electrical),26.5,0,8.3,none (5.7% over 100%),0,10909.9,"routed repair with a 3 ps hold margin and two slew rounds: 7 slew pins at SS, worst 0.521 ns (run top-ecoB); not taken"
