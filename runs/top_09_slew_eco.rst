@@ -86,6 +86,27 @@ SS, hold +7.9 ps at FF), and electrical fails with 7 pins at SS (worst _052879_/
 and 5 at FF. Fewer pins at SS than run top-25 but a worse worst pin and more at TT and FF, so it was
 not taken either: the committed flow stays that of run top-25.
 
+Runs top-28 and top-29: slew repair on the global routes
+--------------------------------------------------------
+
+If the detours already stand in the global routes, a slew repair on the routed estimate, ahead of the
+timing repair of that stage, should leave the final stage less to do. Two runs tried it from the clock
+tree stage on, with a hook that ran repair_design after global routing and antenna repair. Neither
+change was committed.
+
+* top-28, ``repair_design -slew_margin 20``: 560 slew misses on the estimate, 460 cells resized and
+  628 buffers put in. Setup repair then started from -163.9 ps (an SRAM read address), and hold repair
+  put in 6,646 buffers and stopped with no room left in the rows (RSZ-9913) at -67 ps on the fill-bus
+  registers. Global route stage: setup -46.2 ps (TNS -368.1 ps), hold -62.1 ps. After detailed routing
+  the flow counted 8 slew misses, against 57 in run top-25, but the final report read setup -44.9 ps
+  and hold -7.2 ps.
+* top-29, ``repair_design`` with no margin: 180 misses, 1,241 buffers in 1,154 nets; setup repair
+  started from -107.8 ps, and hold repair again ran out of room. Global route stage: setup -21.0 ps
+  (TNS -104.4 ps), hold -51.2 ps. Stopped in detailed routing.
+
+Slew repair on the global routes works for slew, but its buffers take the room that hold repair needs
+around the fill-bus registers, and both runs lost setup and hold. Not taken.
+
 What follows
 ------------
 
