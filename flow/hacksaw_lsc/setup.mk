@@ -11,7 +11,7 @@ top_SRAM_LEFS := build/top/lef/fakeregfile_128x64.lef build/top/lef/fakeregfile_
 top_LEFS := $(top_SRAM_LEFS) build/crc/views/lsc_crc.lef
 top_GDS := build/crc/final.gds
 top_GDS_ALLOW_EMPTY := fakeregfile.*
-top_IMAGE_RESOLUTION := 0.1
+top_IMAGE_WIDTH := 1200
 
 # Equivalence of the placed and final netlists with the RTL
 top_CLOCKS := clk hclk
