@@ -1,4 +1,35 @@
 name,figure,value
+hacksaw_lsc,bench_bist_cycles,1288
+hacksaw_lsc,bench_cycles,2147
+hacksaw_lsc,bench_dat_per_kcycle,1000
+hacksaw_lsc,bench_dat_per_kcycle_skew120,1000
+hacksaw_lsc,bench_fill_cycles_checked,228
+hacksaw_lsc,bench_fill_latency_cycles,2
+hacksaw_lsc,bench_max_skew_register,20
+hacksaw_lsc,bench_most_credits_held,15
+hacksaw_lsc,bench_ordered_latency_cycles,6
+hacksaw_lsc,bench_req_per_kcycle,1000
+hacksaw_lsc,bench_req_per_kcycle_skew120,1000
+hacksaw_lsc,bench_rsp_per_kcycle,1000
+hacksaw_lsc,bench_snoop_dat_per_kcycle_skew0,1000
+hacksaw_lsc,bench_snoop_dat_per_kcycle_skew1,1000
+hacksaw_lsc,bench_snoop_latency_cycles,7
+hacksaw_lsc,bench_snoop_rate_skew120_per_kcycle,261
+hacksaw_lsc,bench_snoop_rsp_per_kcycle_skew0,1000
+hacksaw_lsc,bench_snoop_rsp_per_kcycle_skew1,1000
+hacksaw_lsc,cell_area_um2,10945.5
+hacksaw_lsc,core_area_um2,37418.2
+hacksaw_lsc,die_area_um2,38294.8
+hacksaw_lsc,excepted_endpoints,756
+hacksaw_lsc,exceptions,15
+hacksaw_lsc,hold_slack_ns,0.007937
+hacksaw_lsc,max_delays_ns,10.943
+hacksaw_lsc,period_ns,0.943
+hacksaw_lsc,power_mw,237.925
+hacksaw_lsc,setup_slack_ns,0.041412
+hacksaw_lsc,synth_cells,40860
+hacksaw_lsc,timed_endpoints,118072
+hacksaw_lsc,wire_length_um,1.13297e+06
 lsc_crc,cell_area_um2,441.803
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68
