@@ -11,15 +11,18 @@ partition, the CRC-32 tree `lsc_crc`, placed three times.
 
 ![Routed top level](runs/hacksaw_lsc.png)
 
-The routed top (run top-24, 261.7 x 146.3 um die): the three CRC blocks stand at the west and north-east
-corners, the SRAM columns lie under the M8 and M9 supply mesh, the leading copy enters on the north edge,
-the trailing copy on the south and the outbound port leaves on the east.
+The routed top (261.7 x 146.3 um die; runs top-24, top-25 and make-signoff-1 give the same layout, and
+this picture): the three CRC blocks stand at the west and north-east corners, the SRAM columns lie under
+the M8 and M9 supply mesh, the leading copy enters on the north edge, the trailing copy on the south and
+the outbound port leaves on the east.
 
-**The design is not signed off.** `lsc_crc` gives SIGNOFF PASS. The top reaches a routed GDS with
-setup and hold met in every mode at both corners, and its remaining misses are listed below and in
-`signoff/pending`. The clocks, sdc, constrained, exceptions, levels, goals and record checks of the
-top's whole run hacksaw_lsc-2 had not reported when this state was committed; the early sign-off of
-the placed top (CI step `early-top`) passes sdc, constrained and exceptions.
+**The design is not signed off.** `make signoff` ran from a clean checkout (run make-signoff-1, commit
+a0c65b0, `runs/top_10_make_signoff.rst`): `lsc_crc` gives SIGNOFF PASS, and the top gives SIGNOFF OPEN,
+with 28 checks passed and electrical open on 19 slew pins at SS, which `signoff/pending` lists. The
+slew misses lie on nets that cross the line-buffer SRAMs, where only M6 runs east to west, and that the
+router leads round to eight to eleven times their pin distance; four repairs on the routed and
+globally routed layout moved them without closing them (`runs/top_09_slew_eco.rst`). The cure is a
+floorplan with room to cross the SRAM block, which is open work.
 
 ## Targets and results
 
@@ -28,12 +31,12 @@ record for each run that decided something). Sign-off runs are named by their ou
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 7b62f29, lsc_crc-lead2 | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | not passed: electrical fails (slew); the rest as below | 7b62f29, hacksaw_lsc-2, -2x, -2e | open |
-| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top: slack check passes, 63 items; `lsc_crc`: +70.8 ps | 7b62f29, hacksaw_lsc-2; lsc_crc-lead2 | met |
-| hold at FF, uncertainty 8 ps | no negative slack | top: slack check passes; `lsc_crc`: +14.6 ps | as above | met |
-| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, worst 0.444 ns against 0.32 ns | 7b62f29, hacksaw_lsc-2 | missed |
-| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | 7b62f29, hacksaw_lsc-2 bench | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | a0c65b0, make-signoff-1 (also 7b62f29, lsc_crc-lead2) | met |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (slew) | a0c65b0, make-signoff-1 | open |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +41.4 ps (slack check, 63 items); `lsc_crc` +70.8 ps | a0c65b0, make-signoff-1 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | top +7.9 ps; `lsc_crc` +14.6 ps | a0c65b0, make-signoff-1 | met |
+| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, 3 at TT, 2 at FF; worst 0.444 ns against 0.32 ns | a0c65b0, make-signoff-1 | missed |
+| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | a0c65b0, make-signoff-1 bench and goals | met |
 | ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 7b62f29, bench `latency` | met |
 | snoop latency after the later copy | at most 7 cycles | 7 | 7b62f29, bench `latency` | met |
 | snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 7b62f29, bench `skew120` | missed |
@@ -43,10 +46,14 @@ record for each run that decided something). Sign-off runs are named by their ou
 | scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | 7b62f29, `make checks-scan` on top-24 | met |
 | BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the routed netlist, a stuck cell in macro 13 flags only it | 7b62f29, `make checks-bist-final` on top-24 | met |
 | readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
-| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.26% | 7b62f29, hacksaw_lsc-2; lsc_crc-lead2 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | 7b62f29, hacksaw_lsc-2 | met |
-| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | 7b62f29, hacksaw_lsc-2e | met |
-| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | 7b62f29, hacksaw_lsc-2 | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.26% | a0c65b0, make-signoff-1; 7b62f29, lsc_crc-lead2 | met (estimate: SRAMs have a typical view only) |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | a0c65b0, make-signoff-1 | met |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | a0c65b0, make-signoff-1 | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | a0c65b0, make-signoff-1 | met |
+| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 23.4 ps at SS (at most 47.2) | a0c65b0, make-signoff-1 | met |
+| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6%, branches 98.9% | a0c65b0, make-signoff-1 | met |
+| mutants | 85%, control 70% | 26 of 30, control 18 of 20 | a0c65b0, make-signoff-1 | met |
+| power on the workload | no limit; recorded | 237.9 mW at TT | a0c65b0, make-signoff-1 | estimate: SRAMs at 2 mW each |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
 
 Clock insertion at the top (`make checks-clock` on top-24): `clk` 291 to 390 ps at SS (mean 348 ps),
@@ -62,6 +69,11 @@ From the freeze on, an RTL change needs a reason from a report, a review or a fa
 
 ## Known limitations
 
+* 19 pins at the top miss the slew limit at SS (3 at TT, 2 at FF), on nets that cross the line-buffer
+  SRAMs, where only M6 runs east to west, and that the router leads round. The floorplan needs room to
+  cross the SRAM block (`runs/top_09_slew_eco.rst`).
+* The 31 `clk` scan chains hold 539 to 541 flops against the specification's 500: the 16,974 scan
+  flops at 32 snoop entries need 34 chains, and the port list gives 32 scan ports.
 * Same-cycle snoop DAT pairs leave without the readout CRC check, because the mux that fed them to
   `u_crc_buf` made the top unroutable (run record top_07).
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
