@@ -230,3 +230,43 @@ checks-bist-final``. The reset X check was not run on the layout's netlist.
 
 The earlier BIST failure on the routed netlist (unknown fail bits from 17 macros) came from SRAM clock
 buffers hung behind clock gates; run record top_07 gives the cause and the fix.
+
+Final databases of run make-signoff-1
+-------------------------------------
+
+``make -k checks`` and ``make handoff`` ran on the build of run make-signoff-1 (a clean clone of commit
+a0c65b0, ``runs/top_10_make_signoff.rst``) after that make had stopped. The layout equals that of runs
+top-24 and top-25. Every check ran, the reset X check on the RTL and the synthesized netlists included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 18
+
+   * - Check
+     - Figure
+     - Result
+   * - Scan shift
+     - 32 chains, 96 bits through each, none wrong; the 31 clk chains hold 540 or 541 flops, the hclk
+       chain 224
+     - PASS
+   * - Reset X check
+     - no control output unknown after reset, on the RTL and the synthesized netlists
+     - PASS
+   * - Flat timing
+     - func: setup +26.4 ps at SS, hold +9.7 ps at FF; shift: +790.8 ps and +9.7 ps; bist as func
+     - PASS
+   * - Vt mix
+     - 0 SLVT in 79,469 cells over all levels
+     - PASS
+   * - Utilization and clocks
+     - 55.7% of the core (cells 10,946 um2, 25 macros 9,911 um2); clk insertion 291.2 to 389.9 ps at
+       SS (mean 348.4), 177.0 to 241.6 ps at FF; SRAM clock pins 325.7 to 369.6 ps at SS; hclk 130.7
+       to 135.3 ps at SS
+     - PASS (figures only)
+   * - BIST, synthesized and routed netlists
+     - all 22 macros pass (BIST_FAIL 0); with a stuck cell in macro 13, BIST_FAIL 0x00002000 on both
+     - PASS
+   * - Hand-off
+     - GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, scan description and test notes
+       in ``build/handoff``
+     - written

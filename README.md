@@ -41,10 +41,10 @@ record for each run that decided something). Sign-off runs are named by their ou
 | snoop latency after the later copy | at most 7 cycles | 7 | 7b62f29, bench `latency` | met |
 | snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 7b62f29, bench `skew120` | missed |
 | cells over all levels | about 48,000 | 54,448 at first synthesis (top 46,882 + 3 x 2,522) | 924cf55, first synthesis | nearest of 32, 64 and 128 entries |
-| SLVT share of cells | at most 28% | 0% of 79,469 | 7b62f29, `make checks-vt` on top-24 | met |
+| SLVT share of cells | at most 28% | 0% of 79,469 | a0c65b0, `make -k checks` on the make-signoff-1 build | met |
 | scan chains | at most 500 flops | 31 clk chains of 539 to 541 flops | 7b62f29, floorplan check | missed |
-| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | 7b62f29, `make checks-scan` on top-24 | met |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the routed netlist, a stuck cell in macro 13 flags only it | 7b62f29, `make checks-bist-final` on top-24 | met |
+| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | a0c65b0, `make -k checks` on the make-signoff-1 build | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and routed netlists, a stuck cell in macro 13 flags only it | a0c65b0, make-signoff-1 bench; `make -k checks` on its build | met |
 | readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
 | static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.26% | a0c65b0, make-signoff-1; 7b62f29, lsc_crc-lead2 | met (estimate: SRAMs have a typical view only) |
 | DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | a0c65b0, make-signoff-1 | met |
@@ -56,8 +56,13 @@ record for each run that decided something). Sign-off runs are named by their ou
 | power on the workload | no limit; recorded | 237.9 mW at TT | a0c65b0, make-signoff-1 | estimate: SRAMs at 2 mW each |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
 
-Clock insertion at the top (`make checks-clock` on top-24): `clk` 291 to 390 ps at SS (mean 348 ps),
-`hclk` 131 to 135 ps. Core utilization after routing is 55.7% (cells 10,946 um2, macros 9,911 um2).
+Flat timing across the hierarchy (`make checks-timing`, the top's netlist with each `lsc_crc` copy's
+netlist and parasitics) meets every mode at both corners: func setup +26.4 ps at SS and hold +9.7 ps at
+FF. Clock insertion at the top (`make checks-clock`): `clk` 291 to 390 ps at SS (mean 348 ps), 177 to
+242 ps at FF, `hclk` 131 to 135 ps at SS. Core utilization after routing is 55.7% (cells 10,946 um2,
+macros 9,911 um2). These figures come from `make -k checks` on the build of run make-signoff-1
+(commit a0c65b0, `runs/checks.rst`), whose reset X check, on the RTL and the synthesized netlists,
+passes too.
 
 ## RTL freeze
 
