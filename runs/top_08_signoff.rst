@@ -58,3 +58,7 @@ equiv                    FAIL                PASS (2e)
 rtl                      FAIL                PASS (2e)
 electrical               FAIL, 19 pins       not run again
 =======================  ==================  ==================
+
+The checks that had not reported were run later on the same layout, made again in an empty build: run
+top-rest1 (``runs/top_09_slew_eco.rst``) and the whole run of make-signoff-1
+(``runs/top_10_make_signoff.rst``), where clocks, sdc, constrained, exceptions, levels and goals pass.
