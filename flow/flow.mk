@@ -48,17 +48,20 @@ FORCE:
 .PHONY: FORCE
 
 # One design: $(call flow_design,SHORT,NAME)
-# The design's setup.mk sets NAME_TOP, NAME_RTL, NAME_SDC and NAME_BUILD before the call.
+# The design's setup.mk sets NAME_TOP, NAME_RTL, NAME_SDC and NAME_BUILD before the call, and may set
+# NAME_SDC_SOURCES (files that its SDC sources), NAME_STAGE_INPUTS (files that every stage reads, such as
+# macro views) and NAME_INPUTS_STAGE (files that one stage's hooks source). Each stage's key holds the
+# content of all of them.
 define flow_design
 $(1)_DIR := $(FLOW_DIR)/$(2)
 $(1)_B := $$($(1)_BUILD)
 $(1)_ENV = FLOW_DESIGN_DIR=$$($(1)_DIR) FLOW_BUILD_DIR=$$($(1)_B) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$$($(1)_B)/synth/$$($(1)_TOP).v
-$(1)_COMMON = $(FLOW_LIB)/setup.tcl $$($(1)_DIR)/setup.tcl $$($(1)_SDC) tools/tools.mk
+$(1)_COMMON = $(FLOW_LIB)/setup.tcl $$($(1)_DIR)/setup.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES) tools/tools.mk $$($(1)_STAGE_INPUTS)
 
 # Synthesis
 $$($(1)_B)/keys/synth.key: FORCE
-	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_DIR)/setup.mk
+	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_SDC_SOURCES) tools/synth.tcl tools/tools.mk $$($(1)_DIR)/setup.mk
 
 $$($(1)_B)/synth/$$($(1)_TOP).v: $$($(1)_B)/keys/synth.key
 	@mkdir -p $$($(1)_B)/synth $$($(1)_B)/logs
@@ -85,7 +88,7 @@ $$($(1)_B)/final.gds: $$($(1)_B)/keys/gds.key
 
 $(1)-gds: $$($(1)_B)/final.gds
 
-$$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tcl $$($(1)_SDC)
+$$($(1)_B)/views/$$($(1)_TOP)_%.lib: $$($(1)_B)/8_final.odb $(FLOW_LIB)/views.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES)
 	@mkdir -p $$($(1)_B)/views
 	FLOW_VIEW_CORNER=$$* $$($(1)_ENV) $$(call PNR,$(FLOW_LIB)/views.tcl,$$($(1)_B)/logs/10_views_$$*.log)
 
@@ -141,7 +144,7 @@ define flow_stage
 $$($(1)_B)/keys/$(2).key: $$($(1)_B)/$$(call flow_previous,$(1),$(2)) FORCE
 	@$(FLOW_LIB)/stamp.sh $$@ $$($(1)_B)/$$(call flow_previous,$(1),$(2)) $$($(1)_COMMON) \
 	  $$(addprefix $(FLOW_LIB)/,$$(addsuffix .tcl,$$(FLOW_SCRIPTS_$(2)))) \
-	  $$(wildcard $$(addprefix $$($(1)_DIR)/,$$(addsuffix .tcl,$$(FLOW_HOOKS_$(2)))))
+	  $$(wildcard $$(addprefix $$($(1)_DIR)/,$$(addsuffix .tcl,$$(FLOW_HOOKS_$(2))))) $$($(1)_INPUTS_$(2))
 
 $$($(1)_B)/$(2).odb: $$($(1)_B)/keys/$(2).key
 	@mkdir -p $$($(1)_B)/logs

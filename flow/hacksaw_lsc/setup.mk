@@ -3,6 +3,7 @@
 top_TOP := hacksaw_lsc
 top_RTL := rtl/lsc_pkg.sv $(filter-out rtl/lsc_pkg.sv rtl/lsc_crc.sv,$(sort $(wildcard rtl/*.sv))) rtl/lsc_crc.sv
 top_SDC := constraints/hacksaw_lsc_func.sdc
+top_SDC_SOURCES := constraints/hacksaw_lsc.sdc
 top_BUILD := build/top
 top_BLACKBOXES := lsc_crc
 top_SYNTH_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
@@ -12,6 +13,12 @@ top_LEFS := $(top_SRAM_LEFS) build/crc/views/lsc_crc.lef
 top_GDS := build/crc/final.gds
 top_GDS_ALLOW_EMPTY := fakeregfile.*
 top_IMAGE_WIDTH := 1200
+
+# Views that every stage reads, and scripts that the stage hooks source, so that a change to one of
+# them redoes the stages that read it
+top_STAGE_INPUTS := $(top_LEFS) build/crc/views/lsc_crc_slow.lib build/crc/views/lsc_crc_fast.lib
+top_INPUTS_1_floorplan := flow/hacksaw_lsc/macros.tcl flow/hacksaw_lsc/pins.tcl flow/scan/insert.tcl
+top_INPUTS_3_place := flow/scan/stitch.tcl
 
 # Equivalence of the placed and final netlists with the RTL
 top_CLOCKS := clk hclk
