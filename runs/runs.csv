@@ -33,3 +33,4 @@ top-26,hacksaw_lsc,detailed route,-51.7,-51.7,9.1,none (5.7% over 100%),,10947.9
 top-27,hacksaw_lsc,signoff (slack and electrical),26.5,0,8.3,none (5.7% over 100%),0,10909.9,"routed repair with a 3 ps hold margin and two slew rounds: 7 slew pins at SS, worst 0.521 ns (run top-ecoB); not taken"
 top-28,hacksaw_lsc,detailed route,-44.9,-67.8,-7.2,none (5.7% over 100%),0,10963.6,"slew repair with a 20% margin on the global routes: 8 slew misses after routing, hold repair out of room; not taken"
 top-29,hacksaw_lsc,global route,-21.0,-104.4,-51.2,none (5.7% over 100%),,10815.6,"slew repair without margin on the global routes: hold repair out of room; stopped; not taken"
+top-30,hacksaw_lsc,signoff (slack and electrical),21.0,0,9.9,none (3.4% over 100%),0,10610.3,"SRAM pairs 6.48 um apart in y: 17 slew pins at SS, worst 0.439 ns, rst_n without a port buffer (run top-expE); not taken"

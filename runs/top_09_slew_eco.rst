@@ -107,6 +107,17 @@ change was committed.
 Slew repair on the global routes works for slew, but its buffers take the room that hold repair needs
 around the fill-bus registers, and both runs lost setup and hold. Not taken.
 
+Run top-30: a wider stack gap
+-----------------------------
+
+The SRAM pairs of each column stood 2.16 um apart in y. With 6.48 um between them (``stack_gap`` in
+``flow/hacksaw_lsc/macros.tcl``, not committed), M2 and M4 could cross each column at mid height. Global
+routing was less crowded (3.4% of the die over 100%, against 5.7%), and the flow's final report read
+setup +21.0 ps and hold +9.9 ps with 65,006 cells. ``signoff run --only slack,electrical`` (run
+top-expE): slack passes (setup +20.4 ps, hold +9.7 ps), and electrical fails with 17 slew pins at SS
+(worst rebuffer1046/A 0.439 ns), 8 at TT and 4 at FF, and with rst_n meeting logic without a port
+buffer. No better than run top-25, so not taken; the crossings need more room than one gap.
+
 What follows
 ------------
 

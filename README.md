@@ -21,8 +21,9 @@ a0c65b0, `runs/top_10_make_signoff.rst`): `lsc_crc` gives SIGNOFF PASS, and the 
 with 28 checks passed and electrical open on 19 slew pins at SS, which `signoff/pending` lists. The
 slew misses lie on nets that cross the line-buffer SRAMs, where only M6 runs east to west, and that the
 router leads round to eight to eleven times their pin distance; four repairs on the routed and
-globally routed layout moved them without closing them (`runs/top_09_slew_eco.rst`). The cure is a
-floorplan with room to cross the SRAM block, which is open work.
+globally routed layout, and a wider gap between the SRAM pairs, moved them without closing them
+(`runs/top_09_slew_eco.rst`). The cure is a floorplan with more room to cross the SRAM block, which is
+open work.
 
 ## Targets and results
 
