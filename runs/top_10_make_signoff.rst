@@ -66,6 +66,30 @@ Run make-signoff-2: commit fa5be3c
 ----------------------------------
 
 A fresh clone of commit fa5be3c (the picture fixed, the top's figures in ``runs/signoff.csv``) with an
-empty build folder, started at 15:02 as ``make signoff``, without ``--record``, so that its record check
-compares its figures with those of run make-signoff-1. It had not ended when this record was
-written; its verdicts are added when it ends.
+empty build folder, started at 15:02 as ``make signoff``, without ``--record``, so that each record
+check compared its figures with those of run make-signoff-1. It ran every step to the end in 2 hours 0 minutes, and the target ended without an error.
+
+=====================================  ==================================================================
+step                                   result
+=====================================  ==================================================================
+``make crc-gds crc-views``             GDS and three views, one corner a session
+``signoff run signoff/lsc_crc.toml``   SIGNOFF PASS, 27 passed (record 14 of 14)
+``make top-gds top-views top-image``   GDS, views and picture; the layout equals run make-signoff-1's
+``signoff run signoff/hacksaw_lsc``    SIGNOFF OPEN, 29 passed (record 33 of 33), open: electrical
+                                       (72 minutes)
+``make -k checks``                     every check passes: scan shift, reset X check,
+                                       flat timing, Vt mix, clocks,
+                                       BIST with and without a fault
+``make handoff``                       every view written to ``build/handoff``
+=====================================  ==================================================================
+
+The own checks gave the figures of ``runs/checks.rst`` (section on make-signoff-1) again: flat
+timing func setup +26.4 ps at SS and hold +9.7 ps at FF, clk insertion 291.2 to 389.9 ps at SS, 0 SLVT
+in 79,469 cells. The top's sign-off figures and failing items are those of run make-signoff-1 above,
+to the last digit: setup
++41.4 ps at SS, hold +7.9 ps at FF, 19 slew pins at SS (worst load_slew28882/A 0.4435 ns), 3 at TT
+and 2 at FF. ``lsc_crc``: setup +70.8 ps, hold +14.6 ps, IR drop 0.22% on each supply.
+
+After run make-signoff-2 had started, commit 93eaa38 put the files that the stages source into their
+content keys. That changes which stages a later make redoes, not the scripts that they run; no
+``make signoff`` has been run at that commit.

@@ -11,14 +11,15 @@ partition, the CRC-32 tree `lsc_crc`, placed three times.
 
 ![Routed top level](runs/hacksaw_lsc.png)
 
-The routed top (261.7 x 146.3 um die; runs top-24, top-25 and make-signoff-1 give the same layout, and
+The routed top (261.7 x 146.3 um die; runs top-24, top-25, make-signoff-1 and -2 give the same layout, and
 this picture): the three CRC blocks stand at the west and north-east corners, the SRAM columns lie under
 the M8 and M9 supply mesh, the leading copy enters on the north edge, the trailing copy on the south and
 the outbound port leaves on the east.
 
-**The design is not signed off.** `make signoff` ran from a clean checkout (run make-signoff-1, commit
-a0c65b0, `runs/top_10_make_signoff.rst`): `lsc_crc` gives SIGNOFF PASS, and the top gives SIGNOFF OPEN,
-with 28 checks passed and electrical open on 19 slew pins at SS, which `signoff/pending` lists. The
+**The design is not signed off.** `make signoff` ran twice from a clean checkout, the second time
+through to the end (run make-signoff-2, commit fa5be3c, `runs/top_10_make_signoff.rst`): `lsc_crc`
+gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, with 29 checks passed and electrical open on 19
+slew pins at SS, which `signoff/pending` lists. The
 slew misses lie on nets that cross the line-buffer SRAMs, where only M6 runs east to west, and that the
 router leads round to eight to eleven times their pin distance; four repairs on the routed and
 globally routed layout, and a wider gap between the SRAM pairs, moved them without closing them
@@ -32,38 +33,38 @@ record for each run that decided something). Sign-off runs are named by their ou
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks | a0c65b0, make-signoff-1 (also 7b62f29, lsc_crc-lead2) | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (slew) | a0c65b0, make-signoff-1 | open |
-| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +41.4 ps (slack check, 63 items); `lsc_crc` +70.8 ps | a0c65b0, make-signoff-1 | met |
-| hold at FF, uncertainty 8 ps | no negative slack | top +7.9 ps; `lsc_crc` +14.6 ps | a0c65b0, make-signoff-1 | met |
-| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, 3 at TT, 2 at FF; worst 0.444 ns against 0.32 ns | a0c65b0, make-signoff-1 | missed |
-| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | a0c65b0, make-signoff-1 bench and goals | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fa5be3c, make-signoff-2 (also a0c65b0, make-signoff-1) | met |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, electrical open (slew) | fa5be3c, make-signoff-2 | open |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +41.4 ps (slack check, 63 items); `lsc_crc` +70.8 ps | fa5be3c, make-signoff-2 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | top +7.9 ps; `lsc_crc` +14.6 ps | fa5be3c, make-signoff-2 | met |
+| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, 3 at TT, 2 at FF; worst 0.444 ns against 0.32 ns | fa5be3c, make-signoff-2 | missed |
+| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | fa5be3c, make-signoff-2 bench and goals | met |
 | ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 7b62f29, bench `latency` | met |
 | snoop latency after the later copy | at most 7 cycles | 7 | 7b62f29, bench `latency` | met |
 | snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 7b62f29, bench `skew120` | missed |
 | cells over all levels | about 48,000 | 54,448 at first synthesis (top 46,882 + 3 x 2,522) | 924cf55, first synthesis | nearest of 32, 64 and 128 entries |
-| SLVT share of cells | at most 28% | 0% of 79,469 | a0c65b0, `make -k checks` on the make-signoff-1 build | met |
+| SLVT share of cells | at most 28% | 0% of 79,469 | fa5be3c, make-signoff-2 (`make -k checks`) | met |
 | scan chains | at most 500 flops | 31 clk chains of 539 to 541 flops | 7b62f29, floorplan check | missed |
-| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | a0c65b0, `make -k checks` on the make-signoff-1 build | met |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and routed netlists, a stuck cell in macro 13 flags only it | a0c65b0, make-signoff-1 bench; `make -k checks` on its build | met |
+| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | fa5be3c, make-signoff-2 (`make -k checks`) | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and routed netlists, a stuck cell in macro 13 flags only it | fa5be3c, make-signoff-2 (bench and `make -k checks`) | met |
 | readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
-| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.26% | a0c65b0, make-signoff-1; 7b62f29, lsc_crc-lead2 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | a0c65b0, make-signoff-1 | met |
-| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | a0c65b0, make-signoff-1 | met |
-| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | a0c65b0, make-signoff-1 | met |
-| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 23.4 ps at SS (at most 47.2) | a0c65b0, make-signoff-1 | met |
-| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6%, branches 98.9% | a0c65b0, make-signoff-1 | met |
-| mutants | 85%, control 70% | 26 of 30, control 18 of 20 | a0c65b0, make-signoff-1 | met |
-| power on the workload | no limit; recorded | 237.9 mW at TT | a0c65b0, make-signoff-1 | estimate: SRAMs at 2 mW each |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.22% VDD, 0.22% VSS | fa5be3c, make-signoff-2 | met (estimate: SRAMs have a typical view only) |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | fa5be3c, make-signoff-2 | met |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | fa5be3c, make-signoff-2 | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | fa5be3c, make-signoff-2 | met |
+| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 23.4 ps at SS (at most 47.2) | fa5be3c, make-signoff-2 | met |
+| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6%, branches 98.9% | fa5be3c, make-signoff-2 | met |
+| mutants | 85%, control 70% | 26 of 30, control 18 of 20 | fa5be3c, make-signoff-2 | met |
+| power on the workload | no limit; recorded | 237.9 mW at TT | fa5be3c, make-signoff-2 | estimate: SRAMs at 2 mW each |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
 
 Flat timing across the hierarchy (`make checks-timing`, the top's netlist with each `lsc_crc` copy's
 netlist and parasitics) meets every mode at both corners: func setup +26.4 ps at SS and hold +9.7 ps at
 FF. Clock insertion at the top (`make checks-clock`): `clk` 291 to 390 ps at SS (mean 348 ps), 177 to
 242 ps at FF, `hclk` 131 to 135 ps at SS. Core utilization after routing is 55.7% (cells 10,946 um2,
-macros 9,911 um2). These figures come from `make -k checks` on the build of run make-signoff-1
-(commit a0c65b0, `runs/checks.rst`), whose reset X check, on the RTL and the synthesized netlists,
-passes too.
+macros 9,911 um2). These figures come from `make -k checks` in run make-signoff-2 (commit fa5be3c;
+the same on the build of make-signoff-1, `runs/checks.rst`), whose reset X check, on the RTL and the
+synthesized netlists, passes too.
 
 ## RTL freeze
 
