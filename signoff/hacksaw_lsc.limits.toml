@@ -84,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "bench_rsp_per_kcycle"
 min = 1000
+
+# Outline set at RTL freeze: 1.8:1 from 50% starting utilization (die 261.684 x 146.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38300
