@@ -35,9 +35,9 @@ step() {
 # Compare the locked limits
 step lock signoff lock
 
-# Check the sources and run the testbench at each level, with mutants at the top
+# Check the sources and run the testbench at each level, with coverage and mutants at the top
 step signoff-crc-function signoff run signoff/lsc_crc.toml --only lock,design,bench --out "$out/signoff-lsc_crc"
-step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,design,bench,mutants --out "$out/signoff-hacksaw_lsc"
+step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-hacksaw_lsc"
 
 # Run the flow through global placement: the partition first, whose views the top reads
 step flow-crc make crc-views
