@@ -68,8 +68,8 @@ module hacksaw_lsc
   // Test and BIST
   input  logic              test_mode,
   input  logic              scan_en,
-  input  logic [31:0]       scan_in,
-  output logic [31:0]       scan_out,
+  input  logic [39:0]       scan_in,
+  output logic [39:0]       scan_out,
   input  logic              bist_mode,
   input  logic              bist_start,
   output logic              bist_done,
