@@ -116,18 +116,24 @@ port_budget $on_hclk $ahb_budget $ahb_budget \
 port_budget $on_hclk $hclk_test $hclk_test [get_ports hresetn] {}
 
 # Test, BIST and safety pins
-# Scan chain 31 holds the hclk registers, so its ports are timed on hclk.
 port_budget $on_clk $clk_test $clk_test \
     [get_ports {test_mode scan_en bist_mode bist_start}] \
     [get_ports {fault bist_done bist_fail}]
+
+# Scan ports
+# The last chain holds the hclk registers, so its ports are timed on hclk.
+set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+if {$hclk_chain < 1} {
+    error "hacksaw_lsc.sdc: no scan chains found on scan_in"
+}
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
     lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
     lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
 port_budget $on_clk $clk_test $clk_test $clk_scan_in $clk_scan_out
-port_budget $on_hclk $hclk_test $hclk_test [get_ports {scan_in[31]}] [get_ports {scan_out[31]}]
+port_budget $on_hclk $hclk_test $hclk_test [get_ports "scan_in\[$hclk_chain\]"] [get_ports "scan_out\[$hclk_chain\]"]
 
 # Scan enable in the flow
 # Only the flow frees scan_en, to keep the scan inputs' timing checks, which get hold repair

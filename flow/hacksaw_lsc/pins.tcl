@@ -90,10 +90,11 @@ spread [ports test_mode scan_en bist_mode bist_start bist_done bist_fail fault] 
     west [expr {0.37 * $die_height}] [expr {0.33 * $die_height}] {M4}
 
 # Place the scan ports along the whole west edge on M6
-# Chain 31 (hclk) starts by the AHB block; chains 0 to 30 follow north to south, in the
+# The last chain (hclk) takes the north end; the clk chains follow north to south, in the
 # order of the bands that the stitching gives them.
-set scan_pins {scan_in[31] scan_out[31]}
-for {set chain 0} {$chain < 31} {incr chain} {
+set hclk_chain [expr {[llength [ports "scan_in\\\[*"]] - 1}]
+set scan_pins [list "scan_in\[$hclk_chain\]" "scan_out\[$hclk_chain\]"]
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
     lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread $scan_pins west [expr {$die_height - 1.0}] 1.0 {M6}

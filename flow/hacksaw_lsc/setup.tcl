@@ -53,7 +53,7 @@ set flow(place_density) 0.58
 # The top swaps and stitches its own flops in floorplan.tcl and place.tcl, so the library's
 # generic chains stay off.
 set flow(scan_chains) {}
-set scan(chains) 32
+set scan(chains) 40
 set scan(max_length) 500
 set scan(enable) scan_en
 set scan(excluded) {u_reset_sync.*}

@@ -113,14 +113,24 @@ set hclk_flops [flop_count [dict get $domains hclk]]
 set clk_flops [flop_count [dict get $domains clk]]
 puts "scan: $clk_flops flops on clk, $hclk_flops on hclk, [dict size $first_stages] synchronizer first stages"
 
+# Check that the ports match the chain count
+set port_chains 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} { incr port_chains }
+}
+if {$port_chains != $scan(chains)} {
+    error "scan: the design has $port_chains scan inputs for $scan(chains) chains"
+}
+
 # Give hclk the last chain and share the others among the clk bands
-# The constraints time scan_in[31] and scan_out[31] on hclk.
+# The constraints time the last scan_in and scan_out bits on hclk.
+set hclk_chain [expr {$scan(chains) - 1}]
 if {$hclk_flops > $scan(max_length)} {
     error "scan: $hclk_flops hclk flops do not fit one chain of $scan(max_length)"
 }
 # More clk flops than the chains can hold at their limit are still stitched, in longer
 # chains, so that the layout goes on; the floorplan check then fails on their length.
-set clk_chains [expr {$scan(chains) - 1}]
+set clk_chains $hclk_chain
 if {$clk_flops > $clk_chains * $scan(max_length)} {
     puts "scan: warning: $clk_flops clk flops exceed $clk_chains chains of $scan(max_length),\
           chains will hold up to [expr {($clk_flops + $clk_chains - 1) / $clk_chains}]"
