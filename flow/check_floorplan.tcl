@@ -17,6 +17,8 @@ puts "check: $::env(FLOORPLAN_DB)"
 set target_utilization 50.0
 set top_signal_layer M7
 set mesh_layers {M8 M9}
+set target_chains 40
+set target_chain_length 500
 
 set passed 0
 set failed 0
@@ -161,9 +163,17 @@ result [expr {$bad_pairs == 0 && [llength $srams] == 22}] macro_pairs "[llength 
 # lockup latches from D to Q, hardened blocks from scan_in to scan_out, where their own
 # chain counts, and buffers and inverters on the way.
 source [file join [file dirname [info script]] scan trace.tcl]
+set port_chains 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} { incr port_chains }
+}
+result [expr {$port_chains == $target_chains && $scan(chains) == $target_chains}] scan_count \
+    "$port_chains scan inputs, $scan(chains) chains stitched, $target_chains wanted"
+
 set chain_flops 0
 set chains_ok 0
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+set lengths {}
+for {set chain 0} {$chain < $port_chains} {incr chain} {
     lassign [scan_trace $chain $scan(block_chains)] end cells
     set length 0
     set clocks {}
@@ -172,15 +182,21 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         incr length $flops
         if {$kind ne "lockup"} { dict set clocks $clock 1 }
     }
-    set ok [expr {$end eq "scan_out" && $length > 0 && $length <= $scan(max_length) && [dict size $clocks] == 1}]
+    set clock [expr {$chain == $port_chains - 1 ? "hclk" : "clk"}]
+    set ok [expr {$end eq "scan_out" && $length > 0 && $length <= $target_chain_length &&
+                  [dict keys $clocks] eq $clock}]
     if {$ok} { incr chains_ok }
-    if {!$ok || $chain == 0 || $chain == $scan(chains) - 1} {
-        puts "check: chain $chain: $length flops, clocks [dict keys $clocks], ends at '$end'"
-    }
+    puts "check: chain $chain: $length flops, clocks [dict keys $clocks], wanted $clock, ends at '$end'"
+    lappend lengths $length
     incr chain_flops $length
 }
-result [expr {$chains_ok == $scan(chains)}] scan_chains \
-    "$chains_ok of $scan(chains) chains end at their scan_out with at most $scan(max_length) flops of one clock"
+
+# The constraints time the last chain on hclk and the others on clk.
+set clk_lengths [lsort -integer [lrange $lengths 0 end-1]]
+result [expr {$chains_ok == $port_chains && $port_chains > 1}] scan_chains \
+    "$chains_ok of $port_chains chains end at their scan_out with at most $target_chain_length flops\
+     of their clock (clk chains [lindex $clk_lengths 0] to [lindex $clk_lengths end],\
+     hclk chain [lindex $lengths end])"
 
 # Every swappable register is on a chain
 set scan_cells 0

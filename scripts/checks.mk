@@ -51,11 +51,16 @@ $(CHECKS_DIR)/netlist/crc.v: $(CHECKS_CRC).def $(CHECKS_DIR)/netlist/crc.source 
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/write_netlist.tcl > $(CHECKS_DIR)/logs/netlist_crc.log 2>&1 || \
 	  { tail -5 $(CHECKS_DIR)/logs/netlist_crc.log; exit 1; }
 
-# Scan shift through all 32 chains of the top, lsc_crc's three chains inside them
-# The chain table comes from tracing the database, and is held to the stitched lengths.
+# Scan shift through every chain of the top, lsc_crc's three chains inside them
+# The chain table comes from tracing the database, and is held to the stitched count and
+# lengths; the testbench fails when the table does not cover every scan port.
 # tests/cases/scan_description_bad.json inverts chains 0 and 10 the wrong way and must fail:
 # make checks-scan CHECKS_SCAN_DESCRIPTION=tests/cases/scan_description_bad.json
+# Its lengths are those of the placed top's 40 chains in run top-scan40, so it fails on them
+# instead against any other stitching. tests/cases/scan_chains_short leaves out the hclk
+# chain and must fail: make checks-scan CHECKS_SCAN_TABLE=tests/cases/scan_chains_short
 CHECKS_SCAN_DESCRIPTION ?= $(CHECKS_DIR)/scan/description.json
+CHECKS_SCAN_TABLE ?= $(CHECKS_DIR)/scan
 
 $(CHECKS_DIR)/scan/description.json: $(CHECKS_TOP).odb $(CHECKS_DIR)/netlist/top.source flow/scan/describe.tcl flow/scan/trace.tcl
 	@mkdir -p $(@D) $(CHECKS_DIR)/logs
@@ -73,7 +78,7 @@ checks-scan: $(CHECKS_DIR)/netlist/top.v $(CHECKS_DIR)/netlist/crc.v $(CHECKS_DI
 	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/scan/top.v $(CHECKS_DIR)/scan/crc.v \
 	  tests/hacksaw_lsc_scan_tb.sv > $(CHECKS_DIR)/scan/files.f
 	@echo "checks-scan: shifting through the chains of $(CHECKS_TOP)"
-	$(SIM) -f $(CHECKS_DIR)/scan/files.f +incdir+$(CHECKS_DIR)/scan +incdir+tests/gate --top hacksaw_lsc_scan_tb -nospecify \
+	$(SIM) -f $(CHECKS_DIR)/scan/files.f +incdir+$(CHECKS_SCAN_TABLE) +incdir+tests/gate --top hacksaw_lsc_scan_tb -nospecify \
 	  --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/logs/scan.log 2>&1; \
 	  $(CHECKS_SCRIPTS)/verdict.sh checks-scan $$? $(CHECKS_DIR)/logs/scan.log
 

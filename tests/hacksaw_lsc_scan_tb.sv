@@ -21,8 +21,8 @@ module hacksaw_lsc_scan_tb;
   always #5 hclk = ~hclk;
 
   // One pattern per chain from a 32-bit LFSR, so that no two chains carry the same bits
-  logic [BITS-1:0] sent [32];
-  int errors [32];
+  logic [BITS-1:0] sent [CHAINS];
+  int errors [CHAINS];
 
   function automatic logic [BITS-1:0] pattern(int chain);
     logic [31:0] state = 32'hACE1_0000 ^ (32'h9E37_79B9 * (chain + 1));
@@ -39,21 +39,29 @@ module hacksaw_lsc_scan_tb;
   int chain_errors = 0;
 
   initial begin
-    for (int chain = 0; chain < 32; chain++) begin
+    // Stop if the chain table does not cover every scan port
+    if (CHAINS != $bits(scan_in)) begin
+      $display("BENCH FAIL the chain table has %0d chains for %0d scan ports", CHAINS, $bits(scan_in));
+      $error("scan chain count");
+      $finish;
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
       sent[chain] = pattern(chain);
       errors[chain] = 0;
       if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
     end
-    $display("scan: test_mode 1, scan_en 1, %0d bits into each of 32 chains, longest %0d flops", BITS, longest);
+    $display("scan: test_mode 1, scan_en 1, %0d bits into each of %0d chains, longest %0d flops", BITS, CHAINS,
+             longest);
 
     // Apply each bit half a period ahead of the edge that takes it, and read scan_out just
     // before the next edge. Bit k leaves the chain after CHAIN_LENGTH edges.
     for (int cycle = 0; cycle < BITS + longest; cycle++) begin
       @(negedge clk);
-      for (int chain = 0; chain < 32; chain++) begin
-        int index = cycle - CHAIN_LENGTH[chain];
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        automatic int index = cycle - CHAIN_LENGTH[chain];
         if (index >= 0 && index < BITS) begin
-          logic expected = sent[chain][index] ^ CHAIN_INVERTED[chain];
+          automatic logic expected = sent[chain][index] ^ CHAIN_INVERTED[chain];
           if (scan_out[chain] !== expected) begin
             errors[chain]++;
             if (errors[chain] <= 3) begin
@@ -67,7 +75,7 @@ module hacksaw_lsc_scan_tb;
     end
 
     // Report each chain
-    for (int chain = 0; chain < 32; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan: chain %0d, %0d flops, %0d of %0d bits wrong", chain, CHAIN_LENGTH[chain], errors[chain], BITS);
       total_errors += errors[chain];
       if (errors[chain] != 0) chain_errors++;

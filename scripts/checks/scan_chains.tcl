@@ -23,8 +23,9 @@ set stitched [read_json $stitch_path]
 
 # Take lengths and inversions from the traced description
 set chains [dict get $description chains]
-if {[llength $chains] != 32} {
-    puts "scan: FAIL, the description has [llength $chains] chains, not 32"
+set count [llength $chains]
+if {$count < 1 || $count != [llength $stitched]} {
+    puts "scan: FAIL, the description has $count chains, the stitching [llength $stitched]"
     exit 1
 }
 set lengths {}
@@ -61,7 +62,8 @@ if {$errors} {
 
 # Write the table for the testbench
 set file [open $include_path w]
-puts $file "localparam int CHAIN_LENGTH \[32\] = '{[join $lengths {, }]};"
-puts $file "localparam bit CHAIN_INVERTED \[32\] = '{[join $inversions {, }]};"
+puts $file "localparam int CHAINS = $count;"
+puts $file "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $file "localparam bit CHAIN_INVERTED \[CHAINS\] = '{[join $inversions {, }]};"
 close $file
-puts "scan: wrote $include_path"
+puts "scan: wrote $include_path, $count chains"

@@ -25,4 +25,11 @@ foreach iterm [$head getITerms] {
 [$buffer findITerm A] disconnect
 puts "bad: chain 1 joined behind chain 0"
 
+# Drop the last chain's ports, as in a design with one scan port fewer
+set last [expr {[llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {scan_in\[*}]] - 1}]
+foreach name [list "scan_in\[$last\]" "scan_out\[$last\]"] {
+    odb::dbBTerm_destroy [$block findBTerm $name]
+}
+puts "bad: scan_in\[$last\] and scan_out\[$last\] dropped"
+
 write_db $::env(BAD_DB)
