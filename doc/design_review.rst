@@ -273,5 +273,8 @@ Limitations found
        32, so the 31 ``clk`` chains hold 537 to 539 flops against the limit of
        500.
      - serious (target)
-     - None yet. Listed as a miss until the flops fit or the scan ports grow.
-     - Scan-shift check and floorplan check (chain length fails)
+     - The scan ports grew to 40 after the RTL freeze. The 39 ``clk`` chains
+       hold 423 to 436 flops and the ``hclk`` chain 224 (run top-scan40).
+     - Floorplan check and scan-shift check on the placed top (run
+       top-scan40). The scan-shift check on the final layout has not been run
+       with 40 chains yet.

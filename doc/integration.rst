@@ -57,7 +57,7 @@ The modes are selected by static pins. Drive ``test_mode``, ``scan_en`` and
      - Normal operation
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high
-     - Scan shift through 32 chains
+     - Scan shift through 40 chains
    * - ``bist``
      - ``bist_mode`` high
      - At-speed memory BIST
@@ -192,11 +192,12 @@ Hand-off views
    * - SDC
      - Constraints by mode with the port budgets for the SoC top
    * - BIST and scan description
-     - The 32 chains, the shift and capture pin settings, the BIST pins and
+     - The 40 chains, the shift and capture pin settings, the BIST pins and
        sequence, and the macro numbering of ``BIST_FAIL``
 
-The 31 ``clk`` chains hold 537 to 539 flops each, above the 500 of the
-specification. Plan the tester's shift time for 539 flops.
+Every chain holds at most 500 flops. The longest ``clk`` chain of the placed
+top held 436 (run top-scan40). Plan the tester's shift time for the longest
+chain in the hand-off scan description.
 
 Each view is built from this repository. The run records in ``runs/`` state
 which views have been built and which checks they passed.

@@ -293,16 +293,17 @@ Other ports
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 32
+     - 40
      - shift
      - 40% (4 ns)
-     - Scan chain inputs
+     - Scan chain inputs, bit 39 on the ``hclk`` chain
    * - ``scan_out``
      - out
-     - 32
+     - 40
      - shift
      - 40% (4 ns)
-     - Scan chain outputs, zero in RTL and driven after scan insertion
+     - Scan chain outputs, zero in RTL and driven after scan insertion,
+       bit 39 on the ``hclk`` chain
    * - ``bist_mode``
      - in
      - 1

@@ -113,8 +113,8 @@ was set at first synthesis to the value whose total comes nearest 48,000
 cells over all levels. That value is 32, with 54,448 cells. The table macros
 follow it in depth, and it sets the snoop rate (see `Snoop rate`_).
 
-After scan insertion the top has 16,899 scan flops, against the 12,000 that
-the plan counted. `Scan and clock gating`_ gives the effect on the chains.
+After scan insertion the top has 16,975 scan flops (run top-scan40), against
+the 12,000 that the plan counted. `Scan and clock gating`_ gives the effect on the chains.
 
 Memories
 ~~~~~~~~
@@ -938,18 +938,23 @@ Scan and clock gating
 ---------------------
 
 Every flop is scanned except the two reset synchronizer flops. The top has
-32 scan inputs and outputs, so it has 32 chains, each within one clock domain.
-Chain 31 holds the 224 ``hclk`` flops, and chains 0 to 30 share the ``clk``
-flops in bands from north to south. Each ``lsc_crc`` has its own chain of 32
-flops, which the top stitches into one of its ``clk`` chains between lockup
-latches. ``scan_out`` is tied to zero in the RTL and driven after scan
-insertion.
+40 scan inputs and outputs, so it has 40 chains, each within one clock domain.
+Chain 39 holds the 224 ``hclk`` flops and is timed on ``hclk``, and chains 0
+to 38 share the ``clk`` flops in bands from north to south. Each ``lsc_crc``
+has its own chain of 32 flops, which the top stitches into one of its ``clk``
+chains between lockup latches. A chain also passes a lockup latch wherever it
+moves from one clock branch to another (a clock gate's output or the free
+tree). No chain ends on the first stage of a synchronizer. ``scan_out`` is
+tied to zero in the RTL and driven after scan insertion.
 
-The requirements limit a chain to 500 flops. The 16,899 scan flops would need
-34 chains of 500, and the port list fixes 32, so the 31 ``clk`` chains hold
-537 to 539 flops each (scan-shift check on the clock-tree database, in the
-record Own checks: first runs). This is a known limitation, listed as a miss until the ``clk`` flops
-fit 31 chains of 500 (15,500) or the scan ports grow.
+The requirements limit a chain to 500 flops. The port list of the RTL freeze
+had 32 scan ports, and the floorplan check on the placed top failed with 31
+``clk`` chains of 539 to 541 flops, because the scan flops need 34 chains of
+500. The scan ports were therefore widened to 40 after the freeze. In the
+placed top of run top-scan40 the 39 ``clk`` chains hold 423 to 436 flops and
+the ``hclk`` chain 224, with 16,975 flops and 1,227 lockup latches on the
+chains. The ``clk`` chains can take 19,500 flops, which also holds the 17,639
+``clk`` flops that run top-02 counted at 64 snoop entries.
 
 Clock gates are integrated clock-gating cells behind the wrapper
 ``lsc_icg``. Their test enable is ``test_mode`` or ``scan_en``, so every gate
@@ -1015,7 +1020,7 @@ Pin edges
      - 288 each
    * - AHB-Lite, fault, test, BIST, clocks and resets
      - West
-     - 161
+     - 177
 
 The copies enter on opposite edges because the two clusters sit on opposite
 sides of the block for common-cause separation. On the 259.5 um edge, a copy
@@ -1124,7 +1129,6 @@ miss until it is mended:
 
 * Same-cycle snoop DAT pairs leave without the readout CRC check. Their input
   CRCs are still compared with each other.
-* The 31 ``clk`` scan chains hold about 540 flops against the limit of 500.
 * The table carries 261 snoop responses per 1,000 cycles at 120 cycles of
   skew, against one per cycle.
 * A receiver that grants a single RSP or DAT credit stops that channel.

@@ -29,18 +29,18 @@ Scan
 ----
 
 Every flop but the two of the reset synchronizer is a scan flop (the kit's ``SDFH`` cells, which have
-only an inverted output, so a chain can invert). The top has 32 chains between ``scan_in[k]`` and
-``scan_out[k]``, 31 on ``clk`` and one on ``hclk``. The three CRC partitions each hold a chain of 32
-flops, which a ``clk`` chain passes through between lockup latches. Clock gates are transparent while
-``test_mode`` or ``scan_en`` is high.
+only an inverted output, so a chain can invert). The top has 40 chains between ``scan_in[k]`` and
+``scan_out[k]``, chains 0 to 38 on ``clk`` and chain 39 on ``hclk``. The three CRC partitions each hold
+a chain of 32 flops, which a ``clk`` chain passes through between lockup latches. Clock gates are
+transparent while ``test_mode`` or ``scan_en`` is high.
 
 =====================  ===============================================================
 Pin                    Use
 =====================  ===============================================================
 ``test_mode``          1 for every scan pattern (shift and capture)
 ``scan_en``            1 to shift, 0 to capture
-``scan_in[31:0]``      chain inputs, west edge
-``scan_out[31:0]``     chain outputs, west edge
+``scan_in[39:0]``      chain inputs, west edge
+``scan_out[39:0]``     chain outputs, west edge
 ``clk``, ``hclk``      shift clocks at up to 100 MHz, both driven by the tester
 =====================  ===============================================================
 
@@ -48,5 +48,6 @@ The hand-off file ``hacksaw_lsc_scan.json`` lists each chain with its clock, its
 shift order and whether its output is inverted. It is traced from the final database by
 ``flow/scan/describe.tcl`` during ``make handoff``, so it follows every buffer that repair added.
 
-The chains are longer than the specification's limit of 500 flops: the clk chains hold 537 to 539
-flops, because the 16,899 scan flops of the design need 34 chains of 500 and the top has 32 scan ports.
+Every chain is within the specification's limit of 500 flops. In the placed top of run top-scan40 the
+``clk`` chains hold 423 to 436 flops and the ``hclk`` chain 224, so a full load takes 436 shift cycles.
+The lengths of the final layout are those of the hand-off file.

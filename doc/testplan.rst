@@ -283,6 +283,9 @@ What the bench does not cover
 * The snoop latency limit is checked only in the latency test. Under
   contention a ready entry waits for a free slot.
 * Timer faults are checked within a window of 6 ticks around their limit.
+* Scan is not run. The bench holds ``test_mode``, ``scan_en`` and all 40 bits
+  of ``scan_in`` low and does not read ``scan_out``. The chains are shifted on
+  the netlist by the own scan shift check (``make checks-scan``).
 * The bench has not yet been run on a netlist. It judges no output before the
   first reset has acted, and keeps its own state in initialized variables so
   that a random start state of the design does not reach its checks.
