@@ -90,8 +90,8 @@ spread [ports test_mode scan_en bist_mode bist_start bist_done bist_fail fault] 
     west [expr {0.37 * $die_height}] [expr {0.33 * $die_height}] {M4}
 
 # Place the scan ports along the whole west edge on M6
-# The last chain (hclk) takes the north end; the clk chains follow north to south, in the
-# order of the bands that the stitching gives them.
+# The last chain (hclk) takes the north end, and the clk chains follow north to south in
+# the order of the bands that the stitching gives them.
 set hclk_chain [expr {[llength [ports "scan_in\\\[*"]] - 1}]
 set scan_pins [list "scan_in\[$hclk_chain\]" "scan_out\[$hclk_chain\]"]
 for {set chain 0} {$chain < $hclk_chain} {incr chain} {
