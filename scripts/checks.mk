@@ -205,7 +205,34 @@ checks-clock: $(CHECKS_CLOCK_LOGS)
 
 .PHONY: checks-clock
 
+# Cells between each SRAM macro and its flops: read data straight to a flop, one collar mux on every
+# input. Buffers and inverters are listed and counted, and pass. Each run is a name and a netlist.
+# tests/cases/macro_paths_bad.py adds an AND gate on one read-data bit and a second mux on one address
+# bit of the synthesized netlist, and must fail:
+# make checks-macro-paths CHECKS_MACRO_RUNS="bad build/checks/macro_paths/bad.v"
+CHECKS_MACRO_RUNS ?= synth $(CHECKS_TOP_SYNTH) final $(CHECKS_DIR)/netlist/top.v
+CHECKS_MACRO_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  build/crc/views/lsc_crc_slow.lib
+PYTHON ?= python3
+
+$(CHECKS_DIR)/macro_paths/bad.v: $(CHECKS_TOP_SYNTH) tests/cases/macro_paths_bad.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/macro_paths_bad.py $< $@
+
+checks-macro-paths: $(filter %.v,$(CHECKS_MACRO_RUNS)) $(CHECKS_SCRIPTS)/macro_paths.py $(CHECKS_MACRO_LIBS)
+	@mkdir -p $(CHECKS_DIR)/macro_paths
+	@status=0; set -- $(CHECKS_MACRO_RUNS); while [ $$# -ge 2 ]; do \
+	  echo "checks-macro-paths: $$1 netlist $$2"; \
+	  $(PYTHON) $(CHECKS_SCRIPTS)/macro_paths.py $$1 $$2 $(CHECKS_MACRO_LIBS) \
+	    --report $(CHECKS_DIR)/macro_paths/$$1.txt || status=1; \
+	  shift 2; done; exit $$status
+
+.PHONY: checks-macro-paths
+
 # Every own check, on the final databases unless others are named
-checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist
+checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist checks-macro-paths
 
 .PHONY: checks
