@@ -934,6 +934,13 @@ The collar adds one 2:1 mux on address, write data, mask and enables of its
 macro. Read data goes straight from the macro pins to the first functional
 flop with no added gate.
 
+Buffers and inverters on these paths do not count as added gates, because
+they add no logic: synthesis places an inverter ahead of some flops, since the
+kit's flops have only an inverted output, and the layout flow adds buffers
+and inverter pairs for slew, load and hold. Any other cell breaks the rule,
+including a collar mux that synthesis has merged into the logic in front of
+it, because the BIST select then passes more than one gate to reach the macro.
+
 Scan and clock gating
 ---------------------
 

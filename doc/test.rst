@@ -50,3 +50,70 @@ shift order and whether its output is inverted. It is traced from the final data
 
 The chains are longer than the specification's limit of 500 flops: the clk chains hold 537 to 539
 flops, because the 16,899 scan flops of the design need 34 chains of 500 and the top has 32 scan ports.
+
+Own check of the macro paths
+----------------------------
+
+``make checks-macro-paths`` lists, for each of the 22 macros, every pin and the cells between it and
+its flops, and fails where the collar rule of the specification (section Memories, BIST) is broken. It
+reads a flat top netlist with the pin directions and functions of the kit's Liberty files, and runs
+twice: on the synthesized netlist, before layout adds repeaters, and on the final netlist without fill.
+The full list of each run is written to ``build/checks/macro_paths/NAME.txt``.
+
+=================  ===================================================================================
+Pins               Passes when
+=================  ===================================================================================
+read data          the bit reaches a flop through buffers and inverters alone, and its other loads
+                   reach no flop but the collar's own (the compare). A bit with no flop is listed as
+                   unused.
+address, write     the pin is tied, or its driver, through buffers and inverters, is a cell that
+data, mask,        takes the collar's ``mode`` flop on one of its inputs (the collar mux)
+enables
+clocks             always. The driver and the repeaters are listed.
+=================  ===================================================================================
+
+Buffers and inverters are listed by instance and cell, and counted, but never fail a pin. To see the
+check fail, run it on the synthesized netlist with an AND gate on ``rdata_out[5]`` of the first REQ FIFO
+macro and a second mux on ``waddr_in[2]`` of the CRC table macro (``tests/cases/macro_paths_bad.py``)::
+
+   make checks-macro-paths CHECKS_MACRO_RUNS="bad build/checks/macro_paths/bad.v"
+
+It fails on both pins, with the 52 pins of the result below::
+
+   macro-paths: bad: u_req_ordered.g_lane[0]...u_macro/rdata_out[5]: logic on the read path: case_read_and (AND2x2_ASAP7_75t_L)
+   macro-paths: bad: u_snoop.u_crc.g_ram64.u_ram.u_macro/waddr_in[2]: case_address_mux (AO22x1_ASAP7_75t_L) drives the pin, mode flop 2 cells back
+   checks-macro-paths: bad: FAIL, 54 pins with an added gate
+
+Results on the build of run make-signoff-2 (commit fa5be3c), pins of all 22 macros:
+
+=================================  ===========  ========
+Figure                             synthesized  final
+=================================  ===========  ========
+read bits to a flop                1,392        1,392
+read bits unused                   16           16
+inverters on read data             16           16
+buffers on read data               0            0
+inputs through the collar mux      1,752        1,752
+inputs tied                        1,344        1,344
+inverters on inputs                76           76
+buffers on inputs                  0            350
+clock pins, all from ``clk``       44           44
+pins failing                       52           52
+=================================  ===========  ========
+
+Both runs FAIL. The 52 pins are ``wdata_in[63:12]`` of the payload macro (``u_snoop.u_payload``).
+Synthesis merged the collar mux into the payload data select in front of it, so each of these pins is
+driven by an ``OA331`` gate, and the ``mode`` flop enters two gates back through an ``OR2`` or ``OR3``
+gate. This is a listed miss until synthesis keeps the collar mux as its own gate. Read data passes: the
+16 inverters are synthesis's, on 16 bits of the first REQ FIFO macro, and layout added no cell on any
+read bit. The 16 unused bits are ``rdata_out[63:48]`` of the last DAT FIFO macro, which only the compare
+reads.
+
+The check has these limits:
+
+* The netlist is flat, so logic ahead of the collar mux cannot be told from the functional logic that
+  drives the collar, and is not judged.
+* The collar and its ``mode`` flop are found by instance name (the macro's name without
+  ``.g_ramN.u_ram.u_macro``). A flow that renames them makes the check fail, not pass.
+* A read bit that leaves through a top output port, and no flop, is counted as unused.
+* The check does not judge whether a bit is inverted an odd number of times.
