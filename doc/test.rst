@@ -103,11 +103,11 @@ pins failing                       52           52
 
 Both runs FAIL. The 52 pins are ``wdata_in[63:12]`` of the payload macro (``u_snoop.u_payload``).
 Synthesis merged the collar mux into the payload data select in front of it, so each of these pins is
-driven by an ``OA331`` gate, and the ``mode`` flop enters two gates back (on ``wdata_in[63]``
-through an ``OR3``, an ``OR2`` and a second ``OA331`` gate). This is a listed miss until synthesis keeps the collar mux as its own gate. Read data passes: the
-16 inverters are synthesis's, on 16 bits of the first REQ FIFO macro, and layout added no cell on any
-read bit. The 16 unused bits are ``rdata_out[63:48]`` of the last DAT FIFO macro, which only the compare
-reads.
+driven by an ``OA331`` gate, and the ``mode`` flop enters two gates back (on ``wdata_in[63]`` through an
+``OR3``, an ``OR2`` and a second ``OA331`` gate). This is a listed miss until synthesis keeps the collar
+mux as its own gate. Read data passes: the 16 inverters are synthesis's, on 16 bits of the first REQ
+FIFO macro, and layout added no cell on any read bit. The 16 unused bits are ``rdata_out[63:48]`` of the
+last DAT FIFO macro, which only the compare reads.
 
 The check has these limits:
 
