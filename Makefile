@@ -7,6 +7,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 SIGNOFF_LEVELS := lsc_crc hacksaw_lsc
 
@@ -46,18 +47,3 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 .PHONY: signoff
-
-# Hand-off views of the top for chip integration
-HANDOFF := build/handoff
-handoff: build/top/final.gds top-views
-	@mkdir -p $(HANDOFF)
-	cp build/top/final.gds $(HANDOFF)/hacksaw_lsc.gds
-	cp build/top/views/hacksaw_lsc.lef build/top/views/hacksaw_lsc_*.lib $(HANDOFF)/
-	cp build/top/final.v $(HANDOFF)/hacksaw_lsc.v
-	cp build/top/final.spef $(HANDOFF)/hacksaw_lsc.spef
-	cp constraints/hacksaw_lsc*.sdc $(HANDOFF)/
-	SCAN_DB=build/top/8_final.odb SCAN_DESCRIPTION=$(HANDOFF)/hacksaw_lsc_scan.json \
-	  $(call PNR,flow/scan/describe.tcl,build/top/logs/14_scan_description.log)
-	cp doc/test.rst $(HANDOFF)/hacksaw_lsc_test.rst
-	@ls -l $(HANDOFF)
-.PHONY: handoff
