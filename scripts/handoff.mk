@@ -79,7 +79,7 @@ handoff-check-abstract:
 
 handoff-check-liberty:
 	@echo "handoff: slow Liberty against the budgets of $(HANDOFF_CHECK_SDC)"
-	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_liberty.py $(HANDOFF)/hacksaw_lsc_slow.lib $(HANDOFF_CHECK_SDC)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_liberty.py $(HANDOFF)/hacksaw_lsc_slow.lib $(HANDOFF_CHECK_SDC) signoff/hacksaw_lsc.toml
 
 handoff-check-docs:
 	@echo "handoff: $(HANDOFF_CHECK_TEST_DOC) and the integration notes against the descriptions"

@@ -2,10 +2,12 @@
 
 import re
 import sys
+import tomllib
 
-if len(sys.argv) != 3:
-    sys.exit("usage: check_liberty.py LIBERTY SDC")
-lib_path, sdc_path = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: check_liberty.py LIBERTY SDC [SIGNOFF.toml]")
+lib_path, sdc_path = sys.argv[1:3]
+allowances = sys.argv[3] if len(sys.argv) == 4 else None
 
 
 def numbers(text):
@@ -70,22 +72,22 @@ def table_index(table, key):
     return table.get(key) or templates.get(table["template"], {}).get(key)
 
 
-def at_load(table, load):
-    """The row of each input transition, interpolated at one load"""
-    loads = table_index(table, "index_2")
-    results = []
-    for row in table["values"]:
-        if len(row) == 1 or not loads:
-            results.append(row[0])
-            continue
-        below = max([index for index, value in enumerate(loads) if value <= load] or [0])
-        above = min(below + 1, len(loads) - 1)
-        if above == below:
-            results.append(row[below])
-            continue
-        share = (load - loads[below]) / (loads[above] - loads[below])
-        results.append(row[below] + share * (row[above] - row[below]))
-    return results
+def interpolate(points, values, at):
+    if len(points) < 2:
+        return values[0]
+    below = max([index for index, value in enumerate(points[:-1]) if value <= at] or [0])
+    share = (at - points[below]) / (points[below + 1] - points[below])
+    return values[below] + share * (values[below + 1] - values[below])
+
+
+def lookup(table, first, second=None):
+    """A table's value, interpolated in each of its indexes"""
+    rows = table["values"]
+    index_1 = table_index(table, "index_1") or [0.0]
+    index_2 = table_index(table, "index_2") or [0.0]
+    if len(rows) == 1:
+        return interpolate(index_1, rows[0], first)
+    return interpolate(index_1, [interpolate(index_2, row, second) for row in rows], first)
 
 
 # Read the budgets, clocks and loads of the SDC
@@ -94,6 +96,7 @@ clock_ports = {}
 uncertainty = {}
 budgets = {}
 held = set()
+bounded = set()
 load = 0.0
 
 
@@ -102,7 +105,7 @@ def pattern_regex(pattern):
 
 
 def ports_of(line):
-    queries = re.findall(r"\[get_ports \{?([^\]\}]*)\}?\]", line)
+    queries = ["".join(groups) for groups in re.findall(r"\[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]", line)]
     found = set()
     for query in queries[-1:]:
         for pattern in query.split():
@@ -130,6 +133,8 @@ with open(sdc_path) as sdc:
                 uncertainty.update({name: value for name in periods})
         elif command == "set_case_analysis":
             held |= ports_of(line)
+        elif command == "set_max_delay" and "-from [get_ports" in line:
+            bounded |= ports_of(line)
         elif command == "set_load":
             load = float(words[1])
         elif command in ("set_input_delay", "set_output_delay") and "-max" in words:
@@ -138,38 +143,51 @@ with open(sdc_path) as sdc:
             for name in ports_of(line):
                 budgets[name] = (command, clock, value)
 print(f"liberty: {sdc_path}: clocks {', '.join(f'{name} {period:g} ps' for name, period in periods.items())}, "
-      f"{len(budgets)} port budgets, {len(held)} ports held constant, load {load:g} fF")
+      f"{len(budgets)} port budgets, {len(held)} ports held constant, {len(bounded)} bounded, load {load:g} fF")
 
-# Insertion delay of each clock at its pin, the bounds of the mean arrival at the registers
+# Insertion delay of each clock at its pin
+# The budgets are against the mean clock arrival at the registers and the arcs against the
+# clock pin, so the mean is taken as the midpoint of the earliest and latest clock tree path.
+# Every arc is read at TRANSITION on the clock and data pins, and outputs at the SDC's load.
+TRANSITION = 20.0
 for name, ports in clock_ports.items():
     if len(ports) != 1 or ports[0] not in pins:
         print(f"liberty: FAIL, clock {name} has no pin in the Liberty")
         sys.exit(1)
     arcs = pins[ports[0]]["arcs"]
-    early = [value for arc in arcs if arc["type"] == "min_clock_tree_path" for table in arc["tables"]
-             if table["kind"] == "cell_rise" for value in table["values"][0]]
-    late = [value for arc in arcs if arc["type"] == "max_clock_tree_path" for table in arc["tables"]
-            if table["kind"] == "cell_rise" for value in table["values"][0]]
-    if not early or not late:
+    paths = {kind: [lookup(table, TRANSITION) for arc in arcs if arc["type"] == kind
+                    for table in arc["tables"] if table["kind"] == "cell_rise"]
+             for kind in ("min_clock_tree_path", "max_clock_tree_path")}
+    if not all(paths.values()):
         print(f"liberty: FAIL, clock {name} has no clock tree path in the Liberty")
         sys.exit(1)
-    clock_tree[name] = (min(early), max(late))
-    print(f"liberty: {name} insertion {min(early):.1f} to {max(late):.1f} ps at its pin")
+    early, late = min(paths["min_clock_tree_path"]), max(paths["max_clock_tree_path"])
+    clock_tree[name] = (early + late) / 2
+    print(f"liberty: {name} insertion {early:.1f} to {late:.1f} ps at its pin, "
+          f"mean taken as {clock_tree[name]:.1f} ps")
 
-# Each port: setup or clock-to-output plus budget within the period
-# The budgets are against the mean clock arrival at the registers and the arcs against the
-# clock pin, so an input is charged the latest insertion and an output credited the earliest.
-# Each arc is taken at its worst transition, and outputs at the SDC's load.
+# Ports that the design leaves without an arc: unread inputs and constant outputs
+unarced = set()
+if allowances:
+    with open(allowances, "rb") as config:
+        for allow in tomllib.load(config).get("allow", []):
+            if allow.get("what") in ("unread_input", "constant_output"):
+                for pattern in allow["names"]:
+                    unarced |= {name for name in pins if name == pattern or re.fullmatch(
+                        re.escape(pattern) + r"\[\d+\]", name)}
+    print(f"liberty: {allowances}: {len(unarced)} ports that need no arc")
+
+# Each port: setup or clock-to-output plus budget within the period less the uncertainty
 failures = []
 checked = 0
 worst = {}
 for name, pin in sorted(pins.items()):
-    if name in clock_ports.values() or any(name in ports for ports in clock_ports.values()):
+    if any(name in ports for ports in clock_ports.values()):
         continue
     direction = pin["direction"]
     budget = budgets.get(name)
     if budget is None:
-        if name in held:
+        if name in held or name in bounded:
             continue
         if any(arc["type"] in ("setup_rising", "rising_edge") for arc in pin["arcs"]):
             failures.append(f"{name}: arcs in the Liberty but no budget in the SDC")
@@ -177,27 +195,24 @@ for name, pin in sorted(pins.items()):
     command, clock, value = budget
     period = periods[clock]
     margin = uncertainty.get(clock, 0.0)
-    early, late = clock_tree[clock]
+    insertion = clock_tree[clock]
     related = clock_ports[clock][0]
+    kinds = ("setup_rising",) if direction == "input" else ("rising_edge",)
+    tables = [table for arc in pin["arcs"] if arc["type"] in kinds and arc["related_pin"] == related
+              for table in arc["tables"]]
+    if not tables:
+        if name not in held and name not in unarced:
+            failures.append(f"{name}: budget {value:g} ps on {clock} but no "
+                            f"{'setup' if direction == 'input' else 'clock-to-output'} arc")
+        continue
     if direction == "input":
-        arcs = [table for arc in pin["arcs"] if arc["type"] == "setup_rising" and arc["related_pin"] == related
-                for table in arc["tables"]]
-        if not arcs:
-            if name not in held:
-                failures.append(f"{name}: budget {value:g} ps on {clock} but no setup arc")
-            continue
-        arc = max(entry for table in arcs for row in table["values"] for entry in row)
-        used = value + arc + late + margin
-        text = f"setup {arc:.1f} + budget {value:g} + insertion {late:.1f} + uncertainty {margin:g}"
+        arc = max(lookup(table, TRANSITION, TRANSITION) for table in tables)
+        used = value + arc + insertion + margin
+        text = f"setup {arc:.1f} + budget {value:g} + insertion {insertion:.1f} + uncertainty {margin:g}"
     else:
-        arcs = [table for arc in pin["arcs"] if arc["type"] == "rising_edge" and arc["related_pin"] == related
-                for table in arc["tables"]]
-        if not arcs:
-            failures.append(f"{name}: budget {value:g} ps on {clock} but no clock-to-output arc")
-            continue
-        arc = max(max(at_load(table, load)) for table in arcs)
-        used = arc + value + margin - early
-        text = f"clock-to-output {arc:.1f} + budget {value:g} + uncertainty {margin:g} - insertion {early:.1f}"
+        arc = max(lookup(table, TRANSITION, load) for table in tables)
+        used = arc + value + margin - insertion
+        text = f"clock-to-output {arc:.1f} + budget {value:g} + uncertainty {margin:g} - insertion {insertion:.1f}"
     checked += 1
     group = re.sub(r"\[\d+\]$", "", name)
     if group not in worst or period - used < worst[group][0]:

@@ -17,12 +17,12 @@ set written [file join /tmp handoff_readback_[pid].sdc]
 write_sdc -no_timestamp $written
 set file [open $written]
 set held {}
-foreach line [split [read $file] "\n"] {
-    set command [lindex $line 0]
+foreach line [split [string map [list "\\\n" " "] [read $file]] "\n"] {
+    regexp {^(\S*)} $line -> command
     if {$command ni {create_clock set_input_delay set_output_delay set_case_analysis set_max_delay}} continue
     if {$command eq "set_max_delay" && ![regexp {\-from \[get_ports} $line]} continue
-    foreach {- names} [regexp -all -inline {\[get_ports \{?([^\]\}]*)\}?\]} $line] {
-        foreach name $names { dict lappend held $name $command }
+    foreach {- braced bare} [regexp -all -inline {\[get_ports (?:\{([^\}]*)\}|([^\]\s]+))\]} $line] {
+        foreach name "$braced $bare" { dict lappend held $name $command }
     }
 }
 close $file
