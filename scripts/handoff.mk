@@ -5,7 +5,7 @@ HANDOFF_LOGS := build/top/logs
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_THREADS ?= 2
+HANDOFF_THREADS ?= 1
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/hacksaw_lsc
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/test.rst doc/specification.rst
@@ -101,7 +101,7 @@ handoff-checks: handoff-check-abstract handoff-check-liberty handoff-check-docs 
 
 # Every view, then every check; the target fails if any check does
 handoff: handoff-views handoff-sdc handoff-test
-	$(MAKE) handoff-checks
+	$(MAKE) -k handoff-checks
 	@ls -l $(HANDOFF)
 
 .PHONY: handoff handoff-inputs handoff-views handoff-sdc handoff-test handoff-checks handoff-check-abstract \

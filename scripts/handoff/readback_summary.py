@@ -4,7 +4,7 @@ import re
 import sys
 
 failed = False
-print(f"readback: {'constraints':<24} {'corner':<6} {'setup WNS':>10} {'hold WNS':>10} {'ports':>6} {'warnings':>9}")
+print(f"readback: {'constraints':<30} {'corner':<6} {'setup WNS':>10} {'hold WNS':>10} {'ports':>6} {'warnings':>9}")
 for log in sys.argv[1:]:
     try:
         lines = open(log).read().splitlines()
@@ -39,7 +39,7 @@ for log in sys.argv[1:]:
         problems.append("unconstrained ports")
     if warnings:
         problems.append("SDC warnings")
-    print(f"readback: {sdc:<24} {corner:<6} {float(setup):>10.1f} {float(hold):>10.1f} {int(unconstrained):>6} "
+    print(f"readback: {sdc:<30} {corner:<6} {float(setup):>10.1f} {float(hold):>10.1f} {int(unconstrained):>6} "
           f"{len(warnings):>9}{'  ' + ', '.join(problems) if problems else ''}")
     for line in warnings[:5] + [line for line in lines if line.startswith("handoff: unconstrained")][:5]:
         print(f"    {line}")
