@@ -16,8 +16,8 @@ w0, down r0 w1, down r1 w0, up r0, which is 10 operations on each of 128 address
 its own read data and keeps a sticky fail bit. A 64-deep macro ignores the addresses above its depth.
 
 A run takes 1,288 cycles from the rising edge of ``bist_start`` to ``bist_done``: 1,280 operation
-cycles and 8 cycles for the last compares. The bist run of the testbench measured the same, and the
-requirement is at most 2,000.
+cycles and 8 cycles for the last compares. The testbench's bist run measured the same in run
+make-signoff-2, and the requirement is at most 2,000.
 
 =================  =========  ===============================================================
 Pin                Direction  Use
