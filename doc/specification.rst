@@ -1036,26 +1036,47 @@ tracks (0.048 um pitch). The north and south pins are therefore placed on M5.
 The east edge puts 824 pins on 144 um, one every 0.175 um or more than three
 M4 tracks, and its pins are placed on M4.
 
-Macro columns
-~~~~~~~~~~~~~
+Macro placement
+~~~~~~~~~~~~~~~
 
-Each macro has all its signal pins on one long edge, on M4. The macros stand in
-columns of mirrored pairs whose pin edges face a shared channel. The read-data
-flops, the collars and the local compare stand in these channels, next to the
-pins they serve.
+Each macro has all its signal pins on one long edge, on M4. The macros stand
+in mirrored pairs whose pin edges face a shared channel of 9.18 um. The
+read-data flops, the collars and the local compare stand in the channel, next
+to the pins they serve. A pair of 64-deep macros has 416 signal pins on a
+28 um edge. Its 128 read-data flops and about 160 collar muxes take about
+55 um2, less than half of what the channel's 7.02 um of rows hold at their
+density cap of 70%, so the rest of the channel stays free for the routes to
+the pins.
+
+Over an SRAM only M1 to M4 are closed, and M5 and M7 run north to south, so
+M6 is the only layer that crosses an SRAM from east to west. The east-west
+traffic of the block runs from the FIFO columns and the snoop table to the
+outbound port on the east edge, so no SRAM stands in its way:
 
 * The ordered-path macros stand in three columns of two pairs in the centre,
   between the leading port registers (north strip) and the trailing port
-  registers (south strip).
+  registers (south strip). Columns stand 5.94 um apart.
 * A strip at the west holds ``u_crc_lead`` (facing north), ``u_crc_trail``
   (facing south) and, between them, the AHB block, the BIST controller and
   the fault collector. No macro column shares an x with these two blocks,
   because together they would close every layer but M6 to east-west routing.
-* The line buffer stands in two columns east of the ordered path, centred in
-  the core's height, with ``u_crc_buf`` south of it. The payload and CRC
-  macros form a pair in their own column further east.
-* The outbound registers and the output arbitration fill the east strip,
-  which the fill bus crosses.
+* The band east of the ordered columns, between the heights of the FIFO
+  macros, holds no SRAM. The outbound registers, the output arbitration and
+  the snoop logic stand there, and the fill bus crosses it on M6 and M7.
+* The line buffer stands in one row of four pairs along the south edge,
+  between the fill-bus fence and the band, ending at a 5.4 um lane for the
+  outbound pins. Its read data runs north across the band to ``u_crc_buf``
+  on M5 and M7, across the east-west traffic instead of along it.
+* ``u_crc_buf`` stands in the north-east corner facing south, towards the
+  line buffer, with the payload and CRC pair beside it.
+* The pairs of a row stand 2.16 um apart, which leaves no row of cells
+  between them.
+
+In the first layouts the line buffer and the table pair stood in three more
+columns east of the ordered path, and the routed top missed the slew limit on
+nets that had to cross them (runs top-09 and top-11 give the counts). With
+the band clear, global routing needs a third of the tracks over capacity that
+the columns needed (run top-34).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1081,9 +1102,10 @@ the current per point, which grows with the square of the pitch. At a pitch of
 from each feed point to the farthest macro supply pin it serves must stay
 below about 2.8 ohm for a lumped load. Doubling the pitch to 60 um would
 cut that to about 0.7 ohm, because it quadruples the current per point. The
-feed points are therefore placed about 30 um apart over the macro columns.
-Inside ``lsc_crc`` the sign-off IR check measured 0.26% (run crc-03). The
-top-level IR check has not been run yet, because the top has not been routed.
+feed points are therefore placed about 30 um apart over the whole core, which
+also covers the macro rows. Inside ``lsc_crc`` the sign-off IR check measured
+0.26% (run crc-03), and at the top 2.10% on VDD and 1.77% on VSS (run
+make-signoff-2, with the earlier macro columns).
 
 Verification
 ------------

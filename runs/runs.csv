@@ -34,3 +34,7 @@ top-27,hacksaw_lsc,signoff (slack and electrical),26.5,0,8.3,none (5.7% over 100
 top-28,hacksaw_lsc,detailed route,-44.9,-67.8,-7.2,none (5.7% over 100%),0,10963.6,"slew repair with a 20% margin on the global routes: 8 slew misses after routing, hold repair out of room; not taken"
 top-29,hacksaw_lsc,global route,-21.0,-104.4,-51.2,none (5.7% over 100%),,10815.6,"slew repair without margin on the global routes: hold repair out of room; stopped; not taken"
 top-30,hacksaw_lsc,signoff (slack and electrical),21.0,0,9.9,none (3.4% over 100%),0,10610.3,"SRAM pairs 6.48 um apart in y: 17 slew pins at SS, worst 0.439 ns, rst_n without a port buffer (run top-expE); not taken"
+top-31,hacksaw_lsc,global route,,,,"GRT-0116, 9.6% over 100%",,,"gaps between the SRAM columns blocked: routing fails at the corner of u_crc_buf; not taken"
+top-32,hacksaw_lsc,global route,-43.9,-43.9,5.0,none (5.5% over 100%),,,"9.18 um channel across the line-buffer columns, gaps blocked: congestion unchanged, setup lost; not taken"
+top-33,hacksaw_lsc,global route,,,,"GRT-0116, 4.5% over 100%",,,"line buffer in rows along the north and south edges, table column beside the FIFO columns: routing fails at that wall; not taken"
+top-34,hacksaw_lsc,signoff (slack and electrical),26.1,0,7.7,none (2.2% over 100%),0,,"line buffer in one row along the south edge, table pair by u_crc_buf: 16 slew pins at SS, worst 0.486 ns, all on repair buffers (run so-34)"

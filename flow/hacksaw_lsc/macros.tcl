@@ -66,9 +66,12 @@ proc macro_size {inst} {
 
 # Place one column of mirrored pairs
 # The kit's macros have every signal pin on their west edge (M4). The west macro of each
-# pair is mirrored, so that both pin edges face the channel between them.
+# pair is mirrored, so that both pin edges face the channel between them. Columns and the
+# pairs of a row stand 2.16 um apart, two row halos, so that no row of cells lies in a gap
+# that holds no pins: a cell there reached anything east or west of it only on M6 over an
+# SRAM.
 set channel 9.18
-set column_gap 5.94
+set column_gap 2.16
 set stack_gap 2.16
 proc place_column {macros x y {gap ""}} {
     global channel stack_gap core_x core_y row_height site_width
@@ -109,31 +112,50 @@ for {set column 0} {$column < 3} {incr column} {
     set x [expr {$x + $column_gap}]
 }
 
-# Place the snoop pairs east of them
-# The line buffer stands in two columns centred in the core's height, and the payload and
-# CRC pair in its own column further east. u_crc_buf stands north of them by the east
-# edge of the core, with a lane for the outbound pins beside it: over the first
-# line-buffer column it left too little room for the traffic from the west half to the
-# outbound port.
+# Place the snoop pairs in rows along the north and south edges
+# The ordered flits leave the columns eastwards for the outbound port, and over an SRAM
+# only M6 runs east to west. The band east of the ordered columns therefore holds no
+# SRAM: the line buffer stands in one row of four pairs along the south edge, and the
+# payload and CRC pair in the north row beside u_crc_buf, both inside the fill-bus
+# fences. The pairs of a row stand a stack gap apart, which leaves no row for cells
+# between them, and the row ends at u_crc_buf's east edge.
+proc place_row {macros x y gap} {
+    global channel core_x core_y row_height site_width
+    lassign [macro_size [lindex $macros 0]] width height
+    set y [expr {$core_y + [snap [expr {$y - $core_y}] $row_height]}]
+    foreach {west east} $macros {
+        set x [expr {$core_x + [snap [expr {$x - $core_x}] $site_width]}]
+        set east_x [expr {$core_x + [snap [expr {$x + $width + $channel - $core_x}] $site_width]}]
+        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+        place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+        set x [expr {$x + 2 * $width + $channel + $gap}]
+    }
+    return $x
+}
+proc row_width {macros gap} {
+    global channel
+    lassign [macro_size [lindex $macros 0]] width height
+    set pairs [expr {[llength $macros] / 2}]
+    expr {$pairs * (2 * $width + $channel) + ($pairs - 1) * $gap}
+}
 lassign [macro_size [lindex $line_macros 0]] line_width line_height
-set line_span [expr {2 * $line_height + $stack_gap}]
-set line_y [expr {$core_y + [snap [expr {[[$block getCoreArea] dy] / $dbu / 2.0 - $line_span / 2}] $row_height]}]
-set x [expr {$ordered_east + 6.48}]
-set line_west $x
-set x [place_column [lrange $line_macros 0 3] $x $line_y]
-set x [expr {$x + $column_gap}]
-set line_east [place_column [lrange $line_macros 4 7] $x $line_y]
-set line_north [expr {$line_y + $line_span}]
-set table_x [expr {$line_east + $column_gap}]
-set table_y [expr {$core_y + [snap [expr {$line_y - $core_y + $line_height / 2}] $row_height]}]
-place_column $table_macros $table_x $table_y
+set core_east [expr {double([$core xMax]) / $dbu}]
+set pin_lane 5.4
+set snoop_east [expr {$core_east - $pin_lane}]
+set fill_depth 3.24
+set row_margin 1.08
+set south_row_y [expr {$core_y + $fill_depth + $row_margin}]
+set north_row_top [expr {$core_top - $fill_depth - $row_margin}]
+place_row $line_macros [expr {$snoop_east - [row_width $line_macros $stack_gap]}] $south_row_y $stack_gap
+place_row $table_macros [expr {$snoop_east - $crc_width - $column_gap - [row_width $table_macros $stack_gap]}] \
+    [expr {$north_row_top - $line_height}] $stack_gap
 
 # Place the CRC blocks
 # Each block's data pins line one long edge, which faces open ground on the side of its
 # data source: u_crc_lead faces north, towards the leading registers, u_crc_trail south,
-# towards the trailing registers, and u_crc_buf north, over the band that the line
-# buffer's read registers reach it by. The west blocks stand 20 um in from the core's
-# edges, so that their 512 data wires come in over a band of that height.
+# towards the trailing registers, and u_crc_buf south, across the band towards the line
+# buffer's read registers. The west blocks stand 20 um in from the core's edges, so that
+# their 512 data wires come in over a band of that height.
 proc place_crc {name x y orientation} {
     global crc_blocks core_y row_height
     if {![dict exists $crc_blocks $name]} { error "macros.tcl: no instance $name" }
@@ -145,9 +167,7 @@ set crc_x [expr {$core_x + $crc_gap}]
 set crc_band 20.0
 place_crc u_crc_lead $crc_x [expr {$core_top - $crc_band - $crc_height}] R0
 place_crc u_crc_trail $crc_x [expr {$core_y + $crc_band}] MX
-set core_east [expr {double([$core xMax]) / $dbu}]
-set pin_lane 5.4
-place_crc u_crc_buf [expr {$core_east - $pin_lane - $crc_width}] [expr {$line_north + $crc_gap}] R0
+place_crc u_crc_buf [expr {$snoop_east - $crc_width}] [expr {$north_row_top - $crc_height}] MX
 
 # Fix the macros
 foreach inst [$block getInsts] {
@@ -218,7 +238,6 @@ proc port_registers {pattern direction} {
 }
 set die [$block getDieArea]
 set fill_west [expr {0.6 * [$die dx] / $dbu}]
-set fill_depth 3.24
 fence fill_north $fill_west [expr {$core_top - $fill_depth}] $core_east $core_top \
     [port_registers fill_in* input]
 fence fill_south $fill_west $core_y $core_east [expr {$core_y + $fill_depth}] \
