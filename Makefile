@@ -41,7 +41,7 @@ signoff:
 	@status=0; \
 	$(MAKE) crc-gds crc-views || status=1; \
 	signoff run signoff/lsc_crc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
-	$(MAKE) top-gds top-views top-image || status=1; \
+	$(MAKE) top-gds top-views top-image top-floorplan-image || status=1; \
 	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \

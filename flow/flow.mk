@@ -100,6 +100,12 @@ $$($(1)_B)/$$($(1)_TOP).png: $$($(1)_B)/final.gds $(FLOW_LIB)/image.py
 
 $(1)-image: $$($(1)_B)/$$($(1)_TOP).png
 
+# Floorplan picture of the final layout: macros, blocks, placed cells and pins, no routing
+$$($(1)_B)/$$($(1)_TOP)_floorplan.png: $$($(1)_B)/8_final.odb $(FLOW_LIB)/floorplan_image.py
+	python3 $(FLOW_LIB)/floorplan_image.py $$($(1)_B)/final.def $$@ $(FLOW_LEFS) $$($(1)_LEFS) > $$($(1)_B)/logs/11_floorplan_image.log 2>&1
+
+$(1)-floorplan-image: $$($(1)_B)/$$($(1)_TOP)_floorplan.png
+
 # Equivalence of the final netlist with the RTL, scan held off
 $(1)-equiv: $$($(1)_B)/8_final.odb
 	FLOW_TOP=$$($(1)_TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $$($(1)_SYNTH_LIBS)" \
@@ -136,7 +142,7 @@ $(1)-early: $$($(1)_B)/3_place.odb
 $(1)-clean:
 	rm -rf $$($(1)_B)
 
-.PHONY: $(1)-scan $(1)-equiv $(1)-equiv-place $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-signoff $(1)-early $(1)-clean
+.PHONY: $(1)-scan $(1)-equiv $(1)-equiv-place $(1)-synth $(1)-gds $(1)-views $(1)-image $(1)-floorplan-image $(1)-signoff $(1)-early $(1)-clean
 endef
 
 # One stage of one design: $(call flow_stage,SHORT,STAGE)
