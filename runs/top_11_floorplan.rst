@@ -72,18 +72,18 @@ netlist is the same to the byte: the overflow of the first routes, the tracks ov
 the end, the share of the die over 100%, and after the stage's timing repair the worst setup slack
 and the slew violations on the global-route estimate.
 
-=======  ==============================================  ============  ===============  ======  ========  =========
-run      floorplan                                       first routes  end              >100%   WNS (ps)  slew pins
-=======  ==============================================  ============  ===============  ======  ========  =========
-make-s2  columns (make-signoff-2)                        204,716       8,791            5.7%    -5.4      195
-top-31   columns, gaps between columns blocked           203,173       GRT-0116         9.6%
-top-32   columns, 9.18 um channel across the line        189,107       10,528           5.5%    -43.9     191
-         buffer, gaps blocked
-top-33   rows along the north and south edges, table     164,319       GRT-0116         4.5%
-         column beside the FIFO columns
-top-34   rows: line buffer along the south edge, table   140,983       2,730            2.2%    +7.9      168
-         pair and ``u_crc_buf`` along the north edge
-=======  ==============================================  ============  ===============  ======  ========  =========
+==============  ==============================================  ============  ===============  ======  ========  =========
+run             floorplan                                       first routes  end              >100%   WNS (ps)  slew pins
+==============  ==============================================  ============  ===============  ======  ========  =========
+make-signoff-2  columns (make-signoff-2)                        204,716       8,791            5.7%    -5.4      195
+top-31          columns, gaps between columns blocked           203,173       GRT-0116         9.6%
+top-32          columns, 9.18 um channel across the line        189,107       10,528           5.5%    -43.9     191
+                buffer, gaps blocked
+top-33          rows along the north and south edges, table     164,319       GRT-0116         4.5%
+                column beside the FIFO columns
+top-34          rows: line buffer along the south edge, table   140,983       2,730            2.2%    +7.9      168
+                pair and ``u_crc_buf`` along the north edge
+==============  ==============================================  ============  ===============  ======  ========  =========
 
 * top-31 keeps cells out of the pinless gaps (hard blockages up to the end caps of their rows). The
   cells that stood there moved to the pin channels and to the band north of the line buffer, and
@@ -105,4 +105,39 @@ top-34   rows: line buffer along the south edge, table   140,983       2,730    
   38.8) um (``runs/top_11_congestion_rows.png``).
 
 top-34 is the only one with less congestion and better timing than make-signoff-2 at global route, so it
-goes on to detailed routing.
+went on to detailed routing.
+
+Detailed routing and sign-off
+-----------------------------
+
+``signoff run --only slack,electrical`` on the routed layouts:
+
+==============  ===================================================  =========  ========  ==================================
+run             layout                                               setup ps   hold ps   slew at SS (TT, FF)
+==============  ===================================================  =========  ========  ==================================
+make-signoff-2  columns (make-signoff-2)                             +41.4      +7.9      19 pins, worst 0.444 ns (3, 2)
+top-34          rows, 5.94 um between FIFO columns, gaps blocked     +19.1      +7.5      16 pins, worst 0.486 ns (8, 7)
+top-35          top-34 with the routed repair below                  +16.8      +7.5      1 pin, 0.355 ns (1, 1)
+top-36          rows, 2.16 um between FIFO columns, 40 scan chains   +40.2      +6.7      none
+==============  ===================================================  =========  ========  ==================================
+
+In top-34 every pin over the limit was on a buffer that the routed repair had put in (BUFx2 or BUFx3),
+driving a net from a FIFO channel to the band whose route came out three to seven times its pin
+distance: the net had to leave the channel over the SRAM east of it on M6, where most of the
+remaining congestion stood. Two changes follow from it:
+
+* The routed repair now extracts with the kit's cut resistances, as sign-off does, and sizes up the
+  drivers of nets that still miss within their kind (``flow/hacksaw_lsc/eco.tcl``), which needs no
+  new net. On top-34's layout it took 16 pins at SS to 1 (top-35, run so-35). The pin left is a
+  ``T5`` register input whose buffer it had sized up twice.
+* The gaps between the FIFO columns are closed to 2.16 um, two row halos, so that no row lies in
+  them, and the ordered block ends 7.6 um further west. The first south pair then stands clear of the
+  last FIFO column, whose corner had held the tightest gcells, and global routing has 0.8% of the die
+  over 100% (2,336 tracks over capacity, setup +22.9 ps). The routed layout of top-36, which also
+  has the 40 scan chains, had no slew or capacitance miss on the flow's extraction with the cut
+  resistances, so the routed repair had nothing to do. Sign-off (run so-36) passes slack in every
+  mode at SS, TT and FF and slew everywhere.
+
+Run so-36 failed one more item of electrical: the input ``out_req_lcrdv`` met logic with no buffer,
+because timing repair at the clock tree stage had removed the buffer that repair had put behind it.
+The port buffers are now kept from later repair (``set_dont_touch`` after ``buffer_ports``).
