@@ -101,7 +101,10 @@ credit per snoop channel stays in the block as a reserve for snoop responses.
 The 12 cycles assume that the trailing cluster drives a flit two cycles after
 the credit reaches its pins, and that the receiver returns a credit two cycles
 after the flit reaches its pins. Add one credit for every cycle that either
-takes beyond that. The derivation is in the specification, section Credits.
+takes beyond that. Snoop data that both clusters send in one cycle leaves
+one cycle later than other flits, so one such response per cycle (zero skew)
+needs 14 DAT credits. The derivation is in the specification, section
+Credits.
 
 Note that a receiver must grant at least two credits on RSP and on DAT, even
 at a low rate. The block never forwards the reserve credit, so with a single

@@ -622,16 +622,27 @@ checks must accept every order listed.
    * - Case
      - Outcome
    * - Both copies' snoop responses for one TxnID in the same cycle
-     - They pair at once when both reach their candidate registers in the
-       same cycle, the trailing flit straight from its port register, and the
-       entry is empty. The response then leaves 6 cycles after they were on
-       the pins, and the pair uses no admission place. Otherwise they pair as
-       a first and a later arrival.
+     - They form a same-cycle pair when both reach their candidate registers
+       in the same cycle, the trailing flit straight from its port register,
+       and the entry is empty. Otherwise they pair as a first and a later
+       arrival. An RSP pair uses no admission place and leaves in its own
+       slot, 6 cycles after the pins. A snoop data pair uses both places, is
+       written as a trailing first arrival and reads its payload and CRC
+       from the write bypass. Its line is written into the line buffer, read
+       back and checked by the readout CRC. It leaves 7 cycles after the pins,
+       in the slot after its own, when no ready entry waits and that slot is
+       free. Otherwise it becomes a ready entry.
    * - Both copies' snoop responses for one TxnID in consecutive cycles
-     - The second reads the first's payload row, written one edge earlier. The
-       response leaves 6 cycles after the trailing flit when the trailing copy
-       is later, and 7 cycles after the leading flit when the leading copy is
-       later.
+     - The second reads the first's payload and CRC rows from the macros,
+       written one edge earlier, and needs no bypass. The response leaves 6
+       cycles after the trailing flit when the trailing copy is later, and 7
+       cycles after the leading flit when the leading copy is later.
+   * - A same-cycle snoop data pair and the trailing DAT flit one cycle
+       behind it
+     - The pair leaves in that flit's slot. Snoop data behind it with the
+       index of the leading DAT flit of its own cycle never keeps its slot,
+       so the pair may take it. Any other snoop data, or write data, keeps
+       the slot, and the pair becomes a ready entry.
    * - Two first arrivals in one cycle (different TxnIDs)
      - One is admitted. Leading snoop DAT is always the one admitted.
        Otherwise the three queued streams take turns, so your checks must
@@ -641,7 +652,8 @@ checks must accept every order listed.
    * - RSP and snoop DAT from the leading copy in one cycle
      - Leading DAT is admitted. The RSP is admitted in the same cycle if one
        of the two is a first arrival and the other a later arrival, and waits
-       otherwise.
+       otherwise. It always waits when the snoop data forms a same-cycle
+       pair, which takes both places.
    * - RSP and snoop DAT from the trailing copy in one cycle
      - If one is a first and the other a later arrival, both are admitted.
        If both are later arrivals, one is admitted and leaves in its own
@@ -655,7 +667,8 @@ checks must accept every order listed.
        channels leave oldest first, from one list.
    * - A ready readout and a later arrival in one cycle
      - Both need the payload macro's read port. The later arrival reads it,
-       and the ready entry retries in the next cycle.
+       and the ready entry retries in the next cycle. A same-cycle snoop data
+       pair made ready holds the read place in the same way.
    * - A snoop response whose entry is ready and waits for its slot
      - Table collision. The flit is dropped and the ready entry still
        leaves.

@@ -415,12 +415,15 @@ leave in its own slot returns its credit to ``pool[c]``, as the table shows.
    * - REQ or DAT credit return flit, flit with a protocol error, trailing
        ahead, ordered mismatch, or ordered flit while the port is quiet
      - When it reaches ``T5``, in the cycle before its unused slot
-   * - Snoop first arrival, snoop later arrival that waited, colliding snoop
-       flit, or snoop flit while the port is quiet
+   * - Snoop first arrival, snoop later arrival that waited, same-cycle
+       snoop data pair made ready, colliding snoop flit, or snoop flit while
+       the port is quiet
      - When the admission stage decides it
-   * - Own-slot snoop later arrival that fails a check
+   * - Own-slot snoop later arrival, RSP pair, or snoop data pair read out
+       at once, that fails a check
      - When the check is made
-   * - Snoop flit that leaves in its own slot
+   * - Snoop flit that leaves in its own slot, or snoop data pair read out
+       at once (one slot after its own)
      - Spent on the outbound port
 
 The snoop path counts its returns one cycle after the event and hands them to
@@ -465,7 +468,10 @@ is on its pins.
 The loop is 12 cycles, so one flit per cycle needs 12 circulating credits per
 channel. With the reserve, the receiver must grant at least 13 credits per
 channel, and one more for every cycle that the trailing copy or the receiver
-adds to the latencies above.
+adds to the latencies above. A same-cycle pair of snoop data leaves one cycle
+after its own slot with its trailing flit's credit, so at zero skew the DAT
+loop is 13 cycles, and one snoop data response per cycle needs 14 DAT
+credits.
 
 Credits after a fault
 ~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +548,7 @@ TxnID[log2(``SNOOP_ENTRIES``)-1:0]. Each entry keeps in flops its state
 (empty, leading first, trailing first, ready), its channel, the upper TxnID
 bits and the missing copy's tick count at the first arrival (see `Timers`_).
 Its payload is in two macros of the table's depth, written only by first
-arrivals:
+arrivals (the trailing half of a same-cycle pair of snoop data is one):
 
 * the payload macro holds the first arrival's RSP flit whole, or its DAT header
   in [47:0] with the XOR of the four 16-bit words of its byte enables in
@@ -567,15 +573,18 @@ A pair is checked three ways:
 * on DAT, the leading input CRC equals the trailing input CRC,
 * on DAT, the readout CRC of the buffered leading line, computed by
   ``u_crc_buf`` as the line leaves, equals the first arrival's stored input
-  CRC. A same-cycle pair stores nothing and its line is never buffered, so it
-  has no readout CRC check.
+  CRC.
 
 Each check that fails raises its own cause (snoop header, CRC between copies,
 readout CRC), and the response is not sent. Note that when the leading copy is
-later and the two lines differ, the stored CRC is the trailing one, so both
-the CRC-between-copies cause and the readout CRC cause are raised. Every snoop
-DAT line that passes through the line buffer is checked by ``u_crc_buf``.
-Same-cycle pairs are not: see `Known limitations`_.
+later, or both copies arrive in one cycle, and the two lines differ, the
+stored CRC is the trailing one, so both the CRC-between-copies cause and the
+readout CRC cause are raised.
+
+Every snoop DAT line leaves through the line buffer and is checked by
+``u_crc_buf``. The CRC engine takes its input from the line read register
+alone, so the line of a same-cycle pair is written into the buffer and read
+back like any other (see `Same-cycle pairs`_).
 
 The flit that leaves on RSP is the RSP flit that both copies sent. On DAT it
 is the leading copy's line with the header that both copies sent and all
@@ -617,10 +626,10 @@ at most one write and one read per cycle.
 
 Both copies' flits for one TxnID form a *same-cycle pair* when they are
 candidates in the same cycle, the trailing one came straight from its port
-register and the entry is empty. The pair takes neither admission place,
-because it reads and writes no table macro. The entry is never written, and
-the leading line goes through bypass registers ``B2`` and ``B3`` to the
-output, without a readout CRC.
+register and the entry is empty. An RSP pair takes neither admission place,
+because it reads and writes no table macro. It is checked from the candidate
+registers and leaves in the trailing flit's own slot. A snoop data pair takes
+both places, as `Same-cycle pairs`_ describes.
 
 A trailing later arrival that is decided in the cycle after its port register
 keeps its outbound slot. One that waited in its queue gives up its slot. Its
@@ -632,9 +641,10 @@ arrival.
 Edge table
 ~~~~~~~~~~
 
-The table follows the three common cases from the later copy's port register
-(edge 1). "Leading copy later" is the case in which the entry is read out at
-once (see `Ready entries`_).
+The table follows the three common cases of snoop data from the later copy's
+port register (edge 1). "Leading copy later" and "Both copies in one cycle"
+are the cases in which the entry is read out at once (see `Ready entries`_
+and `Same-cycle pairs`_).
 
 .. list-table::
    :header-rows: 1
@@ -651,48 +661,104 @@ once (see `Ready entries`_).
    * - 2
      - Candidate register. Input CRC registered in ``u_crc_trail``. Line
        buffer read at the trailing flit's index
-     - Candidate registers, both input CRCs registered. Leading line in
-       ``B2``. The pair is made in this cycle
+     - Candidate registers, both input CRCs registered. Line written into
+       the buffer. The pair is decided in this cycle
      - Candidate register. Input CRC registered in ``u_crc_lead``. Line
        written into the buffer. The later arrival is decided in this cycle
    * - 3
      - Payload and CRC macros read. Line read register loaded, readout CRC
        input
-     - Leading line in ``B3``
+     - Payload and CRC rows written, write register loaded. Line buffer read
      - Payload, CRC and line buffer read
    * - 4
      - Payload and CRC read registers. Readout CRC registered in
        ``u_crc_buf``. Header, input CRCs and readout CRC compared
-     - Header and input CRCs compared
+     - Bypass register in place of the payload and CRC read registers. Line
+       read register loaded, readout CRC input
      - Read registers at the macro pins, readout CRC input
    * - 5
      - Checked flit presented to the outbound register
-     - Checked flit presented
+     - Readout CRC registered, all checks compared
      - Readout CRC registered, all checks compared
    * - 6
      - ``O6`` outbound register
-     - ``O6`` outbound register
+     - Checked flit presented
      - Checked flit presented
    * - 7
      -
-     -
+     - ``O7`` outbound register, the slot after the pair's own
      - ``O7`` outbound register
 
 Each ``lsc_crc`` takes its 512 inputs straight from flops and registers only
 its result, so a CRC costs one cycle. ``u_crc_buf`` reads the line read
-register, the first flop after the line buffer macros. A 2:1 mux between that
-register and ``B3`` would give same-cycle pairs their readout CRC, but its
-1,024 register outputs crowded the corner of ``u_crc_buf`` so far that the
-top did not route (global routing overflow of 35,000 to 41,000 tracks), and it
-was taken out.
+register, the first flop after the line buffer macros, and nothing else. The
+line therefore cannot reach the readout CRC before edge 4 of a pair whose
+line is written at edge 2, and a same-cycle pair of snoop data leaves one
+cycle after its own slot.
 
-The payload macro needs no write bypass. A first arrival decided in one cycle
-writes its row at the next edge, and a later arrival decided one cycle later
-reads it one edge after that.
+A first arrival decided in one cycle writes its row at the next edge, and a
+later arrival decided one cycle later reads it one edge after that, so a pair
+whose copies arrive in consecutive cycles reads the macros. Only the two
+halves of a same-cycle pair are decided in one cycle, and their write and
+read would meet on one edge. That read goes to the write bypass instead (see
+`Same-cycle pairs`_).
 
 A checked response leaves at most 7 cycles after the later copy's flit is on
-its pins, and 6 cycles when the trailing copy is later or both arrive in one
-cycle and the flit is admitted at once, provided there is no contention.
+its pins, provided there is no contention. It leaves after 6 cycles when the
+trailing copy is later and the flit is admitted at once, and when an RSP pair
+arrives in one cycle.
+
+Same-cycle pairs
+~~~~~~~~~~~~~~~~
+
+A same-cycle pair of snoop data is handled like a leading-later pair whose
+first arrival was decided in the same cycle. The trailing half is the first
+arrival and the leading half the later arrival. The pair takes both admission
+places of its cycle, which the leading DAT stream always wins, so an RSP
+first or later arrival of that cycle waits one cycle.
+
+In the cycle of the pair (edge 2 to 3):
+
+* the payload macro is written with the trailing payload word and the CRC
+  macro with the trailing input CRC in [63:32], at the entry's row,
+* the write register takes the same payload word and CRC,
+* the entry is written ready, or left empty when the pair is read out at once.
+
+The leading line was written into the line buffer at edge 2 from its port
+register, so the line is read at edge 3 like that of any leading-later pair.
+The payload and CRC rows are written at edge 3, so the macros are not read
+for the pair. The bypass register takes the write register at edge 4 and
+stands in for the payload and CRC read registers in the cycle that follows.
+Every later step reads the stored word and CRC from there. The header,
+the two input CRCs and the readout CRC are compared as for a leading-later
+pair, against the trailing copy's stored word and CRC.
+
+The pair is read out at once when all of these hold in its cycle:
+
+* the port is not quiet,
+* no ready entry waits,
+* the slot after the pair's own is free: the trailing DAT port register holds
+  no write data, and no snoop data other than a flit with the index of the
+  leading DAT port register.
+
+The pair then leaves on edge 7 in that slot, and it carries the credit of its
+own trailing flit, so it takes no credit from the pool. The trailing flit's
+own slot is left unused. A trailing snoop data flit that has the index of the
+leading DAT port register never keeps its slot, because in the next cycle it
+is either paired with that leading flit or waits behind it, so a stream of
+pairs at zero skew leaves one response per cycle.
+
+Otherwise the pair is made ready. Its trailing credit returns to the pool
+when the pair is decided, the leading half is checked on the check-only path
+against the bypass register, and a pair that passes leaves as a ready entry.
+A pair made ready that fails a check raises its cause, and its entry is freed.
+A pair read out at once that fails is not sent, and its credit returns to the
+pool when the check is made.
+
+A trailing snoop data port register reads the line buffer at its own index,
+except when it has the index of the leading DAT port register. Its read would
+meet the write of the same row, and the flit never keeps its slot, so the read
+port is left to the other readers in that cycle.
 
 Ready entries
 ~~~~~~~~~~~~~
@@ -701,12 +767,14 @@ A later arrival from the leading copy is read out at once, in the cycle it is
 decided, when all of these hold:
 
 * no ready entry waits,
-* the trailing port register of its channel holds no flit that owns the same
-  slot (on DAT, neither snoop data nor write data),
+* the slot is free: on RSP the trailing RSP port register is empty, and on
+  DAT the trailing DAT port register holds no write data and no snoop data
+  other than a flit with the index of the leading DAT port register,
 * ``pool[c]`` holds more credits than the readouts already in flight will
   take.
 
-Otherwise, and for every trailing later arrival that waited, the header and
+Otherwise, for every trailing later arrival that waited, and for a
+same-cycle pair of snoop data that is not read out at once, the header and
 the input CRCs are compared on a check-only path of four cycles. A pair that
 passes becomes a *ready entry*. A pair that fails raises its cause and frees
 its entry.
@@ -716,17 +784,18 @@ at its head also holds back the RSP entries behind it. The oldest entry is
 read out in a cycle in which all of these hold:
 
 * the port is not quiet,
-* no later arrival reads the payload macro in that cycle (the later arrival
-  has priority, and the ready entry retries in the next cycle),
-* the trailing port register of its channel is empty (on DAT, of snoop data
-  and of write data), so that the slot is free,
+* no later arrival or same-cycle pair of snoop data takes the later place in
+  that cycle (it has priority, and the ready entry retries in the next
+  cycle),
+* its slot is free, as defined above, which on DAT also leaves the line
+  buffer's read port free,
 * ``pool[c]`` holds more credits than the readouts already in flight will
   take.
 
 The readout checks the readout CRC, and the flit is presented 4 cycles after
 the readout starts, with a pool credit. Because an entry reaches the list at
 least three cycles after its later arrival was decided, its payload row is
-always written before it is read.
+always written before it is read, and never through the write bypass.
 
 While a ready entry waits, a pool readout is under way or a later arrival is
 on the check-only path, no new RSP or DAT credit is forwarded to the trailing
@@ -776,10 +845,13 @@ DAT carries ordered write data and snoop data.
 
 A trailing flit that is taken into its port register at edge t owns the
 output register of its channel at edge t+5, so it is on the pins six cycles
-after it was on the trailing pins. This holds for ordered flits and for snoop
-later arrivals that are admitted without waiting. A leading-later response
-that is read out at once, and a ready entry, take only a slot that no
-trailing flit owns, and they use a credit from the pool. Ordered write data
+after it was on the trailing pins. This holds for ordered flits, for snoop
+later arrivals that are admitted without waiting, and for RSP pairs. A
+leading-later response that is read out at once, and a ready entry, take only
+a slot that no trailing flit keeps, and they use a credit from the pool. A
+same-cycle pair of snoop data that is read out at once leaves at edge t+6, in
+the slot after its own, which no trailing flit keeps, with the credit of its
+own trailing flit. Ordered write data
 and snoop data therefore never compete for one slot (an assertion in
 ``lsc_outbound`` holds this), and no flit leaves without an outbound credit.
 
@@ -828,7 +900,8 @@ After ``fault`` rises, the outbound port is quiet:
 * No flit is sent after the first cycle in which ``fault`` is high.
 * Both FIFOs are emptied, and leading flits are no longer written.
 * The admission stage drops every snoop candidate and returns its trailing
-  credit, so the queues drain at one flit per stream and cycle.
+  credit, so the queues drain at one flit per stream and cycle. Same-cycle
+  pairs are dropped too, and write nothing.
 * The timeout scan frees every entry that it visits, so the table is empty
   within ``SNOOP_ENTRIES`` + 3 cycles, and the ready list drains one entry per
   cycle without sending it.
@@ -839,7 +912,8 @@ Snoop responses that were admitted before ``fault`` rose can still raise the
 snoop header, CRC between copies and readout CRC causes during the first four
 cycles after it. After that only protocol error and BIST failure can be
 raised. A masked cause does not quiet the port, but the flit that raised it
-is still not sent.
+is still not sent. A snoop data pair read out at once that is not sent
+returns its trailing credit to the pool.
 
 Timers
 ------
@@ -881,7 +955,9 @@ advanced by more than ``SNOOP_TIMEOUT``. Entries are scanned one per cycle in a
 three-stage pipeline, so the timeout cause is raised within
 ``SNOOP_ENTRIES`` + 3 cycles of the count passing the limit. A scan is dropped
 when its entry is written while it is in flight. A timed-out entry is freed
-and its response is not sent.
+and its response is not sent. Only entries that wait for a partner are timed,
+so a same-cycle pair never times out: it leaves its entry empty or writes it
+ready, and its write drops a scan of the entry that is in flight.
 
 Pairing wins over the timeout. An entry does not time out while a flit of the
 missing copy with the entry's index, on the entry's channel, is in its port
@@ -1107,14 +1183,19 @@ the runs and what each covers.
 
 All eleven runs of the top testbench pass on the RTL with 32 entries in
 Verilator 5.046. The rates are counted over the window from the first to the
-last flit out. The snoop unit testbench passes 26 of its 27 runs at 32
-entries (crc_pair fails, as said below), and its self-test run (inject)
-rejects a wrong expectation as it must. The
-readout CRC mismatch and BIST failure causes cannot be raised from the pins of
-a good design. The unit run crc_pair corrupts ``B3`` of a same-cycle pair and
-expects the readout CRC cause, and it fails, because same-cycle pairs have no
-readout CRC check. The gate-level BIST run on the synthesized netlist covers
-the BIST failure cause, with one stuck macro.
+last flit out. The readout CRC mismatch and BIST failure causes cannot be
+raised from the pins of a good design. The gate-level BIST run on the
+synthesized netlist covers the BIST failure cause, with one stuck macro.
+
+The figures above and the unit results below come from the RTL before
+`Same-cycle pairs`_ took its present form. That RTL still sends a same-cycle
+pair of snoop data in its own slot through the bypass registers ``B2`` and
+``B3``, without the readout CRC. On it the snoop unit testbench passes 26 of
+its 27 runs at 32 entries, and its self-test run (inject) rejects a wrong
+expectation as it must. The run crc_pair corrupts ``B3`` of a same-cycle pair
+and expects the readout CRC cause, and it fails at 32, 64 and 128 entries.
+The run stays in, failing, until the RTL follows this specification and
+crc_pair corrupts the pair's line read register instead.
 
 Known limitations
 -----------------
@@ -1122,8 +1203,6 @@ Known limitations
 These points miss the requirements or the plan, and each stands as a listed
 miss until it is mended:
 
-* Same-cycle snoop DAT pairs leave without the readout CRC check. Their input
-  CRCs are still compared with each other.
 * The 31 ``clk`` scan chains hold about 540 flops against the limit of 500.
 * The table carries 261 snoop responses per 1,000 cycles at 120 cycles of
   skew, against one per cycle.
