@@ -24,7 +24,10 @@ MODEL_SEEDED := \
   pipeline_no_bypass:snoop_pipeline:SEEDED_BUG:1:undefined_value_in_payload \
   pipeline_waited_keeps_slot:snoop_pipeline:SEEDED_BUG:2:two_flits_for_one_outbound_register \
   pipeline_no_reserve:snoop_pipeline:SEEDED_BUG:3:liveness_property \
-  pipeline_no_payload_port_check:snoop_pipeline:PAYLOAD_PORT_CHECK:false:two_reads_of_the_payload_macro
+  pipeline_no_payload_port_check:snoop_pipeline:PAYLOAD_PORT_CHECK:false:two_reads_of_the_payload_macro \
+  pipeline_pair_keeps_slot:snoop_pipeline:SEEDED_BUG:4:flit_sent_without_an_outbound_credit \
+  pipeline_pair_ignores_next:snoop_pipeline:SEEDED_BUG:5:two_flits_for_one_outbound_register \
+  pipeline_pair_pool_credit:snoop_pipeline:SEEDED_BUG:6:outbound_credits_conserved
 
 .PHONY: model model-seeded
 

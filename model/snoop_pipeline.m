@@ -63,6 +63,7 @@ var
   ready_order: array[0..ENTRIES-1] of Index;
   ready_count: ReadyCount;
   slot: array[Chan] of Slot;
+  trail_yields: boolean;
   pool: array[Chan] of CreditCount;
   outstanding: array[Copy] of array[Chan] of CopyCount;
 
@@ -244,6 +245,7 @@ begin
   payload_write.valid := false;
   undefine payload_write.index;
   undefine payload_write.txn;
+  trail_yields := false;
   undefine ready_order;
   ready_count := 0;
   for ch: Chan do
@@ -313,6 +315,8 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
       payload_reads: 0..2;
       new_write: PayloadWrite;
       paired: boolean;
+      next_free: boolean;
+      late: boolean;
       ready_before: ReadyCount;
       lead_stream: Stream;
       trail_stream: Stream;
@@ -323,6 +327,7 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
       x: Input;
   begin
     ready_before := ready_count;
+    late := false;
     first_used := false;
     later_used := false;
     line_read := false;
@@ -344,7 +349,42 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
           first_used := true;
           later_used := true;
           i := index_of(t);
-          if head_fresh(trail_stream) then
+          -- Find whether the next snoop data slot is free: no write data, and no snoop data
+          -- except a flit with the index of the leading snoop data loaded beside it
+          next_free := trail_dat = TXNS
+                       | (trail_dat < TXNS & lead_dat < TXNS & index_of(trail_dat) = index_of(lead_dat));
+          if SEEDED_BUG = 5 then
+            next_free := true;
+          end;
+          if lc = Dat & head_fresh(trail_stream) then
+            -- Write the trailing half and read it back through the write bypass
+            assert slot[lc] = Owned | (trail_yields & slot[lc] = Carrying) "own slot of a same-cycle pair lost";
+            new_write.valid := true;
+            new_write.index := i;
+            new_write.txn := t;
+            assert new_write.txn = t "same-cycle pair misses its own write";
+            if ready_before = 0 & next_free then
+              -- Leave in the next slot with the trailing credit
+              assert !line_read "two reads of the line buffer";
+              line_read := true;
+              if SEEDED_BUG = 4 then
+                assert slot[lc] != Carrying "two flits for one outbound register";
+                slot[lc] := Carrying;
+              elsif slot[lc] = Owned then
+                slot[lc] := Free;
+              end;
+              if SEEDED_BUG = 6 & pool[lc] > 0 then
+                pool[lc] := pool[lc] - 1;
+              end;
+              late := true;
+              retire(t);
+            else
+              return_credit(lc);
+              table[i].txn := t;
+              line[i] := t;
+              make_ready(i);
+            end;
+          elsif head_fresh(trail_stream) then
             assert slot[lc] = Owned "own slot of a same-cycle pair lost";
             slot[lc] := Carrying;
             retire(t);
@@ -409,6 +449,7 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
                 assert !line_read "two reads of the line buffer";
                 line_read := true;
                 assert line[i] = t "line buffer holds another line";
+                assert !(head_fresh(s) & trail_yields) "trailing flit with the leading index keeps its slot";
               end;
               assert slot[ch] != Carrying "two flits for one outbound register";
               slot[ch] := Carrying;
@@ -496,6 +537,7 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
     end;
 
     -- Load the port registers; a trailing flit owns the next slot of its channel
+    trail_yields := trail_dat < TXNS & lead_dat < TXNS & index_of(trail_dat) = index_of(lead_dat);
     for s: Stream do
       c := copy_of(s);
       ch := chan_of(s);
@@ -523,6 +565,13 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
           snoop[x].sent[c] := true;
         end;
       end;
+    end;
+
+    -- Take the next snoop data slot for a same-cycle pair decided in this cycle
+    if late then
+      assert slot[Dat] != Carrying "two flits for one outbound register";
+      slot[Dat] := Carrying;
+      late := false;
     end;
 
     -- Grant leading credits and forward outbound credits
