@@ -6,7 +6,9 @@ build=${SNOOP_BUILD:-build/snoop}
 mkdir -p "$build"
 passed=0
 failed=0
-tests="orders same_cycle consecutive first_both rsp_dat ordered header crc collision timeout overflow write_data quiet stream stream_zero stream_near random:1 random:2 random:3 random:4 random_low:1 random_low:2 timeout_edge timeout_edge_over ready_vs_later ready_next_cycle crc_pair"
+tests="orders same_cycle consecutive first_both rsp_dat ordered header crc collision timeout overflow write_data quiet stream stream_zero stream_near random:1 random:2 random:3 random:4 random_low:1 random_low:2 timeout_edge timeout_edge_over ready_vs_later ready_next_cycle crc_pair
+       pair_chain pair_then_write pair_behind_ready pair_header pair_crc_copies pair_quiet pair_vs_rsp pair_bypass_bad
+       pair_behind_later pair_crc_ready"
 rtl="rtl/lsc_icg.sv sim/ICGx2_ASAP7_75t_L.v rtl/lsc_mem_collar.sv rtl/lsc_ram_64x64.sv rtl/lsc_ram_128x64.sv
      sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v rtl/lsc_crc.sv rtl/lsc_snoop_queue.sv rtl/lsc_snoop_entries.sv
      rtl/lsc_snoop_timeout.sv rtl/lsc_snoop_admit.sv rtl/lsc_snoop_readout.sv rtl/lsc_snoop.sv tb/unit/snoop_tb.sv"

@@ -62,6 +62,8 @@ module snoop_tb;
   bit                      sched_valid [4][MAX_CYCLES];
   logic [DAT_W-1:0]        sched_flit [4][MAX_CYCLES];
   bit                      sched_ordered [MAX_CYCLES];
+  bit                      sched_shadow [MAX_CYCLES];
+  logic [DAT_W-1:0]        shadow_flit [MAX_CYCLES];
   bit                      sched_tick [4][MAX_CYCLES];
   bit                      tick_with_flits = 1'b0;
   bit                      sent_trail [2][MAX_CYCLES];
@@ -93,6 +95,13 @@ module snoop_tb;
   bit                      need_yield = 1'b0;
   logic [11:0]             need_pool_txnid = '1;
   bit                      pool_txnid_seen = 1'b0;
+  bit                      forbid_pool = 1'b0;
+  bit                      forbid_waiting = 1'b0;
+  int                      out_cycle [int];
+  int                      bypass_cycles = 0;
+  int                      need_bypass = 0;
+  bit                      need_pool [int];
+  int                      order_before [int];
 
   // Random traffic from two copies that run the same program at a varying skew
   typedef struct {
@@ -263,7 +272,8 @@ module snoop_tb;
     end
     deadline = -1;
     if (bounded) begin
-      deadline = (trail_at >= lead_at) ? trail_at + 4 : lead_at + 5;
+      // A same-cycle snoop data pair leaves one slot after its own
+      deadline = (trail_at > lead_at || (trail_at == lead_at && channel == RSP)) ? trail_at + 4 : lead_at + 5;
     end
     if (lead_at >= 0 && trail_at >= 0) begin
       expect_flit(channel, txnid, lead, deadline);
@@ -360,7 +370,8 @@ module snoop_tb;
     end
     if (next < MAX_CYCLES) begin
       lead_dat_valid <= sched_valid[LD][next];
-      lead_dat_flit <= sched_valid[LD][next] ? sched_flit[LD][next] : '0;
+      // A leading flit that is no snoop data (write data, say) leaves its header in the port register
+      lead_dat_flit <= sched_valid[LD][next] ? sched_flit[LD][next] : (sched_shadow[next] ? shadow_flit[next] : '0);
       trail_dat_valid <= sched_valid[TD][next];
       trail_dat_flit <= sched_valid[TD][next] ? sched_flit[TD][next] : '0;
       trail_rsp_valid <= sched_valid[TR][next];
@@ -397,8 +408,26 @@ module snoop_tb;
       lead_tick_rsp <= sched_tick[LR][next] || (tick_with_flits && sched_valid[LR][next]);
     end
     waiting_run <= snp_ready_waiting ? waiting_run + 1 : 0;
+    bypass_cycles <= bypass_cycles + int'(dut.u_readout.bypass_hit);
     waiting_cycles <= waiting_cycles + int'(snp_ready_waiting);
   end
+
+  // Find whether a trailing DAT flit with this TxnID was sent in a cycle
+  function automatic bit trail_at(input int at, input logic [11:0] txnid);
+    return sent_trail[DAT][at] && sched_flit[TD][at][DAT_TXNID_LSB +: 12] == txnid;
+  endfunction
+
+  // Find whether the slot of a cycle is left free. Trailing snoop data with the index of the leading
+  // snoop data beside it never keeps its slot.
+  function automatic bit slot_free(input int channel, input int at);
+    if (channel == RSP) begin
+      return !sent_trail[RSP][at];
+    end
+    return !sent_ordered[at]
+           && (!sent_trail[DAT][at]
+               || (sched_valid[LD][at] && sched_flit[TD][at][DAT_TXNID_LSB +: SNOOP_INDEX_W]
+                                          == sched_flit[LD][at][DAT_TXNID_LSB +: SNOOP_INDEX_W]));
+  endfunction
 
   // Check what leaves, the credits and the faults
   task automatic check_out(input int channel, input logic [DAT_W-1:0] flit, input bit from_pool);
@@ -428,15 +457,29 @@ module snoop_tb;
     end
     expected.delete(found);
     index_busy[int'(txnid[SNOOP_INDEX_W-1:0])] = 1'b0;
+    out_cycle[channel * 4096 + int'(txnid)] = cycle;
     // Own-slot flits need a trailing flit four cycles earlier; pool flits need a free slot and a credit
     if (from_pool) begin
-      if (sent_trail[channel][cycle - 4] || (channel == DAT && sent_ordered[cycle - 4])) begin
+      if (!slot_free(channel, cycle - 4)) begin
         $display("ERROR cycle %0d: pool flit in a slot owned by a trailing flit", cycle);
+        errors++;
+      end
+      if (forbid_pool) begin
+        $display("ERROR cycle %0d: TxnID 0x%03h left from the pool", cycle, txnid);
         errors++;
       end
       pool[channel]--;
       if (pool[channel] < 0) begin
         $display("ERROR cycle %0d: pool flit without an outbound credit", cycle);
+        errors++;
+      end
+    end else if (channel == DAT && !trail_at(cycle - 4, txnid)) begin
+      // A same-cycle pair read out at once takes the free slot after its own
+      if (!trail_at(cycle - 5, txnid) || !sched_valid[LD][cycle - 5] || sched_flit[LD][cycle - 5][DAT_TXNID_LSB +: 12] != txnid) begin
+        $display("ERROR cycle %0d: own-slot DAT flit TxnID 0x%03h without its trailing flit", cycle, txnid);
+        errors++;
+      end else if (!slot_free(DAT, cycle - 4)) begin
+        $display("ERROR cycle %0d: same-cycle pair TxnID 0x%03h in a slot owned by a trailing flit", cycle, txnid);
         errors++;
       end
     end else if (!sent_trail[channel][cycle - 4]) begin
@@ -445,6 +488,9 @@ module snoop_tb;
     end
     if (from_pool && txnid == need_pool_txnid) begin
       pool_txnid_seen = 1'b1;
+    end
+    if (from_pool && need_pool.exists(int'(txnid))) begin
+      need_pool[int'(txnid)] = 1'b1;
     end
     receiver_return[channel][cycle + RETURN_DELAY]++;
     presented[channel]++;
@@ -517,6 +563,27 @@ module snoop_tb;
     if (need_yield && yield_cycles == 0) begin
       $display("ERROR no ready entry met a later arrival at the payload read port");
       errors++;
+    end
+    if (forbid_waiting && waiting_cycles != 0) begin
+      $display("ERROR ready entries or pool readouts waited for %0d cycles", waiting_cycles);
+      errors++;
+    end
+    if (bypass_cycles < need_bypass) begin
+      $display("ERROR the write bypass was used in %0d cycles, not %0d", bypass_cycles, need_bypass);
+      errors++;
+    end
+    foreach (need_pool[t]) begin
+      if (!need_pool[t]) begin
+        $display("ERROR TxnID 0x%03h did not leave as a ready entry", t);
+        errors++;
+      end
+    end
+    // Each listed flit leaves after the one it names, keyed by channel and TxnID
+    foreach (order_before[k]) begin
+      if (!out_cycle.exists(k) || !out_cycle.exists(order_before[k]) || out_cycle[k] <= out_cycle[order_before[k]]) begin
+        $display("ERROR TxnID 0x%03h did not leave after TxnID 0x%03h", k % 4096, order_before[k] % 4096);
+        errors++;
+      end
     end
     if (need_pool_txnid != '1 && !pool_txnid_seen) begin
       $display("ERROR TxnID 0x%03h did not leave as a ready entry", need_pool_txnid);
@@ -784,10 +851,135 @@ module snoop_tb;
 
   task automatic run_crc_pair(input int base);
     cause_allowed[2] = 1'b1;
-    // A same-cycle pair whose leading line is corrupted in the bypass after both input CRCs, then a good pair
+    // A same-cycle pair whose line is corrupted in the line read register, then a good pair
     put(LD, base, dat_flit(12'h0e5, 27));
     put(TD, base, dat_flit(12'h0e5, 27));
     snoop(DAT, 12'h0e6, 27, base + 10, base + 10, 1'b1);
+  endtask
+
+  task automatic run_pair_chain(input int base);
+    forbid_pool = 1'b1;
+    forbid_waiting = 1'b1;
+    need_bypass = 200;
+    // Snoop data pairs from both copies in every cycle, each out one slot after its own
+    for (int i = 0; i < 200; i++) begin
+      snoop(DAT, 12'(i % SNOOP_ENTRIES) | 12'((i / SNOOP_ENTRIES) % 4 << SNOOP_INDEX_W), 30, base + i, base + i, 1'b1);
+    end
+  endtask
+
+  task automatic run_pair_behind_later(input int base);
+    // B is a leading first arrival. Pair A is followed by B's trailing later arrival, which keeps its slot
+    // and its line read, so A waits as a ready entry.
+    need_pool[12'h005] = 1'b0;
+    snoop(DAT, 12'h009, 38, base, base + 10, 1'b1);
+    snoop(DAT, 12'h005, 38, base + 9, base + 9, 1'b0);
+    // The same with a leading flit beside C's trailing later arrival that is no snoop data but has C's index
+    need_pool[12'h006] = 1'b0;
+    snoop(DAT, 12'h00c, 38, base + 20, base + 30, 1'b1);
+    snoop(DAT, 12'h006, 38, base + 29, base + 29, 1'b0);
+    sched_shadow[base + 30] = 1'b1;
+    shadow_flit[base + 30] = dat_flit(12'h00c | 12'(2 * SNOOP_ENTRIES), 39);
+  endtask
+
+  task automatic run_pair_crc_ready(input int base);
+    logic [DAT_W-1:0] flit;
+    cause_allowed[1] = 1'b1;
+    // Lines that differ between the copies of a pair made ready behind write data. The check-only path
+    // raises the CRC-between-copies cause, and the entry is freed without a readout.
+    flit = dat_flit(12'h0ba, 40);
+    put(LD, base, flit);
+    flit[300] = ~flit[300];
+    put(TD, base, flit);
+    sched_ordered[base + 1] = 1'b1;
+    snoop(DAT, 12'h0bb, 40, base + 20, base + 20, 1'b1);
+  endtask
+
+  task automatic run_pair_then_write(input int base);
+    // Write data right behind a pair holds the slot after its own, so the pair waits as a ready entry
+    need_pool[12'h0a1] = 1'b0;
+    need_pool[12'h0a2] = 1'b0;
+    snoop(DAT, 12'h0a1, 31, base, base, 1'b0);
+    sched_ordered[base + 1] = 1'b1;
+    // The same with trailing snoop data of another entry right behind the pair
+    snoop(DAT, 12'h0a2, 31, base + 20, base + 20, 1'b0);
+    snoop(DAT, 12'h0a3, 31, base + 30, base + 21, 1'b0);
+    // And with trailing snoop data of the same entry behind a pair at once, which never keeps its slot
+    snoop(DAT, 12'h0a4, 31, base + 40, base + 40, 1'b1);
+    snoop(DAT, 12'h0a5, 31, base + 41, base + 41, 1'b1);
+  endtask
+
+  task automatic run_pair_behind_ready(input int base);
+    // A is leading-later RSP and waits as a ready entry while trailing RSP flits own every slot
+    need_pool[12'h0f7] = 1'b0;
+    order_before[DAT * 4096 + 12'h0f7] = RSP * 4096 + 12'h0f5;
+    snoop(RSP, 12'h0f5, 32, base + 10, base + 1, 1'b0);
+    for (int i = 0; i < 10; i++) begin
+      snoop(RSP, 12'h0e0 + 12'(i), 32, base + 30 + i, base + 11 + i, 1'b0);
+    end
+    // A snoop data pair meanwhile is made ready and leaves after A
+    snoop(DAT, 12'h0f7, 32, base + 16, base + 16, 1'b0);
+  endtask
+
+  task automatic run_pair_header(input int base);
+    logic [DAT_W-1:0] flit;
+    cause_allowed[0] = 1'b1;
+    need_bypass = 2;
+    // Headers that differ in one bit, read out at once
+    flit = dat_flit(12'h0b5, 33);
+    put(LD, base, flit);
+    flit[DAT_HDR_LSB + 40] = ~flit[DAT_HDR_LSB + 40];
+    put(TD, base, flit);
+    // The same made ready behind write data
+    flit = dat_flit(12'h0b6, 33);
+    put(LD, base + 20, flit);
+    flit[DAT_HDR_LSB + 40] = ~flit[DAT_HDR_LSB + 40];
+    put(TD, base + 20, flit);
+    sched_ordered[base + 21] = 1'b1;
+    // A good pair after both
+    snoop(DAT, 12'h0b7, 33, base + 40, base + 40, 1'b1);
+  endtask
+
+  task automatic run_pair_crc_copies(input int base);
+    logic [DAT_W-1:0] flit;
+    cause_allowed[1] = 1'b1;
+    cause_allowed[2] = 1'b1;
+    // Lines that differ between the copies of a pair read out at once
+    flit = dat_flit(12'h0b8, 34);
+    put(LD, base, flit);
+    flit[300] = ~flit[300];
+    put(TD, base, flit);
+    snoop(DAT, 12'h0b9, 34, base + 20, base + 20, 1'b1);
+  endtask
+
+  task automatic run_pair_quiet(input int base);
+    // Pair A leaves at once and C is made ready before the port turns quiet, B is decided after
+    put(LD, base, dat_flit(12'h0c1, 35));
+    put(TD, base, dat_flit(12'h0c1, 35));
+    put(LD, base + 1, dat_flit(12'h0c3, 35));
+    put(TD, base + 1, dat_flit(12'h0c3, 35));
+    sched_ordered[base + 2] = 1'b1;
+    put(LD, base + 10, dat_flit(12'h0c2, 35));
+    put(TD, base + 10, dat_flit(12'h0c2, 35));
+  endtask
+
+  task automatic run_pair_vs_rsp(input int base);
+    // The pair takes both places, so the leading RSP later arrival of its cycle waits one cycle
+    snoop(RSP, 12'h0d1, 36, base + 10, base + 2, 1'b0);
+    snoop(DAT, 12'h0d2, 36, base + 10, base + 10, 1'b1);
+    snoop(DAT, 12'h0d3, 36, base + 30, base + 30, 1'b1);
+    snoop(RSP, 12'h0d4, 36, base + 30, base + 30, 1'b1);
+    // A trailing RSP later arrival beside a pair waits too, gives up its slot and leaves as a ready entry
+    need_pool[12'h0da] = 1'b0;
+    snoop(RSP, 12'h0da, 36, base + 40, base + 50, 1'b0);
+    snoop(DAT, 12'h0db, 36, base + 50, base + 50, 1'b1);
+  endtask
+
+  task automatic run_pair_bypass_bad(input int base);
+    cause_allowed[0] = 1'b1;
+    // The write register of this pair is corrupted below, so its header check must fail
+    put(LD, base, dat_flit(12'h0c5, 37));
+    put(TD, base, dat_flit(12'h0c5, 37));
+    snoop(DAT, 12'h0c6, 37, base + 10, base + 10, 1'b1);
   endtask
 
   task automatic run_inject(input int base);
@@ -832,6 +1024,16 @@ module snoop_tb;
       "stream_near": run_stream(base, 2, 600, 23);
       "inject": run_inject(base);
       "crc_pair": run_crc_pair(base);
+      "pair_chain": run_pair_chain(base);
+      "pair_then_write": run_pair_then_write(base);
+      "pair_behind_later": run_pair_behind_later(base);
+      "pair_crc_ready": run_pair_crc_ready(base);
+      "pair_behind_ready": run_pair_behind_ready(base);
+      "pair_header": run_pair_header(base);
+      "pair_crc_copies": run_pair_crc_copies(base);
+      "pair_quiet": run_pair_quiet(base);
+      "pair_vs_rsp": run_pair_vs_rsp(base);
+      "pair_bypass_bad": run_pair_bypass_bad(base);
       "ready_vs_later": run_ready_vs_later(base);
       "ready_next_cycle": run_ready_next_cycle(base);
       "timeout_edge": run_timeout_edge(base);
@@ -857,14 +1059,29 @@ module snoop_tb;
       @(negedge clk);
       buf_crc_flip <= '0;
     end
-    // Flip one bit of the pair's line in bypass register B3
+    // Flip one bit of the pair's line in the line read register, before the readout CRC takes it
     if (test == "crc_pair") begin
+      wait (cycle == base + 3);
+      @(negedge clk);
+      forced_bit = ~dut.u_readout.buf_line[9];
+      force dut.u_readout.buf_line[9] = forced_bit;
+      @(negedge clk);
+      release dut.u_readout.buf_line[9];
+    end
+    // Flip one header bit of the pair's word in the write register
+    if (test == "pair_bypass_bad") begin
       wait (cycle == base + 2);
       @(negedge clk);
-      forced_bit = ~dut.u_readout.bypass_b3[9];
-      force dut.u_readout.bypass_b3[9] = forced_bit;
+      forced_bit = ~dut.write_word[20];
+      force dut.write_word[20] = forced_bit;
       @(negedge clk);
-      release dut.u_readout.bypass_b3[9];
+      release dut.write_word[20];
+    end
+    // Turn the port quiet after pair A is decided and before it is presented
+    if (test == "pair_quiet") begin
+      wait (cycle == base + 3);
+      @(negedge clk);
+      quiet <= 1'b1;
     end
     finish(5000);
     if (errors == 0) begin
