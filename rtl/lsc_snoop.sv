@@ -107,6 +107,9 @@ module lsc_snoop
   logic [63:0]                   crc_mask;
   logic                          read_request;
   logic                          bypass_line_read;
+  logic                          trail_line_read;
+  logic                          pair_write;
+  logic                          dat_slot_free;
   logic                          table_read;
   logic [INDEX_W-1:0]            table_read_index;
   logic                          line_read;
@@ -115,18 +118,24 @@ module lsc_snoop
   logic [63:0]                   crc_rd_data;
   logic [LINE_W-1:0]             line_rd_data;
 
+  // Write register of snoop data pairs
+  logic                          gclk_write;
+  logic                          write_hit;
+  logic [63:0]                   write_word;
+  logic [31:0]                   write_crc;
+
   // Admission to readout
   logic [1:0]                    slot_valid;
-  logic [1:0]                    slot_pair;
+  logic                          slot_pair;
   logic [1:0][63:0]              slot_later;
-  logic [1:0][63:0]              slot_lead;
+  logic [63:0]                   slot_lead;
   logic [31:0]                   slot_later_crc;
-  logic [31:0]                   slot_lead_crc;
   logic                          later_valid;
   logic                          later_present;
   logic                          later_channel;
   logic                          later_first;
   logic                          later_bad;
+  logic                          later_carried;
   logic [63:0]                   later_word;
   logic [31:0]                   later_crc;
   logic                          admit_return_rsp;
@@ -229,6 +238,8 @@ module lsc_snoop
     .crc_mask            (crc_mask),
     .read_request        (read_request),
     .line_read           (bypass_line_read),
+    .pair_write          (pair_write),
+    .dat_slot_free       (dat_slot_free),
     .ready_empty         (ready_empty),
     .pool_ok_rsp         (pool_ok_rsp),
     .pool_ok_dat         (pool_ok_dat),
@@ -237,12 +248,12 @@ module lsc_snoop
     .slot_later          (slot_later),
     .slot_lead           (slot_lead),
     .slot_later_crc      (slot_later_crc),
-    .slot_lead_crc       (slot_lead_crc),
     .later_valid         (later_valid),
     .later_present       (later_present),
     .later_channel       (later_channel),
     .later_first         (later_first),
     .later_bad           (later_bad),
+    .later_carried       (later_carried),
     .later_word          (later_word),
     .later_crc           (later_crc),
     .return_rsp          (admit_return_rsp),
@@ -266,12 +277,12 @@ module lsc_snoop
     .slot_later        (slot_later),
     .slot_lead         (slot_lead),
     .slot_later_crc    (slot_later_crc),
-    .slot_lead_crc     (slot_lead_crc),
     .later_valid       (later_valid),
     .later_present     (later_present),
     .later_channel     (later_channel),
     .later_first       (later_first),
     .later_bad         (later_bad),
+    .later_carried     (later_carried),
     .later_index       (pair_index),
     .later_word        (later_word),
     .later_crc         (later_crc),
@@ -279,10 +290,10 @@ module lsc_snoop
     .admit_return_rsp  (admit_return_rsp),
     .admit_return_dat  (admit_return_dat),
     .trail_rsp_p1      (trail_rsp_valid),
-    .trail_dat_p1      (trail_dat_valid),
-    .lead_dat_p1       (lead_dat_valid),
-    .lead_line         (lead_dat_flit[LINE_W-1:0]),
-    .dat_ordered_p1    (dat_ordered_p1),
+    .dat_slot_free     (dat_slot_free),
+    .write_hit         (write_hit),
+    .write_word        (write_word),
+    .write_crc         (write_crc),
     .pool_rsp          (pool_rsp),
     .pool_dat          (pool_dat),
     .payload_rd_data   (payload_rd_data),
@@ -341,12 +352,16 @@ module lsc_snoop
     .cause_timeout  (cause_timeout)
   );
 
-  // Pick the read addresses: a trailing DAT port register owns the line read port
+  // Pick the read addresses. A trailing DAT port register owns the line read port, unless it has the index of
+  // the leading one, whose line is written on the same edge.
   assign table_read = pair_en || fetch;
   assign table_read_index = pair_en ? pair_index : fetch_index;
-  assign line_read = trail_dat_valid || bypass_line_read || fetch_line;
+  assign trail_line_read = trail_dat_valid
+                           && !(lead_dat_valid && lead_dat_flit[DAT_TXNID_LSB +: INDEX_W]
+                                                  == trail_dat_flit[DAT_TXNID_LSB +: INDEX_W]);
+  assign line_read = trail_line_read || bypass_line_read || fetch_line;
   always_comb begin
-    if (trail_dat_valid) begin
+    if (trail_line_read) begin
       line_read_index = trail_dat_flit[DAT_TXNID_LSB +: INDEX_W];
     end else if (bypass_line_read) begin
       line_read_index = pair_index;
@@ -357,6 +372,30 @@ module lsc_snoop
 
   // A ready readout yields the payload read port to a later arrival
   assert property (@(posedge clk) disable iff (!rst_sync_n) !(pair_en && fetch));
+
+  // The owner of the line read port owns the slot too, so only one reader asks
+  assert property (@(posedge clk) disable iff (!rst_sync_n) $onehot0({trail_line_read, bypass_line_read, fetch_line}));
+
+  // Keep a snoop data pair's trailing word and CRC for the read that its own write would meet
+  lsc_icg u_icg_write (
+    .clk     (clk),
+    .en      (pair_write),
+    .test_en (test_en),
+    .gclk    (gclk_write)
+  );
+
+  always_ff @(posedge gclk_write) begin
+    write_word <= payload_data;
+    write_crc <= crc_data[63:32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_hit <= 1'b0;
+    end else begin
+      write_hit <= pair_write;
+    end
+  end
 
   // Payload macro: RSP flit, or DAT header with the folded byte enables
   lsc_mem_collar #(

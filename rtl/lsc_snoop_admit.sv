@@ -55,19 +55,20 @@ module lsc_snoop_admit
   output logic [63:0]                     crc_mask,
   output logic                            read_request,
   output logic                            line_read,
+  output logic                            pair_write,
+  output logic                            dat_slot_free,
 
   // Readout state
   input  logic                            ready_empty,
   input  logic                            pool_ok_rsp,
   input  logic                            pool_ok_dat,
 
-  // Own-slot later arrivals and same-cycle pairs, per channel (0 RSP, 1 DAT)
+  // Own-slot later arrivals per channel (0 RSP, 1 DAT), and RSP same-cycle pairs
   output logic [1:0]                      slot_valid,
-  output logic [1:0]                      slot_pair,
+  output logic                            slot_pair,
   output logic [1:0][63:0]                slot_later,
-  output logic [1:0][63:0]                slot_lead,
+  output logic [63:0]                     slot_lead,
   output logic [31:0]                     slot_later_crc,
-  output logic [31:0]                     slot_lead_crc,
 
   // Other later arrivals
   output logic                            later_valid,
@@ -75,6 +76,7 @@ module lsc_snoop_admit
   output logic                            later_channel,
   output logic                            later_first,
   output logic                            later_bad,
+  output logic                            later_carried,
   output logic [63:0]                     later_word,
   output logic [31:0]                     later_crc,
 
@@ -143,6 +145,8 @@ module lsc_snoop_admit
   logic                      match_rsp_next;
   logic                      pair_dat;
   logic                      pair_rsp;
+  logic                      pair_now;
+  logic [3:0]                written;
   logic [3:0]                in_pair;
   logic [3:0]                blocked;
   logic [3:0]                active;
@@ -310,7 +314,8 @@ module lsc_snoop_admit
     end
   end
 
-  assign read_request = |request_later;
+  // A snoop data pair holds the read place too, so that no ready entry reads out beside it
+  assign read_request = (|request_later) || pair_dat;
 
   // Grant one among three in turn, starting at the pointer
   function automatic logic [2:0] rotate(input logic [2:0] request, input logic [1:0] pointer);
@@ -336,12 +341,12 @@ module lsc_snoop_admit
     return result;
   endfunction
 
-  // Leading DAT always wins, since its line is never queued
+  // Leading DAT always wins, since its line is never queued, and a snoop data pair takes both places
   always_comb begin
     grant_first[LD] = request_first[LD];
     grant_later[LD] = request_later[LD];
-    grant_first[3:1] = request_first[LD] ? 3'b000 : rotate(request_first[3:1], first_pointer);
-    grant_later[3:1] = request_later[LD] ? 3'b000 : rotate(request_later[3:1], later_pointer);
+    grant_first[3:1] = (request_first[LD] || pair_dat) ? 3'b000 : rotate(request_first[3:1], first_pointer);
+    grant_later[3:1] = (request_later[LD] || pair_dat) ? 3'b000 : rotate(request_later[3:1], later_pointer);
   end
 
   always_ff @(posedge clk) begin
@@ -362,6 +367,16 @@ module lsc_snoop_admit
     end
   end
 
+  // Find whether the slot after a snoop data pair's own is free. Trailing snoop data with the index of the
+  // leading port register is paired with it or blocked behind it next cycle, so it never keeps its slot.
+  assign dat_slot_free = !dat_ordered_p1
+                         && (!p1_valid[TD] || (p1_valid[LD] && p1_word[LD][INDEX_W-1:0] == p1_word[TD][INDEX_W-1:0]));
+
+  // Write a snoop data pair as a trailing first arrival, and read it out at once when it can leave
+  assign pair_write = pair_dat && !quiet;
+  assign pair_now = pair_write && ready_empty && dat_slot_free;
+  assign written = grant_first | {3'b000, pair_write};
+
   // Decode the candidates' entries ahead of the grants
   always_comb begin
     alloc_select = '0;
@@ -369,7 +384,7 @@ module lsc_snoop_admit
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (c_index[k] == INDEX_W'(i)) begin
-          alloc_select[i] = alloc_select[i] || grant_first[k];
+          alloc_select[i] = alloc_select[i] || written[k];
           pair_select[i] = pair_select[i] || grant_later[k];
         end
       end
@@ -378,7 +393,7 @@ module lsc_snoop_admit
 
   // Write the first arrival
   always_comb begin
-    alloc_en = |grant_first;
+    alloc_en = |written;
     alloc_index = '0;
     alloc_state = EMPTY;
     alloc_upper = '0;
@@ -394,12 +409,19 @@ module lsc_snoop_admit
         payload_data = c_word[k];
       end
     end
+    if (pair_write) begin
+      alloc_index = c_index[LD];
+      alloc_state = pair_now ? EMPTY : READY;
+      alloc_upper = c_word[TD][TXNID_W-1:INDEX_W];
+      alloc_channel = 1'b1;
+      payload_data = c_word[TD];
+    end
     // Stamp with the missing copy's ticks on the same channel
     alloc_stamp = grant_first[LD] ? ticks[3] :
                   grant_first[TD] ? ticks[1] :
                   grant_first[TR] ? ticks[0] : ticks[2];
     payload_write = alloc_en;
-    crc_write = grant_first[LD] || grant_first[TD];
+    crc_write = grant_first[LD] || grant_first[TD] || pair_write;
     // Place both copies' CRCs in their halves and let the mask pick one, so the grant drives no data mux
     crc_data = {td_crc, lead_crc};
     crc_mask = grant_first[LD] ? {32'h0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'h0};
@@ -407,51 +429,50 @@ module lsc_snoop_admit
 
   // Read the first arrival back for a later one
   always_comb begin
-    read_index = '0;
-    for (int k = 0; k < 4; k++) begin
+    read_index = c_index[LD];
+    for (int k = 1; k < 4; k++) begin
       if (grant_later[k]) begin
         read_index = c_index[k];
       end
     end
     own_slot = (grant_later[TD] && c_fresh[TD] && !is_bad[TD]) || (grant_later[TR] && c_fresh[TR] && !is_bad[TR]);
-    bypass = (grant_later[LD] && !is_bad[LD] && ready_empty && !p1_valid[TD] && !dat_ordered_p1 && pool_ok_dat)
+    bypass = (grant_later[LD] && !is_bad[LD] && ready_empty && dat_slot_free && pool_ok_dat)
              || (grant_later[LR] && !is_bad[LR] && ready_empty && !p1_valid[TR] && pool_ok_rsp);
     pair_en = |grant_later;
     pair_index = read_index;
     pair_state = (own_slot || bypass) ? EMPTY : READY;
-    line_read = grant_later[LD] && bypass;
+    line_read = (grant_later[LD] && bypass) || pair_now;
   end
 
-  // Hand own-slot flits and same-cycle pairs to the readout
-  assign slot_valid[1] = (grant_later[TD] && own_slot) || (pair_dat && !quiet);
-  assign slot_pair[1] = pair_dat;
+  // Hand own-slot flits and RSP pairs to the readout
+  assign slot_valid[1] = grant_later[TD] && own_slot;
   assign slot_later[1] = c_word[TD];
-  assign slot_lead[1] = c_word[LD];
   assign slot_valid[0] = (grant_later[TR] && own_slot) || (pair_rsp && !quiet);
-  assign slot_pair[0] = pair_rsp;
+  assign slot_pair = pair_rsp;
   assign slot_later[0] = c_word[TR];
-  assign slot_lead[0] = c_word[LR];
+  assign slot_lead = c_word[LR];
   assign slot_later_crc = td_crc;
-  assign slot_lead_crc = lead_crc;
 
-  // Hand the other later arrivals to the readout
+  // Hand the other later arrivals and snoop data pairs to the readout. A pair read out at once carries its
+  // trailing credit to the slot after its own.
   always_comb begin
-    later_valid = pair_en && !own_slot;
-    later_present = bypass;
-    later_channel = grant_later[LD] || grant_later[TD];
-    later_first = grant_later[LD] || grant_later[LR];
+    later_valid = (pair_en && !own_slot) || pair_write;
+    later_present = bypass || pair_now;
+    later_channel = grant_later[LD] || grant_later[TD] || pair_write;
+    later_first = grant_later[LD] || grant_later[LR] || pair_write;
     later_bad = |(grant_later & is_bad);
-    later_word = '0;
-    for (int k = 0; k < 4; k++) begin
+    later_carried = pair_now;
+    later_word = c_word[LD];
+    for (int k = 1; k < 4; k++) begin
       if (grant_later[k]) begin
         later_word = c_word[k];
       end
     end
-    later_crc = grant_later[LD] ? lead_crc : td_crc;
+    later_crc = (grant_later[LD] || pair_write) ? lead_crc : td_crc;
   end
 
-  // Return the credit of every trailing flit that does not keep its slot
-  assign return_dat = consumed[TD] && !(pair_dat && !quiet) && !(grant_later[TD] && own_slot);
+  // Return the credit of every trailing flit that does not keep its slot or carry a pair
+  assign return_dat = consumed[TD] && !(grant_later[TD] && own_slot) && !pair_now;
   assign return_rsp = consumed[TR] && !(pair_rsp && !quiet) && !(grant_later[TR] && own_slot);
 
   always_ff @(posedge clk) begin
@@ -527,9 +548,9 @@ module lsc_snoop_admit
       held_free = 1'b0;
       new_free = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        held_alloc[j] = grant_first[j] && same[j][k];
+        held_alloc[j] = written[j] && same[j][k];
         held_pair[j] = grant_later[j] && same[j][k];
-        new_alloc[j] = grant_first[j] && (c_index[j] == look_index[k]);
+        new_alloc[j] = written[j] && (c_index[j] == look_index[k]);
         new_pair[j] = grant_later[j] && (c_index[j] == look_index[k]);
       end
       for (int f = 0; f < FREES; f++) begin

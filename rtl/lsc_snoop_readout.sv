@@ -11,13 +11,12 @@ module lsc_snoop_readout
   input  logic                       scan_en,
   input  logic                       quiet,
 
-  // Own-slot later arrivals and same-cycle pairs, per channel (0 RSP, 1 DAT)
+  // Own-slot later arrivals per channel (0 RSP, 1 DAT), and RSP same-cycle pairs
   input  logic [1:0]                 slot_valid,
-  input  logic [1:0]                 slot_pair,
+  input  logic                       slot_pair,
   input  logic [1:0][63:0]           slot_later,
-  input  logic [1:0][63:0]           slot_lead,
+  input  logic [63:0]                slot_lead,
   input  logic [31:0]                slot_later_crc,
-  input  logic [31:0]                slot_lead_crc,
 
   // Other later arrivals
   input  logic                       later_valid,
@@ -25,6 +24,7 @@ module lsc_snoop_readout
   input  logic                       later_channel,
   input  logic                       later_first,
   input  logic                       later_bad,
+  input  logic                       later_carried,
   input  logic [INDEX_W-1:0]         later_index,
   input  logic [63:0]                later_word,
   input  logic [31:0]                later_crc,
@@ -36,10 +36,7 @@ module lsc_snoop_readout
 
   // Port registers and outbound state
   input  logic                       trail_rsp_p1,
-  input  logic                       trail_dat_p1,
-  input  logic                       lead_dat_p1,
-  input  logic [LINE_W-1:0]          lead_line,
-  input  logic                       dat_ordered_p1,
+  input  logic                       dat_slot_free,
   input  logic [3:0]                 pool_rsp,
   input  logic [3:0]                 pool_dat,
 
@@ -48,6 +45,11 @@ module lsc_snoop_readout
   input  logic [63:0]                crc_rd_data,
   input  logic [LINE_W-1:0]          line_rd_data,
   input  logic                       line_read_issued,
+
+  // Write register of snoop data pairs
+  input  logic                       write_hit,
+  input  logic [63:0]                write_word,
+  input  logic [31:0]                write_crc,
 
   // Ready entries
   output logic                       fetch,
@@ -97,6 +99,7 @@ module lsc_snoop_readout
   logic [1:0]            s3_valid;
   logic [1:0]            s3_check;
   logic [1:0]            s3_first;
+  logic                  s3_own;
   logic [1:0][63:0]      s3_later;
   logic [31:0]           s3_later_crc;
 
@@ -104,28 +107,24 @@ module lsc_snoop_readout
   logic [1:0]            s2_valid;
   logic [1:0]            s2_pool;
   logic [1:0]            s2_own;
-  logic [1:0]            s2_pair;
+  logic                  s2_pair;
   logic [1:0]            s2_direct;
   logic [1:0]            s2_check;
   logic [1:0]            s2_first;
   logic [1:0][63:0]      s2_later;
-  logic [1:0][63:0]      s2_lead;
+  logic [63:0]           s2_lead;
   logic [31:0]           s2_later_crc;
-  logic [31:0]           s2_lead_crc;
-  logic                  s2_readout;
 
   logic [1:0]            s1_valid;
   logic [1:0]            s1_pool;
   logic [1:0]            s1_own;
-  logic [1:0]            s1_pair;
+  logic                  s1_pair;
   logic [1:0]            s1_direct;
   logic [1:0]            s1_check;
   logic [1:0]            s1_first;
   logic [1:0][63:0]      s1_later;
-  logic [1:0][63:0]      s1_lead;
+  logic [63:0]           s1_lead;
   logic [31:0]           s1_later_crc;
-  logic [31:0]           s1_lead_crc;
-  logic                  s1_readout;
 
   // Check-only path for later arrivals that wait as ready entries
   logic                  k1_valid;
@@ -148,23 +147,23 @@ module lsc_snoop_readout
   logic                  k3_channel;
   logic [INDEX_W-1:0]    k3_index;
 
-  // Macro read registers
+  // Macro read registers and the write bypass
   logic [63:0]           payload_now;
   logic [63:0]           payload_old;
+  logic [63:0]           payload_seen;
   logic [63:0]           crc_now;
   logic [63:0]           crc_old;
+  logic [63:0]           crc_seen;
+  logic                  bypass_hit;
+  logic [63:0]           bypass_word;
+  logic [31:0]           bypass_crc;
+  logic                  gclk_bypass;
 
   // Line path
   logic                  line_read_done;
-  logic                  bypass_load;
-  logic                  bypass_loaded;
-  logic [LINE_W-1:0]     bypass_b2;
-  logic [LINE_W-1:0]     bypass_b3;
   logic [LINE_W-1:0]     line_s1;
   logic [LINE_W-1:0]     line_out;
   logic                  gclk_read;
-  logic                  gclk_b2;
-  logic                  gclk_b3;
   logic                  gclk_s1;
   logic                  gclk_out;
 
@@ -219,7 +218,7 @@ module lsc_snoop_readout
   always_comb begin
     in_flight[RSP] = 3'(s3_valid[RSP]) + 3'(s2_valid[RSP] & s2_pool[RSP]) + 3'(s1_valid[RSP] & s1_pool[RSP])
                      + 3'(snp_rsp_valid & snp_rsp_pool);
-    in_flight[DAT] = 3'(s3_valid[DAT]) + 3'(s2_valid[DAT] & s2_pool[DAT]) + 3'(s1_valid[DAT] & s1_pool[DAT])
+    in_flight[DAT] = 3'(s3_valid[DAT] & !s3_own) + 3'(s2_valid[DAT] & s2_pool[DAT]) + 3'(s1_valid[DAT] & s1_pool[DAT])
                      + 3'(snp_dat_valid & snp_dat_pool);
   end
 
@@ -229,7 +228,7 @@ module lsc_snoop_readout
   // Read out the oldest ready entry when its slot, the read ports and a pool credit are free
   always_comb begin
     if (head_channel) begin
-      fetch = !ready_empty && !quiet && !read_request && !trail_dat_p1 && !dat_ordered_p1 && pool_ok_dat;
+      fetch = !ready_empty && !quiet && !read_request && dat_slot_free && pool_ok_dat;
     end else begin
       fetch = !ready_empty && !quiet && !read_request && !trail_rsp_p1 && pool_ok_rsp;
     end
@@ -261,10 +260,11 @@ module lsc_snoop_readout
       s3_first[c] <= (later_valid && later_present) ? later_first : head_first;
       s3_later[c] <= later_word;
     end
+    s3_own <= later_valid && later_present && later_carried;
     s3_later_crc <= later_crc;
   end
 
-  // Stage 2: own-slot flits and pairs join, three cycles before presentation
+  // Stage 2: own-slot flits and RSP pairs join, three cycles before presentation
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       s2_valid <= '0;
@@ -278,25 +278,22 @@ module lsc_snoop_readout
       if (slot_valid[c]) begin
         s2_pool[c] <= 1'b0;
         s2_own[c] <= 1'b1;
-        s2_pair[c] <= slot_pair[c];
-        s2_direct[c] <= !slot_pair[c];
+        s2_direct[c] <= (c == DAT) || !slot_pair;
         s2_check[c] <= 1'b1;
         s2_first[c] <= 1'b0;
         s2_later[c] <= slot_later[c];
       end else begin
-        s2_pool[c] <= 1'b1;
-        s2_own[c] <= 1'b0;
-        s2_pair[c] <= 1'b0;
+        s2_pool[c] <= (c == RSP) || !s3_own;
+        s2_own[c] <= (c == DAT) && s3_own;
         s2_direct[c] <= 1'b0;
         s2_check[c] <= s3_check[c];
         s2_first[c] <= s3_first[c];
         s2_later[c] <= s3_later[c];
       end
-      s2_lead[c] <= slot_lead[c];
     end
+    s2_pair <= slot_valid[RSP] && slot_pair;
+    s2_lead <= slot_lead;
     s2_later_crc <= slot_valid[DAT] ? slot_later_crc : s3_later_crc;
-    s2_lead_crc <= slot_lead_crc;
-    s2_readout <= !(slot_valid[DAT] && slot_pair[DAT]);
   end
 
   // Stage 1: compare, two cycles after the read
@@ -318,8 +315,6 @@ module lsc_snoop_readout
     s1_later <= s2_later;
     s1_lead <= s2_lead;
     s1_later_crc <= s2_later_crc;
-    s1_lead_crc <= s2_lead_crc;
-    s1_readout <= s2_readout;
   end
 
   // Check-only path
@@ -354,18 +349,44 @@ module lsc_snoop_readout
   always_ff @(posedge clk) begin
     payload_now <= payload_rd_data;
     crc_now <= crc_rd_data;
-    payload_old <= payload_now;
-    crc_old <= crc_now;
+  end
+
+  // Take a snoop data pair's word and CRC from the write register one edge later, beside the macro read
+  // registers. Only the trailing CRC half is stored for a pair.
+  lsc_icg u_icg_bypass (
+    .clk     (clk),
+    .en      (write_hit),
+    .test_en (test_en),
+    .gclk    (gclk_bypass)
+  );
+
+  always_ff @(posedge gclk_bypass) begin
+    bypass_word <= write_word;
+    bypass_crc <= write_crc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bypass_hit <= 1'b0;
+    end else begin
+      bypass_hit <= write_hit;
+    end
+  end
+
+  assign payload_seen = bypass_hit ? bypass_word : payload_now;
+  assign crc_seen = {bypass_hit ? bypass_crc : crc_now[63:32], crc_now[31:0]};
+
+  always_ff @(posedge clk) begin
+    payload_old <= payload_seen;
+    crc_old <= crc_seen;
   end
 
   // Line read register, clock gated by the read one cycle earlier
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       line_read_done <= 1'b0;
-      bypass_loaded <= 1'b0;
     end else begin
       line_read_done <= line_read_issued;
-      bypass_loaded <= bypass_load;
     end
   end
 
@@ -380,32 +401,7 @@ module lsc_snoop_readout
     buf_line <= line_rd_data;
   end
 
-  // Same-cycle pair bypass, B2 and B3
-  assign bypass_load = lead_dat_p1 && trail_dat_p1;
-
-  lsc_icg u_icg_b2 (
-    .clk     (clk),
-    .en      (bypass_load),
-    .test_en (test_en),
-    .gclk    (gclk_b2)
-  );
-
-  lsc_icg u_icg_b3 (
-    .clk     (clk),
-    .en      (bypass_loaded),
-    .test_en (test_en),
-    .gclk    (gclk_b3)
-  );
-
-  always_ff @(posedge gclk_b2) begin
-    bypass_b2 <= lead_line;
-  end
-
-  always_ff @(posedge gclk_b3) begin
-    bypass_b3 <= bypass_b2;
-  end
-
-  // Select the line after the first flops
+  // Follow the line read register
   lsc_icg u_icg_s1 (
     .clk     (clk),
     .en      (s2_valid[DAT]),
@@ -414,14 +410,14 @@ module lsc_snoop_readout
   );
 
   always_ff @(posedge gclk_s1) begin
-    line_s1 <= s2_pair[DAT] ? bypass_b3 : buf_line;
+    line_s1 <= buf_line;
   end
 
   // Compare the copies and the buffered line
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      if (s1_pair[c]) begin
-        stored[c] = s1_lead[c];
+      if (c == RSP && s1_pair) begin
+        stored[c] = s1_lead;
       end else if (s1_direct[c]) begin
         stored[c] = payload_now;
       end else begin
@@ -430,17 +426,11 @@ module lsc_snoop_readout
       header_ok[c] = (stored[c] == s1_later[c]);
     end
     stored_crc_word = s1_direct[DAT] ? crc_now : crc_old;
-    if (s1_pair[DAT]) begin
-      stored_crc = s1_lead_crc;
-    end else if (s1_first[DAT]) begin
-      stored_crc = stored_crc_word[63:32];
-    end else begin
-      stored_crc = stored_crc_word[31:0];
-    end
+    stored_crc = s1_first[DAT] ? stored_crc_word[63:32] : stored_crc_word[31:0];
     copies_ok = (stored_crc == s1_later_crc);
     readout_ok = (buf_crc == stored_crc);
     flit_ok[RSP] = !s1_check[RSP] || header_ok[RSP];
-    flit_ok[DAT] = (!s1_check[DAT] || (header_ok[DAT] && copies_ok)) && (!s1_readout || readout_ok);
+    flit_ok[DAT] = (!s1_check[DAT] || (header_ok[DAT] && copies_ok)) && readout_ok;
     for (int c = 0; c < 2; c++) begin
       own_lost[c] = s1_valid[c] && s1_own[c] && !(flit_ok[c] && !quiet);
     end
@@ -448,8 +438,8 @@ module lsc_snoop_readout
 
   // Check a later arrival that will wait as a ready entry
   always_comb begin
-    k_crc = k2_first ? crc_now[63:32] : crc_now[31:0];
-    k_header_ok = (payload_now == k2_later) && !k2_bad;
+    k_crc = k2_first ? crc_seen[63:32] : crc_seen[31:0];
+    k_header_ok = (payload_seen == k2_later) && !k2_bad;
     k_copies_ok = !k2_channel || (k_crc == k2_later_crc);
     k_ok = k_header_ok && k_copies_ok;
   end
@@ -508,7 +498,7 @@ module lsc_snoop_readout
                       || (k2_valid && !k_header_ok);
       cause_crc_copies <= (s1_valid[DAT] && s1_check[DAT] && !copies_ok)
                           || (k2_valid && k2_channel && !k_copies_ok);
-      cause_crc_readout <= s1_valid[DAT] && s1_readout && !readout_ok;
+      cause_crc_readout <= s1_valid[DAT] && !readout_ok;
     end
   end
 
@@ -550,5 +540,8 @@ module lsc_snoop_readout
   assert property (@(posedge clk) disable iff (!rst_sync_n) !(|(slot_valid & s3_valid)));
   assert property (@(posedge clk) disable iff (!rst_sync_n) !(later_valid && later_present && fetch));
   assert property (@(posedge clk) disable iff (!rst_sync_n) ready_count <= ($clog2(ENTRIES) + 1)'(ENTRIES));
+
+  // No own-slot flit reads the macro read registers while the write bypass stands in for them
+  assert property (@(posedge clk) disable iff (!rst_sync_n) bypass_hit |-> !(|(s1_valid & s1_direct)));
 
 endmodule
