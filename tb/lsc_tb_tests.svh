@@ -100,7 +100,8 @@
                        channel_name(channel), offsets[k], u_model.snoop_latency_last));
         if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d, limit 7",
                                                           channel_name(channel), u_model.snoop_latency_last));
-        if (offsets[k] >= 0 && u_model.snoop_latency_last > 6) begin
+        // A same-cycle snoop data pair leaves one slot after its own, so only it may take 7 cycles
+        if ((offsets[k] > 0 || (offsets[k] == 0 && channel == CH_RSP)) && u_model.snoop_latency_last > 6) begin
           fail($sformatf("latency: %s snoop latency %0d with the trailing copy %0d cycles later, limit 6",
                          channel_name(channel), u_model.snoop_latency_last, offsets[k]));
         end
