@@ -94,8 +94,14 @@
         automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
         automatic flit_t value = (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
         automatic longint at = cycle + 6;
+        automatic longint pairs = u_model.snoop_pairs;
+        automatic longint start = cycle;
         offer_pair(channel, value, value, at, at + offsets[k]);
         wait_drain(100, "latency");
+        // Wait for the response itself. The model is idle while both copies' flits of a same-cycle pair are on
+        // the pins, so the drain can end before the response leaves.
+        while (u_model.snoop_pairs == pairs && cycle - start < 100) step(1);
+        if (u_model.snoop_pairs == pairs) fail($sformatf("latency: %s snoop response never left", channel_name(channel)));
         note($sformatf("%s snoop, trailing %0d cycles after leading: %0d cycles after the later copy",
                        channel_name(channel), offsets[k], u_model.snoop_latency_last));
         if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d, limit 7",
