@@ -70,9 +70,10 @@ Review of the plan
        both become first arrivals, and every snoop times out.
      - serious
      - The candidates' TxnIDs are compared, and a same-cycle pair is made at
-       once, with bypass registers for the line.
-     - snoop_cases (zero skew), latency, unit same_cycle and stream_zero,
-       ``make model``
+       once. Snoop data pairs go through the table and the write bypass (see
+       `Review of the same-cycle pair change`_).
+     - snoop_cases (zero skew), latency, unit same_cycle, stream_zero and
+       pair_chain, ``make model``
    * - 7
      - A snoop pair leaving one cycle late meets ordered write data in the
        DAT output register, and under sustained writes it never wins.
@@ -243,9 +244,91 @@ Model findings
        payload row that is not yet written.
      - serious
      - An entry reaches the ready list at least three cycles after its later
-       arrival is decided, after its row is written, so the RTL needs no
-       write bypass.
+       arrival is decided, after its row is written, so a ready readout never
+       needs the write bypass. Only the later half of a same-cycle pair of
+       snoop data reads it.
      - unit ready_next_cycle, ``make model`` (pipeline_no_bypass)
+
+Review of the same-cycle pair change
+------------------------------------
+
+Snoop data pairs that both copies send in one cycle were changed to pass
+through the table, the line buffer and the readout CRC, in place of the
+bypass registers ``B2`` and ``B3``. The changed specification was reviewed
+before the RTL was written, with cases worked by hand at 32 entries. Each
+fix below is in :doc:`specification` and :doc:`interface`, and the RTL
+follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The slot and line-read rules compared the trailing flit's index with
+       the leading DAT port register whatever it held. Leading snoop data B
+       is a first arrival at index 9. Leading write data with a DBID of index
+       9 is in the port register beside B's trailing later arrival, which
+       then issues no line read, keeps its slot and is checked against a
+       stale line, so a good response is dropped with a readout CRC fault. A
+       same-cycle pair one cycle ahead could also be read out at once into
+       that flit's slot.
+     - serious
+     - The rules compare indexes only where the leading register holds
+       snoop data (an accepted SnpRespData with all byte enables), the flit
+       that becomes the leading candidate next cycle. The RTL compares
+       the index only under the snoop data valid of both port registers.
+     - unit pair_behind_later (leading header left by a flit that is no
+       snoop data), pair_chain
+   * - 2
+     - A pair made ready also read its line at edge 3. Leading first arrival
+       B at index 9, pair A at index 5 on the pins in cycle 0, and B's
+       trailing later arrival one cycle behind it. A is made ready, and its
+       read and B's both need the single read port of the line buffer on
+       edge 3, so B can be checked against A's line.
+     - serious
+     - A pair reads its line only when it is read out at once. A pair made
+       ready reads it at its ready readout, when its slot and the read port
+       are free.
+     - unit pair_behind_later, pair_then_write, pair_crc_ready
+   * - 3
+     - The note on differing lines said that a leading-later response or a
+       same-cycle pair raises both the CRC-between-copies and the readout
+       CRC causes. A pair made ready behind write data fails on the
+       check-only path, its entry is freed without a readout, and only the
+       CRC-between-copies cause is raised.
+     - minor
+     - The note holds only for responses read out at once. One on the
+       check-only path raises only the CRC-between-copies cause.
+     - unit pair_crc_copies (both causes), pair_crc_ready (one cause)
+   * - 4
+     - The interface said that an RSP first arrival and a trailing DAT later
+       arrival in one cycle are both admitted, and the specification that an
+       RSP beside a snoop data pair waits one cycle. The pair's trailing
+       half is a first arrival and the pair takes both places, so the RSP
+       waits for as long as pairs follow in consecutive cycles, and a
+       trailing RSP later arrival gives up its slot.
+     - minor
+     - The interface and the specification state the wait and its length.
+       No bound is added. A waiting flit holds off its entry's timeout, so
+       no flit is lost and no false fault is raised.
+     - unit pair_vs_rsp (leading and trailing RSP beside a pair)
+   * - 5
+     - A leading snoop data flit of another TxnID with the pair's index, one
+       cycle behind a pair read out at once, writes its line on the edge on
+       which the pair reads it. The outcome depends on the line buffer's
+       read-during-write behaviour. The traffic reuses an index before its
+       response has left, which the interconnect must not do, and a
+       leading-later response read out at once has the same hazard.
+     - minor
+     - The specification states the outcome: the response is either sent
+       or dropped with the readout CRC cause, and checks must accept either.
+       No RTL change.
+     - Not simulated. No testbench drives this traffic.
 
 Limitations found
 -----------------

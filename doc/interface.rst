@@ -640,9 +640,11 @@ checks must accept every order listed.
    * - A same-cycle snoop data pair and the trailing DAT flit one cycle
        behind it
      - The pair leaves in that flit's slot. Snoop data behind it with the
-       index of the leading DAT flit of its own cycle never keeps its slot,
+       index of leading snoop data in the same cycle never keeps its slot,
        so the pair may take it. Any other snoop data, or write data, keeps
-       the slot, and the pair becomes a ready entry.
+       the slot, and the pair becomes a ready entry. A made-ready pair's line
+       is read only at its readout, so the flit behind it keeps its line
+       read.
    * - Two first arrivals in one cycle (different TxnIDs)
      - One is admitted. Leading snoop DAT is always the one admitted.
        Otherwise the three queued streams take turns, so your checks must
@@ -653,13 +655,16 @@ checks must accept every order listed.
      - Leading DAT is admitted. The RSP is admitted in the same cycle if one
        of the two is a first arrival and the other a later arrival, and waits
        otherwise. It always waits when the snoop data forms a same-cycle
-       pair, which takes both places.
+       pair, which takes both places, and it waits for as long as such pairs
+       follow in consecutive cycles.
    * - RSP and snoop DAT from the trailing copy in one cycle
      - If one is a first and the other a later arrival, both are admitted.
        If both are later arrivals, one is admitted and leaves in its own
        slot, and the other waits, gives up its slot and leaves later in a free
        slot. The turn decides which one waits, so your checks must accept
-       either. If both are first arrivals, one waits.
+       either. If both are first arrivals, one waits. If the snoop data is
+       the trailing half of a same-cycle pair, the pair takes both places
+       and the RSP waits. A later arrival that waits gives up its slot.
    * - A ready snoop entry and a slot owned by a trailing flit
      - The trailing flit takes the slot. The ready entry waits, no new RSP or
        DAT credit goes to the trailing copy meanwhile, and the entry leaves

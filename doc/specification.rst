@@ -576,10 +576,13 @@ A pair is checked three ways:
   CRC.
 
 Each check that fails raises its own cause (snoop header, CRC between copies,
-readout CRC), and the response is not sent. Note that when the leading copy is
-later, or both copies arrive in one cycle, and the two lines differ, the
-stored CRC is the trailing one, so both the CRC-between-copies cause and the
-readout CRC cause are raised.
+readout CRC), and the response is not sent. Note that when a leading-later
+response or a same-cycle pair of snoop data is read out at once and the two
+lines differ, the stored CRC is the trailing one, so both the
+CRC-between-copies cause and the readout CRC cause are raised. When it waits
+on the check-only path instead (see `Ready entries`_), only the
+CRC-between-copies cause is raised, because its entry is freed without a
+readout.
 
 Every snoop DAT line leaves through the line buffer and is checked by
 ``u_crc_buf``. The CRC engine takes its input from the line read register
@@ -669,6 +672,7 @@ and `Same-cycle pairs`_).
      - Payload and CRC macros read. Line read register loaded, readout CRC
        input
      - Payload and CRC rows written, write register loaded. Line buffer read
+       if the pair is read out at once
      - Payload, CRC and line buffer read
    * - 4
      - Payload and CRC read registers. Readout CRC registered in
@@ -700,8 +704,8 @@ A first arrival decided in one cycle writes its row at the next edge, and a
 later arrival decided one cycle later reads it one edge after that, so a pair
 whose copies arrive in consecutive cycles reads the macros. Only the two
 halves of a same-cycle pair are decided in one cycle, and their write and
-read would meet on one edge. That read goes to the write bypass instead (see
-`Same-cycle pairs`_).
+read of the payload and CRC macros would meet on one edge. That read goes to
+the write bypass instead (see `Same-cycle pairs`_).
 
 A checked response leaves at most 7 cycles after the later copy's flit is on
 its pins, provided there is no contention. It leaves after 6 cycles when the
@@ -715,7 +719,17 @@ A same-cycle pair of snoop data is handled like a leading-later pair whose
 first arrival was decided in the same cycle. The trailing half is the first
 arrival and the leading half the later arrival. The pair takes both admission
 places of its cycle, which the leading DAT stream always wins, so an RSP
-first or later arrival of that cycle waits one cycle.
+first or later arrival waits for as long as snoop data pairs follow in
+consecutive cycles. A trailing RSP later arrival that waits gives up its slot
+and leaves as a ready entry. No flit is lost and no timeout follows, because
+a flit in its queue holds off the timeout of its entry.
+
+A DAT port register *holds snoop data* when it holds a SnpRespData flit that
+was accepted with all byte enables set. Only such a flit in the leading DAT
+port register becomes the leading DAT candidate in the next cycle. Write
+data, a credit return flit, a flit with a protocol error and an empty
+register hold no snoop data, whatever header bits they keep. The rules below
+compare indexes only of port registers that hold snoop data.
 
 In the cycle of the pair (edge 2 to 3):
 
@@ -725,27 +739,30 @@ In the cycle of the pair (edge 2 to 3):
 * the entry is written ready, or left empty when the pair is read out at once.
 
 The leading line was written into the line buffer at edge 2 from its port
-register, so the line is read at edge 3 like that of any leading-later pair.
-The payload and CRC rows are written at edge 3, so the macros are not read
-for the pair. The bypass register takes the write register at edge 4 and
-stands in for the payload and CRC read registers in the cycle that follows.
-Every later step reads the stored word and CRC from there. The header,
-the two input CRCs and the readout CRC are compared as for a leading-later
-pair, against the trailing copy's stored word and CRC.
+register, so a pair that is read out at once reads the line at edge 3 like
+any leading-later pair. A pair that is made ready issues no line read in its
+cycle, because a trailing flit that keeps the slot after the pair's own needs
+the line buffer's read port. Its line is read and checked by ``u_crc_buf`` at
+its ready readout. The payload and CRC rows are written at edge 3, so the
+macros are not read for the pair. The bypass register takes the write
+register at edge 4 and stands in for the payload and CRC read registers in
+the cycle that follows. Every later step reads the stored word and CRC from
+there. The header, the two input CRCs and the readout CRC are compared as for
+a leading-later pair, against the trailing copy's stored word and CRC.
 
 The pair is read out at once when all of these hold in its cycle:
 
 * the port is not quiet,
 * no ready entry waits,
 * the slot after the pair's own is free: the trailing DAT port register holds
-  no write data, and no snoop data other than a flit with the index of the
-  leading DAT port register.
+  no write data, and no snoop data unless the leading DAT port register holds
+  snoop data with the same index.
 
 The pair then leaves on edge 7 in that slot, and it carries the credit of its
 own trailing flit, so it takes no credit from the pool. The trailing flit's
-own slot is left unused. A trailing snoop data flit that has the index of the
-leading DAT port register never keeps its slot, because in the next cycle it
-is either paired with that leading flit or waits behind it, so a stream of
+own slot is left unused. Trailing snoop data with the index of snoop data in
+the leading DAT port register never keeps its slot, because in the next cycle
+it is either paired with that leading flit or waits behind it, so a stream of
 pairs at zero skew leaves one response per cycle.
 
 Otherwise the pair is made ready. Its trailing credit returns to the pool
@@ -755,10 +772,19 @@ A pair made ready that fails a check raises its cause, and its entry is freed.
 A pair read out at once that fails is not sent, and its credit returns to the
 pool when the check is made.
 
-A trailing snoop data port register reads the line buffer at its own index,
-except when it has the index of the leading DAT port register. Its read would
-meet the write of the same row, and the flit never keeps its slot, so the read
-port is left to the other readers in that cycle.
+A trailing DAT port register that holds snoop data reads the line buffer at
+its own index, except when the leading DAT port register holds snoop data
+with the same index. Its read would meet the write of the same row, and the
+flit never keeps its slot, so the read port is left to the other readers in
+that cycle.
+
+A leading snoop data flit of another TxnID with the pair's index, one cycle
+behind a pair that is read out at once, reuses the index before the response
+has left, which the interconnect must not do. Its line write meets the pair's
+line read on edge 3, so the response is either sent or dropped with the
+readout CRC cause, depending on the line buffer's read-during-write
+behaviour. The same holds for a leading-later response that is read out at
+once. Your checks must accept either outcome.
 
 Ready entries
 ~~~~~~~~~~~~~
@@ -769,7 +795,8 @@ decided, when all of these hold:
 * no ready entry waits,
 * the slot is free: on RSP the trailing RSP port register is empty, and on
   DAT the trailing DAT port register holds no write data and no snoop data
-  other than a flit with the index of the leading DAT port register,
+  unless the leading DAT port register holds snoop data with the same index
+  (see `Same-cycle pairs`_),
 * ``pool[c]`` holds more credits than the readouts already in flight will
   take.
 
@@ -1187,15 +1214,13 @@ last flit out. The readout CRC mismatch and BIST failure causes cannot be
 raised from the pins of a good design. The gate-level BIST run on the
 synthesized netlist covers the BIST failure cause, with one stuck macro.
 
-The figures above and the unit results below come from the RTL before
-`Same-cycle pairs`_ took its present form. That RTL still sends a same-cycle
-pair of snoop data in its own slot through the bypass registers ``B2`` and
-``B3``, without the readout CRC. On it the snoop unit testbench passes 26 of
-its 27 runs at 32 entries, and its self-test run (inject) rejects a wrong
-expectation as it must. The run crc_pair corrupts ``B3`` of a same-cycle pair
-and expects the readout CRC cause, and it fails at 32, 64 and 128 entries.
-The run stays in, failing, until the RTL follows this specification and
-crc_pair corrupts the pair's line read register instead.
+The snoop unit testbench passes all 37 of its runs at 32, 64 and 128 entries,
+and its self-test run (inject) rejects a wrong expectation as it must at
+each size. The run crc_pair flips one bit of a same-cycle pair's line in the
+line read register and sees the readout CRC cause, and pair_bypass_bad
+corrupts the write register and sees the snoop header cause. The latency run
+shows a same-cycle pair of snoop data out 7 cycles after the later copy, and
+an RSP pair out after 6.
 
 Known limitations
 -----------------

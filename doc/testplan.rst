@@ -130,8 +130,9 @@ The last column refers to the design review, section Review of the plan
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
        cycle and 3 cycles earlier. A response leaves within 6 cycles when the
-       trailing copy is later or both copies send in one cycle, and within 7
-       otherwise. Then 200 ordered flits at zero skew.
+       trailing copy is later or both copies send an RSP in one cycle, and
+       within 7 otherwise, which includes snoop data that both copies send in
+       one cycle. Then 200 ordered flits at zero skew.
      - R6
    * - faults
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
