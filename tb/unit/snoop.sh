@@ -13,6 +13,14 @@ rtl="rtl/lsc_icg.sv sim/ICGx2_ASAP7_75t_L.v rtl/lsc_mem_collar.sv rtl/lsc_ram_64
      sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v rtl/lsc_crc.sv rtl/lsc_snoop_queue.sv rtl/lsc_snoop_entries.sv
      rtl/lsc_snoop_timeout.sv rtl/lsc_snoop_admit.sv rtl/lsc_snoop_readout.sv rtl/lsc_snoop.sv tb/unit/snoop_tb.sv"
 
+# Put a bad case from tests/cases in place of its RTL file, to see the bench fail on it. Both must fail:
+# SNOOP_CASE=tests/cases/lsc_snoop_admit_slot_taken.sv SNOOP_CASE_REPLACES=lsc_snoop_admit.sv (pair_then_write)
+# SNOOP_CASE=tests/cases/lsc_snoop_unqualified_index.sv SNOOP_CASE_REPLACES=lsc_snoop.sv (pair_behind_later)
+if [ -n "${SNOOP_CASE:-}" ]; then
+  rtl=$(echo "$rtl" | sed "s#rtl/${SNOOP_CASE_REPLACES:?name the RTL file that the case replaces}#${SNOOP_CASE}#")
+  echo "bad case: $SNOOP_CASE in place of rtl/$SNOOP_CASE_REPLACES"
+fi
+
 for entries in ${SNOOP_SIZES:-64 32 128}; do
   # Build against a copy of the package with the table size changed
   dir=$build/e$entries
