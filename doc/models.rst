@@ -50,7 +50,11 @@ contains the following:
 - The entry flops, the payload macro with its registered write, the write
   bypass, and the line buffer.
 - The admission stage: leading DAT first, then at most one first arrival and
-  one later arrival per cycle, with same-cycle pairs made at once.
+  one later arrival per cycle, with same-cycle pairs made at once. An RSP
+  pair leaves in its own slot. A snoop data pair writes its trailing half,
+  reads it back through the write bypass, and leaves in the next slot with
+  its trailing credit when no ready entry waits and that slot is free, or
+  becomes a ready entry.
 - Slot ownership at the outbound registers, ready entries read out oldest
   first into a free slot with a pool credit, and the credit rules.
 
@@ -59,6 +63,9 @@ that matters: a ready entry read out in a cycle competes for the slot of the
 trailing flit that is admitted in the same cycle. A trailing flit owns the
 outbound register of its channel in the cycle after its admission. Macro rows
 of a free entry are undefined, so a read of an unwritten row is an error.
+Trailing snoop data loaded beside leading snoop data with the same index is
+marked, because it must never keep its slot, and a snoop data pair read out
+at once may take that slot.
 
 Sizes
 -----
@@ -113,8 +120,9 @@ Both models check these properties:
   place (port register, queue or entry).
 - Data: a later arrival and a ready readout read the payload and line of
   their own TxnID. A stale or unwritten row is an error.
-- Order: at most one flit enters an outbound register per cycle, and a
-  trailing write-data flit always keeps its own slot.
+- Order: at most one flit enters an outbound register per cycle, a
+  trailing write-data flit always keeps its own slot, and trailing snoop
+  data with the index of the leading snoop data beside it never does.
 - Credits: no flit leaves without an outbound credit, the trailing copy's
   credits plus the pool plus the credits carried by flits equal the outbound
   credits received and not used, and no copy holds more than its maximum.
@@ -137,8 +145,9 @@ timeout.
 Results
 -------
 
-The figures below come from ``make model`` and ``make model-seeded`` on this
-machine with four threads.
+The figures below come from ``make model MODEL_THREADS=3`` and ``make
+model-seeded MODEL_THREADS=3`` on this machine, after the pipeline model took
+on the same-cycle pairs of snoop data.
 
 .. list-table::
    :header-rows: 1
@@ -149,18 +158,18 @@ machine with four threads.
      - Result
    * - ``snoop_messages``
      - 1,659,904
-     - 53 s
+     - 49 s
      - no error
    * - ``snoop_messages_fault_free``
      - 857,024
-     - 29 s
+     - 28 s
      - no error
    * - ``snoop_pipeline``
-     - 233,342
-     - 107 s
+     - 256,424
+     - 102 s
      - no error
 
-``make model`` took 3 min 35 s in all. Most of each run's time is the
+``make model`` took 3 min 16 s in all. Most of each run's time is the
 liveness proof, which follows the full state exploration.
 
 Seeded bugs
@@ -183,39 +192,54 @@ as the receiver grants.
      - deadlock: the trailing copy holds the only RSP credits with nothing to
        send, a ready entry waits, and the trailing write data gets no DAT
        credit
-     - 5,234, 0 s
+     - 300,245, 3 s
    * - ``messages_double_forward``
      - a forwarded credit stays in the pool
      - trailing credits exceed the outbound credits
-     - 584, 0 s
+     - 379, 0 s
    * - ``messages_lost_return``
      - a trailing credit return flit keeps its outbound credit
      - deadlock after link deactivation
-     - 134,033, 2 s
+     - 518,897, 5 s
    * - ``messages_first_keeps_credit``
      - a trailing first arrival keeps its outbound credit
      - deadlock
-     - 122,830, 2 s
+     - 185,736, 1 s
    * - ``pipeline_no_bypass``
      - no write bypass
      - read of an unwritten payload row
-     - 1,345, 0 s
+     - 1,490, 0 s
    * - ``pipeline_waited_keeps_slot``
      - a trailing later arrival that waited keeps its own slot
      - two flits for one outbound register
-     - 12,485, 1 s
+     - 46,184, 3 s
    * - ``pipeline_no_reserve``
      - no reserve credit
      - liveness property violated
-     - 313,694, 188 s
+     - 345,126, 155 s
    * - ``pipeline_no_payload_port_check``
      - ready readout ignores the payload read port
      - two reads of the payload macro in one cycle
-     - 4,604, 0 s
+     - 14,665, 1 s
+   * - ``pipeline_pair_keeps_slot``
+     - a same-cycle pair of snoop data read out at once keeps its own slot
+       as well as the next one
+     - flit sent without an outbound credit: one trailing credit pays for
+       both slots
+     - 4,710, 0 s
+   * - ``pipeline_pair_ignores_next``
+     - the pair counts the next slot as free whatever the trailing flit
+       behind it is
+     - two flits for one outbound register
+     - 3,630, 1 s
+   * - ``pipeline_pair_pool_credit``
+     - the pair takes a pool credit as well as carrying its trailing one
+     - outbound credits not conserved
+     - 1,214, 0 s
 
 The search is multithreaded and stops at the first error, so the state
 counts of the seeded runs vary from run to run. ``make model-seeded`` took
-4 min 26 s in all.
+4 min 7 s in all.
 
 Findings
 --------
@@ -263,9 +287,9 @@ design, it belongs in the specification.
 - The outbound link stays up, because only ``rst_n`` takes it down, and
   ``rst_n`` is not modelled.
 - A same-cycle pair uses both admission places of its cycle. If its trailing
-  flit had waited, the pair becomes a ready entry. In the RTL a same-cycle
-  pair uses neither place, because it reads and writes no table macro, and a
-  trailing flit that waited is never part of one.
+  flit had waited, the pair becomes a ready entry. The RTL does the same for
+  snoop data pairs, whose trailing flit never waited. An RSP pair in the RTL
+  uses neither place, because it reads and writes no table macro.
 - The admission priority is fixed: leading DAT, trailing DAT, trailing RSP,
   leading RSP. The RTL keeps leading DAT first but lets the other three
   streams take turns, which the model's fixed order covers only in part.

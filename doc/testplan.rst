@@ -313,6 +313,14 @@ each gets a test when one becomes possible.
 * A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
   then neither writes nor compares that macro, which shows only as a missing
   fail bit for a faulty macro. The bench cannot make a macro fail.
+* The write register's hit flag in ``lsc_snoop`` without its reset. The flag
+  follows the same-cycle pair of the cycle before, and the reset synchronizer
+  holds every synchronous reset for at least two edges, so the flag is clear
+  when reset ends. A stale bypass register is read only after a new pair has
+  loaded it again, so no pin changes. This mutant joined the draw with the
+  write bypass. With it, the sign-off's mutant check catches 25 of the 30
+  mutants drawn over the whole design, one short of its bar, and the miss is
+  listed as pending.
 * The DAT FIFO writing leading flits while the port is quiet (``!quiet``
   stuck at 1 on the write). The quiet port holds the FIFO pointers at zero
   and reads nothing, and after ``rst_n`` every row is written again before it
