@@ -79,8 +79,12 @@
     for (int channel = 0; channel < 3; channel += 2) begin
       automatic int seq = next_seq++;
       automatic flit_t value = (channel == CH_REQ) ? make_req(seq, 12'h123) : make_write(seq, 12'h456);
+      automatic longint sent = u_model.out_count[channel];
+      automatic longint start = cycle;
       offer_pair(channel, value, value, cycle + 4, cycle + 4);
       wait_drain(100, "latency");
+      while (u_model.out_count[channel] == sent && cycle - start < 100) step(1);
+      if (u_model.out_count[channel] == sent) fail($sformatf("latency: %s ordered flit never left", channel_name(channel)));
       note($sformatf("%s ordered latency %0d", channel_name(channel), u_model.ordered_latency_last));
       if (u_model.ordered_latency_last > 6) fail($sformatf("latency: %s ordered latency %0d, limit 6",
                                                           channel_name(channel), u_model.ordered_latency_last));
