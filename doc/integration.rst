@@ -229,6 +229,10 @@ block for snoop responses.
    * - One flit per cycle on a channel
      - At least 13 per channel: 12 for the credit loop through the trailing
        cluster and 1 for the reserve
+   * - One snoop data response per cycle that both clusters send in the same
+       cycle (zero skew)
+     - At least 14 on DAT, because such a response leaves one cycle later
+       than other flits
    * - Each cycle of extra latency
      - 1 more per channel
 

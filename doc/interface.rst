@@ -623,16 +623,29 @@ checks must accept every order listed.
    * - Case
      - Outcome
    * - Both copies' snoop responses for one TxnID in the same cycle
-     - They pair at once when both reach their candidate registers in the
-       same cycle, the trailing flit straight from its port register, and the
-       entry is empty. The response then leaves 6 cycles after they were on
-       the pins, and the pair uses no admission place. Otherwise they pair as
-       a first and a later arrival.
+     - They form a same-cycle pair when both reach their candidate registers
+       in the same cycle, the trailing flit straight from its port register,
+       and the entry is empty. Otherwise they pair as a first and a later
+       arrival. An RSP pair uses no admission place and leaves in its own
+       slot, 6 cycles after the pins. A snoop data pair uses both places, is
+       written as a trailing first arrival and reads its payload and CRC
+       from the write bypass. Its line is written into the line buffer, read
+       back and checked by the readout CRC. It leaves 7 cycles after the pins,
+       in the slot after its own, when no ready entry waits and that slot is
+       free. Otherwise it becomes a ready entry.
    * - Both copies' snoop responses for one TxnID in consecutive cycles
-     - The second reads the first's payload row, written one edge earlier. The
-       response leaves 6 cycles after the trailing flit when the trailing copy
-       is later, and 7 cycles after the leading flit when the leading copy is
-       later.
+     - The second reads the first's payload and CRC rows from the macros,
+       written one edge earlier, and needs no bypass. The response leaves 6
+       cycles after the trailing flit when the trailing copy is later, and 7
+       cycles after the leading flit when the leading copy is later.
+   * - A same-cycle snoop data pair and the trailing DAT flit one cycle
+       behind it
+     - The pair leaves in that flit's slot. Snoop data behind it with the
+       index of leading snoop data in the same cycle never keeps its slot,
+       so the pair may take it. Any other snoop data, or write data, keeps
+       the slot, and the pair becomes a ready entry. A made-ready pair's line
+       is read only at its readout, so the flit behind it keeps its line
+       read.
    * - Two first arrivals in one cycle (different TxnIDs)
      - One is admitted. Leading snoop DAT is always the one admitted.
        Otherwise the three queued streams take turns, so your checks must
@@ -642,13 +655,17 @@ checks must accept every order listed.
    * - RSP and snoop DAT from the leading copy in one cycle
      - Leading DAT is admitted. The RSP is admitted in the same cycle if one
        of the two is a first arrival and the other a later arrival, and waits
-       otherwise.
+       otherwise. It always waits when the snoop data forms a same-cycle
+       pair, which takes both places, and it waits for as long as such pairs
+       follow in consecutive cycles.
    * - RSP and snoop DAT from the trailing copy in one cycle
      - If one is a first and the other a later arrival, both are admitted.
        If both are later arrivals, one is admitted and leaves in its own
        slot, and the other waits, gives up its slot and leaves later in a free
        slot. The turn decides which one waits, so your checks must accept
-       either. If both are first arrivals, one waits.
+       either. If both are first arrivals, one waits. If the snoop data is
+       the trailing half of a same-cycle pair, the pair takes both places
+       and the RSP waits. A later arrival that waits gives up its slot.
    * - A ready snoop entry and a slot owned by a trailing flit
      - The trailing flit takes the slot. The ready entry waits, no new RSP or
        DAT credit goes to the trailing copy meanwhile, and the entry leaves
@@ -656,7 +673,8 @@ checks must accept every order listed.
        channels leave oldest first, from one list.
    * - A ready readout and a later arrival in one cycle
      - Both need the payload macro's read port. The later arrival reads it,
-       and the ready entry retries in the next cycle.
+       and the ready entry retries in the next cycle. A same-cycle snoop data
+       pair made ready holds the read place in the same way.
    * - A snoop response whose entry is ready and waits for its slot
      - Table collision. The flit is dropped and the ready entry still
        leaves.

@@ -130,8 +130,9 @@ The last column refers to the design review, section Review of the plan
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
        cycle and 3 cycles earlier. A response leaves within 6 cycles when the
-       trailing copy is later or both copies send in one cycle, and within 7
-       otherwise. Then 200 ordered flits at zero skew.
+       trailing copy is later or both copies send an RSP in one cycle, and
+       within 7 otherwise, which includes snoop data that both copies send in
+       one cycle. Then 200 ordered flits at zero skew.
      - R6
    * - faults
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
@@ -315,6 +316,14 @@ each gets a test when one becomes possible.
 * A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
   then neither writes nor compares that macro, which shows only as a missing
   fail bit for a faulty macro. The bench cannot make a macro fail.
+* The write register's hit flag in ``lsc_snoop`` without its reset. The flag
+  follows the same-cycle pair of the cycle before, and the reset synchronizer
+  holds every synchronous reset for at least two edges, so the flag is clear
+  when reset ends. A stale bypass register is read only after a new pair has
+  loaded it again, so no pin changes. This mutant joined the draw with the
+  write bypass. With it, the sign-off's mutant check catches 25 of the 30
+  mutants drawn over the whole design, one short of its bar, and the miss is
+  listed as pending.
 * The DAT FIFO writing leading flits while the port is quiet (``!quiet``
   stuck at 1 on the write). The quiet port holds the FIFO pointers at zero
   and reads nothing, and after ``rst_n`` every row is written again before it

@@ -79,8 +79,12 @@
     for (int channel = 0; channel < 3; channel += 2) begin
       automatic int seq = next_seq++;
       automatic flit_t value = (channel == CH_REQ) ? make_req(seq, 12'h123) : make_write(seq, 12'h456);
+      automatic longint sent = u_model.out_count[channel];
+      automatic longint start = cycle;
       offer_pair(channel, value, value, cycle + 4, cycle + 4);
       wait_drain(100, "latency");
+      while (u_model.out_count[channel] == sent && cycle - start < 100) step(1);
+      if (u_model.out_count[channel] == sent) fail($sformatf("latency: %s ordered flit never left", channel_name(channel)));
       note($sformatf("%s ordered latency %0d", channel_name(channel), u_model.ordered_latency_last));
       if (u_model.ordered_latency_last > 6) fail($sformatf("latency: %s ordered latency %0d, limit 6",
                                                           channel_name(channel), u_model.ordered_latency_last));
@@ -94,13 +98,20 @@
         automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
         automatic flit_t value = (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
         automatic longint at = cycle + 6;
+        automatic longint pairs = u_model.snoop_pairs;
+        automatic longint start = cycle;
         offer_pair(channel, value, value, at, at + offsets[k]);
         wait_drain(100, "latency");
+        // Wait for the response itself. The model is idle while both copies' flits of a same-cycle pair are on
+        // the pins, so the drain can end before the response leaves.
+        while (u_model.snoop_pairs == pairs && cycle - start < 100) step(1);
+        if (u_model.snoop_pairs == pairs) fail($sformatf("latency: %s snoop response never left", channel_name(channel)));
         note($sformatf("%s snoop, trailing %0d cycles after leading: %0d cycles after the later copy",
                        channel_name(channel), offsets[k], u_model.snoop_latency_last));
         if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d, limit 7",
                                                           channel_name(channel), u_model.snoop_latency_last));
-        if (offsets[k] >= 0 && u_model.snoop_latency_last > 6) begin
+        // A same-cycle snoop data pair leaves one slot after its own, so only it may take 7 cycles
+        if ((offsets[k] > 0 || (offsets[k] == 0 && channel == CH_RSP)) && u_model.snoop_latency_last > 6) begin
           fail($sformatf("latency: %s snoop latency %0d with the trailing copy %0d cycles later, limit 6",
                          channel_name(channel), u_model.snoop_latency_last, offsets[k]));
         end
