@@ -38,3 +38,6 @@ top-31,hacksaw_lsc,global route,,,,"GRT-0116, 9.6% over 100%",,,"gaps between th
 top-32,hacksaw_lsc,global route,-43.9,-43.9,5.0,none (5.5% over 100%),,,"9.18 um channel across the line-buffer columns, gaps blocked: congestion unchanged, setup lost; not taken"
 top-33,hacksaw_lsc,global route,,,,"GRT-0116, 4.5% over 100%",,,"line buffer in rows along the north and south edges, table column beside the FIFO columns: routing fails at that wall; not taken"
 top-34,hacksaw_lsc,signoff (slack and electrical),26.1,0,7.7,none (2.2% over 100%),0,,"line buffer in one row along the south edge, table pair by u_crc_buf: 16 slew pins at SS, worst 0.486 ns, all on repair buffers (run so-34)"
+top-scan40,hacksaw_lsc,placement,56.5,0,-9.9,,,,"40 scan chains: 39 clk chains of 423 to 436 flops and an hclk chain of 224; floorplan check passes"
+top-35,hacksaw_lsc,signoff (slack and electrical),26.2,0,7.7,none (2.2% over 100%),0,,"top-34 with the routed repair on cut resistances and driver sizing: 1 slew pin at SS, 0.355 ns (run so-35)"
+top-36,hacksaw_lsc,signoff (slack and electrical),39.8,0,6.9,none (0.8% over 100%),0,,"rows with 2.16 um between FIFO columns, 40 scan chains: slack and slew pass at every corner, out_req_lcrdv without a port buffer (run so-36)"
