@@ -302,7 +302,18 @@ each gets a test when one becomes possible.
   reaches it (``lsc_cdc_handshake``, ``launch`` stuck at 1 on the hold
   register). The hold register's clock gate passes a clock only on a launch,
   so the two differ only while ``test_mode`` holds the gate open, and
-  functional operation keeps ``test_mode`` low.
+  functional operation keeps ``test_mode`` low. With ``test_mode`` high,
+  ``scan_en`` low and both clocks running, the good handshake returns the
+  hold register to its idle value in the cycle after the launch, so the core
+  loads the default control word and not the written one, while the mutant
+  delivers the written word. A simulation of the handshake alone showed both.
+  The specification defines ``test_mode`` high only for scan patterns and
+  promises nothing about register writes in that state, so a test may check
+  neither result. The crossing bounds of :doc:`interface` (section Crossing
+  latency) are met only with ``test_mode`` low, although that section does
+  not say so. In a scan pattern the two differ in the captured hold
+  register, which the RTL cannot show, because ``scan_out`` is tied to zero
+  until scan insertion.
 * The timeout scan starting at entry 16 after ``rst_n`` instead of entry 0.
   The specification promises a timeout within ``SNOOP_ENTRIES`` + 3 cycles of
   the count passing the limit, and not the order in which the scan visits the
