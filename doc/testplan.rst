@@ -323,7 +323,12 @@ each gets a test when one becomes possible.
   reach no output.
 * Bit 2 of the broadcast address stuck at 0 in the range compare of a
   64-deep collar. Only bit 6 decides whether an address is below 64, so the
-  compare does not change.
+  compare does not change. The mutant is equivalent, but the sign-off's
+  proof of that does not finish on the whole top, so it stays a survivor
+  instead of being replaced. ``make checks-mutant-equivalence`` evaluates
+  the compare from the RTL for all 128 addresses with the bit held and finds
+  no difference. With bit 6 held instead (``CHECKS_MUTANT_BIT=6``) it fails
+  on 64 addresses.
 * A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
   then neither writes nor compares that macro, which shows only as a missing
   fail bit for a faulty macro. The bench cannot make a macro fail.

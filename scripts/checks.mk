@@ -237,7 +237,17 @@ checks-macro-paths: $(filter %.v,$(CHECKS_MACRO_RUNS)) $(CHECKS_SCRIPTS)/macro_p
 
 .PHONY: checks-macro-paths
 
+# Equivalence of the surviving mutant of a 64-deep collar's range compare, which sign-off's
+# proof leaves undecided on the whole top. Holding bit 6 instead must fail:
+# make checks-mutant-equivalence CHECKS_MUTANT_BIT=6
+CHECKS_MUTANT_BIT ?= 2
+checks-mutant-equivalence:
+	$(PYTHON) tests/mutant_range_compare.py --bit $(CHECKS_MUTANT_BIT) --depth 64
+
+.PHONY: checks-mutant-equivalence
+
 # Every own check, on the final databases unless others are named
-checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist checks-macro-paths
+checks: checks-scan checks-xcheck checks-timing checks-vt checks-clock checks-bist checks-macro-paths \
+  checks-mutant-equivalence
 
 .PHONY: checks
