@@ -41,3 +41,4 @@ top-34,hacksaw_lsc,signoff (slack and electrical),26.1,0,7.7,none (2.2% over 100
 top-scan40,hacksaw_lsc,placement,56.5,0,-9.9,,,,"40 scan chains: 39 clk chains of 423 to 436 flops and an hclk chain of 224; floorplan check passes"
 top-35,hacksaw_lsc,signoff (slack and electrical),26.2,0,7.7,none (2.2% over 100%),0,,"top-34 with the routed repair on cut resistances and driver sizing: 1 slew pin at SS, 0.355 ns (run so-35)"
 top-36,hacksaw_lsc,signoff (slack and electrical),39.8,0,6.9,none (0.8% over 100%),0,,"rows with 2.16 um between FIFO columns, 40 scan chains: slack and slew pass at every corner, out_req_lcrdv without a port buffer (run so-36)"
+top-37,hacksaw_lsc,signoff (slack and electrical),15.1,0,6.3,none (1.5% over 100%),0,,"top-36 with the same-cycle snoop pairs through the line buffer and the port buffers kept: slack and every electrical item pass (run so-37)"
