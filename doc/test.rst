@@ -121,36 +121,35 @@ macro and a second mux on ``waddr_in[2]`` of the CRC table macro (``tests/cases/
 
    make checks-macro-paths CHECKS_MACRO_RUNS="bad build/checks/macro_paths/bad.v"
 
-It fails on both pins, with the 52 pins of the result below::
+On the synthesized netlist of commit 52b69c2 it fails on both pins and on no other::
 
    macro-paths: bad: u_req_ordered.g_lane[0]...u_macro/rdata_out[5]: logic on the read path: case_read_and (AND2x2_ASAP7_75t_L)
    macro-paths: bad: u_snoop.u_crc.g_ram64.u_ram.u_macro/waddr_in[2]: case_address_mux (AO22x1_ASAP7_75t_L) drives the pin, mode flop 2 cells back
-   checks-macro-paths: bad: FAIL, 54 pins with an added gate
+   checks-macro-paths: bad: FAIL, 2 pins with an added gate
 
-Results on the build of run make-signoff-2 (commit fa5be3c), pins of all 22 macros:
+Results on the build of run make-signoff-3 (commit 52b69c2), pins of all 22 macros:
 
 =================================  ===========  ========
 Figure                             synthesized  final
 =================================  ===========  ========
 read bits to a flop                1,392        1,392
 read bits unused                   16           16
-inverters on read data             16           16
+inverters on read data             20           20
 buffers on read data               0            0
-inputs through the collar mux      1,752        1,752
+inputs through the collar mux      1,804        1,804
 inputs tied                        1,344        1,344
-inverters on inputs                76           76
-buffers on inputs                  0            350
+inverters on inputs                4            4
+buffers on inputs                  0            199
 clock pins, all from ``clk``       44           44
-pins failing                       52           52
+pins failing                       0            0
 =================================  ===========  ========
 
-Both runs FAIL. The 52 pins are ``wdata_in[63:12]`` of the payload macro (``u_snoop.u_payload``).
-Synthesis merged the collar mux into the payload data select in front of it, so each of these pins is
-driven by an ``OA331`` gate, and the ``mode`` flop enters two gates back (on ``wdata_in[63]`` through an
-``OR3``, an ``OR2`` and a second ``OA331`` gate). This is a listed miss until synthesis keeps the collar
-mux as its own gate. Read data passes: the 16 inverters are synthesis's, on 16 bits of the first REQ
-FIFO macro, and layout added no cell on any read bit. The 16 unused bits are ``rdata_out[63:48]`` of the
-last DAT FIFO macro, which only the compare reads.
+Both runs pass. The inverters on read data are synthesis's, ahead of flops, and layout added no cell on
+any read bit. The 16 unused bits are ``rdata_out[63:48]`` of the last DAT FIFO macro, which only the
+compare reads. On the build of run make-signoff-2 (commit fa5be3c) both runs failed on 52 pins,
+``wdata_in[63:12]`` of the payload macro: synthesis had merged the collar mux into the payload data
+select in front of it. The same-cycle pair change left the payload macro a single write source, and
+the mux stands on its own again.
 
 The check has these limits:
 
