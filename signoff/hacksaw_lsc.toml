@@ -53,7 +53,7 @@ reason = "scan flops, chains and the scan_en buffer tree are put in by the flow 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold each chain's data for half a cycle where it enters or leaves a CRC block, whose registers sit on the block's own clock tree"
+reason = "lockup latches hold each chain's data for half a cycle wherever it passes from one clock branch to another: into or out of a CRC block, whose registers sit on the block's own clock tree, and between the branches of two clock gates"
 
 # Static IR drop
 # Every SRAM is taken at 2 mW. The SoC grid feeds the M9 straps at footprints 30 um apart,
