@@ -357,7 +357,8 @@ Limitations found
        500.
      - serious (target)
      - The scan ports grew to 40 after the RTL freeze. The 39 ``clk`` chains
-       hold 423 to 436 flops and the ``hclk`` chain 224 (run top-scan40).
-     - Floorplan check and scan-shift check on the placed top (run
-       top-scan40). The scan-shift check on the final layout has not been run
-       with 40 chains yet.
+       hold 402 to 404 flops and the ``hclk`` chain 224 in the final layout
+       (run make-signoff-3).
+     - Floorplan check on the placed top (run top-scan40), and the scan-shift
+       check through all 40 chains of the final layout (``make checks``, run
+       make-signoff-3).

@@ -113,7 +113,8 @@ was set at first synthesis to the value whose total comes nearest 48,000
 cells over all levels. That value is 32, with 54,448 cells. The table macros
 follow it in depth, and it sets the snoop rate (see `Snoop rate`_).
 
-After scan insertion the top has 16,975 scan flops (run top-scan40), against
+After scan insertion the top has 16,975 scan flops (run top-scan40), and
+15,949 once the same-cycle bypass registers left (run make-signoff-3), against
 the 12,000 that the plan counted. `Scan and clock gating`_ gives the effect on the chains.
 
 Memories
@@ -1061,9 +1062,10 @@ The requirements limit a chain to 500 flops. The port list of the RTL freeze
 had 32 scan ports, and the floorplan check on the placed top failed with 31
 ``clk`` chains of 539 to 541 flops, because the scan flops need 34 chains of
 500. The scan ports were therefore widened to 40 after the freeze. In the
-placed top of run top-scan40 the 39 ``clk`` chains hold 423 to 436 flops and
+placed top of run top-scan40 the 39 ``clk`` chains held 423 to 436 flops and
 the ``hclk`` chain 224, with 16,975 flops and 1,227 lockup latches on the
-chains. The ``clk`` chains can take 19,500 flops, which also holds the 17,639
+chains. In the final layout of run make-signoff-3 they hold 402 to 404 flops
+and 224, with 15,949 flops and 1,281 lockup latches. The ``clk`` chains can take 19,500 flops, which also holds the 17,639
 ``clk`` flops that run top-02 counted at 64 snoop entries.
 
 Clock gates are integrated clock-gating cells behind the wrapper

@@ -90,9 +90,9 @@ The chains are longer than the specification's limit of 500 flops, because the s
 need more chains of 500 than the top has scan ports (see :doc:`specification`, section Scan and clock
 gating).
 
-Every chain is within the specification's limit of 500 flops. In the placed top of run top-scan40 the
-``clk`` chains hold 423 to 436 flops and the ``hclk`` chain 224, so a full load takes 436 shift cycles.
-The lengths of the final layout are those of the hand-off file.
+Every chain is within the specification's limit of 500 flops. In the final layout of run
+make-signoff-3 the ``clk`` chains hold 402 to 404 flops and the ``hclk`` chain 224, so a full load
+takes 404 shift cycles. The hand-off file gives the lengths of the layout it comes with.
 
 Own check of the macro paths
 ----------------------------
