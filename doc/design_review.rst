@@ -358,7 +358,7 @@ Limitations found
      - serious (target)
      - The scan ports grew to 40 after the RTL freeze. The 39 ``clk`` chains
        hold 402 to 404 flops and the ``hclk`` chain 224 in the final layout
-       (run make-signoff-3).
+       (run make-signoff-4).
      - Floorplan check on the placed top (run top-scan40), and the scan-shift
        check through all 40 chains of the final layout (``make checks``, run
-       make-signoff-3).
+       make-signoff-4).

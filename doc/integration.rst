@@ -9,8 +9,13 @@ around an instance, in the order in which you need it. The ports, registers
 and budgets are in :doc:`interface`, the behaviour is in
 :doc:`specification`, and the test modes are in :doc:`test`.
 
-The measured figures below come from run make-signoff-2, the last whole
-sign-off of the top (commit fa5be3c), unless another run is named.
+The measured figures below come from run make-signoff-4, the whole build
+and sign-off of release 1.0 (commit f98ada2), unless another run is named.
+In that run ``lsc_crc`` is signed off. The top passes every sign-off check of
+its layout, timing and function except one: its testbench catches 25 of 30
+drawn mutants against a bar of 26, and one survivor is an equivalent mutant
+whose proof the sign-off command cannot finish. The views are therefore
+those of a block that is not signed off at the top level.
 
 Placement
 ---------
@@ -121,11 +126,11 @@ from the testbench's sustained workload at the typical corner and 1.06 GHz.
    * - Figure
      - Value
    * - Static IR drop at the top, VDD and VSS
-     - 2.10% and 1.77% (at most 2.5%)
+     - 2.12% and 1.83% (at most 2.5%)
    * - Static IR drop inside ``lsc_crc``
-     - 0.22% on each rail (at most 0.5%)
+     - 0.22% on VDD and 0.21% on VSS (at most 0.5%)
    * - Power of one instance, workload at the typical corner
-     - 237.9 mW
+     - 234.1 mW
 
 The drop of your own grid down to the M9 straps comes on top of these
 figures and is yours to budget within the SoC's supply limit.
@@ -151,8 +156,8 @@ Clocks and modes
      - The tester drives both ``clk`` and ``hclk`` in scan shift
 
 The block's clock trees are built. From the ``clk`` pin to its registers the
-insertion delay was 291.2 to 389.9 ps at the slow corner (own clock check on
-the build of make-signoff-2). The Liberty views carry the insertion delay of
+insertion delay was 264.0 to 357.0 ps at the slow corner (own clock check on
+the build of make-signoff-4). The Liberty views carry the insertion delay of
 each clock pin as its clock tree path, so balance your tree to it.
 
 The modes are selected by static pins, with ``func`` for normal operation:

@@ -543,7 +543,9 @@ about 4 ``clk`` plus 4 ``hclk`` cycles from launch to acknowledge. The control
 word and the clear requests are sent when needed, and the status word is sent
 again as soon as each transfer is acknowledged. The bounds below are derived
 from the handshakes with some margin. They are in ``hclk`` cycles and hold
-whenever both domains are out of reset.
+whenever both domains are out of reset and ``test_mode`` is low. With
+``test_mode`` high the handshakes' clock gates stay open, and a written
+control word need not reach the core (see :doc:`test`).
 
 .. list-table::
    :header-rows: 1

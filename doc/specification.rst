@@ -114,8 +114,9 @@ cells over all levels. That value is 32, with 54,448 cells. The table macros
 follow it in depth, and it sets the snoop rate (see `Snoop rate`_).
 
 After scan insertion the top has 16,975 scan flops (run top-scan40), and
-15,949 once the same-cycle bypass registers left (run make-signoff-3), against
-the 12,000 that the plan counted. `Scan and clock gating`_ gives the effect on the chains.
+15,949 once the same-cycle bypass registers left (run make-signoff-4),
+against the 12,000 that the plan counted. `Scan and clock gating`_ gives the
+effect on the chains.
 
 Memories
 ~~~~~~~~
@@ -1064,9 +1065,10 @@ had 32 scan ports, and the floorplan check on the placed top failed with 31
 500. The scan ports were therefore widened to 40 after the freeze. In the
 placed top of run top-scan40 the 39 ``clk`` chains held 423 to 436 flops and
 the ``hclk`` chain 224, with 16,975 flops and 1,227 lockup latches on the
-chains. In the final layout of run make-signoff-3 they hold 402 to 404 flops
-and 224, with 15,949 flops and 1,281 lockup latches. The ``clk`` chains can take 19,500 flops, which also holds the 17,639
-``clk`` flops that run top-02 counted at 64 snoop entries.
+chains. In the final layout of run make-signoff-4 they hold 402 to 404 flops
+and 224, with 15,949 flops and 1,281 lockup latches. The ``clk`` chains can
+take 19,500 flops, which also holds the 17,639 ``clk`` flops that run top-02
+counted at 64 snoop entries.
 
 Clock gates are integrated clock-gating cells behind the wrapper
 ``lsc_icg``. Their test enable is ``test_mode`` or ``scan_en``, so every gate
@@ -1211,8 +1213,8 @@ below about 2.8 ohm for a lumped load. Doubling the pitch to 60 um would
 cut that to about 0.7 ohm, because it quadruples the current per point. The
 feed points are therefore placed about 30 um apart over the whole core, which
 also covers the macro rows. Inside ``lsc_crc`` the sign-off IR check measured
-0.26% (run crc-03), and at the top 2.10% on VDD and 1.77% on VSS (run
-make-signoff-2, with the earlier macro columns).
+0.22% on VDD and 0.21% on VSS, and at the top 2.12% on VDD and 1.83% on VSS
+(run make-signoff-4).
 
 Verification
 ------------

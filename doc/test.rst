@@ -16,8 +16,8 @@ w0, down r0 w1, down r1 w0, up r0, which is 10 operations on each of 128 address
 its own read data and keeps a sticky fail bit. A 64-deep macro ignores the addresses above its depth.
 
 A run takes 1,288 cycles from the rising edge of ``bist_start`` to ``bist_done``: 1,280 operation
-cycles and 8 cycles for the last compares. The testbench's bist run measured the same in run
-make-signoff-2, and the requirement is at most 2,000.
+cycles and 8 cycles for the last compares. The testbench's bist run measured the same in runs
+make-signoff-2 and make-signoff-4, and the requirement is at most 2,000.
 
 =================  =========  ===============================================================
 Pin                Direction  Use
@@ -86,12 +86,8 @@ and the chain's output are inverted. It is traced from the final database by ``f
 during ``make handoff``, so it follows every buffer that repair added. Plan the tester's shift time for
 the longest chain that it lists.
 
-The chains are longer than the specification's limit of 500 flops, because the scan flops of the design
-need more chains of 500 than the top has scan ports (see :doc:`specification`, section Scan and clock
-gating).
-
 Every chain is within the specification's limit of 500 flops. In the final layout of run
-make-signoff-3 the ``clk`` chains hold 402 to 404 flops and the ``hclk`` chain 224, so a full load
+make-signoff-4 the ``clk`` chains hold 402 to 404 flops and the ``hclk`` chain 224, so a full load
 takes 404 shift cycles. The hand-off file gives the lengths of the layout it comes with.
 
 Own check of the macro paths
@@ -121,13 +117,13 @@ macro and a second mux on ``waddr_in[2]`` of the CRC table macro (``tests/cases/
 
    make checks-macro-paths CHECKS_MACRO_RUNS="bad build/checks/macro_paths/bad.v"
 
-On the synthesized netlist of commit 52b69c2 it fails on both pins and on no other::
+On the synthesized netlist of run make-signoff-4 (commit f98ada2) it fails on both pins and on no other::
 
    macro-paths: bad: u_req_ordered.g_lane[0]...u_macro/rdata_out[5]: logic on the read path: case_read_and (AND2x2_ASAP7_75t_L)
    macro-paths: bad: u_snoop.u_crc.g_ram64.u_ram.u_macro/waddr_in[2]: case_address_mux (AO22x1_ASAP7_75t_L) drives the pin, mode flop 2 cells back
    checks-macro-paths: bad: FAIL, 2 pins with an added gate
 
-Results on the build of run make-signoff-3 (commit 52b69c2), pins of all 22 macros:
+Results on the build of run make-signoff-4 (commit f98ada2), pins of all 22 macros:
 
 =================================  ===========  ========
 Figure                             synthesized  final
@@ -139,7 +135,7 @@ buffers on read data               0            0
 inputs through the collar mux      1,804        1,804
 inputs tied                        1,344        1,344
 inverters on inputs                4            4
-buffers on inputs                  0            199
+buffers on inputs                  0            175
 clock pins, all from ``clk``       44           44
 pins failing                       0            0
 =================================  ===========  ========

@@ -310,8 +310,8 @@ each gets a test when one becomes possible.
   The specification defines ``test_mode`` high only for scan patterns and
   promises nothing about register writes in that state, so a test may check
   neither result. The crossing bounds of :doc:`interface` (section Crossing
-  latency) are met only with ``test_mode`` low, although that section does
-  not say so. In a scan pattern the two differ in the captured hold
+  latency) hold only with ``test_mode`` low, as that section says. In a scan
+  pattern the two differ in the captured hold
   register, which the RTL cannot show, because ``scan_out`` is tied to zero
   until scan insertion.
 * The timeout scan starting at entry 16 after ``rst_n`` instead of entry 0.
