@@ -42,3 +42,5 @@ top-scan40,hacksaw_lsc,placement,56.5,0,-9.9,,,,"40 scan chains: 39 clk chains o
 top-35,hacksaw_lsc,signoff (slack and electrical),26.2,0,7.7,none (2.2% over 100%),0,,"top-34 with the routed repair on cut resistances and driver sizing: 1 slew pin at SS, 0.355 ns (run so-35)"
 top-36,hacksaw_lsc,signoff (slack and electrical),39.8,0,6.9,none (0.8% over 100%),0,,"rows with 2.16 um between FIFO columns, 40 scan chains: slack and slew pass at every corner, out_req_lcrdv without a port buffer (run so-36)"
 top-37,hacksaw_lsc,signoff (slack and electrical),15.1,0,6.3,none (1.5% over 100%),0,,"top-36 with the same-cycle snoop pairs through the line buffer and the port buffers kept: slack and every electrical item pass (run so-37)"
+make-signoff-3,hacksaw_lsc,signoff (whole),,,,,,,"make signoff from a clean clone of 52b69c2: lsc_crc SIGNOFF PASS, top SIGNOFF OPEN on mutants alone; the machine shut down while the own checks ran (runs/top_12_release.rst)"
+make-signoff-4,hacksaw_lsc,signoff (whole),15.7,0,6.5,,0,10155.7,"make signoff from a clean clone of f98ada2: lsc_crc SIGNOFF PASS, top SIGNOFF OPEN on mutants alone (listed); every own check and the hand-off pass; overflow not read (runs/top_12_release.rst)"

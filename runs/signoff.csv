@@ -17,28 +17,28 @@ hacksaw_lsc,bench_snoop_latency_cycles,7
 hacksaw_lsc,bench_snoop_rate_skew120_per_kcycle,261
 hacksaw_lsc,bench_snoop_rsp_per_kcycle_skew0,1000
 hacksaw_lsc,bench_snoop_rsp_per_kcycle_skew1,1000
-hacksaw_lsc,cell_area_um2,10945.5
+hacksaw_lsc,cell_area_um2,10155.7
 hacksaw_lsc,core_area_um2,37418.2
 hacksaw_lsc,die_area_um2,38294.8
 hacksaw_lsc,excepted_endpoints,756
 hacksaw_lsc,exceptions,15
-hacksaw_lsc,hold_slack_ns,0.007937
+hacksaw_lsc,hold_slack_ns,0.006028
 hacksaw_lsc,max_delays_ns,10.943
 hacksaw_lsc,period_ns,0.943
-hacksaw_lsc,power_mw,237.925
-hacksaw_lsc,setup_slack_ns,0.041412
-hacksaw_lsc,synth_cells,40860
-hacksaw_lsc,timed_endpoints,118072
-hacksaw_lsc,wire_length_um,1.13297e+06
-lsc_crc,cell_area_um2,441.803
+hacksaw_lsc,power_mw,234.1
+hacksaw_lsc,setup_slack_ns,0.018385
+hacksaw_lsc,synth_cells,38727
+hacksaw_lsc,timed_endpoints,112975
+hacksaw_lsc,wire_length_um,994411
+lsc_crc,cell_area_um2,441.293
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68
 lsc_crc,excepted_endpoints,0
 lsc_crc,exceptions,2
-lsc_crc,hold_slack_ns,0.014592
+lsc_crc,hold_slack_ns,0.015018
 lsc_crc,period_ns,0.943
-lsc_crc,power_mw,2.32298
-lsc_crc,setup_slack_ns,0.070828
+lsc_crc,power_mw,2.32291
+lsc_crc,setup_slack_ns,0.063837
 lsc_crc,synth_cells,2522
 lsc_crc,timed_endpoints,291
-lsc_crc,wire_length_um,35534.3
+lsc_crc,wire_length_um,35622.1
