@@ -9,92 +9,136 @@ owns memory BIST and scan for its 22 SRAM macros, and carries the system cache's
 east half. It is built in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as a top level with one hardened
 partition, the CRC-32 tree `lsc_crc`, placed three times.
 
-![Routed top level](runs/hacksaw_lsc.png)
+![Floorplan of the final top level](runs/hacksaw_lsc_floorplan.png)
 
-The routed top (261.7 x 146.3 um die; runs top-24, top-25, make-signoff-1 and -2 give the same layout, and
-this picture): the three CRC blocks stand at the west and north-east corners, the SRAM columns lie under
-the M8 and M9 supply mesh, the leading copy enters on the north edge, the trailing copy on the south and
-the outbound port leaves on the east.
+The final top (261.7 x 146.3 um die, run make-signoff-4), drawn from its DEF without routing: the 22
+SRAMs in light blue, the three `lsc_crc` blocks in pink (`u_crc_lead` and `u_crc_trail` at the west
+edge, `u_crc_buf` at the north-east corner), the placed cells in grey, and the pins as a coloured line
+on their edge: leading copy green (north), trailing copy purple (south), outbound port orange (east),
+fill bus blue (north-east and south-east), and AHB, clocks, resets, test, BIST and fault red (west).
+The twelve FIFO macros stand in two rows of pairs in the middle, the line buffer in one row along the
+south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed picture is
+`runs/hacksaw_lsc.png`; the floorplan and its congestion maps are in `runs/top_11_floorplan.rst`.
 
-**The design is not signed off.** `make signoff` ran twice from a clean checkout, the second time
-through to the end (run make-signoff-2, commit fa5be3c, `runs/top_10_make_signoff.rst`): `lsc_crc`
-gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, with 29 checks passed and electrical open on 19
-slew pins at SS, which `signoff/pending` lists. The
-slew misses lie on nets that cross the line-buffer SRAMs, where only M6 runs east to west, and that the
-router leads round to eight to eleven times their pin distance; four repairs on the routed and
-globally routed layout, and a wider gap between the SRAM pairs, moved them without closing them
-(`runs/top_09_slew_eco.rst`). The cure is a floorplan with more room to cross the SRAM block, which is
-open work.
+## Status
+
+**`lsc_crc` is signed off; the top is not.** One `make signoff` from a fresh clone with an empty
+build folder (run make-signoff-4, commit f98ada2, `runs/top_12_release.rst`) built both levels to GDS
+and gave:
+
+* `lsc_crc`: SIGNOFF PASS, and SIGNOFF PASS again with `--release` (commit 2b8ac64, run release-2).
+* `hacksaw_lsc`: SIGNOFF OPEN. Every check passes except mutants, which `signoff/pending` lists as a
+  limit of the sign-off command itself (a reason that starts with `tool:`): the benches catch 25 of
+  the 30 mutants drawn, one short of the bar of 26, and one of the five survivors (number 28) is
+  equivalent to the design, but sign-off's proof of that stops at its limit of 8 time frames, so it is
+  not replaced by another draw. The project's own `make checks-mutant-equivalence` stands in: it
+  evaluates the mutated compare for all 128 addresses and finds no difference (and fails when the
+  deciding bit is held instead). The other four survivors change no pin in any test that the
+  specification allows (test plan, section Mutants that no test can catch).
+  `--release` on the top (commit 2b8ac64, run release-2): SIGNOFF FAIL, 29 passed, failed: mutants
+  alone, since a release accepts no open item.
+* Own checks (`make -k checks`): every check passes: scan shift through all 40 chains, the reset X
+  check on the RTL and the synthesized netlist, flat timing in every mode at both corners, the Vt mix,
+  clocks, gate-level BIST with and without a forced fault on the synthesized and final netlists, the
+  macro path check on both netlists, and the mutant equivalence check.
+* `make handoff`: every view written to `build/handoff` and checked: the abstract against the GDS, the
+  slow Liberty against the port budgets, the scan and BIST descriptions against the documents, and a
+  read-back that times the views in every mode at both corners (func setup +17.5 ps at the slow corner,
+  hold +6.0 ps at the fast).
+
+Release 1.0 is tag `v1.0`, on the commit that records these runs. Its design, constraint, flow and
+sign-off configuration files are those of commit f98ada2, which run make-signoff-4 built, except the
+wording of the pending row. The hand-off views of the top come from that build and are **not signed
+off** at the top level, for the reason above.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
-record for each run that decided something). Sign-off runs are named by their output folder.
+record for each run that decided something); sign-off runs are named as their record names them.
+Before the floorplan, scan and snoop changes of this release, run make-signoff-2 (commit fa5be3c,
+`runs/top_10_make_signoff.rst`) had the top OPEN on 19 slew pins at SS; the record of make-signoff-4
+compares the two.
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fa5be3c, make-signoff-2 (also a0c65b0, make-signoff-1) | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, electrical open (slew) | fa5be3c, make-signoff-2 | open |
-| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +41.4 ps (slack check, 63 items); `lsc_crc` +70.8 ps | fa5be3c, make-signoff-2 | met |
-| hold at FF, uncertainty 8 ps | no negative slack | top +7.9 ps; `lsc_crc` +14.6 ps | fa5be3c, make-signoff-2 | met |
-| slew at every corner | Liberty and SDC limits | top: 19 pins over at SS, 3 at TT, 2 at FF; worst 0.444 ns against 0.32 ns | fa5be3c, make-signoff-2 | missed |
-| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000 at 20 cycles of skew | fa5be3c, make-signoff-2 bench and goals | met |
-| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 7b62f29, bench `latency` | met |
-| snoop latency after the later copy | at most 7 cycles | 7 | 7b62f29, bench `latency` | met |
-| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 7b62f29, bench `skew120` | missed |
-| cells over all levels | about 48,000 | 54,448 at first synthesis (top 46,882 + 3 x 2,522) | 924cf55, first synthesis | nearest of 32, 64 and 128 entries |
-| SLVT share of cells | at most 28% | 0% of 79,469 | fa5be3c, make-signoff-2 (`make -k checks`) | met |
-| scan chains | at most 500 flops | 31 clk chains of 539 to 541 flops | 7b62f29, floorplan check | missed |
-| scan shift through every chain | pattern through | 32 chains, 96 bits each, none wrong | fa5be3c, make-signoff-2 (`make -k checks`) | met |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and routed netlists, a stuck cell in macro 13 flags only it | fa5be3c, make-signoff-2 (bench and `make -k checks`) | met |
-| readout CRC of every snoop line | plan | not checked for same-cycle pairs | ea117e1, unit bench `crc_pair` | missed |
-| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.10% VDD, 1.77% VSS; `lsc_crc` 0.22% VDD, 0.22% VSS | fa5be3c, make-signoff-2 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass | fa5be3c, make-signoff-2 | met |
-| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | fa5be3c, make-signoff-2 | met |
-| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | fa5be3c, make-signoff-2 | met |
-| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 23.4 ps at SS (at most 47.2) | fa5be3c, make-signoff-2 | met |
-| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6%, branches 98.9% | fa5be3c, make-signoff-2 | met |
-| mutants | 85%, control 70% | 26 of 30, control 18 of 20 | fa5be3c, make-signoff-2 | met |
-| power on the workload | no limit; recorded | 237.9 mW at TT | fa5be3c, make-signoff-2 | estimate: SRAMs at 2 mW each |
-| placed netlist equal to the RTL | proof | equivalent, scan held off | 595c5f8, CI `equiv-top` | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 25 checks; with `--release` 27, lock and record compared | f98ada2, make-signoff-4; 2b8ac64, release-2 | met |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open (listed, `tool:`); with `--release` FAIL on mutants alone, 29 pass | f98ada2, make-signoff-4; 2b8ac64, release-2 | open |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +18.4 ps (63 items; shift +688 ps); `lsc_crc` +63.8 ps. Before: +41.4 ps (make-signoff-2) | f98ada2, make-signoff-4 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | top +6.0 ps; `lsc_crc` +15.0 ps. Before: +7.9 ps | f98ada2, make-signoff-4 | met |
+| slew and capacitance at every corner | Liberty and SDC limits | no pin over; worst slew 0.273 ns at SS against 0.32 ns. Before: 19 pins over at SS | f98ada2, make-signoff-4 | met |
+| die outline | at most 38,300 um2, 1.8:1 | 261.684 x 146.34 um, 38,295 um2 | f98ada2, make-signoff-4 | met |
+| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000; 1,000 at 120 cycles of skew on REQ and DAT | f98ada2, make-signoff-4 bench and goals | met |
+| snoop throughput, same-cycle and one-cycle skew | 1,000 per 1,000 cycles | 1,000 RSP and 1,000 DAT at skew 0 and 1 | f98ada2, make-signoff-4 bench | met |
+| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | f98ada2, make-signoff-4 bench | met |
+| snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | f98ada2, make-signoff-4 bench | met |
+| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | f98ada2, make-signoff-4 bench | missed (listed) |
+| readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed) | f98ada2, `tb/unit/snoop.sh` | met |
+| cells over all levels | about 48,000 | 46,243 at synthesis, buffers and ties aside (top 38,683 + 3 x 2,520) | f98ada2, make-signoff-4 | nearest of 32, 64 and 128 entries |
+| SLVT share of cells | at most 28% | 0% of 72,294 cells over all levels (all LVT) | f98ada2, make-signoff-4 (`make -k checks`) | met |
+| scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops | f98ada2, make-signoff-4 (`make -k checks`) | met |
+| scan shift through every chain | pattern through | 40 chains, 96 bits each, none wrong | f98ada2, make-signoff-4 (`make -k checks`) | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and final netlists, and a stuck bit in macro 13 flags only it | f98ada2, make-signoff-4 (bench and `make -k checks`) | met |
+| functional macro paths | no added gate on read data; one collar mux on inputs | both netlists pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; layout added 175 buffers on inputs and none on read data | f98ada2, make-signoff-4 (`make -k checks`) | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | f98ada2, make-signoff-4 | met (estimate: SRAMs have a typical view only) |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass, 0 router violations; DRC judges 81 of 405 windows, and four more draws (seeds 2 to 5) pass too | f98ada2, make-signoff-4 | met on the windows drawn |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | f98ada2, make-signoff-4 | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | f98ada2, make-signoff-4 | met |
+| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | f98ada2, make-signoff-4 | met |
+| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6% (954 of 958), branches 98.6% (359 of 364) | f98ada2, make-signoff-4 | met |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | f98ada2, make-signoff-4 | open: `tool:` row in `signoff/pending` |
+| power on the workload | no limit; recorded | 234.1 mW at TT, 180.0 mW of it in the macros and the CRC blocks | f98ada2, make-signoff-4 | estimate |
+| placed netlist equal to the RTL | proof | equivalent, scan held off | f98ada2, CI `equiv-top` | met |
 
-Flat timing across the hierarchy (`make checks-timing`, the top's netlist with each `lsc_crc` copy's
-netlist and parasitics) meets every mode at both corners: func setup +26.4 ps at SS and hold +9.7 ps at
-FF. Clock insertion at the top (`make checks-clock`): `clk` 291 to 390 ps at SS (mean 348 ps), 177 to
-242 ps at FF, `hclk` 131 to 135 ps at SS. Core utilization after routing is 55.7% (cells 10,946 um2,
-macros 9,911 um2). These figures come from `make -k checks` in run make-signoff-2 (commit fa5be3c;
-the same on the build of make-signoff-1, `runs/checks.rst`), whose reset X check, on the RTL and the
-synthesized netlists, passes too.
+Flat timing across the hierarchy (`make checks-timing`: the top's final netlist with each `lsc_crc`
+copy's netlist and parasitics, one mode and corner a run) meets every mode at both corners: func setup
++12.4 ps at SS and hold +6.4 ps at FF, where sign-off, which times `lsc_crc` through its Liberty views,
+reads +18.4 and +6.0 ps; before, in run make-signoff-2, +26.4 and +9.7 ps. Clock insertion at the top
+(`make checks-clock`): `clk` 264.0 to 357.0 ps at SS (mean 320.7 ps) and 155.0 to 217.0 ps at FF,
+`hclk` 120.4 to 126.8 ps at SS. Cells take 10,156 um2 and macros and blocks 9,911 um2 of the 37,418 um2
+core (54.1% by sign-off's placement figure). These figures come from `make -k checks` in run
+make-signoff-4 (commit f98ada2).
 
 ## RTL freeze
 
-The RTL is frozen at commit ea117e1. At 32 snoop entries the top has 46,882 cells before scan and
-about 16,900 scan flops after it, and with the 22 SRAMs (5,712 um2) and three CRC blocks (4,199 um2)
-the cells and macros take about 18,750 um2. At 50% utilization and 1.8:1 with the long edges north and
-south that gives a core of 259.5 x 144.2 um (37,418 um2) and a die of 261.7 x 146.3 um (38,295 um2).
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit ea117e1. At 32 snoop entries the top had 46,882 cells before scan, and
+with the 22 SRAMs (5,712 um2) and three CRC blocks (4,199 um2) the cells and macros took about
+18,750 um2. At 50% utilization and 1.8:1 with the long edges north and south that gave a core of
+259.5 x 144.2 um (37,418 um2) and a die of 261.7 x 146.3 um (38,295 um2), which the locked limits now
+hold. Two RTL changes came after the freeze, each with its reason:
+
+* `scan_in` and `scan_out` widened from 32 to 40 bits (commit ecc0cbf): the floorplan check failed
+  on 31 `clk` chains of 539 to 541 flops against the limit of 500.
+* Same-cycle snoop DAT pairs pass through the table, the line buffer and the readout CRC, and the
+  bypass registers left (commit 65fa3ed, merged in ed8fe35): the unit case `crc_pair` failed at every
+  table size, because those pairs left without the readout CRC check. The change was reviewed against
+  the specification before the RTL was written (design review, section Review of the same-cycle pair
+  change).
 
 ## Known limitations
 
-* 19 pins at the top miss the slew limit at SS (3 at TT, 2 at FF), on nets that cross the line-buffer
-  SRAMs, where only M6 runs east to west, and that the router leads round. The floorplan needs room to
-  cross the SRAM block (`runs/top_09_slew_eco.rst`).
-* The 31 `clk` scan chains hold 539 to 541 flops against the specification's 500: the 16,974 scan
-  flops at 32 snoop entries need 34 chains, and the port list gives 32 scan ports.
-* Same-cycle snoop DAT pairs leave without the readout CRC check, because the mux that fed them to
-  `u_crc_buf` made the top unroutable (run record top_07).
+* Top sign-off is open on mutants (above): 25 of 30 caught against 26, held by a limit of the
+  sign-off command's equivalence proof. The release run of the top therefore fails.
+* The snoop table carries 261 snoop responses per 1,000 cycles at 120 cycles of skew, against the
+  plan's one per cycle: 32 entries cannot hold 120 cycles of responses.
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
-  ready snoop entries. The integration notes ask for at least two, and 13 for full rate.
+  ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
+  with same-cycle pairs.
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows. Five draws passed
+  (`runs/top_12_release.rst`); windows that none of them drew were not checked.
+* The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
+  drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
   edges, because the kit's stripes, 24 nm from the signal pins, leave no access to them.
-* Two mutants of the control logic and four of the first draw survive, each explained in the test plan.
+* Two mutants of the control logic and five of the first draw survive, each explained in the test
+  plan.
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off of every level), the design tools
 listed in `tools/README.rst` (synthesis, place and route, simulation and equivalence; every call to
 them is in `tools/`), Verilator, OpenROAD, KLayout, Debian's `rumur` for the models and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `.ci/run` installs the Debian packages and
+checks that the other tools are present.
 
 | command | what it does |
 |---|---|
@@ -102,9 +146,11 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
-| `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST |
+| `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
 | `make signoff` | both levels from a clean build to GDS, sign-off of each, the own checks and the hand-off |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the BIST and scan description |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
+| `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4 |
+| `tb/unit/snoop.sh` | the snoop table's unit bench at 64, 32 and 128 entries |
 
 The documents are in `doc/`: the specification with its floorplan and clocking, the interface, the
 integration notes, the design review, the test plan, the models and the BIST and scan description.
