@@ -27,9 +27,10 @@ step                                   result
 =====================================  ==================================================================
 
 ``signoff run signoff/lsc_crc.toml --release`` on that build gave SIGNOFF PASS (27 passed). The release
-run of the top was cut by the same shutdown. The figures of the run that the documents took up (chain
-lengths, scan flops, lockup latches, the macro path check's counts) are those of make-signoff-4 below,
-which repeats it to the last digit.
+run of the top was cut by the same shutdown. Run make-signoff-4 below repeats its sign-off figures
+(setup, hold, IR drop, power, coverage, mutants, cells, area, port skew, clock slew) and the two own
+checks that had finished (flat timing, Vt mix) to the last digit, and the documents cite
+make-signoff-4.
 
 Run make-signoff-4: commit f98ada2
 ----------------------------------
@@ -71,8 +72,8 @@ decides. Sign-off's proof of its equivalence (``mutants/proofs/proof28.log`` of 
 the mutant stays a survivor instead of being replaced by another draw. ``make
 checks-mutant-equivalence`` evaluates the compare for all 128 addresses and finds no difference. The
 other four survivors of the first draw are explained in the test plan (section Mutants that no test
-can catch). The proof stops at the check's own frame limit and not at a time-out, so a larger
-``patience`` would not change it.
+can catch). The proof stops at the check's own frame limit and not at its time-out, so a larger
+``patience``, which multiplies time-outs, is not expected to change it; that was not tried.
 
 Figures of the top, before and after
 ------------------------------------
@@ -104,8 +105,7 @@ scan chains                     31 clk chains of 539 to 541 flops           39 c
 ==============================  ==========================================  ==========================================
 
 Setup fell by 23 ps and hold by 1.9 ps. The worst setup path is now an input: the trailing copy's
-DAT valid pin, under its port budget, into the enable of its port register's clock gate, whose clock
-pin sits early in the tree. Both margins stay positive at every corner and in every mode, and flat
+DAT valid pin, under its port budget, into the enable of its port register's clock gate. Both margins stay positive at every corner and in every mode, and flat
 timing across the hierarchy agrees (below).
 
 The flow's own figures for the top's final stage in this run: setup +15.7 ps and hold +6.5 ps with
@@ -142,7 +142,8 @@ mutant equivalence           bit 2 held at 0 changes the compare for none of 128
 ===========================  ====================================================================
 
 The bad input of the macro path check (``tests/cases/macro_paths_bad.py``) was run on the same
-synthesized netlist afterwards and failed on its two pins alone (``doc/test.rst``).
+synthesized netlist afterwards and failed on its two pins alone (test description, section Own
+check of the macro paths).
 
 ``make handoff`` wrote the GDS, LEF, Liberty for three corners, netlist, SPEF, per-mode SDC and the
 scan and BIST descriptions, and its checks passed: the abstract against the GDS (3,227 pins, 26
