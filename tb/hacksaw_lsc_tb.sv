@@ -360,6 +360,10 @@ module hacksaw_lsc_tb;
       step(1);
     end
     step(4);
+    if (!fault) begin
+      check_macros_idle(what);
+      check_macro_counts(what);
+    end
   endtask
 
   task automatic wait_sent(int limit, string what);
@@ -504,6 +508,7 @@ module hacksaw_lsc_tb;
     check_status(where);
   endtask
 
+  `include "lsc_tb_macros.svh"
   `include "lsc_tb_tests.svh"
 
   // Run the test named by +test
@@ -527,6 +532,7 @@ module hacksaw_lsc_tb;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     step(2);
+    note($sformatf("macro reads/writes%s", macro_counts()));
     $display("[%0d] %s: done, %0d fill cycles checked", cycle, test_name, fill_checked);
     finished = 1;
     if (error_count != 0) begin

@@ -489,18 +489,22 @@
     if (fault !== 1'b1) fail("resets: hresetn cleared the fault output");
   endtask
 
-  // Memory BIST through the pins and the registers
-  task automatic test_bist();
+  // One BIST run with stuck-at-one cells in the macros of a mask: the pins, the registers, the fault output
+  // and each macro's reads and writes, which are March C-'s five of each per row of the macro
+  task automatic bist_run(string name, logic [MACROS-1:0] faulty);
     // March C- over 128 addresses, then 8 cycles for the last compare
     localparam int BIST_CYCLES = 10 * 128 + 8;
     longint start;
-    bist_mode <= 1;
-    reset_core(8);
-    u_lead.want_link = 1;
-    u_trail.want_link = 1;
-    step(20);
+    longint reads_before[MACROS];
+    longint writes_before[MACROS];
+    note($sformatf("%s: bist_start with faulty macros 0x%06h", name, faulty));
+    for (int m = 0; m < MACROS; m++) begin
+      lsc_sram_sim::stuck[m] = faulty[m];
+      reads_before[m] = lsc_sram_sim::reads[m];
+      writes_before[m] = lsc_sram_sim::writes[m];
+    end
+    if (faulty != 0) u_model.predict(CAUSE_BIST, BIST_CYCLES + 40, "BIST run over stuck cells");
     // Hold bist_start high for the whole run: only its rising edge may start the controller
-    note("bist_start");
     bist_start <= 1;
     step(1);
     start = cycle;
@@ -508,25 +512,55 @@
       if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
       if (out_linkactivereq) fail("bist: the outbound link was requested in BIST mode");
       if (cycle - start > 2000) begin
-        fail("bist: bist_done did not rise within 2,000 cycles");
+        fail($sformatf("%s: bist_done did not rise within 2,000 cycles", name));
         return;
       end
       step(1);
     end
     bist_start <= 0;
-    $display("FIGURE bist_cycles %0d", cycle - start);
-    note($sformatf("bist_done after %0d cycles, bist_fail %0d", cycle - start, bist_fail));
+    if (faulty == 0) $display("FIGURE bist_cycles %0d", cycle - start);
+    note($sformatf("%s: bist_done after %0d cycles, bist_fail %0d", name, cycle - start, bist_fail));
     if (cycle - start != BIST_CYCLES) begin
-      fail($sformatf("bist: bist_done after %0d cycles, the run takes %0d", cycle - start, BIST_CYCLES));
+      fail($sformatf("%s: bist_done after %0d cycles, the run takes %0d", name, cycle - start, BIST_CYCLES));
     end
-    if (bist_fail !== 1'b0) fail("bist: bist_fail is high on good macros");
-    step(10);
-    expect_register(REG_BIST_STATUS, 32'h1, 32'h3);
-    expect_register(REG_BIST_FAIL, 32'h0, 32'h3F_FFFF);
-    if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
+    if (bist_fail !== (faulty != 0)) fail($sformatf("%s: bist_fail is %0d", name, bist_fail));
+    for (int m = 0; m < MACROS; m++) begin
+      automatic longint reads = lsc_sram_sim::reads[m] - reads_before[m];
+      automatic longint writes = lsc_sram_sim::writes[m] - writes_before[m];
+      if (reads != 5 * macro_depth(m) || writes != 5 * macro_depth(m)) begin
+        fail($sformatf("%s: %s read %0d and written %0d times, March C- takes %0d of each", name, macro_name(m),
+                       reads, writes, 5 * macro_depth(m)));
+      end
+    end
+    check_macros_idle(name);
+    expect_register(REG_BIST_STATUS, (faulty != 0) ? 32'h3 : 32'h1, 32'h3);
+    expect_register(REG_BIST_FAIL, 32'(faulty), 32'h3F_FFFF);
+    if (fault !== (faulty != 0)) fail($sformatf("%s: the fault output is %0d after the run", name, fault));
+    if (faulty != 0) check_status(name);
+    for (int m = 0; m < MACROS; m++) lsc_sram_sim::stuck[m] = 0;
+  endtask
 
-    // Leave BIST mode and carry traffic
+  // Memory BIST through the pins and the registers: good macros, a stuck cell in every macro, then in one
+  task automatic test_bist();
+    // The DAT FIFO macro of lane 8: a faulty macro alone must flag only its own bit
+    localparam int ONE_MACRO = M_DAT + 8;
+    bist_mode <= 1;
+    reset_core(8);
+    u_lead.want_link = 1;
+    u_trail.want_link = 1;
+    step(20);
+    bist_run("good macros", '0);
+    if (lead_linkactiveack || trail_linkactiveack) fail("bist: a copy link was acknowledged in BIST mode");
+    reset_core(8);
+    step(4);
+    bist_run("every macro faulty", '1);
+    reset_core(8);
+    step(4);
+    bist_run("one macro faulty", MACROS'(1) << ONE_MACRO);
+
+    // Leave BIST mode in reset and carry traffic
     bist_mode <= 0;
+    reset_core(8);
     links_up();
     mirror_skew = 10;
     offer_stream(CH_REQ, 200, cycle + 2);
