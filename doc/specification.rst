@@ -1046,6 +1046,82 @@ and inverter pairs for slew, load and hold. Any other cell breaks the rule,
 including a collar mux that synthesis has merged into the logic in front of
 it, because the BIST select then passes more than one gate to reach the macro.
 
+Macro accesses and power
+------------------------
+
+The 22 macros take a large part of the block's power, so each one is enabled
+only for an access whose data the logic keeps or uses. The table gives every
+access that the design makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Macro
+     - Written
+     - Read
+   * - REQ and DAT skew FIFO
+     - Once for each ordered flit of the leading copy, in all macros of the
+       FIFO together
+     - Once for each trailing ordered flit that pops the head, in all macros
+       of the FIFO together
+   * - Snoop payload
+     - Once for each first arrival on RSP or DAT. A same-cycle RSP pair
+       writes nothing
+     - Once for each later arrival that is decided against its entry, and
+       once for each ready entry that is read out
+   * - Snoop CRC
+     - Once for each first arrival of snoop data, into its half by the write
+       mask
+     - With the payload macro (exception 1)
+   * - Line buffer
+     - By every leading snoop DAT flit that its port register takes, in all
+       eight macros together (exception 2)
+     - By a trailing snoop DAT port register (exception 3), by a
+       leading-later arrival or a same-cycle pair that is read out at once,
+       and by a ready readout, in all eight macros together
+
+No macro is read or written in these states:
+
+* in reset, at every clock edge after one at which ``rst_n`` was asserted,
+* while the block is quiet after a fault, apart from the line buffer
+  (exceptions 2 and 3). A FIFO read launched in the last cycle before the
+  fault completes in the first quiet cycle,
+* while nothing is pending, that is with no flit in a port register, queue,
+  skew FIFO, table entry or pipeline stage, and no BIST run.
+
+In BIST mode the controller alone drives the macros. A run writes and reads
+every row of each macro five times (March C-), which is 640 writes and 640
+reads on a 128-deep macro and 320 of each on a 64-deep one. Nothing is
+accessed between runs.
+
+The design keeps three exceptions to this rule:
+
+#. The CRC macro shares the payload macro's read enable, so it is also read
+   for RSP entries, whose rows it does not hold. On the workload run of the
+   testbench that is one unused read for each of its 2,000 RSP responses.
+   A separate enable
+   needs a change of the frozen RTL and of the layout, which this release
+   does not make.
+#. A leading snoop DAT flit writes its line from its port register, before
+   the table has decided on it, because the line must be in the buffer at
+   edge 2 of the edge table. A flit that collides, or one that arrives while
+   the block is quiet, therefore writes a line that is never read, eight
+   macro writes each.
+#. A trailing snoop DAT port register reads its line at once, because a
+   trailing-later response needs the line at edge 2 to leave within 6
+   cycles. When the trailing copy came first, that read finds no line and
+   the line is read again when the leading copy arrives or as a ready
+   readout. This also happens while the block is quiet. Each such flit costs
+   eight macro reads. In the snoop_cases run of the testbench the line buffer
+   was read 707 times for 526 snoop data responses and 531 trailing flits.
+
+The kit's typical views give each macro's energy per clock edge on its clock
+pins and a small energy per toggle of its enable pins, whether or not it
+reads or writes. The power figure of sign-off therefore does not change with
+these accesses, and their cost in a real register file, which spends its read
+and write energy per access, cannot be given from the views.
+
 Scan and clock gating
 ---------------------
 
@@ -1220,7 +1296,10 @@ Verification
 ------------
 
 The reference model and the self-checking testbench at the top are written
-from this specification, and drive the block only through its pins. The snoop
+from this specification, and drive the block only through its pins. The
+SRAM simulation models count each macro's reads and writes at its pins and
+can hold one cell stuck at one, and the testbench checks those counts against
+`Macro accesses and power`_ in every run. The snoop
 table also has a unit testbench, and the snoop protocol is model-checked with
 two Murphi models (``make model``, see :doc:`models`). :doc:`testplan` lists
 the runs and what each covers.
@@ -1250,9 +1329,9 @@ the runs and what each covers.
 
 All eleven runs of the top testbench pass on the RTL with 32 entries in
 Verilator 5.046. The rates are counted over the window from the first to the
-last flit out. The readout CRC mismatch and BIST failure causes cannot be
-raised from the pins of a good design. The gate-level BIST run on the
-synthesized netlist covers the BIST failure cause, with one stuck macro.
+last flit out. The readout CRC mismatch cause cannot be raised from the pins
+of a good design. The bist run raises the BIST failure cause with a stuck cell
+in every macro, and then in one.
 
 The snoop unit testbench passes all 37 of its runs at 32, 64 and 128 entries,
 and its self-test run (inject) rejects a wrong expectation as it must at

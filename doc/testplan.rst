@@ -10,6 +10,13 @@ pairs their flits and predicts what must leave on the outbound port and which
 fault causes must be raised. The bench reads ``SNOOP_ENTRIES`` from the package
 and overrides no parameter, so it runs unchanged at every table size.
 
+The SRAM simulation models in ``sim/`` carry two hooks for the bench, in the
+package ``lsc_sram_sim``. Each model counts the reads and writes at its own
+pins, and can return one cell stuck at one (word 21, bit 11). A model finds its
+macro number, in the bit order of ``BIST_FAIL``, from its instance path, which
+the RTL and the netlists print differently, so the same checks run on every
+view. The bench never names an instance inside the design.
+
 Running the bench
 -----------------
 
@@ -23,8 +30,9 @@ design, such as a netlist with its cell models.
 
 A run passes when its last line is ``BENCH PASS``. It stops at the first error
 and prints ``BENCH FAIL`` with the reason. Every run has a watchdog of 200,000
-cycles (``+watchdog=N``). Two plusargs help you find a failure: ``+trace``
-prints every credit and flit at the pins, and ``+fault_wait=N`` with
+cycles (``+watchdog=N``). Three plusargs help you find a failure: ``+trace``
+prints every credit and flit at the pins, ``+macro_trace`` prints every clock
+edge's macro reads and writes by group, and ``+fault_wait=N`` with
 ``+timeout_deadline=N`` waits longer for a fault that did not come in time.
 
 The bench acts a fifth of a period after each rising edge of ``clk`` and
@@ -58,6 +66,9 @@ Bench components
        starts in the current cycle
    * - ``tb/lsc_tb_model.sv``
      - Reference model and outbound scoreboard
+   * - ``tb/lsc_tb_macros.svh``
+     - Macro access checks against :doc:`specification` (section Macro
+       accesses and power), included in the top module
    * - ``tb/lsc_tb_pkg.sv``
      - Flit builders, stimulus queues and the control word the core should hold
 
@@ -100,6 +111,8 @@ Checks in every test
   ``ahb_hreadyout`` is high.
 * ``fill_out`` equals ``fill_in`` of two cycles earlier in every cycle,
   through both resets.
+* Each macro is accessed as :doc:`specification` (section Macro accesses and
+  power) allows. The checks are listed in `Macro access checks`_.
 * Nothing is judged before the first reset has acted.
 
 Tests
@@ -168,7 +181,13 @@ The last column refers to the design review, section Review of the plan
        Checks ``bist_done`` after exactly 1,288 cycles (10N over 128
        addresses and 8 cycles for the last compare), ``bist_fail`` low,
        ``BIST_STATUS`` and ``BIST_FAIL``, and that no link is acknowledged or
-       requested. Then traffic after BIST mode ends.
+       requested. Two more runs, each after ``rst_n``, hold a cell stuck at
+       one in all 22 macros and then in DAT FIFO macro 8 alone. Each must
+       raise ``bist_fail``, ``BIST_STATUS`` bit 1, the BIST failure cause on
+       ``fault`` and exactly the faulty macros' bits of ``BIST_FAIL``, within
+       the same 1,288 cycles. Every run writes and reads each macro row five
+       times, and nothing after it. Then ``rst_n`` with ``bist_mode`` lowered
+       and traffic.
      - R14
    * - backpressure
      - 200 cycles of withheld outbound credits on all channels at 120 cycles
@@ -215,6 +234,48 @@ The last column refers to the design review, section Review of the plan
        trailing copy.
      - R12
 
+Macro access checks
+-------------------
+
+``tb/lsc_tb_macros.svh`` reads the SRAM models' counts in the middle of every
+cycle, where no pin moves, and checks each clock edge's accesses:
+
+* The two REQ FIFO macros, the ten DAT FIFO macros and the eight line buffer
+  macros each see the same reads and writes at every edge, and the payload
+  and CRC macros the same reads.
+* No macro is accessed at an edge after one at which ``rst_n`` was asserted.
+* While ``fault`` is high, no FIFO or table macro is written, and none is
+  read after the first quiet cycle. The line buffer is exempt, as the
+  specification's exceptions 2 and 3 say, and the bench counts its quiet
+  accesses instead.
+
+Each time the traffic has drained and ``fault`` is low, the bench watches the
+block for 16 more cycles, in which no macro may be accessed. It then compares
+the counts since the last cycle with ``rst_n`` asserted or ``fault`` high
+against the flits that passed the pins in that window, and prints both:
+
+* Each FIFO is written and read exactly once for each REQ or write-data flit
+  that left.
+* The line buffer is written exactly once for each leading snoop DAT flit
+  that was taken with its link running, and read at least once for each
+  snoop data response and at most once more than the trailing snoop DAT
+  flits taken.
+* The CRC macro is written at least once for each snoop data response and
+  at most once for each snoop DAT flit that did not pair into a response. The
+  payload macro is written at least as often as the CRC macro and at most once
+  more for each RSP flit that did not pair into a response.
+* The payload macro is read at most once for each snoop flit that was not a
+  first arrival and once for each response.
+
+The BIST runs check their own counts, as the bist test says. Each check was
+seen to fail on a changed copy of the RTL: the CRC macro reading in every
+cycle, the table read enable held high, a FIFO read for every write, one DAT
+FIFO macro read on writes, the line buffer written by trailing flits, the CRC
+macro written for RSP first arrivals, the DAT FIFO written while quiet, the
+FIFO read enable without its reset, the collar of DAT FIFO macro 8 ignoring
+``bist_mode``, and ``BIST_FAIL`` reporting each fail bit also on its
+neighbour.
+
 Figures
 -------
 
@@ -248,7 +309,7 @@ Results
 -------
 
 On the RTL with ``SNOOP_ENTRIES`` = 32, every test passes in Verilator 5.046,
-all eleven together in about one second after a build of about a minute.
+all eleven together in under two seconds after the build.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +335,12 @@ size.
 What the bench does not cover
 -----------------------------
 
-* The readout CRC mismatch (cause 4) and the BIST failure (cause 10) cannot be
-  raised from the pins of a good design. They need a fault inside a line
-  buffer or a macro, which the bench may not reach.
+* The readout CRC mismatch (cause 4) cannot be raised from the pins of a good
+  design, because it needs a line that changes inside the line buffer. The
+  stuck cell of the SRAM models is not used for it, since the line buffer is
+  read only at the line's own index. The stuck cell of a line buffer model
+  could raise it, which the bench does not do yet. The snoop unit bench
+  raises it (run crc_pair).
 * A receiver that grants a single credit on RSP or DAT stops those channels,
   because the block keeps one credit per snoop channel in reserve and never
   passes the only one on. The specification states this as a limitation and
@@ -287,40 +351,61 @@ What the bench does not cover
 * Scan is not run. The bench holds ``test_mode``, ``scan_en`` and all 40 bits
   of ``scan_in`` low and does not read ``scan_out``. The chains are shifted on
   the netlist by the own scan shift check (``make checks-scan``).
-* The bench has not yet been run on a netlist. It judges no output before the
+* On the netlists the bench runs only within sign-off's gate-level check,
+  from three random starts and from all ones. It judges no output before the
   first reset has acted, and keeps its own state in initialized variables so
   that a random start state of the design does not reach its checks.
 
-Mutants that no test can catch
-------------------------------
+Mutants
+-------
 
-The sign-off's mutant check leaves some mutants that change no pin of a good
-design in any test that the specification allows. They stay listed here, and
-each gets a test when one becomes possible.
+Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in
+the control logic, and runs the top bench on each. Three mutants that the
+bench once missed are caught by the macro access checks and the BIST runs
+with stuck cells:
+
+* The snoop CRC macro reading in every cycle (``rd_en`` stuck at 1). Its
+  extra reads reach no output, but they break the shared read enable of the
+  payload and CRC macros at the first edge.
+* A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
+  then neither writes nor compares that macro, which shows as missing BIST
+  accesses and as a missing fail bit when the macro is faulty.
+* The DAT FIFO writing leading flits while the port is quiet (``!quiet``
+  stuck at 1 on the write). The extra writes reach no output, and the quiet
+  check sees them in the faults test.
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These survivors change no pin of a good design, and no macro access, in any
+test that the specification allows. Each reason holds for every bench in the
+repository, and each mutant gets a test when one becomes possible.
 
 * The control word handshake loading its held value in every clock that
   reaches it (``lsc_cdc_handshake``, ``launch`` stuck at 1 on the hold
   register). The hold register's clock gate passes a clock only on a launch,
-  so the two differ only while ``test_mode`` holds the gate open, and
-  functional operation keeps ``test_mode`` low. With ``test_mode`` high,
-  ``scan_en`` low and both clocks running, the good handshake returns the
-  hold register to its idle value in the cycle after the launch, so the core
-  loads the default control word and not the written one, while the mutant
-  delivers the written word. A simulation of the handshake alone showed both.
-  The specification defines ``test_mode`` high only for scan patterns and
-  promises nothing about register writes in that state, so a test may check
-  neither result. The crossing bounds of :doc:`interface` (section Crossing
-  latency) hold only with ``test_mode`` low, as that section says. In a scan
-  pattern the two differ in the captured hold
-  register, which the RTL cannot show, because ``scan_out`` is tied to zero
-  until scan insertion.
+  so the two differ only while ``test_mode`` holds the gate open. With
+  ``test_mode`` high, ``scan_en`` low and both clocks running, the good
+  handshake returns the hold register to its idle value in the cycle after
+  the launch, so the core would load the default control word and not the
+  written one, while the mutant delivers the written word. The specification
+  defines ``test_mode`` high only for scan patterns and promises nothing about
+  register writes in that state, so no test may check either result, and
+  every bench of the repository holds ``test_mode`` low outside the scan shift
+  check. The crossing bounds of :doc:`interface` (section Crossing latency)
+  hold only with ``test_mode`` low, as that section says. In a scan pattern
+  the two differ in the captured hold register, which the RTL cannot show,
+  because ``scan_out`` is tied to zero until scan insertion.
 * The timeout scan starting at entry 16 after ``rst_n`` instead of entry 0.
   The specification promises a timeout within ``SNOOP_ENTRIES`` + 3 cycles of
   the count passing the limit, and not the order in which the scan visits the
-  entries, so every start meets it.
-* The snoop CRC macro reading in every cycle (``rd_en`` stuck at 1). Its read
-  data is taken only one and two cycles after a real read, so the extra reads
-  reach no output.
+  entries, so every start meets it and a test of the order would test more
+  than the specification.
+* The write register's hit flag in ``lsc_snoop`` without its reset. The flag
+  follows the same-cycle pair of the cycle before, and the reset synchronizer
+  holds every synchronous reset for at least two edges, so the flag is clear
+  when reset ends. A stale bypass register is read only after a new pair has
+  loaded it again, so no pin and no macro access changes.
 * Bit 2 of the broadcast address stuck at 0 in the range compare of a
   64-deep collar. Only bit 6 decides whether an address is below 64, so the
   compare does not change. The mutant is equivalent, but the sign-off's
@@ -329,18 +414,3 @@ each gets a test when one becomes possible.
   the compare from the RTL for all 128 addresses with the bit held and finds
   no difference. With bit 6 held instead (``CHECKS_MUTANT_BIT=6``) it fails
   on 64 addresses.
-* A DAT FIFO collar that ignores ``bist_mode`` (``mode`` stuck at 0). BIST
-  then neither writes nor compares that macro, which shows only as a missing
-  fail bit for a faulty macro. The bench cannot make a macro fail.
-* The write register's hit flag in ``lsc_snoop`` without its reset. The flag
-  follows the same-cycle pair of the cycle before, and the reset synchronizer
-  holds every synchronous reset for at least two edges, so the flag is clear
-  when reset ends. A stale bypass register is read only after a new pair has
-  loaded it again, so no pin changes. This mutant joined the draw with the
-  write bypass. With it, the sign-off's mutant check catches 25 of the 30
-  mutants drawn over the whole design, one short of its bar, and the miss is
-  listed as pending.
-* The DAT FIFO writing leading flits while the port is quiet (``!quiet``
-  stuck at 1 on the write). The quiet port holds the FIFO pointers at zero
-  and reads nothing, and after ``rst_n`` every row is written again before it
-  is read, so the extra writes reach no output.
