@@ -1,6 +1,6 @@
 name,figure,value
 hacksaw_lsc,bench_bist_cycles,1288
-hacksaw_lsc,bench_cycles,2147
+hacksaw_lsc,bench_cycles,2163
 hacksaw_lsc,bench_dat_per_kcycle,1000
 hacksaw_lsc,bench_dat_per_kcycle_skew120,1000
 hacksaw_lsc,bench_fill_cycles_checked,228
@@ -25,7 +25,7 @@ hacksaw_lsc,exceptions,15
 hacksaw_lsc,hold_slack_ns,0.006028
 hacksaw_lsc,max_delays_ns,10.943
 hacksaw_lsc,period_ns,0.943
-hacksaw_lsc,power_mw,234.1
+hacksaw_lsc,power_mw,233.788
 hacksaw_lsc,setup_slack_ns,0.018385
 hacksaw_lsc,synth_cells,38727
 hacksaw_lsc,timed_endpoints,112975
