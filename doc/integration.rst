@@ -9,13 +9,11 @@ around an instance, in the order in which you need it. The ports, registers
 and budgets are in :doc:`interface`, the behaviour is in
 :doc:`specification`, and the test modes are in :doc:`test`.
 
-The measured figures below come from run make-signoff-4, the whole build
-and sign-off of release 1.0 (commit f98ada2), unless another run is named.
-In that run ``lsc_crc`` is signed off. The top passes every sign-off check of
-its layout, timing and function except one: its testbench catches 25 of 30
-drawn mutants against a bar of 26, and one survivor is an equivalent mutant
-whose proof the sign-off command cannot finish. The views are therefore
-those of a block that is not signed off at the top level.
+The measured figures below come from run make-signoff-5, the whole build
+and sign-off of release 1.1 (commit 117f770), unless another run is named.
+Both levels are signed off in that run. Its layout is that of run
+make-signoff-4 (release 1.0), since no RTL, constraint or layout script
+changed, so figures that name make-signoff-4 hold for it too.
 
 Placement
 ---------
@@ -130,7 +128,7 @@ from the testbench's sustained workload at the typical corner and 1.06 GHz.
    * - Static IR drop inside ``lsc_crc``
      - 0.22% on VDD and 0.21% on VSS (at most 0.5%)
    * - Power of one instance, workload at the typical corner
-     - 234.1 mW
+     - 233.8 mW
 
 The drop of your own grid down to the M9 straps comes on top of these
 figures and is yours to budget within the SoC's supply limit.
