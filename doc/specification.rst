@@ -1069,7 +1069,8 @@ access that the design makes.
      - Once for each first arrival on RSP or DAT. A same-cycle RSP pair
        writes nothing
      - Once for each later arrival that is decided against its entry, and
-       once for each ready entry that is read out
+       once for each ready entry that is read out. A same-cycle pair takes
+       its word from the write register instead
    * - Snoop CRC
      - Once for each first arrival of snoop data, into its half by the write
        mask
@@ -1100,9 +1101,8 @@ The design keeps three exceptions to this rule:
 #. The CRC macro shares the payload macro's read enable, so it is also read
    for RSP entries, whose rows it does not hold. On the workload run of the
    testbench that is one unused read for each of its 2,000 RSP responses.
-   A separate enable
-   needs a change of the frozen RTL and of the layout, which this release
-   does not make.
+   A separate enable needs a change of the frozen RTL and of the layout,
+   which this release does not make.
 #. A leading snoop DAT flit writes its line from its port register, before
    the table has decided on it, because the line must be in the buffer at
    edge 2 of the edge table. A flit that collides, or one that arrives while
