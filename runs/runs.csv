@@ -44,3 +44,7 @@ top-36,hacksaw_lsc,signoff (slack and electrical),39.8,0,6.9,none (0.8% over 100
 top-37,hacksaw_lsc,signoff (slack and electrical),15.1,0,6.3,none (1.5% over 100%),0,,"top-36 with the same-cycle snoop pairs through the line buffer and the port buffers kept: slack and every electrical item pass (run so-37)"
 make-signoff-3,hacksaw_lsc,signoff (whole),,,,,,,"make signoff from a clean clone of 52b69c2: lsc_crc SIGNOFF PASS, top SIGNOFF OPEN on mutants alone; the machine shut down while the own checks ran (runs/top_12_release.rst)"
 make-signoff-4,hacksaw_lsc,signoff (whole),15.7,0,6.5,,0,10155.7,"make signoff from a clean clone of f98ada2: lsc_crc SIGNOFF PASS, top SIGNOFF OPEN on mutants alone (listed); every own check and the hand-off pass; overflow not read (runs/top_12_release.rst)"
+make-signoff-5,hacksaw_lsc,signoff (whole),15.7,0,6.5,,0,10155.7,"make signoff from a clean clone of 117f770 (release 1.1, bench with macro access checks): lsc_crc and top SIGNOFF PASS; layout as make-signoff-4 (runs/top_13_release_1_1.rst)"
+drc-seed-6,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 6 on the GDS of make-signoff-5: pass, 81 of 405 windows (runs/top_13_release_1_1.rst)"
+drc-seed-7,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 7 on the GDS of make-signoff-5: pass, 81 of 405 windows (runs/top_13_release_1_1.rst)"
+release-3,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of both levels at a7751a7 on the build of make-signoff-5: lsc_crc SIGNOFF PASS (27), top SIGNOFF PASS (30) (runs/top_13_release_1_1.rst)"

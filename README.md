@@ -11,7 +11,8 @@ partition, the CRC-32 tree `lsc_crc`, placed three times.
 
 ![Floorplan of the final top level](runs/hacksaw_lsc_floorplan.png)
 
-The final top (261.7 x 146.3 um die, run make-signoff-4), drawn from its DEF without routing: the 22
+The final top (261.7 x 146.3 um die, run make-signoff-5, whose picture is byte for byte that of
+make-signoff-4), drawn from its DEF without routing: the 22
 SRAMs in light blue, the three `lsc_crc` blocks in pink (`u_crc_lead` and `u_crc_trail` at the west
 edge, `u_crc_buf` at the north-east corner), the placed cells in grey, and the pins as a coloured line
 on their edge: leading copy green (north), trailing copy purple (south), outbound port orange (east),
@@ -22,21 +23,18 @@ south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed pi
 
 ## Status
 
-**`lsc_crc` is signed off; the top is not.** One `make signoff` from a fresh clone with an empty
-build folder (run make-signoff-4, commit f98ada2, `runs/top_12_release.rst`) built both levels to GDS
-and gave:
+**Both levels are signed off.** One `make signoff` from a fresh clone with an empty build folder (run
+make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) built both levels to GDS and gave:
 
-* `lsc_crc`: SIGNOFF PASS, and SIGNOFF PASS again with `--release` (commit 2b8ac64, run release-2).
-* `hacksaw_lsc`: SIGNOFF OPEN. Every check passes except mutants, which `signoff/pending` lists as a
-  limit of the sign-off command itself (a reason that starts with `tool:`): the benches catch 25 of
-  the 30 mutants drawn, one short of the bar of 26, and one of the five survivors (number 28) is
-  equivalent to the design, but sign-off's proof of that stops at its limit of 8 time frames, so it is
-  not replaced by another draw. The project's own `make checks-mutant-equivalence` stands in: it
-  evaluates the mutated compare for all 128 addresses and finds no difference (and fails when the
-  deciding bit is held instead). The other four survivors change no pin in any test that the
+* `lsc_crc`: SIGNOFF PASS, 26 checks.
+* `hacksaw_lsc`: SIGNOFF PASS, 29 checks. The bench catches 26 of the 30 mutants drawn over the whole
+  design (bar 26) and 20 of 20 in the control logic. Of the four survivors, number 28 is equivalent to
+  the design, which `make checks-mutant-equivalence` shows for all 128 addresses while sign-off's
+  proof stops undecided, and the other three change no pin and no macro access in any test that the
   specification allows (test plan, section Mutants that no test can catch).
-  `--release` on the top (commit 2b8ac64, run release-2): SIGNOFF FAIL, 29 passed, failed: mutants
-  alone, since a release accepts no open item.
+* `--release` on both levels (commit a7751a7, on the build of make-signoff-5, run release-3): `lsc_crc`
+  SIGNOFF PASS, 27 checks, and `hacksaw_lsc` SIGNOFF PASS, 30 checks, the lock and the record of
+  make-signoff-5's figures (33 of 33) among them.
 * Own checks (`make -k checks`): every check passes: scan shift through all 40 chains, the reset X
   check on the RTL and the synthesized netlist, flat timing in every mode at both corners, the Vt mix,
   clocks, gate-level BIST with and without a forced fault on the synthesized and final netlists, the
@@ -44,59 +42,67 @@ and gave:
 * `make handoff`: every view written to `build/handoff` and checked: the abstract against the GDS, the
   slow Liberty against the port budgets, the scan and BIST descriptions against the documents, and a
   read-back that times the views in every mode at both corners (func setup +17.5 ps at the slow corner,
-  hold +6.0 ps at the fast).
+  hold +6.0 ps at the fast). The target ended with exit 0 after 2 hours 4 minutes.
 
-Release 1.0 is tag `v1.0`, on the commit that records these runs. Its design, constraint, flow and
-sign-off configuration files are those of commit f98ada2, which run make-signoff-4 built, except the
-wording of the pending row. The hand-off views of the top come from that build and are **not signed
-off** at the top level, for the reason above.
+## Releases
+
+| version | commit | what changed | `lsc_crc` | `hacksaw_lsc` | runs |
+|---|---|---|---|---|---|
+| 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
+| 1.1 | the commit that records make-signoff-5 and release-3, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
+
+Each release is named by its commit. Release 1.1 is the commit that records runs make-signoff-5 and
+release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
+which make-signoff-5 built. The hand-off views come from that build.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
 record for each run that decided something); sign-off runs are named as their record names them.
-Before the floorplan, scan and snoop changes of this release, run make-signoff-2 (commit fa5be3c,
-`runs/top_10_make_signoff.rst`) had the top OPEN on 19 slew pins at SS; the record of make-signoff-4
-compares the two.
+Run make-signoff-5 (commit 117f770) built the same RTL, constraints and scripts as make-signoff-4
+(commit f98ada2, release 1.0), and every layout figure is the same in both. `runs/top_13_release_1_1.rst`
+compares the two, and `runs/top_12_release.rst` compares make-signoff-4 with make-signoff-2, before
+the floorplan, scan and snoop changes of release 1.0.
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 25 checks; with `--release` 27, lock and record compared | f98ada2, make-signoff-4; 2b8ac64, release-2 | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open (listed, `tool:`); with `--release` FAIL on mutants alone, 29 pass | f98ada2, make-signoff-4; 2b8ac64, release-2 | open |
-| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +18.4 ps (63 items; shift +688 ps); `lsc_crc` +63.8 ps. Before: +41.4 ps (make-signoff-2) | f98ada2, make-signoff-4 | met |
-| hold at FF, uncertainty 8 ps | no negative slack | top +6.0 ps; `lsc_crc` +15.0 ps. Before: +7.9 ps | f98ada2, make-signoff-4 | met |
-| slew and capacitance at every corner | Liberty and SDC limits | no pin over; worst slew 0.273 ns at SS against 0.32 ns. Before: 19 pins over at SS | f98ada2, make-signoff-4 | met |
-| die outline | at most 38,300 um2, 1.8:1 | 261.684 x 146.34 um, 38,295 um2 | f98ada2, make-signoff-4 | met |
-| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000; 1,000 at 120 cycles of skew on REQ and DAT | f98ada2, make-signoff-4 bench and goals | met |
-| snoop throughput, same-cycle and one-cycle skew | 1,000 per 1,000 cycles | 1,000 RSP and 1,000 DAT at skew 0 and 1 | f98ada2, make-signoff-4 bench | met |
-| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | f98ada2, make-signoff-4 bench | met |
-| snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | f98ada2, make-signoff-4 bench | met |
-| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | f98ada2, make-signoff-4 bench | missed (listed) |
-| readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed) | f98ada2, `tb/unit/snoop.sh` | met |
-| cells over all levels | about 48,000 | 46,243 at synthesis, buffers and ties aside (top 38,683 + 3 x 2,520) | f98ada2, make-signoff-4 | nearest of 32, 64 and 128 entries |
-| SLVT share of cells | at most 28% | 0% of 72,294 cells over all levels (all LVT) | f98ada2, make-signoff-4 (`make -k checks`) | met |
-| scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops | f98ada2, make-signoff-4 (`make -k checks`) | met |
-| scan shift through every chain | pattern through | 40 chains, 96 bits each, none wrong | f98ada2, make-signoff-4 (`make -k checks`) | met |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; all 22 pass on the synthesized and final netlists, and a stuck bit in macro 13 flags only it | f98ada2, make-signoff-4 (bench and `make -k checks`) | met |
-| functional macro paths | no added gate on read data; one collar mux on inputs | both netlists pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; layout added 175 buffers on inputs and none on read data | f98ada2, make-signoff-4 (`make -k checks`) | met |
-| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | f98ada2, make-signoff-4 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass, 0 router violations; DRC judges 81 of 405 windows, and four more draws (seeds 2 to 5) pass too | f98ada2, make-signoff-4 | met on the windows drawn |
-| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | f98ada2, make-signoff-4 | met |
-| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items | f98ada2, make-signoff-4 | met |
-| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | f98ada2, make-signoff-4 | met |
-| coverage of the RTL by the bench | 90% of lines and branches | lines 99.6% (954 of 958), branches 98.6% (359 of 364) | f98ada2, make-signoff-4 | met |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control 18 of 20 | f98ada2, make-signoff-4 | open: `tool:` row in `signoff/pending` |
-| power on the workload | no limit; recorded | 234.1 mW at TT, 180.0 mW of it in the macros and the CRC blocks | f98ada2, make-signoff-4 | estimate |
-| placed netlist equal to the RTL | proof | equivalent, scan held off | f98ada2, CI `equiv-top` | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release` 27, lock and record compared | 117f770, make-signoff-5; a7751a7, release-3 | met |
+| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release` 30, lock and record compared | 117f770, make-signoff-5; a7751a7, release-3 | met |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +18.4 ps (63 items; shift +688 ps); `lsc_crc` +63.8 ps | 117f770, make-signoff-5 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | top +6.0 ps; `lsc_crc` +15.0 ps | 117f770, make-signoff-5 | met |
+| slew and capacitance at every corner | Liberty and SDC limits | no pin over; worst slew 0.273 ns at SS against 0.32 ns | 117f770, make-signoff-5 | met |
+| die outline | at most 38,300 um2, 1.8:1 | 261.684 x 146.34 um, 38,295 um2 | 117f770, make-signoff-5 | met |
+| REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000; 1,000 at 120 cycles of skew on REQ and DAT | 117f770, make-signoff-5 bench | met |
+| snoop throughput, same-cycle and one-cycle skew | 1,000 per 1,000 cycles | 1,000 RSP and 1,000 DAT at skew 0 and 1 | 117f770, make-signoff-5 bench | met |
+| ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 117f770, make-signoff-5 bench | met |
+| snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | 117f770, make-signoff-5 bench | met |
+| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 117f770, make-signoff-5 bench | missed (listed) |
+| readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed; `tb/unit/run.sh` 19 passed) | a7751a7, `tb/unit/snoop.sh` | met |
+| macro accesses (specification, section Macro accesses and power) | the rule, with three written exceptions | every bench run checks the rule on the RTL and on both netlists, and passes | 117f770, make-signoff-5 bench and gatesim | met, with three exceptions kept (below) |
+| cells over all levels | about 48,000 | 46,243 at synthesis, buffers and ties aside (top 38,683 + 3 x 2,520) | 117f770, make-signoff-5 | nearest of 32, 64 and 128 entries |
+| SLVT share of cells | at most 28% | 0% of 72,294 cells over all levels (all LVT) | 117f770, make-signoff-5 (`make -k checks`) | met |
+| scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops | 117f770, make-signoff-5 (`make -k checks`) | met |
+| scan shift through every chain | pattern through | 40 chains, 96 bits each, none wrong | 117f770, make-signoff-5 (`make -k checks`) | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; with a stuck cell in all 22 macros every fail bit is set, and with one in DAT FIFO macro 8 only its bit, on the RTL and both netlists; the gate-level check flags only macro 13 when it is stuck | 117f770, make-signoff-5 (bench, gatesim and `make -k checks`) | met |
+| functional macro paths | no added gate on read data; one collar mux on inputs | both netlists pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; layout added 175 buffers on inputs and none on read data | 117f770, make-signoff-5 (`make -k checks`) | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | 117f770, make-signoff-5 | met (estimate: SRAMs have a typical view only) |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass, 0 router violations; DRC judges 81 of 405 windows; two more draws on this GDS (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | 117f770, make-signoff-5 | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items, every run from three random starts and from all ones | 117f770, make-signoff-5 | met |
+| clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | 117f770, make-signoff-5 | met |
+| coverage of the RTL by the bench | 90% of lines and branches | lines 99.8% (956 of 958), branches 98.9% (360 of 364) | 117f770, make-signoff-5 | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 20 of 20 (100%). Before: 25 of 30, 18 of 20 (make-signoff-4) | 117f770, make-signoff-5 | met |
+| power on the workload | no limit; recorded | 233.8 mW at TT, 179.9 mW of it in the macros and the CRC blocks | 117f770, make-signoff-5 | estimate |
+| placed netlist equal to the RTL | proof | equivalent, scan held off | 117f770, CI `equiv-top` | met |
 
 Flat timing across the hierarchy (`make checks-timing`: the top's final netlist with each `lsc_crc`
 copy's netlist and parasitics, one mode and corner a run) meets every mode at both corners: func setup
 +12.4 ps at SS and hold +6.4 ps at FF, where sign-off, which times `lsc_crc` through its Liberty views,
-reads +18.4 and +6.0 ps; before, in run make-signoff-2, +26.4 and +9.7 ps. Clock insertion at the top
-(`make checks-clock`): `clk` 264.0 to 357.0 ps at SS (mean 320.7 ps) and 155.0 to 217.0 ps at FF,
-`hclk` 120.4 to 126.8 ps at SS. Cells take 10,156 um2 and macros and blocks 9,911 um2 of the 37,418 um2
-core (54.1% by sign-off's placement figure). These figures come from `make -k checks` in run
-make-signoff-4 (commit f98ada2).
+reads +18.4 and +6.0 ps. Clock insertion at the top (`make checks-clock`): `clk` 264.0 to 357.0 ps at
+SS (mean 320.7 ps) and 155.0 to 217.0 ps at FF, `hclk` 120.4 to 126.8 ps at SS. Cells take 10,156 um2
+and macros and blocks 9,911 um2 of the 37,418 um2 core (54.1% by sign-off's placement figure). These
+figures come from `make -k checks` and sign-off in run make-signoff-5 (commit 117f770), and equal
+those of make-signoff-4.
 
 ## RTL freeze
 
@@ -116,21 +122,29 @@ hold. Two RTL changes came after the freeze, each with its reason:
 
 ## Known limitations
 
-* Top sign-off is open on mutants (above): 25 of 30 caught against 26, held by a limit of the
-  sign-off command's equivalence proof. The release run of the top therefore fails.
+* The design keeps three exceptions to its own macro access rule (specification, section Macro
+  accesses and power): the CRC macro is read with the payload macro for RSP entries too (one unused
+  read for each of the workload's 2,000 RSP responses), and the line buffer is written by every leading
+  snoop data flit and read by every trailing one before the table decides on them, also while the
+  block is quiet. The first needs an RTL and layout change. The kit's typical views charge the macros
+  by clock edge alone, so sign-off's power figure cannot show what these accesses cost.
 * The snoop table carries 261 snoop responses per 1,000 cycles at 120 cycles of skew, against the
   plan's one per cycle: 32 entries cannot hold 120 cycles of responses.
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
   ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
   with same-cycle pairs.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows. Five draws passed
-  (`runs/top_12_release.rst`); windows that none of them drew were not checked.
+* The top bench raises every fault cause but the readout CRC mismatch, which needs a line that changes
+  inside the line buffer. The stuck cell of a line buffer model could raise it, and the bench does not
+  do that yet. The snoop unit bench raises it.
+* Four mutants of the first draw survive: one is equivalent but not proved so by sign-off, three are
+  explained in the test plan (section Mutants that no test can catch).
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Seven draws (the default and
+  seeds 2 to 7) passed on this layout (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`);
+  windows that none of them drew were not checked.
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
   edges, because the kit's stripes, 24 nm from the signal pins, leave no access to them.
-* Two mutants of the control logic and five of the first draw survive, each explained in the test
-  plan.
 
 ## Using the repository
 
@@ -149,7 +163,7 @@ checks that the other tools are present.
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
 | `make signoff` | both levels from a clean build to GDS, sign-off of each, the own checks and the hand-off |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
-| `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4 |
+| `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4, and make-signoff-5 drew the same bytes |
 | `tb/unit/snoop.sh` | the snoop table's unit bench at 64, 32 and 128 entries |
 
 The documents are in `doc/`: the specification with its floorplan and clocking, the interface, the
