@@ -49,10 +49,10 @@ make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) built both levels
 | version | commit | what changed | `lsc_crc` | `hacksaw_lsc` | runs |
 |---|---|---|---|---|---|
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
-| 1.1 | the commit that records make-signoff-5 and release-3, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
+| 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 
-Each release is named by its commit. Release 1.1 is the commit that records runs make-signoff-5 and
-release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
+Each release is named by its commit. Release 1.1 is commit a6b153a, which records runs make-signoff-5
+and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
 which make-signoff-5 built. The hand-off views come from that build.
 
 ## Targets and results
