@@ -76,6 +76,7 @@
       "+test=faults",
       "+test=resets",
       "+test=bist",
+      "+test=readout_crc",
       "+test=backpressure",
       "+test=snoop_cases",
       "+test=credits",

@@ -1327,11 +1327,12 @@ the runs and what each covers.
      - bist
      - 1,288 cycles
 
-All eleven runs of the top testbench pass on the RTL with 32 entries in
+All twelve runs of the top testbench pass on the RTL with 32 entries in
 Verilator 5.046. The rates are counted over the window from the first to the
 last flit out. The readout CRC mismatch cause cannot be raised from the pins
-of a good design. The bist run raises the BIST failure cause with a stuck cell
-in every macro, and then in one.
+of a good design, so the readout_crc run raises it with a stuck cell in a
+line buffer macro. The bist run raises the BIST failure cause with a stuck
+cell in every macro, and then in one.
 
 The snoop unit testbench passes all 37 of its runs at 32, 64 and 128 entries,
 and its self-test run (inject) rejects a wrong expectation as it must at

@@ -52,7 +52,7 @@ Bench components
      - Top module ``hacksaw_lsc_tb``: clocks, resets, fill-bus checker,
        register access, watchdog and test selection
    * - ``tb/lsc_tb_tests.svh``
-     - The eleven test sequences, included in the top module
+     - The twelve test sequences, included in the top module
    * - ``tb/lsc_tb_copy.sv``
      - Cluster copy model, one instance per copy: link activation and
        deactivation with credit return flits, credits usable one cycle after
@@ -83,7 +83,9 @@ trailing-ahead cause. Snoop responses are paired by TxnID in a model of the
 table indexed like the design's. The RSP and snoop-data flits that leave are
 compared as a set per channel, because their order against each other and
 against write data is free. A first arrival whose entry already holds a flit
-of the same copy predicts a collision.
+of the same copy predicts a collision. A snoop data pair whose leading line
+would read back changed, through a stuck cell of the SRAM models at its
+entry's row, predicts the readout CRC cause, and its response must not leave.
 
 The model counts each copy's progress ticks from its credit and flit pins, as
 :doc:`specification` defines them, and from these the skew watchdog and the
@@ -105,7 +107,8 @@ Checks in every test
   while its link runs.
 * ``fault`` rises only when an unmasked cause is predicted, within 16 cycles
   of a predicted mismatch or protocol error, and never falls without
-  ``rst_n``.
+  ``rst_n``. A predicted readout CRC mismatch is given 39 cycles, because a
+  ready entry reads its line only in a free slot.
 * While ``rst_n`` is asserted no link is acknowledged or requested, no credit
   is granted and no flit leaves. While ``hresetn`` is asserted,
   ``ahb_hreadyout`` is high.
@@ -160,7 +163,9 @@ The last column refers to the design review, section Review of the plan
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
        the FIFO depth: all are accepted and none leaves. Then a masked cause,
-       and its clear by a write of one.
+       and its clear by a write of one. The readout CRC and BIST failure
+       causes need a faulty macro and are raised in the readout_crc and bist
+       runs.
      - R9
    * - resets
      - The register map with alternating bit patterns, a write to ``ID`` and
@@ -189,6 +194,23 @@ The last column refers to the design review, section Review of the plan
        times, and nothing after it. Then ``rst_n`` with ``bist_mode`` lowered
        and traffic.
      - R14
+   * - readout_crc
+     - A snoop data response whose TxnID indexes row 21, with a 0 at bit 331
+       of its line, which line buffer macro 5 (``BIST_FAIL`` bit 19) holds at
+       its bit 11. Both copies send the same line, once with good macros and
+       once with that cell stuck at one, in four ways in which a line is read
+       out: the trailing copy 3 cycles later, the leading copy 3 cycles later,
+       a same-cycle pair read out at once, and a same-cycle pair made ready by
+       write data in the next cycle. With the stuck cell, ``fault`` must rise,
+       ``FAULT_STATUS`` must hold the readout CRC cause alone,
+       ``FAULT_COUNT`` must read one, and the response must not leave.
+       Checked REQ and RSP flits flow when the fault comes, and the copies
+       then send as in the faults run. With good macros the response leaves
+       and no cause is raised. Then the cell is cleared and snoop data passes
+       through every row twice. The run was seen to fail with a 1 at the
+       stuck bit of the line, with the model's prediction removed, and on a
+       changed copy of the RTL whose readout CRC compare always passes.
+     - R6
    * - backpressure
      - 200 cycles of withheld outbound credits on all channels at 120 cycles
        of skew, with no fault and no lost flit. Then one DAT credit every four
@@ -309,7 +331,7 @@ Results
 -------
 
 On the RTL with ``SNOOP_ENTRIES`` = 32, every test passes in Verilator 5.046,
-all eleven together in under two seconds after the build.
+all twelve together in under two seconds after the build.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +357,11 @@ size.
 What the bench does not cover
 -----------------------------
 
-* The readout CRC mismatch (cause 4) cannot be raised from the pins of a good
-  design, because it needs a line that changes inside the line buffer. The
-  stuck cell of the SRAM models is not used for it, since the line buffer is
-  read only at the line's own index. The stuck cell of a line buffer model
-  could raise it, which the bench does not do yet. The snoop unit bench
-  raises it (run crc_pair).
+* The readout CRC mismatch (cause 4) needs a line that changes inside the
+  block, so the bench raises it only through the stuck cell of one line
+  buffer model, at one row and one bit (run readout_crc). A line that changes
+  in the line read register is covered by the snoop unit bench (run
+  crc_pair).
 * A receiver that grants a single credit on RSP or DAT stops those channels,
   because the block keeps one credit per snoop channel in reserve and never
   passes the only one on. The specification states this as a limitation and

@@ -524,6 +524,7 @@ module hacksaw_lsc_tb;
       "faults": test_faults();
       "resets": test_resets();
       "bist": test_bist();
+      "readout_crc": test_readout_crc();
       "backpressure": test_backpressure();
       "snoop_cases": test_snoop_cases();
       "credits": test_credits();

@@ -38,6 +38,13 @@ module lsc_tb_model
   // timeout may be found late because entries are scanned one per cycle.
   localparam int TIMER_SLACK = 6;
   localparam int FAULT_DEADLINE = 16;
+
+  // A ready entry's line is read out only in a free slot, which the trailing flits in flight can hold off
+  // for about one credit loop
+  localparam int READOUT_DEADLINE = FAULT_DEADLINE + CREDIT_MAX + CREDIT_TURNAROUND;
+
+  // First line buffer macro in the bit order of BIST_FAIL
+  localparam int LINE_MACRO_FIRST = REQ_MACROS + DAT_MACROS + 2;
   int timeout_deadline = SNOOP_ENTRIES + 16;
   bit trace = 0;
 
@@ -295,6 +302,16 @@ module lsc_tb_model
     pair_ordered(channel);
   endfunction
 
+  // The leading line as the line buffer reads it back, with the stuck cells of the SRAM models at its row
+  function automatic logic [LINE_W-1:0] buffered_line(flit_t value, int index);
+    logic [LINE_W-1:0] line;
+    line = value[LINE_W-1:0];
+    for (int m = 0; m < LINE_W / 64; m++) begin
+      line[64 * m +: 64] = line[64 * m +: 64] | lsc_sram_sim::stuck_bits(LINE_MACRO_FIRST + m, index);
+    end
+    return line;
+  endfunction
+
   // Snoop pairing by TxnID
   function automatic void take_snoop(int copy, int channel, flit_t value);
     logic [TXNID_W-1:0] txnid;
@@ -324,6 +341,8 @@ module lsc_tb_model
         predict(CAUSE_SNOOP_HEADER, FAULT_DEADLINE, $sformatf("DAT header TxnID 0x%03h differs", txnid));
       end else if (channel == CH_DAT && lead_flit[LINE_W-1:0] != trail_flit[LINE_W-1:0]) begin
         predict(CAUSE_CRC_COPIES, FAULT_DEADLINE, $sformatf("snoop line TxnID 0x%03h differs", txnid));
+      end else if (channel == CH_DAT && buffered_line(lead_flit, index) != lead_flit[LINE_W-1:0]) begin
+        predict(CAUSE_CRC_READOUT, READOUT_DEADLINE, $sformatf("stuck cell in the buffered line TxnID 0x%03h", txnid));
       end else begin
         add_snoop_awaited(channel, int'(txnid), '{trail_flit, lead_cycle, trail_cycle});
       end

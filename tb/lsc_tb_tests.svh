@@ -204,9 +204,12 @@
     check_status(name);
     read_register(REG_FAULT_COUNT, count);
     if (count[15:0] == 0) fail($sformatf("%s: FAULT_COUNT is zero after the fault", name));
+    send_after_fault(name);
+  endtask
 
-    // Keep both copies sending after the fault, more than a channel's credits, and the leading copy
-    // alone past the FIFO depth; none may leave and neither copy may stall
+  // Keep both copies sending after the fault, more than a channel's credits, and the leading copy
+  // alone past the FIFO depth; none may leave and neither copy may stall
+  task automatic send_after_fault(string name);
     mirror_skew = 3;
     offer_stream(CH_REQ, 20, cycle + 2);
     offer_stream(CH_DAT, 20, cycle + 2);
@@ -360,7 +363,7 @@
     u_model.clear_causes(1 << CAUSE_PROTOCOL);
     check_status("status cleared by write one");
     write_control(REG_CTRL, 0);
-    note("causes 4 (readout CRC) and 10 (BIST) cannot be raised from the pins of a good design");
+    note("causes 4 (readout CRC) and 10 (BIST) need a faulty macro, which the readout_crc and bist runs give");
   endtask
 
   // rst_n alone and hresetn alone in mid-traffic
@@ -568,6 +571,93 @@
     offer_stream(CH_DAT, 200, cycle + 2);
     wait_drain(1500, "traffic after BIST");
     expect_no_fault("bist");
+  endtask
+
+  // Line buffer macro 5 (BIST_FAIL bit 19) takes the stuck cell in the readout CRC runs
+  localparam int STUCK_LINE = 5;
+
+  // One snoop data response whose line is read out of the line buffer, with the stuck cell or without it.
+  // Both copies send the same line with a 0 at the stuck bit, so the header and the CRC between the copies
+  // agree and only the readout CRC can see the cell.
+  task automatic readout_case(string path, int lead_delay, int trail_delay, bit write_behind, bit stuck);
+    automatic string name = {"readout ", path};
+    automatic int row = lsc_sram_sim::stuck_address;
+    automatic int line_bit = 64 * STUCK_LINE + lsc_sram_sim::stuck_bit;
+    automatic int later = (lead_delay > trail_delay) ? lead_delay : trail_delay;
+    automatic logic [TXNID_W-1:0] txnid;
+    automatic flit_t line;
+    logic [31:0] count;
+    longint start;
+    if (stuck) name = {name, ", stuck cell"};
+    else name = {name, ", good macros"};
+    note($sformatf("fault case %s", name));
+    reset_core(8);
+    links_up();
+    mirror_skew = 3;
+    offer_stream(CH_REQ, 4, cycle + 2);
+    offer_stream(CH_RSP, 4, cycle + 2);
+    offer_stream(CH_DAT, 4, cycle + 2);
+    wait_drain(200, name);
+    lsc_sram_sim::stuck[M_LINE + STUCK_LINE] = stuck;
+    start = cycle + 12;
+
+    // Keep checked REQ and RSP flits in flight, none of them at the stuck row
+    offer_stream(CH_REQ, 30, start - 10);
+    offer_rsp_stream_avoiding(row, 30, start - 10);
+
+    // Send the line at the stuck row
+    do txnid = take_snoop_txnid();
+    while (snoop_index(txnid) != row);
+    line = make_snoop_data(next_seq++, txnid);
+    line[line_bit] = 1'b0;
+    offer_pair(CH_DAT, line, line, start + lead_delay, start + trail_delay);
+    note($sformatf("%s: TxnID 0x%03h, line bit %0d is 0, line buffer %0d row %0d", name, txnid, line_bit, STUCK_LINE,
+                   row));
+
+    // Keep the slot after a same-cycle pair with write data, so that the pair is made ready
+    if (write_behind) begin
+      automatic flit_t write_flit = make_write(next_seq++, 12'h0F1);
+      offer_pair(CH_DAT, write_flit, write_flit, start + 1, start + 1);
+    end
+
+    // Check that good macros send the response
+    if (!stuck) begin
+      wait_drain(400, name);
+      expect_no_fault(name);
+      return;
+    end
+
+    // Check the fault, the status and the count. The model awaits no response with this TxnID, so one that
+    // leaves fails the run.
+    wait_fault(60, name);
+    note($sformatf("%s: fault output high %0d cycles after the later copy's flit", name,
+                   u_model.fault_cycle - (start + later)));
+    if (!u_model.predicted[CAUSE_CRC_READOUT]) fail($sformatf("%s: the model did not predict the readout CRC cause", name));
+    check_status(name);
+    read_register(REG_FAULT_COUNT, count);
+    if (count[15:0] != 1) fail($sformatf("%s: FAULT_COUNT is %0d after one readout CRC cause", name, count[15:0]));
+    send_after_fault(name);
+    lsc_sram_sim::stuck[M_LINE + STUCK_LINE] = 0;
+  endtask
+
+  // The readout CRC cause through each way that a line is read out of the line buffer
+  task automatic test_readout_crc();
+    set_receiver(15, 1, 1);
+    links_up();
+    for (int stuck = 0; stuck < 2; stuck++) readout_case("trailing copy later", 0, 3, 0, stuck);
+    for (int stuck = 0; stuck < 2; stuck++) readout_case("leading copy later", 3, 0, 0, stuck);
+    for (int stuck = 0; stuck < 2; stuck++) readout_case("same-cycle pair", 0, 0, 0, stuck);
+    for (int stuck = 0; stuck < 2; stuck++) readout_case("same-cycle pair made ready", 0, 0, 1, stuck);
+
+    // Clear the fault and carry snoop data through every row twice
+    note("snoop data through every row after the stuck cell is cleared");
+    reset_core(8);
+    links_up();
+    mirror_skew = 3;
+    offer_stream(CH_REQ, 2 * SNOOP_ENTRIES, cycle + 4);
+    offer_snoop_data_stream(2 * SNOOP_ENTRIES, cycle + 4);
+    wait_drain(1000, "snoop data after the stuck cell");
+    expect_no_fault("readout_crc");
   endtask
 
   // Outbound back-pressure at full skew, then a slow DAT receiver

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 mkdir -p "$build"
 
-tests=(workload skew120 latency faults resets bist backpressure snoop_cases credits fill collision)
+tests=(workload skew120 latency faults resets bist readout_crc backpressure snoop_cases credits fill collision)
 period_ns=0.943
 
 # Pick the design sources: the RTL and the macro models unless DESIGN_FILES names others

@@ -133,9 +133,10 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
   ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
   with same-cycle pairs.
-* The top bench raises every fault cause but the readout CRC mismatch, which needs a line that changes
-  inside the line buffer. The stuck cell of a line buffer model could raise it, and the bench does not
-  do that yet. The snoop unit bench raises it.
+* The top bench raises every fault cause. The readout CRC mismatch needs a line that changes inside the
+  block, so the run `readout_crc` raises it only through one cell of line buffer macro 5 that the SRAM
+  model holds stuck at one, at one row and one bit, in four ways in which a line is read out. The run
+  passes on the RTL and, in sign-off's gate-level check, on both netlists.
 * Four mutants of the first draw survive: one is equivalent but not proved so by sign-off, three are
   explained in the test plan (section Mutants that no test can catch).
 * Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Seven draws (the default and
