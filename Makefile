@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
@@ -16,7 +17,8 @@ help:
 	@echo "make bench        every testbench run in the RTL simulator"
 	@echo "make model        the protocol models (outside CI)"
 	@echo "make crc-gds      the CRC partition to GDS; top-gds for the top"
-	@echo "make signoff      every level from a clean build to GDS, then sign-off and the own checks"
+	@echo "make signoff      every level from a clean build to GDS, the ECO too, then sign-off and the own checks"
+	@echo "make eco-layout   the functional ECO on the frozen top's routed database"
 	@echo "make handoff      the hand-off views in build/handoff"
 .PHONY: help
 
@@ -32,7 +34,8 @@ top-check-floorplan: build/top/3_place.odb
 	@grep -E "^check:|passed, .* failed" build/top/logs/check_floorplan.log
 .PHONY: top-check-floorplan
 
-# Every level from a clean build to GDS, then sign-off and the own checks.
+# Every level from a clean build to GDS, the frozen top and its ECO, then sign-off of each and
+# the own checks and hand-off on the ECO's layout, which is the released one.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff
@@ -43,6 +46,8 @@ signoff:
 	signoff run signoff/lsc_crc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
 	$(MAKE) top-gds top-views top-image top-floorplan-image || status=1; \
 	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
+	$(MAKE) eco-src eco-gds eco-views eco-image || status=1; \
+	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
