@@ -39,6 +39,9 @@ step lock signoff lock
 step signoff-crc-function signoff run signoff/lsc_crc.toml --only lock,design,bench --out "$out/signoff-lsc_crc"
 step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-hacksaw_lsc"
 
+# Apply the ECO's patch to a copy of the RTL and bench, and check its sources and testbench
+step eco-function bash -c "make eco-src && signoff run signoff/hacksaw_lsc_eco.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc-eco"
+
 # Run the flow through global placement: the partition first, whose views the top reads
 step flow-crc make crc-views
 step flow-top make top-place

@@ -1,19 +1,20 @@
 # Hand-off views of the top for chip integration
 
 HANDOFF := build/handoff
-HANDOFF_LOGS := build/top/logs
+HANDOFF_BUILD ?= build/eco
+HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS ?= 1
-HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/hacksaw_lsc
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/hacksaw_lsc_eco
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/test.rst doc/specification.rst
 
-# The hand-off packages a finished build and never rebuilds the layout, which make top-gds
-# top-views and a sign-off run give: a missing input fails the target.
-HANDOFF_INPUTS = build/top/final.gds build/top/final.v build/top/8_final.odb build/crc/final.v \
-  build/top/views/hacksaw_lsc.lef $(foreach corner,$(HANDOFF_CORNERS),build/top/views/hacksaw_lsc_$(corner).lib \
+# The hand-off packages the released layout, the ECO's, and never rebuilds it, which make eco-gds
+# eco-views and a sign-off run of the ECO give: a missing input fails the target.
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.gds $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/8_final.odb build/crc/final.v \
+  $(HANDOFF_BUILD)/views/hacksaw_lsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/views/hacksaw_lsc_$(corner).lib \
   build/crc/views/lsc_crc_$(corner).lib) $(foreach tag,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(tag).spef)
 
 # Timer runs on the hand-off views: the design at the slow and fast corners
@@ -22,16 +23,16 @@ HANDOFF_TWO_CORNERS := "slow SS fast FF"
 
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
-	  [ -f $$file ] || { echo "handoff: FAIL, no $$file (make top-gds top-views crc-views, then a sign-off run)"; missing=1; }; \
+	  [ -f $$file ] || { echo "handoff: FAIL, no $$file (make eco-gds eco-views crc-views, then a sign-off run of the ECO)"; missing=1; }; \
 	done; exit $$missing
 
 # Copy the views of the build
 handoff-views: handoff-inputs
 	@mkdir -p $(HANDOFF)/doc $(HANDOFF_LOGS)
-	cp build/top/final.gds $(HANDOFF)/hacksaw_lsc.gds
-	cp build/top/views/hacksaw_lsc.lef $(HANDOFF)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),build/top/views/hacksaw_lsc_$(corner).lib build/crc/views/lsc_crc_$(corner).lib) $(HANDOFF)/
-	cp build/top/final.v $(HANDOFF)/hacksaw_lsc.v
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF)/hacksaw_lsc.gds
+	cp $(HANDOFF_BUILD)/views/hacksaw_lsc.lef $(HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/views/hacksaw_lsc_$(corner).lib build/crc/views/lsc_crc_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_BUILD)/final.v $(HANDOFF)/hacksaw_lsc.v
 	cp build/crc/final.v $(HANDOFF)/lsc_crc.v
 	cp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/hacksaw_lsc_slow.spef
 	cp $(HANDOFF_SIGNOFF)/parasitics/TT.spef $(HANDOFF)/hacksaw_lsc_typical.spef
@@ -51,11 +52,11 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/hacksaw_lsc_$(mode).sdc)
 
 # Scan and BIST descriptions, traced from the final database
 handoff-test: handoff-views
-	SCAN_DB=build/top/8_final.odb SCAN_DESCRIPTION=$(HANDOFF)/hacksaw_lsc_scan.json \
+	SCAN_DB=$(HANDOFF_BUILD)/8_final.odb SCAN_DESCRIPTION=$(HANDOFF)/hacksaw_lsc_scan.json \
 	  $(call PNR,flow/scan/describe.tcl,$(HANDOFF_LOGS)/14_scan_description.log) || \
 	  { tail -5 $(HANDOFF_LOGS)/14_scan_description.log; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/14_scan_description.log
-	HANDOFF_DB=build/top/8_final.odb HANDOFF_BIST=$(HANDOFF)/hacksaw_lsc_bist.json \
+	HANDOFF_DB=$(HANDOFF_BUILD)/8_final.odb HANDOFF_BIST=$(HANDOFF)/hacksaw_lsc_bist.json \
 	  $(call PNR,$(HANDOFF_SCRIPTS)/describe_bist.tcl,$(HANDOFF_LOGS)/handoff_bist.log) || \
 	  { tail -5 $(HANDOFF_LOGS)/handoff_bist.log; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/handoff_bist.log
