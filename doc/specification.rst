@@ -1074,20 +1074,20 @@ access that the design makes.
    * - Snoop CRC
      - Once for each first arrival of snoop data, into its half by the write
        mask
-     - With the payload macro (exception 1)
+     - Once for each later snoop DAT arrival that is decided against its
+       entry, and once for each ready snoop data entry that is read out
    * - Line buffer
-     - By every leading snoop DAT flit that its port register takes, in all
-       eight macros together (exception 2)
-     - By a trailing snoop DAT port register (exception 3), by a
-       leading-later arrival or a same-cycle pair that is read out at once,
-       and by a ready readout, in all eight macros together
+     - By every leading snoop DAT flit that its port register takes while
+       the block is not quiet, in all eight macros together (exception 1)
+     - By a trailing snoop DAT port register while the block is not quiet
+       (exception 2), by a leading-later arrival or a same-cycle pair that is
+       read out at once, and by a ready readout, in all eight macros together
 
 No macro is read or written in these states:
 
 * in reset, at every clock edge after one at which ``rst_n`` was asserted,
-* while the block is quiet after a fault, apart from the line buffer
-  (exceptions 2 and 3). A FIFO read launched in the last cycle before the
-  fault completes in the first quiet cycle,
+* while the block is quiet after a fault. A FIFO or table read launched in
+  the last cycle before the fault completes in the first quiet cycle,
 * while nothing is pending, that is with no flit in a port register, queue,
   skew FIFO, table entry or pipeline stage, and no BIST run.
 
@@ -1096,25 +1096,26 @@ every row of each macro five times (March C-), which is 640 writes and 640
 reads on a 128-deep macro and 320 of each on a 64-deep one. Nothing is
 accessed between runs.
 
-The design keeps three exceptions to this rule:
+The design keeps two exceptions to this rule:
 
-#. The CRC macro shares the payload macro's read enable, so it is also read
-   for RSP entries, whose rows it does not hold. On the workload run of the
-   testbench that is one unused read for each of its 2,000 RSP responses.
-   A separate enable needs a change of the frozen RTL and of the layout,
-   which this release does not make.
 #. A leading snoop DAT flit writes its line from its port register, before
    the table has decided on it, because the line must be in the buffer at
-   edge 2 of the edge table. A flit that collides, or one that arrives while
-   the block is quiet, therefore writes a line that is never read, eight
-   macro writes each.
+   edge 2 of the edge table. A flit that collides therefore writes a line
+   that is never read, eight macro writes each.
 #. A trailing snoop DAT port register reads its line at once, because a
    trailing-later response needs the line at edge 2 to leave within 6
    cycles. When the trailing copy came first, that read finds no line and
    the line is read again when the leading copy arrives or as a ready
-   readout. This also happens while the block is quiet. Each such flit costs
-   eight macro reads. In the snoop_cases run of the testbench the line buffer
-   was read 707 times for 526 snoop data responses and 531 trailing flits.
+   readout. Each such flit costs eight macro reads. In the snoop_cases run
+   of the testbench the line buffer was read 707 times for 526 snoop data
+   responses and 531 trailing flits.
+
+The read of exception 2 could be limited to trailing-later flits by looking
+up the entry's state at the trailing port register. That lookup already
+decides the entry's next state late in the cycle, and the line buffer's
+read enable would need it in front of the collar mux and the route to the
+south edge, which does not fit in the slow corner's cycle. The run record of
+the functional ECO of release 1.2 gives the paths.
 
 The kit's typical views give each macro's energy per clock edge on its clock
 pins and a small energy per toggle of its enable pins, whether or not it

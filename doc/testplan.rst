@@ -29,7 +29,8 @@ its run time and figures, and ends with a line ``N passed, N failed``. Set
 design, such as a netlist with its cell models.
 
 A run passes when its last line is ``BENCH PASS``. It stops at the first error
-and prints ``BENCH FAIL`` with the reason. Every run has a watchdog of 200,000
+and prints ``BENCH FAIL`` with the reason, apart from three macro access
+checks that fail it at its end (section Macro access checks). Every run has a watchdog of 200,000
 cycles (``+watchdog=N``). Three plusargs help you find a failure: ``+trace``
 prints every credit and flit at the pins, ``+macro_trace`` prints every clock
 edge's macro reads and writes by group, and ``+fault_wait=N`` with
@@ -263,13 +264,24 @@ Macro access checks
 cycle, where no pin moves, and checks each clock edge's accesses:
 
 * The two REQ FIFO macros, the ten DAT FIFO macros and the eight line buffer
-  macros each see the same reads and writes at every edge, and the payload
-  and CRC macros the same reads.
+  macros each see the same reads and writes at every edge.
+* The CRC macro is read only at an edge at which the payload macro is read,
+  and never at a row that holds an RSP entry. A payload write without a CRC
+  write at the same edge marks its row as RSP, and a CRC write marks it as
+  snoop data.
 * No macro is accessed at an edge after one at which ``rst_n`` was asserted.
 * While ``fault`` is high, no FIFO or table macro is written, and none is
-  read after the first quiet cycle. The line buffer is exempt, as the
-  specification's exceptions 2 and 3 say, and the bench counts its quiet
-  accesses instead.
+  read after the first quiet cycle. The line buffer is neither read nor
+  written from the first quiet edge on. The faults and readout_crc runs send
+  snoop data from both copies after the fault to give this check traffic.
+
+Every run prints ``FIGURE crc_reads_rsp`` and ``FIGURE line_accesses_quiet``,
+the CRC reads of RSP rows and the line buffer accesses while quiet over the
+whole run. The two checks behind them, and the window bound on CRC reads
+below, fail the run at its end instead of stopping it, so that the figures
+count every such access. The bench of the frozen release 1.1 layout keeps the
+older rule, in which the CRC macro follows the payload macro's reads and the
+line buffer is exempt while quiet.
 
 Each time the traffic has drained and ``fault`` is low, the bench watches the
 block for 16 more cycles, in which no macro may be accessed. It then compares
@@ -288,6 +300,9 @@ against the flits that passed the pins in that window, and prints both:
   more for each RSP flit that did not pair into a response.
 * The payload macro is read at most once for each snoop flit that was not a
   first arrival and once for each response.
+* The CRC macro is read at most as often as the payload macro, and at most
+  once for each snoop data flit that was not a first arrival and once for
+  each snoop data response.
 
 The BIST runs check their own counts, as the bist test says. Each check was
 seen to fail on a changed copy of the RTL: the CRC macro reading in every
