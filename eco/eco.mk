@@ -1,28 +1,28 @@
 # Functional ECO of the signed-off top, included from the top Makefile
 #
 # The frozen top (build/top) is rebuilt from rtl/ and flow/ as released. The ECO applies
-# eco/snoop_access.patch to a copy of rtl/ and tb/, synthesizes the patched RTL, and changes the
+# eco/snoop_access.patch to a copy of rtl/, tb/ and sim/, synthesizes the patched RTL, and changes the
 # frozen top's routed database by script in build/eco.
 
 ECO_B := build/eco
 ECO_PATCH_FILE := eco/snoop_access.patch
 ECO_SRC := $(ECO_B)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(top_RTL))
-ECO_TB_FILES := $(wildcard tb/*.sv tb/*.svh)
+ECO_TB_FILES := $(wildcard tb/*.sv tb/*.svh sim/*.v)
 ECO_LIBS = $(FLOW_SLOW_LIBS) $(top_SYNTH_LIBS)
 ECO_LEFS = $(FLOW_LEFS) $(FLOW_PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
   build/crc/views/lsc_crc.lef
 ECO_ENV = FLOW_DESIGN_DIR=$(top_DIR) FLOW_BUILD_DIR=$(ECO_B) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   FLOW_THREADS=$(FLOW_THREADS)
 
-# Patched sources: a copy of rtl/ and tb/ with the patch applied
+# Patched sources: a copy of rtl/, tb/ and sim/ with the patch applied
 $(ECO_B)/keys/src.key: FORCE
 	@$(FLOW_LIB)/stamp.sh $@ $(ECO_PATCH_FILE) $(top_RTL) $(ECO_TB_FILES)
 
 $(ECO_SRC)/applied: $(ECO_B)/keys/src.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl tb sim $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH_FILE)
 	touch $@
 

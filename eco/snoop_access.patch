@@ -57,6 +57,80 @@ diff -ruN a/rtl/lsc_snoop.sv b/rtl/lsc_snoop.sv
        .wr_addr   (MACRO_AW'(lead_dat_flit[DAT_TXNID_LSB +: INDEX_W])),
        .wr_data   (lead_dat_flit[64 * m +: 64]),
        .wr_mask   ({64{1'b1}}),
+diff -ruN a/sim/fakeregfile_128x64.v b/sim/fakeregfile_128x64.v
+--- a/sim/fakeregfile_128x64.v
++++ b/sim/fakeregfile_128x64.v
+@@ -1,7 +1,7 @@
+ // Simulation model of fakeregfile_128x64
+ `ifndef LSC_SRAM_SIM_PKG
+ `define LSC_SRAM_SIM_PKG
+-// Test hooks for the top-level bench: access counts and a stuck-at-one cell per macro. Both models
++// Test hooks for the top-level bench: access counts, the rows last accessed and a stuck-at-one cell per macro. Both models
+ // carry the package, and the first one read defines it.
+ package lsc_sram_sim;
+ 
+@@ -9,6 +9,8 @@
+ 
+   longint reads[MACROS];
+   longint writes[MACROS];
++  int     read_row[MACROS] = '{default: -1};
++  int     write_row[MACROS] = '{default: -1};
+   int     models[MACROS];
+   int     unplaced = 0;
+   bit     stuck[MACROS];
+@@ -121,6 +123,7 @@
+     if (wen_in) begin
+       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+       if (number >= 0) lsc_sram_sim::writes[number] = lsc_sram_sim::writes[number] + 1;
++      if (number >= 0) lsc_sram_sim::write_row[number] = int'(waddr_in);
+     end
+   end
+ 
+@@ -129,6 +132,7 @@
+     if (ren_in) begin
+       rdata_out <= mem[raddr_in] | lsc_sram_sim::stuck_bits(number, raddr_in);
+       if (number >= 0) lsc_sram_sim::reads[number] = lsc_sram_sim::reads[number] + 1;
++      if (number >= 0) lsc_sram_sim::read_row[number] = int'(raddr_in);
+     end
+   end
+ 
+diff -ruN a/sim/fakeregfile_64x64.v b/sim/fakeregfile_64x64.v
+--- a/sim/fakeregfile_64x64.v
++++ b/sim/fakeregfile_64x64.v
+@@ -1,7 +1,7 @@
+ // Simulation model of fakeregfile_64x64
+ `ifndef LSC_SRAM_SIM_PKG
+ `define LSC_SRAM_SIM_PKG
+-// Test hooks for the top-level bench: access counts and a stuck-at-one cell per macro. Both models
++// Test hooks for the top-level bench: access counts, the rows last accessed and a stuck-at-one cell per macro. Both models
+ // carry the package, and the first one read defines it.
+ package lsc_sram_sim;
+ 
+@@ -9,6 +9,8 @@
+ 
+   longint reads[MACROS];
+   longint writes[MACROS];
++  int     read_row[MACROS] = '{default: -1};
++  int     write_row[MACROS] = '{default: -1};
+   int     models[MACROS];
+   int     unplaced = 0;
+   bit     stuck[MACROS];
+@@ -121,6 +123,7 @@
+     if (wen_in) begin
+       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+       if (number >= 0) lsc_sram_sim::writes[number] = lsc_sram_sim::writes[number] + 1;
++      if (number >= 0) lsc_sram_sim::write_row[number] = int'(waddr_in);
+     end
+   end
+ 
+@@ -129,6 +132,7 @@
+     if (ren_in) begin
+       rdata_out <= mem[raddr_in] | lsc_sram_sim::stuck_bits(number, raddr_in);
+       if (number >= 0) lsc_sram_sim::reads[number] = lsc_sram_sim::reads[number] + 1;
++      if (number >= 0) lsc_sram_sim::read_row[number] = int'(raddr_in);
+     end
+   end
+ 
 diff -ruN a/tb/hacksaw_lsc_tb.sv b/tb/hacksaw_lsc_tb.sv
 --- a/tb/hacksaw_lsc_tb.sv
 +++ b/tb/hacksaw_lsc_tb.sv
@@ -87,38 +161,10 @@ diff -ruN a/tb/hacksaw_lsc_tb.sv b/tb/hacksaw_lsc_tb.sv
        $display("BENCH FAIL %s", first_error);
      end else begin
        $display("BENCH PASS");
-@@ -545,3 +548,27 @@
-   end
- 
- endmodule
-+
-+// Record the rows at a macro model's pins, bound into every model by the bench
-+module lsc_tb_macro_rows #(
-+  parameter int ADDR_W = 6
-+) (
-+  input logic              rclk,
-+  input logic              wclk,
-+  input logic              ren_in,
-+  input logic              wen_in,
-+  input logic [ADDR_W-1:0] raddr_in,
-+  input logic [ADDR_W-1:0] waddr_in,
-+  input integer            number
-+);
-+
-+  // Take the rows on the edges at which the model counts its accesses
-+  always @(posedge rclk) begin
-+    if (ren_in && number >= 0) lsc_tb_pkg::macro_read_row[number] = int'(raddr_in);
-+  end
-+
-+  always @(posedge wclk) begin
-+    if (wen_in && number >= 0) lsc_tb_pkg::macro_write_row[number] = int'(waddr_in);
-+  end
-+
-+endmodule
 diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
 --- a/tb/lsc_tb_macros.svh
 +++ b/tb/lsc_tb_macros.svh
-@@ -36,6 +36,21 @@
+@@ -36,6 +36,11 @@
    longint run_lead_snoop_dat = 0;
    longint run_line_writes_quiet = 0;
    longint run_line_reads_quiet = 0;
@@ -127,20 +173,10 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
 +  // Mark the table rows that hold an RSP entry. A payload write without a CRC write at the same edge
 +  // is an RSP first arrival, and a CRC write is snoop data. A row written by neither is not RSP.
 +  bit rsp_row[128];
-+
-+  // Bind a row tap into each macro model, so that the checks see the rows at the model's pins
-+  bind fakeregfile_64x64 lsc_tb_macro_rows #(.ADDR_W(ADDR_W)) u_tb_rows (
-+    .rclk(rclk), .wclk(wclk), .ren_in(ren_in), .wen_in(wen_in), .raddr_in(raddr_in), .waddr_in(waddr_in),
-+    .number(number)
-+  );
-+  bind fakeregfile_128x64 lsc_tb_macro_rows #(.ADDR_W(ADDR_W)) u_tb_rows (
-+    .rclk(rclk), .wclk(wclk), .ren_in(ren_in), .wen_in(wen_in), .raddr_in(raddr_in), .waddr_in(waddr_in),
-+    .number(number)
-+  );
  
    function automatic int macro_depth(int m);
      return (m < M_PAYLOAD) ? FIFO_DEPTH : 64;
-@@ -110,6 +125,7 @@
+@@ -110,6 +115,7 @@
      automatic longint dr[MACROS];
      automatic longint dw[MACROS];
      automatic bit any_access = 0;
@@ -148,17 +184,17 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
      for (int m = 0; m < MACROS; m++) begin
        dr[m] = lsc_sram_sim::reads[m] - last_reads[m];
        dw[m] = lsc_sram_sim::writes[m] - last_writes[m];
-@@ -117,13 +133,20 @@
+@@ -117,13 +123,20 @@
        last_writes[m] = lsc_sram_sim::writes[m];
        if (dr[m] != 0 || dw[m] != 0) any_access = 1;
      end
 +
 +    // Classify the CRC read by the row's entry before this edge's writes, as the macro returns the old word
-+    if (dr[M_CRC] != 0 && macro_read_row[M_CRC] >= 0) crc_read_rsp = rsp_row[macro_read_row[M_CRC]];
-+    if (dw[M_PAYLOAD] != 0 && macro_write_row[M_PAYLOAD] >= 0) begin
-+      rsp_row[macro_write_row[M_PAYLOAD]] = (dw[M_CRC] == 0);
++    if (dr[M_CRC] != 0 && lsc_sram_sim::read_row[M_CRC] >= 0) crc_read_rsp = rsp_row[lsc_sram_sim::read_row[M_CRC]];
++    if (dw[M_PAYLOAD] != 0 && lsc_sram_sim::write_row[M_PAYLOAD] >= 0) begin
++      rsp_row[lsc_sram_sim::write_row[M_PAYLOAD]] = (dw[M_CRC] == 0);
 +    end
-+    if (dw[M_CRC] != 0 && macro_write_row[M_CRC] >= 0) rsp_row[macro_write_row[M_CRC]] = 0;
++    if (dw[M_CRC] != 0 && lsc_sram_sim::write_row[M_CRC] >= 0) rsp_row[lsc_sram_sim::write_row[M_CRC]] = 0;
      if (macro_trace && any_access) begin
        $display("[%0d] macro trace: rst_n %0d fault %0d, REQ %0d/%0d DAT %0d/%0d payload %0d/%0d CRC %0d/%0d line %0d/%0d",
                 cycle, rst_n, fault, dr[M_REQ], dw[M_REQ], dr[M_DAT], dw[M_DAT], dr[M_PAYLOAD], dw[M_PAYLOAD],
@@ -170,7 +206,7 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
        for (int m = 0; m < MACROS; m++) begin
          automatic int first = (m < M_DAT) ? M_REQ : (m < M_PAYLOAD) ? M_DAT : (m < M_LINE) ? m : M_LINE;
          if (dr[m] != dr[first] || dw[m] != dw[first]) begin
-@@ -131,10 +154,19 @@
+@@ -131,10 +144,19 @@
                           macro_name(first), macro_name(m), dr[first], dr[m], dw[first], dw[m]));
          end
        end
@@ -184,14 +220,14 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
 +      if (crc_read_rsp) begin
 +        if (run_crc_reads_rsp == 0) begin
 +          fail_at_end($sformatf("macro accesses: snoop CRC read at row %0d, which holds an RSP entry",
-+                                macro_read_row[M_CRC]));
++                                lsc_sram_sim::read_row[M_CRC]));
 +        end
 +        run_crc_reads_rsp++;
 +      end
        // Nothing is accessed at an edge whose previous edge was in reset
        if (rst_low[1] && any_access) begin
          fail($sformatf("macro accesses: a macro accessed in reset:%s", macro_counts()));
-@@ -146,7 +178,13 @@
+@@ -146,7 +168,13 @@
            fail($sformatf("macro accesses: %s read while quiet", macro_name(m)));
          end
        end
@@ -205,7 +241,7 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
          run_line_writes_quiet += dw[M_LINE];
          run_line_reads_quiet += dr[M_LINE];
        end
-@@ -230,8 +268,21 @@
+@@ -230,8 +258,21 @@
        fail($sformatf("%s: snoop payload read %0d times for %0d flits, %0d first arrivals and %0d responses", where,
                       win_reads(M_PAYLOAD), snoop_in + win_snoop_rsp, win_writes(M_PAYLOAD), snoop_out));
      end
@@ -230,21 +266,15 @@ diff -ruN a/tb/lsc_tb_macros.svh b/tb/lsc_tb_macros.svh
 diff -ruN a/tb/lsc_tb_pkg.sv b/tb/lsc_tb_pkg.sv
 --- a/tb/lsc_tb_pkg.sv
 +++ b/tb/lsc_tb_pkg.sv
-@@ -47,8 +47,13 @@
-   int unsigned ctrl_skew_limit = SKEW_LIMIT_DEFAULT;
-   int unsigned ctrl_snoop_timeout = SNOOP_TIMEOUT_DEFAULT;
+@@ -49,6 +49,7 @@
  
-+  // Hold the row of each macro's last read and last write, taken at its pins
-+  int macro_read_row[MACROS] = '{default: -1};
-+  int macro_write_row[MACROS] = '{default: -1};
-+
    // Error collection
    int error_count = 0;
 +  int late_error_count = 0;
    string first_error = "";
    bit checks_on = 0;
    bit finished = 0;
-@@ -56,10 +61,18 @@
+@@ -56,10 +57,18 @@
    function automatic void fail(string message);
      if (finished) return;
      $display("[%0d] ERROR %s", cycle, message);

@@ -15,19 +15,20 @@ sdc = ["constraints/hacksaw_lsc_shift.sdc"]
 name = "bist"
 sdc = ["constraints/hacksaw_lsc_bist.sdc"]
 
-# SRAMs of the kit, with the project's own models of their pins. The layout reads copies of
-# their LEFs whose supply stripes end clear of the pin edge (flow/hacksaw_lsc/sram_lef.tcl).
+# SRAMs of the kit, with the project's own models of their pins, from the folder that the
+# including file names as models in [vars]. The layout reads copies of their LEFs whose supply
+# stripes end clear of the pin edge (flow/hacksaw_lsc/sram_lef.tcl).
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/top/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["sim/fakeregfile_128x64.v"]
+model = ["$models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "build/top/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["sim/fakeregfile_64x64.v"]
+model = ["$models/fakeregfile_64x64.v"]
 
 # The hardened CRC partition, from its own build
 [[macro]]

@@ -3,6 +3,10 @@ name = "hacksaw_lsc-eco"
 design = "designs/hacksaw_lsc_eco.json"
 patience = 3
 
+# The patched SRAM models, which also record the rows that the bench classes
+[vars]
+models = "build/eco/src/sim"
+
 # The patched RTL and bench are written to build/eco/src by make eco-src
 [files]
 synth = "build/eco/synth/hacksaw_lsc.v"
