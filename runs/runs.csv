@@ -48,3 +48,4 @@ make-signoff-5,hacksaw_lsc,signoff (whole),15.7,0,6.5,,0,10155.7,"make signoff f
 drc-seed-6,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 6 on the GDS of make-signoff-5: pass, 81 of 405 windows (runs/top_13_release_1_1.rst)"
 drc-seed-7,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 7 on the GDS of make-signoff-5: pass, 81 of 405 windows (runs/top_13_release_1_1.rst)"
 release-3,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of both levels at a7751a7 on the build of make-signoff-5: lsc_crc SIGNOFF PASS (27), top SIGNOFF PASS (30) (runs/top_13_release_1_1.rst)"
+eco-1,hacksaw_lsc,eco,15.7,0,6.5,,0,10154.6,"functional ECO of the snoop macro accesses at 53e1c51 on the frozen top of 503584f: 19 cells added, 4 removed, 78 nets rerouted; sign-off hacksaw_lsc_eco-1 failed design, levels and record only (runs/top_14_snoop_access_eco.rst)"

@@ -23,26 +23,32 @@ south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed pi
 
 ## Status
 
-**Both levels are signed off.** One `make signoff` from a fresh clone with an empty build folder (run
-make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) built both levels to GDS and gave:
+**Release 1.2 is open.** It takes two avoidable macro accesses out of the signed-off top of release
+1.1 as a functional ECO (`eco/`, `runs/top_14_snoop_access_eco.rst`): the snoop CRC macro is no
+longer read for RSP entries, and the line buffer is neither written nor read while the block is
+quiet. `rtl/` and the flow scripts stay as released in 1.1, `make eco-src` applies
+`eco/snoop_access.patch` to a copy, and `make eco-layout` changes the frozen top's routed database
+by script. The released layout is the ECO's.
 
-* `lsc_crc`: SIGNOFF PASS, 26 checks.
-* `hacksaw_lsc`: SIGNOFF PASS, 29 checks. The bench catches 26 of the 30 mutants drawn over the whole
-  design (bar 26) and 20 of 20 in the control logic. Of the four survivors, number 28 is equivalent to
-  the design, which `make checks-mutant-equivalence` shows for all 128 addresses while sign-off's
-  proof stops undecided, and the other three change no pin and no macro access in any test that the
-  specification allows (test plan, section Mutants that no test can catch).
-* `--release` on both levels (commit a7751a7, on the build of make-signoff-5, run release-3): `lsc_crc`
-  SIGNOFF PASS, 27 checks, and `hacksaw_lsc` SIGNOFF PASS, 30 checks, the lock and the record of
-  make-signoff-5's figures (33 of 33) among them.
-* Own checks (`make -k checks`): every check passes: scan shift through all 40 chains, the reset X
-  check on the RTL and the synthesized netlist, flat timing in every mode at both corners, the Vt mix,
-  clocks, gate-level BIST with and without a forced fault on the synthesized and final netlists, the
-  macro path check on both netlists, and the mutant equivalence check.
-* `make handoff`: every view written to `build/handoff` and checked: the abstract against the GDS, the
-  slow Liberty against the port budgets, the scan and BIST descriptions against the documents, and a
-  read-back that times the views in every mode at both corners (func setup +17.5 ps at the slow corner,
-  hold +6.0 ps at the fast). The target ended with exit 0 after 2 hours 4 minutes.
+* ECO run eco-1 (commit 53e1c51): 19 cells added, 4 repair buffers removed, no start cell moved or
+  resized, setup +15.7 ps and hold +6.5 ps before and after in the flow's own timing.
+* Sign-off of the ECO (run hacksaw_lsc_eco-1): 28 checks pass, among them equiv, frozen, slack
+  (setup +17.3 ps at SS, hold +6.0 ps at FF), gatesim, mutants, coverage, drc, lvs and the goals
+  (no CRC read of an RSP row and no line buffer access while quiet in any run; 19 cells added and
+  78 nets rerouted against 50 and 160). Three checks failed: design, since mended by commit 1cd5d91
+  and passed with bench in a scratch copy; levels, which needs the `lsc_crc` run of the same
+  `make signoff`; and record, which needs a `--record` run. **Not signed off.**
+* `make -k checks` on the ECO's database passes every check: scan shift through all 40 chains, the
+  reset X check, flat timing, Vt mix (0% SLVT of 72,309 cells), clocks, gate-level BIST with and
+  without a forced fault, macro paths on both netlists, the mutant equivalence check and the
+  floorplan check (10 of 10).
+* Not run for 1.2: `make signoff` from a fresh clone, `--release` on any level, `make handoff` on
+  the ECO's database, and CI on these commits.
+
+Release 1.1 (below) stays signed off at both levels: one `make signoff` from a fresh clone (run
+make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS for `lsc_crc` and
+`hacksaw_lsc`, and `--release` passed on both (run release-3). The frozen top rebuilt from commit
+503584f gave the same flow figures (setup +15.7 ps, hold +6.5 ps).
 
 ## Releases
 
@@ -50,6 +56,7 @@ make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) built both levels
 |---|---|---|---|---|---|
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
+| 1.2 (open) | 1cd5d91 and this README | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | not run again | ECO: 28 checks pass in hacksaw_lsc_eco-1; design (mended), levels and record failed; not signed off | eco-1, hacksaw_lsc_eco-1 (`runs/top_14_snoop_access_eco.rst`) |
 
 Each release is named by its commit. Release 1.1 is commit a6b153a, which records runs make-signoff-5
 and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
@@ -78,7 +85,8 @@ the floorplan, scan and snoop changes of release 1.0.
 | snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | 117f770, make-signoff-5 bench | met |
 | snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 117f770, make-signoff-5 bench | missed (listed) |
 | readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed; `tb/unit/run.sh` 19 passed) | a7751a7, `tb/unit/snoop.sh` | met |
-| macro accesses (specification, section Macro accesses and power) | the rule, with three written exceptions | every bench run checks the rule on the RTL and on both netlists, and passes | 117f770, make-signoff-5 bench and gatesim | met, with three exceptions kept (below) |
+| macro accesses (specification, section Macro accesses and power) | the rule, with two written exceptions | ECO bench: no CRC read of an RSP row and no line buffer access while quiet in any run, on the RTL and both netlists (goals bench_max_crc_reads_rsp 0, bench_max_line_accesses_quiet 0; frozen RTL: 2,000 and 128) | 53e1c51, hacksaw_lsc_eco-1 | met in the ECO, not signed off |
+| ECO of release 1.2, [frozen] | ports, pins, pin order, outline, placement and clock tree kept; cells added and nets rerouted at most twice the estimate | frozen 7 of 7; 19 cells added (at most 50), 4 removed (listed under except), 0 moved or resized, 78 nets rerouted (at most 160); setup +17.3 ps at SS, hold +6.0 ps at FF | 53e1c51, eco-1 and hacksaw_lsc_eco-1 | met, not signed off |
 | cells over all levels | about 48,000 | 46,243 at synthesis, buffers and ties aside (top 38,683 + 3 x 2,520) | 117f770, make-signoff-5 | nearest of 32, 64 and 128 entries |
 | SLVT share of cells | at most 28% | 0% of 72,294 cells over all levels (all LVT) | 117f770, make-signoff-5 (`make -k checks`) | met |
 | scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops | 117f770, make-signoff-5 (`make -k checks`) | met |
@@ -122,12 +130,17 @@ hold. Two RTL changes came after the freeze, each with its reason:
 
 ## Known limitations
 
-* The design keeps three exceptions to its own macro access rule (specification, section Macro
-  accesses and power): the CRC macro is read with the payload macro for RSP entries too (one unused
-  read for each of the workload's 2,000 RSP responses), and the line buffer is written by every leading
-  snoop data flit and read by every trailing one before the table decides on them, also while the
-  block is quiet. The first needs an RTL and layout change. The kit's typical views charge the macros
-  by clock edge alone, so sign-off's power figure cannot show what these accesses cost.
+* The design keeps two exceptions to its own macro access rule (specification, section Macro
+  accesses and power): the line buffer is written by every leading snoop data flit and read by every
+  trailing one before the table decides on them. Gating the trailing read by a lookup of the entry's
+  state misses timing by 126 ps at SS (run eco-1). Release 1.1's layout, which the ECO starts from,
+  also read the CRC macro for RSP entries and accessed the line buffer while quiet. The kit's typical
+  views charge the macros by clock edge alone, so sign-off's power figure cannot show what these
+  accesses cost.
+* Release 1.2's ECO is not signed off: `make signoff` from a fresh clone and `--release` were not
+  run, and its sign-off run failed design (mended since), levels and record.
+* The ECO's patch builder trusts a match of a copied net to a layout net only by simulation on
+  random and biased patterns; the sign-off equivalence check is the proof.
 * The snoop table carries 261 snoop responses per 1,000 cycles at 120 cycles of skew, against the
   plan's one per cycle: 32 entries cannot hold 120 cycles of responses.
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
