@@ -15,6 +15,15 @@ Both levels are signed off in that run. Its layout is that of run
 make-signoff-4 (release 1.0), since no RTL, constraint or layout script
 changed, so figures that name make-signoff-4 hold for it too.
 
+Release 1.2 changes the block by a functional ECO on that layout. Its
+outline, pins, pin order, placement and clock tree are those of release 1.1,
+so a chip that has placed 1.1 can take 1.2's GDS, LEF and netlist in its
+place. Nineteen cells are added and four buffers removed, and the timing at
+the ports is unchanged within 1.1 ps of setup at SS (run hacksaw_lsc_eco-1).
+The CRC macro is no longer read for RSP entries, and the line buffer is idle
+while ``fault`` is high. Release 1.2 is not yet signed off, so use its views
+for planning only until its sign-off run passes.
+
 Placement
 ---------
 
