@@ -30,6 +30,39 @@ hacksaw_lsc,setup_slack_ns,0.018385
 hacksaw_lsc,synth_cells,38727
 hacksaw_lsc,timed_endpoints,112975
 hacksaw_lsc,wire_length_um,994411
+hacksaw_lsc-eco,bench_bist_cycles,1288
+hacksaw_lsc-eco,bench_crc_reads_rsp,0
+hacksaw_lsc-eco,bench_cycles,2163
+hacksaw_lsc-eco,bench_dat_per_kcycle,1000
+hacksaw_lsc-eco,bench_dat_per_kcycle_skew120,1000
+hacksaw_lsc-eco,bench_fill_cycles_checked,228
+hacksaw_lsc-eco,bench_fill_latency_cycles,2
+hacksaw_lsc-eco,bench_line_accesses_quiet,0
+hacksaw_lsc-eco,bench_max_skew_register,20
+hacksaw_lsc-eco,bench_most_credits_held,15
+hacksaw_lsc-eco,bench_ordered_latency_cycles,6
+hacksaw_lsc-eco,bench_req_per_kcycle,1000
+hacksaw_lsc-eco,bench_req_per_kcycle_skew120,1000
+hacksaw_lsc-eco,bench_rsp_per_kcycle,1000
+hacksaw_lsc-eco,bench_snoop_dat_per_kcycle_skew0,1000
+hacksaw_lsc-eco,bench_snoop_dat_per_kcycle_skew1,1000
+hacksaw_lsc-eco,bench_snoop_latency_cycles,7
+hacksaw_lsc-eco,bench_snoop_rate_skew120_per_kcycle,261
+hacksaw_lsc-eco,bench_snoop_rsp_per_kcycle_skew0,1000
+hacksaw_lsc-eco,bench_snoop_rsp_per_kcycle_skew1,1000
+hacksaw_lsc-eco,cell_area_um2,10156.9
+hacksaw_lsc-eco,core_area_um2,37418.2
+hacksaw_lsc-eco,die_area_um2,38294.8
+hacksaw_lsc-eco,excepted_endpoints,756
+hacksaw_lsc-eco,exceptions,15
+hacksaw_lsc-eco,hold_slack_ns,0.006028
+hacksaw_lsc-eco,max_delays_ns,10.943
+hacksaw_lsc-eco,period_ns,0.943
+hacksaw_lsc-eco,power_mw,233.789
+hacksaw_lsc-eco,setup_slack_ns,0.017266
+hacksaw_lsc-eco,synth_cells,38821
+hacksaw_lsc-eco,timed_endpoints,112975
+hacksaw_lsc-eco,wire_length_um,994700
 lsc_crc,cell_area_um2,441.293
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68
