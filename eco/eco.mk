@@ -92,6 +92,15 @@ $(ECO_B)/hacksaw_lsc.png: $(ECO_B)/final.gds $(FLOW_LIB)/image.py
 $(ECO_B)/hacksaw_lsc_floorplan.png: $(ECO_B)/8_final.odb $(FLOW_LIB)/floorplan_image.py
 	python3 $(FLOW_LIB)/floorplan_image.py $(ECO_B)/final.def $@ $(FLOW_LEFS) $(top_LEFS) > $(ECO_B)/logs/11_floorplan_image.log 2>&1
 
+# Where the ECO added and removed cells, against the frozen top's DEF
+$(ECO_B)/hacksaw_lsc_eco_cells.png: $(ECO_B)/8_final.odb $(top_B)/8_final.odb eco/eco_cells_image.py $(FLOW_LIB)/floorplan_image.py
+	python3 eco/eco_cells_image.py $(top_B)/final.def $(ECO_B)/final.def $@ $(FLOW_LEFS) $(top_LEFS) \
+	  > $(ECO_B)/logs/11_cells_image.log 2>&1 || { cat $(ECO_B)/logs/11_cells_image.log; rm -f $@; exit 1; }
+	@grep "added, " $(ECO_B)/logs/11_cells_image.log | head -1
+
+eco-cells-image: $(ECO_B)/hacksaw_lsc_eco_cells.png
+.PHONY: eco-cells-image
+
 eco-gds: $(ECO_B)/final.gds
 eco-views: $(foreach corner,slow typical fast,$(ECO_B)/views/hacksaw_lsc_$(corner).lib)
 eco-image: $(ECO_B)/hacksaw_lsc.png $(ECO_B)/hacksaw_lsc_floorplan.png
