@@ -212,6 +212,122 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# Take each input of a new cell from the nearest copy of its signal. Repairs have split many start
+# nets into buffer trees, and the patch names the first net of the function that it found, which can
+# be the weak output of a flop or a branch at the far side of the die: run eco-1 hung a collar gate
+# 42 um from the fault register's QN pin, and another 105 um from an inverter in the west half.
+# Copies are the nets reached through buffers and pairs of inverters from the same root, and the
+# nearest is the one with a pin closest to the new cell.
+proc buffer_parity {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF} $master]} { return 0 }
+  if {[regexp {^INV} $master]} { return 1 }
+  return ""
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc is_new {inst} { expr {![dict exists $::start_cells [$inst getName]]} }
+# Copies of a net with the same polarity: {net ...}
+proc copies_of {net} {
+  set parity 0
+  set root $net
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $root]
+    if {$driver eq "" || [is_new [$driver getInst]]} break
+    set step [buffer_parity [$driver getInst]]
+    if {$step eq ""} break
+    set input [input_of [$driver getInst]]
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set root [$input getNet]
+    set parity [expr {$parity ^ $step}]
+  }
+  set copies {}
+  set work [list [list $root $parity]]
+  while {[llength $work]} {
+    lassign [lindex $work 0] current current_parity
+    set work [lrange $work 1 end]
+    if {$current_parity == 0} { lappend copies $current }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_new $inst]} continue
+      set step [buffer_parity $inst]
+      if {$step eq ""} continue
+      set output [driver_of_inst $inst]
+      if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
+      lappend work [list [$output getNet] [expr {$current_parity ^ $step}]]
+    }
+  }
+  return $copies
+}
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc distance_to {net inst skip} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} continue
+    set other [$iterm getInst]
+    if {![$other isPlaced]} continue
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $d < $best} { set best $d }
+  }
+  return $best
+}
+set tapped {}
+proc tap_nearest_copies {new_cells} {
+  set units [$::block getDbUnitsPerMicron]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [string match eco_net_* [$net getName]]} continue
+      set best $net
+      set best_distance [distance_to $net $inst $iterm]
+      foreach copy [copies_of $net] {
+        set d [distance_to $copy $inst $iterm]
+        if {$d ne "" && ($best_distance eq "" || $d < $best_distance)} {
+          set best $copy
+          set best_distance $d
+        }
+      }
+      if {$best eq $net} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect $best
+      dict set ::touched [$best getName] 1
+      dict set ::touched [$net getName] 1
+      lappend ::tapped [list $pin [$net getName] [$best getName] [format %.1f [expr {double($best_distance) / $units}]]]
+    }
+  }
+}
+tap_nearest_copies $new_cells
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $new_cells {
+    lassign [pin_centre $inst] x y
+    $inst setLocation $x $y
+  }
+}
+tap_nearest_copies $new_cells
+foreach tap $tapped {
+  lassign $tap pin old new distance
+  note "tap: $pin from $old to $new, whose nearest pin is $distance um away"
+}
+
 # Legalize with every start cell locked, so that only new cells move
 proc lock_start {} {
   foreach inst [$::block getInsts] {
@@ -387,6 +503,23 @@ foreach name $added {
 with_output_to_variable paths {
   report_checks -path_delay max -corner slow -through $new_pins -group_path_count 3 -digits 1 -format full_clock_expanded
   report_checks -path_delay min -corner fast -through $new_pins -group_path_count 3 -digits 1
+}
+puts $report $paths
+
+# The start nets that gained a load from a new cell, and the worst setup ends through their drivers
+set joined {}
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_net_* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver ne ""} { dict set joined "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [$net getName] }
+  }
+}
+note "joined: [dict size $joined] start nets gained a load: [lsort [dict values $joined]]"
+with_output_to_variable paths {
+  report_checks -path_delay max -corner slow -through [get_pins [dict keys $joined]] -group_path_count 10 \
+    -endpoint_path_count 1 -digits 1 -format end
 }
 puts $report $paths
 close $report
