@@ -59,10 +59,10 @@ hacksaw_lsc-eco,hold_slack_ns,0.006028
 hacksaw_lsc-eco,max_delays_ns,10.943
 hacksaw_lsc-eco,period_ns,0.943
 hacksaw_lsc-eco,power_mw,233.789
-hacksaw_lsc-eco,setup_slack_ns,0.017266
+hacksaw_lsc-eco,setup_slack_ns,0.017263
 hacksaw_lsc-eco,synth_cells,38821
 hacksaw_lsc-eco,timed_endpoints,112975
-hacksaw_lsc-eco,wire_length_um,994700
+hacksaw_lsc-eco,wire_length_um,994565
 lsc_crc,cell_area_um2,441.293
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68
