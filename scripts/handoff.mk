@@ -65,10 +65,12 @@ handoff-test: handoff-views
 # Each has a bad input in tests/cases that must make it fail:
 #   make handoff-check-abstract HANDOFF_CHECK_LEF=tests/cases/hacksaw_lsc_pins_bad.lef
 #   make handoff-check-liberty HANDOFF_CHECK_SDC=tests/cases/hacksaw_lsc_budget_bad.sdc
+#   make handoff-check-liberty HANDOFF_CHECK_TOML=tests/cases/signoff_without_allow.toml
 #   make handoff-check-docs HANDOFF_CHECK_TEST_DOC=tests/cases/test_counts_bad.rst
 #   make handoff-readback HANDOFF_READBACK_MODES=func HANDOFF_READBACK_SDC=tests/cases/hacksaw_lsc_readback_bad.sdc
 HANDOFF_CHECK_LEF ?= $(HANDOFF)/hacksaw_lsc.lef
 HANDOFF_CHECK_SDC ?= $(HANDOFF)/hacksaw_lsc_func.sdc
+HANDOFF_CHECK_TOML ?= signoff/hacksaw_lsc_eco.toml
 HANDOFF_CHECK_TEST_DOC ?= doc/test.rst
 HANDOFF_READBACK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_READBACK_SDC ?=
@@ -80,7 +82,7 @@ handoff-check-abstract:
 
 handoff-check-liberty:
 	@echo "handoff: slow Liberty against the budgets of $(HANDOFF_CHECK_SDC)"
-	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_liberty.py $(HANDOFF)/hacksaw_lsc_slow.lib $(HANDOFF_CHECK_SDC) signoff/hacksaw_lsc.toml
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_liberty.py $(HANDOFF)/hacksaw_lsc_slow.lib $(HANDOFF_CHECK_SDC) $(HANDOFF_CHECK_TOML)
 
 handoff-check-docs:
 	@echo "handoff: $(HANDOFF_CHECK_TEST_DOC) and the integration notes against the descriptions"

@@ -1,5 +1,6 @@
 """Boundary arcs of the hand-off Liberty against the port budgets of the hand-off SDC"""
 
+import os
 import re
 import sys
 import tomllib
@@ -167,15 +168,29 @@ for name, ports in clock_ports.items():
           f"mean taken as {clock_tree[name]:.1f} ps")
 
 # Ports that the design leaves without an arc: unread inputs and constant outputs
+# The sign-off configuration and the files that it includes, whose paths count from the project's root
+def allow_entries(path, seen=()):
+    if path in seen:
+        sys.exit(f"liberty: FAIL, {path} includes itself")
+    if not os.path.isfile(path):
+        sys.exit(f"liberty: FAIL, no sign-off configuration {path}")
+    with open(path, "rb") as config:
+        data = tomllib.load(config)
+    included = data.get("include", [])
+    entries = list(data.get("allow", []))
+    for child in [included] if isinstance(included, str) else included:
+        entries += allow_entries(child, seen + (path,))
+    return entries
+
+
 unarced = set()
 if allowances:
-    with open(allowances, "rb") as config:
-        for allow in tomllib.load(config).get("allow", []):
-            if allow.get("what") in ("unread_input", "constant_output"):
-                for pattern in allow["names"]:
-                    unarced |= {name for name in pins if name == pattern or re.fullmatch(
-                        re.escape(pattern) + r"\[\d+\]", name)}
-    print(f"liberty: {allowances}: {len(unarced)} ports that need no arc")
+    for allow in allow_entries(allowances):
+        if allow.get("what") in ("unread_input", "constant_output"):
+            for pattern in allow["names"]:
+                unarced |= {name for name in pins if name == pattern or re.fullmatch(
+                    re.escape(pattern) + r"\[\d+\]", name)}
+    print(f"liberty: {allowances} and its includes: {len(unarced)} ports that need no arc")
 
 # Each port: setup or clock-to-output plus budget within the period less the uncertainty
 failures = []
