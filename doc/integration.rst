@@ -15,14 +15,16 @@ Both levels are signed off in that run. Its layout is that of run
 make-signoff-4 (release 1.0), since no RTL, constraint or layout script
 changed, so figures that name make-signoff-4 hold for it too.
 
-Release 1.2 changes the block by a functional ECO on that layout. Its
-outline, pins, pin order, placement and clock tree are those of release 1.1,
-so a chip that has placed 1.1 can take 1.2's GDS, LEF and netlist in its
-place. Nineteen cells are added and four buffers removed, and the timing at
-the ports is unchanged within 1.1 ps of setup at SS (run hacksaw_lsc_eco-1).
-The CRC macro is no longer read for RSP entries, and the line buffer is idle
-while ``fault`` is high. Release 1.2 is not yet signed off, so use its views
-for planning only until its sign-off run passes.
+Release 1.2 changes the block by a functional ECO on that layout, and is
+signed off (run make-signoff-6, commit f65aa6c). Its outline, pins, pin order,
+placement and clock tree are those of release 1.1, so a chip that has placed
+1.1 can take 1.2's GDS, LEF, Liberty and netlist in its place. Nineteen cells
+are added and four buffers removed. At the ports, the worst setup and hold
+figures of each mode and corner are within 1.5 ps of release 1.1's; the
+``fault`` output reads +156.9 ps of setup at SS against +157.1 ps. The CRC
+macro is no longer read for RSP entries, and the line buffer is idle while
+``fault`` is high. The figures below are release 1.1's unless they name
+another run.
 
 Placement
 ---------

@@ -49,3 +49,9 @@ drc-seed-6,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 6 on the GD
 drc-seed-7,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC with --seed 7 on the GDS of make-signoff-5: pass, 81 of 405 windows (runs/top_13_release_1_1.rst)"
 release-3,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of both levels at a7751a7 on the build of make-signoff-5: lsc_crc SIGNOFF PASS (27), top SIGNOFF PASS (30) (runs/top_13_release_1_1.rst)"
 eco-1,hacksaw_lsc,eco,15.7,0,6.5,,0,10154.6,"functional ECO of the snoop macro accesses at 53e1c51 on the frozen top of 503584f: 19 cells added, 4 removed, 78 nets rerouted; sign-off hacksaw_lsc_eco-1 failed design, levels and record only (runs/top_14_snoop_access_eco.rst)"
+hacksaw_lsc_eco-2,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"sign-off of eco-1's layout with --record on a dev build of d6760f1, lsc_crc and the frozen top beside it: ECO SIGNOFF PASS (30), frozen top SIGNOFF PASS (30, record passed); power 233.789 mW; rows in 7f30bbf (runs/top_14_snoop_access_eco.rst)"
+eco-2,hacksaw_lsc,eco,15.7,0,6.5,,0,10154.6,"ECO stage at f65aa6c: new cells take the nearest buffered copy of their inputs (fault register's BUFx3 branch); 19 cells added, 4 removed, 41 nets touched; line read enable +38.6 ps (eco-1 +24.1) (runs/top_14_snoop_access_eco.rst)"
+hacksaw_lsc_eco-3,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"sign-off of eco-2's layout with --record on a dev build of f65aa6c: SIGNOFF PASS (30); 85 nets rerouted; mutant 28's proof unfinished under load (27 of 30); rows in 8b81c7a (runs/top_14_snoop_access_eco.rst)"
+make-signoff-6,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff from a fresh clone of f65aa6c (release 1.2): lsc_crc, frozen top and ECO SIGNOFF PASS (27, 30, 31), make -k checks pass on the ECO; make handoff failed its own Liberty check, mended in a881abe (runs/top_14_snoop_access_eco.rst)"
+handoff-6,hacksaw_lsc,handoff,,,,,,,"make handoff at a881abe in make-signoff-6's clone: abstract, Liberty, documents and read-back pass (func +17.4 ps setup SS, +6.0 ps hold FF) (runs/top_14_snoop_access_eco.rst)"
+release-4,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of lsc_crc, frozen top and ECO at 8b81c7a on a build with make-signoff-6's DEFs: SIGNOFF PASS (27, 30, 31) (runs/top_14_snoop_access_eco.rst)"

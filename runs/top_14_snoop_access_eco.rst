@@ -134,7 +134,11 @@ mutants, control                86.7%, 100%            90.0%, 100%
 The access counts of the frozen column come from the ECO's bench run on the frozen RTL and its
 synthesized netlist, in which the tightened checks fail in 11 of 12 runs. The kit's views charge the
 macros per clock edge, so the accesses themselves cost nothing in sign-off's power figure. The figure
-still differs by 7.0 mW between the two runs, and the cause was not found.
+still differs by 7.0 mW between the two runs. The cause is the three ``lsc_crc`` blocks: sign-off
+counts each with the 2.323 mW of ``lsc_crc``'s own run in the same output folder, which
+hacksaw_lsc_eco-1 did not have. Run hacksaw_lsc_eco-2 below had it and read 233.789 mW, against
+233.788 mW for the frozen top of the same build; the cells' figures of the two runs, instance by
+instance, differ by 1.2 uW in all.
 
 Lookup at the trailing port register
 ------------------------------------
@@ -151,10 +155,178 @@ The worst lookup path runs from ``u_trail_port.dat_data[578]`` through the state
 line buffer's read enable, it misses by 126 ps, so exception 2 of the specification stays. In trial 2,
 whose line read gate came out as an AND2x6, the same projection missed by 56 to 71 ps.
 
-Not run
--------
 
-``make signoff`` from a fresh clone with an empty build folder was not run for release 1.2, so no run
-has signed off ``lsc_crc``, the frozen top and the ECO together, ``--release`` was not run on any of
-the three, and CI was not run on these commits. The frozen top's DEF could not be compared with
-make-signoff-5's, whose build is gone.
+On the layout of eco-2 below, whose line read gate stands nearer the line buffer, the same lookup
+arrives at 1,287.9 ps against 1,167.8 ps required (slack -120.1 ps, ``make eco-lookup`` at commit
+f65aa6c), so the exception stays.
+
+Record run: hacksaw_lsc_eco-2
+-----------------------------
+
+``signoff run signoff/hacksaw_lsc_eco.toml --record`` on a dev build of commit d6760f1, with
+``lsc_crc``'s run (SIGNOFF PASS, 27 checks) in the same output folder, and the frozen top's run
+beside it. The frozen top and the ECO were rebuilt from an empty build folder, and their final DEFs
+were those of the runs above (sha256 404b4c58...0fcbb47 and c2990db8...ec0d7be1). The routed and
+floorplan pictures of the frozen top equal ``runs/hacksaw_lsc.png`` and
+``runs/hacksaw_lsc_floorplan.png`` byte for byte, which make-signoff-4 drew and make-signoff-5 drew
+again.
+
+* ``hacksaw_lsc``: SIGNOFF PASS, 30 checks, record among them (its 31 figures compared with the
+  rows that make-signoff-5 wrote: each equal as printed).
+* ``hacksaw_lsc-eco``: SIGNOFF PASS, 30 checks; record was not judged, since the run wrote it.
+  Commit 7f30bbf holds the rows.
+
+Reading the ECO's timing ends against the frozen top's, the paths from the fault register had lost
+much of their margin at SS: the worst setup end through ``u_fault.fault`` fell from +143.5 to
++49.7 ps (``u_snoop.u_admit.u_crc_queue.g_slot[1].u_icg``) and the ``fault`` output from +157.1 to
++66.5 ps, although every figure stayed positive. The patch had hung the write collar gate
+``eco_cell_1`` on the fault register's own QN net, an SDFHx1 output, 42 um from the register, and
+``eco_cell_0`` on an inverter branch 105 um to the west.
+
+Run eco-2: commit f65aa6c
+-------------------------
+
+The stage now takes each input of a new cell from the nearest copy of its signal: the nets reached
+from the same root through buffers and pairs of inverters, nearest by the pin closest to the new
+cell. Both quiet gates move to ``net2628``, the fault register's BUFx3 branch, which already runs to
+the payload macros. From ``build/eco/reports/eco.rpt``::
+
+   tap: eco_cell_0/B from net2629 to net2628, whose nearest pin is 30.8 um away
+   tap: eco_cell_1/B from _15549_ to net2628, whose nearest pin is 3.8 um away
+   added: 19 cells, removed: 4 cells (rebuffer545 rebuffer547 rebuffer5427 rebuffer5585)
+   resized: 0 cells, moved: 0 start cells, rerouted: 41 nets
+                                    before      after
+   setup, slow corner (ps)            15.7       15.7
+   setup, fast corner (ps)           187.4      187.4
+   hold, slow corner (ps)             18.4       18.4
+   hold, fast corner (ps)              6.5        6.5
+   joined: 19 start nets gained a load
+
+The worst paths through the new cells, in the flow's own timing (``eco.rpt``):
+
+==============================================================  ======  ==========  ==========
+path                                                            check   eco-1       eco-2
+==============================================================  ======  ==========  ==========
+``u_readout.u_ready.head_ptr[2]`` to line macro 5 ``ren_in``    setup   +24.1 ps    +38.6 ps
+``u_readout.u_ready.head_ptr[2]`` to line macro 2 ``ren_in``    setup   +26.2 ps    +41.2 ps
+``u_admit.later_pointer[0]`` to the CRC macro ``ren_in``        hold    +75.2 ps    +78.5 ps
+``u_outbound.pool_dat[3]`` to line macro 0 ``wen_in``           hold    +116.1 ps   +111.2 ps
+==============================================================  ======  ==========  ==========
+
+Of the start nets that gained a load, the worst setup end is
+``u_snoop.u_admit.u_crc_queue.g_slot[14].u_icg`` at +35.2 ps, which read +41.9 ps on the frozen top:
+the copied CRC read enable cone shares six inputs with the CRC queue's clock gate enables. A
+timing-only sign-off run on this layout (``--only timing,logic``, stopped after slack) read the
+fault register's worst setup end at +141.9 ps and the ``fault`` output at +156.9 ps again, and
+passed equiv and frozen. The ECO's final DEF has sha256 d2b7924f...4fa176a30.
+
+Run make-signoff-6: commit f65aa6c
+----------------------------------
+
+``make signoff`` in a fresh clone of commit f65aa6c, with ``build`` a link
+to an empty folder, on four flow threads: 1 hour 44 minutes (16:11 to 17:55), 11.5 GB at most in
+one process. The three final DEFs equal those of the dev build above (sha256: ``lsc_crc``
+0cf0ddbb..., frozen top 404b4c58...0fcbb47, ECO d2b7924f...4fa176a30). The ECO's record check
+compared its figures with the rows of commit 7f30bbf, written on eco-1's layout, since the rows of
+eco-2's layout (commit 8b81c7a) came from run hacksaw_lsc_eco-3 while this run went on; both lie
+within sign-off's 2% (setup 17.263 against 17.266 ps, wire 994,565 against 994,700 um).
+
+=====================================  =====================================================
+step                                   result
+=====================================  =====================================================
+``lsc_crc`` sign-off                   SIGNOFF PASS, 27 checks
+frozen top ``hacksaw_lsc`` sign-off    SIGNOFF PASS, 30 checks; record 33 of 33: every figure
+                                       of make-signoff-5 again
+ECO ``hacksaw_lsc-eco`` sign-off       SIGNOFF PASS, 31 checks; frozen 7 of 7, goals 8 of 8,
+                                       levels, record 35 of 35
+``make -k checks`` on the ECO          every check passes (below)
+``make handoff`` on the ECO            views written; the Liberty check failed (below)
+=====================================  =====================================================
+
+From the ECO's sign-off run (``build/signoff/hacksaw_lsc_eco/report.json``)::
+
+   frozen: ports, pins, pin_order, outline, placement, clock_tree: 0 changes each
+           (placement: frozen.except allows 4 changes)
+   cells_added 19, cells_removed 4, cells_resized 0, cells_moved 0, nets_rerouted 85
+   goals: bench_max_crc_reads_rsp 0 (at most 0), bench_max_line_accesses_quiet 0 (at most 0),
+          cells_added 19 (at most 50), nets_rerouted 85 (at most 160)
+   slack: setup/func/SS 0.017263 ns, hold/func/FF 0.006028 ns, setup/shift/SS 0.68799 ns
+   power: 233.8 mW on the run test=workload, mode func, corner TT
+   ir: drop/VDD 2.1166 %, drop/VSS 1.8313 % (at most 2.5)
+   mutants: all 93.333 %, 28 of 30 caught (1 others proved equivalent); control 100 %, 20 of 20
+   coverage: lines 958 of 958, branches 362 of 364
+
+Setup and hold by mode and corner, sign-off's figures, frozen top and ECO of this run:
+
+==================  ===========  ===========  ==================  ===========  ===========
+check               frozen (ps)  ECO (ps)     check               frozen (ps)  ECO (ps)
+==================  ===========  ===========  ==================  ===========  ===========
+setup, func, SS     +18.4        +17.3        hold, func, SS      +18.0        +18.0
+setup, func, TT     +128.1       +129.1       hold, func, TT      +10.1        +10.1
+setup, func, FF     +188.3       +188.9       hold, func, FF      +6.0         +6.0
+setup, shift, SS    +688.0       +688.0       hold, shift, FF     +6.0         +6.0
+output setup, SS    +121.1       +122.3       output hold, SS     +81.7        +83.2
+output setup, FF    +285.1       +284.5       output hold, FF     +40.4        +40.0
+==================  ===========  ===========  ==================  ===========  ===========
+
+The bist mode gives the func figures. ``make -k checks`` on the ECO's database: scan shift through
+all 40 chains (39 of 402 to 404 flops, one of 224; 96 bits each, none wrong), the reset X check on
+the RTL and the synthesized netlist, flat timing across the hierarchy (func setup +10.9 ps at the
+slow corner and hold +6.4 ps at the fast one; shift +788.9 and +6.4 ps), Vt mix (0% SLVT of 72,309
+cells), clocks (``clk`` 264.0 to 357.0 ps at SS), gate-level BIST with and without a forced fault on
+both netlists (1,288 cycles; only macro 13 flagged when it is stuck), macro paths on both netlists
+(read data straight to the flops, one collar mux on every input; the layout's input repeaters 179,
+against 175 on the frozen top), the mutant equivalence check and the floorplan check (10 of 10).
+
+``make handoff`` wrote every view from the ECO's database, and three of its four checks passed. The
+Liberty check failed on 26 AHB ports without an arc: the unread inputs and constant outputs that the
+sign-off configuration lists, which the check no longer found once the configuration had been split
+into included files (commit 81f9432). Commit a881abe makes it follow the includes and read the ECO's
+configuration; ``make handoff`` again in the same clone at that commit (6 minutes 34 seconds)
+passed all four checks: abstract, Liberty (26 ports that need no arc, 3,193 ports checked, least
+spare time 31.6 ps at ``trail_dat_flitv``), documents, and the read-back of the hand-off views and
+SDCs (func setup +17.4 ps at the slow corner, hold +6.0 ps at the fast one). With
+``HANDOFF_CHECK_TOML=tests/cases/signoff_without_allow.toml`` the Liberty check fails again on the
+26 ports.
+
+Mutants: sign-off draws them from the RTL that it checks, and the ECO's patch changes
+``lsc_snoop.sv``, so the two draws differ at number 14. The frozen RTL's mutant 14 (``write_hit``
+without its reset) survives there, as the test plan explains; the ECO's mutant 14 holds the new
+quiet gate of the line write open (``'!quiet' stuck at 1``), and run readout_crc catches it. Sign-off
+proved mutant 28 (bit 2 of the broadcast address in a 64-deep compare) equivalent in both runs;
+survivors 12 and 13 are the same in both draws. The frozen top's run also proved mutant 28 equivalent (27 of 30 caught; survivors
+12, 13 and 14). In run hacksaw_lsc_eco-3, which ran beside make-signoff-6, the same proof did not
+finish and mutant 28 stood as a survivor (27 of 30, 90%), so the proof's outcome depends on the
+machine's load; ``make checks-mutant-equivalence`` settles it in every run.
+
+Run release-4: commit 8b81c7a
+-----------------------------
+
+``signoff run --release`` of the three levels, one after another, each with its own ``--out``, in a
+clean clone of commit 8b81c7a whose ``build`` links to the dev build of hacksaw_lsc_eco-3 (the same
+three final DEFs as make-signoff-6):
+
+* ``lsc_crc``: SIGNOFF PASS, 27 checks.
+* ``hacksaw_lsc``: SIGNOFF PASS, 30 checks, lock and record among them.
+* ``hacksaw_lsc-eco``: SIGNOFF PASS, 31 checks, lock, frozen, goals, levels and record (35 of 35,
+  against the rows of eco-2's layout) among them.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 10 of 10 at commit 8b81c7a in 427 s.
+
+Runs that did not finish
+------------------------
+
+A first ``make signoff`` from a clone of commit 7f30bbf, and a first ``--release`` of the three
+levels on the dev build, ran beside a timing-only sign-off run and the record run: with four
+top-level sign-off runs at once the machine ran out of memory, and the kernel stopped processes
+of three of them. Both were stopped and started again as make-signoff-6 and release-4, with at most
+two top-level sign-off runs at a time.
+
+Open
+----
+
+* The frozen top's final DEF could not be compared with make-signoff-5's, whose build is gone; the
+  routed and floorplan pictures drawn from it equal the committed ones, and its record check passes.
+* Exception 2 (the trailing-first line read) stays: the lookup misses by 120 ps at SS.
+* The ECO's record rows were renewed after make-signoff-6 had started; make-signoff-6 compared the
+  ECO with the rows of eco-1's layout, release-4 with those of eco-2's.

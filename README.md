@@ -23,32 +23,38 @@ south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed pi
 
 ## Status
 
-**Release 1.2 is open.** It takes two avoidable macro accesses out of the signed-off top of release
-1.1 as a functional ECO (`eco/`, `runs/top_14_snoop_access_eco.rst`): the snoop CRC macro is no
-longer read for RSP entries, and the line buffer is neither written nor read while the block is
-quiet. `rtl/` and the flow scripts stay as released in 1.1, `make eco-src` applies
+**Release 1.2 is signed off at every level: `lsc_crc`, the frozen top of release 1.1 and the ECO
+on it, which is the released layout.** It takes two avoidable macro accesses out of the signed-off
+top of release 1.1 as a functional ECO (`eco/`, `runs/top_14_snoop_access_eco.rst`): the snoop CRC
+macro is no longer read for RSP entries, and the line buffer is neither written nor read while the
+block is quiet. `rtl/` and the flow scripts stay as released in 1.1, `make eco-src` applies
 `eco/snoop_access.patch` to a copy, and `make eco-layout` changes the frozen top's routed database
-by script. The released layout is the ECO's.
+by script.
 
-* ECO run eco-1 (commit 53e1c51): 19 cells added, 4 repair buffers removed, no start cell moved or
-  resized, setup +15.7 ps and hold +6.5 ps before and after in the flow's own timing.
-* Sign-off of the ECO (run hacksaw_lsc_eco-1): 28 checks pass, among them equiv, frozen, slack
-  (setup +17.3 ps at SS, hold +6.0 ps at FF), gatesim, mutants, coverage, drc, lvs and the goals
-  (no CRC read of an RSP row and no line buffer access while quiet in any run; 19 cells added and
-  78 nets rerouted against 50 and 160). Three checks failed: design, since mended by commit 1cd5d91
-  and passed with bench in a scratch copy; levels, which needs the `lsc_crc` run of the same
-  `make signoff`; and record, which needs a `--record` run. **Not signed off.**
-* `make -k checks` on the ECO's database passes every check: scan shift through all 40 chains, the
-  reset X check, flat timing, Vt mix (0% SLVT of 72,309 cells), clocks, gate-level BIST with and
-  without a forced fault, macro paths on both netlists, the mutant equivalence check and the
-  floorplan check (10 of 10).
-* Not run for 1.2: `make signoff` from a fresh clone, `--release` on any level, `make handoff` on
-  the ECO's database, and CI on these commits.
+* One `make signoff` from a fresh clone of commit f65aa6c with an empty build folder (run
+  make-signoff-6) gave SIGNOFF PASS for `lsc_crc` (27 checks), the frozen top `hacksaw_lsc`
+  (30 checks, its record compared with make-signoff-5's rows) and the ECO `hacksaw_lsc-eco`
+  (31 checks), and `make -k checks` passed on the ECO's database. Its last step, `make handoff`,
+  wrote every view but failed its own Liberty check, which no longer read the sign-off
+  configuration's list of unread inputs and constant outputs since that file was split; commit
+  a881abe mends the check, and `make handoff` then passed all four checks in the same clone. So
+  `make signoff` itself exited with an error in make-signoff-6.
+* `signoff run --release` (run release-4, commit 8b81c7a, on a build of the same commit content
+  whose three final DEFs equal make-signoff-6's): SIGNOFF PASS for all three.
+* ECO run eco-2 (commit f65aa6c): 19 cells added, 4 repair buffers removed, no start cell moved or
+  resized, 85 nets rerouted in sign-off's count; sign-off timing of the ECO: setup +17.3 ps at SS
+  and hold +6.0 ps at FF, against +18.4 and +6.0 ps on the frozen top.
+* The released layout's changes are drawn in `runs/hacksaw_lsc_eco_cells.png` below (`make
+  eco-cells-image`, from make-signoff-6's DEFs): the ECO's 19 cells in red, the 4 removed buffers in
+  blue. Its routed picture is `runs/hacksaw_lsc_eco.png` and its floorplan picture
+  `runs/hacksaw_lsc_eco_floorplan.png` (`make eco-image`).
 
-Release 1.1 (below) stays signed off at both levels: one `make signoff` from a fresh clone (run
+![Cells that the ECO added and removed](runs/hacksaw_lsc_eco_cells.png)
+
+Release 1.1 stays signed off at both levels: one `make signoff` from a fresh clone (run
 make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS for `lsc_crc` and
-`hacksaw_lsc`, and `--release` passed on both (run release-3). The frozen top rebuilt from commit
-503584f gave the same flow figures (setup +15.7 ps, hold +6.5 ps).
+`hacksaw_lsc`, and `--release` passed on both (run release-3). Make-signoff-6 rebuilt it from
+release 1.2's clone with the same figures: its sign-off record check passed on every figure.
 
 ## Releases
 
@@ -56,27 +62,34 @@ make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS
 |---|---|---|---|---|---|
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
-| 1.2 (open) | 1cd5d91 and this README | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | not run again | ECO: 28 checks pass in hacksaw_lsc_eco-1; design (mended), levels and record failed; not signed off | eco-1, hacksaw_lsc_eco-1 (`runs/top_14_snoop_access_eco.rst`) |
+| 1.2 | the commit that records make-signoff-6 and release-4, built as f65aa6c | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6, release-4 (`runs/top_14_snoop_access_eco.rst`) |
 
 Each release is named by its commit. Release 1.1 is commit a6b153a, which records runs make-signoff-5
 and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
-which make-signoff-5 built. The hand-off views come from that build.
+which make-signoff-5 built. Release 1.2's design, constraint, flow, ECO and sign-off files are those
+of commit f65aa6c, which make-signoff-6 built; the commits after it renew the ECO's rows of the
+sign-off record and add the documents. Its hand-off views are the
+ECO's, from make-signoff-6's build.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
 record for each run that decided something); sign-off runs are named as their record names them.
-Run make-signoff-5 (commit 117f770) built the same RTL, constraints and scripts as make-signoff-4
-(commit f98ada2, release 1.0), and every layout figure is the same in both. `runs/top_13_release_1_1.rst`
+The released layout is the ECO's (release 1.2, run make-signoff-6, commit f65aa6c): where its
+figures differ from the frozen top's, the table gives both. Run make-signoff-6 rebuilt the frozen
+top with every figure of make-signoff-5 again (its record check compares them). Run make-signoff-5
+(commit 117f770) built the same RTL, constraints and scripts as make-signoff-4 (commit f98ada2,
+release 1.0), and every layout figure is the same in both. `runs/top_13_release_1_1.rst`
 compares the two, and `runs/top_12_release.rst` compares make-signoff-4 with make-signoff-2, before
 the floorplan, scan and snoop changes of release 1.0.
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with `--release` 27, lock and record compared | 117f770, make-signoff-5; a7751a7, release-3 | met |
-| sign-off of `hacksaw_lsc` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release` 30, lock and record compared | 117f770, make-signoff-5; a7751a7, release-3 | met |
-| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | top +18.4 ps (63 items; shift +688 ps); `lsc_crc` +63.8 ps | 117f770, make-signoff-5 | met |
-| hold at FF, uncertainty 8 ps | no negative slack | top +6.0 ps; `lsc_crc` +15.0 ps | 117f770, make-signoff-5 | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release` 27, lock and record compared | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
+| sign-off of `hacksaw_lsc`, frozen top of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared with make-signoff-5's rows; with `--release` 30 | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
+| sign-off of the ECO `hacksaw_lsc-eco`, the released layout | SIGNOFF PASS | SIGNOFF PASS, 31 checks, [frozen] and goals among them; with `--release` 31 | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
+| setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | ECO +17.3 ps (63 items; shift +688 ps); frozen top +18.4 ps; `lsc_crc` +63.8 ps | f65aa6c, make-signoff-6 | met |
+| hold at FF, uncertainty 8 ps | no negative slack | ECO and frozen top +6.0 ps; `lsc_crc` +15.0 ps | f65aa6c, make-signoff-6 | met |
 | slew and capacitance at every corner | Liberty and SDC limits | no pin over; worst slew 0.273 ns at SS against 0.32 ns | 117f770, make-signoff-5 | met |
 | die outline | at most 38,300 um2, 1.8:1 | 261.684 x 146.34 um, 38,295 um2 | 117f770, make-signoff-5 | met |
 | REQ, DAT, RSP throughput | 1,000 flits per 1,000 cycles each | 1,000, 1,000, 1,000; 1,000 at 120 cycles of skew on REQ and DAT | 117f770, make-signoff-5 bench | met |
@@ -85,32 +98,36 @@ the floorplan, scan and snoop changes of release 1.0.
 | snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | 117f770, make-signoff-5 bench | met |
 | snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 117f770, make-signoff-5 bench | missed (listed) |
 | readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed; `tb/unit/run.sh` 19 passed) | a7751a7, `tb/unit/snoop.sh` | met |
-| macro accesses (specification, section Macro accesses and power) | the rule, with two written exceptions | ECO bench: no CRC read of an RSP row and no line buffer access while quiet in any run, on the RTL and both netlists (goals bench_max_crc_reads_rsp 0, bench_max_line_accesses_quiet 0; frozen RTL: 2,000 and 128) | 53e1c51, hacksaw_lsc_eco-1 | met in the ECO, not signed off |
-| ECO of release 1.2, [frozen] | ports, pins, pin order, outline, placement and clock tree kept; cells added and nets rerouted at most twice the estimate | frozen 7 of 7; 19 cells added (at most 50), 4 removed (listed under except), 0 moved or resized, 78 nets rerouted (at most 160); setup +17.3 ps at SS, hold +6.0 ps at FF | 53e1c51, eco-1 and hacksaw_lsc_eco-1 | met, not signed off |
+| macro accesses (specification, section Macro accesses and power) | the rule, with two written exceptions | ECO: no CRC read of an RSP row and no line buffer access while quiet in any bench run, on the RTL and both netlists (goals bench_max_crc_reads_rsp 0, bench_max_line_accesses_quiet 0); the frozen RTL makes 2,000 and 128 (run eco-1's record) | f65aa6c, make-signoff-6 | met |
+| ECO of release 1.2, [frozen] | ports, pins, pin order, outline, placement and clock tree kept; cells added and nets rerouted at most twice the estimate | frozen 7 of 7; 19 cells added (at most 50), 4 removed (listed under except), 0 moved or resized, 85 nets rerouted (at most 160) | f65aa6c, eco-2 and make-signoff-6 | met |
 | cells over all levels | about 48,000 | 46,243 at synthesis, buffers and ties aside (top 38,683 + 3 x 2,520) | 117f770, make-signoff-5 | nearest of 32, 64 and 128 entries |
-| SLVT share of cells | at most 28% | 0% of 72,294 cells over all levels (all LVT) | 117f770, make-signoff-5 (`make -k checks`) | met |
-| scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops | 117f770, make-signoff-5 (`make -k checks`) | met |
-| scan shift through every chain | pattern through | 40 chains, 96 bits each, none wrong | 117f770, make-signoff-5 (`make -k checks`) | met |
-| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; with a stuck cell in all 22 macros every fail bit is set, and with one in DAT FIFO macro 8 only its bit, on the RTL and both netlists; the gate-level check flags only macro 13 when it is stuck | 117f770, make-signoff-5 (bench, gatesim and `make -k checks`) | met |
-| functional macro paths | no added gate on read data; one collar mux on inputs | both netlists pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; layout added 175 buffers on inputs and none on read data | 117f770, make-signoff-5 (`make -k checks`) | met |
-| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | 117f770, make-signoff-5 | met (estimate: SRAMs have a typical view only) |
+| SLVT share of cells | at most 28% | 0% of 72,309 cells over all levels in the ECO (all LVT); frozen top 72,294 | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
+| scan chains | at most 500 flops | 40 chains: 39 `clk` chains of 402 to 404 flops, one `hclk` chain of 224; 15,949 flops; the ECO adds no flop | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
+| scan shift through every chain | pattern through | 40 chains, 96 bits each, none wrong | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
+| BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; with a stuck cell in all 22 macros every fail bit is set, and with one in DAT FIFO macro 8 only its bit, on the RTL and both netlists; the gate-level check flags only macro 13 when it is stuck | f65aa6c, make-signoff-6 (bench, gatesim and `make -k checks` on the ECO) | met |
+| functional macro paths | no added gate on read data; one collar mux on inputs | both netlists of the ECO pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; the ECO's gates stand in front of the collar muxes; layout buffers on inputs 179 (frozen top 175), none on read data | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | ECO and frozen top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | f65aa6c, make-signoff-6 | met (estimate: SRAMs have a typical view only) |
 | DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass, 0 router violations; DRC judges 81 of 405 windows; two more draws on this GDS (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
-| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off | 117f770, make-signoff-5 | met |
-| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 22 items, every run from three random starts and from all ones | 117f770, make-signoff-5 | met |
+| equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off: the ECO against the patched RTL, the frozen top against `rtl/` | f65aa6c, make-signoff-6 | met |
+| gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 24 items, every run (readout_crc among them) from three random starts and from all ones, on the ECO and on the frozen top | f65aa6c, make-signoff-6 | met |
 | clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | 117f770, make-signoff-5 | met |
-| coverage of the RTL by the bench | 90% of lines and branches | lines 99.8% (956 of 958), branches 98.9% (360 of 364) | 117f770, make-signoff-5 | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 20 of 20 (100%). Before: 25 of 30, 18 of 20 (make-signoff-4) | 117f770, make-signoff-5 | met |
-| power on the workload | no limit; recorded | 233.8 mW at TT, 179.9 mW of it in the macros and the CRC blocks | 117f770, make-signoff-5 | estimate |
+| coverage of the RTL by the bench | 90% of lines and branches | ECO's RTL: lines 100% (958 of 958), branches 99.5% (362 of 364); frozen RTL: 99.8% (956 of 958), 98.9% (360 of 364) | f65aa6c, make-signoff-6 | met |
+| mutants | 85% of 30, 70% of 20 in control | ECO's RTL: 28 of 30 (93.3%), mutant 28 proved equivalent, control 20 of 20; frozen RTL: 27 of 30 (90%), mutant 28 proved equivalent, control 20 of 20. Run hacksaw_lsc_eco-3 under load: 27 of 30, the proof of mutant 28 unfinished | f65aa6c, make-signoff-6 | met |
+| power on the workload | no limit; recorded | 233.8 mW at TT for both the ECO and the frozen top (233.789 and 233.788 mW), 179.9 mW of it in the macros and the CRC blocks; the kit's views charge the macros per clock edge, so the accesses that the ECO removes do not show | f65aa6c, make-signoff-6 | estimate |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 117f770, CI `equiv-top` | met |
 
 Flat timing across the hierarchy (`make checks-timing`: the top's final netlist with each `lsc_crc`
-copy's netlist and parasitics, one mode and corner a run) meets every mode at both corners: func setup
-+12.4 ps at SS and hold +6.4 ps at FF, where sign-off, which times `lsc_crc` through its Liberty views,
-reads +18.4 and +6.0 ps. Clock insertion at the top (`make checks-clock`): `clk` 264.0 to 357.0 ps at
-SS (mean 320.7 ps) and 155.0 to 217.0 ps at FF, `hclk` 120.4 to 126.8 ps at SS. Cells take 10,156 um2
-and macros and blocks 9,911 um2 of the 37,418 um2 core (54.1% by sign-off's placement figure). These
-figures come from `make -k checks` and sign-off in run make-signoff-5 (commit 117f770), and equal
-those of make-signoff-4.
+copy's netlist and parasitics, one mode and corner a run) meets every mode at both corners on the
+ECO's layout: func setup +10.9 ps at SS and hold +6.4 ps at FF, where sign-off, which times `lsc_crc`
+through its Liberty views, reads +17.3 and +6.0 ps (frozen top in make-signoff-5: +12.4 and +6.4 ps
+flat, +18.4 and +6.0 ps in sign-off). Clock insertion at the top (`make checks-clock`): `clk` 264.0
+to 357.0 ps at SS (mean 320.7 ps) and 155.0 to 217.0 ps at FF, `hclk` 120.4 to 126.8 ps at SS, as
+on the frozen top. Cells take 10,157 um2 and macros and blocks 9,911 um2 of the 37,418 um2 core
+(53.6% in the floorplan check). These figures come from `make -k checks` on the ECO's database in
+run make-signoff-6 (commit f65aa6c). The hand-off views are the ECO's; `make handoff` passed its
+four checks at commit a881abe in make-signoff-6's clone (read-back func +17.4 ps setup at SS, +6.0 ps
+hold at FF), after make-signoff-6's own hand-off step had failed the Liberty check on a fault of
+that check, which the run record describes.
 
 ## RTL freeze
 
@@ -133,12 +150,16 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
   trailing one before the table decides on them. Gating the trailing read by a lookup of the entry's
-  state misses timing by 126 ps at SS (run eco-1). Release 1.1's layout, which the ECO starts from,
+  state misses timing by 120 ps at SS on the released layout (run eco-2; 126 ps in eco-1). Release
+  1.1's layout, which the ECO starts from,
   also read the CRC macro for RSP entries and accessed the line buffer while quiet. The kit's typical
   views charge the macros by clock edge alone, so sign-off's power figure cannot show what these
   accesses cost.
-* Release 1.2's ECO is not signed off: `make signoff` from a fresh clone and `--release` were not
-  run, and its sign-off run failed design (mended since), levels and record.
+* The ECO copies the CRC read enable's cone (17 gates) beside the frozen logic, and its loads on six
+  nets that also feed the CRC queue's clock gate enables took the worst of those ends from +41.9 to
+  +35.2 ps at SS in the flow's timing. The ECO's run eco-1 had also hung its quiet gates on the fault
+  register's weak output, which cost the fault paths 94 ps of setup margin; eco-2 takes them from a
+  buffered copy (`runs/top_14_snoop_access_eco.rst`).
 * The ECO's patch builder trusts a match of a copied net to a layout net only by simulation on
   random and biased patterns; the sign-off equivalence check is the proof.
 * The snoop table carries 261 snoop responses per 1,000 cycles at 120 cycles of skew, against the
@@ -150,8 +171,11 @@ hold. Two RTL changes came after the freeze, each with its reason:
   block, so the run `readout_crc` raises it only through one cell of line buffer macro 5 that the SRAM
   model holds stuck at one, at one row and one bit, in four ways in which a line is read out. The run
   passes on the RTL and, in sign-off's gate-level check, on both netlists.
-* Four mutants of the first draw survive: one is equivalent but not proved so by sign-off, three are
-  explained in the test plan (section Mutants that no test can catch).
+* Two mutants of the first draw survive on the released RTL (12 and 13), and three on the frozen one
+  (12, 13 and 14), as the test plan explains (section Mutants that no test can catch); the two draws
+  differ at number 14, which on the released RTL is the new quiet gate of the line write, caught. Mutant 28 is
+  equivalent; sign-off proved it so in make-signoff-6 but not in a run under heavier load, and
+  `make checks-mutant-equivalence` settles it in every run.
 * Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Seven draws (the default and
   seeds 2 to 7) passed on this layout (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`);
   windows that none of them drew were not checked.
@@ -177,6 +201,7 @@ checks that the other tools are present.
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
 | `make signoff` | both levels from a clean build to GDS, the ECO on the frozen top, sign-off of all three, the own checks and the hand-off on the ECO's layout |
 | `make eco-src`, `make eco-layout` | the patched copy of `rtl/`, `tb/` and `sim/` in `build/eco/src`, and the functional ECO on the frozen top's routed database |
+| `make eco-cells-image` | the picture of the cells that the ECO added and removed (`eco/eco_cells_image.py`), `runs/hacksaw_lsc_eco_cells.png` |
 | `make eco-lookup` | the timing of an entry state lookup on the line buffer's read enable (`build/eco/reports/lookup.rpt`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
 | `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4, and make-signoff-5 drew the same bytes |
