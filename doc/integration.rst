@@ -16,7 +16,7 @@ make-signoff-4 (release 1.0), since no RTL, constraint or layout script
 changed, so figures that name make-signoff-4 hold for it too.
 
 Release 1.2 changes the block by a functional ECO on that layout, and is
-signed off (run make-signoff-6, commit f65aa6c). Its outline, pins, pin order,
+signed off (runs make-signoff-6 and -7, commits f65aa6c and 865952b). Its outline, pins, pin order,
 placement and clock tree are those of release 1.1, so a chip that has placed
 1.1 can take 1.2's GDS, LEF, Liberty and netlist in its place. Nineteen cells
 are added and four buffers removed. At the ports, the worst setup and hold

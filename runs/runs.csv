@@ -55,3 +55,4 @@ hacksaw_lsc_eco-3,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"sign-off of
 make-signoff-6,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff from a fresh clone of f65aa6c (release 1.2): lsc_crc, frozen top and ECO SIGNOFF PASS (27, 30, 31), make -k checks pass on the ECO; make handoff failed its own Liberty check, mended in a881abe (runs/top_14_snoop_access_eco.rst)"
 handoff-6,hacksaw_lsc,handoff,,,,,,,"make handoff at a881abe in make-signoff-6's clone: abstract, Liberty, documents and read-back pass (func +17.4 ps setup SS, +6.0 ps hold FF) (runs/top_14_snoop_access_eco.rst)"
 release-4,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of lsc_crc, frozen top and ECO at 8b81c7a on a build with make-signoff-6's DEFs: SIGNOFF PASS (27, 30, 31) (runs/top_14_snoop_access_eco.rst)"
+make-signoff-7,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff from a fresh clone of 865952b (release 1.2): lsc_crc, frozen top and ECO SIGNOFF PASS (27, 30, 31), make -k checks and make handoff pass on the ECO, exit 0; DEFs and figures as make-signoff-6 (runs/top_14_snoop_access_eco.rst)"

@@ -313,6 +313,20 @@ three final DEFs as make-signoff-6):
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 10 of 10 at commit 8b81c7a in 427 s.
 
+Run make-signoff-7: commit 865952b
+----------------------------------
+
+``make signoff`` again, in a fresh clone of commit 865952b (the hand-off check mended, the ECO's
+record rows of eco-2's layout) with an empty build folder: 88 minutes (18:23 to 19:51), 12.0 GB at
+most in one process, exit 0. ``lsc_crc`` SIGNOFF PASS (27 checks), frozen top SIGNOFF PASS (30,
+record 33 of 33), ECO SIGNOFF PASS (31, record 35 of 35); ``make -k checks`` passed every check
+(flat timing func +10.9 ps setup at the slow corner, +6.4 ps hold at the fast one; floorplan 10 of
+10), and ``make handoff`` passed its four checks (read-back func +17.4 ps setup, +6.0 ps hold). The
+three final DEFs equal make-signoff-6's, and so does every sign-off figure of the three runs but
+the RTL simulation's run time. Mutants: ECO 28 of 30 (93.3%), frozen top 27 of 30 (90%), mutant 28
+proved equivalent in both. CI (``.ci/run``, fresh clone, empty HOME) passed 10 of 10 at 865952b in
+378 s.
+
 Runs that did not finish
 ------------------------
 

@@ -31,14 +31,13 @@ block is quiet. `rtl/` and the flow scripts stay as released in 1.1, `make eco-s
 `eco/snoop_access.patch` to a copy, and `make eco-layout` changes the frozen top's routed database
 by script.
 
-* One `make signoff` from a fresh clone of commit f65aa6c with an empty build folder (run
-  make-signoff-6) gave SIGNOFF PASS for `lsc_crc` (27 checks), the frozen top `hacksaw_lsc`
-  (30 checks, its record compared with make-signoff-5's rows) and the ECO `hacksaw_lsc-eco`
-  (31 checks), and `make -k checks` passed on the ECO's database. Its last step, `make handoff`,
-  wrote every view but failed its own Liberty check, which no longer read the sign-off
-  configuration's list of unread inputs and constant outputs since that file was split; commit
-  a881abe mends the check, and `make handoff` then passed all four checks in the same clone. So
-  `make signoff` itself exited with an error in make-signoff-6.
+* One `make signoff` from a fresh clone of commit 865952b with an empty build folder (run
+  make-signoff-7, 88 minutes, exit 0) gave SIGNOFF PASS for `lsc_crc` (27 checks), the frozen top
+  `hacksaw_lsc` (30 checks, its record compared with make-signoff-5's rows) and the ECO
+  `hacksaw_lsc-eco` (31 checks, record compared with the rows of commit 8b81c7a); `make -k checks`
+  and `make handoff` passed on the ECO's database. Its three final DEFs and every sign-off figure
+  equal make-signoff-6's (commit f65aa6c), whose own hand-off step had failed the Liberty check
+  on a fault of that check, since mended in commit a881abe.
 * `signoff run --release` (run release-4, commit 8b81c7a, on a build of the same commit content
   whose three final DEFs equal make-signoff-6's): SIGNOFF PASS for all three.
 * ECO run eco-2 (commit f65aa6c): 19 cells added, 4 repair buffers removed, no start cell moved or
@@ -62,21 +61,22 @@ release 1.2's clone with the same figures: its sign-off record check passed on e
 |---|---|---|---|---|---|
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
-| 1.2 | the commit that records make-signoff-6 and release-4, built as f65aa6c | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6, release-4 (`runs/top_14_snoop_access_eco.rst`) |
+| 1.2 | the commit that records make-signoff-7, built as 865952b | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6, make-signoff-7, release-4 (`runs/top_14_snoop_access_eco.rst`) |
 
 Each release is named by its commit. Release 1.1 is commit a6b153a, which records runs make-signoff-5
 and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
 which make-signoff-5 built. Release 1.2's design, constraint, flow, ECO and sign-off files are those
-of commit f65aa6c, which make-signoff-6 built; the commits after it renew the ECO's rows of the
-sign-off record and add the documents. Its hand-off views are the
-ECO's, from make-signoff-6's build.
+of commit 865952b, which make-signoff-7 built (f65aa6c, which make-signoff-6 built, differs only in
+the hand-off Liberty check, the ECO's record rows and documents). Its hand-off views are the
+ECO's, from make-signoff-7's build.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
 record for each run that decided something); sign-off runs are named as their record names them.
 The released layout is the ECO's (release 1.2, run make-signoff-6, commit f65aa6c): where its
-figures differ from the frozen top's, the table gives both. Run make-signoff-6 rebuilt the frozen
+figures differ from the frozen top's, the table gives both. Run make-signoff-7 (commit 865952b)
+gave every sign-off figure of make-signoff-6 again. Run make-signoff-6 rebuilt the frozen
 top with every figure of make-signoff-5 again (its record check compares them). Run make-signoff-5
 (commit 117f770) built the same RTL, constraints and scripts as make-signoff-4 (commit f98ada2,
 release 1.0), and every layout figure is the same in both. `runs/top_13_release_1_1.rst`
@@ -107,7 +107,7 @@ the floorplan, scan and snoop changes of release 1.0.
 | BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; with a stuck cell in all 22 macros every fail bit is set, and with one in DAT FIFO macro 8 only its bit, on the RTL and both netlists; the gate-level check flags only macro 13 when it is stuck | f65aa6c, make-signoff-6 (bench, gatesim and `make -k checks` on the ECO) | met |
 | functional macro paths | no added gate on read data; one collar mux on inputs | both netlists of the ECO pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; the ECO's gates stand in front of the collar muxes; layout buffers on inputs 179 (frozen top 175), none on read data | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
 | static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | ECO and frozen top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | f65aa6c, make-signoff-6 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | drc, lvs and routing pass, 0 router violations; DRC judges 81 of 405 windows; two more draws on this GDS (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | ECO: drc, lvs and routing pass, 0 router violations on the rerouted nets, 0 antenna violations; DRC judges 81 of 405 windows, drawn at random, and no draw was aimed at the ECO's cells. Frozen top: two more draws (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | f65aa6c, make-signoff-6; 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
 | equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off: the ECO against the patched RTL, the frozen top against `rtl/` | f65aa6c, make-signoff-6 | met |
 | gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 24 items, every run (readout_crc among them) from three random starts and from all ones, on the ECO and on the frozen top | f65aa6c, make-signoff-6 | met |
 | clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | 117f770, make-signoff-5 | met |
@@ -127,7 +127,7 @@ on the frozen top. Cells take 10,157 um2 and macros and blocks 9,911 um2 of the 
 run make-signoff-6 (commit f65aa6c). The hand-off views are the ECO's; `make handoff` passed its
 four checks at commit a881abe in make-signoff-6's clone (read-back func +17.4 ps setup at SS, +6.0 ps
 hold at FF), after make-signoff-6's own hand-off step had failed the Liberty check on a fault of
-that check, which the run record describes.
+that check, which the run record describes; in make-signoff-7 the whole hand-off step passed.
 
 ## RTL freeze
 
@@ -176,9 +176,11 @@ hold. Two RTL changes came after the freeze, each with its reason:
   differ at number 14, which on the released RTL is the new quiet gate of the line write, caught. Mutant 28 is
   equivalent; sign-off proved it so in make-signoff-6 but not in a run under heavier load, and
   `make checks-mutant-equivalence` settles it in every run.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Seven draws (the default and
-  seeds 2 to 7) passed on this layout (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`);
-  windows that none of them drew were not checked.
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run, drawn at random; no draw was
+  aimed at the windows of the ECO's 19 cells and 85 rerouted nets, whose detailed route reported no
+  violation. On the frozen top, seven draws (the default and seeds 2 to 7) passed
+  (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`); windows that none of them drew were
+  not checked.
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
