@@ -101,6 +101,14 @@ $(ECO_B)/hacksaw_lsc_eco_cells.png: $(ECO_B)/8_final.odb $(top_B)/8_final.odb ec
 eco-cells-image: $(ECO_B)/hacksaw_lsc_eco_cells.png
 .PHONY: eco-cells-image
 
+# The windows of sign-off's DRC grid where the ECO's GDS differs from the frozen top's, and which of
+# them the DRC runs in ECO_DRC_RUNS (their drc folders) drew:
+#   make eco-windows ECO_DRC_RUNS="build/signoff/hacksaw_lsc_eco/drc"
+ECO_DRC_RUNS ?=
+eco-windows: $(ECO_B)/final.gds $(top_B)/final.gds eco/eco_windows.py
+	$(PYTHON_EXE) eco/eco_windows.py $(top_B)/final.gds $(ECO_B)/final.gds $(ECO_DRC_RUNS)
+.PHONY: eco-windows
+
 eco-gds: $(ECO_B)/final.gds
 eco-views: $(foreach corner,slow typical fast,$(ECO_B)/views/hacksaw_lsc_$(corner).lib)
 eco-image: $(ECO_B)/hacksaw_lsc.png $(ECO_B)/hacksaw_lsc_floorplan.png
