@@ -56,3 +56,13 @@ make-signoff-6,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff f
 handoff-6,hacksaw_lsc,handoff,,,,,,,"make handoff at a881abe in make-signoff-6's clone: abstract, Liberty, documents and read-back pass (func +17.4 ps setup SS, +6.0 ps hold FF) (runs/top_14_snoop_access_eco.rst)"
 release-4,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of lsc_crc, frozen top and ECO at 8b81c7a on a build with make-signoff-6's DEFs: SIGNOFF PASS (27, 30, 31) (runs/top_14_snoop_access_eco.rst)"
 make-signoff-7,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff from a fresh clone of 865952b (release 1.2): lsc_crc, frozen top and ECO SIGNOFF PASS (27, 30, 31), make -k checks and make handoff pass on the ECO, exit 0; DEFs and figures as make-signoff-6 (runs/top_14_snoop_access_eco.rst)"
+make-signoff-8,hacksaw_lsc,signoff (whole),17.3,0,6.0,,0,10156.9,"make signoff from a fresh clone of b9065f8 (release 1.2): lsc_crc, frozen top and ECO SIGNOFF PASS (27, 30, 31), make -k checks and make handoff pass on the ECO, exit 0, 97 min; DEFs as make-signoff-7; frozen top mutants 26 of 30, mutant 28's proof unfinished under load (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-2,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 2 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 11 of the ECO's 36 changed windows, 577 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-3,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 3 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 16 of the ECO's 36 changed windows, 636 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-4,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 4 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 23 of the ECO's 36 changed windows, 428 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-5,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 5 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 15 of the ECO's 36 changed windows, 400 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-6,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 6 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 10 of the ECO's 36 changed windows, 503 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-7,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 7 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 15 of the ECO's 36 changed windows, 447 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-8,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 8 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 12 of the ECO's 36 changed windows, 369 s (runs/top_14_snoop_access_eco.rst)"
+drc-eco-seed-9,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 9 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 12 of the ECO's 36 changed windows, 390 s (runs/top_14_snoop_access_eco.rst)"
+release-5,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of lsc_crc, frozen top and ECO at 49be5aa on make-signoff-8's build: SIGNOFF PASS (27, 30, 31), lock and record passed in each; frozen top mutants 27 of 30 (runs/top_14_snoop_access_eco.rst)"

@@ -327,6 +327,92 @@ the RTL simulation's run time. Mutants: ECO 28 of 30 (93.3%), frozen top 27 of 3
 proved equivalent in both. CI (``.ci/run``, fresh clone, empty HOME) passed 10 of 10 at 865952b in
 378 s.
 
+Run make-signoff-8: commit b9065f8
+----------------------------------
+
+``make signoff`` in a fresh clone of commit b9065f8, whose design, constraint, flow, ECO and
+sign-off files are those of 865952b, with an empty build folder: 97 minutes (20:29 to 22:07),
+exit 0. ``lsc_crc`` SIGNOFF PASS (27 checks), frozen
+top SIGNOFF PASS (30, record passed), ECO SIGNOFF PASS (31, frozen 7 of 7, goals 8 of 8, record
+passed). The three final DEFs equal make-signoff-7's (sha256 0cf0ddbb...bc539e, 404b4c58...0fcbb47,
+d2b7924f...4fa176a30); the ECO's GDS has make-signoff-7's size and differs from it only in the date
+fields of its library and structure headers (990 bytes, all in BGNLIB and BGNSTR records). Every
+sign-off figure equals make-signoff-7's but the RTL simulation's run time and the frozen top's
+mutant score: there the proof that mutant 28 is equivalent did not finish while eight DRC-only runs
+ran beside it (below), so it counts as a survivor, 26 of 30 (86.7%, at least 85% needed); the ECO's
+run proved it (28 of 30, 93.3%). ``make checks-mutant-equivalence`` in the same run found the
+mutant changes the compare for no address.
+
+``make -k checks`` on the ECO's database passed every check, with the figures of make-signoff-7:
+scan shift through 40 chains, reset X check on the RTL and the synthesized netlist, flat timing
+(func +10.9 ps setup at SS, +6.4 ps hold at FF; shift +788.9 and +6.4 ps; bist as func), Vt mix
+(0.0% SLVT of 72,309 cells), clocks, gate-level BIST with and without a forced fault on both
+netlists, macro paths on both netlists, mutant equivalence and the floorplan check (10 of 10).
+``make handoff`` passed its four checks; read-back of the hand-off views and SDCs:
+
+========  ======  ==============  =============
+mode      corner  setup WNS (ps)  hold WNS (ps)
+========  ======  ==============  =============
+func      slow    +17.4           +18.0
+func      fast    +188.4          +6.0
+shift     slow    +791.8          +18.0
+shift     fast    +864.2          +6.0
+bist      slow    +17.4           +18.0
+bist      fast    +188.4          +6.0
+========  ======  ==============  =============
+
+DRC draws on the ECO's GDS: runs drc-eco-seed-2 to drc-eco-seed-9
+----------------------------------------------------------------
+
+Sign-off's DRC judges 81 of the top's 405 windows a run. To learn which windows the ECO changed,
+``make eco-windows`` (``eco/eco_windows.py``, commit 49be5aa) XORs the ECO's GDS with the frozen
+top's, layer by layer and flattened, on the grid of 27 by 15 windows of 9.692 x 9.756 um: they
+differ in 36 windows, in the cell layers in 6 of them (the 19 added cells and the 4 removed
+buffers) and in the metal and via layers in up to 33 (the rerouted nets). The script reads the
+window that each GDS file of a DRC run's folder covers, and counts the changed windows that the
+run drew. It judges no rule.
+
+``signoff run signoff/hacksaw_lsc_eco.toml --only drc --seed N``, each with its own ``--out``, in
+the clone of make-signoff-7 (commit 865952b), on its ECO GDS, whose DEF equals make-signoff-8's:
+
+===========  ========  =====================  ================
+seed         result    changed windows drawn  time (s)
+===========  ========  =====================  ================
+default      pass      13 of 36               763 (make-signoff-7's ECO run)
+2            pass      11                     577
+3            pass      16                     636
+4            pass      23                     428
+5            pass      15                     400
+6            pass      10                     503
+7            pass      15                     447
+8            pass      12                     369
+9            pass      12                     390
+===========  ========  =====================  ================
+
+Together the nine draws judged all 36 changed windows (``make eco-windows`` with the nine runs'
+``drc`` folders: "the runs drew 36 of the 36 changed windows; not drawn: none"), with no marker
+beyond a stock block's. The same script on make-signoff-8's frozen and ECO GDS, with the drc folders
+of make-signoff-8's and release-5's ECO runs and of seeds 2 to 9, found the same 36 windows, 13 of
+them in each default draw, and all 36 drawn. Seeds 7 to 9 were run because seeds up to 6 had left (20, 3), (16, 10) and
+(17, 9) undrawn; no run was left out. Windows of the die that none of the nine draws drew, and
+that the ECO did not change, were judged only by the frozen top's seven draws.
+
+Run release-5: commit 49be5aa
+-----------------------------
+
+``signoff run --release`` of the three levels, each with its own ``--out``, in make-signoff-8's
+clone brought to commit 49be5aa (it adds ``eco/eco_windows.py`` and the ``eco-windows`` target;
+no design, flow or sign-off file changed), on make-signoff-8's build:
+
+* ``lsc_crc``: SIGNOFF PASS, 27 checks, lock and record among them.
+* ``hacksaw_lsc``: SIGNOFF PASS, 30 checks, lock and record (33 of 33) among them; mutants 27 of 30
+  (90%), mutant 28 proved equivalent.
+* ``hacksaw_lsc-eco``: SIGNOFF PASS, 31 checks, lock, frozen (7 of 7), goals (8 of 8), levels and
+  record (35 of 35) among them; mutants 28 of 30 (93.3%).
+
+The lsc_crc run went beside the frozen top's, and the ECO's beside the frozen top's second half: at
+most two top-level sign-off runs at a time.
+
 Runs that did not finish
 ------------------------
 
@@ -344,3 +430,7 @@ Open
 * Exception 2 (the trailing-first line read) stays: the lookup misses by 120 ps at SS.
 * The ECO's record rows were renewed after make-signoff-6 had started; make-signoff-6 compared the
   ECO with the rows of eco-1's layout, release-4 with those of eco-2's.
+* Sign-off's DRC of the ECO is a sample: nine draws covered the 36 windows that the ECO changed, and
+  the rest of the die only as far as the frozen top's seven draws and these nine reached it.
+* The proof that mutant 28 is equivalent finishes or not with the machine's load (make-signoff-8's
+  frozen top: not finished, 26 of 30, still above the 85% bar); the project's own check settles it.

@@ -31,15 +31,19 @@ block is quiet. `rtl/` and the flow scripts stay as released in 1.1, `make eco-s
 `eco/snoop_access.patch` to a copy, and `make eco-layout` changes the frozen top's routed database
 by script.
 
-* One `make signoff` from a fresh clone of commit 865952b with an empty build folder (run
-  make-signoff-7, 88 minutes, exit 0) gave SIGNOFF PASS for `lsc_crc` (27 checks), the frozen top
+* One `make signoff` from a fresh clone of commit b9065f8 with an empty build folder (run
+  make-signoff-8, 97 minutes, exit 0) gave SIGNOFF PASS for `lsc_crc` (27 checks), the frozen top
   `hacksaw_lsc` (30 checks, its record compared with make-signoff-5's rows) and the ECO
   `hacksaw_lsc-eco` (31 checks, record compared with the rows of commit 8b81c7a); `make -k checks`
-  and `make handoff` passed on the ECO's database. Its three final DEFs and every sign-off figure
-  equal make-signoff-6's (commit f65aa6c), whose own hand-off step had failed the Liberty check
-  on a fault of that check, since mended in commit a881abe.
-* `signoff run --release` (run release-4, commit 8b81c7a, on a build of the same commit content
-  whose three final DEFs equal make-signoff-6's): SIGNOFF PASS for all three.
+  and `make handoff` passed on the ECO's database. Its three final DEFs equal those of
+  make-signoff-7 (commit 865952b, whose design, flow, ECO and sign-off files are the same) and
+  make-signoff-6 (commit f65aa6c), and so does every sign-off figure but a mutant proof that depends
+  on the machine's load (Known limitations).
+* `signoff run --release` (run release-5, commit 49be5aa, on make-signoff-8's build): SIGNOFF PASS
+  for all three. Release-4 (commit 8b81c7a, on a build with make-signoff-6's DEFs) had passed too.
+* Sign-off's DRC samples 81 of the top's 405 windows a run. Nine draws on the ECO's GDS (the default
+  and seeds 2 to 9) together judged all 36 windows where its GDS differs from the frozen top's
+  (`make eco-windows`), and every draw passed.
 * ECO run eco-2 (commit f65aa6c): 19 cells added, 4 repair buffers removed, no start cell moved or
   resized, 85 nets rerouted in sign-off's count; sign-off timing of the ECO: setup +17.3 ps at SS
   and hold +6.0 ps at FF, against +18.4 and +6.0 ps on the frozen top.
@@ -61,22 +65,24 @@ release 1.2's clone with the same figures: its sign-off record check passed on e
 |---|---|---|---|---|---|
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
-| 1.2 | 0181e61, built as 865952b | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6, make-signoff-7, release-4 (`runs/top_14_snoop_access_eco.rst`) |
+| 1.2 | the commit that records make-signoff-8 and release-5, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
 
-Each release is named by its commit. Release 1.2 is commit 0181e61, which records make-signoff-7. Release 1.1 is commit a6b153a, which records runs make-signoff-5
-and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
+Each release is named by its commit. Release 1.2 is the commit that records make-signoff-8 and
+release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
+Release 1.1 is commit a6b153a, which records runs make-signoff-5 and release-3. Its design, constraint, flow and sign-off configuration files are those of commit 117f770,
 which make-signoff-5 built. Release 1.2's design, constraint, flow, ECO and sign-off files are those
-of commit 865952b, which make-signoff-7 built (f65aa6c, which make-signoff-6 built, differs only in
-the hand-off Liberty check, the ECO's record rows and documents). Its hand-off views are the
-ECO's, from make-signoff-7's build.
+of commit b9065f8, which make-signoff-8 built, and of 865952b, which make-signoff-7 built (f65aa6c,
+which make-signoff-6 built, differs only in the hand-off Liberty check, the ECO's record rows and
+documents). Its hand-off views are the ECO's, from make-signoff-8's build.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
 record for each run that decided something); sign-off runs are named as their record names them.
 The released layout is the ECO's (release 1.2, run make-signoff-6, commit f65aa6c): where its
-figures differ from the frozen top's, the table gives both. Run make-signoff-7 (commit 865952b)
-gave every sign-off figure of make-signoff-6 again. Run make-signoff-6 rebuilt the frozen
+figures differ from the frozen top's, the table gives both. Runs make-signoff-7 (commit 865952b)
+and make-signoff-8 (commit b9065f8) gave every sign-off figure of make-signoff-6 again, but
+make-signoff-8's frozen-top mutant score (row mutants). Run make-signoff-6 rebuilt the frozen
 top with every figure of make-signoff-5 again (its record check compares them). Run make-signoff-5
 (commit 117f770) built the same RTL, constraints and scripts as make-signoff-4 (commit f98ada2,
 release 1.0), and every layout figure is the same in both. `runs/top_13_release_1_1.rst`
@@ -85,9 +91,9 @@ the floorplan, scan and snoop changes of release 1.0.
 
 | target (specification) | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release` 27, lock and record compared | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
-| sign-off of `hacksaw_lsc`, frozen top of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared with make-signoff-5's rows; with `--release` 30 | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
-| sign-off of the ECO `hacksaw_lsc-eco`, the released layout | SIGNOFF PASS | SIGNOFF PASS, 31 checks, [frozen] and goals among them; with `--release` 31 | f65aa6c, make-signoff-6; 8b81c7a, release-4 | met |
+| sign-off of `lsc_crc` | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release` 27, lock and record compared | f65aa6c, make-signoff-6; b9065f8, make-signoff-8; 49be5aa, release-5 | met |
+| sign-off of `hacksaw_lsc`, frozen top of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared with make-signoff-5's rows; with `--release` 30 | f65aa6c, make-signoff-6; b9065f8, make-signoff-8; 49be5aa, release-5 | met |
+| sign-off of the ECO `hacksaw_lsc-eco`, the released layout | SIGNOFF PASS | SIGNOFF PASS, 31 checks, [frozen] and goals among them; with `--release` 31 | f65aa6c, make-signoff-6; b9065f8, make-signoff-8; 49be5aa, release-5 | met |
 | setup at SS, func, shift and bist | no negative slack at 0.943 ns, 10 ns in shift | ECO +17.3 ps (63 items; shift +688 ps); frozen top +18.4 ps; `lsc_crc` +63.8 ps | f65aa6c, make-signoff-6 | met |
 | hold at FF, uncertainty 8 ps | no negative slack | ECO and frozen top +6.0 ps; `lsc_crc` +15.0 ps | f65aa6c, make-signoff-6 | met |
 | slew and capacitance at every corner | Liberty and SDC limits | no pin over; worst slew 0.273 ns at SS against 0.32 ns | 117f770, make-signoff-5 | met |
@@ -107,12 +113,12 @@ the floorplan, scan and snoop changes of release 1.0.
 | BIST, March C- on 22 macros | within 2,000 cycles | 1,288 cycles; with a stuck cell in all 22 macros every fail bit is set, and with one in DAT FIFO macro 8 only its bit, on the RTL and both netlists; the gate-level check flags only macro 13 when it is stuck | f65aa6c, make-signoff-6 (bench, gatesim and `make -k checks` on the ECO) | met |
 | functional macro paths | no added gate on read data; one collar mux on inputs | both netlists of the ECO pass: 1,392 read bits straight to flops (20 through an inverter, 16 unused), 1,804 inputs through one collar mux, 1,344 tied; the ECO's gates stand in front of the collar muxes; layout buffers on inputs 179 (frozen top 175), none on read data | f65aa6c, make-signoff-6 (`make -k checks` on the ECO) | met |
 | static IR drop, 2 mW per SRAM | 2.5% at the top, 0.5% in `lsc_crc` | ECO and frozen top 2.12% VDD, 1.83% VSS; `lsc_crc` 0.22% VDD, 0.21% VSS | f65aa6c, make-signoff-6 | met (estimate: SRAMs have a typical view only) |
-| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | ECO: drc, lvs and routing pass, 0 router violations on the rerouted nets, 0 antenna violations; DRC judges 81 of 405 windows, drawn at random, and no draw was aimed at the ECO's cells. Frozen top: two more draws (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | f65aa6c, make-signoff-6; 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
+| DRC, LVS, routing at the top | no marker beyond a stock block's, no open or short | ECO: drc, lvs and routing pass, 0 router violations on the rerouted nets, 0 antenna violations; DRC judges 81 of 405 windows a run: nine draws (default, seeds 2 to 9) pass and together judged all 36 windows that the ECO changed. Frozen top: two more draws (seeds 6 and 7) pass, as did seeds 2 to 5 on release 1.0's GDS, whose DEF is the same byte for byte | f65aa6c, make-signoff-6; 865952b, make-signoff-7 and drc-eco-seed-2 to -9; 117f770, make-signoff-5 and drc-seed-6, -7; f98ada2, make-signoff-4 for seeds 2 to 5 | met on the windows drawn |
 | equivalence and RTL match of the final top | proof | equiv and rtl pass with scan held off: the ECO against the patched RTL, the frozen top against `rtl/` | f65aa6c, make-signoff-6 | met |
 | gate-level bench, synthesized and final netlists | every run passes | gatesim passes, 24 items, every run (readout_crc among them) from three random starts and from all ones, on the ECO and on the frozen top | f65aa6c, make-signoff-6 | met |
 | clocks, constraints and exceptions | port skew, clock slew, no easier SDC, every path bounded, every exception reasoned | clocks, sdc, constrained and exceptions pass; `clk` port skew 12.8 ps at SS (at most 47.2), clock slew 26.4 ps at TT (at most 60) | 117f770, make-signoff-5 | met |
 | coverage of the RTL by the bench | 90% of lines and branches | ECO's RTL: lines 100% (958 of 958), branches 99.5% (362 of 364); frozen RTL: 99.8% (956 of 958), 98.9% (360 of 364) | f65aa6c, make-signoff-6 | met |
-| mutants | 85% of 30, 70% of 20 in control | ECO's RTL: 28 of 30 (93.3%), mutant 28 proved equivalent, control 20 of 20; frozen RTL: 27 of 30 (90%), mutant 28 proved equivalent, control 20 of 20. Run hacksaw_lsc_eco-3 under load: 27 of 30, the proof of mutant 28 unfinished | f65aa6c, make-signoff-6 | met |
+| mutants | 85% of 30, 70% of 20 in control | ECO's RTL: 28 of 30 (93.3%), mutant 28 proved equivalent, control 20 of 20; frozen RTL: 27 of 30 (90%), mutant 28 proved equivalent, control 20 of 20. Under load the proof of mutant 28 may not finish: run hacksaw_lsc_eco-3 27 of 30; make-signoff-8's frozen top 26 of 30 (86.7%) | f65aa6c, make-signoff-6; b9065f8, make-signoff-8 | met |
 | power on the workload | no limit; recorded | 233.8 mW at TT for both the ECO and the frozen top (233.789 and 233.788 mW), 179.9 mW of it in the macros and the CRC blocks; the kit's views charge the macros per clock edge, so the accesses that the ECO removes do not show | f65aa6c, make-signoff-6 | estimate |
 | placed netlist equal to the RTL | proof | equivalent, scan held off | 117f770, CI `equiv-top` | met |
 
@@ -174,13 +180,14 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * Two mutants of the first draw survive on the released RTL (12 and 13), and three on the frozen one
   (12, 13 and 14), as the test plan explains (section Mutants that no test can catch); the two draws
   differ at number 14, which on the released RTL is the new quiet gate of the line write, caught. Mutant 28 is
-  equivalent; sign-off proved it so in make-signoff-6 but not in a run under heavier load, and
+  equivalent; sign-off proved it so in make-signoff-6 to -8 on the ECO, but not in runs under heavier
+  load (hacksaw_lsc_eco-3, and make-signoff-8's frozen top, which scored 26 of 30 with it), and
   `make checks-mutant-equivalence` settles it in every run.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run, drawn at random; no draw was
-  aimed at the windows of the ECO's 19 cells and 85 rerouted nets, whose detailed route reported no
-  violation. On the frozen top, seven draws (the default and seeds 2 to 7) passed
-  (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`); windows that none of them drew were
-  not checked.
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run, drawn at random. Nine draws
+  on the ECO's GDS (the default and seeds 2 to 9, `runs/top_14_snoop_access_eco.rst`) passed and
+  together judged all 36 windows that the ECO changed; on the frozen top, seven draws (the default
+  and seeds 2 to 7) passed (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`). Windows that
+  none of these draws drew were not checked.
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
@@ -204,6 +211,7 @@ checks that the other tools are present.
 | `make signoff` | both levels from a clean build to GDS, the ECO on the frozen top, sign-off of all three, the own checks and the hand-off on the ECO's layout |
 | `make eco-src`, `make eco-layout` | the patched copy of `rtl/`, `tb/` and `sim/` in `build/eco/src`, and the functional ECO on the frozen top's routed database |
 | `make eco-cells-image` | the picture of the cells that the ECO added and removed (`eco/eco_cells_image.py`), `runs/hacksaw_lsc_eco_cells.png` |
+| `make eco-windows ECO_DRC_RUNS="DIR ..."` | the DRC windows where the ECO's GDS differs from the frozen top's, and which of them the sign-off DRC runs whose `drc` folders are given drew (`eco/eco_windows.py`; it judges no rule) |
 | `make eco-lookup` | the timing of an entry state lookup on the line buffer's read enable (`build/eco/reports/lookup.rpt`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
 | `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4, and make-signoff-5 drew the same bytes |
