@@ -413,6 +413,9 @@ no design, flow or sign-off file changed), on make-signoff-8's build:
 The lsc_crc run went beside the frozen top's, and the ECO's beside the frozen top's second half: at
 most two top-level sign-off runs at a time.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 10 of 10 at commit c28361f, which names
+release 1.2's commit in the README, in 378 s.
+
 Runs that did not finish
 ------------------------
 
