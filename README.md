@@ -37,8 +37,9 @@ by script.
   `hacksaw_lsc-eco` (31 checks, record compared with the rows of commit 8b81c7a); `make -k checks`
   and `make handoff` passed on the ECO's database. Its three final DEFs equal those of
   make-signoff-7 (commit 865952b, whose design, flow, ECO and sign-off files are the same) and
-  make-signoff-6 (commit f65aa6c), and so does every sign-off figure but a mutant proof that depends
-  on the machine's load (Known limitations).
+  make-signoff-6 (commit f65aa6c), and so does every sign-off figure but the RTL simulation's run
+  time and the frozen top's mutant score, whose proof of mutant 28 depends on the machine's load
+  (Known limitations).
 * `signoff run --release` (run release-5, commit 49be5aa, on make-signoff-8's build): SIGNOFF PASS
   for all three. Release-4 (commit 8b81c7a, on a build with make-signoff-6's DEFs) had passed too.
 * Sign-off's DRC samples 81 of the top's 405 windows a run. Nine draws on the ECO's GDS (the default
