@@ -247,10 +247,11 @@ checks-mutant-equivalence:
 
 .PHONY: checks-mutant-equivalence
 
-# Floorplan and scan targets of the checked database
-checks-floorplan: $(CHECKS_TOP).odb flow/check_floorplan.tcl
+# Floorplan and scan targets of the checked database, or of the one that CHECKS_FLOORPLAN_DB names
+CHECKS_FLOORPLAN_DB ?= $(CHECKS_TOP).odb
+checks-floorplan: $(CHECKS_FLOORPLAN_DB) flow/check_floorplan.tcl
 	@mkdir -p $(CHECKS_DIR)/logs
-	FLOORPLAN_DB=$(CHECKS_TOP).odb $(call PNR,flow/check_floorplan.tcl,$(CHECKS_DIR)/logs/floorplan.log) || \
+	FLOORPLAN_DB=$(CHECKS_FLOORPLAN_DB) $(call PNR,flow/check_floorplan.tcl,$(CHECKS_DIR)/logs/floorplan.log) || \
 	  { tail -n 30 $(CHECKS_DIR)/logs/floorplan.log; exit 1; }
 	@grep -E "^check: (pass|FAIL)|passed, .* failed" $(CHECKS_DIR)/logs/floorplan.log
 
