@@ -362,3 +362,113 @@ Limitations found
      - Floorplan check on the placed top (run top-scan40), and the scan-shift
        check through all 40 chains of the final layout (``make checks``, run
        make-signoff-4).
+
+Review of the 128-entry derivative
+----------------------------------
+
+The plan of ``hacksaw_lsc_128`` was reviewed against the released design,
+and the six cases below came from that review. They keep the numbers that
+the review gave them. The fixes are stated in :doc:`specification` (section
+Derivative with 128 snoop entries) and :doc:`integration`, and where the
+derivative's outcome differs from a fix, its row says so.
+The figures in the rows come from runs d128-synth-1 (first synthesis) and
+d128-place-1 (trial floorplan and placement). Where a row names the
+testbench at 128 entries, the derivative's floorplan check (``make
+d128-check-floorplan``), its scan shift (``make d128-scan``), its hand-off or
+its sign-off, the README's targets table gives the result and its run, or
+lists the check as not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - One snoop response per cycle at 120 cycles of skew needs the
+       interconnect to reuse every index at once. An index is busy for the
+       skew plus 6 cycles, and the interconnect reuses it only after it has
+       the checked response and the leading cluster has answered the next
+       snoop, L cycles later. 128 entries then carry 128/(126 + L)
+       responses per cycle, 0.99 at L = 3 and 0.91 at L = 14, while a
+       testbench that reuses each index within 2 cycles prints 1,000 per
+       1,000 cycles.
+     - serious
+     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6 + L), and the
+       specification and the integration notes give it for an SoC's loop L.
+       The testbench measures the block's own rate, with each index used
+       again at the first legal cycle, and says so. The table stays indexed
+       by TxnID.
+     - Bench runs skew120 (RSP) and skew120_dat (snoop data on DAT), each
+       printing its rate, and bench run snoop_cases, case reuse at the first
+       legal cycle, at 128 entries
+   * - 20
+     - The scan flops come within 4% of 39 chains of 500. The released top
+       has 15,949 scan flops, and about 30 for each of 96 more entries gives
+       about 18,800, or 480 on each ``clk`` chain with the CRC blocks' 96.
+       A few hundred flops more than estimated break the limit.
+     - serious
+     - The first synthesis counts the flops. Over 19,500 on ``clk``, the
+       derivative stores fewer flops per entry or adds scan ports. Run
+       d128-synth-1 counted 18,745 registers, 30.1 more for each added
+       entry, and run d128-place-1 put 18,615 flops on the 39 ``clk`` chains
+       (477 to 478 each) and 224 on ``hclk``, so neither change was needed.
+     - Scan stitching of run d128-place-1. The floorplan check on the placed
+       derivative (``make d128-check-floorplan``) and the scan shift through
+       every chain (``make d128-scan``)
+   * - 21
+     - The outline ceiling left no room for the spread of the estimate. Its
+       upper end gave a die of about 45,160 um2 against a first ceiling of
+       45,200 um2.
+     - serious
+     - The outline is set from the derivative's first synthesis by the
+       released rule, the ceiling is 46,300 um2, and the floorplan check
+       holds the layout to the rule's outline. The first synthesis gave a
+       die of 270.486 x 151.2 um, 40,897 um2, well below the estimate and
+       the ceiling.
+     - First synthesis area (run d128-synth-1) and the outline derivation
+       in the specification. Goal die_area_um2 of the derivative's sign-off,
+       and the floorplan check
+   * - 22
+     - The one-cycle paths across the outline grow with it. The line buffer
+       stands along the south edge and ``u_crc_buf`` in the north-east
+       corner, with 512 wires across the height in one cycle, and the CRC
+       blocks stand at the west. The derivative's outline is taller and
+       wider.
+     - minor
+     - The trial placement reports the readout path and the paths from the
+       port registers to the CRC blocks before routing. ``u_crc_buf`` or
+       the line buffer row moves towards the other if they miss. In run
+       d128-place-1 the top of the line buffer row is 80.9 um below the pin
+       edge of ``u_crc_buf``. Those paths have not been reported apart from
+       the trial's timing.
+     - Placed timing of the derivative at the slow corner (run
+       d128-place-1, trial), and the sign-off slack of ``hacksaw_lsc_128``
+   * - 23
+     - No edge of the snoop path is free for the 128-way selects. The
+       pairing decision from ``P1`` to the macro access at edge 2 and the
+       ready pick from edge 2 to the buffer read at edge 3 must take two
+       more mux levels.
+     - minor
+     - Decode the entry index from the pins into the port register, where
+       400 ps of the trailing input budget are free, and keep the table's
+       state flops near both port strips. The derivative's source is the
+       released function with only ``SNOOP_ENTRIES`` changed, so no decode
+       was added. In run d128-place-1 the worst setup paths after placement
+       start at the ready list's head pointer, -31.4 ps at the slow corner
+       before repair.
+     - Placed timing of the trial derivative (run d128-place-1), and the
+       snoop latency run at 128 entries
+   * - 24
+     - The SoC sees the outline change. The abstract grows, and pins move
+       along their edges, the fill bus pins among them.
+     - minor
+     - The integration notes list the derivative's outline and pin
+       coordinates. The REQ and DAT pins of both copies keep their x
+       positions, because the FIFO columns do not move.
+     - The derivative's hand-off abstract, and the integration notes
+       (section Derivative with 128 snoop entries), whose pin table
+       ``scripts/pin_table.py`` writes from the derivative's DEF

@@ -422,3 +422,147 @@ The checks that ``make handoff`` runs, each of which fails the target:
      - The test description and these notes against the scan and BIST
        descriptions: chain counts, shift settings, March C- elements, run
        length, registers and macro numbering
+
+Derivative with 128 snoop entries
+---------------------------------
+
+``hacksaw_lsc_128`` is the same block with a snoop table of 128 entries (see
+:doc:`specification`, section Derivative with 128 snoop entries). Its module
+is still ``hacksaw_lsc``, with the same ports, budgets, clocks, modes,
+registers, number of scan chains and latencies, so everything above holds for
+it except the outline, the pin coordinates, the snoop transaction IDs and the
+snoop rate, which this section gives. The pin coordinates come from the trial
+layout in ``build/d128``, whose floorplan and placement are run d128-place-1.
+The derivative's sign-off figures, IR drop included, are in the README's
+targets table.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a hard macro of 270.486 x 151.2 um (40,897 um2), with the
+long edges north and south, in place of 261.684 x 146.34 um. The pin groups
+stay on their edges and layers, and the orientations of `Placement`_ apply
+unchanged. The table gives the pins of the trial layout by group. Positions
+are pin centres in um from the die's south-west corner, along the edge: x on
+the north and south edges, y on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 10 17 17
+
+   * - Pins
+     - Edge
+     - Layers
+     - Count
+     - First (um)
+     - Last (um)
+   * - Leading copy (``lead_*``)
+     - North
+     - M5, M7
+     - 824
+     - 59.436
+     - 161.168
+   * - Trailing copy (``trail_*``)
+     - South
+     - M5, M7
+     - 824
+     - 59.436
+     - 161.168
+   * - Outbound port (``out_*``)
+     - East
+     - M4, M6
+     - 824
+     - 2.064
+     - 149.100
+   * - ``fill_in``
+     - North
+     - M5, M7
+     - 288
+     - 163.452
+     - 268.304
+   * - ``fill_out``
+     - South
+     - M5, M7
+     - 288
+     - 163.452
+     - 268.304
+   * - AHB-Lite (``ahb_*``)
+     - West
+     - M4
+     - 86
+     - 64.524
+     - 99.564
+   * - ``scan_in``, ``scan_out``
+     - West
+     - M6
+     - 80
+     - 1.936
+     - 149.264
+   * - Clocks, resets, test, BIST and ``fault``
+     - West
+     - M4
+     - 11
+     - 50.316
+     - 64.140
+
+``python3 scripts/pin_table.py build/d128/final.def`` writes this table from
+the derivative's final DEF. The coordinates are final only once the
+derivative's flow is frozen, so take them from a table regenerated on the
+signed-off layout.
+
+The REQ and DAT pins of both copies (752 a copy) keep the x positions of the
+released block, because the FIFO columns stand where they did, and the
+leading copy's pins move north with the edge by 4.86 um. Nearly every other
+signal pin moves along its edge: the copies' RSP and control pins, the fill
+bus, the outbound port and the west edge. A chip that has placed the
+released block must therefore route to the derivative's pins again. Each bit
+of ``fill_in`` still stands straight above its bit of ``fill_out``.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M9 supply straps keep their width and their pitch of 10 um, and the feed
+points stay about 30 um apart, with the VSS points 15 um east of the VDD
+points. Over the derivative's outline the sign-off IR analysis models 45 VDD
+and 40 VSS footprints. All 22 SRAMs are ``fakeregfile_128x64``, and the IR
+drop share still assumes 2 mW for each.
+
+Credits at 128 entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+The credit requirements of `Links and credits`_ hold unchanged: at least 2
+credits on RSP and DAT, 13 per channel for one flit per cycle, 14 on DAT for
+same-cycle snoop data pairs, and at most 15 outstanding per channel. An entry
+that waits for its partner holds no credit, because a leading first arrival
+returns its credit at the port register and a trailing one returns its
+outbound credit to the pool once it is in the table, so the larger table does
+not lengthen any credit loop.
+
+Snoop transaction IDs at 128 entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has 128 entries and is indexed by TxnID[6:0]. Two snoops whose
+TxnIDs share TxnID[6:0] must never be outstanding to one cluster at once.
+The interconnect must not reuse an index before the checked response for the
+previous TxnID with that index has left the block: if that response is on
+``out_rsp_flit`` or ``out_dat_flit`` in cycle M, the next response on that
+index may reach the block in cycle M+1 or later (see :doc:`interface`,
+section Flits). A response that reuses an index while its entry still holds
+a first arrival or a ready entry raises the table collision fault (cause 6).
+:doc:`interface`, section Where requests meet, gives the other outcomes.
+
+Let L be the cycles from a checked response leaving the block to the leading
+cluster's response to the next snoop on that index. The block then carries
+128/(skew + 6 + L) snoop responses per cycle, and at most one. At 120 cycles
+of skew that is one per cycle for L up to 2, 0.97 at L = 6 and 0.91 at L = 14,
+so plan the snoop traffic of a pair for your own L. The testbench measures the
+block's own rate at the first legal reuse, and the README's targets table
+gives it.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views are built from its own layout in ``build/d128`` and
+are separate from the released block's. The README names the command and the
+run that built them. Because both blocks are the module ``hacksaw_lsc``, keep
+the two sets of views in separate libraries of your flow.

@@ -155,8 +155,8 @@ or ``lsc_ram_64x64`` and the collar ``lsc_mem_collar``.
      - Leading copy's 512-bit line
 
 At 32 entries the table macros are 64x64 parts with the top address bit held
-at zero. BIST still tests all 64 rows. A table of 128 entries would use 128x64
-parts.
+at zero. BIST still tests all 64 rows. A table of 128 entries uses 128x64
+parts, as the derivative does (see `Derivative with 128 snoop entries`_).
 
 Clocks, resets and modes
 ------------------------
@@ -862,7 +862,8 @@ the testbench's skew120 run measured 261 responses per 1,000 cycles, slightly
 above the estimate, because an entry whose response leaves without waiting is
 freed when its later arrival is decided, a few cycles before the response
 leaves. This misses the one-per-cycle rate, and the README
-lists it as a miss.
+lists it as a miss. `Snoop rate at 128 entries`_ adds the interconnect's
+reuse of an index to this estimate.
 
 Outbound port
 -------------
@@ -1293,6 +1294,251 @@ also covers the macro rows. Inside ``lsc_crc`` the sign-off IR check measured
 0.22% on VDD and 0.21% on VSS, and at the top 2.12% on VDD and 1.83% on VSS
 (run make-signoff-4).
 
+Derivative with 128 snoop entries
+---------------------------------
+
+``hacksaw_lsc_128`` is the released function with ``SNOOP_ENTRIES`` set to
+128, laid out in its own outline, with a sign-off configuration of its own
+(``signoff/hacksaw_lsc_128.toml``). Its source
+is ``rtl/`` with the functional ECO of release 1.2 applied and the package's
+``SNOOP_ENTRIES`` set to 128, which ``make d128-src`` writes to
+``build/d128/src``. Its flow is ``flow/hacksaw_lsc_128/``. The released block
+of 32 entries, its frozen top and its ECO stay exactly as they are.
+
+The figures in this section come from two runs of the derivative: its first
+synthesis (run d128-synth-1, with the script and settings of the released
+top's sign-off synthesis) and its trial floorplan and placement (run
+d128-place-1). The testbench runs at 128 entries, the derivative's floorplan
+and scan checks and its sign-off are not part of these runs, and the README's
+targets table gives their results.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Released block
+     - Derivative
+   * - ``SNOOP_ENTRIES`` and table index
+     - 32, TxnID[4:0]
+     - 128, TxnID[6:0]
+   * - Snoop payload, snoop CRC and the eight line buffer macros
+     - ``fakeregfile_64x64``, top address bit held at zero
+     - ``fakeregfile_128x64``, every row used
+   * - BIST
+     - 128 addresses, the 64-deep collars idle in the upper half
+     - 128 rows tested in every macro, 640 writes and 640 reads each. The
+       run length of 10 x 128 operations and 8 cycles does not change
+   * - Outline
+     - Die 261.684 x 146.34 um
+     - Die 270.486 x 151.2 um (see `Outline of the derivative`_)
+   * - Abstract and pins
+     - Released abstract
+     - New abstract. Pins stay on their edges and layers, at new
+       coordinates (:doc:`integration`, section Derivative with 128 snoop
+       entries)
+
+Everything else stays as released:
+
+* the top module ``hacksaw_lsc``, its ports, port prefixes and port budgets,
+* the clocks ``clk`` and ``hclk``, the shift clock, and the modes ``func``,
+  ``shift`` and ``bist``,
+* the AHB register map and the 40 scan chains,
+* the edge tables of both paths, and so both latencies (ordered at most 6
+  cycles, snoop at most 7),
+* ``lsc_crc``, placed three times with the same signed-off views,
+* the floorplan's arrangement by data flow, the power grid and the feed
+  pitch of 30 um (see `Floorplan of the derivative`_).
+
+Snoop rate at 128 entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An index is busy from the first arrival until its checked response leaves,
+which is the skew plus 6 cycles. The interconnect can use it again only once
+it has received that response and the leading cluster has answered the next
+snoop to that index, L cycles later. A table of E entries therefore carries
+E/(skew + 6 + L) responses per cycle, and never more than one. L = 0 gives
+the estimate of `Snoop rate`_, and the earliest reuse that :doc:`interface`
+allows is L = 1.
+
+.. list-table:: Responses per cycle at 120 cycles of skew
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - L
+     - 32 entries
+     - 128 entries
+   * - 0
+     - 32/126, 0.25
+     - 128/126, limited to 1.0
+   * - 2
+     - 32/128, 0.25
+     - 128/128, 1.0
+   * - 6
+     - 32/132, 0.24
+     - 128/132, 0.97
+   * - 14
+     - 32/140, 0.23
+     - 128/140, 0.91
+
+At 120 cycles of skew, 128 entries carry one response per cycle only if the
+SoC's loop L is at most 2 cycles. Use the formula with your own L.
+
+The testbench measures the block's own rate, with each index used again at
+the first legal cycle. Sequential TxnIDs at one response per cycle do that at
+128 entries: each index comes back 128 cycles later, 2 cycles after its
+checked response has left. The released table carries 261 responses per
+1,000 cycles at 120 cycles of skew (run skew120). For the derivative's rates
+on RSP (run skew120) and on snoop data (run skew120_dat), see the README's
+targets table.
+
+The snoop timeout counts progress ticks of the missing copy, not cycles, so
+the table size does not enter it directly. The scan visits each entry once
+every 128 cycles, so a timeout is raised within 131 cycles of the count
+passing the limit, against 35 cycles at 32 entries. The default
+``SNOOP_TIMEOUT`` of 256 stays. The argument for it in `Snoop timeout`_
+counts the write flits that the skew FIFO bounds to 128. The other copy can
+also be ahead by its snoop responses in other entries of the same channel,
+at most ``SNOOP_ENTRIES`` - 1 of them. At 128 entries that is at most 255
+flits on DAT, just within the limit, and 127 on RSP. No testbench run or
+model has driven that case at 128 entries.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+Cells are counted at the top as synthesis reports them, with the 22 SRAMs and
+the three ``lsc_crc`` instances among them, and the area includes the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Released top (run make-signoff-8)
+     - Derivative (run d128-synth-1)
+   * - Cells at the top
+     - 38,752
+     - 47,546
+   * - Standard cells at the top
+     - 38,727
+     - 47,521
+   * - Registers
+     - 15,855
+     - 18,745
+   * - Area
+     - 12,300.1 um2
+     - 14,306.8 um2
+   * - ``lsc_crc``, each of three
+     - 2,522 cells, 32 registers, 389.8 um2
+     - unchanged, same signed-off views
+   * - Standard cells over all levels
+     - 38,727 + 3 x 2,522 = 46,293
+     - 47,521 + 3 x 2,522 = 55,087
+
+The 96 added entries cost 2,890 registers, about 30 per entry. The 128-entry
+row of `Levels and size`_ comes from the first synthesis of the RTL freeze
+under that run's settings, and is not comparable with these figures.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run d128-place-1 swapped 18,743 flops to scan flops. The two reset
+synchronizer flops are not scanned, as on the released top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Released top (run make-signoff-4)
+     - Derivative (run d128-place-1)
+   * - Flops on ``clk`` chains, the CRC blocks' 96 included
+     - 15,725
+     - 18,615
+   * - Flops on the ``hclk`` chain
+     - 224
+     - 224
+   * - Flops on each of the 39 ``clk`` chains
+     - 402 to 404
+     - 477 to 478
+   * - Chains
+     - 40
+     - 40
+
+The ``clk`` chains can take 19,500 flops at the limit of 500, so the
+derivative needs neither more scan ports nor fewer flops per entry.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of `Outline`_: 1.8:1 with the long edges north
+and south, sized for 50% utilization of the cells after scan and the macros
+(run d128-place-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 22 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 6,180 um2
+   * - 3 x ``lsc_crc`` (54.0 x 25.9 um)
+     - 4,199 um2
+   * - Top standard cells after scan (8,253 um2 before scan)
+     - 9,619 um2
+   * - Total
+     - 19,998 um2
+   * - Core for 50%
+     - 39,996 um2
+   * - Core, 4,969 sites of 0.054 um by 552 rows of 0.27 um (1.800:1)
+     - 268.326 x 149.04 um, 39,991 um2, 50.0%
+   * - Die, with 1.08 um on each side for the pins
+     - 270.486 x 151.2 um, 40,897 um2
+
+The die is well below the ceiling of 46,300 um2 that the derivative's sign-off
+holds (goal die_area_um2), and below the plan's estimate of about 44,300 um2,
+which came from an older cell count. The plan's wording sizes the core on the
+cells before scan, which would give 37,264 um2, but the released core of
+37,418 um2 was sized on the cells after scan, and the derivative follows the
+released rule.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/hacksaw_lsc_128/`` places the macros as `Macro placement`_ describes
+for the released top:
+
+* The twelve FIFO macros stand in three columns of two mirrored pairs in the
+  middle, between the north and south port strips, at the same x positions
+  as on the released top.
+* ``u_crc_lead`` (facing north) and ``u_crc_trail`` (facing south) stand in
+  the west strip, with the AHB block, the BIST controller and the fault
+  collector between them.
+* The eight line buffer macros stand in one row of four pairs along the south
+  edge, ending at the lane for the outbound pins.
+* ``u_crc_buf`` stands in the north-east corner facing south, with the
+  payload and CRC pair west of it.
+* The band east of the columns holds no SRAM. The outbound registers stand
+  there, under the fill bus.
+
+The line buffer and table macros are 33.6 um tall instead of 28.0 um. In
+run d128-place-1 the top of the line buffer row is 80.9 um below the pin edge
+of ``u_crc_buf``.
+
+Every pin group stays on its edge and layers (:doc:`integration`, section
+Placement). The power grid is the released one: M5 straps over every macro,
+M6 and M7 straps, and the M8 and M9 mesh at a pitch of 10 um. Every macro is
+still taken at 2 mW, and the 128x64 parts are larger than the 64x64 parts
+they replace, so the power density over the macro rows does not grow and the
+feed points stay 30 um apart. On the new outline that gives 45 VDD and 40 VSS
+footprints, which ``make d128-feeds`` writes for the derivative's sign-off.
+The placement fences of the flow may still change. For the IR drop and the
+timing of the derivative, see the README's targets table.
+
 Verification
 ------------
 
@@ -1350,7 +1596,8 @@ These points miss the requirements or the plan, and each stands as a listed
 miss until it is mended:
 
 * The table carries 261 snoop responses per 1,000 cycles at 120 cycles of
-  skew, against one per cycle.
+  skew, against one per cycle. `Derivative with 128 snoop entries`_ gives the
+  rate at 128 entries.
 * A receiver that grants a single RSP or DAT credit stops that channel.
 * The kit's abstract of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
   starts its M4 supply stripes 24 nm from the signal pins, which no route to
