@@ -438,6 +438,14 @@ and its credit is freed in the same way.
 The outbound snoop DAT flit carries the leading copy's line, the header that
 both copies sent and all byte enables set.
 
+A snoop response uses the table entry at TxnID[log2(``SNOOP_ENTRIES``)-1:0]
+from the first copy's flit until its checked response is on the outbound
+pins. If that response is on ``out_rsp_flit`` or ``out_dat_flit`` in cycle M,
+a copy may send a snoop response with another TxnID on the same index in cycle
+M+1 or later, and never earlier. A flit that reuses the index while the entry
+still holds a first arrival, or waits as a ready entry, raises the table
+collision cause (see `Where requests meet`_).
+
 Registers
 ---------
 

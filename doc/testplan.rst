@@ -28,6 +28,16 @@ its run time and figures, and ends with a line ``N passed, N failed``. Set
 ``DESIGN_FILES`` to a list of files to run the bench on another view of the
 design, such as a netlist with its cell models.
 
+Set ``SOURCE`` to a folder that holds copies of ``rtl/``, ``tb/`` and ``sim/``
+to build the bench from them instead. The ECO's source is made by ``make
+eco-src`` in ``build/eco/src`` and the 128-entry derivative's by ``make
+d128-src`` in ``build/d128/src``. The bench is then built and logged in the
+folder beside the source (``build/d128/bench`` for ``SOURCE=build/d128/src``),
+or in ``BENCH_DIR`` if you set it. ``TESTS`` takes a list of test names to run
+only those, for example::
+
+   SOURCE=build/d128/src TESTS="skew120 skew120_dat" tests/run_bench.sh
+
 A run passes when its last line is ``BENCH PASS``. It stops at the first error
 and prints ``BENCH FAIL`` with the reason, apart from three macro access
 checks that fail it at its end (section Macro access checks). Every run has a watchdog of 200,000
@@ -35,6 +45,9 @@ cycles (``+watchdog=N``). Three plusargs help you find a failure: ``+trace``
 prints every credit and flit at the pins, ``+macro_trace`` prints every clock
 edge's macro reads and writes by group, and ``+fault_wait=N`` with
 ``+timeout_deadline=N`` waits longer for a fault that did not come in time.
+``+reuse_early`` makes the copies use a snoop index again one cycle before
+the first legal cycle, which the reuse check must reject (section `Snoop
+index reuse`_).
 
 The bench acts a fifth of a period after each rising edge of ``clk`` and
 ``hclk``. Inputs that change at the edge itself race the gated clocks inside
@@ -51,9 +64,10 @@ Bench components
      - Role
    * - ``tb/hacksaw_lsc_tb.sv``
      - Top module ``hacksaw_lsc_tb``: clocks, resets, fill-bus checker,
-       register access, watchdog and test selection
+       register access, watchdog, the release of snoop indices and test
+       selection
    * - ``tb/lsc_tb_tests.svh``
-     - The twelve test sequences, included in the top module
+     - The thirteen test sequences, included in the top module
    * - ``tb/lsc_tb_copy.sv``
      - Cluster copy model, one instance per copy: link activation and
        deactivation with credit return flits, credits usable one cycle after
@@ -66,7 +80,7 @@ Bench components
      - AHB-Lite master: write, read, and a back-to-back write and read that
        starts in the current cycle
    * - ``tb/lsc_tb_model.sv``
-     - Reference model and outbound scoreboard
+     - Reference model, outbound scoreboard and the snoop index reuse check
    * - ``tb/lsc_tb_macros.svh``
      - Macro access checks against :doc:`specification` (section Macro
        accesses and power), included in the top module
@@ -123,7 +137,8 @@ Tests
 -----
 
 The last column refers to the design review, section Review of the plan
-(R1 to R16) and section Later cases (L1 to L6).
+(R1 to R16), section Later cases (L1 to L6) and section Review of the
+128-entry derivative (D19 to D24).
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +154,18 @@ The last column refers to the design review, section Review of the plan
        from the first to the last flit out, no fault, and ``MAX_SKEW``.
      - R6, R8, R15
    * - skew120
-     - REQ and DAT at one flit per cycle at 120 cycles of skew, with snoop
-       responses as fast as the TxnID reuse rule allows. Prints the snoop rate
-       that the table reaches.
-     - R8, R15
+     - REQ and write-data DAT at one flit per cycle at 120 cycles of skew,
+       1,200 of each, and 1,024 SnpResp flits as the only RSP traffic, each
+       index used again as soon as the reuse rule allows. Checks the counts,
+       the reuse rule and its timing, and no fault. Prints the snoop rate that
+       the table reaches.
+     - R8, R15, D19
+   * - skew120_dat
+     - 1,024 snoop data flits as the only DAT traffic at 120 cycles of skew,
+       each index used again as soon as the reuse rule allows, with 1,024
+       ordered REQ flits at one per cycle beside them and no RSP traffic.
+       Checks as skew120 does, and prints the snoop data rate.
+     - R8, R15, D19
    * - latency
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
@@ -237,8 +260,10 @@ The last column refers to the design review, section Review of the plan
        on both channels;
        a receiver with one REQ credit and two RSP and DAT credits; three RSP
        and three snoop-data later arrivals in three cycles; trailing RSP and
-       snoop data together with write data one cycle later.
-     - R5, R6, R7, R9, L2, L3
+       snoop data together with write data one cycle later; an index used
+       again in the first legal cycle after each way in which a response
+       leaves (section `Snoop index reuse`_).
+     - R5, R6, R7, R9, L2, L3, D19
    * - credits
      - The credits an idle link leaves with each copy (15 on every leading
        channel). The leading DAT FIFO filled to 128 while the receiver
@@ -256,6 +281,79 @@ The last column refers to the design review, section Review of the plan
        index bits, on RSP from the leading copy and on snoop data from the
        trailing copy.
      - R12
+
+Snoop index reuse
+-----------------
+
+A table index is in use from the first arrival of a TxnID until its checked
+response is on the outbound pins, and :doc:`interface` (section Flits) allows
+a snoop response with another TxnID on that index from the next cycle on. With
+the response on ``out_rsp_flit`` or ``out_dat_flit`` in cycle M, the first
+legal cycle for a new TxnID on that index at either copy's pins is M+1.
+
+A copy model holds back a flit of a gated snoop stream until its index is
+free. The top module frees the index a tenth of a period after the clock edge
+that puts the response on the outbound pins, before the copies act at their
+own edge, so a stream that waits for the index sends on it in cycle M+1
+exactly. In the skew120 and skew120_dat runs and in the reuse cases of
+snoop_cases, the reference model checks every snoop flit at the copies' pins.
+A flit with a new TxnID on an index whose response has not yet left, or left
+in the same cycle, fails the run with a message that begins with ``bench:``.
+
+Both 120-cycle runs send sequential TxnIDs at one response per cycle, so an
+index comes back ``SNOOP_ENTRIES`` cycles after its last use, and the
+response of that use leaves 126 cycles (skew + 6) after it. Each run checks
+that no index is used again later than the first legal cycle or that return,
+whichever comes later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``SNOOP_ENTRIES``
+     - Reuses per run
+     - In the first legal cycle
+     - Reuse after the response
+   * - 32
+     - 992
+     - 992
+     - 1 cycle, so the stream waits for the table
+   * - 128
+     - 896
+     - 0
+     - 2 cycles, so the table never holds the stream
+
+The 120-cycle runs therefore measure the block's own limit, which is the
+rate E/(skew + 6 + L) of :doc:`specification` with the shortest SoC loop that
+the rule allows, L = 1.
+
+The reuse cases of snoop_cases send one response and then TxnID +
+``SNOOP_ENTRIES``, which has the same index, with its first copy on the pins
+in the first legal cycle. They cover RSP and snoop data with the trailing copy
+3 cycles later, both copies in one cycle and the leading copy 3 cycles later,
+and a same-cycle pair of snoop data made ready by write data behind it. The
+second response must pair and leave, its first copy must be on the pins
+exactly one cycle after the first response, and no fault may be raised.
+
+The check was seen to fail with ``+reuse_early``, which frees every gated
+index in the cycle of its response. At 32 entries skew120, skew120_dat and
+snoop_cases each fail at the first reuse, for example::
+
+   [170] ERROR bench: leading RSP TxnID 0x020 in cycle 169 reuses index 0, whose response left in cycle 169
+
+At 128 entries only snoop_cases fails, because the 120-cycle runs never wait
+for an index.
+
+The block itself frees an entry earlier than the rule requires. If the
+response leaves in its own slot or is read out at once, the entry is freed
+when the later arrival is decided, and a ready entry is freed when its
+readout starts, in each case a few cycles before the response is on the
+pins. A new TxnID one cycle early is therefore taken as a first arrival like
+any other. In a copy of the bench with the reuse check removed, skew120 and
+skew120_dat at 32 entries with ``+reuse_early`` drained with every response
+out and the fault output low, and snoop_cases passed. An index used while its
+entry still holds a first arrival does raise the table collision cause, as
+the collision run shows with two leading TxnIDs 2 cycles apart.
 
 Macro access checks
 -------------------
@@ -335,6 +433,9 @@ Figures
    * - ``snoop_rate_skew120_per_kcycle``
      - skew120
      - Snoop responses out per 1,000 cycles at 120 cycles of skew
+   * - ``snoop_dat_rate_skew120_per_kcycle``
+     - skew120_dat
+     - Snoop data responses out per 1,000 cycles at 120 cycles of skew
    * - ``ordered_latency_cycles``, ``snoop_latency_cycles``
      - latency
      - Worst latency from the trailing pins, and from the later copy's pins
@@ -345,29 +446,53 @@ Figures
 Results
 -------
 
-On the RTL with ``SNOOP_ENTRIES`` = 32, every test passes in Verilator 5.046,
-all twelve together in under two seconds after the build.
+All thirteen tests pass in Verilator 5.046 on three sources: ``rtl/`` and
+``tb/`` with 32 entries, the ECO's source in ``build/eco/src`` with 32 entries,
+and the derivative's source in ``build/d128/src`` with 128 entries. The
+figures below are those of ``tests/run_bench.sh`` on each source. Each build
+takes about 6 minutes, and all thirteen runs of one source take 0.8 to 1.3
+seconds together.
+
+Sign-off's bench check runs the tests that each design lists, which include
+skew120_dat only for the derivative. It passed on the same sources in runs
+bench_top_chk, bench_eco_chk and bench128_chk, with the same figures. In
+bench128_chk the design check failed, because the derivative lists 13 bench
+runs and sign-off accepts at most 12, so that run was not signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Figure
-     - Value
-   * - REQ, DAT and RSP flits per 1,000 cycles at 20 cycles of skew
+     - 32 entries
+     - 128 entries
+   * - REQ, DAT and RSP flits per 1,000 cycles at 5/8 of ``SNOOP_ENTRIES``
+       cycles of skew (workload)
      - 1000, 1000, 1000
-   * - REQ and DAT flits per 1,000 cycles at 120 cycles of skew
+     - 1000, 1000, 1000
+   * - REQ and DAT flits per 1,000 cycles at 120 cycles of skew (skew120)
      - 1000, 1000
-   * - Snoop responses per 1,000 cycles at 120 cycles of skew
-     - 261
+     - 1000, 1000
+   * - Snoop responses per 1,000 cycles at 120 cycles of skew (skew120)
+     - 257
+     - 1000
+   * - Snoop data responses per 1,000 cycles at 120 cycles of skew
+       (skew120_dat)
+     - 257
+     - 1000
    * - Ordered latency, snoop latency (cycles)
+     - 6, 7
      - 6, 7
    * - ``bist_start`` to ``bist_done`` (cycles)
      - 1288
+     - 1288
 
-The snoop rate at 120 cycles of skew follows ``SNOOP_ENTRIES``/(skew + 6) and
-the TxnID reuse rule, and stays below one response per cycle at this table
-size.
+At 32 entries the table holds the stream at 32 responses in 127 cycles, or
+252 per 1,000. The figure is a little higher because the window from the
+first to the last response out ends on a full burst. At 128 entries both
+snoop channels carry one response per cycle at 120 cycles of skew. The earlier
+skew120 figure of 261 came from a bench that used an index again in the cycle
+of its response, one cycle before the first legal cycle.
 
 What the bench does not cover
 -----------------------------
@@ -383,6 +508,10 @@ What the bench does not cover
   asks for at least two, so the bench gives those channels two.
 * The snoop latency limit is checked only in the latency test. Under
   contention a ready entry waits for a free slot.
+* Apart from the collision run and the one-off runs with ``+reuse_early``, no
+  run uses an index again before its response has left. The line buffer's
+  read-during-write case of :doc:`design_review` (section Review of the
+  same-cycle pair change, case 5) is therefore still not simulated.
 * Timer faults are checked within a window of 6 ticks around their limit.
 * Scan is not run. The bench holds ``test_mode``, ``scan_en`` and all 40 bits
   of ``scan_in`` low and does not read ``scan_out``. The chains are shifted on

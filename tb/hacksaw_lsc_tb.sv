@@ -282,6 +282,27 @@ module hacksaw_lsc_tb;
     $finish;
   end
 
+  // Free a gated snoop index when its response is on the outbound pins. The release runs a tenth of a
+  // period after the clock edge, ahead of the copies, so that the first legal cycle does not depend on
+  // the order of processes at the bench edge. +reuse_early frees it one cycle too soon, for the cycle of
+  // the response itself.
+  bit reuse_early = 0;
+  initial reuse_early = $test$plusargs("reuse_early");
+
+  function automatic void release_snoop_index(logic [TXNID_W-1:0] txnid);
+    automatic int index = snoop_index(txnid);
+    snoop_owner[index] = -1;
+    snoop_free_from[index] = reuse_early ? cycle : cycle + 1;
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns / 10.0);
+    if (rst_n && out_rsp_flitv) release_snoop_index(out_rsp_flit[TXNID_W-1:0]);
+    if (rst_n && out_dat_flitv && dat_opcode(flit_t'(out_dat_flit)) == int'(DAT_SNP_RESP_DATA)) begin
+      release_snoop_index(out_dat_flit[DAT_TXNID_LSB +: TXNID_W]);
+    end
+  end
+
   // Steps shared by the tests
 
   int next_seq = 0;
@@ -520,6 +541,7 @@ module hacksaw_lsc_tb;
     case (test_name)
       "workload": test_workload();
       "skew120": test_skew120();
+      "skew120_dat": test_skew120_dat();
       "latency": test_latency();
       "faults": test_faults();
       "resets": test_resets();

@@ -69,11 +69,12 @@ module lsc_tb_copy
     return 1;
   endfunction
 
+  // Claim a free snoop index for a gated flit that goes on the pins in this cycle
   function automatic bit gate_open(stim_t item, int channel);
     int index;
     if (!item.gated) return 1;
     index = snoop_index(txnid_of(channel, item.flit));
-    if (snoop_owner[index] == -1) snoop_owner[index] = item.seq;
+    if (snoop_owner[index] == -1 && cycle >= snoop_free_from[index]) snoop_owner[index] = item.seq;
     return snoop_owner[index] == item.seq;
   endfunction
 

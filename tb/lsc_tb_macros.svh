@@ -38,7 +38,7 @@
   longint run_line_reads_quiet = 0;
 
   function automatic int macro_depth(int m);
-    return (m < M_PAYLOAD) ? FIFO_DEPTH : 64;
+    return (m < M_PAYLOAD) ? FIFO_DEPTH : (SNOOP_ENTRIES > 64) ? 128 : 64;
   endfunction
 
   function automatic string macro_name(int m);

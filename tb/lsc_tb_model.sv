@@ -114,6 +114,18 @@ module lsc_tb_model
   longint ordered_latency_last = 0;
   longint snoop_pairs = 0;
 
+  // Snoop index reuse. With reuse_check set, an index is busy from its first arrival until its response
+  // is on the outbound pins, and a copy may send a new TxnID on it from the cycle after that.
+  bit reuse_check = 0;
+  bit index_busy[SNOOP_ENTRIES];
+  bit index_paired[SNOOP_ENTRIES];
+  int index_copy[SNOOP_ENTRIES];
+  logic [TXNID_W-1:0] index_txnid[SNOOP_ENTRIES];
+  longint index_left[SNOOP_ENTRIES];
+  longint reuse_count = 0;
+  longint reuse_first_legal = 0;
+  longint reuse_gap_max = 0;
+  longint reuse_gap_last = 0;
 
   // Unpaired ordered flits by copy and channel
   function automatic int unpaired(int copy, int channel);
@@ -202,6 +214,10 @@ module lsc_tb_model
     expect_rsp_snoop.delete();
     expect_dat_snoop.delete();
     foreach (table_entry[i]) table_entry[i].valid = 0;
+    foreach (index_busy[i]) begin
+      index_busy[i] = 0;
+      index_left[i] = -1;
+    end
     predicted = '0;
     possible = '0;
     fault_seen = 0;
@@ -220,6 +236,9 @@ module lsc_tb_model
     ordered_latency_min = 1 << 30;
     snoop_latency_max = 0;
     snoop_pairs = 0;
+    reuse_count = 0;
+    reuse_first_legal = 0;
+    reuse_gap_max = 0;
   endfunction
 
   initial begin
@@ -312,12 +331,40 @@ module lsc_tb_model
     return line;
   endfunction
 
+  // Fail a snoop flit that reuses an index before the previous response on it has left
+  function automatic void check_reuse(int copy, int channel, logic [TXNID_W-1:0] txnid, int index);
+    if (index_busy[index]) begin
+      if (index_txnid[index] == txnid && index_copy[index] != copy && !index_paired[index]) begin
+        index_paired[index] = 1;
+      end else begin
+        fail($sformatf("bench: %s %s TxnID 0x%03h in cycle %0d reuses index %0d, whose response for TxnID 0x%03h has not left",
+                       copy_name(copy), channel_name(channel), txnid, arrival, index, index_txnid[index]));
+      end
+      return;
+    end
+    if (index_left[index] >= 0) begin
+      if (arrival <= index_left[index]) begin
+        fail($sformatf("bench: %s %s TxnID 0x%03h in cycle %0d reuses index %0d, whose response left in cycle %0d",
+                       copy_name(copy), channel_name(channel), txnid, arrival, index, index_left[index]));
+      end
+      reuse_gap_last = arrival - index_left[index];
+      reuse_count++;
+      if (reuse_gap_last == 1) reuse_first_legal++;
+      if (reuse_gap_last > reuse_gap_max) reuse_gap_max = reuse_gap_last;
+    end
+    index_busy[index] = 1;
+    index_paired[index] = 0;
+    index_copy[index] = copy;
+    index_txnid[index] = txnid;
+  endfunction
+
   // Snoop pairing by TxnID
   function automatic void take_snoop(int copy, int channel, flit_t value);
     logic [TXNID_W-1:0] txnid;
     int index;
     txnid = txnid_of(channel, value);
     index = snoop_index(txnid);
+    if (reuse_check) check_reuse(copy, channel, txnid, index);
     if (!table_entry[index].valid) begin
       table_entry[index] = '{1, copy, channel, txnid, value, arrival, ticks[1-copy][channel]};
     end else if (table_entry[index].copy == copy) begin
@@ -409,7 +456,8 @@ module lsc_tb_model
       snoop_latency_last = cycle - ((item.lead_cycle > item.trail_cycle) ? item.lead_cycle : item.trail_cycle);
       if (snoop_latency_last > snoop_latency_max) snoop_latency_max = snoop_latency_last;
       snoop_pairs++;
-      snoop_owner[snoop_index(txnid_of(channel, value))] = -1;
+      index_busy[snoop_index(txnid_of(channel, value))] = 0;
+      index_left[snoop_index(txnid_of(channel, value))] = cycle;
     end else begin
       if (awaited(channel) == 0) begin
         fail($sformatf("unexpected outbound %s flit TxnID 0x%03h", channel_name(channel), txnid));

@@ -39,8 +39,10 @@ package lsc_tb_pkg;
   // Offset of the trailing copy behind the leading copy for mirrored flits
   int mirror_skew = 0;
 
-  // Snoop indices in use, by the stimulus sequence number that owns them
+  // Snoop indices in use, by the stimulus sequence number that owns them, and the first cycle in which
+  // each free index may be on a copy's pins again
   int snoop_owner[SNOOP_ENTRIES];
+  longint snoop_free_from[SNOOP_ENTRIES] = '{default: 0};
 
   // Control word as the core should hold it
   int unsigned ctrl_mask = 0;
@@ -132,6 +134,11 @@ package lsc_tb_pkg;
       CH_RSP: return make_rsp(seq, txnid);
       default: return make_write(seq, txnid);
     endcase
+  endfunction
+
+  function automatic flit_t make_snoop(int channel, int seq, logic [TXNID_W-1:0] txnid);
+    /*verilator no_inline_task*/
+    return (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
   endfunction
 
   function automatic int dat_opcode(flit_t value);

@@ -49,22 +49,64 @@
   task automatic test_skew120();
     localparam int SKEW = 120;
     localparam int COUNT = 1200;
-    localparam int SNOOPS = 400;
+    localparam int SNOOPS = 1024;
     longint start;
     set_receiver(15, 1, 1);
     links_up();
     mirror_skew = SKEW;
     u_model.clear_statistics();
+    u_model.reuse_check = 1;
     start = cycle + 10;
     offer_stream(CH_REQ, COUNT, start);
     offer_stream(CH_DAT, COUNT, start);
     offer_stream(CH_RSP, SNOOPS, start);
     note($sformatf("offered %0d REQ and DAT, %0d RSP per copy at %0d cycles of skew", COUNT, SNOOPS, SKEW));
-    wait_drain(COUNT * 4 + 2000, "skew120");
+    wait_drain(SNOOPS * 5 + 2000, "skew120");
+    u_model.reuse_check = 0;
+    if (u_model.out_count[CH_RSP] != SNOOPS) fail("skew120: outbound RSP count differs from the offered count");
+    check_reuse_gap("skew120", SKEW);
     print_rate("req_per_kcycle_skew120", CH_REQ);
     print_rate("dat_per_kcycle_skew120", CH_DAT);
     print_rate("snoop_rate_skew120_per_kcycle", CH_RSP);
     expect_no_fault("skew120");
+  endtask
+
+  // Snoop data alone on DAT at the largest skew, with ordered REQ traffic beside it
+  task automatic test_skew120_dat();
+    localparam int SKEW = 120;
+    localparam int SNOOPS = 1024;
+    longint start;
+    set_receiver(15, 1, 1);
+    links_up();
+    mirror_skew = SKEW;
+    u_model.clear_statistics();
+    u_model.reuse_check = 1;
+    start = cycle + 10;
+    offer_stream(CH_REQ, SNOOPS, start);
+    offer_snoop_data_stream(SNOOPS, start);
+    note($sformatf("offered %0d REQ and %0d snoop data flits per copy at %0d cycles of skew", SNOOPS, SNOOPS, SKEW));
+    wait_drain(SNOOPS * 5 + 2000, "skew120_dat");
+    u_model.reuse_check = 0;
+    if (u_model.out_count[CH_DAT] != SNOOPS || u_model.out_count[CH_REQ] != SNOOPS) begin
+      fail("skew120_dat: outbound flit count differs from the offered count");
+    end
+    check_reuse_gap("skew120_dat", SKEW);
+    print_rate("snoop_dat_rate_skew120_per_kcycle", CH_DAT);
+    expect_no_fault("skew120_dat");
+  endtask
+
+  // Check how soon the copies used each snoop index again. A stream of one response per cycle brings an index
+  // back SNOOP_ENTRIES cycles after its last use, and its response leaves skew + 6 cycles after that use, so
+  // no reuse may come later than the first legal cycle or that return, whichever is later.
+  task automatic check_reuse_gap(string where, int skew);
+    automatic int latest = (SNOOP_ENTRIES - skew - 6 > 1) ? SNOOP_ENTRIES - skew - 6 : 1;
+    note($sformatf("%0d index reuses, %0d of them in the first legal cycle, the latest %0d cycles after the response",
+                   u_model.reuse_count, u_model.reuse_first_legal, u_model.reuse_gap_max));
+    if (u_model.reuse_count == 0) fail($sformatf("%s: no snoop index was used twice", where));
+    if (u_model.reuse_gap_max > latest) begin
+      fail($sformatf("%s: an index was used again %0d cycles after its response, expected at most %0d", where,
+                     u_model.reuse_gap_max, latest));
+    end
   endtask
 
   // Latency of the ordered and snoop paths without contention
@@ -706,8 +748,63 @@
     expect_no_fault("repeated trailing stalls");
   endtask
 
+  // A response, then a new TxnID on its index in the first legal cycle, the cycle after the response is on the
+  // outbound pins. Both must pair and leave with no fault.
+  task automatic reuse_case(int channel, int offset, bit write_behind);
+    automatic string name = $sformatf("index reuse on %s, ", channel_name(channel));
+    automatic logic [TXNID_W-1:0] first_txnid = take_snoop_txnid();
+    automatic logic [TXNID_W-1:0] next_txnid = first_txnid + TXNID_W'(SNOOP_ENTRIES);
+    automatic int index = snoop_index(first_txnid);
+    automatic longint lead_delay = (offset < 0) ? -offset : 0;
+    automatic longint trail_delay = (offset > 0) ? offset : 0;
+    automatic longint released = snoop_free_from[index];
+    automatic longint pairs = u_model.snoop_pairs;
+    automatic longint start = cycle;
+    automatic longint at = cycle + 4;
+    automatic longint legal;
+    automatic flit_t first;
+    automatic flit_t next;
+    if (offset > 0) name = {name, $sformatf("trailing copy %0d cycles later", offset)};
+    else if (offset < 0) name = {name, $sformatf("leading copy %0d cycles later", -offset)};
+    else name = {name, "both copies in one cycle"};
+    if (write_behind) name = {name, ", made ready"};
+    first = make_snoop(channel, next_seq++, first_txnid);
+    next = make_snoop(channel, next_seq++, next_txnid);
+    note(name);
+    offer_pair(channel, first, first, at + lead_delay, at + trail_delay);
+    if (write_behind) begin
+      automatic flit_t write_flit = make_write(next_seq++, 12'h0F2);
+      offer_pair(CH_DAT, write_flit, write_flit, at + 1, at + 1);
+    end
+
+    // Wait for the release of the index, which comes a tenth of a period after the edge
+    while (snoop_free_from[index] == released) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: TxnID 0x%03h never left", name, first_txnid));
+        return;
+      end
+      @(posedge clk);
+      #(period_ns * 0.15);
+    end
+    legal = snoop_free_from[index];
+
+    // Offer the new TxnID so that its first copy is on the pins in the legal cycle
+    offer_pair(channel, next, next, legal + 1 + lead_delay, legal + 1 + trail_delay);
+    while (u_model.snoop_pairs < pairs + 2 && cycle - start < 400) step(1);
+    if (u_model.snoop_pairs < pairs + 2) fail($sformatf("%s: TxnID 0x%03h never left", name, next_txnid));
+    note($sformatf("%s: TxnID 0x%03h on the pins %0d cycle(s) after TxnID 0x%03h left", name, next_txnid,
+                   u_model.reuse_gap_last, first_txnid));
+    if (u_model.reuse_gap_last != 1) begin
+      fail($sformatf("%s: index %0d used again %0d cycles after its response, not in the first legal cycle", name, index,
+                     u_model.reuse_gap_last));
+    end
+    wait_drain(200, name);
+    if (fault !== 1'b0) fail($sformatf("%s: fault output is high", name));
+  endtask
+
   // Snoop table cases
   task automatic test_snoop_cases();
+    int offsets[3] = '{3, 0, -3};
     flit_t crossed[2][SNOOP_ENTRIES / 2];
     longint at;
     flit_t value[8];
@@ -884,7 +981,7 @@
       offer_pair(CH_RSP, response, response, at + 3 + 2 * i, at + 2 * i, 1);
       offer_pair(CH_DAT, snoop, snoop, at + 3 + 2 * i, at + 2 * i, 1);
     end
-    wait_drain(1000, "leading-later snoop streams");
+    wait_drain(16 * SNOOP_ENTRIES + 500, "leading-later snoop streams");
 
     // Single outbound credits, with a check on every flit that leaves
     note("receiver granting single credits");
@@ -919,6 +1016,14 @@
     offer_pair(CH_DAT, value[1], value[1], at, at + 20);
     offer_pair(CH_DAT, value[2], value[2], at + 1, at + 21);
     wait_drain(300, "snoop data against write data");
+
+    // Use an index again in the first legal cycle, after each way in which a response leaves
+    u_model.reuse_check = 1;
+    for (int channel = CH_RSP; channel <= CH_DAT; channel++) begin
+      foreach (offsets[k]) reuse_case(channel, offsets[k], 0);
+    end
+    reuse_case(CH_DAT, 0, 1);
+    u_model.reuse_check = 0;
     expect_no_fault("snoop_cases");
   endtask
 

@@ -3,25 +3,46 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
+
+# Take rtl/, tb/ and sim/ from SOURCE (a patched copy such as build/d128/src) when it is set
+source_dir=${SOURCE:-.}
+for folder in rtl tb sim; do
+  if [ ! -d "$source_dir/$folder" ]; then
+    echo "bench: $source_dir/$folder not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+if [ -n "${SOURCE:-}" ]; then
+  build=${BENCH_DIR:-$(dirname "$SOURCE")/bench}
+else
+  build=${BENCH_DIR:-build/bench}
+fi
 mkdir -p "$build"
 
-tests=(workload skew120 latency faults resets bist readout_crc backpressure snoop_cases credits fill collision)
+all_tests=(workload skew120 skew120_dat latency faults resets bist readout_crc backpressure snoop_cases credits fill
+           collision)
+tests=(${TESTS:-${all_tests[@]}})
 period_ns=0.943
 
 # Pick the design sources: the RTL and the macro models unless DESIGN_FILES names others
 if [ -n "${DESIGN_FILES:-}" ]; then
   design=(${DESIGN_FILES})
 else
-  design=(rtl/lsc_pkg.sv $(ls rtl/*.sv | grep -v '/lsc_pkg.sv$') $(ls sim/*.v sim/*.sv 2>/dev/null))
+  design=("$source_dir/rtl/lsc_pkg.sv" $(ls "$source_dir"/rtl/*.sv | grep -v '/lsc_pkg.sv$')
+          $(ls "$source_dir"/sim/*.v "$source_dir"/sim/*.sv 2>/dev/null))
 fi
-bench=(tb/lsc_tb_pkg.sv tb/lsc_tb_copy.sv tb/lsc_tb_receiver.sv tb/lsc_tb_ahb.sv tb/lsc_tb_model.sv tb/hacksaw_lsc_tb.sv)
+bench=()
+for file in lsc_tb_pkg.sv lsc_tb_copy.sv lsc_tb_receiver.sv lsc_tb_ahb.sv lsc_tb_model.sv hacksaw_lsc_tb.sv; do
+  bench+=("$source_dir/tb/$file")
+done
+entries=$(sed -n 's/.*parameter int SNOOP_ENTRIES = \([0-9]*\);.*/\1/p' "$source_dir/rtl/lsc_pkg.sv")
 
 # Build once
-echo "bench: building in $build/obj"
+echo "bench: building from $source_dir (SNOOP_ENTRIES ${entries:-unknown}) in $build/obj"
 start=$(date +%s.%N)
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module hacksaw_lsc_tb -Itb -Irtl --Mdir "$build/obj" -o hacksaw_lsc_tb \
+    --top-module hacksaw_lsc_tb -I"$source_dir/tb" -I"$source_dir/rtl" --Mdir "$build/obj" -o hacksaw_lsc_tb \
     "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "bench: build failed"
