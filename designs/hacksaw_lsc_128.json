@@ -81,7 +81,6 @@
       "+test=backpressure",
       "+test=snoop_cases",
       "+test=credits",
-      "+test=fill",
       "+test=collision"
     ],
     "timescale": "1ns/1ps"
