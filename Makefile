@@ -10,7 +10,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
-SIGNOFF_LEVELS := lsc_crc hacksaw_lsc
+SIGNOFF_LEVELS := lsc_crc hacksaw_lsc hacksaw_lsc_128
 
 help:
 	@echo "make ci           the landing checks (what .ci/run calls)"
@@ -20,6 +20,7 @@ help:
 	@echo "make signoff      every level from a clean build to GDS, the ECO too, then sign-off and the own checks"
 	@echo "make eco-layout   the functional ECO on the frozen top's routed database"
 	@echo "make handoff      the hand-off views in build/handoff"
+	@echo "make d128-gds     the 128-entry derivative to GDS; d128-checks and d128-handoff for its checks and views"
 .PHONY: help
 
 # Landing checks, as CI runs them
@@ -34,16 +35,28 @@ top-check-floorplan: build/top/3_place.odb
 	@grep -E "^check:|passed, .* failed" build/top/logs/check_floorplan.log
 .PHONY: top-check-floorplan
 
-# Every level from a clean build to GDS, the frozen top and its ECO, then sign-off of each and
-# the own checks and hand-off on the ECO's layout, which is the released one.
-# Each step runs even when an earlier one fails, and the target fails at the end if any did.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Every level from a clean build to GDS, then sign-off of each with the own checks and hand-off.
+# lsc_crc comes first, as both tops place it. The released block (the frozen top, its ECO, and the
+# checks and hand-off on the ECO's layout) and the 128-entry derivative then run side by side, each
+# with its log in the sign-off folder. Each step runs even when an earlier one fails, and the target
+# fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) crc-gds crc-views || status=1; \
 	signoff run signoff/lsc_crc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
+	mkdir -p $(SIGNOFF_OUT)/logs; \
+	echo "signoff: released block and derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
+	$(MAKE) signoff-released > $(SIGNOFF_OUT)/logs/released.log 2>&1 & released=$$!; \
+	$(MAKE) signoff-derivative > $(SIGNOFF_OUT)/logs/derivative.log 2>&1 & derivative=$$!; \
+	wait $$released || status=1; \
+	wait $$derivative || status=1; \
+	cat $(SIGNOFF_OUT)/logs/released.log $(SIGNOFF_OUT)/logs/derivative.log; \
+	exit $$status
+
+signoff-released:
+	@status=0; \
 	$(MAKE) top-gds top-views top-image top-floorplan-image || status=1; \
 	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
 	$(MAKE) eco-src eco-gds eco-views eco-image || status=1; \
@@ -51,4 +64,12 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
-.PHONY: signoff
+
+signoff-derivative:
+	@status=0; \
+	$(MAKE) d128-gds d128-views d128-image d128-floorplan-image || status=1; \
+	signoff run signoff/hacksaw_lsc_128.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_128 || status=1; \
+	$(MAKE) d128-checks || status=1; \
+	$(MAKE) d128-handoff || status=1; \
+	exit $$status
+.PHONY: signoff signoff-released signoff-derivative

@@ -374,7 +374,7 @@ derivative's outcome differs from a fix, its row says so.
 The figures in the rows come from runs d128-synth-1 (first synthesis) and
 d128-place-1 (trial floorplan and placement). Where a row names the
 testbench at 128 entries, the derivative's floorplan check (``make
-d128-check-floorplan``), its scan shift (``make d128-scan``), its hand-off or
+d128-check-floorplan``), its scan shift (``make d128-checks-scan``), its hand-off or
 its sign-off, the README's targets table gives the result and its run, or
 lists the check as not run.
 
@@ -418,7 +418,7 @@ lists the check as not run.
        (477 to 478 each) and 224 on ``hclk``, so neither change was needed.
      - Scan stitching of run d128-place-1. The floorplan check on the placed
        derivative (``make d128-check-floorplan``) and the scan shift through
-       every chain (``make d128-scan``)
+       every chain (``make d128-checks-scan``)
    * - 21
      - The outline ceiling left no room for the spread of the estimate. Its
        upper end gave a die of about 45,160 um2 against a first ceiling of

@@ -1,4 +1,4 @@
-# Hacksaw-LSC routed repair
+# Hacksaw-LSC 128-entry derivative routed repair
 
 # Give M8 and M9 their resistance for the grid checks of this stage
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -28,18 +28,32 @@ proc eco_route {} {
 }
 lassign [eco_measure routed] setup_slack hold_slack slew_misses cap_misses
 
+# Repair hold in the BIST mode too
+# The flow times the functional mode, in which bist_mode holds the BIST start path off, and in
+# sign-off's BIST mode bist_start missed hold into the controller by 16 ps at FF. The BIST
+# constraints differ from the functional ones only in that case value.
+proc repair_bist_hold {} {
+    set ::sdc_mode bist
+    read_sdc [file normalize constraints/hacksaw_lsc_bist.sdc]
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::flow(hold_margin)
+    flow_read_sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Repair where the routed layout misses
 # Global routing estimates left some long nets at the outbound registers with up to 420 ps
 # of slew at the slow corner, which only repair_design mends. Setup is repaired to a margin
-# of 15 ps, which sign-off's extraction took from the flow's on one port path. A slew
-# margin of 20% was tried and made more faults, on the nets rerouted for its buffers.
-set setup_margin 15.0
+# of 25 ps: sign-off's extraction read an input port path of the derivative 8 ps worse than
+# this stage did, and missed it by 12 ps where this stage had left it 4 ps short.
+set setup_margin 25.0
 if {$setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses || $cap_misses} {
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $flow(hold_margin)
+    repair_bist_hold
     detailed_placement
     global_route -end_incremental
     eco_route

@@ -243,13 +243,12 @@ fence fill_north $fill_west [expr {$core_top - $fill_depth}] $core_east $core_to
 fence fill_south $fill_west $core_y $core_east [expr {$core_y + $fill_depth}] \
     [port_registers fill_out* output]
 
-# Keep the table entries and the ready list in the band east of the FIFO columns
-# At 128 entries the table's entries hold about 2,800 flops and the list of ready entries 128
-# slots of 9 bits. Both talk to the admission stage, the timeout scan and the readout, which
-# stand in the band, and to the port registers only by index and TxnID. Left to itself the
-# placer put them in the open ground north of the FIFO columns and of u_crc_lead, where the
-# lead port's data run to the FIFOs, to u_crc_lead and to the line buffer, and global routing
-# overflowed there. Each goes in a fence with the logic that feeds only its flops.
+# Keep the ready list beside the readout
+# At 128 entries the list of ready entries holds 128 slots of 9 bits and 128 clock gates, and
+# talks only to the admission stage and the readout in the band east of the FIFO columns. Left
+# to itself the placer put it in the open ground north of u_crc_lead, where the lead port's
+# data run in to that block, and the lead data paths to u_crc_lead missed by up to 82 ps after
+# routing. It goes in a fence in the band, with the logic that feeds only its flops.
 proc feeding_cone {insts rounds} {
     set members {}
     foreach inst $insts { dict set members [$inst getName] 1 }
@@ -301,10 +300,7 @@ proc cells_area {insts} {
 set band_west [expr {$ordered_east + $column_gap}]
 set band_south [expr {$south_row_y + $line_height}]
 set band_north [expr {$north_row_top - $line_height}]
-set ordered_top [expr {$ordered_y + $ordered_span}]
 set fence_density 0.5
-
-# The ready list stands in the middle of the band, next to the readout
 set cells [feeding_cone [cells_named u_snoop.u_readout.u_ready.*] 4]
 set area [cells_area $cells]
 set side [expr {sqrt($area / $fence_density)}]

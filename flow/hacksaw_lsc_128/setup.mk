@@ -80,10 +80,24 @@ d128-checks: $(d128_B)/8_final.odb
 	$(MAKE) -k checks $(d128_CHECKS)
 d128-check-floorplan: $(d128_B)/8_final.odb
 	$(MAKE) checks-floorplan $(d128_CHECKS)
-d128-scan: $(d128_B)/8_final.odb
+d128-checks-scan: $(d128_B)/8_final.odb
 	$(MAKE) checks-scan $(d128_CHECKS)
 
 # Pin coordinates of the derivative for the integration notes
 d128-pin-table: $(d128_B)/8_final.odb
 	python3 scripts/pin_table.py $(d128_B)/final.def
-.PHONY: d128-checks d128-check-floorplan d128-scan d128-pin-table
+.PHONY: d128-checks d128-check-floorplan d128-checks-scan d128-pin-table
+
+# Slack of the 128-way selects and the long one-cycle paths at one stage: make d128-select STAGE=3_place
+STAGE ?= 8_final
+d128-select: $(d128_B)/$(STAGE).odb
+	SELECT_STAGE=$(STAGE) $(d128_ENV) $(call PNR,flow/hacksaw_lsc_128/select_paths.tcl,$(d128_B)/logs/select_$(STAGE).log) || \
+	  { tail -5 $(d128_B)/logs/select_$(STAGE).log; exit 1; }
+	@grep "^select:" $(d128_B)/logs/select_$(STAGE).log
+.PHONY: d128-select
+
+# The derivative's hand-off views and their checks, from its layout and its sign-off run
+d128-handoff:
+	$(MAKE) handoff HANDOFF=$(d128_B)/handoff HANDOFF_BUILD=$(d128_B) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/hacksaw_lsc_128 \
+	  HANDOFF_CHECK_TOML=signoff/hacksaw_lsc_128.toml
+.PHONY: d128-handoff

@@ -48,6 +48,12 @@ set flow(pdn_m6_offset) 1.08
 # Placement
 set flow(place_density) 0.58
 
+# Timing repair
+# Repair after the tree and at global route aims 20 ps past the period: on the first routed
+# derivative, sign-off read the input port paths of the lead copy 8 to 15 ps worse than the
+# flow's last stage.
+set flow(setup_margin) 20
+
 # Scan
 # The top swaps and stitches its own flops in floorplan.tcl and place.tcl, so the library's
 # generic chains stay off.
