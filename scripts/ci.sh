@@ -42,6 +42,9 @@ step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,desig
 # Apply the ECO's patch to a copy of the RTL and bench, and check its sources and testbench
 step eco-function bash -c "make eco-src && signoff run signoff/hacksaw_lsc_eco.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc-eco"
 
+# Write the 128-entry derivative's source, and check it and its testbench
+step derivative-function bash -c "make d128-src && signoff run signoff/hacksaw_lsc_128.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc_128"
+
 # Run the flow through global placement: the partition first, whose views the top reads
 step flow-crc make crc-views
 step flow-top make top-place
