@@ -88,7 +88,7 @@ Review of the plan
      - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6). The first synthesis
        chose 32 entries, and the rate below one at 120 cycles is listed as a
        miss.
-     - workload, skew120 (261 per 1,000 cycles, a miss)
+     - workload, skew120 (257 per 1,000 cycles, a miss)
    * - 9
      - One outbound credit can be forwarded to the trailing copy twice, and
        the second flit leaves without a credit.

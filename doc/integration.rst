@@ -275,8 +275,8 @@ them raise the table collision fault (cause 6).
 
 With 32 entries the block carries one snoop response per cycle up to 26
 cycles of skew between the clusters. At 120 cycles of skew it carries about a
-quarter of a response per cycle (261 per 1,000 cycles in the testbench's
-skew120 run), so plan the snoop traffic of a pair for that rate.
+quarter of a response per cycle (257 per 1,000 cycles in the testbench's
+skew120 run, with each index used again in the first legal cycle), so plan the snoop traffic of a pair for that rate.
 
 Fault reporting
 ---------------

@@ -858,10 +858,10 @@ response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
 
 The requirements ask for one snoop response per cycle and give no skew for
 it. With 32 entries the rate holds to 26 cycles of skew. At 120 cycles of skew
-the testbench's skew120 run measured 261 responses per 1,000 cycles, slightly
-above the estimate, because an entry whose response leaves without waiting is
-freed when its later arrival is decided, a few cycles before the response
-leaves. This misses the one-per-cycle rate, and the README
+the testbench's skew120 run measures 257 responses per 1,000 cycles with each
+index used again in the first cycle after its checked response leaves, slightly
+above 32 in 127 cycles because the measured window ends on a full burst. A
+bench that reused the index one cycle earlier measured 261. This misses the one-per-cycle rate, and the README
 lists it as a miss. `Snoop rate at 128 entries`_ adds the interconnect's
 reuse of an index to this estimate.
 
@@ -1390,7 +1390,7 @@ SoC's loop L is at most 2 cycles. Use the formula with your own L.
 The testbench measures the block's own rate, with each index used again at
 the first legal cycle. Sequential TxnIDs at one response per cycle do that at
 128 entries: each index comes back 128 cycles later, 2 cycles after its
-checked response has left. The released table carries 261 responses per
+checked response has left. The released table carries 257 responses per
 1,000 cycles at 120 cycles of skew (run skew120). For the derivative's rates
 on RSP (run skew120) and on snoop data (run skew120_dat), see the README's
 targets table.
@@ -1566,7 +1566,7 @@ the runs and what each covers.
      - 1,000, 1,000
    * - Snoop responses per 1,000 cycles at 120 cycles of skew
      - skew120
-     - 261 (a miss of one per cycle)
+     - 257 (a miss of one per cycle)
    * - Worst ordered and snoop latency
      - latency
      - 6 and 7 cycles
@@ -1595,7 +1595,7 @@ Known limitations
 These points miss the requirements or the plan, and each stands as a listed
 miss until it is mended:
 
-* The table carries 261 snoop responses per 1,000 cycles at 120 cycles of
+* The table carries 257 snoop responses per 1,000 cycles at 120 cycles of
   skew, against one per cycle. `Derivative with 128 snoop entries`_ gives the
   rate at 128 entries.
 * A receiver that grants a single RSP or DAT credit stops that channel.
