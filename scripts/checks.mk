@@ -102,6 +102,7 @@ checks-vt: $(filter %.v,$(CHECKS_VT_LEVELS)) $(CHECKS_SCRIPTS)/vt_mix.tcl
 # tests/cases/fakeregfile_64x64_stuck.v is an SRAM model with a stuck bit; the clean run must
 # then fail: make checks-bist-synth CHECKS_SRAM_MODELS="sim/fakeregfile_128x64.v tests/cases/fakeregfile_64x64_stuck.v"
 CHECKS_BIST_FAULT_MACRO ?= 13
+CHECKS_BIST_DEFINES ?=
 
 # One BIST run: $(call checks_bist_run,NAME,TOP NETLIST,CRC NETLIST,PLUSARGS)
 define checks_bist_run
@@ -111,7 +112,7 @@ define checks_bist_run
 	printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_DIR)/bist/$(1)_top.v \
 	  $(CHECKS_DIR)/bist/$(1)_crc.v tests/gate/hacksaw_lsc_bist_tb.sv > $(CHECKS_DIR)/bist/$(1).f
 	@echo "checks-bist: $(1) run on $(2) $(4)"
-	$(SIM) -f $(CHECKS_DIR)/bist/$(1).f +incdir+tests/gate --top hacksaw_lsc_bist_tb -nospecify \
+	$(SIM) -f $(CHECKS_DIR)/bist/$(1).f +incdir+tests/gate $(CHECKS_BIST_DEFINES) --top hacksaw_lsc_bist_tb -nospecify \
 	  --threads $(CHECKS_THREADS) $(4) > $(CHECKS_DIR)/logs/bist_$(1).log 2>&1; \
 	  $(CHECKS_SCRIPTS)/verdict.sh "checks-bist $(1)" $$? $(CHECKS_DIR)/logs/bist_$(1).log
 endef

@@ -69,12 +69,13 @@ d128-feeds: $(d128_B)/2_pdn.odb flow/hacksaw_lsc_128/feeds.tcl
 .PHONY: d128-feeds
 
 # The own checks on the derivative's layout and netlists, in a folder of their own
-# The forced BIST fault goes into a FIFO macro, whose instance path is the same at both sizes.
+# The gate-level BIST bench names the 128-deep table and line macros, and the forced fault goes
+# into the snoop CRC macro, as on the released block.
 # The floorplan check judges the placed database, the outline against cells after scan: the
 # repair, the clock tree and the hold buffers take the routed layout to about 58%.
 d128_CHECKS = CHECKS_DIR=$(d128_B)/checks CHECKS_TOP=$(d128_B)/final CHECKS_TOP_CHAINS=$(d128_B)/scan/chains.json \
   CHECKS_FLOORPLAN_DB=$(d128_B)/3_place.odb \
-  CHECKS_TOP_SYNTH=$(d128_B)/synth/hacksaw_lsc.v CHECKS_BIST_FAULT_MACRO=5 \
+  CHECKS_TOP_SYNTH=$(d128_B)/synth/hacksaw_lsc.v CHECKS_BIST_DEFINES=+define+LSC_TABLE_128 \
   CHECKS_RTL="$(d128_RTL) sim/ICGx2_ASAP7_75t_L.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v"
 d128-checks: $(d128_B)/8_final.odb
 	$(MAKE) -k checks $(d128_CHECKS)

@@ -60,6 +60,19 @@ module hacksaw_lsc_bist_tb;
       9: force dut.\u_dat_ordered.g_lane[7].u_lane.u_collar.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       10: force dut.\u_dat_ordered.g_lane[8].u_lane.u_collar.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       11: force dut.\u_dat_ordered.g_lane[9].u_lane.u_collar.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+`ifdef LSC_TABLE_128
+      // The derivative with 128 snoop entries has 128-deep table and line buffer macros
+      12: force dut.\u_snoop.u_payload.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      13: force dut.\u_snoop.u_crc.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      14: force dut.\u_snoop.g_line[0].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      15: force dut.\u_snoop.g_line[1].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      16: force dut.\u_snoop.g_line[2].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      17: force dut.\u_snoop.g_line[3].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      18: force dut.\u_snoop.g_line[4].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      19: force dut.\u_snoop.g_line[5].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      20: force dut.\u_snoop.g_line[6].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      21: force dut.\u_snoop.g_line[7].u_line.g_ram128.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+`else
       12: force dut.\u_snoop.u_payload.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       13: force dut.\u_snoop.u_crc.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       14: force dut.\u_snoop.g_line[0].u_line.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
@@ -70,6 +83,7 @@ module hacksaw_lsc_bist_tb;
       19: force dut.\u_snoop.g_line[5].u_line.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       20: force dut.\u_snoop.g_line[6].u_line.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       21: force dut.\u_snoop.g_line[7].u_line.g_ram64.u_ram.u_macro .mem[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+`endif
       default: fail($sformatf("no macro %0d", macro));
     endcase
   endtask
