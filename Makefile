@@ -73,3 +73,15 @@ signoff-derivative:
 	$(MAKE) d128-handoff || status=1; \
 	exit $$status
 .PHONY: signoff signoff-released signoff-derivative
+
+# Windows of a layout that passing sign-off DRC draws judged together, each draw a sign-off run with
+# --seed in its own folder; a reference GDS's draws count where the two layouts are equal:
+#   make drc-union DRC_GDS=build/eco/final.gds DRC_RUNS="run ..." DRC_REFERENCE="build/top/final.gds run ..."
+# tests/cases/drc_run_failed holds a report whose drc check failed, and must stop it:
+#   make drc-union DRC_GDS=build/eco/final.gds DRC_RUNS=tests/cases/drc_run_failed
+DRC_GDS ?= build/eco/final.gds
+DRC_RUNS ?=
+DRC_REFERENCE ?=
+drc-union:
+	$(PYTHON_EXE) scripts/drc_union.py $(DRC_GDS) $(DRC_RUNS) $(if $(DRC_REFERENCE),--reference $(DRC_REFERENCE))
+.PHONY: drc-union
