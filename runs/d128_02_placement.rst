@@ -86,5 +86,5 @@ buffer row stay where the released arrangement puts them, as none of these paths
 
 ``runs/d128_02_congestion.png`` is the congestion map of the kept floorplan's global route
 (``scripts/congestion_map.py`` on run 9's report: congested gcells in orange to red, macros and
-blocks in blue). The rest lies along the west edge of the first FIFO column and of the line buffer
-row, as on the released top.
+blocks in blue). It lies along the west edges of the first FIFO column and of the line buffer row, as
+on the released top, with a smaller patch left north of ``u_crc_lead``.

@@ -100,5 +100,6 @@ d128-select: $(d128_B)/$(STAGE).odb
 # The derivative's hand-off views and their checks, from its layout and its sign-off run
 d128-handoff:
 	$(MAKE) handoff HANDOFF=$(d128_B)/handoff HANDOFF_BUILD=$(d128_B) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/hacksaw_lsc_128 \
-	  HANDOFF_CHECK_TOML=signoff/hacksaw_lsc_128.toml
+	  HANDOFF_CHECK_TOML=signoff/hacksaw_lsc_128.toml HANDOFF_CHECK_TEST_DOC=doc/test_128.rst \
+	  HANDOFF_DOCS="doc/integration.rst doc/interface.rst doc/test_128.rst doc/specification.rst"
 .PHONY: d128-handoff

@@ -169,8 +169,11 @@ hold. Two RTL changes came after the freeze, each with its reason:
   buffered copy (`runs/top_14_snoop_access_eco.rst`).
 * The ECO's patch builder trusts a match of a copied net to a layout net only by simulation on
   random and biased patterns; the sign-off equivalence check is the proof.
-* The snoop table carries 261 snoop responses per 1,000 cycles at 120 cycles of skew, against the
-  plan's one per cycle: 32 entries cannot hold 120 cycles of responses.
+* The released snoop table carries 257 snoop responses per 1,000 cycles at 120 cycles of skew, with
+  each index used again in the first legal cycle, against the plan's one per cycle: 32 entries cannot
+  hold 120 cycles of responses. The derivative `hacksaw_lsc_128` carries one per cycle (section
+  Derivative with 128 snoop entries); an SoC whose loop from a checked response to the next leading
+  response on the same index takes L cycles gets 128/(126 + L) per cycle from it.
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
   ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
   with same-cycle pairs.
