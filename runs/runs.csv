@@ -66,3 +66,29 @@ drc-eco-seed-7,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --s
 drc-eco-seed-8,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 8 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 12 of the ECO's 36 changed windows, 369 s (runs/top_14_snoop_access_eco.rst)"
 drc-eco-seed-9,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 9 on the GDS of make-signoff-7 (DEF as make-signoff-8): pass, 81 of 405 windows, 12 of the ECO's 36 changed windows, 390 s (runs/top_14_snoop_access_eco.rst)"
 release-5,hacksaw_lsc,signoff (release),,,,,,,"signoff run --release of lsc_crc, frozen top and ECO at 49be5aa on make-signoff-8's build: SIGNOFF PASS (27, 30, 31), lock and record passed in each; frozen top mutants 27 of 30 (runs/top_14_snoop_access_eco.rst)"
+d128-synth-1,hacksaw_lsc_128,synthesis,-34,,,,,14306.8,"first synthesis of the 128-entry derivative: 47,546 cells, 18,745 registers; outline 270.486 x 151.2 um from it (runs/d128_01_synthesis_outline.rst)"
+d128-place-1,hacksaw_lsc_128,route,-23.0,-121.6,4.0,10725,0,,released arrangement only; final stage -82.3 ps on lead data into u_crc_lead (runs/d128_02_placement.rst)
+d128-place-2,hacksaw_lsc_128,global route,,,,19450,,,"ready list flops fenced in the east band: entries moved to the west strip, global route failed"
+d128-place-3,hacksaw_lsc_128,global route,,,,18600,,,2 and density caps 30%/45% on the west strip and CRC bands: failed
+d128-place-4,hacksaw_lsc_128,global route,,,,84640,,,3 with the west strip at 60%: failed
+d128-place-5,hacksaw_lsc_128,global route,,,,113295,,,table entries in an inclusive region: failed
+d128-place-6,hacksaw_lsc_128,global route,,,,52977,,,entries and ready list fenced with their feeding logic in the band: failed
+d128-place-7,hacksaw_lsc_128,global route,,,,50558,,,entries fenced north of the FIFO columns: failed
+d128-place-8,hacksaw_lsc_128,final,-4.3,-7.1,8.6,7888,0,23107.9,ready list fenced beside the readout with its feeding logic: kept
+signoff-d128-1,hacksaw_lsc_128,signoff (part),-12.4,-18.5,-16.2,,,,"layout of d128-place-8: slack failed (lead_dat_flit[518] setup at SS, bist_start hold in BIST at FF), the rest run passed; stopped in the audit (runs/d128_03_signoff.rst)"
+d128-flow-9a,hacksaw_lsc_128,final,-14.5,-31.1,9.0,,0,23128.1,"hold buffers taken off input stems: 1,212 hold buffers on the loads instead; not kept"
+d128-flow-9,hacksaw_lsc_128,final,9.3,0,8.8,7638,0,22912.8,"setup margin 20 ps after the tree and at global route, 25 ps routed, BIST-mode hold repair: kept"
+signoff-d128-2,hacksaw_lsc_128,signoff (killed),,,,,,,"layout of d128-flow-9: every check to mutants passed (slack 63 of 63, drc, gatesim, mutants); killed by the kernel out of memory in the constraint audit, three top sign-offs at once"
+drc-eco-seed-10,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 10 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-11,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 11 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-12,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 12 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-13,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 13 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-14,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 14 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-15,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 15 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-16,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 16 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-17,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 17 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-18,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 18 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-19,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 19 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-20,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 20 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-eco-seed-21,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 21 on make-signoff-8's GDS: pass, 81 of 405 windows"
+drc-d128-seed-2,hacksaw_lsc_128,signoff (drc),,,,,,,"sign-off DRC of the derivative with --seed 2 on d128-flow-9's GDS: pass, 90 of 448 windows"
