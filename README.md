@@ -197,6 +197,23 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
   edges, because the kit's stripes, 24 nm from the signal pins, leave no access to them.
 
+* Derivative `hacksaw_lsc_128`: its bench lists twelve runs, sign-off's most, so the run `fill` is
+  left out of its configuration; the fill checker runs in every other run. At 128 entries the two
+  120-cycle runs use each index again 2 cycles after its checked response left, so only the reuse
+  cases in `snoop_cases` use the first legal cycle at that size. A reuse one cycle too early raises no
+  table collision on this RTL, because the entry is freed a few cycles before the response leaves;
+  only the bench's own check catches it.
+* Derivative: the default snoop timeout of 256 covers 120 cycles of skew with a margin of about one
+  tick at 128 entries on DAT (specification, section Snoop rate at 128 entries); no run has driven
+  that case.
+* Derivative: the floorplan check judges the placed database (52.3% against 50% within 5 points);
+  repair, the clock tree and 12,845 hold buffers (8,706 after the tree, 2,481 at global route, 1,658
+  at the routed stage, many of them padding of narrow hold margins) take the routed layout to 57.9%.
+* The release 1.2 patch applies to the bench with a fuzz of 1 in `tb/lsc_tb_macros.svh`,
+  since the table macro depth there now follows `SNOOP_ENTRIES`; `eco/` stays as released.
+* The derivative's DRC draws ran on two builds of the same DEF whose GDS files differ only in 684
+  bytes of date stamps.
+
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off of every level), the design tools
@@ -212,7 +229,12 @@ checks that the other tools are present.
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
-| `make signoff` | both levels from a clean build to GDS, the ECO on the frozen top, sign-off of all three, the own checks and the hand-off on the ECO's layout |
+| `make signoff` | every level from a clean build to GDS: `lsc_crc`, then the released block (frozen top, the ECO on it, sign-off of both, the own checks and the hand-off on the ECO's layout) and the 128-entry derivative (sign-off, `make d128-checks`, `make d128-handoff`) side by side, with their logs in `build/signoff/logs` |
+| `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the release 1.2 patch, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
+| `make d128-checks`, `make d128-handoff` | the own checks on the derivative's databases (floorplan check on the placed one), and its hand-off views in `build/d128/handoff` |
+| `make d128-select STAGE=3_place` | the slack of the derivative's 128-way selects and long one-cycle paths at one stage (`flow/hacksaw_lsc_128/select_paths.tcl`) |
+| `make d128-feeds`, `make d128-pin-table` | the derivative's feed points (written to `signoff/hacksaw_lsc_128.feeds.toml`) and its pin table for the integration notes |
+| `make drc-union DRC_GDS=... DRC_RUNS="..."` | the windows of a layout that passing sign-off DRC draws judged together (`scripts/drc_union.py`; it judges no rule) |
 | `make eco-src`, `make eco-layout` | the patched copy of `rtl/`, `tb/` and `sim/` in `build/eco/src`, and the functional ECO on the frozen top's routed database |
 | `make eco-cells-image` | the picture of the cells that the ECO added and removed (`eco/eco_cells_image.py`), `runs/hacksaw_lsc_eco_cells.png` |
 | `make eco-windows ECO_DRC_RUNS="DIR ..."` | the DRC windows where the ECO's GDS differs from the frozen top's, and which of them the sign-off DRC runs whose `drc` folders are given drew (`eco/eco_windows.py`; it judges no rule) |
