@@ -92,3 +92,9 @@ drc-eco-seed-19,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --
 drc-eco-seed-20,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 20 on make-signoff-8's GDS: pass, 81 of 405 windows"
 drc-eco-seed-21,hacksaw_lsc,signoff (drc),,,,,,,"sign-off DRC of the ECO with --seed 21 on make-signoff-8's GDS: pass, 81 of 405 windows"
 drc-d128-seed-2,hacksaw_lsc_128,signoff (drc),,,,,,,"sign-off DRC of the derivative with --seed 2 on d128-flow-9's GDS: pass, 90 of 448 windows"
+make-signoff-9,all,signoff,,,,,,,"fresh clone of 5b2b331, released block and derivative side by side: lsc_crc PASS 27, ECO PASS 31, released checks 10/10 and handoff pass, DEFs equal make-signoff-8; frozen top and derivative sign-off killed out of memory; derivative checks 10/10; derivative handoff failed its document check; exit 2"
+make-signoff-9-top,hacksaw_lsc,signoff,18.4,,6.0,,,10156,"frozen top sign-off run again by hand in make-signoff-9's build: SIGNOFF PASS, 30 checks, record 33 of 33"
+make-signoff-9-d128,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"derivative sign-off run again by hand in make-signoff-9's build: 29 passed, record failed (no recorded row); IR 1.76%, power 237.0 mW, snoop rates 1000 and 1000 per kcycle"
+make-signoff-9-d128-handoff,hacksaw_lsc_128,handoff,11.3,,8.7,,,,make d128-handoff at 2599d00 in make-signoff-9's build: four checks pass
+ci-940cba9,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 11 of 11 in 601 s"
+drc-d128-seed-3,hacksaw_lsc_128,signoff (drc),,,,,,,"sign-off DRC of the derivative with --seed 3: pass, 90 of 448 windows; with the default and seed 2, 198 of 448 judged"

@@ -21,7 +21,19 @@ The twelve FIFO macros stand in two rows of pairs in the middle, the line buffer
 south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed picture is
 `runs/hacksaw_lsc.png`; the floorplan and its congestion maps are in `runs/top_11_floorplan.rst`.
 
+![Floorplan of the 128-entry derivative](runs/hacksaw_lsc_128_floorplan.png)
+
+The derivative `hacksaw_lsc_128` (270.5 x 151.2 um die, run make-signoff-9) drawn the same way: the
+released arrangement re-derived for 22 macros of 8.36 x 33.6 um, with the list of ready entries fenced
+beside the readout in the band east of the FIFO columns. Its routed picture is
+`runs/hacksaw_lsc_128.png` and its congestion map at global route `runs/d128_02_congestion.png`.
+
 ## Status
+
+**Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
+and passes every sign-off check but `record`** (section Release 1.3 below). Its snoop rate at 120
+cycles of skew is 1,000 per 1,000 cycles on RSP and on snoop data. The released block of release 1.2
+is unchanged and rebuilt byte for byte.
 
 **Release 1.2 is signed off at every level: `lsc_crc`, the frozen top of release 1.1 and the ECO
 on it, which is the released layout.** It takes two avoidable macro accesses out of the signed-off
@@ -60,6 +72,69 @@ make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS
 `hacksaw_lsc`, and `--release` passed on both (run release-3). Make-signoff-6 rebuilt it from
 release 1.2's clone with the same figures: its sign-off record check passed on every figure.
 
+## Release 1.3: the 128-entry derivative
+
+`hacksaw_lsc_128` is the released function (`rtl/` with the release 1.2 patch) with `SNOOP_ENTRIES`
+= 128, laid out in its own outline and signed off as its own level (`signoff/hacksaw_lsc_128.toml`,
+which includes its locked limits unchanged). `make d128-src` writes its source to `build/d128/src`,
+`flow/hacksaw_lsc_128/` lays it out, and the specification (section Derivative with 128 snoop
+entries), the integration notes (same section), the design review (rows 19 to 24), the test plan and
+`doc/test_128.rst` describe it. `rtl/`, `eco/` and the released flow scripts did not change. Records:
+`runs/d128_01_synthesis_outline.rst`, `runs/d128_02_placement.rst`, `runs/d128_03_signoff.rst`.
+
+Runs:
+
+* make-signoff-9: one `make signoff` from a fresh clone of commit 5b2b331 with an empty build folder,
+  started 2 h 44 min into the working session, which now runs the released block and the derivative
+  side by side after `lsc_crc`. `lsc_crc` SIGNOFF PASS (27), the ECO SIGNOFF PASS (31, frozen 7 of 7,
+  goals, record), `make -k checks` on the ECO 10 of 10 and `make handoff` passed (read-back func
+  +17.4 ps setup SS, +6.0 ps hold FF). The final DEFs of `lsc_crc`, the frozen top and the ECO equal
+  make-signoff-8's (0cf0ddbb...bc539e, 404b4c58...0fcbb47, d2b7924f...4fa176a30). The frozen top's
+  and the derivative's sign-off runs were killed by the kernel's out-of-memory killer, because a third
+  top-level sign-off (signoff-d128-2) ran on the machine at the same time; the make exited 2. The
+  derivative's `make d128-checks` passed 10 of 10 in that run, and its hand-off failed its document
+  check, which read the released chain lengths (fixed by `doc/test_128.rst`, commit d639e2c).
+* Both killed sign-off runs were run again by hand in the same clone and build, each into its own
+  folder: frozen top SIGNOFF PASS (30 checks, record compared), `hacksaw_lsc_128` SIGNOFF FAIL with 29 checks passed and `record` failed. `make d128-handoff` then passed its four checks in that build at commit 2599d00 (read-back func +11.3 ps setup SS, +8.7 ps hold FF). The derivative failed only the check `record`: `runs/signoff.csv` has no row for `hacksaw_lsc_128` yet, which only a run with `--record` writes; a run with `--record` was started and is not recorded here.
+* CI: `.ci/run` in a fresh clone with an empty HOME passed 11 of 11 at commit 940cba9 in 601 s
+  (lock, design and bench of the derivative among them).
+
+| target (specification) | limit | `hacksaw_lsc_128` measured | commit, run | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone, 29 checks passed | 5b2b331, make-signoff-9 (sign-off run again by hand) | open: record alone (no recorded row yet), listed in `signoff/pending` |
+| setup, func and bist | no negative slack at 0.943 ns | SS +12.4 ps, TT +128.8 ps, FF +187.5 ps; shift SS +674.0 ps | 5b2b331, make-signoff-9 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +8.7 ps, TT +16.0 ps, SS +28.5 ps; shift FF +8.7 ps; bist FF +8.7 ps | 5b2b331, make-signoff-9 | met |
+| die area | at most 46,300 um2, 1.8:1 | 40,897 um2 (270.486 x 151.2 um), core 268.33 x 149.04 um from 50% of the cells after scan and the macros of run d128-synth-1 | 5b2b331, make-signoff-9 | met |
+| REQ, DAT, RSP throughput | 1,000 per 1,000 cycles each | 1,000, 1,000, 1,000 | 5b2b331, make-signoff-9 bench | met |
+| snoop rate at 120 cycles of skew, RSP (run skew120) | 1,000 per 1,000 cycles | 1000, each index used again at the first legal cycle or 2 cycles after its checked response left (sequential TxnIDs, L = 2) | 5b2b331, make-signoff-9 bench | met |
+| snoop data rate at 120 cycles of skew (run skew120_dat) | 1,000 per 1,000 cycles | 1000, same reuse condition | 5b2b331, make-signoff-9 bench | met |
+| macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run, on the RTL and both netlists | 5b2b331, make-signoff-9 | met |
+| scan chains | at most 500 flops | 39 `clk` chains of 477 to 478 flops, one `hclk` chain of 224; 18,839 scan flops; shift passes through all 40 | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| select paths (run d128-flow-9, flow's extraction, SS) | no negative slack | admission decision +19.9 ps, ready pick +53.3, timeout scan +55.6, pairing to the macros +95.5, line buffer to `u_crc_buf` +45.4, port registers to `u_crc_lead` +23.9 and to `u_crc_trail` +74.7 | 49a0355, d128-flow-9 (`make d128-select`) | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 1.76% | 5b2b331, make-signoff-9 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 237.0 mW at TT, 180.1 mW of it in the macros and CRC blocks | 5b2b331, make-signoff-9 | estimate |
+| clocks | port skew and clock slew | `clk` latency 308.0 ps, port skew 22.0 ps, clock slew 36.5 ps at TT | 5b2b331, make-signoff-9 | met |
+| mutants | 85% of 30, 70% of control | 93.3%, control 100%; survivors 12 and 13 as on the released RTL | 5b2b331, make-signoff-9 | met |
+| Vt mix | SLVT at most 28% | 0% of 87,169 cells (all LVT) | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| gate-level BIST | all 22 macros pass, a forced fault flagged | both netlists pass clean and flag macro 13 alone | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| floorplan check on the placed database | 50% within 5 points | 52.3%; 10 of 10 items | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| DRC, every window judged by a passing draw | all 448 windows | 198 of 448 windows, by three passing draws (the default of the second sign-off run, seeds 2 and 3) | 5b2b331, make-signoff-9; 49a0355, drc-d128-seed-2 and -3 | open |
+
+The released block's DRC: draws on the ECO's GDS (the default and seeds 2 to 21, all passing) and the
+frozen top's default draw together judged 329 of the 405 windows (`make drc-union`, on make-signoff-8's
+GDS, whose DEFs make-signoff-9 rebuilt byte for byte). The sampler favours windows with much layout,
+and the last ten draws added one to three windows each; the 76 windows that no draw judged lie
+mostly in the west strip and over the two west `lsc_crc` blocks.
+
+Open items of release 1.3 (also rows in `signoff/pending`):
+
+* The derivative's sign-off check `record`: no row for `hacksaw_lsc_128` in `runs/signoff.csv` yet.
+* One `make signoff` with SIGNOFF PASS on all four levels: make-signoff-9 gave it for `lsc_crc` and
+  the ECO only; run again by hand, the frozen top passed and the derivative failed `record` alone.
+* `signoff run --release` was not run on the four configurations.
+* DRC coverage of every window (above).
+* Release 1.3 is not signed off while these stand; release 1.2 stays the released block.
+
 ## Releases
 
 | version | commit | what changed | `lsc_crc` | `hacksaw_lsc` | runs |
@@ -67,6 +142,7 @@ release 1.2's clone with the same figures: its sign-off record check passed on e
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
+| 1.3 (open) | this commit, built as 5b2b331 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat | SIGNOFF PASS (27) | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31); derivative SIGNOFF FAIL on `record` alone (29 passed); `--release` not run | make-signoff-9 and its two sign-off runs again by hand (`runs/d128_03_signoff.rst`) |
 
 Each release is named by its commit. Release 1.2 is commit 989a12a, which records make-signoff-8 and
 release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
