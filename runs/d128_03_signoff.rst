@@ -50,3 +50,29 @@ cells at the end                 79,858         77,651
 ===============================  =============  =============
 
 Sign-off of run 9 is run signoff-d128-2 below.
+
+Second sign-off and make-signoff-9
+----------------------------------
+
+Run signoff-d128-2 (the full sign-off of run 9's layout) passed every check up to mutants (slack 63
+of 63, gatesim 24 of 24, drc, mutants) and was killed by the kernel's out-of-memory killer in the
+constraint audit, with two more top-level sign-offs of run make-signoff-9 on the machine. Those two,
+the frozen top's and the derivative's, were killed too. Run again by hand in make-signoff-9's build
+(fresh clone of 5b2b331, whose derivative DEF equals run 9's byte for byte), the derivative passed 29
+checks and failed ``record`` alone::
+
+  error run: runs/signoff.csv has no row for hacksaw_lsc_128: run once with --record, and commit it
+  SIGNOFF FAIL hacksaw_lsc_128 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+==================================  =============  =============  =============
+sign-off figure                     SS             TT             FF
+==================================  =============  =============  =============
+setup, func and bist                +12.4 ps       +128.8 ps      +187.5 ps
+setup, shift                        +674.0 ps
+hold, func, shift and bist          +28.5 ps       +16.0 ps       +8.7 ps
+==================================  =============  =============  =============
+
+IR drop 1.76% (2 mW a macro, estimate), power 237.0 mW at TT (180.1 mW in the macros and CRC
+blocks), mutants 93.3% with control 100% (survivors 12 and 13, as on the released RTL), bench snoop
+rates at 120 cycles of skew 1,000 and 1,000 per 1,000 cycles, die 40,897 um2. The lead input paths
+that missed in signoff-d128-1 now lead the slack at +12.4 ps; the BIST start path meets hold.

@@ -106,7 +106,7 @@ Runs:
 | hold, uncertainty 8 ps | no negative slack | FF +8.7 ps, TT +16.0 ps, SS +28.5 ps; shift FF +8.7 ps; bist FF +8.7 ps | 5b2b331, make-signoff-9 | met |
 | die area | at most 46,300 um2, 1.8:1 | 40,897 um2 (270.486 x 151.2 um), core 268.33 x 149.04 um from 50% of the cells after scan and the macros of run d128-synth-1 | 5b2b331, make-signoff-9 | met |
 | REQ, DAT, RSP throughput | 1,000 per 1,000 cycles each | 1,000, 1,000, 1,000 | 5b2b331, make-signoff-9 bench | met |
-| snoop rate at 120 cycles of skew, RSP (run skew120) | 1,000 per 1,000 cycles | 1000, each index used again at the first legal cycle or 2 cycles after its checked response left (sequential TxnIDs, L = 2) | 5b2b331, make-signoff-9 bench | met |
+| snoop rate at 120 cycles of skew, RSP (run skew120) | 1,000 per 1,000 cycles | 1000, each index used again 2 cycles after its checked response left (sequential TxnIDs, L = 2; the interface allows L = 1, which the reuse cases of run snoop_cases use) | 5b2b331, make-signoff-9 bench | met |
 | snoop data rate at 120 cycles of skew (run skew120_dat) | 1,000 per 1,000 cycles | 1000, same reuse condition | 5b2b331, make-signoff-9 bench | met |
 | macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run, on the RTL and both netlists | 5b2b331, make-signoff-9 | met |
 | scan chains | at most 500 flops | 39 `clk` chains of 477 to 478 flops, one `hclk` chain of 224; 18,839 scan flops; shift passes through all 40 | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
