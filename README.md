@@ -85,7 +85,7 @@ entries), the integration notes (same section), the design review (rows 19 to 24
 Runs:
 
 * make-signoff-9: one `make signoff` from a fresh clone of commit 5b2b331 with an empty build folder,
-  started 2 h 44 min into the working session, which now runs the released block and the derivative
+  started once the derivative's flow was settled; `make signoff` now runs the released block and the derivative
   side by side after `lsc_crc`. `lsc_crc` SIGNOFF PASS (27), the ECO SIGNOFF PASS (31, frozen 7 of 7,
   goals, record), `make -k checks` on the ECO 10 of 10 and `make handoff` passed (read-back func
   +17.4 ps setup SS, +6.0 ps hold FF). The final DEFs of `lsc_crc`, the frozen top and the ECO equal
