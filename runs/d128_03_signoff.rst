@@ -76,3 +76,8 @@ IR drop 1.76% (2 mW a macro, estimate), power 237.0 mW at TT (180.1 mW in the ma
 blocks), mutants 93.3% with control 100% (survivors 12 and 13, as on the released RTL), bench snoop
 rates at 120 cycles of skew 1,000 and 1,000 per 1,000 cycles, die 40,897 um2. The lead input paths
 that missed in signoff-d128-1 now lead the slack at +12.4 ps; the BIST start path meets hold.
+
+A third run in the same build with ``--record`` (run make-signoff-9-d128-record) wrote the
+derivative's 32 rows of ``runs/signoff.csv``::
+
+  SIGNOFF PASS hacksaw_lsc_128: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -98,3 +98,4 @@ make-signoff-9-d128,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"derivative sign-off r
 make-signoff-9-d128-handoff,hacksaw_lsc_128,handoff,11.3,,8.7,,,,make d128-handoff at 2599d00 in make-signoff-9's build: four checks pass
 ci-940cba9,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 11 of 11 in 601 s"
 drc-d128-seed-3,hacksaw_lsc_128,signoff (drc),,,,,,,"sign-off DRC of the derivative with --seed 3: pass, 90 of 448 windows; with the default and seed 2, 198 of 448 judged"
+make-signoff-9-d128-record,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"derivative sign-off with --record in make-signoff-9's build: SIGNOFF PASS, 29 checks; wrote its rows of runs/signoff.csv"
