@@ -36,10 +36,14 @@ top-check-floorplan: build/top/3_place.odb
 .PHONY: top-check-floorplan
 
 # Every level from a clean build to GDS, then sign-off of each with the own checks and hand-off.
-# lsc_crc comes first, as both tops place it. The released block (the frozen top, its ECO, and the
-# checks and hand-off on the ECO's layout) and the 128-entry derivative then run side by side, each
-# with its log in the sign-off folder. Each step runs even when an earlier one fails, and the target
-# fails at the end if any did. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# lsc_crc comes first, as both tops place it. The layouts of the released block (the frozen top and
+# its ECO) and of the 128-entry derivative are then built side by side, each with its log in the
+# sign-off folder. The three top-level sign-off runs go one after another: each sizes its parallel
+# steps to the machine's memory on its own, and two side by side have run out of memory. The own
+# checks and hand-off of the released block and of the derivative then run side by side. Each step
+# runs even when an earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv; --release judges the release
+# bars as well; -j N pins the cores of each sign-off run.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -47,32 +51,41 @@ signoff:
 	$(MAKE) crc-gds crc-views || status=1; \
 	signoff run signoff/lsc_crc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lsc_crc || status=1; \
 	mkdir -p $(SIGNOFF_OUT)/logs; \
-	echo "signoff: released block and derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
-	$(MAKE) signoff-released > $(SIGNOFF_OUT)/logs/released.log 2>&1 & released=$$!; \
-	$(MAKE) signoff-derivative > $(SIGNOFF_OUT)/logs/derivative.log 2>&1 & derivative=$$!; \
+	echo "signoff: layouts of the released block and the derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
+	$(MAKE) signoff-layouts-released > $(SIGNOFF_OUT)/logs/layouts-released.log 2>&1 & released=$$!; \
+	$(MAKE) signoff-layouts-derivative > $(SIGNOFF_OUT)/logs/layouts-derivative.log 2>&1 & derivative=$$!; \
 	wait $$released || status=1; \
 	wait $$derivative || status=1; \
-	cat $(SIGNOFF_OUT)/logs/released.log $(SIGNOFF_OUT)/logs/derivative.log; \
+	tail -n 3 $(SIGNOFF_OUT)/logs/layouts-released.log $(SIGNOFF_OUT)/logs/layouts-derivative.log; \
+	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
+	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
+	signoff run signoff/hacksaw_lsc_128.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_128 || status=1; \
+	echo "signoff: checks and hand-off of the released block and the derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
+	$(MAKE) signoff-checks-released > $(SIGNOFF_OUT)/logs/checks-released.log 2>&1 & released=$$!; \
+	$(MAKE) signoff-checks-derivative > $(SIGNOFF_OUT)/logs/checks-derivative.log 2>&1 & derivative=$$!; \
+	wait $$released || status=1; \
+	wait $$derivative || status=1; \
+	cat $(SIGNOFF_OUT)/logs/checks-released.log $(SIGNOFF_OUT)/logs/checks-derivative.log; \
 	exit $$status
 
-signoff-released:
+signoff-layouts-released:
+	$(MAKE) top-gds top-views top-image top-floorplan-image eco-src eco-gds eco-views eco-image
+
+signoff-layouts-derivative:
+	$(MAKE) d128-gds d128-views d128-image d128-floorplan-image
+
+signoff-checks-released:
 	@status=0; \
-	$(MAKE) top-gds top-views top-image top-floorplan-image || status=1; \
-	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
-	$(MAKE) eco-src eco-gds eco-views eco-image || status=1; \
-	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-signoff-derivative:
+signoff-checks-derivative:
 	@status=0; \
-	$(MAKE) d128-gds d128-views d128-image d128-floorplan-image || status=1; \
-	signoff run signoff/hacksaw_lsc_128.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_128 || status=1; \
 	$(MAKE) d128-checks || status=1; \
 	$(MAKE) d128-handoff || status=1; \
 	exit $$status
-.PHONY: signoff signoff-released signoff-derivative
+.PHONY: signoff signoff-layouts-released signoff-layouts-derivative signoff-checks-released signoff-checks-derivative
 
 # Windows of a layout that passing sign-off DRC draws judged together, each draw a sign-off run with
 # --seed in its own folder; a reference GDS's draws count where the two layouts are equal:

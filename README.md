@@ -306,7 +306,7 @@ checks that the other tools are present.
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
-| `make signoff` | every level from a clean build to GDS: `lsc_crc`, then the released block (frozen top, the ECO on it, sign-off of both, the own checks and the hand-off on the ECO's layout) and the 128-entry derivative (sign-off, `make d128-checks`, `make d128-handoff`) side by side, with their logs in `build/signoff/logs` |
+| `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top and the ECO on it) and of the 128-entry derivative side by side; the sign-off runs of the frozen top, the ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`) |
 | `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the release 1.2 patch, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
 | `make d128-checks`, `make d128-handoff` | the own checks on the derivative's databases (floorplan check on the placed one), and its hand-off views in `build/d128/handoff` |
 | `make d128-select STAGE=3_place` | the slack of the derivative's 128-way selects and long one-cycle paths at one stage (`flow/hacksaw_lsc_128/select_paths.tcl`) |
