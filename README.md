@@ -31,10 +31,12 @@ beside the readout in the band east of the FIFO columns. Its routed picture is
 ## Status
 
 **Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
-and signed off (SIGNOFF PASS, 29 checks, on a run with `--record`)**; the section Release 1.3 below
-lists what of the release is still open. Its snoop rate at 120
-cycles of skew is 1,000 per 1,000 cycles on RSP and on snoop data. The released block of release 1.2
-is unchanged and rebuilt byte for byte.
+and signed off with the released block in one run: `make signoff` with `--release` from a fresh
+clone (run make-signoff-11, commit bd74c87) gave SIGNOFF PASS for `lsc_crc`, the frozen top, the ECO
+and `hacksaw_lsc_128`**, and the own checks and hand-off of the ECO and of the derivative passed in
+the same run. The section Release 1.3 below lists what of the release is still open. The
+derivative's snoop rate at 120 cycles of skew is 1,000 per 1,000 cycles on RSP and on snoop data.
+The released block of release 1.2 is unchanged and rebuilt byte for byte.
 
 **Release 1.2 is signed off at every level: `lsc_crc`, the frozen top of release 1.1 and the ECO
 on it, which is the released layout.** It takes two avoidable macro accesses out of the signed-off
@@ -83,42 +85,46 @@ entries), the integration notes (same section), the design review (rows 19 to 24
 `doc/test_128.rst` describe it. `rtl/`, `eco/` and the released flow scripts did not change. Records:
 `runs/d128_01_synthesis_outline.rst`, `runs/d128_02_placement.rst`, `runs/d128_03_signoff.rst`.
 
-Runs:
+Runs (`runs/d128_04_release.rst`):
 
-* make-signoff-9: one `make signoff` from a fresh clone of commit 5b2b331 with an empty build folder,
-  started once the derivative's flow was settled; `make signoff` now runs the released block and the derivative
-  side by side after `lsc_crc`. `lsc_crc` SIGNOFF PASS (27), the ECO SIGNOFF PASS (31, frozen 7 of 7,
-  goals, record), `make -k checks` on the ECO 10 of 10 and `make handoff` passed (read-back func
-  +17.4 ps setup SS, +6.0 ps hold FF). The final DEFs of `lsc_crc`, the frozen top and the ECO equal
-  make-signoff-8's (0cf0ddbb...bc539e, 404b4c58...0fcbb47, d2b7924f...4fa176a30). The frozen top's
-  and the derivative's sign-off runs were killed by the kernel's out-of-memory killer, because a third
-  top-level sign-off (signoff-d128-2) ran on the machine at the same time; the make exited 2. The
-  derivative's `make d128-checks` passed 10 of 10 in that run, and its hand-off failed its document
-  check, which read the released chain lengths (fixed by `doc/test_128.rst`, commit d639e2c).
-* Both killed sign-off runs were run again by hand in the same clone and build, each into its own
-  folder: frozen top SIGNOFF PASS (30 checks, record compared), `hacksaw_lsc_128` SIGNOFF FAIL with 29 checks passed and `record` failed. `make d128-handoff` then passed its four checks in that build at commit 2599d00 (read-back func +11.3 ps setup SS, +8.7 ps hold FF). That run failed only the check `record`, as `runs/signoff.csv` had no row for `hacksaw_lsc_128`; a third run in the same build with `--record` (run make-signoff-9-d128-record) gave SIGNOFF PASS, 29 checks (record not applicable on the recording run), and wrote the rows.
+* make-signoff-11: one `make signoff SIGNOFF_FLAGS="--release -j 12"` from a fresh clone of commit
+  bd74c87 with an empty build folder, 133 minutes, exit 0: SIGNOFF PASS with `--release` for
+  `lsc_crc` (27 checks), the frozen top `hacksaw_lsc` (30), the ECO `hacksaw_lsc-eco` (31) and
+  `hacksaw_lsc_128` (30, record compared with its recorded rows). `make -k checks` on the ECO and
+  `make d128-checks` passed 10 of 10 each, and `make handoff` and `make d128-handoff` passed their
+  four checks each. The final DEFs of `lsc_crc`, the frozen top and the ECO equal make-signoff-8's
+  (0cf0ddbb...bc539e, 404b4c58...0fcbb47, d2b7924f...4fa176a30), and the derivative's equals
+  make-signoff-9's (9d8f33ad...1b032e).
+* Before it, make-signoff-9 (commit 5b2b331) and make-signoff-10 (commit bab1a21) lost the frozen
+  top's and the derivative's sign-off runs to the kernel's out-of-memory killer: `make signoff` ran
+  them side by side, each sizes its steps to the whole machine, and other work ran beside them. Since
+  commit bd74c87 the three top-level sign-off runs go one after another. In make-signoff-9's build the
+  two were run again by hand and passed (the derivative on a run with `--record`, which wrote its rows
+  of `runs/signoff.csv`; `runs/d128_03_signoff.rst`).
 * CI: `.ci/run` in a fresh clone with an empty HOME passed 11 of 11 at commit 940cba9 in 601 s
   (lock, design and bench of the derivative among them).
 
+Every sign-off figure of make-signoff-11 equals make-signoff-9's but the RTL simulation's run time.
+
 | target (specification) | limit | `hacksaw_lsc_128` measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with `--record`); the run before it passed the same 29 and failed `record` for want of a row | 5b2b331, make-signoff-9-d128-record in make-signoff-9's build | met |
-| setup, func and bist | no negative slack at 0.943 ns | SS +12.4 ps, TT +128.8 ps, FF +187.5 ps; shift SS +674.0 ps | 5b2b331, make-signoff-9 | met |
-| hold, uncertainty 8 ps | no negative slack | FF +8.7 ps, TT +16.0 ps, SS +28.5 ps; shift FF +8.7 ps; bist FF +8.7 ps | 5b2b331, make-signoff-9 | met |
-| die area | at most 46,300 um2, 1.8:1 | 40,897 um2 (270.486 x 151.2 um), core 268.33 x 149.04 um from 50% of the cells after scan and the macros of run d128-synth-1 | 5b2b331, make-signoff-9 | met |
-| REQ, DAT, RSP throughput | 1,000 per 1,000 cycles each | 1,000, 1,000, 1,000 | 5b2b331, make-signoff-9 bench | met |
-| snoop rate at 120 cycles of skew, RSP (run skew120) | 1,000 per 1,000 cycles | 1000, each index used again 2 cycles after its checked response left (sequential TxnIDs, L = 2; the interface allows L = 1, which the reuse cases of run snoop_cases use) | 5b2b331, make-signoff-9 bench | met |
-| snoop data rate at 120 cycles of skew (run skew120_dat) | 1,000 per 1,000 cycles | 1000, same reuse condition | 5b2b331, make-signoff-9 bench | met |
-| macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run, on the RTL and both netlists | 5b2b331, make-signoff-9 | met |
-| scan chains | at most 500 flops | 39 `clk` chains of 477 to 478 flops, one `hclk` chain of 224; 18,839 scan flops; shift passes through all 40 | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--release` (lock, levels, goals 8 of 8, record 34 of 34 among them) | bd74c87, make-signoff-11 | met |
+| setup, func and bist | no negative slack at 0.943 ns | SS +12.4 ps, TT +128.8 ps, FF +187.5 ps; shift SS +674.0 ps | bd74c87, make-signoff-11 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +8.7 ps, TT +16.0 ps, SS +28.5 ps; shift FF +8.7 ps; bist FF +8.7 ps | bd74c87, make-signoff-11 | met |
+| die area | at most 46,300 um2, 1.8:1 | 40,897 um2 (270.486 x 151.2 um), core 268.33 x 149.04 um from 50% of the cells after scan and the macros of run d128-synth-1 | bd74c87, make-signoff-11 | met |
+| REQ, DAT, RSP throughput | 1,000 per 1,000 cycles each | 1,000, 1,000, 1,000 | bd74c87, make-signoff-11 bench | met |
+| snoop rate at 120 cycles of skew, RSP (run skew120) | 1,000 per 1,000 cycles | 1000, each index used again 2 cycles after its checked response left (sequential TxnIDs, L = 2; the interface allows L = 1, which the reuse cases of run snoop_cases use) | bd74c87, make-signoff-11 bench | met |
+| snoop data rate at 120 cycles of skew (run skew120_dat) | 1,000 per 1,000 cycles | 1000, same reuse condition | bd74c87, make-signoff-11 bench | met |
+| macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run, on the RTL and both netlists | bd74c87, make-signoff-11 | met |
+| scan chains | at most 500 flops | 39 `clk` chains of 477 to 478 flops, one `hclk` chain of 224; 18,839 scan flops; shift passes through all 40 | bd74c87, make-signoff-11 (`make d128-checks`) | met |
 | select paths (run d128-flow-9, flow's extraction, SS) | no negative slack | admission decision +19.9 ps, ready pick +53.3, timeout scan +55.6, pairing to the macros +95.5, line buffer to `u_crc_buf` +45.4, port registers to `u_crc_lead` +23.9 and to `u_crc_trail` +74.7 | 49a0355, d128-flow-9 (`make d128-select`) | met |
-| static IR drop, 2 mW per SRAM | 2.5% at the top | 1.76% | 5b2b331, make-signoff-9 | met (estimate: SRAMs have a typical view only) |
-| power on the workload | recorded | 237.0 mW at TT, 180.1 mW of it in the macros and CRC blocks | 5b2b331, make-signoff-9 | estimate |
-| clocks | port skew and clock slew | `clk` latency 308.0 ps, port skew 22.0 ps, clock slew 36.5 ps at TT | 5b2b331, make-signoff-9 | met |
-| mutants | 85% of 30, 70% of control | 93.3%, control 100%; survivors 12 and 13 as on the released RTL | 5b2b331, make-signoff-9 | met |
-| Vt mix | SLVT at most 28% | 0% of 87,169 cells (all LVT) | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
-| gate-level BIST | all 22 macros pass, a forced fault flagged | both netlists pass clean and flag macro 13 alone | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
-| floorplan check on the placed database | 50% within 5 points | 52.3%; 10 of 10 items | 5b2b331, make-signoff-9 (`make d128-checks`) | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 1.76% | bd74c87, make-signoff-11 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 237.0 mW at TT, 180.1 mW of it in the macros and CRC blocks | bd74c87, make-signoff-11 | estimate |
+| clocks | port skew and clock slew | `clk` latency 308.0 ps, port skew 22.0 ps, clock slew 36.5 ps at TT | bd74c87, make-signoff-11 | met |
+| mutants | 85% of 30, 70% of control | 93.3%, control 100%; survivors 12 and 13 as on the released RTL | bd74c87, make-signoff-11 | met |
+| Vt mix | SLVT at most 28% | 0% of 87,169 cells (all LVT) | bd74c87, make-signoff-11 (`make d128-checks`) | met |
+| gate-level BIST | all 22 macros pass, a forced fault flagged | both netlists pass clean and flag macro 13 alone | bd74c87, make-signoff-11 (`make d128-checks`) | met |
+| floorplan check on the placed database | 50% within 5 points | 52.3%; 10 of 10 items | bd74c87, make-signoff-11 (`make d128-checks`) | met |
 | DRC, every window judged by a passing draw | all 448 windows | 198 of 448 windows, by three passing draws (the default of the second sign-off run, seeds 2 and 3) | 5b2b331, make-signoff-9; 49a0355, drc-d128-seed-2 and -3 | open |
 
 The released block's DRC: draws on the ECO's GDS (the default and seeds 2 to 21, all passing) and the
@@ -127,14 +133,10 @@ GDS, whose DEFs make-signoff-9 rebuilt byte for byte). The sampler favours windo
 and the last ten draws added one to three windows each; the 76 windows that no draw judged lie
 mostly in the west strip and over the two west `lsc_crc` blocks.
 
-Open items of release 1.3 (also rows in `signoff/pending`):
+Open items of release 1.3 (also a row in `signoff/pending`):
 
-* One `make signoff` with SIGNOFF PASS on all four levels: make-signoff-9 gave it for `lsc_crc` and
-  the ECO only; run again by hand in its build, the frozen top passed, and the derivative passed on the
-  run with `--record`.
-* `signoff run --release` was not run on the four configurations.
-* DRC coverage of every window (above).
-* Release 1.3 is not signed off while these stand; release 1.2 stays the released block.
+* DRC coverage of every window (above): draws are under way.
+* Release 1.3 is not signed off while it stands; release 1.2 stays the released block.
 
 ## Releases
 
@@ -143,7 +145,7 @@ Open items of release 1.3 (also rows in `signoff/pending`):
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
-| 1.3 (open) | this commit, built as 5b2b331 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat | SIGNOFF PASS (27) | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31); derivative SIGNOFF PASS (29, recording run); `--release` not run | make-signoff-9 and its two sign-off runs again by hand (`runs/d128_03_signoff.rst`) |
+| 1.3 (open) | this commit, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
 Each release is named by its commit. Release 1.2 is commit 989a12a, which records make-signoff-8 and
 release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
