@@ -99,3 +99,8 @@ make-signoff-9-d128-handoff,hacksaw_lsc_128,handoff,11.3,,8.7,,,,make d128-hando
 ci-940cba9,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 11 of 11 in 601 s"
 drc-d128-seed-3,hacksaw_lsc_128,signoff (drc),,,,,,,"sign-off DRC of the derivative with --seed 3: pass, 90 of 448 windows; with the default and seed 2, 198 of 448 judged"
 make-signoff-9-d128-record,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"derivative sign-off with --record in make-signoff-9's build: SIGNOFF PASS, 29 checks; wrote its rows of runs/signoff.csv"
+make-signoff-10,all,signoff,,,,,,,"make signoff --release from a fresh clone of bab1a21: lsc_crc SIGNOFF PASS (27); the frozen top's and the derivative's sign-off runs, side by side, killed out of memory; stopped by hand"
+make-signoff-11-crc,lsc_crc,signoff,63.8,,15.0,,0,,"make signoff --release -j 12 from a fresh clone of bd74c87: SIGNOFF PASS, 27 checks; DEF equal to make-signoff-8's"
+make-signoff-11-top,hacksaw_lsc,signoff,18.4,,6.0,,0,,"make-signoff-11 frozen top with --release: SIGNOFF PASS, 30 checks; DEF equal to make-signoff-8's; mutants 90%"
+make-signoff-11-eco,hacksaw_lsc-eco,signoff,17.3,,6.0,,0,,"make-signoff-11 ECO with --release: SIGNOFF PASS, 31 checks; DEF equal to make-signoff-8's; make -k checks 10 of 10, make handoff four checks pass"
+make-signoff-11-d128,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"make-signoff-11 derivative with --release: SIGNOFF PASS, 30 checks; DEF equal to make-signoff-9's; make d128-checks 10 of 10, make d128-handoff four checks pass"
