@@ -98,3 +98,29 @@ DRC_REFERENCE ?=
 drc-union:
 	$(PYTHON_EXE) scripts/drc_union.py $(DRC_GDS) $(DRC_RUNS) $(if $(DRC_REFERENCE),--reference $(DRC_REFERENCE))
 .PHONY: drc-union
+
+# The draws that judged every window of the ECO's and the derivative's layouts together with the
+# default draws of make signoff's runs (runs/d128_04_release.rst). Each seed is a sign-off DRC run
+# of its own in DRC_DRAWS_OUT; make -j N runs N side by side (about 15 to 40 minutes and 4 GB each).
+# A draw is judged on the GDS in the build when it runs: run them again after a layout changes.
+#   make -j 4 drc-draws-eco drc-draws-d128 && make drc-union-eco drc-union-d128
+DRC_ECO_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 18143 6582 70994 147929 169871 \
+	184192 794957 569861 143602 570469 725395 289942
+DRC_D128_SEEDS := 2 3 50471 41468 1367 607608 775109 689300 450694 569257 22290 75700 19066 113536 \
+	305066 61538 429911 14127 55793 48
+DRC_DRAWS_OUT ?= build/drc
+DRC_JOBS ?= 3
+drc-draws-eco: $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed)/report.json)
+drc-draws-d128: $(foreach seed,$(DRC_D128_SEEDS),$(DRC_DRAWS_OUT)/drc_d128_seed$(seed)/report.json)
+$(DRC_DRAWS_OUT)/drc_eco_seed%/report.json:
+	signoff run signoff/hacksaw_lsc_eco.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
+$(DRC_DRAWS_OUT)/drc_d128_seed%/report.json:
+	signoff run signoff/hacksaw_lsc_128.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
+drc-union-eco:
+	$(MAKE) drc-union DRC_GDS=build/eco/final.gds \
+	  DRC_RUNS="$(SIGNOFF_OUT)/hacksaw_lsc_eco $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed))" \
+	  DRC_REFERENCE="build/top/final.gds $(SIGNOFF_OUT)/hacksaw_lsc"
+drc-union-d128:
+	$(MAKE) drc-union DRC_GDS=build/d128/final.gds \
+	  DRC_RUNS="$(SIGNOFF_OUT)/hacksaw_lsc_128 $(foreach seed,$(DRC_D128_SEEDS),$(DRC_DRAWS_OUT)/drc_d128_seed$(seed))"
+.PHONY: drc-draws-eco drc-draws-d128 drc-union-eco drc-union-d128
