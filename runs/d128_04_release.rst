@@ -89,3 +89,74 @@ Own checks and hand-off, in the same run:
   Vt 0% SLVT of 87,169 cells, BIST flags macro 13 alone with the forced fault).
 * ``make handoff``: four checks pass; read-back func +17.4 ps setup SS, +6.0 ps hold FF.
 * ``make d128-handoff``: four checks pass; read-back func +11.3 ps setup SS, +8.7 ps hold FF.
+
+DRC coverage: every window judged
+---------------------------------
+
+Sign-off's DRC judges a sample of the die's windows of about 10 um in each run: 81 of the ECO's 405
+and 90 of the derivative's 448. ``--seed`` draws another sample, so each extra draw is a sign-off
+run ``--only drc --seed N`` in a folder of its own (``make drc-draws-eco``, ``make drc-draws-d128``),
+and ``make drc-union-eco`` and ``make drc-union-d128`` (``scripts/drc_union.py``) list the windows
+that the passing draws judged together, from the window files that each draw leaves. The script
+stops on a draw whose drc check did not pass (``tests/cases/drc_run_failed``).
+
+The sampler favours windows with many signal wires, so after the default and seeds 2 to 21 on the
+ECO, 76 windows with little routing (the west strip, over the two west ``lsc_crc`` blocks, and the
+north-east corner) had not been drawn, and the last ten seeds had added one to three windows each.
+Sign-off's source states the sampler's rule: the draw of a window is fixed by a hash of the top's
+name, the seed and the window, weighed by the window's signal wires. That rule was evaluated by a
+scratch computation outside the repository for seeds up to 1,000,000, on each layout's wire counts,
+and seeds were taken greedily, each the one that drew the most windows not yet judged. It judges no
+rule and decides nothing: the union is read from the draws' own window files. The computed windows
+equalled the drawn ones window by window for seeds 2 to 7 on the ECO and 2 and 3 on the derivative,
+and each new draw added as many windows as computed.
+
+ECO (``make drc-union-eco`` in make-signoff-11's clone at commit 336fa67, on its GDS, with its
+default draw and the frozen top's default draw as reference; the seeded draws ran on builds of the
+same DEF, d2b7924f...4fa176a30)::
+
+  drc_union: build/eco/final.gds: die 261.684 x 146.340 um, 27 x 15 windows of 9.692 x 9.756 um
+  drc_union: build/signoff/hacksaw_lsc_eco: pass, 81 windows drawn, 81 new, 81 so far
+  drc_union: drc_eco_seed2: pass, 81 windows drawn, 52 new, 133 so far
+  ...
+  drc_union: drc_eco_seed21: pass, 81 windows drawn, 1 new, 329 so far
+  drc_union: drc_eco_seed18143: pass, 81 windows drawn, 11 new, 340 so far
+  drc_union: drc_eco_seed6582: pass, 81 windows drawn, 10 new, 350 so far
+  drc_union: drc_eco_seed70994: pass, 81 windows drawn, 9 new, 359 so far
+  drc_union: drc_eco_seed147929: pass, 81 windows drawn, 8 new, 367 so far
+  drc_union: drc_eco_seed169871: pass, 81 windows drawn, 6 new, 373 so far
+  drc_union: drc_eco_seed184192: pass, 81 windows drawn, 6 new, 379 so far
+  drc_union: drc_eco_seed794957: pass, 81 windows drawn, 6 new, 385 so far
+  drc_union: drc_eco_seed569861: pass, 81 windows drawn, 5 new, 390 so far
+  drc_union: drc_eco_seed143602: pass, 81 windows drawn, 4 new, 394 so far
+  drc_union: drc_eco_seed570469: pass, 81 windows drawn, 4 new, 398 so far
+  drc_union: drc_eco_seed725395: pass, 81 windows drawn, 4 new, 402 so far
+  drc_union: drc_eco_seed289942: pass, 81 windows drawn, 3 new, 405 so far
+  drc_union: 36 windows differ from build/top/final.gds; its runs count for the other 369
+  drc_union: build/signoff/hacksaw_lsc: pass, 68 equal windows drawn, 0 new, 405 so far
+  drc_union: 405 of 405 windows judged by a passing draw; not drawn (0): none
+
+The ECO's own 33 passing draws judge all 405 windows; the frozen top's draw adds none.
+
+Derivative (``make drc-union-d128`` in make-signoff-11's clone at commit 336fa67, on its GDS, with
+its default draw; the seeded draws ran on a build of the same DEF, 9d8f33ad...1b032e, whose GDS
+differs from make-signoff-11's only in date stamps)::
+
+  drc_union: build/d128/final.gds: die 270.486 x 151.200 um, 28 x 16 windows of 9.660 x 9.450 um
+  drc_union: build/signoff/hacksaw_lsc_128: pass, 90 windows drawn, 90 new, 90 so far
+  drc_union: drc_d128_seed2: pass, 90 windows drawn, 62 new, 152 so far
+  drc_union: drc_d128_seed3: pass, 90 windows drawn, 46 new, 198 so far
+  drc_union: drc_d128_seed50471: pass, 90 windows drawn, 52 new, 250 so far
+  drc_union: drc_d128_seed41468: pass, 90 windows drawn, 39 new, 289 so far
+  ...
+  drc_union: drc_d128_seed55793: pass, 90 windows drawn, 3 new, 447 so far
+  drc_union: drc_d128_seed48: pass, 90 windows drawn, 1 new, 448 so far
+  drc_union: 448 of 448 windows judged by a passing draw; not drawn (0): none
+
+Twenty passing draws judge all 448 windows. Every draw of both layouts passed: no marker beyond the
+rules that stock blocks break.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 336fa67 with an empty HOME passed 11 of 11 in 434 s.

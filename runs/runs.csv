@@ -104,3 +104,6 @@ make-signoff-11-crc,lsc_crc,signoff,63.8,,15.0,,0,,"make signoff --release -j 12
 make-signoff-11-top,hacksaw_lsc,signoff,18.4,,6.0,,0,,"make-signoff-11 frozen top with --release: SIGNOFF PASS, 30 checks; DEF equal to make-signoff-8's; mutants 90%"
 make-signoff-11-eco,hacksaw_lsc-eco,signoff,17.3,,6.0,,0,,"make-signoff-11 ECO with --release: SIGNOFF PASS, 31 checks; DEF equal to make-signoff-8's; make -k checks 10 of 10, make handoff four checks pass"
 make-signoff-11-d128,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"make-signoff-11 derivative with --release: SIGNOFF PASS, 30 checks; DEF equal to make-signoff-9's; make d128-checks 10 of 10, make d128-handoff four checks pass"
+drc-union-eco,hacksaw_lsc-eco,signoff (drc),,,,,,,"make drc-union-eco at 336fa67: 405 of 405 windows judged by the ECO's 33 passing draws (make-signoff-11's default, seeds 2 to 21 and twelve chosen seeds)"
+drc-union-d128,hacksaw_lsc_128,signoff (drc),,,,,,,"make drc-union-d128 at 336fa67: 448 of 448 windows judged by 20 passing draws (make-signoff-11's default, seeds 2, 3 and seventeen chosen seeds)"
+ci-336fa67,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 11 of 11 in 434 s"

@@ -34,7 +34,8 @@ beside the readout in the band east of the FIFO columns. Its routed picture is
 and signed off with the released block in one run: `make signoff` with `--release` from a fresh
 clone (run make-signoff-11, commit bd74c87) gave SIGNOFF PASS for `lsc_crc`, the frozen top, the ECO
 and `hacksaw_lsc_128`**, and the own checks and hand-off of the ECO and of the derivative passed in
-the same run. The section Release 1.3 below lists what of the release is still open. The
+the same run. Passing sign-off DRC draws have judged every window of the ECO's layout (405 of 405)
+and of the derivative's (448 of 448). Release 1.3 meets every bar that it set. The
 derivative's snoop rate at 120 cycles of skew is 1,000 per 1,000 cycles on RSP and on snoop data.
 The released block of release 1.2 is unchanged and rebuilt byte for byte.
 
@@ -101,7 +102,7 @@ Runs (`runs/d128_04_release.rst`):
   commit bd74c87 the three top-level sign-off runs go one after another. In make-signoff-9's build the
   two were run again by hand and passed (the derivative on a run with `--record`, which wrote its rows
   of `runs/signoff.csv`; `runs/d128_03_signoff.rst`).
-* CI: `.ci/run` in a fresh clone with an empty HOME passed 11 of 11 at commit 940cba9 in 601 s
+* CI: `.ci/run` in a fresh clone with an empty HOME passed 11 of 11 at commit 336fa67 in 434 s
   (lock, design and bench of the derivative among them).
 
 Every sign-off figure of make-signoff-11 equals make-signoff-9's but the RTL simulation's run time.
@@ -125,18 +126,14 @@ Every sign-off figure of make-signoff-11 equals make-signoff-9's but the RTL sim
 | Vt mix | SLVT at most 28% | 0% of 87,169 cells (all LVT) | bd74c87, make-signoff-11 (`make d128-checks`) | met |
 | gate-level BIST | all 22 macros pass, a forced fault flagged | both netlists pass clean and flag macro 13 alone | bd74c87, make-signoff-11 (`make d128-checks`) | met |
 | floorplan check on the placed database | 50% within 5 points | 52.3%; 10 of 10 items | bd74c87, make-signoff-11 (`make d128-checks`) | met |
-| DRC, every window judged by a passing draw | all 448 windows | 198 of 448 windows, by three passing draws (the default of the second sign-off run, seeds 2 and 3) | 5b2b331, make-signoff-9; 49a0355, drc-d128-seed-2 and -3 | open |
+| DRC, every window judged by a passing draw | all 448 windows | 448 of 448, by 20 passing draws (make-signoff-11's default, seeds 2, 3 and seventeen chosen seeds) | 336fa67, `make drc-union-d128` on make-signoff-11's GDS (`runs/d128_04_release.rst`) | met |
 
-The released block's DRC: draws on the ECO's GDS (the default and seeds 2 to 21, all passing) and the
-frozen top's default draw together judged 329 of the 405 windows (`make drc-union`, on make-signoff-8's
-GDS, whose DEFs make-signoff-9 rebuilt byte for byte). The sampler favours windows with much layout,
-and the last ten draws added one to three windows each; the 76 windows that no draw judged lie
-mostly in the west strip and over the two west `lsc_crc` blocks.
+The released block's DRC: 33 passing draws on the ECO's GDS (make-signoff-11's default, seeds 2 to
+21 and twelve chosen seeds) judged all 405 windows (`make drc-union-eco` at commit 336fa67, on
+make-signoff-11's GDS). The seeds beyond 21 were chosen by evaluating the sampler's rule, which
+sign-off's source states, outside the repository (`runs/d128_04_release.rst`).
 
-Open items of release 1.3 (also a row in `signoff/pending`):
-
-* DRC coverage of every window (above): draws are under way.
-* Release 1.3 is not signed off while it stands; release 1.2 stays the released block.
+No item of release 1.3 is open; `signoff/pending` no longer exists.
 
 ## Releases
 
@@ -145,7 +142,7 @@ Open items of release 1.3 (also a row in `signoff/pending`):
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
-| 1.3 (open) | this commit, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
+| 1.3 | this commit, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
 Each release is named by its commit. Release 1.2 is commit 989a12a, which records make-signoff-8 and
 release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
@@ -266,11 +263,10 @@ hold. Two RTL changes came after the freeze, each with its reason:
   equivalent; sign-off proved it so in make-signoff-6 to -8 on the ECO, but not in runs under heavier
   load (hacksaw_lsc_eco-3, and make-signoff-8's frozen top, which scored 26 of 30 with it), and
   `make checks-mutant-equivalence` settles it in every run.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run, drawn at random. Nine draws
-  on the ECO's GDS (the default and seeds 2 to 9, `runs/top_14_snoop_access_eco.rst`) passed and
-  together judged all 36 windows that the ECO changed; on the frozen top, seven draws (the default
-  and seeds 2 to 7) passed (`runs/top_12_release.rst`, `runs/top_13_release_1_1.rst`). Windows that
-  none of these draws drew were not checked.
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Every window of the ECO's
+  layout and of the derivative's has been judged by a passing draw, but by draws on different seeds:
+  no single run judges the whole die, and a layout change needs the draws run again
+  (`make drc-draws-eco`, `make drc-draws-d128`, about 15 to 40 minutes each).
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
