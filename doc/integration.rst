@@ -273,10 +273,11 @@ TxnID[4:0]. The interconnect must keep the TxnIDs of the snoops outstanding
 to one cluster distinct in those five bits. Two outstanding snoops that share
 them raise the table collision fault (cause 6).
 
-With 32 entries the block carries one snoop response per cycle up to 26
-cycles of skew between the clusters. At 120 cycles of skew it carries about a
-quarter of a response per cycle (257 per 1,000 cycles in the testbench's
-skew120 run, with each index used again in the first legal cycle), so plan the snoop traffic of a pair for that rate.
+With 32 entries, and each index used again in the first cycle that
+:doc:`interface` allows, the block carries one snoop response per cycle up to
+25 cycles of skew between the clusters. At 120 cycles of skew it carries 32
+responses in every 127 cycles (252 per 1,000 cycles), as the testbench's
+skew120 run shows, so plan the snoop traffic of a pair for that rate.
 
 Fault reporting
 ---------------
@@ -556,8 +557,8 @@ cluster's response to the next snoop on that index. The block then carries
 128/(skew + 6 + L) snoop responses per cycle, and at most one. At 120 cycles
 of skew that is one per cycle for L up to 2, 0.97 at L = 6 and 0.91 at L = 14,
 so plan the snoop traffic of a pair for your own L. The testbench measures the
-block's own rate at the first legal reuse, and the README's targets table
-gives it.
+block's rate with each index used again 2 cycles after its response left
+(L = 2), and the README's targets table gives it.
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

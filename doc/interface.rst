@@ -442,9 +442,11 @@ A snoop response uses the table entry at TxnID[log2(``SNOOP_ENTRIES``)-1:0]
 from the first copy's flit until its checked response is on the outbound
 pins. If that response is on ``out_rsp_flit`` or ``out_dat_flit`` in cycle M,
 a copy may send a snoop response with another TxnID on the same index in cycle
-M+1 or later, and never earlier. A flit that reuses the index while the entry
-still holds a first arrival, or waits as a ready entry, raises the table
-collision cause (see `Where requests meet`_).
+M+1 or later, and never earlier. After a pair that fails a check, the index
+may be used again from the cycle after the one in which its response would
+have left. A flit that reuses the index while the entry still holds a first
+arrival, or waits as a ready entry, raises the table collision cause (see
+`Where requests meet`_).
 
 Registers
 ---------
@@ -570,9 +572,13 @@ control word need not reach the core (see :doc:`test`).
    * - A write of one to a ``FAULT_STATUS`` bit reads back as zero
      - From the next transfer on, including a read in the write's data
        phase
-   * - A cause that fires again after a write of one to its
+   * - A cause that fires 8 or more cycles after a write of one to its
        ``FAULT_STATUS`` bit reads back as one
-     - 32 cycles after the write or the cause, whichever is later
+     - 32 cycles after the cause. One that fires earlier may be cleared with
+       the write
+   * - The reset values are in use in the core after ``hresetn`` is
+       released
+     - 8 cycles after release
    * - Status registers read the core's values after ``hresetn`` is
        released
      - 16 cycles after release. Earlier reads return the reset value or an

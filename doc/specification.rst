@@ -307,10 +307,13 @@ On a copy link the copy drives ``<copy>_linkactivereq`` and the block drives
    * - DEACTIVATE
      - 0
      - 1
-     - No new credit is granted. The copy returns each unused credit as a
+     - No new credit is granted. A credit granted in the last cycle of RUN
+       can be on ``lcrdv`` in the first cycle in which the request is low,
+       and the copy returns it. The copy returns each unused credit as a
        credit return flit and may still send flits with credits it holds. The
        block drops the acknowledge when the copy's outstanding credits on all
-       three channels have reached zero.
+       three channels have reached zero. The acknowledge is low two cycles
+       after the flit that returns the last outstanding credit.
 
 Flits are accepted while the acknowledge is high and the copy holds a credit
 on the channel. A flit that arrives while the acknowledge is low, or without a
@@ -442,10 +445,12 @@ Because of it, the trailing pipeline never stalls once it has accepted a flit.
 Outbound credit loop
 ~~~~~~~~~~~~~~~~~~~~
 
-The table below follows one outbound credit around its loop at the smallest
-latencies: a trailing copy that drives its flit two cycles after the credit is
-on its pins, and a receiver that returns the credit two cycles after the flit
-is on its pins.
+The table below follows one outbound credit around its loop at latencies of
+two cycles: a trailing copy that drives its flit two cycles after the credit
+is on its pins, and a receiver that returns the credit two cycles after the
+flit is on its pins. A copy may drive a flit in the cycle after its credit is
+on ``lcrdv``, and the receiver may return a credit in the cycle after the
+flit.
 
 .. list-table::
    :header-rows: 1
@@ -802,11 +807,11 @@ decided, when all of these hold:
 * ``pool[c]`` holds more credits than the readouts already in flight will
   take.
 
-Otherwise, for every trailing later arrival that waited, and for a
-same-cycle pair of snoop data that is not read out at once, the header and
-the input CRCs are compared on a check-only path of four cycles. A pair that
-passes becomes a *ready entry*. A pair that fails raises its cause and frees
-its entry.
+Otherwise, for such a leading later arrival, for every trailing later arrival
+that waited, and for a same-cycle pair of snoop data that is not read out at
+once, the header and the input CRCs are compared on a check-only path of four
+cycles. A pair that passes becomes a *ready entry*. A pair that fails raises
+its cause and frees its entry.
 
 Ready entries of both channels wait in one list, oldest first, so a DAT entry
 at its head also holds back the RSP entries behind it. The oldest entry is
@@ -835,9 +840,11 @@ Snoop rate
 ~~~~~~~~~~
 
 An entry is in use from the first arrival until its response leaves, which is
-the skew plus about six cycles. The table therefore carries one snoop
-response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
-``SNOOP_ENTRIES``/(skew + 6) responses per cycle above that.
+the skew plus 6 cycles, and its index may be used again from the cycle after
+(:doc:`interface`, section Flits), so an index comes back every skew + 7
+cycles. The table therefore carries one snoop response per cycle up to a skew
+of ``SNOOP_ENTRIES`` - 7 cycles, and ``SNOOP_ENTRIES``/(skew + 7) responses per
+cycle above that.
 
 .. list-table::
    :header-rows: 1
@@ -847,23 +854,24 @@ response per cycle up to a skew of ``SNOOP_ENTRIES`` - 6 cycles, and
      - One response per cycle up to a skew of
      - Rate at 120 cycles of skew
    * - 32 (chosen)
-     - 26 cycles
-     - 32/126, about 0.25 per cycle
+     - 25 cycles
+     - 32/127, about 0.25 per cycle
    * - 64
-     - 58 cycles
-     - 0.51 per cycle
+     - 57 cycles
+     - 64/127, about 0.50 per cycle
    * - 128
-     - 122 cycles
+     - 121 cycles
      - 1 per cycle
 
 The requirements ask for one snoop response per cycle and give no skew for
-it. With 32 entries the rate holds to 26 cycles of skew. At 120 cycles of skew
-the testbench's skew120 run measures 257 responses per 1,000 cycles with each
-index used again in the first cycle after its checked response leaves, slightly
-above 32 in 127 cycles because the measured window ends on a full burst. A
-bench that reused the index one cycle earlier measured 261. This misses the one-per-cycle rate, and the README
-lists it as a miss. `Snoop rate at 128 entries`_ adds the interconnect's
-reuse of an index to this estimate.
+it. With 32 entries the rate holds to 25 cycles of skew. At 120 cycles of skew
+the table carries 32 responses in every 127 cycles: 252 per 1,000 cycles over
+a long run, and at most 256 in any window of 1,000 cycles. The block carries
+exactly that: the testbench's skew120 run, which uses each index again in the
+first cycle that the interface allows, sends its 1,024 responses in bursts of
+32, one every 127 cycles. This misses the one-per-cycle rate, and the README
+lists it as a miss. `Snoop rate at 128 entries`_ adds a longer reuse by the
+interconnect to this estimate.
 
 Outbound port
 -------------
@@ -919,7 +927,9 @@ fault status register in :doc:`interface`.
 
 Each cause sets its sticky bit in the core whether it is masked or not. The
 ``fault`` output is a flop, set in the cycle after any unmasked cause and
-cleared only by ``rst_n``. A write of one to a status bit over AHB clears the
+cleared only by ``rst_n``. For a pair that meets no contention, a failing
+snoop check raises ``fault`` in the cycle in which its response would have
+been on the outbound pins. A write of one to a status bit over AHB clears the
 core's sticky bit through the handshake. If a cause and the clear reach one
 bit in the same cycle, the cause wins. ``FAULT_COUNT`` adds up the unmasked
 causes that fire, one for each cause bit in each cycle, and saturates at
@@ -959,6 +969,8 @@ For each copy and channel the tick advances:
 * once in every cycle in which that copy has held a credit on that channel
   for more than ``CREDIT_TURNAROUND`` (8) cycles without sending a flit on it.
 
+A credit counts as held from the cycle in which it is on ``lcrdv``.
+
 The second kind is a stall tick. Stall ticks come from a counter of
 consecutive cycles in which the copy has at least one outstanding credit on the
 channel and sends no flit on it. Any accepted flit on the channel, a credit
@@ -971,10 +983,10 @@ Skew watchdog
 Each ordered channel has a watchdog. It counts the trailing copy's stall ticks
 on that channel while the FIFO holds a flit, and clears whenever an entry is
 read, the FIFO is empty or the port is quiet. The skew watchdog cause is raised
-by the first stall tick that finds the count at ``SKEW_LIMIT``, once per wait.
-The default of 128 stays above the largest legal count: a trailing copy that
-is idle on the channel for the whole 120 cycles of skew gives 120 - 8 = 112
-stall ticks.
+by the first stall tick that finds the count at or above ``SKEW_LIMIT``, once
+per wait. The default of 128 stays above the largest legal count: a trailing
+copy that is idle on the channel for the whole 120 cycles of skew gives
+120 - 8 = 112 stall ticks.
 
 Snoop timeout
 ~~~~~~~~~~~~~
@@ -1030,11 +1042,12 @@ meets functional traffic on a macro. To return to functional operation, assert
 ``rst_n``, lower ``bist_mode`` and release ``rst_n``.
 
 A run starts on a rising edge of ``bist_start`` while ``bist_mode`` is high.
-A rising edge during a run starts the run again from the beginning. Lowering
-``bist_mode`` stops a run. ``bist_done`` and ``bist_fail`` are flops, and they
-hold their values until the next run starts or ``rst_n``. A run that finds a
-failing macro also raises the BIST failure cause when it is done. A run leaves
-the macros' contents undefined.
+A ``bist_start`` that is high when ``rst_n`` is released counts as a rising
+edge. A rising edge during a run starts the run again from the beginning.
+Lowering ``bist_mode`` stops a run. ``bist_done`` and ``bist_fail`` are flops,
+and they hold their values until the next run starts or ``rst_n``. A run that
+finds a failing macro also raises the BIST failure cause when it is done. A
+run leaves the macros' contents undefined.
 
 The collar adds one 2:1 mux on address, write data, mask and enables of its
 macro. Read data goes straight from the macro pins to the first functional
@@ -1360,9 +1373,9 @@ An index is busy from the first arrival until its checked response leaves,
 which is the skew plus 6 cycles. The interconnect can use it again only once
 it has received that response and the leading cluster has answered the next
 snoop to that index, L cycles later. A table of E entries therefore carries
-E/(skew + 6 + L) responses per cycle, and never more than one. L = 0 gives
-the estimate of `Snoop rate`_, and the earliest reuse that :doc:`interface`
-allows is L = 1.
+E/(skew + 6 + L) responses per cycle, and never more than one. The earliest
+reuse that :doc:`interface` allows is L = 1, which gives the estimate of
+`Snoop rate`_.
 
 .. list-table:: Responses per cycle at 120 cycles of skew
    :header-rows: 1
@@ -1371,9 +1384,6 @@ allows is L = 1.
    * - L
      - 32 entries
      - 128 entries
-   * - 0
-     - 32/126, 0.25
-     - 128/126, limited to 1.0
    * - 2
      - 32/128, 0.25
      - 128/128, 1.0
@@ -1387,13 +1397,13 @@ allows is L = 1.
 At 120 cycles of skew, 128 entries carry one response per cycle only if the
 SoC's loop L is at most 2 cycles. Use the formula with your own L.
 
-The testbench measures the block's own rate, with each index used again at
-the first legal cycle. Sequential TxnIDs at one response per cycle do that at
-128 entries: each index comes back 128 cycles later, 2 cycles after its
-checked response has left. The released table carries 257 responses per
-1,000 cycles at 120 cycles of skew (run skew120). For the derivative's rates
-on RSP (run skew120) and on snoop data (run skew120_dat), see the README's
-targets table.
+The testbench uses each index again in the first legal cycle, or when its
+stream of sequential TxnIDs comes back to the index, if that is later. At 128
+entries and one response per cycle each index comes back 128 cycles later, 2
+cycles after its checked response has left (L = 2). The released table
+carries 32 responses in every 127 cycles at 120 cycles of skew (run skew120,
+see `Snoop rate`_). For the derivative's rates on RSP (run skew120) and on
+snoop data (run skew120_dat), see the README's targets table.
 
 The snoop timeout counts progress ticks of the missing copy, not cycles, so
 the table size does not enter it directly. The scan visits each entry once
@@ -1566,7 +1576,9 @@ the runs and what each covers.
      - 1,000, 1,000
    * - Snoop responses per 1,000 cycles at 120 cycles of skew
      - skew120
-     - 257 (a miss of one per cycle)
+     - 257 over the span from the first to the last response, which ends
+       on a full burst; 32 in every 127 cycles, 252 over a long run (a miss
+       of one per cycle)
    * - Worst ordered and snoop latency
      - latency
      - 6 and 7 cycles
@@ -1595,9 +1607,9 @@ Known limitations
 These points miss the requirements or the plan, and each stands as a listed
 miss until it is mended:
 
-* The table carries 257 snoop responses per 1,000 cycles at 120 cycles of
-  skew, against one per cycle. `Derivative with 128 snoop entries`_ gives the
-  rate at 128 entries.
+* The table carries 32 snoop responses in every 127 cycles (252 per 1,000
+  cycles) at 120 cycles of skew, against one per cycle.
+  `Derivative with 128 snoop entries`_ gives the rate at 128 entries.
 * A receiver that grants a single RSP or DAT credit stops that channel.
 * The kit's abstract of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
   starts its M4 supply stripes 24 nm from the signal pins, which no route to

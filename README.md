@@ -181,7 +181,7 @@ the floorplan, scan and snoop changes of release 1.0.
 | snoop throughput, same-cycle and one-cycle skew | 1,000 per 1,000 cycles | 1,000 RSP and 1,000 DAT at skew 0 and 1 | 117f770, make-signoff-5 bench | met |
 | ordered latency, trailing pins to outbound pins | at most 6 cycles | 6 | 117f770, make-signoff-5 bench | met |
 | snoop latency after the later copy | at most 7 cycles | 7, same-cycle DAT pairs included | 117f770, make-signoff-5 bench | met |
-| snoop rate at 120 cycles of skew | one per cycle (plan) | 261 per 1,000 cycles (32 entries) | 117f770, make-signoff-5 bench | missed (listed) |
+| snoop rate at 120 cycles of skew | one per cycle (plan) | 32 responses in every 127 cycles (32 entries, each index used again in the first legal cycle): 252 per 1,000 cycles over a long run, at most 256 in any 1,000. The block carries it: run skew120 sends 1,024 responses in bursts of 32 every 127 cycles, and counts 257 per 1,000 over the span from its first to its last response, which ends on a full burst | the table's arithmetic; bd74c87, make-signoff-11 bench (skew120) | missed (listed) |
 | readout CRC of every snoop line | plan | same-cycle pairs pass through the line buffer and `u_crc_buf`; unit case `crc_pair` passes at 32, 64 and 128 entries (114 unit runs, none failed; `tb/unit/run.sh` 19 passed) | a7751a7, `tb/unit/snoop.sh` | met |
 | macro accesses (specification, section Macro accesses and power) | the rule, with two written exceptions | ECO: no CRC read of an RSP row and no line buffer access while quiet in any bench run, on the RTL and both netlists (goals bench_max_crc_reads_rsp 0, bench_max_line_accesses_quiet 0); the frozen RTL makes 2,000 and 128 (run eco-1's record) | f65aa6c, make-signoff-6 | met |
 | ECO of release 1.2, [frozen] | ports, pins, pin order, outline, placement and clock tree kept; cells added and nets rerouted at most twice the estimate | frozen 7 of 7; 19 cells added (at most 50), 4 removed (listed under except), 0 moved or resized, 85 nets rerouted (at most 160) | f65aa6c, eco-2 and make-signoff-6 | met |
@@ -247,11 +247,11 @@ hold. Two RTL changes came after the freeze, each with its reason:
   buffered copy (`runs/top_14_snoop_access_eco.rst`).
 * The ECO's patch builder trusts a match of a copied net to a layout net only by simulation on
   random and biased patterns; the sign-off equivalence check is the proof.
-* The released snoop table carries 257 snoop responses per 1,000 cycles at 120 cycles of skew, with
-  each index used again in the first legal cycle, against the plan's one per cycle: 32 entries cannot
-  hold 120 cycles of responses. The derivative `hacksaw_lsc_128` carries one per cycle (section
-  Derivative with 128 snoop entries); an SoC whose loop from a checked response to the next leading
-  response on the same index takes L cycles gets 128/(126 + L) per cycle from it.
+* The released snoop table carries 32 snoop responses in every 127 cycles (252 per 1,000 cycles) at
+  120 cycles of skew, with each index used again in the first legal cycle, against the plan's one per
+  cycle: 32 entries cannot hold 120 cycles of responses. The derivative `hacksaw_lsc_128` carries one
+  per cycle (section Derivative with 128 snoop entries); an SoC whose loop from a checked response to
+  the next leading response on the same index takes L cycles gets 128/(126 + L) per cycle from it.
 * A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
   ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
   with same-cycle pairs.
