@@ -7,13 +7,22 @@ models check these rules at the smallest size at which requests collide, so
 that the table's RTL is written against checked rules. They follow the
 specification's Credits, Timers, Outbound port and Snoop path sections.
 
+The models check the forwarding rule in which a receiver that grants a single
+credit on RSP or DAT still carries traffic. On RSP and DAT, ``reserve[c]`` is
+1 while an entry of channel c holds a trailing first arrival or is ready, and
+0 otherwise. On DAT it is 0 all the same while the skew FIFO holds leading
+write data that the trailing copy still owes. The other conditions are those
+of the specification's Trailing copy and the outbound pool section.
+
 You run them with ``make model`` from the top of the checkout (or ``make -C
 model model``). It needs ``rumur`` (the Debian package) and a C compiler.
 Each model is translated by rumur, compiled with ``cc -O2 -mcx16`` and run
 with four threads. A run fails on any error, on a missed drain, and on a run
-longer than five minutes. Outputs and logs go to ``build/model/``.
-``make model-seeded`` runs each model with a known bug and fails unless the
-bug is caught.
+longer than five minutes. Outputs and logs go to ``build/model/``, or to the
+directory that you give as ``MODEL_BUILD``. ``make model-seeded`` runs each
+model with a known bug and fails unless the bug is caught. Each run in
+``model/model.mk`` names the constants that it sets, several of them
+separated by commas, and a constant that is not in the model fails the run.
 
 Message model
 -------------
@@ -24,9 +33,10 @@ contains the following:
 - Both copies' snoop responses (SnpResp or SnpRespData) for every TxnID, in
   either order, and the leading copy's write data through the DAT skew FIFO.
 - The leading credits (FIFO occupancy plus outstanding within the depth),
-  the outbound pool, the forwarding of trailing credits with the reserve, and
-  the return of trailing credits by credit return flits, trailing-first
-  arrivals, delayed later arrivals and flits dropped after a fault.
+  the outbound pool, the forwarding of trailing credits with the reserve
+  taken from the table and the skew FIFO, and the return of trailing credits
+  by credit return flits, trailing-first arrivals, delayed later arrivals and
+  flits dropped after a fault.
 - The copy links (stop, activate, run, deactivate) with credit return flits.
 - The progress ticks of the Timers section and the snoop timeout.
 - Collision faults, the outbound quiet state after a fault, and an outbound
@@ -44,7 +54,8 @@ Pipeline model
 ``model/snoop_pipeline.m`` advances the table one clock cycle per rule. It
 contains the following:
 
-- The port registers of the four snoop streams and the trailing write data.
+- The port registers of the four snoop streams, both copies' write data, and
+  the occupancy of the DAT skew FIFO, which limits the leading DAT credits.
 - The queues of the leading RSP, trailing RSP and trailing DAT streams.
   Leading DAT is never queued.
 - The entry flops, the payload macro with its registered write, the write
@@ -56,7 +67,9 @@ contains the following:
   its trailing credit when no ready entry waits and that slot is free, or
   becomes a ready entry.
 - Slot ownership at the outbound registers, ready entries read out oldest
-  first into a free slot with a pool credit, and the credit rules.
+  first into a free slot with a pool credit, and the credit rules. Each
+  cycle's forwarding takes the reserve from the entries and the FIFO
+  occupancy as they are registered at the edge, as the RTL does.
 
 Every fixed latency is shortened to one cycle. The model keeps the relation
 that matters: a ready entry read out in a cycle competes for the slot of the
@@ -86,21 +99,21 @@ Sizes
      - 3
      - 3
    * - Outbound credits per channel
-     - 12 or more
-     - 2
-     - 3
+     - 1 or more
+     - 2, and 1 in the one-credit runs
+     - 3, and 1 in the one-credit runs
    * - Copy credits per channel
      - 15
      - 2
-     - 2 leading, 3 trailing
+     - 2 leading (1 on DAT, the FIFO depth), 3 trailing
    * - Reserve (RSP, DAT)
-     - 1, 1
-     - 1, 1
-     - 1, 1
+     - 0 or 1, from the table and the FIFO
+     - 0 or 1, from the table and the FIFO
+     - 0 or 1, from the table and the FIFO
    * - DAT skew FIFO depth
      - 128
      - 1
-     - not modelled
+     - 1
    * - Snoop queue depth
      - 16
      - not modelled
@@ -129,25 +142,26 @@ Both models check these properties:
 - Deadlock: rumur's deadlock detection (a state with no enabled rule), and a
   liveness property (from every state, once the interconnect stops offering
   new snoops and write data, a state is reachable in which every response
-  has left). An idle rule is enabled only in a drained state, so a stuck
+  and every write has left). An idle rule is enabled only in a drained state, so a stuck
   state that has not drained is reported.
 
 The liveness property is rumur's "always eventually reachable" form, not a
 fairness-based "always eventually". It finds a state from which no path
 drains, but not a starvation that a fair scheduler would avoid.
 
-The message model runs twice. The plain run allows timeouts and the idle
-credit ticks, and checks the states after a fault. The fault-free run
-discards every state with a fault and generates no idle credit ticks, so its
-liveness property shows that every response leaves without relying on a
-timeout.
+The message model has a plain run and a fault-free run. The plain run allows
+timeouts and the idle credit ticks, and checks the states after a fault. The
+fault-free run discards every state with a fault and generates no idle credit
+ticks, so its liveness property shows that every response leaves without
+relying on a timeout. Both runs are made at the size in the table and again
+at one outbound credit per channel, and so is the pipeline model.
 
 Results
 -------
 
-The figures below come from ``make model MODEL_THREADS=3`` and ``make
-model-seeded MODEL_THREADS=3`` on this machine, after the pipeline model took
-on the same-cycle pairs of snoop data.
+The figures below come from ``make model`` and ``make model-seeded`` with four
+threads on this machine, after the reserve took on the rule above and the
+pipeline model took on the skew FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +171,41 @@ on the same-cycle pairs of snoop data.
      - Time
      - Result
    * - ``snoop_messages``
-     - 1,659,904
+     - 2,152,352
      - 49 s
      - no error
    * - ``snoop_messages_fault_free``
-     - 857,024
-     - 28 s
+     - 1,200,216
+     - 33 s
      - no error
    * - ``snoop_pipeline``
-     - 256,424
-     - 102 s
+     - 457,814
+     - 145 s
+     - no error
+   * - ``snoop_messages_one_credit``
+     - 466,848
+     - 10 s
+     - no error
+   * - ``snoop_messages_fault_free_one_credit``
+     - 231,192
+     - 5 s
+     - no error
+   * - ``snoop_pipeline_one_credit``
+     - 18,790
+     - 8 s
      - no error
 
-``make model`` took 3 min 16 s in all. Most of each run's time is the
+``make model`` took 4 min 35 s in all. Most of each run's time is the
 liveness proof, which follows the full state exploration.
 
 Seeded bugs
 -----------
 
-Each seeded run changes one constant and must fail with the named error.
-The reserve is only needed where the trailing copy may hold every outbound
-credit, so the pipeline model lets the trailing copy hold 3 credits, as many
-as the receiver grants.
+Each seeded run sets one seeded bug, at the sizes in the table or at one
+outbound credit, and must fail with the named error. The reserve is only
+needed where the trailing copy may hold every outbound credit, so the
+pipeline model lets the trailing copy hold 3 credits, as many as the receiver
+grants.
 
 .. list-table::
    :header-rows: 1
@@ -189,57 +216,73 @@ as the receiver grants.
      - States, time
    * - ``messages_no_reserve``
      - no reserve credit
-     - deadlock: the trailing copy holds the only RSP credits with nothing to
-       send, a ready entry waits, and the trailing write data gets no DAT
-       credit
-     - 300,245, 3 s
+     - deadlock: the trailing copy holds every RSP credit with nothing to
+       send, and a ready entry waits
+     - 9,682, 0 s
    * - ``messages_double_forward``
      - a forwarded credit stays in the pool
      - trailing credits exceed the outbound credits
-     - 379, 0 s
+     - 466, 0 s
    * - ``messages_lost_return``
      - a trailing credit return flit keeps its outbound credit
      - deadlock after link deactivation
-     - 518,897, 5 s
+     - 2,521,945, 17 s
    * - ``messages_first_keeps_credit``
      - a trailing first arrival keeps its outbound credit
      - deadlock
-     - 185,736, 1 s
+     - 50,477, 0 s
+   * - ``messages_fixed_reserve``
+     - the old fixed reserve of 1, at one outbound credit
+     - deadlock: the pool keeps its only credit, so the trailing copy never
+       sends the twin of a leading response
+     - 470, 0 s
+   * - ``messages_no_fifo_exception``
+     - the reserve without the DAT FIFO exception, at one outbound credit
+     - deadlock (see Findings)
+     - 56,279, 0 s
    * - ``pipeline_no_bypass``
      - no write bypass
      - read of an unwritten payload row
-     - 1,490, 0 s
+     - 2,190, 0 s
    * - ``pipeline_waited_keeps_slot``
      - a trailing later arrival that waited keeps its own slot
      - two flits for one outbound register
-     - 46,184, 3 s
+     - 46,480, 1 s
    * - ``pipeline_no_reserve``
      - no reserve credit
      - liveness property violated
-     - 345,126, 155 s
+     - 481,540, 185 s
    * - ``pipeline_no_payload_port_check``
      - ready readout ignores the payload read port
      - two reads of the payload macro in one cycle
-     - 14,665, 1 s
+     - 32,676, 1 s
    * - ``pipeline_pair_keeps_slot``
      - a same-cycle pair of snoop data read out at once keeps its own slot
        as well as the next one
      - flit sent without an outbound credit: one trailing credit pays for
        both slots
-     - 4,710, 0 s
+     - 2,904, 0 s
    * - ``pipeline_pair_ignores_next``
      - the pair counts the next slot as free whatever the trailing flit
        behind it is
      - two flits for one outbound register
-     - 3,630, 1 s
+     - 3,452, 1 s
    * - ``pipeline_pair_pool_credit``
      - the pair takes a pool credit as well as carrying its trailing one
      - outbound credits not conserved
-     - 1,214, 0 s
+     - 2,986, 0 s
+   * - ``pipeline_fixed_reserve``
+     - the old fixed reserve of 1, at one outbound credit
+     - liveness property violated
+     - 2,312, 1 s
+   * - ``pipeline_no_fifo_exception``
+     - the reserve without the DAT FIFO exception, at one outbound credit
+     - liveness property violated, in the same case as the message model
+     - 16,576, 8 s
 
 The search is multithreaded and stops at the first error, so the state
 counts of the seeded runs vary from run to run. ``make model-seeded`` took
-4 min 7 s in all.
+4 min 32 s in all.
 
 Findings
 --------
@@ -264,6 +307,22 @@ timeout_edge, ready_vs_later and ready_next_cycle.
   bypass, because its entries reach the ready list several cycles after the
   row is written, while the model shortens every latency to one cycle.
 
+The one-credit runs show why the forwarding rule changed. Under the old fixed
+reserve of 1, a receiver that grants a single credit on RSP or DAT stops that
+channel, because the pool keeps its only credit and the trailing copy gets
+none (``messages_fixed_reserve`` and ``pipeline_fixed_reserve``). The pair
+then hangs with no fault.
+
+The DAT FIFO exception is needed as well, as ``messages_no_fifo_exception``
+shows. In its counterexample the leading copy's write data fills the
+one-deep DAT FIFO, so the leading copy gets no DAT credit. The trailing copy
+spends its only DAT credit on a snoop data first arrival, and the credit goes
+back to the pool, where the reserve keeps it for that entry. The trailing
+copy then cannot send the write data that would drain the FIFO, and the
+leading copy can never send the partner. ``pipeline_no_fifo_exception``
+reaches the same state cycle by cycle. With the exception, both models pass
+at one credit.
+
 Decisions
 ---------
 
@@ -275,6 +334,12 @@ design, it belongs in the specification.
   sends write data only after the leading copy has sent it, and the leading
   copy sends no write data while a trailing-first snoop data response is
   pending. Response order between entries is otherwise free.
+- The pipeline model does not order the trailing write data against snoop
+  data. Its trailing copy may send write data before snoop data that the
+  leading copy sent ahead of that write, which the message model forbids.
+- In the pipeline model a leading write counts in the FIFO from the edge that
+  loads its port register. The RTL's FIFO counts it one edge later, so the
+  RTL may forward the last DAT credit one cycle later than the model.
 - The interconnect reuses a table index only after the response holding it
   has left. Collisions are therefore errors on legal traffic. The constant
   ``ILLEGAL_REUSE`` lets you check the collision fault instead.

@@ -7,22 +7,33 @@ build=$2
 rumur=$3
 cc=$4
 limit=$5
-IFS=: read -r name source constant value expected <<EOF_RUN
+IFS=: read -r name source constants values expected <<EOF_RUN
 $6
 EOF_RUN
 
 model=$build/$name.m
 log=$build/$name.log
 
-# Set the variant's constant
-if [ -n "$constant" ]; then
-  sed "s/^  $constant: .*;/  $constant: $value;/" "$model_dir/$source.m" > "$model"
-  if ! grep -q "^  $constant: $value;" "$model"; then
-    echo "$name: constant $constant not found in $source.m"
+# Set the variant's constants, given as comma-separated names and values
+cp "$model_dir/$source.m" "$model"
+if [ -n "$constants" ]; then
+  count=$(echo "$constants" | tr ',' '\n' | wc -l)
+  if [ "$(echo "$values" | tr ',' '\n' | wc -l)" -ne "$count" ]; then
+    echo "$name: $count constants but values '$values'"
     exit 1
   fi
-else
-  cp "$model_dir/$source.m" "$model"
+  n=1
+  while [ "$n" -le "$count" ]; do
+    constant=$(echo "$constants" | cut -d, -f "$n")
+    value=$(echo "$values" | cut -d, -f "$n")
+    sed -i "s/^  $constant: .*;/  $constant: $value;/" "$model"
+    if ! grep -q "^  $constant: $value;" "$model"; then
+      echo "$name: constant $constant not found in $source.m"
+      exit 1
+    fi
+    echo "$name: $constant set to $value"
+    n=$((n + 1))
+  done
 fi
 
 # Generate and compile the verifier

@@ -7,8 +7,6 @@ const
   COPY_CREDITS: 2;
   FIFO_DEPTH: 1;
   SNOOP_TIMEOUT: 2;
-  RESERVE_RSP: 1;
-  RESERVE_DAT: 1;
   ILLEGAL_REUSE: false;
   FAULT_FREE: false;
   SEEDED_BUG: 0;
@@ -60,15 +58,30 @@ begin
   return t % ENTRIES;
 end;
 
+-- An entry of the channel holds a trailing first arrival or is ready
+function trail_owed(ch: Chan): boolean;
+begin
+  return exists i: Index do
+    (table[i].state = TrailFirst | table[i].state = Ready) & snoop[table[i].txn].chan = ch
+  end;
+end;
+
+-- Reserve of the outbound pool
 function reserve(ch: Chan): CreditCount;
 begin
   if SEEDED_BUG = 1 then
     return 0;
+  elsif SEEDED_BUG = 5 then
+    return 1;
+  elsif SEEDED_BUG = 6 & trail_owed(ch) then
+    return 1;
   end;
-  if ch = Rsp then
-    return RESERVE_RSP;
+  -- Forward the last DAT credit while the FIFO holds write data that the trailing copy owes, since
+  -- those writes must drain before the leading copy can send the partner
+  if trail_owed(ch) & !(ch = Dat & fifo > 0) then
+    return 1;
   end;
-  return RESERVE_DAT;
+  return 0;
 end;
 
 function other(c: Copy): Copy;

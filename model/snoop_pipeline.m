@@ -7,7 +7,7 @@ const
   OUT_CREDITS: 3;
   COPY_CREDITS: 2;
   TRAIL_CREDITS: 3;
-  RESERVE: 1;
+  FIFO_DEPTH: 1;
   PAYLOAD_PORT_CHECK: true;
   SEEDED_BUG: 0;
 
@@ -25,6 +25,7 @@ type
   CopyCount: 0..TRAIL_CREDITS;
   QueueCount: 0..QUEUE_DEPTH;
   ReadyCount: 0..ENTRIES;
+  FifoCount: 0..FIFO_DEPTH;
 
   Flit: record
     kind: FlitKind;
@@ -66,6 +67,7 @@ var
   trail_yields: boolean;
   pool: array[Chan] of CreditCount;
   outstanding: array[Copy] of array[Chan] of CopyCount;
+  fifo: FifoCount;
 
   -- interconnect, copies and receiver
   snoop: array[Txn] of Snoop;
@@ -107,12 +109,38 @@ begin
   return t % ENTRIES;
 end;
 
-function reserve(): CreditCount;
+-- An entry of the channel holds a trailing first arrival or is ready
+function trail_owed(ch: Chan): boolean;
+begin
+  return exists i: Index do
+    (table[i].state = TrailFirst | table[i].state = Ready) & snoop[table[i].txn].chan = ch
+  end;
+end;
+
+-- Reserve of the outbound pool, from the registered entries and FIFO occupancy
+function reserve(ch: Chan): CreditCount;
 begin
   if SEEDED_BUG = 3 then
     return 0;
+  elsif SEEDED_BUG = 7 then
+    return 1;
+  elsif SEEDED_BUG = 8 & trail_owed(ch) then
+    return 1;
   end;
-  return RESERVE;
+  -- Forward the last DAT credit while the FIFO holds write data that the trailing copy owes, since
+  -- those writes must drain before the leading copy can send the partner
+  if trail_owed(ch) & !(ch = Dat & fifo > 0) then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- Snoop responses that the trailing copy sent first and the leading copy has not
+function trail_first_pending(ch: Chan): boolean;
+begin
+  return exists t: Txn do
+    snoop[t].issued & snoop[t].chan = ch & snoop[t].sent[Trail] & !snoop[t].sent[Lead]
+  end;
 end;
 
 -- Head of a stream: its queue head, else its port register
@@ -264,6 +292,7 @@ begin
     snoop[t].sent[Lead] := false;
     snoop[t].sent[Trail] := false;
   end;
+  fifo := 0;
   quiesce := false;
 end;
 
@@ -289,23 +318,28 @@ end;
 
 -- One clock cycle. Inputs name the TxnID at each port register, TXNS for none and TXNS+1 for write data.
 
-function can_send(c: Copy; ch: Chan; x: Input): boolean;
+function can_send(c: Copy; ch: Chan; x: Input; lead_writes: boolean): boolean;
 begin
   if x = TXNS then
     return true;
   end;
   if x = TXNS+1 then
-    return c = Trail & ch = Dat & !quiesce & outstanding[Trail][Dat] > 0;
+    if ch = Rsp | outstanding[c][Dat] = 0 then
+      return false;
+    elsif c = Lead then
+      return !quiesce & !trail_first_pending(Dat);
+    end;
+    return fifo > 0 | lead_writes;
   end;
   return snoop[x].issued & !snoop[x].sent[c] & snoop[x].chan = ch & outstanding[c][ch] > 0;
 end;
 
 ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
   rule "clock"
-    can_send(Lead, Rsp, lead_rsp) & lead_rsp != TXNS+1
-    & can_send(Lead, Dat, lead_dat) & lead_dat != TXNS+1
-    & can_send(Trail, Rsp, trail_rsp) & trail_rsp != TXNS+1
-    & can_send(Trail, Dat, trail_dat)
+    can_send(Lead, Rsp, lead_rsp, false)
+    & can_send(Lead, Dat, lead_dat, false)
+    & can_send(Trail, Rsp, trail_rsp, false)
+    & can_send(Trail, Dat, trail_dat, lead_dat = TXNS+1)
     & (lead_rsp = TXNS | lead_dat = TXNS | lead_rsp != lead_dat)
     & (trail_rsp = TXNS | trail_dat >= TXNS | trail_rsp != trail_dat)
   ==>
@@ -557,7 +591,12 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
             slot[ch] := Owned;
           end;
         end;
-        if x = TXNS+1 then
+        if x = TXNS+1 & c = Lead then
+          assert fifo < FIFO_DEPTH "write data overflows the skew FIFO";
+          fifo := fifo + 1;
+        elsif x = TXNS+1 then
+          assert fifo > 0 "trailing copy ahead on write data";
+          fifo := fifo - 1;
           port[s].kind := WriteFlit;
         else
           port[s].kind := SnoopFlit;
@@ -578,10 +617,11 @@ ruleset lead_rsp: Input; lead_dat: Input; trail_rsp: Input; trail_dat: Input do
     for gc: Chan do
       if outstanding[Lead][gc] < COPY_CREDITS
          & (gc = Dat | outstanding[Lead][Rsp] + queue[LeadRsp].count
-                       + (port[LeadRsp].kind = SnoopFlit ? 1 : 0) < QUEUE_DEPTH) then
+                       + (port[LeadRsp].kind = SnoopFlit ? 1 : 0) < QUEUE_DEPTH)
+         & (gc = Rsp | fifo + outstanding[Lead][Dat] < FIFO_DEPTH) then
         outstanding[Lead][gc] := outstanding[Lead][gc] + 1;
       end;
-      if outstanding[Trail][gc] < TRAIL_CREDITS & pool[gc] > reserve() & ready_count = 0 then
+      if outstanding[Trail][gc] < TRAIL_CREDITS & pool[gc] > reserve(gc) & ready_count = 0 then
         outstanding[Trail][gc] := outstanding[Trail][gc] + 1;
         pool[gc] := pool[gc] - 1;
       end;
@@ -629,7 +669,10 @@ invariant "outbound credits conserved"
     & block_credits[ch] + receiver_held[ch] = OUT_CREDITS
   end;
 
+invariant "skew FIFO and leading credits within depth"
+  fifo + outstanding[Lead][Dat] <= FIFO_DEPTH;
+
 -- Progress
 
 liveness "every response leaves once the interconnect stops"
-  quiesce & forall t: Txn do !snoop[t].issued end;
+  quiesce & fifo = 0 & forall t: Txn do !snoop[t].issued end;
