@@ -32,6 +32,12 @@ step() {
   fi
 }
 
+# Synthesize one level and run the early sign-off on its netlist, in a folder named by its configuration
+early_netlist() {
+  local target=$1 config=$2 netlist=$3
+  make "$target" && signoff run "$config" --early "$netlist" --out "$out/early-$(basename "$config" .toml)"
+}
+
 # Compare the locked limits
 step lock signoff lock
 
@@ -55,6 +61,11 @@ step equiv-top make top-equiv-place
 # Hold each level's constraints to the limits before routing
 step early-crc signoff run signoff/lsc_crc.toml --early build/crc/3_place.def --out "$out/early-lsc_crc"
 step early-top signoff run signoff/hacksaw_lsc.toml --early build/top/3_place.def --out "$out/early-hacksaw_lsc"
+
+# Hold the levels that CI doesn't place to the limits on their synthesized netlists
+# A netlist has no taps yet, so these runs leave out the tap rule.
+step early-eco early_netlist eco-synth signoff/hacksaw_lsc_eco.toml build/eco/synth/hacksaw_lsc.v
+step early-derivative early_netlist d128-synth signoff/hacksaw_lsc_128.toml build/d128/synth/hacksaw_lsc.v
 
 # Hold the placed top to the floorplan and scan targets
 step floorplan-top make top-check-floorplan

@@ -301,7 +301,7 @@ checks that the other tools are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the test command that CI runs |
+| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the ECO and the derivative, where no taps are judged |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
