@@ -166,10 +166,12 @@ Later cases
        and the block hangs with no fault.
      - serious
      - A trailing first arrival returns its credit to the pool once it is in
-       the table, and one credit per snoop channel stays in the block for
-       ready entries.
+       the table, and one credit per snoop channel stays in the block while
+       an entry of that channel holds a trailing first arrival or is ready,
+       but on DAT not while the skew FIFO holds write data.
      - credits, ``make model`` (messages_no_reserve,
-       messages_first_keeps_credit, pipeline_no_reserve)
+       messages_first_keeps_credit, messages_no_fifo_exception,
+       pipeline_no_reserve, pipeline_no_fifo_exception)
    * - 2
      - RSP and snoop DAT arriving together as later arrivals overflow the
        one-flit holding registers within three cycles.
@@ -210,6 +212,36 @@ Later cases
      - Timers advance per flit received, and per cycle only after a credit
        has been held longer than the credit turnaround.
      - backpressure
+   * - 7
+     - A receiver that grants a single credit on RSP or DAT stops that
+       channel. The reserve credit was never forwarded, so the trailing copy
+       got none, and no fault was raised.
+     - serious
+     - The reserve applies only while a snoop entry will need a pool credit
+       (row 1), so the only credit is forwarded otherwise.
+     - credits (one credit per channel), ``make model``
+       (snoop_messages_one_credit, snoop_pipeline_one_credit,
+       messages_fixed_reserve, pipeline_fixed_reserve)
+   * - 8
+     - A snoop data later arrival whose entry holds an RSP first arrival of
+       the other copy compares its CRC with a row that the RSP flit never
+       wrote, and raises the CRC mismatch between copies beside the snoop
+       header mismatch.
+     - minor
+     - The check-only path counts a cross-channel pair as a header mismatch
+       alone.
+     - snoop_cases
+   * - 9
+     - A reset of one clock domain alone changes a handshake's held word
+       while the other domain may be taking it, and the destination can load
+       a word that mixes two. After a short ``rst_n`` the status handshake
+       could also launch again before the ``hclk`` domain had taken the
+       word in flight.
+     - serious
+     - The source reset leaves the held word and its clock enable alone, and
+       the source waits after its reset until a request in flight has been
+       acknowledged (15 ``clk`` cycles for the status word).
+     - unit bench ``tb/unit/handshake.sh``, resets
 
 Model findings
 --------------
@@ -343,15 +375,6 @@ Limitations found
      - Fix
      - Covered by
    * - 1
-     - A receiver that grants a single credit on RSP or DAT stops that
-       channel. The reserve credit is never forwarded, so the trailing copy
-       gets none, and no fault is raised.
-     - serious
-     - None in the RTL. The specification and the integration notes require
-       at least two credits on RSP and DAT.
-     - resets and snoop_cases, which give RSP and DAT two credits and REQ
-       one
-   * - 2
      - The 16,899 scan flops need 34 chains of 500, and the port list fixes
        32, so the 31 ``clk`` chains hold 537 to 539 flops against the limit of
        500.

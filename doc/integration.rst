@@ -225,8 +225,9 @@ must follow CHI link deactivation and return every unused credit as a credit
 return flit.
 
 The credits that the outbound receiver grants are forwarded to the trailing
-cluster, less a reserve of one credit on RSP and on DAT that stays in the
-block for snoop responses.
+cluster. On RSP and DAT one credit stays in the block while a snoop response
+of the trailing cluster waits for its partner or a checked response waits to
+leave.
 
 .. list-table::
    :header-rows: 1
@@ -234,15 +235,11 @@ block for snoop responses.
 
    * - Requirement
      - Credits
-   * - Any traffic on RSP and DAT
-     - At least 2 per channel from the outbound receiver. With one credit the
-       trailing cluster never gets a credit on that channel, and the channel
-       stops with no fault raised. This is a limitation of the design.
-   * - Any traffic on REQ
-     - At least 1
+   * - Any traffic
+     - At least 1 per channel from the outbound receiver
    * - One flit per cycle on a channel
      - At least 13 per channel: 12 for the credit loop through the trailing
-       cluster and 1 for the reserve
+       cluster and 1 that the block may keep for a snoop response
    * - One snoop data response per cycle that both clusters send in the same
        cycle (zero skew)
      - At least 14 on DAT, because such a response leaves one cycle later
@@ -432,7 +429,10 @@ Derivative with 128 snoop entries
 is still ``hacksaw_lsc``, with the same ports, budgets, clocks, modes,
 registers, number of scan chains and latencies, so everything above holds for
 it except the outline, the pin coordinates, the snoop transaction IDs and the
-snoop rate, which this section gives. The pin coordinates come from the trial
+snoop rate, which this section gives, and the outbound credits. The derivative
+has the function of release 1.2, without the mends of the released block's
+second ECO, so its outbound receiver must grant at least 2 credits on RSP and
+on DAT: with one, that channel stops with no fault raised. The pin coordinates come from the trial
 layout in ``build/d128``, whose floorplan and placement are run d128-place-1.
 The derivative's sign-off figures, IR drop included, are in the README's
 targets table.

@@ -340,10 +340,8 @@ A credit is one cycle of ``lcrdv`` high, and a flit is one cycle of
 credit per cycle. A copy may send a flit only with a credit it holds, and the
 block sends an outbound flit only with an outbound credit it holds. A copy's
 flit sent without a credit, or while its link acknowledge is low, is a
-protocol error and is dropped. The outbound receiver must grant at least two
-credits on RSP and on DAT, because the block keeps one on each as a reserve.
-With a single credit on either channel, that channel stops for the trailing
-copy. Link
+protocol error and is dropped. The outbound receiver must grant at least one
+credit on each channel. Link
 states, credit rules and latencies are in :doc:`specification` (sections Link
 activation, Credits, Ordered path and Snoop path).
 

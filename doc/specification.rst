@@ -206,7 +206,13 @@ estimate. SLVT cells are at most 28% of all cells, and LVT is unrestricted.
 
 Every signal that crosses between ``clk`` and ``hclk`` goes through a two-flop
 synchronizer, and multi-bit values cross with a request and acknowledge
-handshake. All crossings are inside the AHB register block.
+handshake. All crossings are inside the AHB register block. A handshake's held
+word changes only when the source launches a new word, and never while its
+request is unacknowledged. The source's reset leaves the held word alone, and
+after the reset the source waits until a request that was in flight has been
+taken and acknowledged before it launches again: 3 ``hclk`` cycles for the
+control word and the clear requests, and 15 ``clk`` cycles for the status
+word, which the slower ``hclk`` domain takes.
 
 Core reset
 ~~~~~~~~~~
@@ -395,14 +401,16 @@ hold:
 * on RSP and DAT, the snoop path holds no flit that waits for a free slot
   (see `Ready entries`_).
 
-``reserve[c]`` is 0 for REQ and 1 for RSP and DAT. One credit on each snoop
-channel therefore always stays in the block for ready entries, so a trailing
-copy that has spent every credit on snoop first arrivals can never starve the
-entries that would drain them. Because the reserve is never forwarded, the
-receiver must grant at least two credits on RSP and on DAT. A receiver that
-grants a single credit on either channel stops that channel for the trailing
-copy, with no fault raised. This is a limitation of the design, and
-:doc:`integration` states it.
+``reserve[c]`` is 0 for REQ. On RSP and DAT it is 1 while an entry of that
+channel holds a trailing first arrival or is ready, and 0 otherwise. Such an
+entry needs a pool credit to leave, and the trailing copy may hold every other
+credit with nothing to send, so one credit stays in the block for it. On DAT
+``reserve[c]`` is 0 all the same while the skew FIFO holds a leading flit. The
+trailing copy still owes that write data, and the leading copy cannot send the
+partner of a trailing first arrival until those writes drain the FIFO, so
+keeping the credit would hang the pair. With these rules a receiver that
+grants a single credit on any channel carries traffic without deadlock. The
+snoop models check the rule at one and two credits (see :doc:`models`).
 
 Each outbound credit is forwarded at most once. A trailing flit carries the
 credit that was forwarded for it and spends it when it leaves on the outbound
@@ -473,8 +481,9 @@ flit.
      - Credit back on ``out_<ch>_lcrdv``
 
 The loop is 12 cycles, so one flit per cycle needs 12 circulating credits per
-channel. With the reserve, the receiver must grant at least 13 credits per
-channel, and one more for every cycle that the trailing copy or the receiver
+channel, and a credit that the pool keeps for a snoop entry adds one. The
+receiver must grant at least one credit per channel, and 13 for one flit per
+cycle, and one more for every cycle that the trailing copy or the receiver
 adds to the latencies above. A same-cycle pair of snoop data leaves one cycle
 after its own slot with its trailing flit's credit, so at zero skew the DAT
 loop is 13 cycles, and one snoop data response per cycle needs 14 DAT
@@ -1088,8 +1097,9 @@ access that the design makes.
    * - Snoop CRC
      - Once for each first arrival of snoop data, into its half by the write
        mask
-     - Once for each later snoop DAT arrival that is decided against its
-       entry, and once for each ready snoop data entry that is read out
+     - Once for each later snoop DAT arrival that is decided against an
+       entry whose first arrival is snoop data too, and once for each ready
+       snoop data entry that is read out
    * - Line buffer
      - By every leading snoop DAT flit that its port register takes while
        the block is not quiet, in all eight macros together (exception 1)
@@ -1310,13 +1320,23 @@ also covers the macro rows. Inside ``lsc_crc`` the sign-off IR check measured
 Derivative with 128 snoop entries
 ---------------------------------
 
-``hacksaw_lsc_128`` is the released function with ``SNOOP_ENTRIES`` set to
-128, laid out in its own outline, with a sign-off configuration of its own
+``hacksaw_lsc_128`` is the function of release 1.2 with ``SNOOP_ENTRIES`` set
+to 128, laid out in its own outline, with a sign-off configuration of its own
 (``signoff/hacksaw_lsc_128.toml``). Its source
 is ``rtl/`` with the functional ECO of release 1.2 applied and the package's
 ``SNOOP_ENTRIES`` set to 128, which ``make d128-src`` writes to
 ``build/d128/src``. Its flow is ``flow/hacksaw_lsc_128/``. The released block
 of 32 entries, its frozen top and its ECO stay exactly as they are.
+
+The derivative does not yet have the second functional ECO of the released
+block (``eco/port_faults.patch``). Until it does, three rules of this
+specification do not hold for it. A snoop data later arrival whose entry holds
+the other copy's RSP first arrival raises the CRC mismatch between copies
+beside the snoop header mismatch. It keeps one RSP and one DAT credit as a
+fixed reserve, so its outbound receiver must grant at least two credits on RSP
+and on DAT, and a single credit stops that channel with no fault raised. A
+reset of one clock domain alone can change a handshake's held word while the
+other domain takes it.
 
 The figures in this section come from two runs of the derivative: its first
 synthesis (run d128-synth-1, with the script and settings of the released
@@ -1610,7 +1630,6 @@ miss until it is mended:
 * The table carries 32 snoop responses in every 127 cycles (252 per 1,000
   cycles) at 120 cycles of skew, against one per cycle.
   `Derivative with 128 snoop entries`_ gives the rate at 128 entries.
-* A receiver that grants a single RSP or DAT credit stops that channel.
 * The kit's abstract of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
   starts its M4 supply stripes 24 nm from the signal pins, which no route to
   those pins can pass. The layout reads a copy whose stripes end 148 nm from

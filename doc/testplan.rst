@@ -169,7 +169,7 @@ The last column refers to the design review, section Review of the plan
    * - latency
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
-       cycle and 3 cycles earlier. A response leaves within 6 cycles when the
+       cycle and 1, 2 and 3 cycles earlier. A response leaves within 6 cycles when the
        trailing copy is later or both copies send an RSP in one cycle, and
        within 7 otherwise, which includes snoop data that both copies send in
        one cycle. Then 200 ordered flits at zero skew.
@@ -187,7 +187,12 @@ The last column refers to the design review, section Review of the plan
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
        the FIFO depth: all are accepted and none leaves. Then a masked cause,
-       and its clear by a write of one. The readout CRC and BIST failure
+       and its clear by a write of one. Then a SnpResp from one copy and a
+       SnpRespData with the same TxnID from the other, RSP first, DAT first
+       and in one cycle, with either copy sending the SnpResp, each once
+       with the snoop check causes masked (``FAULT_STATUS`` must read the
+       snoop header mismatch alone) and once unmasked (``FAULT_COUNT`` must
+       read 1). The readout CRC and BIST failure
        causes need a faulty macro and are raised in the readout_crc and bist
        runs.
      - R9
@@ -258,7 +263,7 @@ The last column refers to the design review, section Review of the plan
        bursts of crossed snoop data, where each copy sends its own first
        arrivals in the same cycles and then both partners arrive together; leading-later streams of twice ``SNOOP_ENTRIES`` responses
        on both channels;
-       a receiver with one REQ credit and two RSP and DAT credits; three RSP
+       a receiver with one credit on each channel; three RSP
        and three snoop-data later arrivals in three cycles; trailing RSP and
        snoop data together with write data one cycle later; an index used
        again in the first legal cycle after each way in which a response
@@ -266,9 +271,12 @@ The last column refers to the design review, section Review of the plan
      - R5, R6, R7, R9, L2, L3, D19
    * - credits
      - The credits an idle link leaves with each copy (15 on every leading
-       channel). The leading DAT FIFO filled to 128 while the receiver
-       withholds its DAT credits, with snoop data ahead of the writes in the
-       trailing copy. Link deactivation of both copies with credit return
+       channel). A receiver that grants 2, and then 1, credits on each
+       channel, with 20 REQ, 20 write data, 6 SnpResp and 6 SnpRespData flits
+       from each copy, the trailing copy 4 to 8 cycles later: every flit must
+       leave within 5,000 cycles. The leading DAT FIFO filled to 128 while the
+       receiver withholds its DAT credits, with snoop data ahead of the writes
+       in the trailing copy, once with 12 DAT credits and once with one. Link deactivation of both copies with credit return
        flits, and traffic after wake-up.
      - R10, L1, L4
    * - fill
@@ -502,10 +510,6 @@ What the bench does not cover
   buffer model, at one row and one bit (run readout_crc). A line that changes
   in the line read register is covered by the snoop unit bench (run
   crc_pair).
-* A receiver that grants a single credit on RSP or DAT stops those channels,
-  because the block keeps one credit per snoop channel in reserve and never
-  passes the only one on. The specification states this as a limitation and
-  asks for at least two, so the bench gives those channels two.
 * The snoop latency limit is checked only in the latency test. Under
   contention a ready entry waits for a free slot.
 * Apart from the collision run and the one-off runs with ``+reuse_early``, no
