@@ -7,6 +7,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
@@ -17,7 +18,7 @@ help:
 	@echo "make bench        every testbench run in the RTL simulator"
 	@echo "make model        the protocol models (outside CI)"
 	@echo "make crc-gds      the CRC partition to GDS; top-gds for the top"
-	@echo "make signoff      every level from a clean build to GDS, the ECO too, then sign-off and the own checks"
+	@echo "make signoff      every level from a clean build to GDS, the ECOs too, then sign-off and the own checks"
 	@echo "make eco-layout   the functional ECO on the frozen top's routed database"
 	@echo "make handoff      the hand-off views in build/handoff"
 	@echo "make d128-gds     the 128-entry derivative to GDS; d128-checks and d128-handoff for its checks and views"
@@ -35,13 +36,15 @@ top-check-floorplan: build/top/3_place.odb
 	@grep -E "^check:|passed, .* failed" build/top/logs/check_floorplan.log
 .PHONY: top-check-floorplan
 
-# Every level from a clean build to GDS, then sign-off of each with the own checks and hand-off.
-# lsc_crc comes first, as both tops place it. The layouts of the released block (the frozen top and
-# its ECO) and of the 128-entry derivative are then built side by side, each with its log in the
-# sign-off folder. The three top-level sign-off runs go one after another: each sizes its parallel
-# steps to the machine's memory on its own, and two side by side have run out of memory. The own
-# checks and hand-off of the released block and of the derivative then run side by side. Each step
-# runs even when an earlier one fails, and the target fails at the end if any did.
+# Every level from a clean build to GDS, then sign-off of each released level with the own checks and
+# hand-off. lsc_crc comes first, as both tops place it. The layouts of the released block (the frozen
+# top, the first ECO on it and the second ECO on that, which is the released layout) and of the
+# 128-entry derivative are then built side by side, each with its log in the sign-off folder. The
+# sign-off runs of the released layout and of the derivative go one after another: each sizes its
+# parallel steps to the machine's memory on its own, and two side by side have run out of memory. The
+# frozen top and the first ECO are the second ECO's start, and make signoff-earlier signs them off.
+# The own checks and hand-off of the released block and of the derivative then run side by side. Each
+# step runs even when an earlier one fails, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv; --release judges the release
 # bars as well; -j N pins the cores of each sign-off run.
 SIGNOFF_OUT ?= build/signoff
@@ -57,8 +60,7 @@ signoff:
 	wait $$released || status=1; \
 	wait $$derivative || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/logs/layouts-released.log $(SIGNOFF_OUT)/logs/layouts-derivative.log; \
-	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
-	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
+	signoff run signoff/hacksaw_lsc_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco2 || status=1; \
 	signoff run signoff/hacksaw_lsc_128.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_128 || status=1; \
 	echo "signoff: checks and hand-off of the released block and the derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
 	$(MAKE) signoff-checks-released > $(SIGNOFF_OUT)/logs/checks-released.log 2>&1 & released=$$!; \
@@ -69,7 +71,15 @@ signoff:
 	exit $$status
 
 signoff-layouts-released:
-	$(MAKE) top-gds top-views top-image top-floorplan-image eco-src eco-gds eco-views eco-image
+	$(MAKE) top-gds top-views top-image top-floorplan-image eco-src eco-gds eco-views eco-image \
+	  eco2-src eco2-gds eco2-views eco2-image eco2-cells-image
+
+# Sign-off of the second ECO's start: the frozen top and the first ECO, one after another
+signoff-earlier:
+	@status=0; \
+	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
+	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
+	exit $$status
 
 signoff-layouts-derivative:
 	$(MAKE) d128-gds d128-views d128-image d128-floorplan-image
@@ -85,7 +95,8 @@ signoff-checks-derivative:
 	$(MAKE) d128-checks || status=1; \
 	$(MAKE) d128-handoff || status=1; \
 	exit $$status
-.PHONY: signoff signoff-layouts-released signoff-layouts-derivative signoff-checks-released signoff-checks-derivative
+.PHONY: signoff signoff-earlier signoff-layouts-released signoff-layouts-derivative signoff-checks-released \
+  signoff-checks-derivative
 
 # Windows of a layout that passing sign-off DRC draws judged together, each draw a sign-off run with
 # --seed in its own folder; a reference GDS's draws count where the two layouts are equal:

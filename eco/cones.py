@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Fan-in cones of a functional ECO
 #
-# usage: cones.py OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...
+# usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...
 #
 # Compares the synthesized netlists of the frozen and the patched RTL endpoint by endpoint and writes the
 # gates that the layout needs as Tcl lists for the ECO stage. An endpoint is an input pin of a flop, latch, clock gate,
@@ -23,8 +23,40 @@ import sys
 
 BOUNDARY = re.compile(r'^(DFF|SDF|DHL|DLL|ICG|ASYNC)')
 BUFFERS = {'BUF', 'HB1', 'HB2', 'HB3', 'HB4'}
+
+
+# Take the options from the command line. A change that only acts in a rare state, such as a credit
+# rule that differs when a pool holds one credit on a link in RUN, reads as unchanged on the patterns
+# above: --hold adds two blocks, mostly 0 and mostly 1, that hold the named leaves (ports as port:NAME,
+# register outputs as leaf:INSTANCE/PIN) at a value. A later ECO on an ECO's layout names its cells and
+# nets with --tag (eco_cell_2_0), so that they differ from the earlier ECO's. For an endpoint
+# (INSTANCE/PIN) that matches a --substitute pattern, every layout net of its frozen function, or of its
+# complement, takes the new function for all of its loads, so that the cones that read it keep their
+# gates and timing. The endpoints that this mends need no cone of their own. The function is found by
+# stepping from the endpoint through like gates to the one input that changed.
+def read_options(arguments):
+    holds = []
+    rest = []
+    tag = ''
+    substitutes = []
+    words = iter(arguments)
+    for word in words:
+        if word == '--hold':
+            pattern, value = next(words).rsplit('=', 1)
+            holds.append((re.compile(pattern), int(value)))
+        elif word == '--tag':
+            tag = next(words)
+        elif word == '--substitute':
+            substitutes.append(re.compile(next(words)))
+        else:
+            rest.append(word)
+    return holds, tag, substitutes, rest
+
+
+HOLDS, TAG, SUBSTITUTES, ARGUMENTS = read_options(sys.argv[1:])
+HELD = set()
 BLOCK_WIDTH = 2048
-BLOCKS = 8
+BLOCKS = 10 if HOLDS else 8
 WIDTH = BLOCK_WIDTH * BLOCKS
 MASK = (1 << WIDTH) - 1
 RARE = WIDTH // 256
@@ -314,12 +346,16 @@ class Cones:
     def leaf(name):
         draw = random.Random(name)
         shared = random.Random('shared')
+        held = [value for pattern, value in HOLDS if pattern.fullmatch(name)]
+        HELD.update(pattern.pattern for pattern, value in HOLDS if pattern.fullmatch(name))
         value = 0
         for block in range(BLOCKS):
             words = [draw.getrandbits(BLOCK_WIDTH) for _ in range(5)]
             common = shared.getrandbits(BLOCK_WIDTH)
-            kind = block % 4
-            if kind == 0:
+            kind = block % 4 if block < 8 else block - 7
+            if block >= 8 and held:
+                part = (1 << BLOCK_WIDTH) - 1 if held[0] else 0
+            elif kind == 0:
                 part = words[0]
             elif kind == 1:
                 part = words[0] & words[1] & words[2] & words[3]
@@ -396,10 +432,12 @@ def tcl_source(source):
 
 
 def main():
-    if len(sys.argv) < 6:
-        raise SystemExit('usage: cones.py OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...')
-    old_path, new_path, layout_path, out_path = sys.argv[1:5]
-    views = sys.argv[5:]
+    if len(ARGUMENTS) < 5:
+        raise SystemExit('usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...')
+    old_path, new_path, layout_path, out_path = ARGUMENTS[:4]
+    views = ARGUMENTS[4:]
+    for pattern, value in HOLDS:
+        print(f'cones: two more blocks hold {pattern.pattern} at {value}')
     directions, blocks = read_lefs([v for v in views if v.endswith('.lef')])
     functions = read_liberty([v for v in views if not v.endswith('.lef')])
     print(f'cones: {len(functions)} cells with a function, {len(directions)} with pins')
@@ -420,12 +458,22 @@ def main():
     # Compare every endpoint
     old_ends = old_cones.endpoints()
     new_ends = new_cones.endpoints()
-    missing = sorted(set(old_ends) ^ set(new_ends))
+    # Registers that only the patched netlist has are added with the cones that read them
+    added_flops = sorted({name for name, pin in set(new_ends) - set(old_ends)
+                          if name and name not in old.cells and name not in layout
+                          and new.cells[name].startswith('DFF')})
+    missing = sorted(end for end in set(old_ends) ^ set(new_ends) if end[0] not in added_flops)
     if missing:
         for name, pin in missing[:20]:
             print(f'cones: endpoint {name}/{pin} is in one netlist only')
-        raise SystemExit('cones: the netlists differ in their flops, macros or ports; this stage adds no flop')
-    changed = sorted(end for end in new_ends if old_cones.key(old_ends[end]) != new_cones.key(new_ends[end]))
+        raise SystemExit('cones: the netlists differ in their macros, ports or other cells; this stage adds only flops')
+    for name in added_flops:
+        print(f'cones: register to add {name} {new.cells[name]}')
+    changed = sorted(end for end in new_ends
+                     if end in old_ends and old_cones.key(old_ends[end]) != new_cones.key(new_ends[end]))
+    unmatched = [pattern.pattern for pattern, value in HOLDS if pattern.pattern not in HELD]
+    if unmatched:
+        raise SystemExit(f'cones: held leaves match nothing: {" ".join(unmatched)}')
     print(f'cones: {len(changed)} of {len(new_ends)} endpoints changed')
 
     # Index the layout's gate outputs by function, the synthesized gates ahead of the repair buffers
@@ -527,15 +575,64 @@ def main():
                         return master, first_source, second_source
         return None
 
+    # Add a register under its synthesized name, so that equivalence pairs it, on the clock net of a
+    # layout register that shares its clock in the patched netlist
+    flop_nets = {}
+
+    def clock_source(net):
+        net = new.resolve(net)
+        for name, cell in new.cells.items():
+            if name not in layout or not new_cones.boundary[name]:
+                continue
+            for p, n in new.pins[name].items():
+                if p == 'CLK' and new.resolve(n) == net:
+                    return {'inst': name, 'pin': p}
+        raise SystemExit(f'cones: no layout register shares the clock net {net}')
+
+    def added_flop(name, pin):
+        if name in flop_nets:
+            return {'net': flop_nets[name]}
+        cell = new.cells[name]
+        outputs = [p for p in new.pins[name] if pin_direction(directions, cell, p) == 'OUTPUT']
+        if outputs != [pin]:
+            raise SystemExit(f'cones: register {name} has outputs {outputs}; this stage adds one-output registers')
+        number = len(cells)
+        net_name = f'eco_net_{TAG}{number}'
+        flop_nets[name] = net_name
+        entry = {'name': name, 'master': cell, 'from': 'a new register', 'output': {pin: net_name}, 'inputs': {}}
+        cells.append(entry)
+        for p, n in sorted(new.pins[name].items()):
+            if pin_direction(directions, cell, p) != 'INPUT':
+                continue
+            entry['inputs'][p] = clock_source(n) if p == 'CLK' else source(n)
+        return {'net': net_name}
+
+    # Take an input port from the buffer that the layout puts behind it, since a port must meet no
+    # logic before its buffer
+    placed_sinks = {}
+    for name, cell in placed.cells.items():
+        for p, n in placed.pins[name].items():
+            if pin_direction(directions, cell, p) == 'INPUT':
+                placed_sinks.setdefault(placed.resolve(n), []).append((name, p))
+    port_buffers = {}
+    for port in placed.inputs:
+        sinks = placed_sinks.get(placed.resolve(port), [])
+        if len(sinks) == 1 and base(layout[sinks[0][0]]) in BUFFERS:
+            port_buffers[port] = sinks[0][0]
+
     def source(net):
         net = new.resolve(net)
         kind = new_cones.kind(net)
         if kind == 'const':
             return {'const': int(net[-1])}
         if kind == 'port':
+            if net in port_buffers:
+                return {'inst': port_buffers[net], 'pin': 'Y'}
             return {'port': net}
         name, pin = new_cones.driver[net]
         if kind == 'leaf':
+            if name in added_flops:
+                return added_flop(name, pin)
             if name not in layout:
                 raise SystemExit(f'cones: {name} is not in the layout')
             return {'inst': name, 'pin': pin}
@@ -554,10 +651,10 @@ def main():
         if found:
             master, first_source, second_source = found
             number = len(cells)
-            net_name = f'eco_net_{number}'
+            net_name = f'eco_net_{TAG}{number}'
             made[key] = net_name
             made_keys[net_name] = key
-            cells.append({'name': f'eco_cell_{number}', 'master': master, 'from': 'two standing nets',
+            cells.append({'name': f'eco_cell_{TAG}{number}', 'master': master, 'from': 'two standing nets',
                           'output': {'Y': net_name}, 'inputs': {'A': first_source, 'B': second_source}})
             return {'net': net_name}
         cell = new.cells[name]
@@ -565,11 +662,11 @@ def main():
         if base(cell) in BUFFERS and len(fanin) == 1:
             return source(next(iter(fanin.values())))
         number = len(cells)
-        net_name = f'eco_net_{number}'
+        net_name = f'eco_net_{TAG}{number}'
         made[key] = net_name
         made_keys[net_name] = key
         copied[net] = net_name
-        entry = {'name': f'eco_cell_{number}', 'master': cell, 'from': name, 'output': {pin: net_name}, 'inputs': {}}
+        entry = {'name': f'eco_cell_{TAG}{number}', 'master': cell, 'from': name, 'output': {pin: net_name}, 'inputs': {}}
         cells.append(entry)
         for p, n in sorted(fanin.items()):
             entry['inputs'][p] = source(n)
@@ -667,10 +764,10 @@ def main():
                     if (key ^ target) & care:
                         continue
                     number = len(cells)
-                    net_name = f'eco_net_{number}'
+                    net_name = f'eco_net_{TAG}{number}'
                     made[key] = net_name
                     made_keys[net_name] = key
-                    cells.append({'name': f'eco_cell_{number}', 'master': master, 'from': 'two standing nets',
+                    cells.append({'name': f'eco_cell_{TAG}{number}', 'master': master, 'from': 'two standing nets',
                                   'output': {'Y': net_name}, 'inputs': {'A': first_source, 'B': second_source}})
                     return {'net': net_name}
         return None
@@ -708,6 +805,87 @@ def main():
 
     sys.setrecursionlimit(100000)
     endpoints = []
+
+    all_changed = list(changed)
+
+    # Step into the one differing input of like gates, such as the synchronous reset's AND in front of
+    # a register, to the function that changed
+    def descend(old_net, new_net):
+        while old_cones.kind(old_net) == 'gate' and new_cones.kind(new_net) == 'gate':
+            old_name, old_pin = old_cones.driver[old.resolve(old_net)]
+            new_name, new_pin = new_cones.driver[new.resolve(new_net)]
+            old_cell = old.cells[old_name]
+            if base(old_cell) != base(new.cells[new_name]) or old_pin != new_pin:
+                break
+            differing = [p for p, n in old.pins[old_name].items()
+                         if pin_direction(directions, old_cell, p) == 'INPUT'
+                         and old_cones.key(n) != new_cones.key(new.pins[new_name][p])]
+            if len(differing) != 1:
+                break
+            old_net, new_net = old.pins[old_name][differing[0]], new.pins[new_name][differing[0]]
+        return old_net, new_net
+
+    # Substitute the changed function of each --substitute endpoint at its roots in the layout: the
+    # nets of that function or its complement that no buffer or inverter of another such net drives
+    overrides = {}
+    for end in [end for end in changed if any(pattern.fullmatch(f'{end[0]}/{end[1]}') for pattern in SUBSTITUTES)]:
+        old_net, new_net = descend(old_ends[end], new_ends[end])
+        old_key = old_cones.key(old_net)
+        new_key = new_cones.key(new_net)
+        pool = old_pool(old_net) + new_leaves(new_net)
+        new_source = source(new_net)
+        inverted = None
+        roots = []
+        for net, (name, pin) in placed_cones.driver.items():
+            if placed_cones.boundary[name] or placed_cones.key(net) not in (old_key, MASK ^ old_key):
+                continue
+            cell = layout[name]
+            fanin = [n for p, n in placed.pins[name].items() if pin_direction(directions, cell, p) == 'INPUT']
+            if base(cell) in BUFFERS | {'INV'} and len(fanin) == 1 \
+                    and placed_cones.key(fanin[0]) in (old_key, MASK ^ old_key):
+                continue
+            roots.append(net)
+        if not roots:
+            raise SystemExit(f'cones: no layout net has the frozen function of {end[0]}/{end[1]}')
+        for net in sorted(roots):
+            if placed_cones.key(net) == old_key:
+                found = new_source
+                overrides[net] = new_key
+            else:
+                if inverted is None:
+                    number = len(cells)
+                    net_name = f'eco_net_{TAG}{number}'
+                    cells.append({'name': f'eco_cell_{TAG}{number}', 'master': 'INVx2_ASAP7_75t_L',
+                                  'from': 'a complement', 'output': {'Y': net_name}, 'inputs': {'A': new_source}})
+                    inverted = {'net': net_name}
+                found = inverted
+                overrides[net] = MASK ^ new_key
+            for name, p in placed_sinks.get(net, []):
+                endpoints.append({'inst': name, 'pin': p, 'source': found})
+            for port in placed.outputs:
+                if placed.resolve(port) == net:
+                    endpoints.append({'port': port, 'source': found})
+            print(f'cones: substituted {end[0]}/{end[1]} ({old.resolve(old_net)}) at {net}, {len(placed_sinks.get(net, []))} loads '
+                  f'<- {json.dumps(found)}')
+
+    # Time the layout with the substitutions, and keep only the endpoints that they leave wrong
+    if overrides:
+        placed_cones = Cones(placed, directions, blocks, functions)
+        placed_cones.memo.update(overrides)
+        standing.clear()
+        rare.clear()
+        for net, (name, pin) in sorted(placed_cones.driver.items(), key=lambda item: base(layout[item[1][0]]) in BUFFERS):
+            if placed_cones.boundary[name]:
+                continue
+            key = placed_cones.key(net)
+            standing.setdefault(key, (name, pin))
+            if not trusted(key):
+                rare.setdefault(key, []).append(net)
+        mended = [end for end in changed if end[0] in layout
+                  and placed_cones.key(placed.pins[end[0]][end[1]]) == new_cones.key(new_ends[end])]
+        print(f'cones: {len(mended)} changed endpoints mended by the substitutions')
+        changed = [end for end in changed if end not in mended]
+
     for name, pin in changed:
         pool = old_pool(old_ends[(name, pin)]) + new_leaves(new_ends[(name, pin)])
         where = f'{name}/{pin}' if name else pin
@@ -728,6 +906,12 @@ def main():
             endpoints.append({'port': pin, 'source': source(new_ends[(name, pin)])})
             print(f'cones: changed {where} <- {json.dumps(endpoints[-1]["source"])}')
 
+    for pattern in SUBSTITUTES:
+        if not any(pattern.fullmatch(f'{name}/{pin}') for name, pin in all_changed):
+            raise SystemExit(f'cones: --substitute {pattern.pattern} matches no changed endpoint')
+    for name in added_flops:
+        if name not in flop_nets:
+            raise SystemExit(f'cones: register {name} drives no changed endpoint')
     print(f'cones: {len(cells)} cells to add')
     for entry in cells:
         inputs = ', '.join(f'{p}={json.dumps(v)}' for p, v in entry['inputs'].items())

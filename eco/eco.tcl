@@ -1,4 +1,4 @@
-# Functional ECO on the frozen top's routed database
+# Functional ECO on a routed database
 
 source [file join [file dirname [info script]] .. flow lib setup.tcl]
 set eco_start $::env(ECO_START)
@@ -94,9 +94,12 @@ proc source_net {source} {
   return $net
 }
 
-# Create the new cells and their output nets
+# Create the new cells and their output nets. A new register keeps its synthesized name, with the
+# brackets escaped as the layout writes them, so that no reader takes them for a bus index.
+proc layout_name {name} { string map {[ \\[ ] \\]} $name }
 foreach cell $eco_cells {
   lassign $cell name master pin net_name inputs
+  set name [layout_name $name]
   set lib_master [$db findMaster $master]
   if {$lib_master eq "NULL"} { error "eco: no master $master" }
   set inst [odb::dbInst_create $block $lib_master $name]
@@ -108,7 +111,7 @@ foreach cell $eco_cells {
 # Connect their inputs
 foreach cell $eco_cells {
   lassign $cell name master pin net_name inputs
-  set inst [$block findInst $name]
+  set inst [$block findInst [layout_name $name]]
   foreach {input source} $inputs {
     [$inst findITerm $input] connect [source_net $source]
   }
@@ -151,7 +154,7 @@ while {[llength $work]} {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
     set busy 0
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [sink_count [$output getNet]]} { set busy 1 }
@@ -201,7 +204,7 @@ proc pin_centre {inst} {
 }
 set new_cells {}
 foreach cell $eco_cells {
-  set inst [$block findInst [lindex $cell 0]]
+  set inst [$block findInst [layout_name [lindex $cell 0]]]
   lappend new_cells $inst
 }
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -237,7 +240,8 @@ proc input_of {inst} {
   return ""
 }
 proc is_new {inst} { expr {![dict exists $::start_cells [$inst getName]]} }
-# Copies of a net with the same polarity: {net ...}
+# Copies of a net with the same polarity: {net ...}. A port's own net is none, since a port must
+# meet its buffer first.
 proc copies_of {net} {
   set parity 0
   set root $net
@@ -256,7 +260,7 @@ proc copies_of {net} {
   while {[llength $work]} {
     lassign [lindex $work 0] current current_parity
     set work [lrange $work 1 end]
-    if {$current_parity == 0} { lappend copies $current }
+    if {$current_parity == 0 && ![llength [$current getBTerms]]} { lappend copies $current }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [is_new $inst]} continue
@@ -354,15 +358,46 @@ global_connect
 # only at the ends that miss, and no cell moves, because without -hold_missed_only the hold repair
 # pads every end that meets hold narrowly: a first trial put 609 buffers on paths that the change
 # does not touch.
+#
+# An ECO that gives ECO_KEEP_START = 1 also keeps every start cell's master, so that the repairs size
+# and rebuild only the new cells, and ECO_SETUP_REPAIR replaces the setup repair's options.
+set keep_start [expr {[info exists ::env(ECO_KEEP_START)] && $::env(ECO_KEEP_START)}]
+set setup_repair {-setup_margin 0 -skip_pin_swap -skip_cell_moves -few_cells}
+if {[info exists ::env(ECO_SETUP_REPAIR)]} {
+  set setup_repair $::env(ECO_SETUP_REPAIR)
+}
+proc keep_start_masters {keep} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} continue
+    if {$keep} {
+      dict set ::touch_before $name [$inst isDoNotTouch]
+      $inst setDoNotTouch 1
+    } else {
+      $inst setDoNotTouch [dict get $::touch_before $name]
+    }
+  }
+}
+if {$keep_start} {
+  keep_start_masters 1
+  lock_start
+  note "start cells kept: setup repair [join $setup_repair]"
+}
 repair_design
 lock_start
 detailed_placement
-unlock_start
+if {!$keep_start} {
+  unlock_start
+}
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves -few_cells
+  repair_timing -setup {*}$setup_repair
 }
 if {[sta::worst_slack_cmd min] < [expr {$flow(hold_margin) * 1e-12}]} {
   repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only -skip_cell_moves
+}
+if {$keep_start} {
+  unlock_start
+  keep_start_masters 0
 }
 lock_start
 detailed_placement

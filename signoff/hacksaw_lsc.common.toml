@@ -172,19 +172,3 @@ to = ["u_reset_sync.rst_sync_n", "u_reset_sync.stage1"]
 modes = ["func", "bist"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.u_ctrl_handshake.hold"]
-to = ["u_ahb_regs.fault_mask", "u_ahb_regs.skew_limit", "u_ahb_regs.snoop_timeout"]
-reason = "the control word is held stable while its request is pending and loaded only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.u_clear_handshake.hold"]
-to = ["u_ahb_regs.clear_pulse"]
-reason = "the clear bits are held stable while their request is pending and taken only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.u_status_handshake.hold"]
-reason = "the status word is held stable while its request is pending and loaded into the hclk mirror only on the synchronized request"
