@@ -9,10 +9,11 @@ specification's Credits, Timers, Outbound port and Snoop path sections.
 
 The models check the forwarding rule in which a receiver that grants a single
 credit on RSP or DAT still carries traffic. On RSP and DAT, ``reserve[c]`` is
-1 while an entry of channel c holds a trailing first arrival or is ready, and
-0 otherwise. On DAT it is 0 all the same while the skew FIFO holds leading
-write data that the trailing copy still owes. The other conditions are those
-of the specification's Trailing copy and the outbound pool section.
+1 while the trailing copy holds a credit on channel c, or while an entry of
+channel c holds a trailing first arrival or is ready, and 0 otherwise. The
+second case does not apply on DAT while the skew FIFO holds leading write
+data that the trailing copy still owes. The other conditions are those of the
+specification's Trailing copy and the outbound pool section.
 
 You run them with ``make model`` from the top of the checkout (or ``make -C
 model model``). It needs ``rumur`` (the Debian package) and a C compiler.
@@ -171,16 +172,16 @@ pipeline model took on the skew FIFO.
      - Time
      - Result
    * - ``snoop_messages``
-     - 2,152,352
-     - 49 s
+     - 1,714,704
+     - 40 s
      - no error
    * - ``snoop_messages_fault_free``
-     - 1,200,216
-     - 33 s
+     - 970,688
+     - 26 s
      - no error
    * - ``snoop_pipeline``
-     - 457,814
-     - 145 s
+     - 366,312
+     - 121 s
      - no error
    * - ``snoop_messages_one_credit``
      - 466,848
@@ -188,15 +189,16 @@ pipeline model took on the skew FIFO.
      - no error
    * - ``snoop_messages_fault_free_one_credit``
      - 231,192
-     - 5 s
+     - 6 s
      - no error
    * - ``snoop_pipeline_one_credit``
      - 18,790
-     - 8 s
+     - 7 s
      - no error
 
-``make model`` took 4 min 35 s in all. Most of each run's time is the
-liveness proof, which follows the full state exploration.
+The six runs of ``make model`` took 210 s together, besides translation and
+compilation. Most of each run's time is the liveness proof, which follows the
+full state exploration.
 
 Seeded bugs
 -----------

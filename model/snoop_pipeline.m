@@ -132,6 +132,10 @@ begin
   if trail_owed(ch) & !(ch = Dat & fifo > 0) then
     return 1;
   end;
+  -- Keep one while the trailing copy holds a credit, so that a leading later arrival finds it
+  if outstanding[Trail][ch] > 0 then
+    return 1;
+  end;
   return 0;
 end;
 
