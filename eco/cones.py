@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Fan-in cones of a functional ECO
 #
-# usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...
+# usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... [--whole REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...
 #
 # Compares the synthesized netlists of the frozen and the patched RTL endpoint by endpoint and writes the
 # gates that the layout needs as Tcl lists for the ECO stage. An endpoint is an input pin of a flop, latch, clock gate,
@@ -27,18 +27,21 @@ BUFFERS = {'BUF', 'HB1', 'HB2', 'HB3', 'HB4'}
 
 # Take the options from the command line. A change that only acts in a rare state, such as a credit
 # rule that differs when a pool holds one credit on a link in RUN, reads as unchanged on the patterns
-# above: --hold adds two blocks, mostly 0 and mostly 1, that hold the named leaves (ports as port:NAME,
-# register outputs as leaf:INSTANCE/PIN) at a value. A later ECO on an ECO's layout names its cells and
+# above: --hold adds three blocks, mostly 0, mostly 1 and uniform, that hold the named leaves (ports as
+# port:NAME, register outputs as leaf:INSTANCE/PIN) at a value. The uniform block keeps the other
+# leaves unbiased, so that a multi-bit compare does not read as one of its bits. A later ECO on an ECO's layout names its cells and
 # nets with --tag (eco_cell_2_0), so that they differ from the earlier ECO's. For an endpoint
 # (INSTANCE/PIN) that matches a --substitute pattern, every layout net of its frozen function, or of its
 # complement, takes the new function for all of its loads, so that the cones that read it keep their
 # gates and timing. The endpoints that this mends need no cone of their own. The function is found by
-# stepping from the endpoint through like gates to the one input that changed.
+# stepping from the endpoint through like gates to the one input that changed, and its cone is copied
+# whole from the patched netlist, as is the cone of an endpoint that matches a --whole pattern.
 def read_options(arguments):
     holds = []
     rest = []
     tag = ''
     substitutes = []
+    wholes = []
     words = iter(arguments)
     for word in words:
         if word == '--hold':
@@ -48,15 +51,17 @@ def read_options(arguments):
             tag = next(words)
         elif word == '--substitute':
             substitutes.append(re.compile(next(words)))
+        elif word == '--whole':
+            wholes.append(re.compile(next(words)))
         else:
             rest.append(word)
-    return holds, tag, substitutes, rest
+    return holds, tag, substitutes, wholes, rest
 
 
-HOLDS, TAG, SUBSTITUTES, ARGUMENTS = read_options(sys.argv[1:])
+HOLDS, TAG, SUBSTITUTES, WHOLES, ARGUMENTS = read_options(sys.argv[1:])
 HELD = set()
 BLOCK_WIDTH = 2048
-BLOCKS = 10 if HOLDS else 8
+BLOCKS = 11 if HOLDS else 8
 WIDTH = BLOCK_WIDTH * BLOCKS
 MASK = (1 << WIDTH) - 1
 RARE = WIDTH // 256
@@ -352,7 +357,7 @@ class Cones:
         for block in range(BLOCKS):
             words = [draw.getrandbits(BLOCK_WIDTH) for _ in range(5)]
             common = shared.getrandbits(BLOCK_WIDTH)
-            kind = block % 4 if block < 8 else block - 7
+            kind = block % 4 if block < 8 else (1, 2, 0)[block - 8]
             if block >= 8 and held:
                 part = (1 << BLOCK_WIDTH) - 1 if held[0] else 0
             elif kind == 0:
@@ -433,11 +438,11 @@ def tcl_source(source):
 
 def main():
     if len(ARGUMENTS) < 5:
-        raise SystemExit('usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...')
+        raise SystemExit('usage: cones.py [--tag TAG] [--hold REGEX=0|1]... [--substitute REGEX]... [--whole REGEX]... OLD.v NEW.v LAYOUT.v PATCH.tcl LIB_OR_LEF...')
     old_path, new_path, layout_path, out_path = ARGUMENTS[:4]
     views = ARGUMENTS[4:]
     for pattern, value in HOLDS:
-        print(f'cones: two more blocks hold {pattern.pattern} at {value}')
+        print(f'cones: three more blocks hold {pattern.pattern} at {value}')
     directions, blocks = read_lefs([v for v in views if v.endswith('.lef')])
     functions = read_liberty([v for v in views if not v.endswith('.lef')])
     print(f'cones: {len(functions)} cells with a function, {len(directions)} with pins')
@@ -607,6 +612,9 @@ def main():
             entry['inputs'][p] = clock_source(n) if p == 'CLK' else source(n)
         return {'net': net_name}
 
+    # Copy whole cones back to their leaves while this is set
+    whole = [False]
+
     # Take an input port from the buffer that the layout puts behind it, since a port must meet no
     # logic before its buffer
     placed_sinks = {}
@@ -639,15 +647,15 @@ def main():
         if net in copied:
             return {'net': copied[net]}
         key = new_cones.key(net)
-        if key in standing and trusted(key):
+        if key in standing and trusted(key) and not whole[0]:
             name, pin = standing[key]
             return {'inst': name, 'pin': pin}
-        for placed_net in rare.get(key, []):
+        for placed_net in ([] if whole[0] else rare.get(key, [])):
             if same_structure(net, placed_net):
                 return dict(zip(('inst', 'pin'), placed_cones.driver[placed_net]))
-        if key in made and trusted(key):
+        if key in made and trusted(key) and not whole[0]:
             return {'net': made[key]}
-        found = decompose(key, net) if trusted(key) else None
+        found = decompose(key, net) if trusted(key) and not whole[0] else None
         if found:
             master, first_source, second_source = found
             number = len(cells)
@@ -832,9 +840,6 @@ def main():
         old_net, new_net = descend(old_ends[end], new_ends[end])
         old_key = old_cones.key(old_net)
         new_key = new_cones.key(new_net)
-        pool = old_pool(old_net) + new_leaves(new_net)
-        new_source = source(new_net)
-        inverted = None
         roots = []
         for net, (name, pin) in placed_cones.driver.items():
             if placed_cones.boundary[name] or placed_cones.key(net) not in (old_key, MASK ^ old_key):
@@ -847,6 +852,34 @@ def main():
             roots.append(net)
         if not roots:
             raise SystemExit(f'cones: no layout net has the frozen function of {end[0]}/{end[1]}')
+
+        # Build the new function from nets that the substitution leaves as they are: none in the fan-out
+        # of a root, whose functions it changes
+        fanout = set()
+        frontier = list(roots)
+        while frontier:
+            net = frontier.pop()
+            if net in fanout:
+                continue
+            fanout.add(net)
+            for name, p in placed_sinks.get(net, []):
+                if placed_cones.boundary[name]:
+                    continue
+                cell = layout[name]
+                frontier.extend(placed.resolve(n) for q, n in placed.pins[name].items()
+                                if pin_direction(directions, cell, q) == 'OUTPUT')
+        for key, (name, pin) in list(standing.items()):
+            if placed.resolve(placed.pins[name][pin]) in fanout:
+                del standing[key]
+        for key in list(rare):
+            rare[key] = [net for net in rare[key] if net not in fanout]
+        # Copy the new function's whole cone back to its leaves: a match by patterns alone is too weak a
+        # footing for a net that every cone behind the roots reads
+        pool = old_pool(old_net) + new_leaves(new_net)
+        whole[0] = True
+        new_source = source(new_net)
+        whole[0] = False
+        inverted = None
         for net in sorted(roots):
             if placed_cones.key(net) == old_key:
                 found = new_source
@@ -889,8 +922,9 @@ def main():
     for name, pin in changed:
         pool = old_pool(old_ends[(name, pin)]) + new_leaves(new_ends[(name, pin)])
         where = f'{name}/{pin}' if name else pin
-        inner = changed_input(old_ends[(name, pin)], new_ends[(name, pin)])
-        rectified = None if inner else rectify(old_ends[(name, pin)], new_ends[(name, pin)])
+        whole[0] = any(pattern.fullmatch(where) for pattern in WHOLES)
+        inner = None if whole[0] else changed_input(old_ends[(name, pin)], new_ends[(name, pin)])
+        rectified = None if inner or whole[0] else rectify(old_ends[(name, pin)], new_ends[(name, pin)])
         if rectified:
             gate, gate_pin, found = rectified
             endpoints.append({'inst': gate, 'pin': gate_pin, 'source': found})
@@ -906,9 +940,10 @@ def main():
             endpoints.append({'port': pin, 'source': source(new_ends[(name, pin)])})
             print(f'cones: changed {where} <- {json.dumps(endpoints[-1]["source"])}')
 
-    for pattern in SUBSTITUTES:
+    whole[0] = False
+    for pattern in SUBSTITUTES + WHOLES:
         if not any(pattern.fullmatch(f'{name}/{pin}') for name, pin in all_changed):
-            raise SystemExit(f'cones: --substitute {pattern.pattern} matches no changed endpoint')
+            raise SystemExit(f'cones: the endpoint pattern {pattern.pattern} matches no changed endpoint')
     for name in added_flops:
         if name not in flop_nets:
             raise SystemExit(f'cones: register {name} drives no changed endpoint')

@@ -42,13 +42,15 @@ eco2-synth: $(ECO2_B)/synth/hacksaw_lsc.v
 .PHONY: eco2-synth
 
 # The patch against the first ECO: its synthesized netlist and its routed layout. The credit rule
-# differs only while the trailing link is in RUN and a pool holds one credit, so two pattern blocks
-# hold that link up. The new credit grant of RSP and DAT replaces the old one at its roots in the
+# differs only while the trailing link is in RUN, a pool holds one credit and no snoop response waits
+# for a slot, so three pattern blocks hold that link up and the ready list and readout stages empty. The new credit grant of RSP and DAT replaces the old one at its roots in the
 # layout, so that the pools and the trailing credit counters keep their gates: new cones behind them
 # follow the outbound port's late credit inputs and missed setup by up to 156 ps (runs eco2-4 to
-# eco2-10).
+# eco2-10). The cause between copies takes its whole new cone too: a copy built on pattern matches
+# was not equivalent (run eco2-19).
 ECO2_HOLDS := --tag 2_ --hold 'port:trail_linkactivereq=1' --hold 'leaf:.*u_trail_port\.u_link\.linkactiveack.*=0' \
-  --substitute 'u_trail_port\.u_(rsp|dat)_credit\.lcrdv.*/D'
+  --hold 'leaf:u_snoop\.u_readout\.(s[123]_valid|k[123]_valid|u_ready\.count).*/QN=1' \
+  --substitute 'u_trail_port\.u_(rsp|dat)_credit\.lcrdv.*/D' --whole 'u_snoop\.u_readout\.cause_crc_copies.*/D'
 $(ECO2_B)/patch.tcl: $(ECO2_B)/synth/hacksaw_lsc.v $(ECO_B)/synth/hacksaw_lsc.v $(ECO_B)/8_final.odb eco/cones.py eco/eco2.mk
 	python3 eco/cones.py $(ECO2_HOLDS) $(ECO_B)/synth/hacksaw_lsc.v $(ECO2_B)/synth/hacksaw_lsc.v $(ECO_B)/final.v $@ \
 	  $(ECO_LEFS) $(ECO_LIBS) > $(ECO2_B)/logs/1_cones.log 2>&1 || { tail -5 $(ECO2_B)/logs/1_cones.log; rm -f $@; exit 1; }

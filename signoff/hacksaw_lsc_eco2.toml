@@ -19,7 +19,7 @@ gds = "build/eco2/final.gds"
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO of the released top: the chip has placed the block, so nothing at its edge may move, and no start cell may move"
-# The gates whose endpoints took new cones and that drive nothing any more, as run eco2-17 swept them
+# The gates whose endpoints took new cones and that drive nothing any more, as run eco2-20 swept them
 # (make eco2-layout prints them): the old cones of the three handshakes' hold enables, of the status
 # word's hold inputs and settle count, of the trailing RSP and DAT credit grants, of the CRC macro's
 # read enable and of the CRC cause between copies. The clock tree gains two sinks, the status
@@ -34,10 +34,11 @@ except = [
   "_46285_", "_46286_", "_46287_", "_46288_", "_46289_", "_46290_", "_46292_", "_46293_",
   "_46295_", "_46296_", "_46298_", "_46300_", "_46302_", "_46304_", "_46306_", "_46308_",
   "_46310_", "_46312_", "_46314_", "_46316_", "_46318_", "_46320_", "_46322_", "_46324_",
-  "_46326_", "_46328_", "_46330_", "_46332_", "_54358_", "_54359_", "_54365_", "_54387_",
-  "_54388_", "_54389_", "_56048_", "_56049_", "_58063_", "_60766_", "_60767_", "eco_cell_12",
-  "eco_cell_13", "eco_cell_15", "eco_cell_16", "eco_cell_2", "eco_cell_3", "eco_cell_4",
-  "eco_cell_5", "eco_cell_6", "eco_cell_7", "eco_cell_8", "eco_cell_9", "hold13809", "hold13810",
+  "_46326_", "_46328_", "_46330_", "_46332_", "_54358_", "_54359_", "_54360_", "_54361_",
+  "_54362_", "_54363_", "_54364_", "_54365_", "_54387_", "_54388_", "_54389_", "_56048_",
+  "_56049_", "_58063_", "_60765_", "_60766_", "_60767_", "eco_cell_12", "eco_cell_13",
+  "eco_cell_15", "eco_cell_16", "eco_cell_2", "eco_cell_3", "eco_cell_4", "eco_cell_5",
+  "eco_cell_6", "eco_cell_7", "eco_cell_8", "eco_cell_9", "hold13809", "hold13810",
   "load_slew10434", "rebuffer12509", "rebuffer12696", "rebuffer3006", "rebuffer3008",
   "rebuffer490", "rebuffer500", "rebuffer505", "rebuffer5488", "rebuffer5489", "rebuffer5490",
   "rebuffer5491", "rebuffer5493", "rebuffer5494"
@@ -70,11 +71,11 @@ max = 0
 figure = "bench_max_line_accesses_quiet"
 max = 0
 
-# At most about twice the figures of run eco2-17
+# At most about twice the figures of run eco2-20
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 750
+max = 2000
