@@ -232,6 +232,16 @@ hold. Two RTL changes came after the freeze, each with its reason:
 
 ## Known limitations
 
+* Derivative `hacksaw_lsc_128` keeps release 1.2's function and release 1.3's layout: a snoop data
+  later arrival on an RSP first arrival of the other copy raises the CRC mismatch between copies
+  beside the header cause, its outbound receiver must grant at least two RSP and DAT credits (one
+  stops the channel with no fault), and a reset of one clock domain alone can tear a crossing word.
+  A new flow run with the second patch ended with 78 router violations, and the ECO on its layout
+  missed setup by 570.5 ps at SS (`runs/top_15_port_faults_eco.rst`, `signoff/pending`).
+* The second ECO adds 506 cells, most of them whole copies of the new trailing credit grants and of
+  the CRC cause between copies, because cones built on matches by random patterns failed the
+  equivalence check. Its two new settle registers are not on a scan chain.
+
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
   trailing one before the table decides on them. Gating the trailing read by a lookup of the entry's
@@ -252,9 +262,6 @@ hold. Two RTL changes came after the freeze, each with its reason:
   cycle: 32 entries cannot hold 120 cycles of responses. The derivative `hacksaw_lsc_128` carries one
   per cycle (section Derivative with 128 snoop entries); an SoC whose loop from a checked response to
   the next leading response on the same index takes L cycles gets 128/(126 + L) per cycle from it.
-* A receiver that grants a single RSP or DAT credit stops that channel, because one credit is kept for
-  ready snoop entries. The integration notes ask for at least two, and 14 DAT credits for full rate
-  with same-cycle pairs.
 * The top bench raises every fault cause. The readout CRC mismatch needs a line that changes inside the
   block, so the run `readout_crc` raises it only through one cell of line buffer macro 5 that the SRAM
   model holds stuck at one, at one row and one bit, in four ways in which a line is read out. The run
@@ -301,24 +308,26 @@ checks that the other tools are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the ECO and the derivative, where no taps are judged |
+| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the two ECOs and the derivative, where no taps are judged, and the handshake's unit bench on the released module |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
-| `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top and the ECO on it) and of the 128-entry derivative side by side; the sign-off runs of the frozen top, the ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`) |
+| `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top, the first ECO on it and the second ECO on that) and of the 128-entry derivative side by side; the sign-off runs of the second ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`). `make signoff-earlier` signs off the frozen top and the first ECO |
 | `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the release 1.2 patch, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
 | `make d128-checks`, `make d128-handoff` | the own checks on the derivative's databases (floorplan check on the placed one), and its hand-off views in `build/d128/handoff` |
 | `make d128-select STAGE=3_place` | the slack of the derivative's 128-way selects and long one-cycle paths at one stage (`flow/hacksaw_lsc_128/select_paths.tcl`) |
 | `make d128-feeds`, `make d128-pin-table` | the derivative's feed points (written to `signoff/hacksaw_lsc_128.feeds.toml`) and its pin table for the integration notes |
 | `make drc-union DRC_GDS=... DRC_RUNS="..."` | the windows of a layout that passing sign-off DRC draws judged together (`scripts/drc_union.py`; it judges no rule) |
 | `make eco-src`, `make eco-layout` | the patched copy of `rtl/`, `tb/` and `sim/` in `build/eco/src`, and the functional ECO on the frozen top's routed database |
+| `make eco2-src`, `make eco2-layout` | the second patch (`eco/port_faults.patch`) applied to the first ECO's copy in `build/eco2/src`, and the second ECO on the first ECO's routed database in `build/eco2`, the released layout; `make eco2-gds eco2-views eco2-image eco2-cells-image` give its GDS, views and pictures |
 | `make eco-cells-image` | the picture of the cells that the ECO added and removed (`eco/eco_cells_image.py`), `runs/hacksaw_lsc_eco_cells.png` |
 | `make eco-windows ECO_DRC_RUNS="DIR ..."` | the DRC windows where the ECO's GDS differs from the frozen top's, and which of them the sign-off DRC runs whose `drc` folders are given drew (`eco/eco_windows.py`; it judges no rule) |
 | `make eco-lookup` | the timing of an entry state lookup on the line buffer's read enable (`build/eco/reports/lookup.rpt`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
 | `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4, and make-signoff-5 drew the same bytes |
 | `tb/unit/snoop.sh` | the snoop table's unit bench at 64, 32 and 128 entries |
+| `tb/unit/handshake.sh MODULE.sv` | the clock-crossing handshake's unit bench, with each held bit on its own delay and the source reset swept across the destination's load; it fails on `rtl/lsc_cdc_handshake.sv` and passes on the released module in `build/eco2/src` |
 
 The documents are in `doc/`: the specification with its floorplan and clocking, the interface, the
 integration notes, the design review, the test plan, the models and the BIST and scan description.
