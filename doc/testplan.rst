@@ -169,10 +169,12 @@ The last column refers to the design review, section Review of the plan
    * - latency
      - Single flits without contention: ordered REQ and DAT at zero skew, and
        RSP and snoop data with the trailing copy 3 cycles later, in the same
-       cycle and 1, 2 and 3 cycles earlier. A response leaves within 6 cycles when the
-       trailing copy is later or both copies send an RSP in one cycle, and
-       within 7 otherwise, which includes snoop data that both copies send in
-       one cycle. Then 200 ordered flits at zero skew.
+       cycle and 1, 2 and 3 cycles earlier. A response leaves within 6 cycles
+       when the trailing copy is later or both copies send an RSP in one
+       cycle, and within 7 otherwise, which includes snoop data that both
+       copies send in one cycle. Then 200 ordered flits at zero skew, and the
+       snoop responses 1 and 2 cycles earlier again with three outbound
+       credits per channel, so that the trailing copy holds two of them.
      - R6
    * - faults
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
@@ -187,7 +189,8 @@ The last column refers to the design review, section Review of the plan
        ``FAULT_COUNT``. After each fault both copies send 20 more flits per
        channel and the leading copy alone sends 148 REQ and DAT flits, past
        the FIFO depth: all are accepted and none leaves. Then a masked cause,
-       and its clear by a write of one. Then a SnpResp from one copy and a
+       its clear by a write of one, and the same cause 40 cycles later, which
+       must read back as one. Then a SnpResp from one copy and a
        SnpRespData with the same TxnID from the other, RSP first, DAT first
        and in one cycle, with either copy sending the SnpResp, each once
        with the snoop check causes masked (``FAULT_STATUS`` must read the

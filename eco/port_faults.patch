@@ -299,7 +299,7 @@ diff -ruN a/tb/lsc_tb_copy.sv b/tb/lsc_tb_copy.sv
              fail($sformatf("%s copy holds %0d %s credits", copy_name(COPY), credit_count[channel],
 diff -ruN a/tb/lsc_tb_tests.svh b/tb/lsc_tb_tests.svh
 --- a/tb/lsc_tb_tests.svh	2026-12-23 21:12:32.257333454 +0000
-+++ b/tb/lsc_tb_tests.svh	2026-12-24 00:32:13.826051446 +0000
++++ b/tb/lsc_tb_tests.svh	2026-12-24 01:47:27.803256755 +0000
 @@ -1,11 +1,8 @@
  // Hacksaw-LSC bench runs
  
@@ -332,7 +332,39 @@ diff -ruN a/tb/lsc_tb_tests.svh b/tb/lsc_tb_tests.svh
      for (int channel = 1; channel < 3; channel++) begin
        foreach (offsets[k]) begin
          automatic int seq = next_seq++;
-@@ -311,9 +309,65 @@
+@@ -168,6 +166,31 @@
+     wait_drain(800, "latency");
+     note($sformatf("continuous ordered latency %0d to %0d", u_model.ordered_latency_min, u_model.ordered_latency_max));
+     if (u_model.ordered_latency_max > ordered_worst) ordered_worst = u_model.ordered_latency_max;
++
++    // Check a leading copy 1 and 2 cycles behind again with three outbound credits per channel, so
++    // that the trailing copy holds two of them and the pool keeps the third
++    reset_core(8);
++    set_receiver(3, 1, 1);
++    links_up();
++    for (int channel = 1; channel < 3; channel++) begin
++      for (int offset = -2; offset <= -1; offset++) begin
++        automatic int seq = next_seq++;
++        automatic logic [TXNID_W-1:0] txnid = take_snoop_txnid();
++        automatic flit_t value = (channel == CH_RSP) ? make_rsp(seq, txnid) : make_snoop_data(seq, txnid);
++        automatic longint at = cycle + 6;
++        automatic longint pairs = u_model.snoop_pairs;
++        automatic longint start = cycle;
++        offer_pair(channel, value, value, at, at + offset);
++        wait_drain(100, "latency");
++        while (u_model.snoop_pairs == pairs && cycle - start < 100) step(1);
++        if (u_model.snoop_pairs == pairs) fail($sformatf("latency: %s snoop response never left", channel_name(channel)));
++        note($sformatf("%s snoop at three credits, trailing %0d cycles after leading: %0d cycles after the later copy",
++                       channel_name(channel), offset, u_model.snoop_latency_last));
++        if (u_model.snoop_latency_last > 7) fail($sformatf("latency: %s snoop latency %0d at three credits, limit 7",
++                                                          channel_name(channel), u_model.snoop_latency_last));
++        if (u_model.snoop_latency_last > snoop_worst) snoop_worst = u_model.snoop_latency_last;
++      end
++    end
+     $display("FIGURE ordered_latency_cycles %0d", ordered_worst);
+     $display("FIGURE snoop_latency_cycles %0d", snoop_worst);
+     expect_no_fault("latency");
+@@ -311,9 +334,65 @@
      end
    endtask
  
@@ -398,24 +430,34 @@ diff -ruN a/tb/lsc_tb_tests.svh b/tb/lsc_tb_tests.svh
      flit_t value;
      logic [31:0] status;
      links_up();
-@@ -411,6 +465,16 @@
+@@ -410,7 +489,26 @@
+     write_register(REG_FAULT_STATUS, 1 << CAUSE_PROTOCOL);
      u_model.clear_causes(1 << CAUSE_PROTOCOL);
      check_status("status cleared by write one");
-     write_control(REG_CTRL, 0);
++
++    // Raise the masked cause again well after the clear: it must read back as one
++    step(40);
++    value = make_rsp(next_seq++, take_snoop_txnid());
++    value[RSP_OPCODE_LSB +: RSP_OPCODE_W] = 5'h1F;
++    offer(TRAIL, CH_RSP, value, cycle + 2);
++    wait_drain(200, "masked protocol error again");
++    step(100);
++    check_status("masked protocol error after its clear");
++    write_control(REG_CTRL, 0);
 +
 +    // Pair one TxnID across RSP and DAT in every order, first with the snoop check causes masked
 +    write_control(REG_CTRL, SNOOP_CHECKS);
 +    for (int copy = LEAD; copy <= TRAIL; copy++) begin
 +      foreach (cross_offsets[k]) cross_channel_case(copy, cross_offsets[k], 1);
 +    end
-+    write_control(REG_CTRL, 0);
+     write_control(REG_CTRL, 0);
 +    for (int copy = LEAD; copy <= TRAIL; copy++) begin
 +      foreach (cross_offsets[k]) cross_channel_case(copy, cross_offsets[k], 0);
 +    end
      note("causes 4 (readout CRC) and 10 (BIST) need a faulty macro, which the readout_crc and bist runs give");
    endtask
  
-@@ -1033,33 +1097,21 @@
+@@ -1033,33 +1131,21 @@
      expect_no_fault("snoop_cases");
    endtask
  
@@ -459,7 +501,7 @@ diff -ruN a/tb/lsc_tb_tests.svh b/tb/lsc_tb_tests.svh
      links_up();
      at = cycle + 4;
      seq0 = next_seq;
-@@ -1077,8 +1129,107 @@
+@@ -1077,8 +1163,107 @@
      for (int i = 0; i < 140; i++) begin
        offer(TRAIL, CH_DAT, make_write(seq0 + i, TXNID_W'(seq0 + i)), at + 162 + i);
      end
