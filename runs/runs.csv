@@ -107,3 +107,15 @@ make-signoff-11-d128,hacksaw_lsc_128,signoff,12.4,,8.7,,0,,"make-signoff-11 deri
 drc-union-eco,hacksaw_lsc-eco,signoff (drc),,,,,,,"make drc-union-eco at 336fa67: 405 of 405 windows judged by the ECO's 33 passing draws (make-signoff-11's default, seeds 2 to 21 and twelve chosen seeds)"
 drc-union-d128,hacksaw_lsc_128,signoff (drc),,,,,,,"make drc-union-d128 at 336fa67: 448 of 448 windows judged by 20 passing draws (make-signoff-11's default, seeds 2, 3 and seventeen chosen seeds)"
 ci-336fa67,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 11 of 11 in 434 s"
+ci-a7be50a,all,ci,,,,,,,".ci/run in a fresh clone, empty HOME: 16 of 16 in 757 s (steps eco2-function, eco2-handshake and early-eco2 among them)"
+eco2-4,hacksaw_lsc-eco2,eco (flow timing),-156.5,,6.5,,0,,"held patterns, new pool and credit cones behind the frozen logic; missed setup on the outbound credit inputs"
+eco2-7,hacksaw_lsc-eco2,eco (flow timing),-100.1,,6.0,,0,,"whole cones of every pool and credit counter bit"
+eco2-12,hacksaw_lsc-eco2,eco (flow timing),15.0,,5.7,,0,,"credit grants substituted at their roots; equiv passed on its successors eco2-13 and eco2-15"
+eco2-17,hacksaw_lsc-eco2,eco (flow timing),15.7,,6.5,,0,,"with the trail_holds term; sign-off equiv failed on the DAT credit, the DAT pool and the cause between copies"
+eco2-20,hacksaw_lsc-eco2,eco (flow timing),15.5,,6.5,,0,,"substituted grants and the cause between copies copied whole; 506 cells added, 113 swept, 0 moved or resized"
+hacksaw_lsc_eco2-20,hacksaw_lsc-eco2,signoff,17.2,,6.0,,0,10201.2,"SIGNOFF PASS, 30 checks, with --record; mutants 90.0%, control 95.0%; IR 2.12%; power 233.9 mW"
+d128-new-2,hacksaw_lsc_128,route,,,,2154,78,,"new flow run with eco/port_faults.patch: 78 router violations left, extraction stopped on 48 shorts"
+d128eco-2,hacksaw_lsc_128,eco (flow timing),-570.5,,8.7,,0,,"the second ECO on release 1.3's derivative layout: trailing RSP credit grant through the 128-entry reserve tree behind trail_linkactivereq"
+lsc_crc-1.4,lsc_crc,signoff,63.8,,15.0,,0,441.3,"sign-off of lsc_crc in the build of hacksaw_lsc_eco2-20: SIGNOFF PASS, 27 checks; DEF equal to release 1.3's (0cf0ddbb...)"
+checks-eco2-20,hacksaw_lsc-eco2,checks,10.9,,6.5,,,,"make -k checks 10 of 10 and make handoff four checks pass on run eco2-20's layout (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF)"
+eco2-mutants22,hacksaw_lsc-eco2,signoff (mutants),,,,,,,"--only mutants at 4beb914: 28 of 30 (93.3%), control 95.0%; mutant 7 killed by the latency check at three credits; control 104 survives"

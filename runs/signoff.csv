@@ -63,6 +63,39 @@ hacksaw_lsc-eco,setup_slack_ns,0.017263
 hacksaw_lsc-eco,synth_cells,38821
 hacksaw_lsc-eco,timed_endpoints,112975
 hacksaw_lsc-eco,wire_length_um,994565
+hacksaw_lsc-eco2,bench_bist_cycles,1288
+hacksaw_lsc-eco2,bench_crc_reads_rsp,0
+hacksaw_lsc-eco2,bench_cycles,2163
+hacksaw_lsc-eco2,bench_dat_per_kcycle,1000
+hacksaw_lsc-eco2,bench_dat_per_kcycle_skew120,1000
+hacksaw_lsc-eco2,bench_fill_cycles_checked,228
+hacksaw_lsc-eco2,bench_fill_latency_cycles,2
+hacksaw_lsc-eco2,bench_line_accesses_quiet,0
+hacksaw_lsc-eco2,bench_max_skew_register,20
+hacksaw_lsc-eco2,bench_most_credits_held,15
+hacksaw_lsc-eco2,bench_ordered_latency_cycles,6
+hacksaw_lsc-eco2,bench_req_per_kcycle,1000
+hacksaw_lsc-eco2,bench_req_per_kcycle_skew120,1000
+hacksaw_lsc-eco2,bench_rsp_per_kcycle,1000
+hacksaw_lsc-eco2,bench_snoop_dat_per_kcycle_skew0,1000
+hacksaw_lsc-eco2,bench_snoop_dat_per_kcycle_skew1,1000
+hacksaw_lsc-eco2,bench_snoop_latency_cycles,7
+hacksaw_lsc-eco2,bench_snoop_rate_skew120_per_kcycle,257
+hacksaw_lsc-eco2,bench_snoop_rsp_per_kcycle_skew0,1000
+hacksaw_lsc-eco2,bench_snoop_rsp_per_kcycle_skew1,1000
+hacksaw_lsc-eco2,cell_area_um2,10201.2
+hacksaw_lsc-eco2,core_area_um2,37418.2
+hacksaw_lsc-eco2,die_area_um2,38294.8
+hacksaw_lsc-eco2,excepted_endpoints,756
+hacksaw_lsc-eco2,exceptions,15
+hacksaw_lsc-eco2,hold_slack_ns,0.005981
+hacksaw_lsc-eco2,max_delays_ns,10.943
+hacksaw_lsc-eco2,period_ns,0.943
+hacksaw_lsc-eco2,power_mw,233.88
+hacksaw_lsc-eco2,setup_slack_ns,0.017188
+hacksaw_lsc-eco2,synth_cells,38856
+hacksaw_lsc-eco2,timed_endpoints,112981
+hacksaw_lsc-eco2,wire_length_um,1.00273e+06
 hacksaw_lsc_128,bench_bist_cycles,1288
 hacksaw_lsc_128,bench_crc_reads_rsp,0
 hacksaw_lsc_128,bench_cycles,2224

@@ -30,6 +30,16 @@ beside the readout in the band east of the FIFO columns. Its routed picture is
 
 ## Status
 
+**Release 1.4 mends three faults of the released function as a second functional ECO on the layout
+of release 1.2, and the changed layout `hacksaw_lsc-eco2` is signed off: SIGNOFF PASS, 30 checks
+(run hacksaw_lsc_eco2-20 at commit 6fe0ae2, `signoff/hacksaw_lsc_eco2.toml`).** A snoop data later
+arrival on the other copy's RSP first arrival now raises the snoop header mismatch alone, an
+outbound receiver that grants a single credit on any channel carries traffic, and a reset of one
+clock domain alone no longer tears a word that crosses to the other (`eco/port_faults.patch`,
+`runs/top_15_port_faults_eco.rst`). The derivative `hacksaw_lsc_128` does not have these mends yet,
+and no single `make signoff` from a fresh clone has run at this release: both are open in
+`signoff/pending` (section Release 1.4 below).
+
 **Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
 and signed off with the released block in one run: `make signoff` with `--release` from a fresh
 clone (run make-signoff-11, commit bd74c87) gave SIGNOFF PASS for `lsc_crc`, the frozen top, the ECO
@@ -75,6 +85,41 @@ Release 1.1 stays signed off at both levels: one `make signoff` from a fresh clo
 make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS for `lsc_crc` and
 `hacksaw_lsc`, and `--release` passed on both (run release-3). Make-signoff-6 rebuilt it from
 release 1.2's clone with the same figures: its sign-off record check passed on every figure.
+
+## Release 1.4: second functional ECO of the released layout
+
+`eco/port_faults.patch` applies on top of `eco/snoop_access.patch` to a copy of `rtl/`, `tb/` and
+`sim/` (`make eco2-src`), and `make eco2-layout` changes the first ECO's routed database, which is
+release 1.2's layout, in `build/eco2`. `rtl/`, the frozen top's scripts and the first ECO are
+unchanged, and the first ECO's final DEF is still d2b7924f...4fa176a30. The mends, the tests that
+fail on the released function and pass on the patched one, and the ECO's runs are in
+`runs/top_15_port_faults_eco.rst`.
+
+![Cells that the second ECO added and removed](runs/hacksaw_lsc_eco2_cells.png)
+
+The second ECO's cells in red and the gates that it swept in blue (`make eco2-cells-image`, run
+eco2-20). Its routed picture is `runs/hacksaw_lsc_eco2.png`.
+
+| target (specification) | limit | `hacksaw_lsc-eco2` measured | commit, run | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: frozen 7 of 7 (no start cell moved or resized), equiv and rtl, goals, bench 16 of 16, gatesim 24 of 24, drc (default draw), lvs. Commit 4beb914 adds two bench checks after it: bench 16 of 16 again (run eco2-bench22, `--only bench`) and mutants as below; no other check reads the bench | 6fe0ae2, hacksaw_lsc_eco2-20 (a run with `--record`, which wrote its rows of `runs/signoff.csv`) | met |
+| setup, func and bist | no negative slack at 0.943 ns | SS +17.2 ps, TT +127.9 ps, FF +188.5 ps; shift SS +688.0 ps | 6fe0ae2, hacksaw_lsc_eco2-20 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +6.0 ps, TT +10.1 ps, SS +18.1 ps in every mode | 6fe0ae2, hacksaw_lsc_eco2-20 | met |
+| a cross-channel snoop pair | snoop header mismatch alone | `FAULT_STATUS` 0x004 with `CTRL` 0x01C and `FAULT_COUNT` 1 unmasked, in all six orders (run faults) | 6fe0ae2, hacksaw_lsc_eco2-20 bench | met |
+| a receiver with one credit per channel | every flit leaves | 20 REQ, 20 write data, 6 SnpResp and 6 SnpRespData from each copy leave (run credits); snoop_cases and resets run at one credit per channel | 6fe0ae2, hacksaw_lsc_eco2-20 bench | met |
+| a source reset of one domain alone | no torn crossing word | unit bench: 3,908 trials, 36,704 loads, none torn, none settling, held word never changed while unacknowledged | a7be50a, CI step eco2-handshake | met |
+| throughput, snoop rates, latencies | as released, at 13 or more credits | every bench figure equals the first ECO's recorded rows; snoop latency 7 cycles with the leading copy 1 to 3 cycles behind | 6fe0ae2, hacksaw_lsc_eco2-20 bench | met |
+| ECO size | goals of the configuration | 506 cells added (at most 1,000), 113 removed, 1,771 nets rerouted in sign-off's count (at most 2,000) | 6fe0ae2, hacksaw_lsc_eco2-20 | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 2.12% | 6fe0ae2, hacksaw_lsc_eco2-20 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 233.9 mW at TT | 6fe0ae2, hacksaw_lsc_eco2-20 | estimate |
+| mutants | 85% of 30, 70% of control | 90.0%, control 95.0% in the sign-off run; 93.3% (28 of 30, survivors 13 and 28 as on the released RTL), control 95.0% with the latency check at three credits | 6fe0ae2, hacksaw_lsc_eco2-20; 4beb914, eco2-mutants22 (`--only mutants`) | met |
+| own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +10.9 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,702 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF) | 6fe0ae2, checks-eco2-20 (in the sign-off run's build) | met |
+| CI | every step passes | 16 of 16 in a fresh clone with an empty HOME, 757 s | a7be50a, ci-a7be50a | met |
+
+Open (`signoff/pending`): the derivative keeps release 1.2's function (a new flow run ended with 78
+router violations, and the same ECO on its layout missed setup by 570.5 ps at SS); no `make
+signoff` from a fresh clone has run at this release; the second ECO's GDS differs from release
+1.2's in 176 of 405 DRC windows, and only its sign-off run's default draw has judged them.
 
 ## Release 1.3: the 128-entry derivative
 
@@ -142,6 +187,7 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
+| 1.4 | RELEASE_COMMIT, built as 6fe0ae2 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative not yet patched | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
 Each release is named by its commit. Release 1.3 is commit f4cfe60, which records make-signoff-11
@@ -241,6 +287,12 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * The second ECO adds 506 cells, most of them whole copies of the new trailing credit grants and of
   the CRC cause between copies, because cones built on matches by random patterns failed the
   equivalence check. Its two new settle registers are not on a scan chain.
+* Control mutant 104 of the second ECO's RTL survives: the clear handshake's settle count stuck, so
+  that no clear would reach the core. The faults run raises a cleared cause again and checks that it
+  reads back as one, but the mutant still survives (run eco2-mutants22), and why is not yet known.
+* The derivative's sign-off in this release's dev build passed 28 checks and failed levels and
+  record, because `lsc_crc`'s own run was started beside it and was not there when it began; its
+  layout is release 1.3's byte for byte (DEF 9d8f33ad...), which make-signoff-11 signed off.
 
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
