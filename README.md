@@ -187,10 +187,12 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
-| 1.4 | RELEASE_COMMIT, built as 6fe0ae2 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative not yet patched | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`) |
+| 1.4 | d342140, built as 6fe0ae2 and 4beb914 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative not yet patched | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
-Each release is named by its commit. Release 1.3 is commit f4cfe60, which records make-signoff-11
+Each release is named by its commit. Release 1.4 is commit d342140, which records the sign-off run
+hacksaw_lsc_eco2-20 of the layout and configuration of commit 6fe0ae2; commit 4beb914 adds only two
+bench checks (run eco2-bench22 and eco2-mutants22). Release 1.3 is commit f4cfe60, which records make-signoff-11
 and the two DRC unions; its design, flow and sign-off files are those of commit bd74c87, which
 make-signoff-11 built (336fa67 adds only the draw and union targets). Release 1.2 is commit 989a12a, which records make-signoff-8 and
 release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
