@@ -85,7 +85,7 @@ eco2-20     whole cones of the grants and the cause between copies setup +15.5 p
 ==========  =====================================================  =================================
 
 Run eco2-20 (commit 6fe0ae2): 506 cells added, 113 swept, 0 start cells moved or resized,
-988 nets rerouted. From ``build/eco2/reports/eco.rpt``::
+988 nets rerouted, final DEF sha256 55c0106e.... From ``build/eco2/reports/eco.rpt``::
 
                                     before      after
    setup, slow corner (ps)            15.7       15.5
