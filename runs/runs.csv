@@ -119,3 +119,4 @@ d128eco-2,hacksaw_lsc_128,eco (flow timing),-570.5,,8.7,,0,,"the second ECO on r
 lsc_crc-1.4,lsc_crc,signoff,63.8,,15.0,,0,441.3,"sign-off of lsc_crc in the build of hacksaw_lsc_eco2-20: SIGNOFF PASS, 27 checks; DEF equal to release 1.3's (0cf0ddbb...)"
 checks-eco2-20,hacksaw_lsc-eco2,checks,10.9,,6.5,,,,"make -k checks 10 of 10 and make handoff four checks pass on run eco2-20's layout (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF)"
 eco2-mutants22,hacksaw_lsc-eco2,signoff (mutants),,,,,,,"--only mutants at 4beb914: 28 of 30 (93.3%), control 95.0%; mutant 7 killed by the latency check at three credits; control 104 survives"
+hacksaw_lsc_128-1.4,hacksaw_lsc_128,signoff,,,,,0,,"configuration of d342140 on release 1.3's layout (DEF 9d8f33ad...): SIGNOFF PASS, 30 checks"

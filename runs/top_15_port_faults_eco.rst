@@ -158,5 +158,7 @@ patch were tried and neither is done:
   tree, behind the trailing link request's 515 ps of input delay, missed setup by 570.5 ps at SS
   in the flow's timing.
 
-It stays a listed miss in ``signoff/pending``. The specification and the integration notes say which
+Its sign-off with this release's configuration (the three handshake waiver reasons now state the
+fault) on release 1.3's layout, run hacksaw_lsc_128-1.4 in the same build after lsc_crc's run, gave
+SIGNOFF PASS with 30 checks. The missing patch stays a listed miss in ``signoff/pending``. The specification and the integration notes say which
 rules do not hold for it.

@@ -292,9 +292,10 @@ hold. Two RTL changes came after the freeze, each with its reason:
 * Control mutant 104 of the second ECO's RTL survives: the clear handshake's settle count stuck, so
   that no clear would reach the core. The faults run raises a cleared cause again and checks that it
   reads back as one, but the mutant still survives (run eco2-mutants22), and why is not yet known.
-* The derivative's sign-off in this release's dev build passed 28 checks and failed levels and
-  record, because `lsc_crc`'s own run was started beside it and was not there when it began; its
-  layout is release 1.3's byte for byte (DEF 9d8f33ad...), which make-signoff-11 signed off.
+* The derivative's first sign-off in this release's dev build failed levels and record, because
+  `lsc_crc`'s own run was started beside it; run again after it (run hacksaw_lsc_128-1.4, with the
+  configuration of commit d342140 and release 1.3's layout, DEF 9d8f33ad...), it gave SIGNOFF PASS
+  with 30 checks.
 
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
