@@ -92,15 +92,15 @@ reason = "rst_n is asserted asynchronously and released through the two-flop res
 scheme = "qualified"
 from = ["u_ahb_regs.u_ctrl_handshake.hold"]
 to = ["u_ahb_regs.fault_mask", "u_ahb_regs.skew_limit", "u_ahb_regs.snoop_timeout"]
-reason = "the control word is loaded only on the synchronized request and held stable while its request is pending, except at the first hclk edge of a reset of hclk alone, which sets it to its reset value and can tear a word that the core is taking; the second ECO (eco/port_faults.patch) mends this in the released block"
+reason = "the control word is held stable while its request is unacknowledged, also through a reset of hclk alone, which changes neither the held word nor its clock enable, and the core loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_clear_handshake.hold"]
 to = ["u_ahb_regs.clear_pulse"]
-reason = "the clear bits are taken only on the synchronized request and held stable while their request is pending, except at the first hclk edge of a reset of hclk alone, which clears them and can tear a clear that the core is taking; the second ECO (eco/port_faults.patch) mends this in the released block"
+reason = "the clear bits are held stable while their request is unacknowledged, also through a reset of hclk alone, which changes neither the held bits nor their clock enable, and the core takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_status_handshake.hold"]
-reason = "the status word is loaded into the hclk mirror only on the synchronized request and held stable while its request is pending, except at the first clk edge of a reset of clk alone, which clears it and can tear a word that the mirror is taking; the second ECO (eco/port_faults.patch) mends this in the released block"
+reason = "the status word is held stable while its request is unacknowledged, also through a reset of clk alone, after which no word is launched for 15 clk cycles, so that a request in flight is taken and acknowledged first, and the hclk mirror loads it only on the synchronized request"

@@ -103,5 +103,24 @@ for {set round 1} {$slew_misses && $round <= 2} {incr round} {
     lassign [eco_measure sized_$round] setup_slack hold_slack slew_misses cap_misses
 }
 
+# Repair setup again on the extracted wires
+# repair_design's buffers are placed and sized on estimated routes. Routed round the SRAMs, a
+# buffer's net into a CRC block's data pin can come out long enough to slow the pin's edge, and
+# the block's setup time grows with that slew: on the first layout with the second patch a lead
+# data path into u_crc_lead read +4.9 ps before this stage and -16.8 ps after its repair. The
+# rounds below repair setup with the extracted wires of every net that did not change, to the
+# same margin. Two rounds at most.
+for {set round 1} {$setup_slack < $setup_margin && $round <= 2} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $flow(hold_margin)
+    repair_bist_hold
+    detailed_placement
+    global_route -end_incremental
+    eco_route
+    lassign [eco_measure setup_$round] setup_slack hold_slack slew_misses cap_misses
+}
+
 source $flow_lib/fill.tcl
 global_connect

@@ -163,7 +163,12 @@ proc place_crc {name x y orientation} {
     set y [expr {$core_y + [snap [expr {$y - $core_y}] $row_height]}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
-set crc_x [expr {$core_x + $crc_gap}]
+# u_crc_lead and u_crc_trail stand flush with the core's west edge, which leaves two gaps
+# (4.32 um) between each of them and the first FIFO column. The nets between the north and south
+# bands and the strip between the two blocks pass there, round the blocks' east corners: with
+# one gap and the netlist of the second functional ECO, global routing asked up to 138% of the
+# tracks near u_crc_lead's south-east corner and failed.
+set crc_x $core_x
 set crc_band 20.0
 place_crc u_crc_lead $crc_x [expr {$core_top - $crc_band - $crc_height}] R0
 place_crc u_crc_trail $crc_x [expr {$core_y + $crc_band}] MX
