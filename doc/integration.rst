@@ -429,11 +429,11 @@ Derivative with 128 snoop entries
 is still ``hacksaw_lsc``, with the same ports, budgets, clocks, modes,
 registers, number of scan chains and latencies, so everything above holds for
 it except the outline, the pin coordinates, the snoop transaction IDs and the
-snoop rate, which this section gives, and the outbound credits. The derivative
-has the function of release 1.2, without the mends of the released block's
-second ECO, so its outbound receiver must grant at least 2 credits on RSP and
-on DAT: with one, that channel stops with no fault raised. The pin coordinates come from the trial
-layout in ``build/d128``, whose floorplan and placement are run d128-place-1.
+snoop rate, which this section gives. The derivative has the function of
+release 1.4, both functional ECOs of the released block included, so a
+receiver that grants one credit on any channel carries its traffic. The pin
+coordinates come from the derivative's layout in ``build/d128``; the layouts
+of releases 1.3 and 1.4 place every pin at the same point.
 The derivative's sign-off figures, IR drop included, are in the README's
 targets table.
 
@@ -443,7 +443,7 @@ Outline and pins of the derivative
 The derivative is a hard macro of 270.486 x 151.2 um (40,897 um2), with the
 long edges north and south, in place of 261.684 x 146.34 um. The pin groups
 stay on their edges and layers, and the orientations of `Placement`_ apply
-unchanged. The table gives the pins of the trial layout by group. Positions
+unchanged. The table gives the pins of the derivative's layout by group. Positions
 are pin centres in um from the die's south-west corner, along the edge: x on
 the north and south edges, y on the east and west edges.
 
@@ -531,8 +531,8 @@ drop share still assumes 2 mW for each.
 Credits at 128 entries
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The credit requirements of `Links and credits`_ hold unchanged: at least 2
-credits on RSP and DAT, 13 per channel for one flit per cycle, 14 on DAT for
+The credit requirements of `Links and credits`_ hold unchanged: at least 1
+credit per channel, 13 per channel for one flit per cycle, 14 on DAT for
 same-cycle snoop data pairs, and at most 15 outstanding per channel. An entry
 that waits for its partner holds no credit, because a leading first arrival
 returns its credit at the port register and a trailing one returns its

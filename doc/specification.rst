@@ -1320,23 +1320,16 @@ also covers the macro rows. Inside ``lsc_crc`` the sign-off IR check measured
 Derivative with 128 snoop entries
 ---------------------------------
 
-``hacksaw_lsc_128`` is the function of release 1.2 with ``SNOOP_ENTRIES`` set
+``hacksaw_lsc_128`` is the released function with ``SNOOP_ENTRIES`` set
 to 128, laid out in its own outline, with a sign-off configuration of its own
-(``signoff/hacksaw_lsc_128.toml``). Its source
-is ``rtl/`` with the functional ECO of release 1.2 applied and the package's
-``SNOOP_ENTRIES`` set to 128, which ``make d128-src`` writes to
+(``signoff/hacksaw_lsc_128.toml``). Its source is ``rtl/`` with the two
+functional ECOs of the released block applied, ``eco/snoop_access.patch``
+(release 1.2) and then ``eco/port_faults.patch`` (release 1.4), and the
+package's ``SNOOP_ENTRIES`` set to 128, which ``make d128-src`` writes to
 ``build/d128/src``. Its flow is ``flow/hacksaw_lsc_128/``. The released block
-of 32 entries, its frozen top and its ECO stay exactly as they are.
-
-The derivative does not yet have the second functional ECO of the released
-block (``eco/port_faults.patch``). Until it does, three rules of this
-specification do not hold for it. A snoop data later arrival whose entry holds
-the other copy's RSP first arrival raises the CRC mismatch between copies
-beside the snoop header mismatch. It keeps one RSP and one DAT credit as a
-fixed reserve, so its outbound receiver must grant at least two credits on RSP
-and on DAT, and a single credit stops that channel with no fault raised. A
-reset of one clock domain alone can change a handshake's held word while the
-other domain takes it.
+of 32 entries, its frozen top and its ECOs stay exactly as they are. Every
+rule of this specification holds for the derivative, except where this
+section gives its own figure.
 
 The figures in this section come from two runs of the derivative: its first
 synthesis (run d128-synth-1, with the script and settings of the released

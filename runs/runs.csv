@@ -120,3 +120,9 @@ lsc_crc-1.4,lsc_crc,signoff,63.8,,15.0,,0,441.3,"sign-off of lsc_crc in the buil
 checks-eco2-20,hacksaw_lsc-eco2,checks,10.9,,6.5,,,,"make -k checks 10 of 10 and make handoff four checks pass on run eco2-20's layout (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF)"
 eco2-mutants22,hacksaw_lsc-eco2,signoff (mutants),,,,,,,"--only mutants at 4beb914: 28 of 30 (93.3%), control 95.0%; mutant 7 killed by the latency check at three credits; control 104 survives"
 hacksaw_lsc_128-1.4,hacksaw_lsc_128,signoff,,,,,0,,"configuration of d342140 on release 1.3's layout (DEF 9d8f33ad...): SIGNOFF PASS, 30 checks"
+d128-new-3,hacksaw_lsc_128,global route,-18.8,,,14451,,,"both patches, release 1.3's floorplan: GRT-0232 after the stage's repair (16,711 tracks); up to 133% near (58.1, 103.7) um"
+d128-new-4,hacksaw_lsc_128,global route,-18.8,,,14451,,,"d128-new-3 with the stage's placement routability-driven in full: same placement, same failure"
+d128-new-5,hacksaw_lsc_128,global route,-9.1,,,13007,,,"d128-new-3 at placement density 0.54: failed global route, up to 139% near (54.7, 128.8) um"
+d128-new-6,hacksaw_lsc_128,final,19.0,0.0,5.6,8567,0,23401.8,"FIFO columns 3.24 um east: routed clean; routed repair -16.8 ps until two setup rounds on extracted wires; copies' pins moved 3.26 um, not kept"
+d128-new-7,hacksaw_lsc_128,final,19.7,0.0,9.3,4943,0,22988.7,"u_crc_lead and u_crc_trail at the core's west edge, pins unchanged: kept (DEF b96d70a9...)"
+hacksaw_lsc_128-7,hacksaw_lsc_128,signoff,21.3,,9.7,,0,12610,"commit 5362092 on d128-new-7: SIGNOFF PASS, 29 checks; d128-checks 10 of 10, d128-handoff pass"

@@ -115,19 +115,19 @@ hacksaw_lsc_128,bench_snoop_latency_cycles,7
 hacksaw_lsc_128,bench_snoop_rate_skew120_per_kcycle,1000
 hacksaw_lsc_128,bench_snoop_rsp_per_kcycle_skew0,1000
 hacksaw_lsc_128,bench_snoop_rsp_per_kcycle_skew1,1000
-hacksaw_lsc_128,cell_area_um2,12534.1
+hacksaw_lsc_128,cell_area_um2,12610
 hacksaw_lsc_128,core_area_um2,39991.3
 hacksaw_lsc_128,die_area_um2,40897.5
 hacksaw_lsc_128,excepted_endpoints,756
 hacksaw_lsc_128,exceptions,15
-hacksaw_lsc_128,hold_slack_ns,0.00869
+hacksaw_lsc_128,hold_slack_ns,0.009657
 hacksaw_lsc_128,max_delays_ns,10.943
 hacksaw_lsc_128,period_ns,0.943
-hacksaw_lsc_128,power_mw,236.966
-hacksaw_lsc_128,setup_slack_ns,0.012397
-hacksaw_lsc_128,synth_cells,47521
-hacksaw_lsc_128,timed_endpoints,132763
-hacksaw_lsc_128,wire_length_um,1.28562e+06
+hacksaw_lsc_128,power_mw,237.069
+hacksaw_lsc_128,setup_slack_ns,0.021335
+hacksaw_lsc_128,synth_cells,47650
+hacksaw_lsc_128,timed_endpoints,132829
+hacksaw_lsc_128,wire_length_um,1.27112e+06
 lsc_crc,cell_area_um2,441.293
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68

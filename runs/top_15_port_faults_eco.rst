@@ -162,3 +162,6 @@ Its sign-off with this release's configuration (the three handshake waiver reaso
 fault) on release 1.3's layout, run hacksaw_lsc_128-1.4 in the same build after lsc_crc's run, gave
 SIGNOFF PASS with 30 checks. The missing patch stays a listed miss in ``signoff/pending``. The specification and the integration notes say which
 rules do not hold for it.
+
+The derivative was then laid out again from both patches by a new run of its flow, with its two
+west CRC blocks at the core's west edge (``runs/d128_05_port_faults.rst``).

@@ -52,8 +52,10 @@ step eco2-function bash -c "make eco2-src && signoff run signoff/hacksaw_lsc_eco
 # Run the handshake's unit bench on the released module
 step eco2-handshake bash -c "make eco2-src && tb/unit/handshake.sh build/eco2/src/rtl/lsc_cdc_handshake.sv"
 
-# Write the 128-entry derivative's source, and check it and its testbench
+# Write the 128-entry derivative's source, check it and its testbench, and run the handshake's unit
+# bench on its module
 step derivative-function bash -c "make d128-src && signoff run signoff/hacksaw_lsc_128.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc_128"
+step derivative-handshake bash -c "make d128-src && HANDSHAKE_BUILD=build/unit/handshake_d128 tb/unit/handshake.sh build/d128/src/rtl/lsc_cdc_handshake.sv"
 
 # Run the flow through global placement: the partition first, whose views the top reads
 step flow-crc make crc-views

@@ -23,22 +23,26 @@ south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed pi
 
 ![Floorplan of the 128-entry derivative](runs/hacksaw_lsc_128_floorplan.png)
 
-The derivative `hacksaw_lsc_128` (270.5 x 151.2 um die, run make-signoff-9) drawn the same way: the
-released arrangement re-derived for 22 macros of 8.36 x 33.6 um, with the list of ready entries fenced
-beside the readout in the band east of the FIFO columns. Its routed picture is
-`runs/hacksaw_lsc_128.png` and its congestion map at global route `runs/d128_02_congestion.png`.
+The derivative `hacksaw_lsc_128` (270.5 x 151.2 um die, run d128-new-7 of release 1.4) drawn the same
+way: the released arrangement re-derived for 22 macros of 8.36 x 33.6 um, with the list of ready
+entries fenced beside the readout in the band east of the FIFO columns, and `u_crc_lead` and
+`u_crc_trail` at the core's west edge. Its routed picture is `runs/hacksaw_lsc_128.png` and its
+congestion map at global route `runs/d128_05_congestion.png`.
 
 ## Status
 
-**Release 1.4 mends three faults of the released function as a second functional ECO on the layout
-of release 1.2, and the changed layout `hacksaw_lsc-eco2` is signed off: SIGNOFF PASS, 30 checks
-(run hacksaw_lsc_eco2-20 at commit 6fe0ae2, `signoff/hacksaw_lsc_eco2.toml`).** A snoop data later
-arrival on the other copy's RSP first arrival now raises the snoop header mismatch alone, an
-outbound receiver that grants a single credit on any channel carries traffic, and a reset of one
-clock domain alone no longer tears a word that crosses to the other (`eco/port_faults.patch`,
-`runs/top_15_port_faults_eco.rst`). The derivative `hacksaw_lsc_128` does not have these mends yet,
-and no single `make signoff` from a fresh clone has run at this release: both are open in
-`signoff/pending` (section Release 1.4 below).
+**Release 1.4 mends three faults of the released function in the released block and in the
+derivative. The released block takes them as a second functional ECO on the layout of release 1.2,
+and the changed layout `hacksaw_lsc-eco2` is signed off: SIGNOFF PASS, 30 checks (run
+hacksaw_lsc_eco2-20 at commit 6fe0ae2, `signoff/hacksaw_lsc_eco2.toml`). The derivative
+`hacksaw_lsc_128` takes them by a new run of its flow, with every pin where release 1.3 put it:
+SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-7 at commit 5362092).** A snoop data later arrival on
+the other copy's RSP first arrival now raises the snoop header mismatch alone, an outbound receiver
+that grants a single credit on any channel carries traffic, and a reset of one clock domain alone no
+longer tears a word that crosses to the other (`eco/port_faults.patch`,
+`runs/top_15_port_faults_eco.rst`, `runs/d128_05_port_faults.rst`). Open in `signoff/pending`
+(section Release 1.4 below): no single `make signoff` from a fresh clone has run at this release,
+and no set of DRC draws has judged every window of the two new layouts.
 
 **Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
 and signed off with the released block in one run: `make signoff` with `--release` from a fresh
@@ -116,15 +120,40 @@ eco2-20). Its routed picture is `runs/hacksaw_lsc_eco2.png`.
 | own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +10.9 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,702 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF) | 6fe0ae2, checks-eco2-20 (in the sign-off run's build) | met |
 | CI | every step passes | 16 of 16 in a fresh clone with an empty HOME, 757 s | a7be50a, ci-a7be50a | met |
 
-Open (`signoff/pending`): the derivative keeps release 1.2's function (a new flow run ended with 78
-router violations, and the same ECO on its layout missed setup by 570.5 ps at SS); no `make
-signoff` from a fresh clone has run at this release; the second ECO's GDS differs from release
-1.2's in 176 of 405 DRC windows, and only its sign-off run's default draw has judged them.
+### The derivative at release 1.4
+
+`make d128-src` now applies `eco/port_faults.patch` after `eco/snoop_access.patch`, and the
+derivative's flow lays it out again from synthesis (`runs/d128_05_port_faults.rst`). With release
+1.3's floorplan the new netlist failed global route at the south-east corner of `u_crc_lead`, where
+one 2.16 um gap separated the block from the first FIFO column; run d128-new-7 moves `u_crc_lead` and
+`u_crc_trail` 2.16 um west, to the core's edge, and routes with 4,943 tracks of global overflow
+(release 1.3: 7,953) and no router violation. The FIFO columns, the outline and every pin stay where
+release 1.3 put them (the pin table of the integration notes is unchanged). The routed repair now
+ends with up to two setup rounds on the extracted wires.
+
+| target (specification) | limit | `hacksaw_lsc_128` measured | commit, run | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, levels, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, equiv, rtl, drc default draw, lvs among them); a run with `--record`, which wrote its rows of `runs/signoff.csv` | 5362092, hacksaw_lsc_128-7 | met |
+| setup, func and bist | no negative slack at 0.943 ns | SS +21.3 ps, TT +123.5 ps, FF +181.3 ps; shift SS +682.5 ps | 5362092, hacksaw_lsc_128-7 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +9.7 ps, TT +13.4 ps, SS +18.8 ps; shift and bist FF +9.7 ps | 5362092, hacksaw_lsc_128-7 | met |
+| the three mends | as for the released block | runs faults and credits, and snoop_cases and resets at one credit per channel, pass at 128 entries; the handshake's unit bench passes on the derivative's module (3,908 trials, 36,704 loads, none torn) | 5362092, hacksaw_lsc_128-7 bench; CI step derivative-handshake | met |
+| throughput, snoop rates, latencies | as release 1.3 | 1,000 per 1,000 cycles on REQ, DAT and RSP, and on RSP and snoop data at 120 cycles of skew; ordered latency 6, snoop latency 7, BIST 1,288 cycles | 5362092, hacksaw_lsc_128-7 bench | met |
+| macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run | 5362092, hacksaw_lsc_128-7 | met |
+| die area | at most 46,300 um2 | 40,897 um2, as release 1.3 | 5362092, hacksaw_lsc_128-7 | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 1.79% | 5362092, hacksaw_lsc_128-7 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 237.1 mW at TT, 180.1 mW of it in the macros and CRC blocks | 5362092, hacksaw_lsc_128-7 | estimate |
+| clocks | port skew and clock slew | `clk` latency 332.3 ps, port skew 41.1 ps, clock slew 41.2 ps at TT | 5362092, hacksaw_lsc_128-7 | met |
+| mutants | 85% of 30, 70% of control | 96.7% (29 of 30, mutant 13 survives as on the released RTL), control 95% (mutant 106 survives: see Known limitations; 98 proved equivalent) | 5362092, hacksaw_lsc_128-7 | met |
+| own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 477 to 478 flops, `hclk` chain 224), reset X check (RTL, synthesized), flat timing (func +19.7 ps setup at SS, +10.0 ps hold at FF), Vt 0% SLVT of 88,538 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +20.1 ps setup at SS, +9.7 ps hold at FF) | 5362092, checks-d128-7 (in the sign-off run's build) | met |
+
+Open (`signoff/pending`): no `make signoff` from a fresh clone has run at this release; the second
+ECO's GDS differs from release 1.2's in 176 of 405 DRC windows and the derivative's from release
+1.3's in all 448, and only each sign-off run's default draw has judged them (81 and 90 windows).
 
 ## Release 1.3: the 128-entry derivative
 
-`hacksaw_lsc_128` is the released function (`rtl/` with the release 1.2 patch) with `SNOOP_ENTRIES`
-= 128, laid out in its own outline and signed off as its own level (`signoff/hacksaw_lsc_128.toml`,
+`hacksaw_lsc_128` is the released function (at release 1.3, `rtl/` with the release 1.2 patch; release
+1.4 adds its second patch and lays it out again, section Release 1.4) with `SNOOP_ENTRIES` = 128, laid out in its own outline and signed off as its own level (`signoff/hacksaw_lsc_128.toml`,
 which includes its locked limits unchanged). `make d128-src` writes its source to `build/d128/src`,
 `flow/hacksaw_lsc_128/` lays it out, and the specification (section Derivative with 128 snoop
 entries), the integration notes (same section), the design review (rows 19 to 24), the test plan and
@@ -187,7 +216,7 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
-| 1.4 | d342140, built as 6fe0ae2 and 4beb914 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative not yet patched | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`) |
+| 1.4 | d342140, built as 6fe0ae2 and 4beb914 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
 Each release is named by its commit. Release 1.4 is commit d342140, which records the sign-off run
@@ -280,22 +309,17 @@ hold. Two RTL changes came after the freeze, each with its reason:
 
 ## Known limitations
 
-* Derivative `hacksaw_lsc_128` keeps release 1.2's function and release 1.3's layout: a snoop data
-  later arrival on an RSP first arrival of the other copy raises the CRC mismatch between copies
-  beside the header cause, its outbound receiver must grant at least two RSP and DAT credits (one
-  stops the channel with no fault), and a reset of one clock domain alone can tear a crossing word.
-  A new flow run with the second patch ended with 78 router violations, and the ECO on its layout
-  missed setup by 570.5 ps at SS (`runs/top_15_port_faults_eco.rst`, `signoff/pending`).
 * The second ECO adds 506 cells, most of them whole copies of the new trailing credit grants and of
   the CRC cause between copies, because cones built on matches by random patterns failed the
   equivalence check. Its two new settle registers are not on a scan chain.
-* Control mutant 104 of the second ECO's RTL survives: the clear handshake's settle count stuck, so
-  that no clear would reach the core. The faults run raises a cleared cause again and checks that it
-  reads back as one, but the mutant still survives (run eco2-mutants22), and why is not yet known.
-* The derivative's first sign-off in this release's dev build failed levels and record, because
-  `lsc_crc`'s own run was started beside it; run again after it (run hacksaw_lsc_128-1.4, with the
-  configuration of commit d342140 and release 1.3's layout, DEF 9d8f33ad...), it gave SIGNOFF PASS
-  with 30 checks.
+* Control mutant 104 of the second ECO's RTL survives (run eco2-mutants22), and so does the same
+  change as control mutant 106 of the derivative's (run hacksaw_lsc_128-7). It holds bit 0 of the clear handshake's settle count at 0 in the count's hold
+  path, so once settled the count falls from 3 to 2 and climbs back, and the handshake is ready
+  every other `hclk` cycle. From reading the mutated line: a pending clear then waits at most one
+  more `hclk` cycle before it is launched, and no clear is lost, because the register block keeps
+  the clear bits pending until a launch. The mutant passes the faults run, which re-raises a
+  cleared cause and reads it back but does not measure when the clear lands. No bench check of the
+  clear's own latency has been written.
 
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
@@ -363,7 +387,7 @@ checks that the other tools are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the two ECOs and the derivative, where no taps are judged, and the handshake's unit bench on the released module |
+| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the two ECOs and the derivative, where no taps are judged, and the handshake's unit bench on the modules of the released block and of the derivative |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
