@@ -1539,8 +1539,11 @@ for the released top:
   middle, between the north and south port strips, at the same x positions
   as on the released top.
 * ``u_crc_lead`` (facing north) and ``u_crc_trail`` (facing south) stand in
-  the west strip, with the AHB block, the BIST controller and the fault
-  collector between them.
+  the west strip, at the core's west edge, with the AHB block, the BIST
+  controller and the fault collector between them. Two gaps of 2.16 um lie
+  between each block and the first FIFO column, where the released top has
+  one: the nets between the port strips and the west strip pass round the
+  blocks' east corners there.
 * The eight line buffer macros stand in one row of four pairs along the south
   edge, ending at the lane for the outbound pins.
 * ``u_crc_buf`` stands in the north-east corner facing south, with the

@@ -351,10 +351,12 @@ hold. Two RTL changes came after the freeze, each with its reason:
   equivalent; sign-off proved it so in make-signoff-6 to -8 on the ECO, but not in runs under heavier
   load (hacksaw_lsc_eco-3, and make-signoff-8's frozen top, which scored 26 of 30 with it), and
   `make checks-mutant-equivalence` settles it in every run.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Every window of the ECO's
-  layout and of the derivative's has been judged by a passing draw, but by draws on different seeds:
-  no single run judges the whole die, and a layout change needs the draws run again
-  (`make drc-draws-eco`, `make drc-draws-d128`, about 15 to 40 minutes each).
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Every window of the first
+  ECO's layout and of release 1.3's derivative layout has been judged by a passing draw, but by
+  draws on different seeds: no single run judges the whole die, and a layout change needs the draws
+  run again (`make drc-draws-eco`, `make drc-draws-d128`, about 15 to 40 minutes each). The layouts of
+  release 1.4, the second ECO's and the derivative's, have only the default draws of their sign-off
+  runs (`signoff/pending`).
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
@@ -370,12 +372,13 @@ hold. Two RTL changes came after the freeze, each with its reason:
   tick at 128 entries on DAT (specification, section Snoop rate at 128 entries); no run has driven
   that case.
 * Derivative: the floorplan check judges the placed database (52.3% against 50% within 5 points);
-  repair, the clock tree and 12,845 hold buffers (8,706 after the tree, 2,481 at global route, 1,658
-  at the routed stage, many of them padding of narrow hold margins) take the routed layout to 57.9%.
+  repair, the clock tree and the hold buffers take the routed layout to 57.5% (run d128-new-7; 57.9%
+  in release 1.3's layout, whose 12,845 hold buffers were many of them padding of narrow hold
+  margins).
 * The release 1.2 patch applies to the bench with a fuzz of 1 in `tb/lsc_tb_macros.svh`,
   since the table macro depth there now follows `SNOOP_ENTRIES`; `eco/` stays as released.
-* The derivative's DRC draws ran on two builds of the same DEF whose GDS files differ only in 684
-  bytes of date stamps.
+* Release 1.3's DRC draws of the derivative ran on two builds of the same DEF whose GDS files differ
+  only in 684 bytes of date stamps.
 
 ## Using the repository
 
@@ -393,7 +396,7 @@ checks that the other tools are present.
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
 | `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top, the first ECO on it and the second ECO on that) and of the 128-entry derivative side by side; the sign-off runs of the second ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`). `make signoff-earlier` signs off the frozen top and the first ECO |
-| `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the release 1.2 patch, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
+| `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the patches of releases 1.2 and 1.4, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
 | `make d128-checks`, `make d128-handoff` | the own checks on the derivative's databases (floorplan check on the placed one), and its hand-off views in `build/d128/handoff` |
 | `make d128-select STAGE=3_place` | the slack of the derivative's 128-way selects and long one-cycle paths at one stage (`flow/hacksaw_lsc_128/select_paths.tcl`) |
 | `make d128-feeds`, `make d128-pin-table` | the derivative's feed points (written to `signoff/hacksaw_lsc_128.feeds.toml`) and its pin table for the integration notes |
