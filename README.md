@@ -317,9 +317,13 @@ hold. Two RTL changes came after the freeze, each with its reason:
   path, so once settled the count falls from 3 to 2 and climbs back, and the handshake is ready
   every other `hclk` cycle. From reading the mutated line: a pending clear then waits at most one
   more `hclk` cycle before it is launched, and no clear is lost, because the register block keeps
-  the clear bits pending until a launch. The mutant passes the faults run, which re-raises a
-  cleared cause and reads it back but does not measure when the clear lands. No bench check of the
-  clear's own latency has been written.
+  the clear bits pending until a launch. In a scratch simulation of the second ECO's faults and
+  snoop_cases runs (probes on the clear bits, outside the repository), each of nine clears reached
+  the core 5.5 to 6.0 ns after the write (2.2 to 2.4 `hclk` cycles); one more cycle stays far inside
+  the interface's bound, under which a cause that fires 8 or more `hclk` cycles after the write
+  reads back as one (interface, section Crossing latency). At the pins the mutant therefore differs
+  only within those bounds. Only a bench check of the clear's own latency could catch it, and none
+  has been written.
 
 * The design keeps two exceptions to its own macro access rule (specification, section Macro
   accesses and power): the line buffer is written by every leading snoop data flit and read by every
