@@ -36,13 +36,16 @@ derivative. The released block takes them as a second functional ECO on the layo
 and the changed layout `hacksaw_lsc-eco2` is signed off: SIGNOFF PASS, 30 checks (run
 hacksaw_lsc_eco2-20 at commit 6fe0ae2, `signoff/hacksaw_lsc_eco2.toml`). The derivative
 `hacksaw_lsc_128` takes them by a new run of its flow, with every pin where release 1.3 put it:
-SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-7 at commit 5362092).** A snoop data later arrival on
+SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-7 at commit 5362092). One `make signoff` with
+`--release` from a fresh clone of commit 69cecad (run make-signoff-12, 117 minutes, exit 0) then
+gave SIGNOFF PASS for `lsc_crc` (27 checks), `hacksaw_lsc-eco2` (31) and `hacksaw_lsc_128` (30),
+with every recorded figure compared, and the own checks and hand-off of both blocks passed in the
+same run.** A snoop data later arrival on
 the other copy's RSP first arrival now raises the snoop header mismatch alone, an outbound receiver
 that grants a single credit on any channel carries traffic, and a reset of one clock domain alone no
 longer tears a word that crosses to the other (`eco/port_faults.patch`,
 `runs/top_15_port_faults_eco.rst`, `runs/d128_05_port_faults.rst`). Open in `signoff/pending`
-(section Release 1.4 below): no single `make signoff` from a fresh clone has run at this release,
-and no set of DRC draws has judged every window of the two new layouts.
+(section Release 1.4 below): no set of DRC draws has judged every window of the two new layouts.
 
 **Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
 and signed off with the released block in one run: `make signoff` with `--release` from a fresh
@@ -146,7 +149,16 @@ ends with up to two setup rounds on the extracted wires.
 | mutants | 85% of 30, 70% of control | 96.7% (29 of 30, mutant 13 survives as on the released RTL), control 95% (mutant 106 survives: see Known limitations; 98 proved equivalent) | 5362092, hacksaw_lsc_128-7 | met |
 | own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 477 to 478 flops, `hclk` chain 224), reset X check (RTL, synthesized), flat timing (func +19.7 ps setup at SS, +10.0 ps hold at FF), Vt 0% SLVT of 88,538 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +20.1 ps setup at SS, +9.7 ps hold at FF) | 5362092, checks-d128-7 (in the sign-off run's build) | met |
 
-Open (`signoff/pending`): no `make signoff` from a fresh clone has run at this release; the second
+Run make-signoff-12 (`runs/top_16_make_signoff_1_4.rst`): `make signoff SIGNOFF_FLAGS="--release
+-j 12"` from a fresh clone of commit 69cecad with an empty build folder, 117 minutes, exit 0. It
+rebuilt every layout byte for byte (final DEFs of `lsc_crc` 0cf0ddbb..., frozen top 404b4c58...,
+first ECO d2b7924f..., second ECO 55c0106e..., derivative b96d70a9...), and gave SIGNOFF PASS with
+`--release` for `lsc_crc` (27 checks), the second ECO (31: setup SS +17.2 ps, hold FF +6.0 ps,
+mutants 96.7%, control 95%, record 35 of 35) and the derivative (30: every figure as in
+hacksaw_lsc_128-7, record 34 of 34). `make -k checks`, `make d128-checks` (10 of 10 each), `make
+handoff` and `make d128-handoff` (four checks each) passed in the same run.
+
+Open (`signoff/pending`): the second
 ECO's GDS differs from release 1.2's in 176 of 405 DRC windows and the derivative's from release
 1.3's in all 448, and only each sign-off run's default draw has judged them (81 and 90 windows).
 
@@ -216,12 +228,15 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.0 | 769ad7e, built as f98ada2 | floorplan for slew, 40 scan chains, same-cycle snoop pairs through the line buffer and the readout CRC, macro path check | SIGNOFF PASS; `--release` PASS | SIGNOFF OPEN on mutants (25 of 30, listed as a `tool:` row); `--release` FAIL on mutants alone | make-signoff-4, release-2 (`runs/top_12_release.rst`) |
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
-| 1.4 | d342140, built as 6fe0ae2 and 4beb914 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27), dev build | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); `--release` not run | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`) |
+| 1.4 | d342140, built as 6fe0ae2 and 4beb914 | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27); `--release` PASS | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30, then 31 with `--release`); derivative SIGNOFF PASS (29, then 30 with `--release`) | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`); make-signoff-12 (`runs/top_16_make_signoff_1_4.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
-Each release is named by its commit. Release 1.4 is commit d342140, which records the sign-off run
-hacksaw_lsc_eco2-20 of the layout and configuration of commit 6fe0ae2; commit 4beb914 adds only two
-bench checks (run eco2-bench22 and eco2-mutants22). Release 1.3 is commit f4cfe60, which records make-signoff-11
+Each release is named by its commit. Release 1.4 is the commit that records run make-signoff-12
+(named in the next commit), on the design, flow and sign-off files of commit 69cecad: the second
+ECO's layout and configuration are those of commit 6fe0ae2, which sign-off run hacksaw_lsc_eco2-20
+judged, with two bench checks added in 4beb914 (runs eco2-bench22 and eco2-mutants22), and the
+derivative's are those of commit 5362092 (run hacksaw_lsc_128-7). Commit d342140 had recorded the
+released block's part alone. Release 1.3 is commit f4cfe60, which records make-signoff-11
 and the two DRC unions; its design, flow and sign-off files are those of commit bd74c87, which
 make-signoff-11 built (336fa67 adds only the draw and union targets). Release 1.2 is commit 989a12a, which records make-signoff-8 and
 release-5 (commit 0181e61 had recorded make-signoff-7 and release-4 for the same design files).
