@@ -124,8 +124,10 @@ DRC_JOBS ?= 3
 drc-draws-eco: $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed)/report.json)
 drc-draws-d128: $(foreach seed,$(DRC_D128_SEEDS),$(DRC_DRAWS_OUT)/drc_d128_seed$(seed)/report.json)
 $(DRC_DRAWS_OUT)/drc_eco_seed%/report.json:
+	@mkdir -p $(DRC_DRAWS_OUT)
 	signoff run signoff/hacksaw_lsc_eco.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
 $(DRC_DRAWS_OUT)/drc_d128_seed%/report.json:
+	@mkdir -p $(DRC_DRAWS_OUT)
 	signoff run signoff/hacksaw_lsc_128.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
 drc-union-eco:
 	$(MAKE) drc-union DRC_GDS=build/eco/final.gds \

@@ -121,7 +121,7 @@ eco2-20). Its routed picture is `runs/hacksaw_lsc_eco2.png`.
 | power on the workload | recorded | 233.9 mW at TT | 6fe0ae2, hacksaw_lsc_eco2-20 | estimate |
 | mutants | 85% of 30, 70% of control | 90.0%, control 95.0% in the sign-off run; 93.3% (28 of 30, survivors 13 and 28 as on the released RTL), control 95.0% with the latency check at three credits | 6fe0ae2, hacksaw_lsc_eco2-20; 4beb914, eco2-mutants22 (`--only mutants`) | met |
 | own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +10.9 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,702 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +17.3 ps setup at SS, +6.0 ps hold at FF) | 6fe0ae2, checks-eco2-20 (in the sign-off run's build) | met |
-| CI | every step passes | 16 of 16 in a fresh clone with an empty HOME, 757 s | a7be50a, ci-a7be50a | met |
+| CI | every step passes | 17 of 17 in a fresh clone with an empty HOME, 812 s, the derivative's function and handshake steps among them (16 of 16 at a7be50a, 757 s) | 324d7b6, ci-324d7b6 | met |
 
 ### The derivative at release 1.4
 
