@@ -128,3 +128,4 @@ d128-new-7,hacksaw_lsc_128,final,19.7,0.0,9.3,4943,0,22988.7,"u_crc_lead and u_c
 hacksaw_lsc_128-7,hacksaw_lsc_128,signoff,21.3,,9.7,,0,12610,"commit 5362092 on d128-new-7: SIGNOFF PASS, 29 checks; d128-checks 10 of 10, d128-handoff pass"
 make-signoff-12,all levels,signoff,,,,,,,"make signoff --release -j 12 from a fresh clone of 69cecad, 117 min, exit 0: lsc_crc PASS 27, hacksaw_lsc-eco2 PASS 31, hacksaw_lsc_128 PASS 30; checks 10 of 10 and hand-off pass for both; every final DEF equal to the development build's"
 ci-324d7b6,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 17 of 17 steps passed in 812 s (derivative-handshake new)"
+drc-union-d128-1.4,hacksaw_lsc_128,drc union,,,,,,,"21 passing draws on d128-new-7's GDS (default of hacksaw_lsc_128-7 and the 20 seeds of make drc-draws-d128): 439 of 448 windows"

@@ -160,7 +160,9 @@ handoff` and `make d128-handoff` (four checks each) passed in the same run.
 
 Open (`signoff/pending`): the second
 ECO's GDS differs from release 1.2's in 176 of 405 DRC windows and the derivative's from release
-1.3's in all 448, and only each sign-off run's default draw has judged them (81 and 90 windows).
+1.3's in all 448. The second ECO's windows have only its sign-off run's default draw (81); the
+derivative's 21 passing draws (its default and the 20 seeds of `make drc-draws-d128`, run on this
+layout) judged 439 of its 448 windows (`make drc-union-d128` at cc60abf), 9 not yet.
 
 ## Release 1.3: the 128-entry derivative
 
