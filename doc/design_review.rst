@@ -85,10 +85,10 @@ Review of the plan
      - At 120 cycles of skew an entry is held about 126 cycles, so 64 entries
        carry half a response per cycle.
      - serious
-     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 6). The first synthesis
+     - The rate is stated as ``SNOOP_ENTRIES``/(skew + 7). The first synthesis
        chose 32 entries, and the rate below one at 120 cycles is listed as a
        miss.
-     - workload, skew120 (257 per 1,000 cycles, a miss)
+     - workload, skew120 (32 responses in every 127 cycles, a miss)
    * - 9
      - One outbound credit can be forwarded to the trailing copy twice, and
        the second flit leaves without a credit.
@@ -167,8 +167,11 @@ Later cases
      - serious
      - A trailing first arrival returns its credit to the pool once it is in
        the table, and one credit per snoop channel stays in the block while
-       an entry of that channel holds a trailing first arrival or is ready,
-       but on DAT not while the skew FIFO holds write data.
+       the trailing copy holds a credit on that channel, while a trailing
+       snoop response of that channel is on its way from its port register
+       to its entry, or while an entry of that channel holds a trailing first
+       arrival or is ready. On DAT the last two do not count while the skew
+       FIFO holds write data.
      - credits, ``make model`` (messages_no_reserve,
        messages_first_keeps_credit, messages_no_fifo_exception,
        pipeline_no_reserve, pipeline_no_fifo_exception)
@@ -217,8 +220,9 @@ Later cases
        channel. The reserve credit was never forwarded, so the trailing copy
        got none, and no fault was raised.
      - serious
-     - The reserve applies only while a snoop entry will need a pool credit
-       (row 1), so the only credit is forwarded otherwise.
+     - The reserve applies only while the trailing copy holds a credit or a
+       snoop response may need a pool credit (row 1), so the only credit is
+       forwarded otherwise.
      - credits (one credit per channel), ``make model``
        (snoop_messages_one_credit, snoop_pipeline_one_credit,
        messages_fixed_reserve, pipeline_fixed_reserve)

@@ -225,9 +225,10 @@ must follow CHI link deactivation and return every unused credit as a credit
 return flit.
 
 The credits that the outbound receiver grants are forwarded to the trailing
-cluster. On RSP and DAT one credit stays in the block while a snoop response
-of the trailing cluster waits for its partner or a checked response waits to
-leave.
+cluster. On RSP and DAT one credit stays in the block while the trailing
+cluster holds a credit on that channel, or while a snoop response of the
+trailing cluster is being admitted, waits for its partner, or has been checked
+and waits to leave.
 
 .. list-table::
    :header-rows: 1

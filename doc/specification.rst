@@ -401,16 +401,19 @@ hold:
 * on RSP and DAT, the snoop path holds no flit that waits for a free slot
   (see `Ready entries`_).
 
-``reserve[c]`` is 0 for REQ. On RSP and DAT it is 1 while an entry of that
-channel holds a trailing first arrival or is ready, and 0 otherwise. Such an
-entry needs a pool credit to leave, and the trailing copy may hold every other
-credit with nothing to send, so one credit stays in the block for it. On DAT
-``reserve[c]`` is 0 all the same while the skew FIFO holds a leading flit. The
-trailing copy still owes that write data, and the leading copy cannot send the
-partner of a trailing first arrival until those writes drain the FIFO, so
-keeping the credit would hang the pair. With these rules a receiver that
-grants a single credit on any channel carries traffic without deadlock. The
-snoop models check the rule at one and two credits (see :doc:`models`).
+``reserve[c]`` is 0 for REQ. On RSP and DAT it is 1 while the trailing copy
+holds a credit on that channel, while a trailing snoop response of that
+channel is on its way from its port register to its entry, or while an entry
+of that channel holds a trailing first arrival or is ready, and 0 otherwise.
+Such an entry needs a pool credit to leave, and the trailing copy may hold
+every other credit with nothing to send, so one credit stays in the block for
+it. On DAT the second and third cases do not count while the skew FIFO holds a
+leading flit. The trailing copy still owes that write data, and the leading
+copy cannot send the partner of a trailing first arrival until those writes
+drain the FIFO, so keeping the credit would hang the pair. With these rules a
+receiver that grants a single credit on any channel carries traffic without
+deadlock. The snoop models check the rule at one and two credits (see
+:doc:`models`).
 
 Each outbound credit is forwarded at most once. A trailing flit carries the
 credit that was forwarded for it and spends it when it leaves on the outbound
@@ -726,7 +729,9 @@ the write bypass instead (see `Same-cycle pairs`_).
 A checked response leaves at most 7 cycles after the later copy's flit is on
 its pins, provided there is no contention. It leaves after 6 cycles when the
 trailing copy is later and the flit is admitted at once, and when an RSP pair
-arrives in one cycle.
+arrives in one cycle. With a single receiver credit on the channel, a leading
+later arrival 1 or 2 cycles behind a trailing first arrival waits for the
+credit that the first arrival returns, and leaves after 11 cycles.
 
 Same-cycle pairs
 ~~~~~~~~~~~~~~~~

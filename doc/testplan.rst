@@ -172,9 +172,11 @@ The last column refers to the design review, section Review of the plan
        cycle and 1, 2 and 3 cycles earlier. A response leaves within 6 cycles
        when the trailing copy is later or both copies send an RSP in one
        cycle, and within 7 otherwise, which includes snoop data that both
-       copies send in one cycle. Then 200 ordered flits at zero skew, and the
-       snoop responses 1 and 2 cycles earlier again with three outbound
-       credits per channel, so that the trailing copy holds two of them.
+       copies send in one cycle. Then 200 ordered flits at zero skew, and RSP
+       and snoop data with the trailing copy 1 and 2 cycles earlier again, at
+       one, two and three outbound credits per channel. The response must
+       leave within 7 cycles of the later copy's flit at two and three
+       credits, and within 11 at one.
      - R6
    * - faults
      - Each cause in its own sequence after ``rst_n``: REQ and DAT mismatch,
@@ -501,9 +503,7 @@ runs and sign-off accepts at most 12, so that run was not signed off.
 At 32 entries the table holds the stream at 32 responses in 127 cycles, or
 252 per 1,000. The figure is a little higher because the window from the
 first to the last response out ends on a full burst. At 128 entries both
-snoop channels carry one response per cycle at 120 cycles of skew. The earlier
-skew120 figure of 261 came from a bench that used an index again in the cycle
-of its response, one cycle before the first legal cycle.
+snoop channels carry one response per cycle at 120 cycles of skew.
 
 What the bench does not cover
 -----------------------------

@@ -1,9 +1,9 @@
 # Hacksaw-LSC derivative with 128 snoop entries
 #
 # The source is the released function: a copy of rtl/, tb/ and sim/ with the patches of releases
-# 1.2 and 1.4 (eco/snoop_access.patch, then eco/port_faults.patch) applied and the package's
-# SNOOP_ENTRIES set to 128. Every other setting of the package, and every other file, is the
-# released one.
+# 1.2, 1.4 and 1.5 (eco/snoop_access.patch, eco/port_faults.patch, then eco/admission_reserve.patch)
+# applied and the package's SNOOP_ENTRIES set to 128. Every other setting of the package, and every
+# other file, is the released one.
 
 d128_SRC := build/d128/src
 d128_ENTRIES := 128
@@ -35,7 +35,8 @@ d128_SCAN_BOX_INPUTS := scan_in
 # The derivative's source
 d128_SRC_FILES := $(top_RTL) $(wildcard tb/*.sv tb/*.svh sim/*.v)
 $(d128_BUILD)/keys/src.key: FORCE
-	@$(FLOW_LIB)/stamp.sh $@ eco/snoop_access.patch eco/port_faults.patch $(d128_SRC_FILES) flow/hacksaw_lsc_128/setup.mk
+	@$(FLOW_LIB)/stamp.sh $@ eco/snoop_access.patch eco/port_faults.patch eco/admission_reserve.patch $(d128_SRC_FILES) \
+	  flow/hacksaw_lsc_128/setup.mk
 
 $(d128_SRC)/applied: $(d128_BUILD)/keys/src.key
 	rm -rf $(d128_SRC)
@@ -43,6 +44,7 @@ $(d128_SRC)/applied: $(d128_BUILD)/keys/src.key
 	cp -r rtl tb sim $(d128_SRC)/
 	patch -d $(d128_SRC) -p1 --no-backup-if-mismatch < eco/snoop_access.patch
 	patch -d $(d128_SRC) -p1 --no-backup-if-mismatch < eco/port_faults.patch
+	patch -d $(d128_SRC) -p1 --no-backup-if-mismatch < eco/admission_reserve.patch
 	sed -i 's/parameter int SNOOP_ENTRIES = [0-9]*;/parameter int SNOOP_ENTRIES = $(d128_ENTRIES);/' $(d128_SRC)/rtl/lsc_pkg.sv
 	grep -q 'parameter int SNOOP_ENTRIES = $(d128_ENTRIES);' $(d128_SRC)/rtl/lsc_pkg.sv
 	touch $@
