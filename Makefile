@@ -8,6 +8,7 @@ include flow/flow.mk
 -include tb/bench.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
@@ -38,13 +39,14 @@ top-check-floorplan: build/top/3_place.odb
 
 # Every level from a clean build to GDS, then sign-off of each released level with the own checks and
 # hand-off. lsc_crc comes first, as both tops place it. The layouts of the released block (the frozen
-# top, the first ECO on it and the second ECO on that, which is the released layout) and of the
-# 128-entry derivative are then built side by side, each with its log in the sign-off folder. The
-# sign-off runs of the released layout and of the derivative go one after another: each sizes its
-# parallel steps to the machine's memory on its own, and two side by side have run out of memory. The
-# frozen top and the first ECO are the second ECO's start, and make signoff-earlier signs them off.
-# The own checks and hand-off of the released block and of the derivative then run side by side. Each
-# step runs even when an earlier one fails, and the target fails at the end if any did.
+# top, the first ECO on it, the second on that and the third on the second, which is the released
+# layout) and of the 128-entry derivative are then built side by side, each with its log in the
+# sign-off folder. The sign-off runs of the released layout and of the derivative go one after
+# another: each sizes its parallel steps to the machine's memory on its own, and two side by side have
+# run out of memory. The frozen top and the first two ECOs lead to the third ECO's start, and make
+# signoff-earlier signs them off. The own checks and hand-off of the released block and of the
+# derivative then run side by side. Each step runs even when an earlier one fails, and the target
+# fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv; --release judges the release
 # bars as well; -j N pins the cores of each sign-off run.
 SIGNOFF_OUT ?= build/signoff
@@ -60,7 +62,7 @@ signoff:
 	wait $$released || status=1; \
 	wait $$derivative || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/logs/layouts-released.log $(SIGNOFF_OUT)/logs/layouts-derivative.log; \
-	signoff run signoff/hacksaw_lsc_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco2 || status=1; \
+	signoff run signoff/hacksaw_lsc_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco3 || status=1; \
 	signoff run signoff/hacksaw_lsc_128.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_128 || status=1; \
 	echo "signoff: checks and hand-off of the released block and the derivative side by side, logs in $(SIGNOFF_OUT)/logs"; \
 	$(MAKE) signoff-checks-released > $(SIGNOFF_OUT)/logs/checks-released.log 2>&1 & released=$$!; \
@@ -72,13 +74,14 @@ signoff:
 
 signoff-layouts-released:
 	$(MAKE) top-gds top-views top-image top-floorplan-image eco-src eco-gds eco-views eco-image \
-	  eco2-src eco2-gds eco2-views eco2-image eco2-cells-image
+	  eco2-src eco2-gds eco2-views eco2-image eco2-cells-image eco3-src eco3-gds eco3-views eco3-image eco3-cells-image
 
-# Sign-off of the second ECO's start: the frozen top and the first ECO, one after another
+# Sign-off of the third ECO's starts: the frozen top, the first ECO and the second, one after another
 signoff-earlier:
 	@status=0; \
 	signoff run signoff/hacksaw_lsc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc || status=1; \
 	signoff run signoff/hacksaw_lsc_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco || status=1; \
+	signoff run signoff/hacksaw_lsc_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hacksaw_lsc_eco2 || status=1; \
 	exit $$status
 
 signoff-layouts-derivative:

@@ -5,13 +5,14 @@ CHECKS_SCRIPTS := scripts/checks
 CHECKS_THREADS ?= 4
 
 # Databases, as a path without its extension (.def, .odb, .spef)
-# The released layout by default: the second ECO's database, whose scan chains are the frozen top's,
-# since the ECOs stitch no flop. To check an earlier stage, name its files, for example
+# The released layout by default: the third ECO's database, whose scan chains are the frozen top's
+# with the two flops that the third ECO joins to chain_12. To check an earlier stage, name its files
+# and chain table, for example
 # make checks-scan CHECKS_TOP=build/checks/inputs/top_5_cts CHECKS_TOP_CHAINS=...
-CHECKS_TOP ?= build/eco2/final
+CHECKS_TOP ?= build/eco3/final
 CHECKS_CRC ?= build/crc/final
-CHECKS_TOP_CHAINS ?= build/top/scan/chains.json
-CHECKS_TOP_SYNTH ?= build/eco2/synth/hacksaw_lsc.v
+CHECKS_TOP_CHAINS ?= build/eco3/scan/chains.json
+CHECKS_TOP_SYNTH ?= build/eco3/synth/hacksaw_lsc.v
 CHECKS_CRC_SYNTH ?= build/crc/synth/lsc_crc.v
 
 OPENROAD ?= openroad
@@ -135,7 +136,7 @@ checks-bist: checks-bist-synth checks-bist-final
 # On the RTL, and on the synthesized netlist with scan held off.
 # tests/cases/lsc_fault_unreset.sv leaves the fault flop without reset and must fail:
 # make checks-xcheck-rtl CHECKS_XCHECK_REMOVE=rtl/lsc_fault.sv CHECKS_XCHECK_CASE=tests/cases/lsc_fault_unreset.sv
-CHECKS_RTL = $(ECO2_RTL) sim/ICGx2_ASAP7_75t_L.v $(CHECKS_SRAM_MODELS)
+CHECKS_RTL = $(ECO3_RTL) sim/ICGx2_ASAP7_75t_L.v $(CHECKS_SRAM_MODELS)
 CHECKS_XCHECK_REMOVE ?=
 CHECKS_XCHECK_CASE ?=
 CHECKS_XCHECK_FILES = tests/hacksaw_lsc_xcheck_tb.sv tests/gate/hacksaw_lsc_ports.svh

@@ -1,18 +1,18 @@
 # Hand-off views of the top for chip integration
 
 HANDOFF := build/handoff
-HANDOFF_BUILD ?= build/eco2
+HANDOFF_BUILD ?= build/eco3
 HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS ?= 1
-HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/hacksaw_lsc_eco2
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/hacksaw_lsc_eco3
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/test.rst doc/specification.rst
 
-# The hand-off packages the released layout, the second ECO's, and never rebuilds it, which make
-# eco2-gds eco2-views and a sign-off run of that ECO give: a missing input fails the target.
+# The hand-off packages the released layout, the third ECO's, and never rebuilds it, which make
+# eco3-gds eco3-views and a sign-off run of that ECO give: a missing input fails the target.
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.gds $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/8_final.odb build/crc/final.v \
   $(HANDOFF_BUILD)/views/hacksaw_lsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/views/hacksaw_lsc_$(corner).lib \
   build/crc/views/lsc_crc_$(corner).lib) $(foreach tag,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(tag).spef)
@@ -23,7 +23,7 @@ HANDOFF_TWO_CORNERS := "slow SS fast FF"
 
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
-	  [ -f $$file ] || { echo "handoff: FAIL, no $$file (make eco2-gds eco2-views crc-views, then a sign-off run of the second ECO)"; missing=1; }; \
+	  [ -f $$file ] || { echo "handoff: FAIL, no $$file (make eco3-gds eco3-views crc-views, then a sign-off run of the third ECO)"; missing=1; }; \
 	done; exit $$missing
 
 # Copy the views of the build
@@ -70,7 +70,7 @@ handoff-test: handoff-views
 #   make handoff-readback HANDOFF_READBACK_MODES=func HANDOFF_READBACK_SDC=tests/cases/hacksaw_lsc_readback_bad.sdc
 HANDOFF_CHECK_LEF ?= $(HANDOFF)/hacksaw_lsc.lef
 HANDOFF_CHECK_SDC ?= $(HANDOFF)/hacksaw_lsc_func.sdc
-HANDOFF_CHECK_TOML ?= signoff/hacksaw_lsc_eco2.toml
+HANDOFF_CHECK_TOML ?= signoff/hacksaw_lsc_eco3.toml
 HANDOFF_CHECK_TEST_DOC ?= doc/test.rst
 HANDOFF_READBACK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_READBACK_SDC ?=
