@@ -9,10 +9,11 @@ specification's Credits, Timers, Outbound port and Snoop path sections.
 
 The models check the forwarding rule in which a receiver that grants a single
 credit on RSP or DAT still carries traffic. On RSP and DAT, ``reserve[c]`` is
-1 while the trailing copy holds a credit on channel c, or while an entry of
-channel c holds a trailing first arrival or is ready, and 0 otherwise. The
-second case does not apply on DAT while the skew FIFO holds leading write
-data that the trailing copy still owes. The other conditions are those of the
+1 while the trailing copy holds a credit on channel c, while a trailing snoop
+response of channel c is on its way from its port register to its entry, or
+while an entry of channel c holds a trailing first arrival or is ready, and 0
+otherwise. On DAT the second and third cases do not count while the skew FIFO
+holds leading write data. The other conditions are those of the
 specification's Trailing copy and the outbound pool section.
 
 You run them with ``make model`` from the top of the checkout (or ``make -C
@@ -49,6 +50,11 @@ overflow) is an error. A trailing later arrival either keeps its own slot or
 is taken to have waited, in which case it gives up its slot and its entry
 becomes ready.
 
+A snoop response spends its copy credit and reaches its entry in one rule.
+The message model therefore has no state in which a trailing snoop response
+is on its way to its entry, and the second case of the reserve never applies
+in it.
+
 Pipeline model
 --------------
 
@@ -69,17 +75,20 @@ contains the following:
   becomes a ready entry.
 - Slot ownership at the outbound registers, ready entries read out oldest
   first into a free slot with a pool credit, and the credit rules. Each
-  cycle's forwarding takes the reserve from the entries and the FIFO
-  occupancy as they are registered at the edge, as the RTL does.
+  cycle's forwarding takes the reserve from the trailing snoop port
+  registers and queues, the entries and the FIFO occupancy as they are
+  registered at the edge, as the RTL does.
 
 Every fixed latency is shortened to one cycle. The model keeps the relation
 that matters: a ready entry read out in a cycle competes for the slot of the
-trailing flit that is admitted in the same cycle. A trailing flit owns the
-outbound register of its channel in the cycle after its admission. Macro rows
-of a free entry are undefined, so a read of an unwritten row is an error.
-Trailing snoop data loaded beside leading snoop data with the same index is
-marked, because it must never keep its slot, and a snoop data pair read out
-at once may take that slot.
+trailing flit that is admitted in the same cycle. The admission candidate
+register is not modelled, because the head of a stream is admitted in the
+cycle in which it is chosen. A trailing flit owns the outbound register of its
+channel in the cycle after its admission. Macro rows of a free entry are
+undefined, so a read of an unwritten row is an error. Trailing snoop data
+loaded beside leading snoop data with the same index is marked, because it
+must never keep its slot, and a snoop data pair read out at once may take that
+slot.
 
 Sizes
 -----
@@ -102,7 +111,7 @@ Sizes
    * - Outbound credits per channel
      - 1 or more
      - 2, and 1 in the one-credit runs
-     - 3, and 1 in the one-credit runs
+     - 3, and 2 or 1 in the two- and one-credit runs
    * - Copy credits per channel
      - 15
      - 2
@@ -155,14 +164,15 @@ timeouts and the idle credit ticks, and checks the states after a fault. The
 fault-free run discards every state with a fault and generates no idle credit
 ticks, so its liveness property shows that every response leaves without
 relying on a timeout. Both runs are made at the size in the table and again
-at one outbound credit per channel, and so is the pipeline model.
+at one outbound credit per channel. The pipeline model is run at three, two
+and one outbound credits per channel.
 
 Results
 -------
 
-The figures below come from ``make model`` and ``make model-seeded`` with four
-threads on this machine, after the reserve took on the rule above and the
-pipeline model took on the skew FIFO.
+The figures below come from the runs of ``make model`` and ``make
+model-seeded`` at the change that put the second case into the reserve, with
+four threads on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -173,19 +183,19 @@ pipeline model took on the skew FIFO.
      - Result
    * - ``snoop_messages``
      - 1,714,704
-     - 40 s
+     - 37 s
      - no error
    * - ``snoop_messages_fault_free``
      - 970,688
-     - 26 s
+     - 25 s
      - no error
    * - ``snoop_pipeline``
-     - 366,312
-     - 121 s
+     - 365,356
+     - 122 s
      - no error
    * - ``snoop_messages_one_credit``
      - 466,848
-     - 10 s
+     - 9 s
      - no error
    * - ``snoop_messages_fault_free_one_credit``
      - 231,192
@@ -193,12 +203,16 @@ pipeline model took on the skew FIFO.
      - no error
    * - ``snoop_pipeline_one_credit``
      - 18,790
-     - 7 s
+     - 8 s
+     - no error
+   * - ``snoop_pipeline_two_credits``
+     - 98,910
+     - 38 s
      - no error
 
-The six runs of ``make model`` took 210 s together, besides translation and
-compilation. Most of each run's time is the liveness proof, which follows the
-full state exploration.
+The seven runs of ``make model`` took 245 s together, besides translation and
+compilation, and 4 min 26 s with them. Most of each run's time is the liveness
+proof, which follows the full state exploration.
 
 Seeded bugs
 -----------
@@ -208,6 +222,10 @@ outbound credit, and must fail with the named error. The reserve is only
 needed where the trailing copy may hold every outbound credit, so the
 pipeline model lets the trailing copy hold 3 credits, as many as the receiver
 grants.
+
+No seeded bug leaves out the second case of the reserve, because without it
+a leading later arrival leaves late but nothing stalls, and no property of
+the models measures latency.
 
 .. list-table::
    :header-rows: 1
@@ -220,59 +238,59 @@ grants.
      - no reserve credit
      - deadlock: the trailing copy holds every RSP credit with nothing to
        send, and a ready entry waits
-     - 9,682, 0 s
+     - 647,273, 4 s
    * - ``messages_double_forward``
      - a forwarded credit stays in the pool
      - trailing credits exceed the outbound credits
-     - 466, 0 s
+     - 419, 0 s
    * - ``messages_lost_return``
      - a trailing credit return flit keeps its outbound credit
      - deadlock after link deactivation
-     - 2,521,945, 17 s
+     - 3,082,165, 22 s
    * - ``messages_first_keeps_credit``
      - a trailing first arrival keeps its outbound credit
      - deadlock
-     - 50,477, 0 s
+     - 42,893, 0 s
    * - ``messages_fixed_reserve``
      - the old fixed reserve of 1, at one outbound credit
      - deadlock: the pool keeps its only credit, so the trailing copy never
        sends the twin of a leading response
-     - 470, 0 s
+     - 2,411, 0 s
    * - ``messages_no_fifo_exception``
      - the reserve without the DAT FIFO exception, at one outbound credit
      - deadlock (see Findings)
-     - 56,279, 0 s
+     - 139,927, 1 s
    * - ``pipeline_no_bypass``
      - no write bypass
      - read of an unwritten payload row
-     - 2,190, 0 s
+     - 382, 0 s
    * - ``pipeline_waited_keeps_slot``
      - a trailing later arrival that waited keeps its own slot
      - two flits for one outbound register
-     - 46,480, 1 s
+     - 40,694, 1 s
    * - ``pipeline_no_reserve``
      - no reserve credit
      - liveness property violated
-     - 481,540, 185 s
+     - 481,540, 184 s
    * - ``pipeline_no_payload_port_check``
      - ready readout ignores the payload read port
      - two reads of the payload macro in one cycle
-     - 32,676, 1 s
+     - 44,035, 3 s
    * - ``pipeline_pair_keeps_slot``
      - a same-cycle pair of snoop data read out at once keeps its own slot
        as well as the next one
      - flit sent without an outbound credit: one trailing credit pays for
        both slots
-     - 2,904, 0 s
+     - 918, 0 s
    * - ``pipeline_pair_ignores_next``
      - the pair counts the next slot as free whatever the trailing flit
        behind it is
      - two flits for one outbound register
-     - 3,452, 1 s
+     - 14,893, 1 s
    * - ``pipeline_pair_pool_credit``
      - the pair takes a pool credit as well as carrying its trailing one
      - outbound credits not conserved
-     - 2,986, 0 s
+     - 1,124, 0 s
    * - ``pipeline_fixed_reserve``
      - the old fixed reserve of 1, at one outbound credit
      - liveness property violated
@@ -280,11 +298,11 @@ grants.
    * - ``pipeline_no_fifo_exception``
      - the reserve without the DAT FIFO exception, at one outbound credit
      - liveness property violated, in the same case as the message model
-     - 16,576, 8 s
+     - 16,576, 9 s
 
 The search is multithreaded and stops at the first error, so the state
 counts of the seeded runs vary from run to run. ``make model-seeded`` took
-4 min 32 s in all.
+4 min 43 s in all.
 
 Findings
 --------

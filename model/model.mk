@@ -16,7 +16,8 @@ MODEL_PASS := \
   snoop_pipeline:snoop_pipeline:: \
   snoop_messages_one_credit:snoop_messages:OUT_CREDITS:1 \
   snoop_messages_fault_free_one_credit:snoop_messages:OUT_CREDITS,FAULT_FREE:1,true \
-  snoop_pipeline_one_credit:snoop_pipeline:OUT_CREDITS:1
+  snoop_pipeline_one_credit:snoop_pipeline:OUT_CREDITS:1 \
+  snoop_pipeline_two_credits:snoop_pipeline:OUT_CREDITS:2
 
 # Seeded bugs that must be caught, as name:source:constants:values:expected message
 MODEL_SEEDED := \

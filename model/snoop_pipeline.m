@@ -117,19 +117,27 @@ begin
   end;
 end;
 
--- Reserve of the outbound pool, from the registered entries and FIFO occupancy
+-- A trailing snoop flit of the channel waits in its port register or queue
+function trail_on_way(ch: Chan): boolean;
+var s: Stream;
+begin
+  s := stream_of(Trail, ch);
+  return port[s].kind = SnoopFlit | queue[s].count > 0;
+end;
+
+-- Reserve of the outbound pool, from the registered streams, entries and FIFO occupancy
 function reserve(ch: Chan): CreditCount;
 begin
   if SEEDED_BUG = 3 then
     return 0;
   elsif SEEDED_BUG = 7 then
     return 1;
-  elsif SEEDED_BUG = 8 & trail_owed(ch) then
+  elsif SEEDED_BUG = 8 & (trail_owed(ch) | trail_on_way(ch)) then
     return 1;
   end;
   -- Forward the last DAT credit while the FIFO holds write data that the trailing copy owes, since
   -- those writes must drain before the leading copy can send the partner
-  if trail_owed(ch) & !(ch = Dat & fifo > 0) then
+  if (trail_owed(ch) | trail_on_way(ch)) & !(ch = Dat & fifo > 0) then
     return 1;
   end;
   -- Keep one while the trailing copy holds a credit, so that a leading later arrival finds it
