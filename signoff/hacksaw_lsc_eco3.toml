@@ -19,12 +19,11 @@ gds = "build/eco3/final.gds"
 start = "build/eco2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO of the released top: the chip has placed the block, so nothing at its edge may move, and no start cell may move"
-# The status handshake's settle[2] and settle[3] become scan flops in place, the scan twin being the
-# wider cell, and stay sinks of the same clock leaf. The second ECO's cones of the trailing RSP and DAT
-# credit grants drive nothing once the new grants take their loads, and run eco3-1 swept them (make
-# eco3-layout prints them).
+# The status handshake's settle[2] and settle[3] become scan flops in place and stay sinks of the same
+# clock leaf. The scan twin is the wider cell, so settle[3] moves 0.27 um to a free site. The second
+# ECO's cones of the trailing RSP and DAT credit grants drive nothing once the new grants take their
+# loads, and run eco3-1 swept them (make eco3-layout prints them).
 except = [
-  "u_ahb_regs.u_status_handshake.settle[2]$_DFFE_PP_",
   "u_ahb_regs.u_status_handshake.settle[3]$_DFFE_PP_", "eco_cell_2_0", "eco_cell_2_1",
   "eco_cell_2_2", "eco_cell_2_3", "eco_cell_2_4", "eco_cell_2_5", "eco_cell_2_6", "eco_cell_2_7",
   "eco_cell_2_8", "eco_cell_2_9", "eco_cell_2_10", "eco_cell_2_11", "eco_cell_2_12",
