@@ -120,15 +120,20 @@ drc-union:
 #   make -j 4 drc-draws-eco drc-draws-d128 && make drc-union-eco drc-union-d128
 DRC_ECO_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 18143 6582 70994 147929 169871 \
 	184192 794957 569861 143602 570469 725395 289942
+DRC_ECO3_SEEDS := $(DRC_ECO_SEEDS)
 DRC_D128_SEEDS := 2 3 50471 41468 1367 607608 775109 689300 450694 569257 22290 75700 19066 113536 \
 	305066 61538 429911 14127 55793 48
 DRC_DRAWS_OUT ?= build/drc
 DRC_JOBS ?= 3
 drc-draws-eco: $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed)/report.json)
+drc-draws-eco3: $(foreach seed,$(DRC_ECO3_SEEDS),$(DRC_DRAWS_OUT)/drc_eco3_seed$(seed)/report.json)
 drc-draws-d128: $(foreach seed,$(DRC_D128_SEEDS),$(DRC_DRAWS_OUT)/drc_d128_seed$(seed)/report.json)
 $(DRC_DRAWS_OUT)/drc_eco_seed%/report.json:
 	@mkdir -p $(DRC_DRAWS_OUT)
 	signoff run signoff/hacksaw_lsc_eco.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
+$(DRC_DRAWS_OUT)/drc_eco3_seed%/report.json:
+	@mkdir -p $(DRC_DRAWS_OUT)
+	signoff run signoff/hacksaw_lsc_eco3.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1
 $(DRC_DRAWS_OUT)/drc_d128_seed%/report.json:
 	@mkdir -p $(DRC_DRAWS_OUT)
 	signoff run signoff/hacksaw_lsc_128.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(@D).log 2>&1

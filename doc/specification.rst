@@ -115,7 +115,9 @@ follow it in depth, and it sets the snoop rate (see `Snoop rate`_).
 
 After scan insertion the top has 16,975 scan flops (run top-scan40), and
 15,949 once the same-cycle bypass registers left (run make-signoff-4),
-against the 12,000 that the plan counted. `Scan and clock gating`_ gives the
+against the 12,000 that the plan counted. The released layout has 15,951,
+since its third ECO puts two registers of the status handshake on a chain
+(run eco3-1). `Scan and clock gating`_ gives the
 effect on the chains.
 
 Memories
@@ -1171,10 +1173,10 @@ had 32 scan ports, and the floorplan check on the placed top failed with 31
 500. The scan ports were therefore widened to 40 after the freeze. In the
 placed top of run top-scan40 the 39 ``clk`` chains held 423 to 436 flops and
 the ``hclk`` chain 224, with 16,975 flops and 1,227 lockup latches on the
-chains. In the final layout of run make-signoff-4 they hold 402 to 404 flops
-and 224, with 15,949 flops and 1,281 lockup latches. The ``clk`` chains can
-take 19,500 flops, which also holds the 17,639 ``clk`` flops that run top-02
-counted at 64 snoop entries.
+chains. In the released layout (release 1.5, run eco3-1) they hold 403 to 404
+flops and 224, with 15,951 flops and 1,281 lockup latches. The ``clk`` chains
+can take 19,500 flops, which also holds the 17,639 ``clk`` flops that run
+top-02 counted at 64 snoop entries.
 
 Clock gates are integrated clock-gating cells behind the wrapper
 ``lsc_icg``. Their test enable is ``test_mode`` or ``scan_en``, so every gate
@@ -1481,16 +1483,16 @@ synchronizer flops are not scanned, as on the released top.
    :widths: 40 30 30
 
    * - Figure
-     - Released top (run make-signoff-4)
+     - Released top (release 1.5, run eco3-1)
      - Derivative (run d128-place-1)
    * - Flops on ``clk`` chains, the CRC blocks' 96 included
-     - 15,725
+     - 15,727
      - 18,615
    * - Flops on the ``hclk`` chain
      - 224
      - 224
    * - Flops on each of the 39 ``clk`` chains
-     - 402 to 404
+     - 403 to 404
      - 477 to 478
    * - Chains
      - 40

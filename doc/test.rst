@@ -86,9 +86,9 @@ and the chain's output are inverted. It is traced from the final database by ``f
 during ``make handoff``, so it follows every buffer that repair added. Plan the tester's shift time for
 the longest chain that it lists.
 
-Every chain is within the specification's limit of 500 flops. In the final layout of run
-make-signoff-4 the ``clk`` chains hold 402 to 404 flops and the ``hclk`` chain 224, so a full load
-takes 404 shift cycles. The hand-off file gives the lengths of the layout it comes with.
+Every chain is within the specification's limit of 500 flops. In the released layout (release 1.5,
+run eco3-1) the ``clk`` chains hold 403 to 404 flops and the ``hclk`` chain 224, so a full load takes
+404 shift cycles. The hand-off file gives the lengths of the layout it comes with.
 
 Own check of the macro paths
 ----------------------------

@@ -48,9 +48,10 @@ step signoff-top-function signoff run signoff/hacksaw_lsc.toml --only lock,desig
 # Apply the ECOs' patches to copies of the RTL and bench, and check their sources and testbenches
 step eco-function bash -c "make eco-src && signoff run signoff/hacksaw_lsc_eco.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc-eco"
 step eco2-function bash -c "make eco2-src && signoff run signoff/hacksaw_lsc_eco2.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc-eco2"
+step eco3-function bash -c "make eco3-src && signoff run signoff/hacksaw_lsc_eco3.toml --only lock,design,bench --out $out/signoff-hacksaw_lsc-eco3"
 
 # Run the handshake's unit bench on the released module
-step eco2-handshake bash -c "make eco2-src && tb/unit/handshake.sh build/eco2/src/rtl/lsc_cdc_handshake.sv"
+step eco3-handshake bash -c "make eco3-src && tb/unit/handshake.sh build/eco3/src/rtl/lsc_cdc_handshake.sv"
 
 # Write the 128-entry derivative's source, check it and its testbench, and run the handshake's unit
 # bench on its module
@@ -72,6 +73,7 @@ step early-top signoff run signoff/hacksaw_lsc.toml --early build/top/3_place.de
 # A netlist has no taps yet, so these runs leave out the tap rule.
 step early-eco early_netlist eco-synth signoff/hacksaw_lsc_eco.toml build/eco/synth/hacksaw_lsc.v
 step early-eco2 early_netlist eco2-synth signoff/hacksaw_lsc_eco2.toml build/eco2/synth/hacksaw_lsc.v
+step early-eco3 early_netlist eco3-synth signoff/hacksaw_lsc_eco3.toml build/eco3/synth/hacksaw_lsc.v
 step early-derivative early_netlist d128-synth signoff/hacksaw_lsc_128.toml build/d128/synth/hacksaw_lsc.v
 
 # Hold the placed top to the floorplan and scan targets
