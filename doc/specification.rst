@@ -1484,16 +1484,16 @@ synchronizer flops are not scanned, as on the released top.
 
    * - Figure
      - Released top (release 1.5, run eco3-1)
-     - Derivative (run d128-place-1)
+     - Derivative (release 1.5, run d128-new-8)
    * - Flops on ``clk`` chains, the CRC blocks' 96 included
      - 15,727
-     - 18,615
+     - 18,617
    * - Flops on the ``hclk`` chain
      - 224
      - 224
    * - Flops on each of the 39 ``clk`` chains
      - 403 to 404
-     - 477 to 478
+     - 457 to 498
    * - Chains
      - 40
      - 40

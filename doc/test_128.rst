@@ -90,9 +90,8 @@ during ``make handoff``, so it follows every buffer that repair added. Plan the 
 the longest chain that it lists.
 
 Every chain is within the specification's limit of 500 flops. In the derivative's final layout
-(``make d128-gds``, commit 5b2b331) the ``clk`` chains hold 477 to 478 flops and the ``hclk`` chain
-224, so a full load takes 478 shift cycles. The hand-off file gives the lengths of the layout it comes
-with.
+(release 1.5, run d128-new-8) the ``clk`` chains hold 457 to 498 flops and the ``hclk`` chain 224, so
+a full load takes 498 shift cycles. The hand-off file gives the lengths of the layout it comes with.
 
 Own check of the macro paths
 ----------------------------

@@ -129,3 +129,10 @@ hacksaw_lsc_128-7,hacksaw_lsc_128,signoff,21.3,,9.7,,0,12610,"commit 5362092 on 
 make-signoff-12,all levels,signoff,,,,,,,"make signoff --release -j 12 from a fresh clone of 69cecad, 117 min, exit 0: lsc_crc PASS 27, hacksaw_lsc-eco2 PASS 31, hacksaw_lsc_128 PASS 30; checks 10 of 10 and hand-off pass for both; every final DEF equal to the development build's"
 ci-324d7b6,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 17 of 17 steps passed in 812 s (derivative-handshake new)"
 drc-union-d128-1.4,hacksaw_lsc_128,drc union,,,,,,,"21 passing draws on d128-new-7's GDS (default of hacksaw_lsc_128-7 and the 20 seeds of make drc-draws-d128): 439 of 448 windows"
+eco3-1,hacksaw_lsc-eco3,eco (flow timing),15.5,,6.5,,0,,"scan join of settle[3] and settle[2] into chain_12 (7 nets rerouted), then the third patch: 131 cells added (4 hold buffers on the new chain hop), the second ECO's 126 grant cells swept, no start cell of the joined database moved or resized (DEF 006d4e21...)"
+hacksaw_lsc_eco3-1,hacksaw_lsc-eco3,signoff (stopped),,,,,,,"frozen failed on frozen.except: settle[2] kept its place, so its entry matched no change; stopped after 4 minutes, entry removed"
+hacksaw_lsc_eco3-2,hacksaw_lsc-eco3,signoff,16.5,,6.0,,0,10202.1,"commit a1f74cf on eco3-1: SIGNOFF PASS, 30 checks, with --record; mutants 93.3%, control 95.0%; IR 2.12%; power 233.9 mW"
+checks-eco3-2,hacksaw_lsc-eco3,checks,12.7,,6.5,,,,"make -k checks 10 of 10 on eco3-1's layout: scan shift through 40 chains (chain_12 404 flops, 15,951 flops), Vt 0% SLVT of 72,707 cells"
+d128-new-8,hacksaw_lsc_128,final,22.1,0.0,5.5,14353,0,23097.4,"third patch, floorplan of d128-new-7: overflow on adjusted capacity only, hottest gcell 120%, routed clean; PINS section equal to d128-new-7's (DEF 90d088f4...)"
+hacksaw_lsc_128-8,hacksaw_lsc_128,signoff,25.3,,6.2,,0,12718.7,"commit a1f74cf on d128-new-8: SIGNOFF PASS, 29 checks, with --record; mutants 96.7%, control 95%; IR 1.79%; power 237.7 mW"
+checks-d128-8,hacksaw_lsc_128,checks,22.2,,6.5,,,,"make d128-checks 10 of 10 and make d128-handoff four checks pass on d128-new-8 (clk chains 457 to 498 flops; read-back func +25.1 ps setup at SS, +6.2 ps hold at FF)"

@@ -96,6 +96,39 @@ hacksaw_lsc-eco2,setup_slack_ns,0.017188
 hacksaw_lsc-eco2,synth_cells,38856
 hacksaw_lsc-eco2,timed_endpoints,112981
 hacksaw_lsc-eco2,wire_length_um,1.00273e+06
+hacksaw_lsc-eco3,bench_bist_cycles,1288
+hacksaw_lsc-eco3,bench_crc_reads_rsp,0
+hacksaw_lsc-eco3,bench_cycles,2163
+hacksaw_lsc-eco3,bench_dat_per_kcycle,1000
+hacksaw_lsc-eco3,bench_dat_per_kcycle_skew120,1000
+hacksaw_lsc-eco3,bench_fill_cycles_checked,228
+hacksaw_lsc-eco3,bench_fill_latency_cycles,2
+hacksaw_lsc-eco3,bench_line_accesses_quiet,0
+hacksaw_lsc-eco3,bench_max_skew_register,20
+hacksaw_lsc-eco3,bench_most_credits_held,15
+hacksaw_lsc-eco3,bench_ordered_latency_cycles,6
+hacksaw_lsc-eco3,bench_req_per_kcycle,1000
+hacksaw_lsc-eco3,bench_req_per_kcycle_skew120,1000
+hacksaw_lsc-eco3,bench_rsp_per_kcycle,1000
+hacksaw_lsc-eco3,bench_snoop_dat_per_kcycle_skew0,1000
+hacksaw_lsc-eco3,bench_snoop_dat_per_kcycle_skew1,1000
+hacksaw_lsc-eco3,bench_snoop_latency_cycles,7
+hacksaw_lsc-eco3,bench_snoop_rate_skew120_per_kcycle,257
+hacksaw_lsc-eco3,bench_snoop_rsp_per_kcycle_skew0,1000
+hacksaw_lsc-eco3,bench_snoop_rsp_per_kcycle_skew1,1000
+hacksaw_lsc-eco3,cell_area_um2,10202.1
+hacksaw_lsc-eco3,core_area_um2,37418.2
+hacksaw_lsc-eco3,die_area_um2,38294.8
+hacksaw_lsc-eco3,excepted_endpoints,756
+hacksaw_lsc-eco3,exceptions,15
+hacksaw_lsc-eco3,hold_slack_ns,0.005981
+hacksaw_lsc-eco3,max_delays_ns,10.943
+hacksaw_lsc-eco3,period_ns,0.943
+hacksaw_lsc-eco3,power_mw,233.881
+hacksaw_lsc-eco3,setup_slack_ns,0.016474
+hacksaw_lsc-eco3,synth_cells,38942
+hacksaw_lsc-eco3,timed_endpoints,112987
+hacksaw_lsc-eco3,wire_length_um,1.00292e+06
 hacksaw_lsc_128,bench_bist_cycles,1288
 hacksaw_lsc_128,bench_crc_reads_rsp,0
 hacksaw_lsc_128,bench_cycles,2224
@@ -115,19 +148,19 @@ hacksaw_lsc_128,bench_snoop_latency_cycles,7
 hacksaw_lsc_128,bench_snoop_rate_skew120_per_kcycle,1000
 hacksaw_lsc_128,bench_snoop_rsp_per_kcycle_skew0,1000
 hacksaw_lsc_128,bench_snoop_rsp_per_kcycle_skew1,1000
-hacksaw_lsc_128,cell_area_um2,12610
+hacksaw_lsc_128,cell_area_um2,12718.7
 hacksaw_lsc_128,core_area_um2,39991.3
 hacksaw_lsc_128,die_area_um2,40897.5
 hacksaw_lsc_128,excepted_endpoints,756
 hacksaw_lsc_128,exceptions,15
-hacksaw_lsc_128,hold_slack_ns,0.009657
+hacksaw_lsc_128,hold_slack_ns,0.00623
 hacksaw_lsc_128,max_delays_ns,10.943
 hacksaw_lsc_128,period_ns,0.943
-hacksaw_lsc_128,power_mw,237.069
-hacksaw_lsc_128,setup_slack_ns,0.021335
-hacksaw_lsc_128,synth_cells,47650
-hacksaw_lsc_128,timed_endpoints,132829
-hacksaw_lsc_128,wire_length_um,1.27112e+06
+hacksaw_lsc_128,power_mw,237.726
+hacksaw_lsc_128,setup_slack_ns,0.025281
+hacksaw_lsc_128,synth_cells,47694
+hacksaw_lsc_128,timed_endpoints,132607
+hacksaw_lsc_128,wire_length_um,1.27597e+06
 lsc_crc,cell_area_um2,441.293
 lsc_crc,core_area_um2,1231.72
 lsc_crc,die_area_um2,1399.68
