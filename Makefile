@@ -113,16 +113,20 @@ drc-union:
 	$(PYTHON_EXE) scripts/drc_union.py $(DRC_GDS) $(DRC_RUNS) $(if $(DRC_REFERENCE),--reference $(DRC_REFERENCE))
 .PHONY: drc-union
 
-# The draws that judged every window of the ECO's and the derivative's layouts together with the
-# default draws of make signoff's runs (runs/d128_04_release.rst). Each seed is a sign-off DRC run
-# of its own in DRC_DRAWS_OUT; make -j N runs N side by side (about 15 to 40 minutes and 4 GB each).
-# A draw is judged on the GDS in the build when it runs: run them again after a layout changes.
-#   make -j 4 drc-draws-eco drc-draws-d128 && make drc-union-eco drc-union-d128
+# Seeded DRC draws, each a sign-off DRC run of its own in DRC_DRAWS_OUT; make -j N runs N side by side
+# (about 15 to 40 minutes and 4 GB each). A draw is judged on the GDS in the build when it runs: run
+# them again after a layout changes. The first ECO's seeds judged every window of its layout with
+# make signoff's default draws (runs/d128_04_release.rst). The third ECO's seeds 2 to 11 and then seeds
+# picked for the windows where its GDS differs from the second ECO's, and the derivative's seeds for
+# its layout of release 1.5, were chosen from the window files that a draw writes in its first minutes
+# (runs/top_17_reserve_scan_eco.rst). make drc-union-eco3 counts the second ECO's default draw for
+# the windows where the two GDS files are equal.
+#   make -j 4 drc-draws-eco3 drc-draws-d128 && make drc-union-eco3 drc-union-d128
 DRC_ECO_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 18143 6582 70994 147929 169871 \
 	184192 794957 569861 143602 570469 725395 289942
-DRC_ECO3_SEEDS := $(DRC_ECO_SEEDS)
-DRC_D128_SEEDS := 2 3 50471 41468 1367 607608 775109 689300 450694 569257 22290 75700 19066 113536 \
-	305066 61538 429911 14127 55793 48
+DRC_ECO3_SEEDS := 2 3 4 5 6 7 8 9 10 11 18143 6582 147929 169871 14 725395 19
+DRC_D128_SEEDS := 2 3 775109 50471 689300 607608 41468 1367 450694 22290 61538 19066 113536 55793 \
+	305066 429911 569257 75700 14127 48
 DRC_DRAWS_OUT ?= build/drc
 DRC_JOBS ?= 3
 drc-draws-eco: $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed)/report.json)
@@ -141,7 +145,11 @@ drc-union-eco:
 	$(MAKE) drc-union DRC_GDS=build/eco/final.gds \
 	  DRC_RUNS="$(SIGNOFF_OUT)/hacksaw_lsc_eco $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_DRAWS_OUT)/drc_eco_seed$(seed))" \
 	  DRC_REFERENCE="build/top/final.gds $(SIGNOFF_OUT)/hacksaw_lsc"
+drc-union-eco3:
+	$(MAKE) drc-union DRC_GDS=build/eco3/final.gds \
+	  DRC_RUNS="$(SIGNOFF_OUT)/hacksaw_lsc_eco3 $(foreach seed,$(DRC_ECO3_SEEDS),$(DRC_DRAWS_OUT)/drc_eco3_seed$(seed))" \
+	  DRC_REFERENCE="build/eco2/final.gds $(SIGNOFF_OUT)/hacksaw_lsc_eco2"
 drc-union-d128:
 	$(MAKE) drc-union DRC_GDS=build/d128/final.gds \
 	  DRC_RUNS="$(SIGNOFF_OUT)/hacksaw_lsc_128 $(foreach seed,$(DRC_D128_SEEDS),$(DRC_DRAWS_OUT)/drc_d128_seed$(seed))"
-.PHONY: drc-draws-eco drc-draws-d128 drc-union-eco drc-union-d128
+.PHONY: drc-draws-eco drc-draws-eco3 drc-draws-d128 drc-union-eco drc-union-eco3 drc-union-d128
