@@ -136,3 +136,5 @@ checks-eco3-2,hacksaw_lsc-eco3,checks,12.7,,6.5,,,,"make -k checks 10 of 10 on e
 d128-new-8,hacksaw_lsc_128,final,22.1,0.0,5.5,14353,0,23097.4,"third patch, floorplan of d128-new-7: overflow on adjusted capacity only, hottest gcell 120%, routed clean; PINS section equal to d128-new-7's (DEF 90d088f4...)"
 hacksaw_lsc_128-8,hacksaw_lsc_128,signoff,25.3,,6.2,,0,12718.7,"commit a1f74cf on d128-new-8: SIGNOFF PASS, 29 checks, with --record; mutants 96.7%, control 95%; IR 1.79%; power 237.7 mW"
 checks-d128-8,hacksaw_lsc_128,checks,22.2,,6.5,,,,"make d128-checks 10 of 10 and make d128-handoff four checks pass on d128-new-8 (clk chains 457 to 498 flops; read-back func +25.1 ps setup at SS, +6.2 ps hold at FF)"
+drc-eco3-1.5,hacksaw_lsc-eco3,drc draws,,,,,,,"17 passing draws on eco3-1's GDS (seeds 2 to 11, 18143, 6582, 147929, 169871, 14, 725395, 19) and the sign-off default draw: all 71 windows that differ from release 1.4 drawn; make drc-union-eco3 353 of 405"
+ci-4702894,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 19 of 19 steps passed, 1,080 s of steps (eco3-function and early-eco3 new)"

@@ -125,4 +125,16 @@ Mutants: survivors 13 and 28 as on the released RTL (test plan, section Mutants 
 catch); control survivor 105 is the clear handshake's settle count, as in release 1.4 (README, Known
 limitations).
 
-DRC: the third ECO's GDS differs from the second's in 71 of the 405 windows (``make eco3-windows``).
+DRC
+---
+
+The third ECO's GDS differs from the second's in 71 of the 405 windows (``make eco3-windows``). The
+sign-off run's default draw and seeds 2 to 9 drew 57 of them, and seeds 10 and 11 two more. For the
+last 12, draws of candidate seeds were started and stopped once they had written their window files
+(about three minutes each, a scratch script outside the repository that reads those files as
+``eco/eco_windows.py`` does), and the seeds whose windows covered the 12 were run in full: 18143,
+6582, 147929, 169871, 14, 725395 and 19. All 17 draws passed. Together with the default draw they
+drew all 71 changed windows (``make eco3-windows`` with their ``drc`` folders). ``make
+drc-union-eco3``, which also counts the second ECO's default draw where the two GDS files are equal,
+reports 353 of the 405 windows judged; the 52 others are unchanged from release 1.4 and no passing
+draw of either layout drew them.

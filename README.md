@@ -23,13 +23,26 @@ south edge, and the payload and CRC table pair beside `u_crc_buf`. The routed pi
 
 ![Floorplan of the 128-entry derivative](runs/hacksaw_lsc_128_floorplan.png)
 
-The derivative `hacksaw_lsc_128` (270.5 x 151.2 um die, run d128-new-7 of release 1.4) drawn the same
+The derivative `hacksaw_lsc_128` (270.5 x 151.2 um die, run d128-new-8 of release 1.5) drawn the same
 way: the released arrangement re-derived for 22 macros of 8.36 x 33.6 um, with the list of ready
 entries fenced beside the readout in the band east of the FIFO columns, and `u_crc_lead` and
 `u_crc_trail` at the core's west edge. Its routed picture is `runs/hacksaw_lsc_128.png` and its
-congestion map at global route `runs/d128_05_congestion.png`.
+congestion map at global route `runs/d128_06_congestion.png`.
 
 ## Status
+
+**Release 1.5 mends two faults of release 1.4 in the released block and, where it has them, in the
+derivative. At two receiver credits the outbound pool gave its last RSP or DAT credit to the
+trailing copy while a trailing snoop flit was on its way to its entry, so a leading later arrival 1
+or 2 cycles behind left after 11 cycles instead of 7; the pool now keeps that credit
+(`eco/admission_reserve.patch`). The second ECO's two settle registers now stand on a scan chain.
+The released block takes both as a third functional ECO on release 1.4's layout, and the changed
+layout `hacksaw_lsc-eco3` is signed off: SIGNOFF PASS, 30 checks (run hacksaw_lsc_eco3-2 at commit
+a1f74cf, `signoff/hacksaw_lsc_eco3.toml`, `runs/top_17_reserve_scan_eco.rst`).** The derivative
+`hacksaw_lsc_128` takes the reserve mend by a new run of its flow, with every pin where release 1.4
+put it: SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-8 at commit a1f74cf,
+`runs/d128_06_admission_reserve.rst`). Release 1.5 was built and signed off in the development
+build: no `make signoff` from a fresh clone and no `--release` run has been made for it. DRC_STATUS_LINE
 
 **Release 1.4 mends three faults of the released function in the released block and in the
 derivative. The released block takes them as a second functional ECO on the layout of release 1.2,
@@ -44,8 +57,8 @@ same run.** A snoop data later arrival on
 the other copy's RSP first arrival now raises the snoop header mismatch alone, an outbound receiver
 that grants a single credit on any channel carries traffic, and a reset of one clock domain alone no
 longer tears a word that crosses to the other (`eco/port_faults.patch`,
-`runs/top_15_port_faults_eco.rst`, `runs/d128_05_port_faults.rst`). Open in `signoff/pending`
-(section Release 1.4 below): no set of DRC draws has judged every window of the two new layouts.
+`runs/top_15_port_faults_eco.rst`, `runs/d128_05_port_faults.rst`). No set of DRC draws judged
+every window of release 1.4's two layouts (section Release 1.4 below); release 1.5 replaces both.
 
 **Release 1.3, the derivative `hacksaw_lsc_128` with 128 snoop entries in its own outline, is built
 and signed off with the released block in one run: `make signoff` with `--release` from a fresh
@@ -92,6 +105,65 @@ Release 1.1 stays signed off at both levels: one `make signoff` from a fresh clo
 make-signoff-5, commit 117f770, `runs/top_13_release_1_1.rst`) gave SIGNOFF PASS for `lsc_crc` and
 `hacksaw_lsc`, and `--release` passed on both (run release-3). Make-signoff-6 rebuilt it from
 release 1.2's clone with the same figures: its sign-off record check passed on every figure.
+
+## Release 1.5: third functional ECO of the released layout
+
+`eco/admission_reserve.patch` applies on top of the two earlier patches to a copy of `rtl/`, `tb/`
+and `sim/` (`make eco3-src`). `make eco3-layout` first joins the second ECO's `settle[3]` and
+`settle[2]` to chain_12 on release 1.4's routed database (`eco/scan_join.tcl`: scan flops in place,
+between two collar flops of the same ungated `clk` branch, so no lockup latch), then puts the
+functional patch on it by the same ECO stage, in `build/eco3`. `rtl/`, the frozen top's scripts and
+the first two ECOs are unchanged; the second ECO's final DEF is still 55c0106e.... The faults, the
+tests and the runs are in `runs/top_17_reserve_scan_eco.rst`.
+
+![Cells that the third ECO added and removed](runs/hacksaw_lsc_eco3_cells.png)
+
+The third ECO's cells in red, the second ECO's grant cells that it swept in blue and the two settle
+registers, which changed master, in orange (`settle[2]` lies under the hold buffers of its chain hop
+in the west; `make eco3-cells-image`, run eco3-1). Its routed picture is
+`runs/hacksaw_lsc_eco3.png`.
+
+| target (specification) | limit | `hacksaw_lsc-eco3` measured | commit, run | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: frozen 7 of 7 against release 1.4's DEF (the two settle registers resized, `settle[3]` moved 0.27 um, the second ECO's 126 grant cells removed), equiv and rtl, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, drc (default draw), lvs; a run with `--record`, which wrote its rows of `runs/signoff.csv` | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| setup, func and bist | no negative slack at 0.943 ns | SS +16.5 ps, TT +128.3 ps, FF +188.3 ps; shift SS +688.0 ps | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +6.0 ps, TT +10.1 ps, SS +18.1 ps in every mode | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| snoop latency (section Snoop path) | 7 cycles after the later copy without contention | leading copy 1 and 2 cycles behind a trailing first arrival, RSP and snoop data: 7 cycles at two and three receiver credits, 11 at one, where the only credit travels with the first arrival (run latency; on release 1.4's RTL the run fails with 11 cycles at two) | a1f74cf, hacksaw_lsc_eco3-2 bench | met |
+| full scan (section Scan and clock gating) | every flop but the two reset synchronizer flops on a chain of at most 500 | 40 chains, 15,951 flops; chain_12 404 flops with `settle[3]` and `settle[2]`, no lockup latch added; shift passes 96 bits through all 40 (`make -k checks`) | a1f74cf, checks-eco3-2 | met |
+| throughput, snoop rates, latencies | as release 1.4 | every bench figure equals the second ECO's sign-off run | a1f74cf, hacksaw_lsc_eco3-2 bench | met |
+| ECO size | goals of the configuration | 131 cells added (at most 300), 126 removed, 574 nets rerouted in sign-off's count (at most 600) | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 2.12% | a1f74cf, hacksaw_lsc_eco3-2 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 233.9 mW at TT | a1f74cf, hacksaw_lsc_eco3-2 | estimate |
+| mutants | 85% of 30, 70% of control | 93.3% (28 of 30, survivors 13 and 28 as on the released RTL), control 95.0% (105 survives, see Known limitations) | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +12.7 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,707 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +16.9 ps setup at SS, +6.0 ps hold at FF), after the test description took the new chain lengths, which its document check compares | a1f74cf, checks-eco3-2 (in the sign-off run's build) | met |
+| DRC over the changed windows | every window that differs from release 1.4 judged by a passing draw | 71 of the 405 windows differ (`make eco3-windows`), and passing draws drew all 71: the sign-off run's default and 17 seeds (`make drc-draws-eco3`: 2 to 11, then 7 seeds picked for the last 12 windows); every draw passed. Over the whole die `make drc-union-eco3` counts 353 of 405, with the second ECO's default draw for equal windows | a1f74cf, hacksaw_lsc_eco3-2 and drc-eco3-seed-2 to -19 (`runs/top_17_reserve_scan_eco.rst`) | met on the changed windows |
+| CI | every step passes | 19 of 19 in a fresh clone with an empty HOME, 1,080 s of steps, the third ECO's function, handshake and early steps among them (a first run at the same commit stopped when the build disk filled, and is not counted) | 4702894, ci-4702894 | met |
+
+### The derivative at release 1.5
+
+`make d128-src` now applies `eco/admission_reserve.patch` after the two earlier patches, and the
+derivative's flow lays it out again from synthesis with release 1.4's floorplan (run d128-new-8,
+`runs/d128_06_admission_reserve.rst`). Its settle registers were on scan chains already, since its
+flow inserts scan after synthesis. Global route left 14,353 tracks of overflow on the adjusted
+capacity (d128-new-7: 4,943), every edge with free tracks and the hottest gcell at 120%, and
+detailed routing ended with no violation (`runs/d128_06_congestion.png`). The outline and the PINS
+section of the DEF are byte for byte release 1.4's.
+
+| target (specification) | limit | `hacksaw_lsc_128` measured | commit, run | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, levels, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, equiv, rtl, drc default draw, lvs among them); a run with `--record`, which wrote its rows of `runs/signoff.csv` | a1f74cf, hacksaw_lsc_128-8 | met |
+| setup, func and bist | no negative slack at 0.943 ns | SS +25.3 ps, TT +128.6 ps, FF +187.9 ps; shift SS +676.5 ps | a1f74cf, hacksaw_lsc_128-8 | met |
+| hold, uncertainty 8 ps | no negative slack | FF +6.2 ps (shift +6.8 ps), TT +14.3 ps, SS +27.4 ps | a1f74cf, hacksaw_lsc_128-8 | met |
+| snoop latency (section Snoop path) | 7 cycles after the later copy without contention | leading copy 1 and 2 cycles behind a trailing first arrival, RSP and snoop data: 7 cycles at two and three receiver credits, 11 at one | a1f74cf, hacksaw_lsc_128-8 bench | met |
+| throughput, snoop rates, latencies | as release 1.4 | 1,000 per 1,000 cycles on REQ, DAT and RSP, and on RSP and snoop data at 120 cycles of skew; ordered latency 6, snoop latency 7, BIST 1,288 cycles | a1f74cf, hacksaw_lsc_128-8 bench | met |
+| macro access rule | no CRC read of an RSP row, no line buffer access while quiet | 0 and 0 in every run | a1f74cf, hacksaw_lsc_128-8 | met |
+| die area | at most 46,300 um2 | 40,897 um2, as release 1.3 | a1f74cf, hacksaw_lsc_128-8 | met |
+| static IR drop, 2 mW per SRAM | 2.5% at the top | 1.79% | a1f74cf, hacksaw_lsc_128-8 | met (estimate: SRAMs have a typical view only) |
+| power on the workload | recorded | 237.7 mW at TT, 180.1 mW of it in the macros and CRC blocks | a1f74cf, hacksaw_lsc_128-8 | estimate |
+| clocks | port skew and clock slew | `clk` latency 338.6 ps, port skew 33.1 ps, clock slew 29.8 ps at TT | a1f74cf, hacksaw_lsc_128-8 | met |
+| mutants | 85% of 30, 70% of control | 96.7% (29 of 30, mutant 13 survives as on the released RTL), control 95% (mutant 105 survives: see Known limitations) | a1f74cf, hacksaw_lsc_128-8 | met |
+| own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 457 to 498 flops, `hclk` chain 224, 18,841 flops), reset X check (RTL, synthesized), flat timing (func +22.2 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 89,387 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +25.1 ps setup at SS, +6.2 ps hold at FF) | a1f74cf, checks-d128-8 (in the sign-off run's build) | met |
+| DRC, every window judged by a passing draw | all 448 windows, every one changed from release 1.4 | D128_DRC_ROW | D128_DRC_RUN | D128_DRC_STATUS |
 
 ## Release 1.4: second functional ECO of the released layout
 
@@ -158,11 +230,11 @@ mutants 96.7%, control 95%, record 35 of 35) and the derivative (30: every figur
 hacksaw_lsc_128-7, record 34 of 34). `make -k checks`, `make d128-checks` (10 of 10 each), `make
 handoff` and `make d128-handoff` (four checks each) passed in the same run.
 
-Open (`signoff/pending`): the second
+Left open at release 1.4, whose layouts release 1.5 replaces: the second
 ECO's GDS differs from release 1.2's in 176 of 405 DRC windows and the derivative's from release
 1.3's in all 448. The second ECO's windows have only its sign-off run's default draw (81); the
-derivative's 21 passing draws (its default and the 20 seeds of `make drc-draws-d128`, run on this
-layout) judged 439 of its 448 windows (`make drc-union-d128` at cc60abf), 9 not yet.
+derivative's 21 passing draws (its default and the 20 seeds that `make drc-draws-d128` named at
+commit cc60abf, run on that layout) judged 439 of its 448 windows (`make drc-union-d128` at cc60abf).
 
 ## Release 1.3: the 128-entry derivative
 
@@ -231,9 +303,13 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
 | 1.4 | 88fd9da, built as 69cecad (second ECO as 6fe0ae2 and 4beb914, derivative as 5362092) | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27); `--release` PASS | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30, then 31 with `--release`); derivative SIGNOFF PASS (29, then 30 with `--release`) | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`); make-signoff-12 (`runs/top_16_make_signoff_1_4.rst`) |
+| 1.5 | RELEASE_COMMIT (third ECO and derivative as a1f74cf) | third functional ECO on the layout of 1.4 (`eco/admission_reserve.patch`): the outbound pool keeps its last RSP or DAT credit while a trailing snoop flit is on its way to its entry, so a leading later arrival 1 or 2 cycles behind a trailing first arrival leaves after 7 cycles at two receiver credits; the second ECO's two settle registers joined to chain_12; the derivative laid out again with the three patches, pins unchanged | SIGNOFF PASS (27), unchanged | third ECO `hacksaw_lsc-eco3`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); no `--release` run | eco3-1, hacksaw_lsc_eco3-2 (`runs/top_17_reserve_scan_eco.rst`); d128-new-8, hacksaw_lsc_128-8 (`runs/d128_06_admission_reserve.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
-Each release is named by its commit. Release 1.4 is commit 88fd9da, which records run
+Each release is named by its commit. Release 1.5 is commit RELEASE_COMMIT, which records the sign-off
+runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8, both on the design, flow and sign-off files of commit
+a1f74cf, in the development build. `lsc_crc` is release 1.4's (DEF 0cf0ddbb...), and its sign-off
+run in that build (SIGNOFF PASS, 27 checks) is the one that both runs' levels check read. Release 1.4 is commit 88fd9da, which records run
 make-signoff-12 on the design, flow and sign-off files of commit 69cecad: the second
 ECO's layout and configuration are those of commit 6fe0ae2, which sign-off run hacksaw_lsc_eco2-20
 judged, with two bench checks added in 4beb914 (runs eco2-bench22 and eco2-mutants22), and the
@@ -252,8 +328,9 @@ documents). Its hand-off views are the ECO's, from make-signoff-8's build.
 
 Each figure names the commit and the run that made it. Runs are in `runs/` (`runs/runs.csv` and one
 record for each run that decided something); sign-off runs are named as their record names them.
-The released layout is the ECO's (release 1.2, run make-signoff-6, commit f65aa6c): where its
-figures differ from the frozen top's, the table gives both. Runs make-signoff-7 (commit 865952b)
+The table gives release 1.2's figures, when the released layout was the first ECO's (run
+make-signoff-6, commit f65aa6c): where its figures differ from the frozen top's, the table gives
+both. The sections of releases 1.5, 1.4 and 1.3 above give the later layouts' figures. Runs make-signoff-7 (commit 865952b)
 and make-signoff-8 (commit b9065f8) gave every sign-off figure of make-signoff-6 again, but
 make-signoff-8's frozen-top mutant score (row mutants). Run make-signoff-6 rebuilt the frozen
 top with every figure of make-signoff-5 again (its record check compares them). Run make-signoff-5
@@ -328,9 +405,19 @@ hold. Two RTL changes came after the freeze, each with its reason:
 
 * The second ECO adds 506 cells, most of them whole copies of the new trailing credit grants and of
   the CRC cause between copies, because cones built on matches by random patterns failed the
-  equivalence check. Its two new settle registers are not on a scan chain.
+  equivalence check. The third ECO sweeps the second's 126 grant cells and puts 127 new ones in their
+  place, copied whole the same way.
+* At one receiver credit per channel, a leading later arrival 1 or 2 cycles behind a trailing first
+  arrival leaves 11 cycles after its flit, because the only credit travels with the first arrival
+  (specification, section Snoop path); the latency run checks that bound.
+* The third patch's reserve term does not tell a trailing first arrival from a trailing later
+  arrival, so the pool also keeps its last credit for the two or more cycles in which a trailing
+  later arrival, which needs no pool credit, is admitted. No bench figure changed. No bench run
+  checks the latency while a trailing snoop flit waits in its admission queue, which the term also
+  covers.
 * Control mutant 104 of the second ECO's RTL survives (run eco2-mutants22), and so does the same
-  change as control mutant 106 of the derivative's (run hacksaw_lsc_128-7). It holds bit 0 of the clear handshake's settle count at 0 in the count's hold
+  change as control mutant 105 of the third ECO's (run hacksaw_lsc_eco3-2) and control mutant 106 of
+  the derivative's (run hacksaw_lsc_128-7). It holds bit 0 of the clear handshake's settle count at 0 in the count's hold
   path, so once settled the count falls from 3 to 2 and climbs back, and the handshake is ready
   every other `hclk` cycle. From reading the mutated line: a pending clear then waits at most one
   more `hclk` cycle before it is launched, and no clear is lost, because the register block keeps
@@ -372,12 +459,12 @@ hold. Two RTL changes came after the freeze, each with its reason:
   equivalent; sign-off proved it so in make-signoff-6 to -8 on the ECO, but not in runs under heavier
   load (hacksaw_lsc_eco-3, and make-signoff-8's frozen top, which scored 26 of 30 with it), and
   `make checks-mutant-equivalence` settles it in every run.
-* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run. Every window of the first
-  ECO's layout and of release 1.3's derivative layout has been judged by a passing draw, but by
-  draws on different seeds: no single run judges the whole die, and a layout change needs the draws
-  run again (`make drc-draws-eco`, `make drc-draws-d128`, about 15 to 40 minutes each). The layouts of
-  release 1.4, the second ECO's and the derivative's, have only the default draws of their sign-off
-  runs (`signoff/pending`).
+* Sign-off's DRC judges a sample of 81 of the top's 405 windows a run (90 of the derivative's 448),
+  so no single run judges the whole die, and a layout change needs draws on other seeds. Passing draws
+  of release 1.5 drew all 71 windows where the third ECO's GDS differs from release 1.4's (`make
+  drc-draws-eco3`); over the whole die, with the second ECO's default draw for the windows that are
+  equal, 353 of 405 are judged, and the 52 others are release 1.4's as they were. D128_DRC_LIMIT
+  (`signoff/pending`).
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
@@ -393,9 +480,9 @@ hold. Two RTL changes came after the freeze, each with its reason:
   tick at 128 entries on DAT (specification, section Snoop rate at 128 entries); no run has driven
   that case.
 * Derivative: the floorplan check judges the placed database (52.3% against 50% within 5 points);
-  repair, the clock tree and the hold buffers take the routed layout to 57.5% (run d128-new-7; 57.9%
-  in release 1.3's layout, whose 12,845 hold buffers were many of them padding of narrow hold
-  margins).
+  repair, the clock tree and the hold buffers take the routed layout to 58.2% (run d128-new-8; 57.5%
+  in d128-new-7 and 57.9% in release 1.3's layout, whose 12,845 hold buffers were many of them
+  padding of narrow hold margins).
 * The release 1.2 patch applies to the bench with a fuzz of 1 in `tb/lsc_tb_macros.svh`,
   since the table macro depth there now follows `SNOOP_ENTRIES`; `eco/` stays as released.
 * Release 1.3's DRC draws of the derivative ran on two builds of the same DEF whose GDS files differ
@@ -411,26 +498,27 @@ checks that the other tools are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the two ECOs and the derivative, where no taps are judged, and the handshake's unit bench on the modules of the released block and of the derivative |
+| `make ci` | the landing checks: the test command that CI runs. It runs `signoff run --early` on every level, on the placed DEFs of `lsc_crc` and the frozen top and on the synthesized netlists of the three ECOs and the derivative, where no taps are judged, and the handshake's unit bench on the modules of the released block and of the derivative |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the snoop table (outside CI) |
 | `make crc-gds`, `make top-gds` | a level from RTL to GDS; stages restart from the first whose inputs changed |
 | `make checks` | the own checks on the final databases: scan shift, reset X check, flat timing, Vt mix, clocks, gate-level BIST, macro paths, mutant equivalence |
-| `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top, the first ECO on it and the second ECO on that) and of the 128-entry derivative side by side; the sign-off runs of the second ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`). `make signoff-earlier` signs off the frozen top and the first ECO |
-| `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the patches of releases 1.2 and 1.4, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
+| `make signoff` | every level from a clean build to GDS: `lsc_crc` and its sign-off; the layouts of the released block (frozen top, the first ECO on it, the second on that and the third on the second) and of the 128-entry derivative side by side; the sign-off runs of the third ECO and the derivative one after another; then the own checks and hand-off of the released block (`make -k checks`, `make handoff`) and of the derivative (`make d128-checks`, `make d128-handoff`) side by side; logs in `build/signoff/logs`. `SIGNOFF_FLAGS` is passed to each sign-off run (`--release`, `--record`, `-j N`). `make signoff-earlier` signs off the frozen top and the first two ECOs |
+| `make d128-src`, `make d128-gds` | the derivative's source in `build/d128/src` (`rtl/`, the patches of releases 1.2, 1.4 and 1.5, `SNOOP_ENTRIES` = 128), and its layout to GDS in `build/d128` |
 | `make d128-checks`, `make d128-handoff` | the own checks on the derivative's databases (floorplan check on the placed one), and its hand-off views in `build/d128/handoff` |
 | `make d128-select STAGE=3_place` | the slack of the derivative's 128-way selects and long one-cycle paths at one stage (`flow/hacksaw_lsc_128/select_paths.tcl`) |
 | `make d128-feeds`, `make d128-pin-table` | the derivative's feed points (written to `signoff/hacksaw_lsc_128.feeds.toml`) and its pin table for the integration notes |
 | `make drc-union DRC_GDS=... DRC_RUNS="..."` | the windows of a layout that passing sign-off DRC draws judged together (`scripts/drc_union.py`; it judges no rule) |
 | `make eco-src`, `make eco-layout` | the patched copy of `rtl/`, `tb/` and `sim/` in `build/eco/src`, and the functional ECO on the frozen top's routed database |
-| `make eco2-src`, `make eco2-layout` | the second patch (`eco/port_faults.patch`) applied to the first ECO's copy in `build/eco2/src`, and the second ECO on the first ECO's routed database in `build/eco2`, the released layout; `make eco2-gds eco2-views eco2-image eco2-cells-image` give its GDS, views and pictures |
+| `make eco2-src`, `make eco2-layout` | the second patch (`eco/port_faults.patch`) applied to the first ECO's copy in `build/eco2/src`, and the second ECO on the first ECO's routed database in `build/eco2`, release 1.4's layout; `make eco2-gds eco2-views eco2-image eco2-cells-image` give its GDS, views and pictures |
+| `make eco3-src`, `make eco3-join`, `make eco3-layout` | the third patch (`eco/admission_reserve.patch`) applied to the second ECO's copy in `build/eco3/src`; the scan join of the second ECO's two settle registers on its routed database (`eco/scan_join.tcl`, chain table by `eco/join_chain.py`); and the third ECO on the joined database in `build/eco3`, the released layout. `make eco3-gds eco3-views eco3-image eco3-cells-image` give its GDS, views and pictures, `make eco3-windows` the DRC windows that differ from the second ECO's GDS, and `make drc-draws-eco3` its seeded DRC draws |
 | `make eco-cells-image` | the picture of the cells that the ECO added and removed (`eco/eco_cells_image.py`), `runs/hacksaw_lsc_eco_cells.png` |
 | `make eco-windows ECO_DRC_RUNS="DIR ..."` | the DRC windows where the ECO's GDS differs from the frozen top's, and which of them the sign-off DRC runs whose `drc` folders are given drew (`eco/eco_windows.py`; it judges no rule) |
 | `make eco-lookup` | the timing of an entry state lookup on the line buffer's read enable (`build/eco/reports/lookup.rpt`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the BIST and scan descriptions, with their checks |
 | `make top-image`, `make top-floorplan-image` | the routed picture and the floorplan picture of the final top (`flow/lib/image.py`, `flow/lib/floorplan_image.py`) in `build/top`; the copies in `runs/` are those of run make-signoff-4, and make-signoff-5 drew the same bytes |
 | `tb/unit/snoop.sh` | the snoop table's unit bench at 64, 32 and 128 entries |
-| `tb/unit/handshake.sh MODULE.sv` | the clock-crossing handshake's unit bench, with each held bit on its own delay and the source reset swept across the destination's load; it fails on `rtl/lsc_cdc_handshake.sv` and passes on the released module in `build/eco2/src` |
+| `tb/unit/handshake.sh MODULE.sv` | the clock-crossing handshake's unit bench, with each held bit on its own delay and the source reset swept across the destination's load; it fails on `rtl/lsc_cdc_handshake.sv` and passes on the released module in `build/eco3/src` |
 
 The documents are in `doc/`: the specification with its floorplan and clocking, the interface, the
 integration notes, the design review, the test plan, the models and the BIST and scan description.
