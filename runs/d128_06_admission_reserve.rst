@@ -80,8 +80,17 @@ figure equals release 1.4's: 1,000 per 1,000 cycles on every channel and on both
 and no line buffer access while quiet. Mutant 13 survives as on the released RTL; control mutant 105
 is the clear handshake's settle count, as mutant 106 was in release 1.4.
 
-DRC: the default draw of the run judged 90 of the 448 windows, and every window differs from release
-1.4's GDS.
+DRC
+---
+
+Every window differs from release 1.4's GDS, so the whole die needs draws again. The sign-off run's
+default draw and seeds 2 and 3 drew 199 of the 448 windows. Seeds for the rest were picked, as for
+the third ECO, from the window files that a draw writes in its first minutes, and twelve were run in
+full: 775109, 50471, 689300, 607608, 41468, 1367, 450694, 22290, 61538, 19066, 113536 and 55793.
+Six of them first stopped when the build disk filled (the draws' window files and a CI clone beside
+them); their folders were set aside and the draws run again. Every draw that ran to its end passed,
+and ``make drc-union-d128`` counts 415 of the 448 windows judged. The other 33 are not yet drawn,
+mostly along the west and south-west edge (columns 0 to 4), and stay open in ``signoff/pending``.
 
 Own checks and hand-off, in the same build after the sign-off run: ``make d128-checks`` 10 of 10.
 Scan shift passes through all 40 chains, whose stitching by location now gives ``clk`` chains of 457

@@ -138,3 +138,4 @@ hacksaw_lsc_128-8,hacksaw_lsc_128,signoff,25.3,,6.2,,0,12718.7,"commit a1f74cf o
 checks-d128-8,hacksaw_lsc_128,checks,22.2,,6.5,,,,"make d128-checks 10 of 10 and make d128-handoff four checks pass on d128-new-8 (clk chains 457 to 498 flops; read-back func +25.1 ps setup at SS, +6.2 ps hold at FF)"
 drc-eco3-1.5,hacksaw_lsc-eco3,drc draws,,,,,,,"17 passing draws on eco3-1's GDS (seeds 2 to 11, 18143, 6582, 147929, 169871, 14, 725395, 19) and the sign-off default draw: all 71 windows that differ from release 1.4 drawn; make drc-union-eco3 353 of 405"
 ci-4702894,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 19 of 19 steps passed, 1,080 s of steps (eco3-function and early-eco3 new)"
+drc-union-d128-1.5,hacksaw_lsc_128,drc union,,,,,,,"15 passing draws on d128-new-8's GDS (default of hacksaw_lsc_128-8, seeds 2 and 3 and twelve picked seeds): 415 of 448 windows; six draws first stopped on a full disk and were run again"

@@ -43,7 +43,7 @@ a1f74cf, `signoff/hacksaw_lsc_eco3.toml`, `runs/top_17_reserve_scan_eco.rst`).**
 put it: SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-8 at commit a1f74cf,
 `runs/d128_06_admission_reserve.rst`). Release 1.5 was built and signed off in the development
 build: no `make signoff` from a fresh clone and no `--release` run has been made for it. Open in `signoff/pending`: passing DRC draws
-have judged 366 of the derivative's 448 windows, all of which changed; the third ECO's 71
+have judged 415 of the derivative's 448 windows, all of which changed; the third ECO's 71
 changed windows are all judged.
 
 **Release 1.4 mends three faults of the released function in the released block and in the
@@ -165,7 +165,7 @@ section of the DEF are byte for byte release 1.4's.
 | clocks | port skew and clock slew | `clk` latency 338.6 ps, port skew 33.1 ps, clock slew 29.8 ps at TT | a1f74cf, hacksaw_lsc_128-8 | met |
 | mutants | 85% of 30, 70% of control | 96.7% (29 of 30, mutant 13 survives as on the released RTL), control 95% (mutant 105 survives: see Known limitations) | a1f74cf, hacksaw_lsc_128-8 | met |
 | own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 457 to 498 flops, `hclk` chain 224, 18,841 flops), reset X check (RTL, synthesized), flat timing (func +22.2 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 89,387 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +25.1 ps setup at SS, +6.2 ps hold at FF) | a1f74cf, checks-d128-8 (in the sign-off run's build) | met |
-| DRC, every window judged by a passing draw | all 448 windows, every one changed from release 1.4 | 366 of 448 by 9 passing draws: the sign-off run's default, seeds 2 and 3, and six seeds picked for the windows not yet drawn (`make drc-draws-d128`, `make drc-union-d128`); every draw that ran to its end passed | a1f74cf, hacksaw_lsc_128-8 and the draws of `make drc-draws-d128` (`runs/d128_06_admission_reserve.rst`) | open (`signoff/pending`) |
+| DRC, every window judged by a passing draw | all 448 windows, every one changed from release 1.4 | 415 of 448 by 15 passing draws: the sign-off run's default, seeds 2 and 3, and twelve seeds picked for the windows not yet drawn (`make drc-draws-d128`, `make drc-union-d128`); every draw that ran to its end passed | a1f74cf, hacksaw_lsc_128-8 and the draws of `make drc-draws-d128` (`runs/d128_06_admission_reserve.rst`) | open (`signoff/pending`) |
 
 ## Release 1.4: second functional ECO of the released layout
 
@@ -466,7 +466,7 @@ hold. Two RTL changes came after the freeze, each with its reason:
   of release 1.5 drew all 71 windows where the third ECO's GDS differs from release 1.4's (`make
   drc-draws-eco3`); over the whole die, with the second ECO's default draw for the windows that are
   equal, 353 of 405 are judged, and the 52 others are release 1.4's as they were. The derivative's layout of release 1.5 changed
-  every window; 366 of its 448 are judged by passing draws (`make drc-union-d128`), the rest not yet
+  every window; 415 of its 448 are judged by passing draws (`make drc-union-d128`), the rest not yet
   (`signoff/pending`).
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
