@@ -305,10 +305,10 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
 | 1.4 | 88fd9da, built as 69cecad (second ECO as 6fe0ae2 and 4beb914, derivative as 5362092) | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27); `--release` PASS | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30, then 31 with `--release`); derivative SIGNOFF PASS (29, then 30 with `--release`) | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`); make-signoff-12 (`runs/top_16_make_signoff_1_4.rst`) |
-| 1.5 | RELEASE_COMMIT (third ECO and derivative as a1f74cf) | third functional ECO on the layout of 1.4 (`eco/admission_reserve.patch`): the outbound pool keeps its last RSP or DAT credit while a trailing snoop flit is on its way to its entry, so a leading later arrival 1 or 2 cycles behind a trailing first arrival leaves after 7 cycles at two receiver credits; the second ECO's two settle registers joined to chain_12; the derivative laid out again with the three patches, pins unchanged | SIGNOFF PASS (27), unchanged | third ECO `hacksaw_lsc-eco3`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); no `--release` run | eco3-1, hacksaw_lsc_eco3-2 (`runs/top_17_reserve_scan_eco.rst`); d128-new-8, hacksaw_lsc_128-8 (`runs/d128_06_admission_reserve.rst`) |
+| 1.5 | 21d7032 (third ECO and derivative as a1f74cf) | third functional ECO on the layout of 1.4 (`eco/admission_reserve.patch`): the outbound pool keeps its last RSP or DAT credit while a trailing snoop flit is on its way to its entry, so a leading later arrival 1 or 2 cycles behind a trailing first arrival leaves after 7 cycles at two receiver credits; the second ECO's two settle registers joined to chain_12; the derivative laid out again with the three patches, pins unchanged | SIGNOFF PASS (27), unchanged | third ECO `hacksaw_lsc-eco3`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); no `--release` run | eco3-1, hacksaw_lsc_eco3-2 (`runs/top_17_reserve_scan_eco.rst`); d128-new-8, hacksaw_lsc_128-8 (`runs/d128_06_admission_reserve.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
-Each release is named by its commit. Release 1.5 is commit RELEASE_COMMIT, which records the sign-off
+Each release is named by its commit. Release 1.5 is commit 21d7032, which records the sign-off
 runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8, both on the design, flow and sign-off files of commit
 a1f74cf, in the development build. `lsc_crc` is release 1.4's (DEF 0cf0ddbb...), and its sign-off
 run in that build (SIGNOFF PASS, 27 checks) is the one that both runs' levels check read. Release 1.4 is commit 88fd9da, which records run
