@@ -89,8 +89,9 @@ the third ECO, from the window files that a draw writes in its first minutes, an
 full: 775109, 50471, 689300, 607608, 41468, 1367, 450694, 22290, 61538, 19066, 113536 and 55793.
 Six of them first stopped when the build disk filled (the draws' window files and a CI clone beside
 them); their folders were set aside and the draws run again. Every draw that ran to its end passed,
-and ``make drc-union-d128`` counts 415 of the 448 windows judged. The other 33 are not yet drawn,
-mostly along the west and south-west edge (columns 0 to 4), and stay open in ``signoff/pending``.
+and ``make drc-union-d128`` counted 415 of the 448 windows judged. The other 33, mostly along the
+west and south-west edge (columns 0 to 4), were drawn by eleven more seeds alongside run
+make-signoff-13 (``runs/top_18_make_signoff_1_5.rst``), which brought the count to 448.
 
 Own checks and hand-off, in the same build after the sign-off run: ``make d128-checks`` 10 of 10.
 Scan shift passes through all 40 chains, whose stitching by location now gives ``clk`` chains of 457

@@ -139,3 +139,5 @@ checks-d128-8,hacksaw_lsc_128,checks,22.2,,6.5,,,,"make d128-checks 10 of 10 and
 drc-eco3-1.5,hacksaw_lsc-eco3,drc draws,,,,,,,"17 passing draws on eco3-1's GDS (seeds 2 to 11, 18143, 6582, 147929, 169871, 14, 725395, 19) and the sign-off default draw: all 71 windows that differ from release 1.4 drawn; make drc-union-eco3 353 of 405"
 ci-4702894,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 19 of 19 steps passed, 1,080 s of steps (eco3-function and early-eco3 new)"
 drc-union-d128-1.5,hacksaw_lsc_128,drc union,,,,,,,"15 passing draws on d128-new-8's GDS (default of hacksaw_lsc_128-8, seeds 2 and 3 and twelve picked seeds): 415 of 448 windows; six draws first stopped on a full disk and were run again"
+make-signoff-13,all levels,signoff,,,,,,,"make signoff --release -j 12 from a fresh clone of 9cd0c5b, 133 min, exit 0: lsc_crc PASS 27, hacksaw_lsc-eco3 PASS 31 (record 35 of 35), hacksaw_lsc_128 PASS 30 (record 34 of 34); make -k checks and make d128-checks 10 of 10, both hand-offs four checks; every final DEF equal to the development build's"
+drc-union-d128-1.5-all,hacksaw_lsc_128,drc union,,,,,,,"26 passing draws: make-signoff-13's default and the 25 seeds of make drc-draws-d128, on d128-new-8's GDS, equal to make-signoff-13's but for dates: 448 of 448 windows (make drc-union-d128 in make-signoff-13's clone)"
