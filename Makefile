@@ -121,12 +121,13 @@ drc-union:
 # its layout of release 1.5 up to 14127, were chosen from the window files that a draw writes in its
 # first minutes (runs/top_17_reserve_scan_eco.rst); the derivative's last six, from the sampler's hash
 # draw for its last 12 windows, each seen to draw them before it ran in full
-# (runs/top_18_make_signoff_1_5.rst). make drc-union-eco3 counts the second ECO's default draw for
-# the windows where the two GDS files are equal.
+# (runs/top_18_make_signoff_1_5.rst), as were the third ECO's last four, for nine windows that the
+# second ECO changed and no draw had judged. make drc-union-eco3 counts the second ECO's default
+# draw for the windows where the two GDS files are equal.
 #   make -j 4 drc-draws-eco3 drc-draws-d128 && make drc-union-eco3 drc-union-d128
 DRC_ECO_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 18143 6582 70994 147929 169871 \
 	184192 794957 569861 143602 570469 725395 289942
-DRC_ECO3_SEEDS := 2 3 4 5 6 7 8 9 10 11 18143 6582 147929 169871 14 725395 19
+DRC_ECO3_SEEDS := 2 3 4 5 6 7 8 9 10 11 18143 6582 147929 169871 14 725395 19 63029 207398 56834 7097
 DRC_D128_SEEDS := 2 3 775109 50471 689300 607608 41468 1367 450694 22290 61538 19066 113536 55793 \
 	305066 429911 569257 75700 14127 133813 892 2082 19090 113723 5309
 DRC_DRAWS_OUT ?= build/drc

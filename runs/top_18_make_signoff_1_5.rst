@@ -126,3 +126,23 @@ default draw and the 25 seeded draws of ``DRC_D128_SEEDS``::
 
 The third ECO's 71 changed windows were all judged before this run (``runs/top_17_reserve_scan_eco.rst``);
 the default draw of make-signoff-13 takes the same windows as hacksaw_lsc_eco3-2's on the same GDS.
+Over the released layout's whole die, ``make drc-union-eco3`` counted 353 of 405. A scratch run of
+``eco/eco_windows.py`` on the first and third ECOs' GDS files found 174 windows that differ from
+release 1.2's layout, whose draws at release 1.3 judged all 405 (``runs/d128_04_release.rst``), and
+9 of them among the 52 not judged: 0,6 0,7 2,5 4,4 6,5 7,4 8,5 10,6 11,7, changed by the second ECO
+and drawn by none of its or the third ECO's passing draws. Four seeds picked from the hash draw as
+above, each seen to draw its windows before it ran in full, drew all nine: 63029, 207398, 56834 and
+7097, in the development build on eco3-1's GDS (equal to make-signoff-13's but for dates). All four
+passed, and ``make drc-union-eco3`` now counts 366 of 405::
+
+   drc_union: build/drc/drc_eco3_seed19: pass, 81 windows drawn, 3 new, 353 so far
+   drc_union: build/drc/drc_eco3_seed63029: pass, 81 windows drawn, 4 new, 357 so far
+   drc_union: build/drc/drc_eco3_seed207398: pass, 81 windows drawn, 4 new, 361 so far
+   drc_union: build/drc/drc_eco3_seed56834: pass, 81 windows drawn, 3 new, 364 so far
+   drc_union: build/drc/drc_eco3_seed7097: pass, 81 windows drawn, 2 new, 366 so far
+   drc_union: 71 windows differ from build/eco2/final.gds; its runs count for the other 334
+   drc_union: build/signoff/hacksaw_lsc_eco2: pass, 60 equal windows drawn, 0 new, 366 so far
+   drc_union: 366 of 405 windows judged by a passing draw; not drawn (39): 0,0 0,2 0,3 ...
+
+The 39 windows left equal release 1.2's layout. Release 1.2's draws are not kept, so no union run
+counts them; they were judged on that layout at release 1.3.
