@@ -36,15 +36,18 @@ derivative. At two receiver credits the outbound pool gave its last RSP or DAT c
 trailing copy while a trailing snoop flit was on its way to its entry, so a leading later arrival 1
 or 2 cycles behind left after 11 cycles instead of 7; the pool now keeps that credit
 (`eco/admission_reserve.patch`). The second ECO's two settle registers now stand on a scan chain.
-The released block takes both as a third functional ECO on release 1.4's layout, and the changed
-layout `hacksaw_lsc-eco3` is signed off: SIGNOFF PASS, 30 checks (run hacksaw_lsc_eco3-2 at commit
-a1f74cf, `signoff/hacksaw_lsc_eco3.toml`, `runs/top_17_reserve_scan_eco.rst`).** The derivative
-`hacksaw_lsc_128` takes the reserve mend by a new run of its flow, with every pin where release 1.4
-put it: SIGNOFF PASS, 29 checks (run hacksaw_lsc_128-8 at commit a1f74cf,
-`runs/d128_06_admission_reserve.rst`). Release 1.5 was built and signed off in the development
-build: no `make signoff` from a fresh clone and no `--release` run has been made for it. Open in `signoff/pending`: passing DRC draws
-have judged 415 of the derivative's 448 windows, all of which changed; the third ECO's 71
-changed windows are all judged.
+The released block takes both as a third functional ECO on release 1.4's layout
+(`hacksaw_lsc-eco3`), and the derivative `hacksaw_lsc_128` takes the reserve mend by a new run of
+its flow, with every pin where release 1.4 put it. One `make signoff` with `--release` from a fresh
+clone of commit 9cd0c5b (run make-signoff-13, 133 minutes, exit 0) gave SIGNOFF PASS for `lsc_crc`
+(27 checks), `hacksaw_lsc-eco3` (31) and `hacksaw_lsc_128` (30), with every recorded figure
+compared, and the own checks and hand-off of both blocks passed in the same run
+(`runs/top_18_make_signoff_1_5.rst`). Passing DRC draws have judged every window of the derivative
+(448 of 448), and every window of the released layout that differs from release 1.2's (366 of its
+405 windows; the other 39 equal release 1.2's, whose draws judged every window). `signoff/pending`
+no longer exists.** The development runs
+hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8 (commit a1f74cf, `runs/top_17_reserve_scan_eco.rst`,
+`runs/d128_06_admission_reserve.rst`) gave the same figures.
 
 **Release 1.4 mends three faults of the released function in the released block and in the
 derivative. The released block takes them as a second functional ECO on the layout of release 1.2,
@@ -127,7 +130,7 @@ in the west; `make eco3-cells-image`, run eco3-1). Its routed picture is
 
 | target (specification) | limit | `hacksaw_lsc-eco3` measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: frozen 7 of 7 against release 1.4's DEF (the two settle registers resized, `settle[3]` moved 0.27 um, the second ECO's 126 grant cells removed), equiv and rtl, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, drc (default draw), lvs; a run with `--record`, which wrote its rows of `runs/signoff.csv` | a1f74cf, hacksaw_lsc_eco3-2 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: frozen 7 of 7 against release 1.4's DEF (the two settle registers resized, `settle[3]` moved 0.27 um, the second ECO's 126 grant cells removed), equiv and rtl, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, drc (default draw), lvs; a run with `--record`, which wrote its rows of `runs/signoff.csv`. From a fresh clone with `--release`: SIGNOFF PASS, 31 checks, lock and record 35 of 35 among them, every figure the same | a1f74cf, hacksaw_lsc_eco3-2; 9cd0c5b, make-signoff-13 | met |
 | setup, func and bist | no negative slack at 0.943 ns | SS +16.5 ps, TT +128.3 ps, FF +188.3 ps; shift SS +688.0 ps | a1f74cf, hacksaw_lsc_eco3-2 | met |
 | hold, uncertainty 8 ps | no negative slack | FF +6.0 ps, TT +10.1 ps, SS +18.1 ps in every mode | a1f74cf, hacksaw_lsc_eco3-2 | met |
 | snoop latency (section Snoop path) | 7 cycles after the later copy without contention | leading copy 1 and 2 cycles behind a trailing first arrival, RSP and snoop data: 7 cycles at two and three receiver credits, 11 at one, where the only credit travels with the first arrival (run latency; on release 1.4's RTL the run fails with 11 cycles at two) | a1f74cf, hacksaw_lsc_eco3-2 bench | met |
@@ -137,8 +140,8 @@ in the west; `make eco3-cells-image`, run eco3-1). Its routed picture is
 | static IR drop, 2 mW per SRAM | 2.5% at the top | 2.12% | a1f74cf, hacksaw_lsc_eco3-2 | met (estimate: SRAMs have a typical view only) |
 | power on the workload | recorded | 233.9 mW at TT | a1f74cf, hacksaw_lsc_eco3-2 | estimate |
 | mutants | 85% of 30, 70% of control | 93.3% (28 of 30, survivors 13 and 28 as on the released RTL), control 95.0% (105 survives, see Known limitations) | a1f74cf, hacksaw_lsc_eco3-2 | met |
-| own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +12.7 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,707 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +16.9 ps setup at SS, +6.0 ps hold at FF), after the test description took the new chain lengths, which its document check compares | a1f74cf, checks-eco3-2 (in the sign-off run's build) | met |
-| DRC over the changed windows | every window that differs from release 1.4 judged by a passing draw | 71 of the 405 windows differ (`make eco3-windows`), and passing draws drew all 71: the sign-off run's default and 17 seeds (`make drc-draws-eco3`: 2 to 11, then 7 seeds picked for the last 12 windows); every draw passed. Over the whole die `make drc-union-eco3` counts 353 of 405, with the second ECO's default draw for equal windows | a1f74cf, hacksaw_lsc_eco3-2 and drc-eco3-seed-2 to -19 (`runs/top_17_reserve_scan_eco.rst`) | met on the changed windows |
+| own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +12.7 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,707 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +16.9 ps setup at SS, +6.0 ps hold at FF), after the test description took the new chain lengths, which its document check compares. The same in make-signoff-13 | a1f74cf, checks-eco3-2 (in the sign-off run's build); 9cd0c5b, make-signoff-13 | met |
+| DRC over the changed windows | every window that differs from release 1.4 judged by a passing draw | 71 of the 405 windows differ (`make eco3-windows`), and passing draws drew all 71: the sign-off run's default and 17 seeds (`make drc-draws-eco3`: 2 to 11, then 7 seeds picked for the last 12 windows). Four more seeds drew the 9 windows that the second ECO had changed and no draw had judged. Every draw passed. Over the whole die `make drc-union-eco3` counts 366 of 405, with the second ECO's default draw for equal windows; the other 39 equal release 1.2's layout | a1f74cf, hacksaw_lsc_eco3-2 and drc-eco3-seed-2 to -19 (`runs/top_17_reserve_scan_eco.rst`); the four seeds with make-signoff-13 (`runs/top_18_make_signoff_1_5.rst`) | met |
 | CI | every step passes | 19 of 19 in a fresh clone with an empty HOME, 1,080 s of steps, the third ECO's function, handshake and early steps among them (a first run at the same commit stopped when the build disk filled, and is not counted) | 4702894, ci-4702894 | met |
 
 ### The derivative at release 1.5
@@ -153,7 +156,7 @@ section of the DEF are byte for byte release 1.4's.
 
 | target (specification) | limit | `hacksaw_lsc_128` measured | commit, run | status |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, levels, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, equiv, rtl, drc default draw, lvs among them); a run with `--record`, which wrote its rows of `runs/signoff.csv` | a1f74cf, hacksaw_lsc_128-8 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, levels, goals 8 of 8, bench 16 of 16, gatesim 24 of 24, equiv, rtl, drc default draw, lvs among them); a run with `--record`, which wrote its rows of `runs/signoff.csv`. From a fresh clone with `--release`: SIGNOFF PASS, 30 checks, record 34 of 34 among them, every figure the same | a1f74cf, hacksaw_lsc_128-8; 9cd0c5b, make-signoff-13 | met |
 | setup, func and bist | no negative slack at 0.943 ns | SS +25.3 ps, TT +128.6 ps, FF +187.9 ps; shift SS +676.5 ps | a1f74cf, hacksaw_lsc_128-8 | met |
 | hold, uncertainty 8 ps | no negative slack | FF +6.2 ps (shift +6.8 ps), TT +14.3 ps, SS +27.4 ps | a1f74cf, hacksaw_lsc_128-8 | met |
 | snoop latency (section Snoop path) | 7 cycles after the later copy without contention | leading copy 1 and 2 cycles behind a trailing first arrival, RSP and snoop data: 7 cycles at two and three receiver credits, 11 at one | a1f74cf, hacksaw_lsc_128-8 bench | met |
@@ -164,8 +167,8 @@ section of the DEF are byte for byte release 1.4's.
 | power on the workload | recorded | 237.7 mW at TT, 180.1 mW of it in the macros and CRC blocks | a1f74cf, hacksaw_lsc_128-8 | estimate |
 | clocks | port skew and clock slew | `clk` latency 338.6 ps, port skew 33.1 ps, clock slew 29.8 ps at TT | a1f74cf, hacksaw_lsc_128-8 | met |
 | mutants | 85% of 30, 70% of control | 96.7% (29 of 30, mutant 13 survives as on the released RTL), control 95% (mutant 105 survives: see Known limitations) | a1f74cf, hacksaw_lsc_128-8 | met |
-| own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 457 to 498 flops, `hclk` chain 224, 18,841 flops), reset X check (RTL, synthesized), flat timing (func +22.2 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 89,387 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +25.1 ps setup at SS, +6.2 ps hold at FF) | a1f74cf, checks-d128-8 (in the sign-off run's build) | met |
-| DRC, every window judged by a passing draw | all 448 windows, every one changed from release 1.4 | 415 of 448 by 15 passing draws: the sign-off run's default, seeds 2 and 3, and twelve seeds picked for the windows not yet drawn (`make drc-draws-d128`, `make drc-union-d128`); every draw that ran to its end passed | a1f74cf, hacksaw_lsc_128-8 and the draws of `make drc-draws-d128` (`runs/d128_06_admission_reserve.rst`) | open (`signoff/pending`) |
+| own checks and hand-off | every check passes | `make d128-checks` 10 of 10: scan shift through 40 chains (39 `clk` chains of 457 to 498 flops, `hclk` chain 224, 18,841 flops), reset X check (RTL, synthesized), flat timing (func +22.2 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 89,387 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence, floorplan 10 of 10 (52.3% on the placed database); `make d128-handoff` four checks pass (read-back func +25.1 ps setup at SS, +6.2 ps hold at FF). The same in make-signoff-13 | a1f74cf, checks-d128-8 (in the sign-off run's build); 9cd0c5b, make-signoff-13 | met |
+| DRC, every window judged by a passing draw | all 448 windows, every one changed from release 1.4 | 448 of 448 by 26 passing draws: the sign-off run's default, seeds 2 and 3, twelve seeds picked from the window files of started draws, five more picked so, and six picked by the sampler's hash draw for the last 12 windows, each seen to draw its windows before it ran in full (`make drc-draws-d128`, `make drc-union-d128`); every draw passed | 9cd0c5b, make-signoff-13's default draw and `make drc-union-d128` on its GDS, with the draws of `make drc-draws-d128` (`runs/top_18_make_signoff_1_5.rst`) | met |
 
 ## Release 1.4: second functional ECO of the released layout
 
@@ -305,13 +308,14 @@ No item of release 1.3 is open; `signoff/pending` no longer exists.
 | 1.1 | a6b153a, built as 117f770 | macro access rule in the specification; SRAM models that count accesses and hold a stuck cell; bench checks of the rule in every run and BIST runs with stuck cells; no RTL, constraint or layout change | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | make-signoff-5, release-3 (`runs/top_13_release_1_1.rst`) |
 | 1.2 | 989a12a, built as b9065f8 | functional ECO on the routed top of 1.1: CRC macro read only for snoop data, no line buffer access while quiet; bench checks of that rule; readout CRC cause raised at the top (run readout_crc) | SIGNOFF PASS; `--release` PASS | frozen top: SIGNOFF PASS; `--release` PASS. ECO `hacksaw_lsc-eco`: SIGNOFF PASS; `--release` PASS | eco-2, make-signoff-6 to -8, release-4 and -5, drc-eco-seed-2 to -9 (`runs/top_14_snoop_access_eco.rst`) |
 | 1.4 | 88fd9da, built as 69cecad (second ECO as 6fe0ae2 and 4beb914, derivative as 5362092) | second functional ECO on the layout of 1.2 (`eco/port_faults.patch`): a cross-channel snoop pair raises the header cause alone, one receiver credit per channel carries traffic, a reset of one clock domain alone tears no crossing word; the derivative laid out again with both patches (commit 5362092), `u_crc_lead` and `u_crc_trail` at the core's west edge, pins unchanged | SIGNOFF PASS (27); `--release` PASS | second ECO `hacksaw_lsc-eco2`: SIGNOFF PASS (30, then 31 with `--release`); derivative SIGNOFF PASS (29, then 30 with `--release`) | hacksaw_lsc_eco2-20, eco2-1 to eco2-20 (`runs/top_15_port_faults_eco.rst`); hacksaw_lsc_128-7, d128-new-3 to -7 (`runs/d128_05_port_faults.rst`); make-signoff-12 (`runs/top_16_make_signoff_1_4.rst`) |
-| 1.5 | 21d7032 (third ECO and derivative as a1f74cf) | third functional ECO on the layout of 1.4 (`eco/admission_reserve.patch`): the outbound pool keeps its last RSP or DAT credit while a trailing snoop flit is on its way to its entry, so a leading later arrival 1 or 2 cycles behind a trailing first arrival leaves after 7 cycles at two receiver credits; the second ECO's two settle registers joined to chain_12; the derivative laid out again with the three patches, pins unchanged | SIGNOFF PASS (27), unchanged | third ECO `hacksaw_lsc-eco3`: SIGNOFF PASS (30); derivative SIGNOFF PASS (29); no `--release` run | eco3-1, hacksaw_lsc_eco3-2 (`runs/top_17_reserve_scan_eco.rst`); d128-new-8, hacksaw_lsc_128-8 (`runs/d128_06_admission_reserve.rst`) |
+| 1.5 | b49a7b6, built as 9cd0c5b (third ECO and derivative as a1f74cf) | third functional ECO on the layout of 1.4 (`eco/admission_reserve.patch`): the outbound pool keeps its last RSP or DAT credit while a trailing snoop flit is on its way to its entry, so a leading later arrival 1 or 2 cycles behind a trailing first arrival leaves after 7 cycles at two receiver credits; the second ECO's two settle registers joined to chain_12; the derivative laid out again with the three patches, pins unchanged | SIGNOFF PASS (27), unchanged; `--release` PASS | third ECO `hacksaw_lsc-eco3`: SIGNOFF PASS (30, then 31 with `--release`); derivative SIGNOFF PASS (29, then 30 with `--release`) | eco3-1, hacksaw_lsc_eco3-2 (`runs/top_17_reserve_scan_eco.rst`); d128-new-8, hacksaw_lsc_128-8 (`runs/d128_06_admission_reserve.rst`); make-signoff-13, drc-union-d128-1.5-all (`runs/top_18_make_signoff_1_5.rst`) |
 | 1.3 | f4cfe60, built as bd74c87 | derivative `hacksaw_lsc_128`: `SNOOP_ENTRIES` 128, its own outline, floorplan, flow, sign-off configuration, checks and hand-off; bench reuses an index no sooner than the interface allows, new run skew120_dat; `make signoff` runs the top-level sign-off runs one after another | SIGNOFF PASS (27); `--release` PASS | frozen top SIGNOFF PASS (30), ECO SIGNOFF PASS (31), derivative SIGNOFF PASS (30); `--release` PASS on all three | make-signoff-11, drc-union-eco, drc-union-d128 (`runs/d128_04_release.rst`); make-signoff-9 (`runs/d128_03_signoff.rst`) |
 
-Each release is named by its commit. Release 1.5 is commit 21d7032, which records the sign-off
-runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8, both on the design, flow and sign-off files of commit
-a1f74cf, in the development build. `lsc_crc` is release 1.4's (DEF 0cf0ddbb...), and its sign-off
-run in that build (SIGNOFF PASS, 27 checks) is the one that both runs' levels check read. Release 1.4 is commit 88fd9da, which records run
+Each release is named by its commit. Release 1.5 is commit b49a7b6, which records run
+make-signoff-13 and the DRC unions of both layouts, on the files of commit 9cd0c5b, which
+make-signoff-13 built: the design, flow, ECO and sign-off files are those of commit a1f74cf, which
+the development runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8 judged. Commit 21d7032 had recorded
+those two runs alone. Release 1.4 is commit 88fd9da, which records run
 make-signoff-12 on the design, flow and sign-off files of commit 69cecad: the second
 ECO's layout and configuration are those of commit 6fe0ae2, which sign-off run hacksaw_lsc_eco2-20
 judged, with two bench checks added in 4beb914 (runs eco2-bench22 and eco2-mutants22), and the
@@ -462,12 +466,13 @@ hold. Two RTL changes came after the freeze, each with its reason:
   load (hacksaw_lsc_eco-3, and make-signoff-8's frozen top, which scored 26 of 30 with it), and
   `make checks-mutant-equivalence` settles it in every run.
 * Sign-off's DRC judges a sample of 81 of the top's 405 windows a run (90 of the derivative's 448),
-  so no single run judges the whole die, and a layout change needs draws on other seeds. Passing draws
-  of release 1.5 drew all 71 windows where the third ECO's GDS differs from release 1.4's (`make
-  drc-draws-eco3`); over the whole die, with the second ECO's default draw for the windows that are
-  equal, 353 of 405 are judged, and the 52 others are release 1.4's as they were. The derivative's layout of release 1.5 changed
-  every window; 415 of its 448 are judged by passing draws (`make drc-union-d128`), the rest not yet
-  (`signoff/pending`).
+  so no single run judges the whole die, and a layout change needs draws on other seeds. Over the
+  released layout, with the second ECO's default draw for the windows where its GDS equals the third
+  ECO's, `make drc-union-eco3` counts 366 of 405. The 39 others equal release 1.2's layout in a
+  scratch run of `eco/eco_windows.py` on the first and third ECOs' GDS files, and release 1.2's
+  draws at release 1.3 judged every window of it (`runs/d128_04_release.rst`); those draws' folders
+  are not kept, so no union run counts them now. Every window of the derivative's layout of release
+  1.5 is judged (`make drc-union-d128`, 448 of 448).
 * The SRAMs have a typical timing view only, so every path that touches them, their power and the IR
   drop are estimates.
 * The layout reads copies of the SRAM abstracts whose M4 supply stripes end 148 nm from the macro
