@@ -142,3 +142,4 @@ drc-union-d128-1.5,hacksaw_lsc_128,drc union,,,,,,,"15 passing draws on d128-new
 make-signoff-13,all levels,signoff,,,,,,,"make signoff --release -j 12 from a fresh clone of 9cd0c5b, 133 min, exit 0: lsc_crc PASS 27, hacksaw_lsc-eco3 PASS 31 (record 35 of 35), hacksaw_lsc_128 PASS 30 (record 34 of 34); make -k checks and make d128-checks 10 of 10, both hand-offs four checks; every final DEF equal to the development build's"
 drc-union-d128-1.5-all,hacksaw_lsc_128,drc union,,,,,,,"26 passing draws: make-signoff-13's default and the 25 seeds of make drc-draws-d128, on d128-new-8's GDS, equal to make-signoff-13's but for dates: 448 of 448 windows (make drc-union-d128 in make-signoff-13's clone)"
 drc-union-eco3-1.5-all,hacksaw_lsc-eco3,drc union,,,,,,,"four more passing draws on eco3-1's GDS (seeds 63029 207398 56834 7097) drew the nine windows that the second ECO changed and no draw had judged: make drc-union-eco3 366 of 405; the other 39 equal release 1.2's layout"
+ci-dcb8ca8,all levels,ci,,,,,,,".ci/run in a fresh clone with an empty HOME: 19 of 19 steps passed, 972 s"

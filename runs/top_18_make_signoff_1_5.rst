@@ -6,11 +6,12 @@ Run make-signoff-13: ``make signoff SIGNOFF_FLAGS="--release -j 12"`` in a fresh
 and ended at 23:11, 133 minutes, exit 0. Its design, constraint, flow, ECO and sign-off files are
 those of commit a1f74cf, which the development runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8 judged;
 later commits changed the test description's chain lengths (read by the hand-off's document check),
-the models, CI, documents, records and the DRC draw lists. Beside it ran the derivative's DRC draws
-of the section DRC below, in the development build, at most two at a time, and up to three draws
-started for a few minutes each to read their windows. Every step is pinned to its thread count, so the load changes run
-times only. The sign-off runs size their steps to 80% of the machine's memory each and count nothing
-else; at most 34.4 GB of the 47 GB were in use at once (a scratch log of ``free`` every 30 s).
+the specification, CI, records and the DRC draw lists. Beside it ran the derivative's DRC draws of
+the section DRC below, in the development build, at most two at a time, and up to three draws
+started for a few minutes each to read their windows. Every step is pinned to its thread count, so
+the load changes run times only. The sign-off runs size their steps to 80% of the machine's memory
+each and count nothing else; at most 34.4 GB of the 47 GB were in use at once (a scratch log of
+``free`` every 30 s).
 
 Layouts
 -------
@@ -100,14 +101,14 @@ for the dates above:
 * 305066, 429911, 569257, 75700 and 14127: seeds whose window files, read in the first minutes of a
   draw, had shown 21 of the 33 windows, picked greedily.
 * 133813, 892, 2082, 19090, 113723 and 5309 for the last 12. Random seeds drew these windows
-  rarely: 38 draws of random seeds, started and stopped, found 7 of them. Sign-off's source states the sampler's rule: a
-  window is taken when its hash draw (of top name, seed and window) divided by the window's signal
-  wire weight is among the 90 smallest, and windows at the die's west edge, over ``u_crc_lead`` and
-  ``u_crc_trail``, hold few top-level wires. A scratch computation outside the repository evaluated
-  the hash draw alone for seeds up to 2,000,000 and kept seeds whose draw is so small for two or
-  three of the 12 windows that they rank first whatever their weight; a greedy cover gave the six.
-  Each was started and its window files read before it was run in full, and each drew the windows
-  computed for it.
+  rarely: 38 draws of random seeds, started and stopped, found 7 of them. Sign-off's source states
+  the sampler's rule: a window is taken when its hash draw (of top name, seed and window) divided by
+  the window's signal wire weight is among the 90 smallest, so windows with few top-level wires,
+  most of these along the die's west edge, are seldom taken. A scratch computation outside the
+  repository evaluated the hash draw alone for seeds up to 2,000,000 and kept seeds whose draw is
+  so small for two or three of the 12 windows that they rank among the 90 whatever their weight; a
+  greedy cover gave the six. Each was started and its window files read before it was run in full,
+  and each drew the windows computed for it.
 
 Every draw passed. ``make drc-union-d128``, run in make-signoff-13's clone on its GDS, with its
 default draw and the 25 seeded draws of ``DRC_D128_SEEDS``::

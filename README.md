@@ -142,7 +142,7 @@ in the west; `make eco3-cells-image`, run eco3-1). Its routed picture is
 | mutants | 85% of 30, 70% of control | 93.3% (28 of 30, survivors 13 and 28 as on the released RTL), control 95.0% (105 survives, see Known limitations) | a1f74cf, hacksaw_lsc_eco3-2 | met |
 | own checks and hand-off | every check passes | `make -k checks` 10 of 10: scan shift through 40 chains, reset X check (RTL, synthesized), flat timing (func +12.7 ps setup at SS, +6.5 ps hold at FF), Vt 0% SLVT of 72,707 cells, clocks, gate-level BIST with and without a forced fault on both netlists, macro paths on both netlists, mutant equivalence; `make handoff` four checks pass (read-back func +16.9 ps setup at SS, +6.0 ps hold at FF), after the test description took the new chain lengths, which its document check compares. The same in make-signoff-13 | a1f74cf, checks-eco3-2 (in the sign-off run's build); 9cd0c5b, make-signoff-13 | met |
 | DRC over the changed windows | every window that differs from release 1.4 judged by a passing draw | 71 of the 405 windows differ (`make eco3-windows`), and passing draws drew all 71: the sign-off run's default and 17 seeds (`make drc-draws-eco3`: 2 to 11, then 7 seeds picked for the last 12 windows). Four more seeds drew the 9 windows that the second ECO had changed and no draw had judged. Every draw passed. Over the whole die `make drc-union-eco3` counts 366 of 405, with the second ECO's default draw for equal windows; the other 39 equal release 1.2's layout | a1f74cf, hacksaw_lsc_eco3-2 and drc-eco3-seed-2 to -19 (`runs/top_17_reserve_scan_eco.rst`); the four seeds with make-signoff-13 (`runs/top_18_make_signoff_1_5.rst`) | met |
-| CI | every step passes | 19 of 19 in a fresh clone with an empty HOME, 1,080 s of steps, the third ECO's function, handshake and early steps among them (a first run at the same commit stopped when the build disk filled, and is not counted) | 4702894, ci-4702894 | met |
+| CI | every step passes | 19 of 19 in a fresh clone with an empty HOME, 972 s, the third ECO's function, handshake and early steps among them (19 of 19 at 4702894 before) | dcb8ca8, ci-dcb8ca8 | met |
 
 ### The derivative at release 1.5
 
