@@ -45,9 +45,8 @@ compared, and the own checks and hand-off of both blocks passed in the same run
 (`runs/top_18_make_signoff_1_5.rst`). Passing DRC draws have judged every window of the derivative
 (448 of 448), and every window of the released layout that differs from release 1.2's (366 of its
 405 windows; the other 39 equal release 1.2's, whose draws judged every window). `signoff/pending`
-no longer exists.** The development runs
-hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8 (commit a1f74cf, `runs/top_17_reserve_scan_eco.rst`,
-`runs/d128_06_admission_reserve.rst`) gave the same figures.
+no longer exists.** The development runs hacksaw_lsc_eco3-2 and hacksaw_lsc_128-8 (commit a1f74cf,
+`runs/top_17_reserve_scan_eco.rst`, `runs/d128_06_admission_reserve.rst`) gave the same figures.
 
 **Release 1.4 mends three faults of the released function in the released block and in the
 derivative. The released block takes them as a second functional ECO on the layout of release 1.2,
